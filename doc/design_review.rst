@@ -1,0 +1,167 @@
+Keila-FEC design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second review of the plan added the
+cases S1 to S6. Each row below is a fault shown with its failing case, the
+fix that the specification now carries or the reason for none, and the test
+or run that covers it. Testbench runs are named by their ``+test`` value (see
+:doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Mode A, four ports of one channel ending codewords within a few cycles:
+       8-beat fragments in a 64-slot pool need 64 to 66 slots in every
+       436-cycle round, so a codeword is dropped.
+     - high
+     - The four SRAMs form 128 rows of 256 bits, five beats of one port a
+       row, 640 beats in all; the same case peaks at about 500. Each reader
+       takes a whole row at most once in five cycles.
+     - ``workload`` (no codeword dropped, ``DROPPED`` read as zero)
+   * - R2
+     - A 109-beat padded codeword needs 545/544 of the slot rate, but the bus
+       guarantees only one idle cycle in 4096.
+     - high
+     - Codewords are packed back to back; the tag carries the start's symbol
+       offset; the syndrome unit closes one codeword and opens the next in
+       one beat.
+     - ``workload`` (every start offset, back to back); unit bench of the
+       syndrome unit
+   * - R3
+     - The link word came last, about 92 cycles after the first flit, so
+       replayed or in-flight codewords were delivered before their numbers
+       were checked.
+     - high
+     - The link word is the first 20 payload bits; delivery is decided by
+       the first number before the first flit.
+     - Murphi model of the replay protocol; ``replay``
+   * - R4
+     - Flits 40 to 42 delivered, 43 fails, nak 43 freed nothing, the replay
+       restarted at 40 and was dropped again, for ever.
+     - high
+     - Nak n acknowledges every flit below n and replays from n.
+     - Murphi model; ``errors`` (CRC failure in mid-codeword)
+   * - R5
+     - With no reverse traffic acks had no carrier; the share filled and the
+       sender stalled.
+     - high
+     - Null flits close a group after ``GROUP_WAIT`` or when a verdict is
+       owed; one port's window is at most 255 flits.
+     - Murphi model; ``oneway``
+   * - R6
+     - With 16 ports the 16-flit share allows about 50 to 65% of line rate
+       per port; full rate would need about 450 flits of replay.
+     - high
+     - None within the requirements, which fix the buffer at 256 flits. The
+       specification states the rate for each port count and sets the retry
+       time-out above the round trip.
+     - ``tx_rate`` (4 and 16 ports)
+   * - R7
+     - Four interleaved ports: the last row of a finished codeword waited
+       behind three other ports' rows, and the first flit left after 105
+       cycles.
+     - high
+     - Rows that end a codeword are read first; five-beat rows shorten the
+       wait. The budget is 83 cycles.
+     - ``latency`` (both modes)
+   * - R8
+     - ``rst_pcs_n`` alone zeroed the writer's pointers while the ``clk_fec``
+       side kept its own; rows were handed out twice.
+     - high
+     - The pool is reset as one unit by either reset, ``clk_fec`` side first,
+       free list rebuilt, writer last.
+     - ``resets``
+   * - R9
+     - Mode B adds the divider's clock-to-output (80 to 106 ps at the slow
+       corner) plus about 45 ps of variation: 125 ps against the 100 ps skew
+       limit.
+     - high
+     - A matched delay in the ``clk_core`` leg of each channel switch tracks
+       the divider, so ``clk_fec`` latency is equal in both modes.
+     - skew and insertion script in both rate modes after clock tree
+       synthesis (not built yet)
+   * - R10
+     - 27,000 cells at 0.13 um2 left 0.078 um2 for each non-flop cell; the
+       330 um outline left 16 um for the east end.
+     - medium
+     - Partitions of about 60 x 135 um, an outline of 366 x 229 um and an
+       east end of about 50 um, replaced by the first synthesis.
+     - first synthesis and placement, floorplan check script
+   * - R11
+     - With ``scan_clk`` entering below the channel switches, partition
+       registers ran about 110 ps early in shift.
+     - medium
+     - One test mux at the ``clk_core`` root ahead of the divider and the
+       switches; ``test_mode`` forces the switches to ``clk_core`` and opens
+       the root gates.
+     - skew script in scan shift and the scan shift simulation (not built
+       yet)
+   * - R12
+     - A degree-15 locator has 16 terms, so "more than 15 terms" rejected
+       every 15-error codeword.
+     - high
+     - Uncorrectable when L exceeds 15 or the roots found differ from L.
+     - ``errors`` (exactly 15 errors corrected); unit bench of the key
+       solver
+   * - S1
+     - A core reset at one end restarts its numbers at 0 while the peer
+       expects 100: the peer skips ten new flits as already delivered and
+       acks them, and the reverse direction naks a number that the peer no
+       longer holds.
+     - high
+     - Ack kind 3 is a per-port restart handshake; neither end sends or
+       accepts data until both have reset their numbers.
+     - Murphi model (reset of one end); ``resets``
+   * - S2
+     - With 16 errors the solver often returns L = 15 and only the root
+       count, at the end of the pass, shows the failure; a corrupted first
+       number then delivers flits under wrong numbers, and a corrupted ack
+       frees undelivered entries.
+     - high
+     - Each flit's sequence number is XORed into its CRC field on the link
+       and removed before the check; ack and nak fields are applied only at
+       the end of a corrected codeword.
+     - ``errors`` (corrupted first number)
+   * - S3
+     - Acks for 40 to 49 lost, a group with first number 50 open with flits
+       50 to 53 sent; the retry fills the open group with 40 to 45, which the
+       peer delivers as 54 to 59.
+     - high
+     - A replay first closes the port's open group with null flits and
+       starts a new group naming the first replayed flit.
+     - ``replay``; unit bench of the transmit path
+   * - S4
+     - Switching to mode B while ``clk_pcs`` still runs at full rate fills a
+       channel holding 500 beats within about 280 cycles; the idle-only rule
+       for settings would also block the rate select.
+     - high
+     - The PHY lowers ``clk_pcs`` before mode B and raises it only after
+       ``STATUS`` shows mode A; the rate select acts under traffic.
+     - ``rate_switch``
+   * - S5
+     - Two slices whose head receive flits wait on each other hold
+       ``rxf_ready`` low; the acks that would free transmit entries sit in
+       codewords behind the stalled flits, and both slices hang.
+     - high
+     - Correction never waits for ``rxf_ready``; a flit that finds its flit
+       buffer full is dropped and nakked, so every link word is still read.
+     - ``backpressure``
+   * - S6
+     - Core reset released while ``clk_pcs`` is stopped: the writer's
+       pointers are random, the ``clk_fec`` side reads false descriptors and
+       puts rows in the free list twice.
+     - high
+     - The ``clk_fec`` side stays in reset until a synchronized acknowledge
+       shows that the writer has been clocked in reset.
+     - ``resets`` (core reset with ``clk_pcs`` stopped); unit bench of the
+       reset control

@@ -1,0 +1,359 @@
+Keila-FEC specification
+=======================
+
+Keila-FEC is the receive FEC and the 64-byte flit link layer of one 200G port
+slice of a 51.2 Tb/s accelerator switch. The PCS hands it RS(544,514)
+codewords over GF(2^10) for up to 16 narrow ports. Four channel decoders
+correct them, the top cuts each payload into ten flits, checks each flit and
+delivers the good ones to the switch core, and returns ack or nak. In the
+other direction, flits from the core are numbered, kept in a replay buffer
+and sent to the PCS, and are sent again on a nak or a retry time-out. The
+whole block is one ASAP7 layout at 1.0625 GHz (941 ps).
+
+The ports, formats, registers and link rules are in :doc:`interface`, the
+unit port lists in :doc:`units`, and the link protocol's model results in
+:doc:`link_protocol`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``keila_fec``
+     - 1
+     - clocks, resets, registers, 4 PCS writers, 8 crossing FIFOs, 16
+       fragment SRAMs, receive path, transmit path, 4 replay SRAMs
+   * - channel partition
+     - ``fec_channel``
+     - ``u_chan0`` to ``u_chan3``
+     - one decoder: syndrome reader, syndrome unit, key solver, correction
+       reader, Chien search and Forney, row control
+
+The partition is hardened once and placed four times. It contains no SRAM,
+and every clock, reset and crossing circuit is in the top. The number of
+contexts per channel (``CONTEXTS``, 2 to 4) is a parameter of the RTL. It is
+4, the planned value, because the first synthesis left the partition within
+its planned cell count (see the run record of the first synthesis).
+
+Data flow
+---------
+
+Receive
+~~~~~~~
+
+Slot s of the PCS bus always carries channel s. The channel's ``pcs_writer``
+(``clk_pcs``) registers the slot, counts each port's symbols and writes the
+beats into the channel's four 128x64 fragment SRAMs. The four SRAMs are used
+side by side as 128 rows of 256 bits. A row holds five beats (250 bits) of
+one port, is written one beat a cycle under a bit mask, and is the unit of
+allocation. A channel therefore holds 640 beats. The writer closes a row
+when it is full or when it holds a codeword's last symbol, and announces it
+to the partition through a 16-entry descriptor FIFO. Free rows return through
+a 128-entry free-row FIFO. Both FIFOs cross between ``clk_pcs`` and the
+channel's ``clk_fec`` with Gray pointers behind two-flop synchronizers.
+
+In the partition (``clk_fec``), the syndrome reader takes one closed row in
+one access and feeds the syndrome unit one beat a cycle. At each row boundary
+it takes first a ready row that ends a codeword, keeping each port's order.
+The syndrome unit keeps one context of 30 syndromes for each port and selects
+it by the beat's port, so a change of port costs no cycle. It closes one
+codeword and opens the next inside a shared beat. The syndromes of a closed
+codeword wait in ``bm_queue`` for the key solver, an inversionless
+Berlekamp-Massey solver that gives the locator and the evaluator in at most
+40 cycles. Solved keys wait in ``chien_queue``. The correction reader then
+re-reads the rows that hold the payload (at most 104 beats), realigns them to
+codeword groups of five symbols, and ``chien_forney`` searches five positions
+a cycle, computes the error values and XORs them into the groups. A second
+five-position evaluator searches the 30 parity positions during the first
+six cycles, so that the roots found can be compared with the locator's degree
+at the end of the payload. The structures follow the parallel syndrome,
+Berlekamp-Massey, Chien and Forney circuits of *Implementação em VHDL de uma
+Arquitetura Paralela de um Código de Reed-Solomon Aplicado a Redes OTN*,
+sections 5.3.1 to 5.3.4.
+
+The two readers take alternate cycles of the row read port, and each needs a
+row at most once in five cycles, so they never wait on each other. A row that
+holds only parity is freed once its syndromes are read. Every other row is
+freed when the correction pass that needs it has read it. A row holds at most
+one codeword's payload, because the 30 parity symbols between two codewords
+are more than a row's 25 symbols.
+
+In the top, each channel's corrected groups cross to ``clk_core`` through a
+four-entry FIFO beside the partition, and a ``clk_core`` pipeline carries
+them to the east end. There a flit assembler per channel builds the link word
+and ten 512-bit flits, the flit check removes the expected sequence number
+from the CRC field and verifies the CRC, the sequence checker of each port
+decides delivery, and a round-robin arbiter delivers the flits on ``rxf_*``.
+Each codeword's verdict leaves on ``rxa_*`` and is kept for the port's next
+link word.
+
+Transmit
+~~~~~~~~
+
+Flits from ``txi_*`` get the port's next sequence number, are written into the
+replay buffer (four 256x128 single-port SRAMs side by side, 256 flits) and go
+out on ``txo_*`` in the next cycle. Acks free entries, and a nak or a retry
+time-out replays the port. Null flits close groups, carry verdicts when a
+port has no data, and carry the restart handshake.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - mode A
+     - mode B
+     - scan shift
+   * - ``clk_core``
+     - port
+     - 941 ps
+     - 941 ps
+     - ``scan_clk``
+   * - ``clk_half``
+     - divide-by-2 of ``clk_core`` in the top
+     - stopped
+     - 1882 ps
+     - ``scan_clk``
+   * - ``clk_fec0`` to ``clk_fec3``
+     - glitch-free switch of ``clk_core`` or ``clk_half``, then a root gate
+     - 941 ps
+     - 1882 ps
+     - ``scan_clk``
+   * - ``clk_pcs``
+     - port, asynchronous
+     - 941 ps
+     - 1882 ps
+     - ``scan_clk``
+   * - ``clk_cfg``
+     - port, asynchronous
+     - 8 ns
+     - 8 ns
+     - ``scan_clk``
+   * - ``scan_clk``
+     - port
+     - unused
+     - unused
+     - 10 ns
+
+Each mode has its own SDC, read with case analysis on the rate select and on
+``test_mode`` and ``scan_en``. Inside the partition the clock port is
+``clk_fec``. Scan shift uses the mode B setup uncertainty (56 ps) for every
+clock.
+
+``clk_fec`` and ``clk_core`` have one source and are timed as synchronous. The
+``clk_core`` leg of each channel switch passes a matched delay that tracks the
+divider's clock-to-output at the slow and fast corners, so ``clk_fec`` has the
+same latency in both rate modes and one balance serves both. In mode B the
+top's registers that talk to a channel update only in the ``clk_core``
+cycles that end on a ``clk_fec`` edge (``fec_phase``), so the channel's
+latency in ``clk_fec`` cycles is the same in both modes.
+
+In scan shift one test mux at the ``clk_core`` root, ahead of the divider and
+the channel switches, selects ``scan_clk``. ``test_mode`` forces every
+channel switch to its ``clk_core`` leg and opens the root gates through their
+test pins, so the shift tree is the functional tree. ``clk_pcs`` and
+``clk_cfg`` have their own root test muxes.
+
+Rate switch
+~~~~~~~~~~~
+
+``CONTROL.rate_b`` reaches each channel's switch through a ``clk_core``
+synchronizer. Each leg of the switch has a clock gate whose enable is
+synchronized in that leg's clock, and a leg is enabled only after the other
+leg's enable is seen low. The old clock therefore stops low before the new
+one starts, and every ``clk_fec`` pulse is a whole pulse of one leg, so no
+phase is shorter than half a ``clk_core`` period. The PCS keeps writing during
+the switch, and the fragment pool holds the beats.
+
+The pool fills if ``clk_pcs`` runs at the full rate while the channel runs on
+``clk_half``. In mode A with four ports ending codewords together a channel
+holds about 500 of 640 beats, and the 140 free beats would last 280
+``clk_core`` cycles at a net half beat a cycle. The PHY must therefore lower
+``clk_pcs`` before it sets ``rate_b`` and raise it only after ``STATUS`` shows
+every channel back on ``clk_core``. The rate select is the one setting that
+acts under traffic without waiting for idle.
+
+Resets
+------
+
+``rst_core_n``, ``rst_pcs_n`` and ``rst_cfg_n`` are asserted asynchronously
+and released through a synchronizer in each domain, and each channel gets its
+own ``clk_fec`` release. Flip-flops behind the synchronizers use synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+A channel's fragment pool (its ``pcs_writer``, both crossing FIFOs, and the
+partition's row and context state) is reset as one unit when either
+``rst_pcs_n`` or ``rst_core_n`` is asserted. The release runs in this order:
+
+1. The writer is clocked in reset, and an acknowledge that is cleared
+   asynchronously by the pool reset and set from ``clk_pcs`` is
+   synchronized to ``clk_fec``. A stopped ``clk_pcs`` holds the pool in
+   reset, because the write pointers would otherwise be random.
+2. The ``clk_fec`` side is released and rebuilds the free list by pushing
+   rows 0 to 127 into the free-row FIFO, one a cycle.
+3. The writer is released last and discards beats until each port's next
+   start of codeword.
+
+Codewords lost in this way are counted in ``DROPPED`` and are recovered by
+replay. A core reset also restarts every port's sequence numbers through the
+restart handshake of :doc:`interface`, because a peer that kept its numbers
+would otherwise take new flits as already delivered.
+
+Latency and throughput
+----------------------
+
+.. list-table:: First flit after the last symbol, no contention
+   :header-rows: 1
+
+   * - step
+     - ``clk_fec`` cycles
+   * - input register, SRAM write, row close, descriptor FIFO and synchronizer
+     - 7
+   * - row read of the last row (up to 5 beats), ending rows first, final
+       accumulate
+     - 9
+   * - key solver, including hand-off
+     - 40
+   * - correction start, up to 12 groups for the first flit, Chien and
+       Forney pipeline
+     - 18
+   * - beat FIFO, east pipeline, flit assembly, CRC, output register
+     - 9
+   * - total (limit 96)
+     - 83
+
+Mode B keeps the same counts in ``clk_fec`` cycles. Each channel receives at
+most one beat a cycle (108.8 beats a codeword), the syndrome pass reads one
+beat a cycle without bubbles, and the correction pass takes at most 104
+cycles a codeword, about 4% faster than the input.
+
+The pool is sized by the worst receive case. Four ports of one channel that
+finish codewords together hold about 435 beats, the previous group's last
+correction still holds about 40, and four open rows hold up to 20: about 500
+of the 640 beats. Correction never waits for ``rxf_ready``, so the pool
+cannot fill by backpressure. A flit that finds its channel's flit buffer
+still full is dropped and nakked, and the replay delivers it later.
+
+Delivered throughput at full rate is 200 Gb/s of flit data: four channels of
+50 bits a cycle at 1.0625 GHz, less the 380 bits of link word and parity in
+every 5440, less one idle cycle in 4096.
+
+Transmit rate and retry time-out
+--------------------------------
+
+The replay buffer holds 256 flits, so a port's share is 256 divided by the
+number of enabled ports. An ack returns after about two codeword times of the
+port, the wait for the port's next link word in the other direction, and two
+decode latencies. That round trip is about 25 to 35 flit times of the port.
+
+.. list-table:: Sustained transmit rate per port
+   :header-rows: 1
+
+   * - enabled ports
+     - share (flits)
+     - rate per port
+   * - 4
+     - 64
+     - full rate (planned)
+   * - 8
+     - 32
+     - about 70 to 90% (estimate)
+   * - 16
+     - 16
+     - about 50 to 65% (planned)
+
+The rates for 4 and 16 ports are measured by the testbench run ``tx_rate``
+and recorded in the README. ``RETRY_TIMEOUT`` must exceed the longest round
+trip, about 1,500 ``clk_core`` cycles with 16 ports, so its reset value is
+4096. ``GROUP_WAIT`` must be below it, and its reset value is 512.
+
+Physical plan
+-------------
+
+The die is a 1.6:1 rectangle with the four partitions in a row from west to
+east (``u_chan0`` in the west), separated by channels of at most 12 um. The
+first outline is 366 x 229 um and is replaced by the first synthesis's
+measured area.
+
+.. list-table:: Outline derivation (first estimate)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition cells: 27,000 cells with 5,000 scan flip-flops at 0.36 um2
+       and the rest at about 0.11 um2
+     - about 4,200 um2
+   * - partition at 52% starting utilization (decoders are XOR-dense)
+     - about 60 x 135 um
+   * - four partitions and three 12 um channels
+     - 276 um wide
+   * - west end: replay SRAMs (16.72 x 84 um) as a 2x2 block with channels
+     - about 40 um wide
+   * - east end: flit assemblers, CRC, ``rxf_*`` and ``txi_*`` registers
+     - about 50 um wide
+   * - south band: fragment SRAMs (8.36 x 33.6 um), writers and beat FIFOs
+     - about 54 um high
+   * - north band: transmit flit bus, registers, clock generator
+     - about 40 um high
+   * - outline
+     - 366 x 229 um
+
+The south band holds each channel's four fragment SRAMs under its partition,
+with the ``pcs_writer`` and the beat FIFO between them. The SRAMs' pins are on
+their left edge in M4, and each SRAM faces its pins toward the logic that
+uses them. The PCS slots run east along the south band from the west edge.
+The west end holds the four replay SRAMs beside the ``txo_*`` pins. The north
+band carries the transmit flits from the ``txi_*`` pins on the east edge to
+the replay buffer, the register block under the ``cfg_*`` pins, the clock
+generator in the middle, and the scan ports.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``pcs_*``, ``txo_*``
+   * - east
+     - ``rxf_*``, ``rxa_*``, ``txi_*``
+   * - north
+     - ``cfg_*``, clocks, resets, ``scan_*``, ``test_mode``
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top
+routes signals up to M7, and M8 and M9 carry the top grid, which reaches the
+partitions' M6 pins through via stacks. The static IR drop limit of 3% a
+rail is shared as 2% for the top and 1% inside the partition, because the
+drops add. SRAM power for IR analysis is 3 mW for each 128x64 and 7 mW for
+each 256x128.
+
+Clock trees
+~~~~~~~~~~~
+
+Insertion delay is at most 600 ps from the ``clk_core`` port to every
+register of ``clk_core`` and ``clk_fec`` in mode A, and 700 ps through the
+divider. Skew is at most 80 ps within a domain and 100 ps across the
+hierarchy, including ``clk_fec`` against ``clk_core`` at the beat FIFOs and
+the partition ports, in every mode. The top delivers each ``clk_fec`` to its
+partition pin early by the partition's measured tree latency. The matched
+delay (about 75 ps at the slow corner) adds to the mode A insertion, so the
+clock routes use M5 and strong buffers to stay within 600 ps.
+
+Scan
+~~~~
+
+Scan flip-flops are swapped in after the floorplan and the chains are
+stitched by placement: four chains in each partition and four in the top,
+each on its own ``scan_in`` and ``scan_out`` pair, so the top has 20 pairs.
+``scan_en`` and ``test_mode`` have their own buffer trees. Clock gates take
+``test_mode`` on their test pin. No chain ends on a synchronizer's first
+stage, and a top chain that crosses a domain does so through a lock-up
+latch.
