@@ -1,0 +1,450 @@
+// Transmit path
+module tx_path (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic [15:0]  port_enable,
+  input  logic [15:0]  retry_timeout,
+  input  logic [15:0]  group_wait,
+  input  logic         txi_valid,
+  output logic         txi_ready,
+  input  logic [511:0] txi_data,
+  input  logic [3:0]   txi_port,
+  output logic         txo_valid,
+  input  logic         txo_ready,
+  output logic [511:0] txo_data,
+  output logic [3:0]   txo_port,
+  output logic         txo_first,
+  output logic [19:0]  txo_link,
+  input  logic         verdict_valid,
+  input  logic [3:0]   verdict_port,
+  input  logic [1:0]   verdict_kind,
+  input  logic [7:0]   verdict_seq,
+  input  logic         peer_valid,
+  input  logic [3:0]   peer_port,
+  input  logic [1:0]   peer_kind,
+  input  logic [7:0]   peer_seq,
+  input  logic         peer_reply,
+  output logic [15:0]  port_restarting,
+  output logic         replay_event,
+  output logic         ram_ce,
+  output logic         ram_we,
+  output logic [7:0]   ram_addr,
+  output logic [511:0] ram_wdata,
+  input  logic [511:0] ram_rdata
+);
+
+  localparam logic [511:0] NULL_FLIT = {16'h3624, 496'd0};
+
+  // partition
+  logic [15:0]      enabled;
+  logic [15:0][7:0] base;
+  logic [7:0]       mask;
+  logic [7:0]       limit;
+
+  // windows and verdicts
+  logic [15:0][7:0] seq_next;
+  logic [15:0][7:0] seq_old;
+  logic [15:0]      full;
+  logic [15:0]      outstanding;
+  logic             arriving_valid;
+  logic [3:0]       arriving_port;
+  logic             event_valid;
+  logic [3:0]       event_port;
+  logic             freed;
+  logic             replay_request;
+  logic             reposition;
+  logic [7:0]       reposition_seq;
+  logic             restart;
+  logic             restart_request;
+
+  // port state
+  logic [15:0][3:0] group_count;
+  logic [15:0]      closing;
+  logic [15:0][1:0] owed_kind;
+  logic [15:0][7:0] owed_seq;
+  logic [15:0]      reply_owed;
+  logic [15:0]      restarting;
+  logic [15:0]      request_due;
+  logic [15:0]      replay_pending;
+  logic [15:0]      data_ok;
+
+  // timers
+  logic [15:0] group_start;
+  logic [15:0] retry_clear;
+  logic [15:0] group_expired;
+  logic [15:0] retry_expired;
+
+  // replay engine
+  logic       replay_active;
+  logic [3:0] replay_port;
+  logic [7:0] replay_position;
+  logic       replay_load;
+  logic [7:0] replay_seq;
+  logic       replay_issue;
+  logic [7:0] replay_addr;
+  logic       replay_hold;
+  logic       replay_paused;
+  logic       replay_abort;
+  logic       replay_start;
+
+  // background work
+  logic [15:0] need_close;
+  logic [15:0] need_codeword;
+  logic [15:0] need_replay;
+  logic [15:0] data_waiting;
+  logic [15:0] request;
+  logic        select_valid;
+  logic [3:0]  select_port;
+  logic        select_guard;
+  logic        codeword_valid;
+  logic        background_close;
+  logic        background_codeword;
+  logic        background_want;
+  logic        background_slot;
+
+  // input register and new flits
+  logic         input_valid;
+  logic [511:0] input_data;
+  logic [3:0]   input_port;
+  logic         accept;
+  logic         candidate;
+  logic [3:0]   new_port;
+  logic [511:0] new_data;
+  logic [15:0]  port_ok;
+  logic         new_fire;
+  logic         drop;
+  logic         input_valid_next;
+  logic [7:0]   write_seq;
+
+  // output slot
+  logic        slot_free;
+  logic [15:0] fire_other;
+  logic [15:0] fire_new;
+  logic [15:0] fire;
+  logic [15:0] codeword_start;
+  logic [15:0] verdict_used;
+  logic [15:0] group_close_event;
+  logic [15:0] retry_event;
+  logic [15:0] port_event;
+  logic [15:0] set_close;
+  logic [15:0] closing_next;
+  logic [15:0] restarting_next;
+  logic [15:0] reply_owed_next;
+  logic [15:0] replay_pending_next;
+  logic [15:0] replaying;
+  logic [19:0] replay_link;
+  logic [19:0] codeword_link;
+  logic [19:0] new_link;
+  logic [1:0]  codeword_kind;
+  logic [7:0]  codeword_seq;
+
+  tx_partition u_partition (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .port_enable (port_enable),
+    .enabled     (enabled),
+    .base        (base),
+    .mask        (mask),
+    .limit       (limit)
+  );
+
+  tx_window u_window (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .enabled         (enabled),
+    .limit           (limit),
+    .restarting      (restarting),
+    .numbered        (fire_new),
+    .peer_valid      (peer_valid),
+    .peer_port       (peer_port),
+    .peer_kind       (peer_kind),
+    .peer_seq        (peer_seq),
+    .peer_reply      (peer_reply),
+    .replay_active   (replay_active),
+    .replay_port     (replay_port),
+    .replay_position (replay_position),
+    .seq_next        (seq_next),
+    .seq_old         (seq_old),
+    .full            (full),
+    .outstanding     (outstanding),
+    .arriving_valid  (arriving_valid),
+    .arriving_port   (arriving_port),
+    .event_valid     (event_valid),
+    .event_port      (event_port),
+    .freed           (freed),
+    .replay_request  (replay_request),
+    .reposition      (reposition),
+    .reposition_seq  (reposition_seq),
+    .restart         (restart),
+    .restart_request (restart_request)
+  );
+
+  tx_timers u_timers (
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .retry_timeout (retry_timeout),
+    .group_wait    (group_wait),
+    .group_start   (group_start),
+    .retry_clear   (retry_clear),
+    .group_expired (group_expired),
+    .retry_expired (retry_expired)
+  );
+
+  tx_arbiter u_arbiter (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .request     (request),
+    .grant_valid (select_valid),
+    .grant_port  (select_port)
+  );
+
+  tx_replay u_replay (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .start          (replay_start),
+    .start_port     (select_port),
+    .start_base     (base[select_port]),
+    .start_seq      (seq_old[select_port]),
+    .start_end      (seq_next[select_port]),
+    .mask           (mask),
+    .slot_free      (slot_free),
+    .hold           (replay_hold),
+    .paused         (replay_paused),
+    .reposition     (reposition),
+    .reposition_seq (reposition_seq),
+    .abort          (replay_abort),
+    .active         (replay_active),
+    .port           (replay_port),
+    .position       (replay_position),
+    .load           (replay_load),
+    .load_seq       (replay_seq),
+    .issue          (replay_issue),
+    .issue_addr     (replay_addr),
+    .started        (replay_event)
+  );
+
+  assign port_restarting = restarting;
+  assign slot_free = !txo_valid || txo_ready;
+
+  // decode this cycle's events by port
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      port_event[p] = event_valid && event_port == 4'(p);
+      replaying[p] = replay_active && replay_port == 4'(p);
+      group_close_event[p] = group_expired[p] && group_count[p] != 4'd0 && !closing[p];
+      retry_event[p] = enabled[p] && retry_expired[p] && outstanding[p] && !replay_pending[p] && !replaying[p] && !restarting[p];
+    end
+  end
+
+  // hold the replay while its port's group closes or a verdict for it lands
+  assign replay_hold = event_valid && event_port == replay_port;
+  assign replay_paused = closing[replay_port];
+  assign replay_abort = restart && replaying[event_port];
+
+  // collect background work by port
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      data_waiting[p] = input_valid && input_port == 4'(p) && data_ok[p] && !full[p];
+      need_close[p] = closing[p];
+      need_codeword[p] = enabled[p] && group_count[p] == 4'd0 && !replay_pending[p] && !replaying[p]
+                         && (reply_owed[p] || (restarting[p] && request_due[p]) || (!restarting[p] && owed_kind[p] != 2'd0));
+      need_replay[p] = enabled[p] && group_count[p] == 4'd0 && replay_pending[p] && !replay_active && !restarting[p];
+      request[p] = need_close[p] || need_replay[p] || (need_codeword[p] && !data_waiting[p]);
+    end
+  end
+
+  // recheck last cycle's choice against the state now
+  assign select_guard = (arriving_valid && arriving_port == select_port) || (event_valid && event_port == select_port);
+  assign codeword_valid = need_codeword[select_port];
+  assign background_close = select_valid && need_close[select_port];
+  assign background_codeword = select_valid && !need_close[select_port] && codeword_valid && !select_guard;
+  assign background_want = (background_close || background_codeword) && slot_free;
+  assign background_slot = background_want && !replay_load;
+  assign replay_start = select_valid && !need_close[select_port] && !codeword_valid && need_replay[select_port] && !select_guard;
+
+  // pick the new flit from the core or the input register
+  assign accept = txi_valid && txi_ready;
+  assign candidate = accept || input_valid;
+  assign new_port = accept ? txi_port : input_port;
+  assign new_data = accept ? txi_data : input_data;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      port_ok[p] = data_ok[p] && !full[p] && !group_close_event[p] && !retry_event[p] && !port_event[p];
+    end
+  end
+
+  assign drop = candidate && !enabled[new_port];
+  // Leave the replay load out of this term, because an active replay already
+  // holds new flits back and the load is on the longest path.
+  assign new_fire = candidate && port_ok[new_port] && slot_free && !background_want && !replay_active;
+  assign input_valid_next = candidate && !new_fire && !drop;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      txi_ready <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+      txi_ready <= !input_valid_next && !replay_active && !replay_start;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accept) begin
+      input_data <= txi_data;
+      input_port <= txi_port;
+    end
+  end
+
+  // decode the flits that take the slot
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      fire_other[p] = (replay_load && replay_port == 4'(p)) || (background_slot && select_port == 4'(p));
+      fire_new[p] = new_fire && new_port == 4'(p);
+      fire[p] = fire_other[p] || fire_new[p];
+      group_start[p] = fire[p] && group_count[p] == 4'd0;
+      codeword_start[p] = background_slot && background_codeword && select_port == 4'(p);
+      verdict_used[p] = group_start[p] && !(codeword_start[p] && (reply_owed[p] || restarting[p]));
+    end
+  end
+
+  // build the link words of the three sources
+  assign replay_link = {2'b00, owed_seq[replay_port], owed_kind[replay_port], replay_seq};
+  assign new_link = {2'b00, owed_seq[new_port], owed_kind[new_port], seq_next[new_port]};
+
+  always_comb begin
+    if (reply_owed[select_port]) begin
+      codeword_kind = 2'd3;
+      codeword_seq = 8'd0;
+    end else if (restarting[select_port]) begin
+      codeword_kind = 2'd3;
+      codeword_seq = 8'd0;
+    end else begin
+      codeword_kind = owed_kind[select_port];
+      codeword_seq = owed_seq[select_port];
+    end
+  end
+
+  assign codeword_link = {reply_owed[select_port], 1'b1, codeword_seq, codeword_kind, seq_next[select_port]};
+
+  // load the output register
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      txo_valid <= 1'b0;
+    else if (slot_free)
+      txo_valid <= replay_load || background_slot || new_fire;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (slot_free) begin
+      if (replay_load) begin
+        txo_data <= {ram_rdata[511:504], ram_rdata[503:496] ^ replay_seq, ram_rdata[495:0]};
+        txo_port <= replay_port;
+        txo_first <= group_count[replay_port] == 4'd0;
+        txo_link <= group_count[replay_port] == 4'd0 ? replay_link : 20'd0;
+      end else if (background_slot) begin
+        txo_data <= NULL_FLIT;
+        txo_port <= select_port;
+        txo_first <= background_codeword;
+        txo_link <= background_codeword ? codeword_link : 20'd0;
+      end else begin
+        txo_data <= {new_data[511:504], new_data[503:496] ^ seq_next[new_port], new_data[495:0]};
+        txo_port <= new_port;
+        txo_first <= group_count[new_port] == 4'd0;
+        txo_link <= group_count[new_port] == 4'd0 ? new_link : 20'd0;
+      end
+    end
+  end
+
+  // write a new flit from the output register a cycle later
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+    end else begin
+      ram_ce <= new_fire || replay_issue;
+      ram_we <= new_fire;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (replay_active)
+      ram_addr <= replay_addr;
+    else
+      ram_addr <= base[new_port] | (seq_next[new_port] & mask);
+    if (new_fire)
+      write_seq <= seq_next[new_port];
+  end
+
+  assign ram_wdata = {txo_data[511:504], txo_data[503:496] ^ write_seq, txo_data[495:0]};
+
+  // compute the next port flags
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      set_close[p] = group_count[p] != 4'd0
+                     && (group_close_event[p] || retry_event[p] || (port_event[p] && (replay_request || restart))
+                         || (reposition && replay_port == 4'(p)));
+      closing_next[p] = ((closing[p] || set_close[p]) && !(fire_other[p] && group_count[p] == 4'd9)) || codeword_start[p];
+      restarting_next[p] = restarting[p] && !(port_event[p] && restart);
+      reply_owed_next[p] = (port_event[p] && restart_request) || (reply_owed[p] && !codeword_start[p]);
+      replay_pending_next[p] = !(port_event[p] && restart)
+                               && ((port_event[p] && replay_request) || retry_event[p]
+                                   || (replay_pending[p] && !(replay_start && select_port == 4'(p))));
+    end
+  end
+
+  // update the port state
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      group_count <= '0;
+      closing <= '0;
+      owed_kind <= '0;
+      owed_seq <= '0;
+      reply_owed <= '0;
+      restarting <= port_enable;
+      request_due <= port_enable;
+      replay_pending <= '0;
+      data_ok <= '0;
+    end else begin
+      closing <= closing_next;
+      restarting <= restarting_next;
+      reply_owed <= reply_owed_next;
+      replay_pending <= replay_pending_next;
+      for (int p = 0; p < 16; p++) begin
+        // count the group position
+        if (fire[p]) begin
+          if (group_count[p] == 4'd9)
+            group_count[p] <= '0;
+          else
+            group_count[p] <= group_count[p] + 4'd1;
+        end
+
+        // keep the verdict owed to the peer
+        if (verdict_valid && verdict_port == 4'(p)) begin
+          owed_kind[p] <= verdict_kind;
+          owed_seq[p] <= verdict_seq;
+        end else if (verdict_used[p] || (port_event[p] && restart)) begin
+          owed_kind[p] <= 2'd0;
+        end
+
+        // ask for a restart every group wait
+        if ((port_event[p] && restart) || (codeword_start[p] && restarting[p]))
+          request_due[p] <= 1'b0;
+        else if (restarting[p] && group_expired[p] && group_count[p] == 4'd0)
+          request_due[p] <= 1'b1;
+
+        data_ok[p] <= enabled[p] && !restarting_next[p] && !reply_owed_next[p] && !replay_pending_next[p] && !closing_next[p];
+      end
+    end
+  end
+
+  // run the retry timer only while the port waits on its oldest entry
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      retry_clear[p] = !enabled[p] || !outstanding[p] || restarting[p] || replay_pending[p] || replaying[p]
+                       || retry_event[p] || (port_event[p] && (freed || restart));
+    end
+  end
+
+endmodule

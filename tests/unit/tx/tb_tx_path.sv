@@ -1,0 +1,855 @@
+// Transmit path unit testbench
+`timescale 1ns / 1ps
+
+module tb_tx_path;
+
+  localparam logic [511:0] NULL_FLIT = {16'h3624, 496'd0};
+
+  typedef struct {
+    longint      cycle;
+    bit          first;
+    bit          is_null;
+    int          seq;
+    logic [19:0] link;
+  } flit_event_t;
+
+  typedef struct {
+    longint due;
+    int     port;
+    int     kind;
+    int     seq;
+    bit     reply;
+  } peer_event_t;
+
+  typedef struct {
+    int           port;
+    logic [511:0] data;
+  } offer_t;
+
+  // clock, reset and settings
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [15:0]  port_enable = 16'hFFFF;
+  logic [15:0]  retry_timeout = 16'd4096;
+  logic [15:0]  group_wait = 16'd512;
+
+  // transmit flits
+  logic         txi_valid = 1'b0;
+  logic         txi_ready;
+  logic [511:0] txi_data = '0;
+  logic [3:0]   txi_port = '0;
+  logic         txo_valid;
+  logic         txo_ready = 1'b1;
+  logic [511:0] txo_data;
+  logic [3:0]   txo_port;
+  logic         txo_first;
+  logic [19:0]  txo_link;
+
+  // verdicts and peer link words
+  logic         verdict_valid = 1'b0;
+  logic [3:0]   verdict_port = '0;
+  logic [1:0]   verdict_kind = '0;
+  logic [7:0]   verdict_seq = '0;
+  logic         peer_valid = 1'b0;
+  logic [3:0]   peer_port = '0;
+  logic [1:0]   peer_kind = '0;
+  logic [7:0]   peer_seq = '0;
+  logic         peer_reply = 1'b0;
+  logic [15:0]  port_restarting;
+  logic         replay_event;
+
+  // replay buffer
+  logic         ram_ce;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [511:0] ram_wdata;
+  logic [511:0] ram_rdata;
+
+  always #0.4705 clk = ~clk;
+
+  tx_path dut (
+    .clk_core        (clk),
+    .rst_n           (rst_n),
+    .port_enable     (port_enable),
+    .retry_timeout   (retry_timeout),
+    .group_wait      (group_wait),
+    .txi_valid       (txi_valid),
+    .txi_ready       (txi_ready),
+    .txi_data        (txi_data),
+    .txi_port        (txi_port),
+    .txo_valid       (txo_valid),
+    .txo_ready       (txo_ready),
+    .txo_data        (txo_data),
+    .txo_port        (txo_port),
+    .txo_first       (txo_first),
+    .txo_link        (txo_link),
+    .verdict_valid   (verdict_valid),
+    .verdict_port    (verdict_port),
+    .verdict_kind    (verdict_kind),
+    .verdict_seq     (verdict_seq),
+    .peer_valid      (peer_valid),
+    .peer_port       (peer_port),
+    .peer_kind       (peer_kind),
+    .peer_seq        (peer_seq),
+    .peer_reply      (peer_reply),
+    .port_restarting (port_restarting),
+    .replay_event    (replay_event),
+    .ram_ce          (ram_ce),
+    .ram_we          (ram_we),
+    .ram_addr        (ram_addr),
+    .ram_wdata       (ram_wdata),
+    .ram_rdata       (ram_rdata)
+  );
+
+  tb_replay_ram u_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // testbench state
+  string        test_name;
+  bit           fault;
+  bit           stall;
+  int           errors = 0;
+  longint       cycle = 0;
+  logic [15:0]  enabled = '0;
+  logic [511:0] sent [16][256];
+  longint       accept_cycle [16][256];
+  int           core_seq [16];
+  offer_t       offers [$];
+  flit_event_t  log_q [16][$];
+  int           group_pos [16];
+  bit           group_null [16];
+  bit           group_filled [16];
+  int           group_first [16];
+  int           group_data [16];
+  bit           group_gap [16];
+  int           data_seen [16];
+  int           highest [16];
+  longint       new_count [16];
+  int           replays = 0;
+  int           repositions = 0;
+  int           flushes = 0;
+  int           corrupt_flit = -1;
+
+  // peer model
+  bit           auto_ack = 1'b1;
+  bit           auto_restart = 1'b1;
+  int           round_trip = 50;
+  int           expected [16];
+  int           drop_ack_seq = -1;
+  int           mute_port = -1;
+  peer_event_t  peer_q [$];
+  int           drop_percent = 0;
+  int           lose_percent = 0;
+  bit           group_drop [16];
+  longint       accepted [16];
+  longint       delivered [16];
+  longint       last_ack_cycle [16];
+
+  // replay buffer writes
+  int           write_count = 0;
+  bit           written [256];
+  int           write_low = 256;
+  int           write_high = -1;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // record a failed check
+  task automatic check(bit ok, string what);
+    if (!ok) begin
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  function automatic logic [511:0] random_flit(int port);
+    logic [511:0] value;
+    for (int w = 0; w < 16; w++) begin
+      value[32 * w +: 32] = $urandom;
+    end
+    value[3:0] = 4'(port);
+    return value;
+  endfunction
+
+  // queue flits for the core driver
+  task automatic send(int port, int count);
+    offer_t offer;
+    for (int i = 0; i < count; i++) begin
+      offer.port = port;
+      offer.data = random_flit(port);
+      offers.push_back(offer);
+    end
+  endtask
+
+  // schedule a peer link word, in due order
+  task automatic peer_push(int port, int kind, int seq, bit reply, int delay);
+    peer_event_t event_item;
+    int at;
+    event_item.due = cycle + longint'(delay);
+    event_item.port = port;
+    event_item.kind = kind;
+    event_item.seq = seq & 255;
+    event_item.reply = reply;
+    at = peer_q.size();
+    while (at > 0 && peer_q[at - 1].due > event_item.due) begin
+      at--;
+    end
+    peer_q.insert(at, event_item);
+  endtask
+
+  // core driver
+  always @(posedge clk) begin
+    int port;
+    if (txi_valid && txi_ready) begin
+      port = int'(txi_port);
+      sent[port][core_seq[port]] = txi_data;
+      accept_cycle[port][core_seq[port]] = cycle;
+      core_seq[port] = (core_seq[port] + 1) & 255;
+      accepted[port]++;
+      void'(offers.pop_front());
+    end
+    if (offers.size() > 0) begin
+      txi_valid <= 1'b1;
+      txi_port <= 4'(offers[0].port);
+      txi_data <= offers[0].data;
+    end else begin
+      txi_valid <= 1'b0;
+    end
+  end
+
+  // output backpressure
+  always @(posedge clk) begin
+    if (stall)
+      txo_ready <= ($urandom % 4) != 0;
+    else
+      txo_ready <= 1'b1;
+  end
+
+  // peer link words to the path, one a cycle
+  always @(posedge clk) begin
+    if (peer_q.size() > 0 && peer_q[0].due <= cycle) begin
+      peer_valid <= 1'b1;
+      peer_port <= 4'(peer_q[0].port);
+      peer_kind <= 2'(peer_q[0].kind);
+      peer_seq <= 8'(peer_q[0].seq);
+      peer_reply <= peer_q[0].reply;
+      if (peer_q[0].kind == 1)
+        last_ack_cycle[peer_q[0].port] = cycle;
+      void'(peer_q.pop_front());
+    end else begin
+      peer_valid <= 1'b0;
+    end
+  end
+
+  // replay buffer writes and replays
+  always @(posedge clk) begin
+    if (ram_ce && ram_we) begin
+      write_count++;
+      written[ram_addr] = 1'b1;
+      if (int'(ram_addr) < write_low)
+        write_low = int'(ram_addr);
+      if (int'(ram_addr) > write_high)
+        write_high = int'(ram_addr);
+    end
+    if (replay_event)
+      replays++;
+    if (dut.reposition)
+      repositions++;
+    if (dut.u_replay.flush)
+      flushes++;
+  end
+
+  // the peer closes a group: verdicts and restart answers
+  task automatic group_end(int port);
+    logic [19:0] link;
+    link = log_q[port][log_q[port].size() - 10].link;
+    if (group_null[port]) begin
+      if (link[9:8] == 2'd3) begin
+        expected[port] = 0;
+        if (!link[19] && auto_restart)
+          peer_push(port, 3, 0, 1'b1, round_trip);
+      end
+    end else if (auto_ack && port != mute_port && ($urandom % 100) >= lose_percent) begin
+      if (group_gap[port] || group_drop[port])
+        peer_push(port, 2, expected[port], 1'b0, round_trip);
+      else if (drop_ack_seq == ((expected[port] - 1) & 255))
+        drop_ack_seq = -1;
+      else
+        peer_push(port, 1, expected[port] - 1, 1'b0, round_trip);
+    end
+  endtask
+
+  // transmit monitor
+  always @(posedge clk) begin
+    int          port;
+    int          seq;
+    int          distance;
+    bit          is_null;
+    logic [511:0] data;
+    flit_event_t item;
+    if (rst_n && txo_valid && txo_ready) begin
+      port = int'(txo_port);
+      data = txo_data;
+      if (corrupt_flit == 0)
+        data[496] = !data[496];
+      if (corrupt_flit >= 0)
+        corrupt_flit--;
+      is_null = data == NULL_FLIT;
+      seq = -1;
+      check(enabled[port], $sformatf("flit for disabled port %0d", port));
+      check(txo_first == (group_pos[port] == 0), $sformatf("port %0d first flag at group position %0d", port, group_pos[port]));
+
+      // a group opens with its link word
+      if (group_pos[port] == 0) begin
+        group_null[port] = txo_link[18];
+        group_first[port] = int'(txo_link[7:0]);
+        group_data[port] = 0;
+        group_filled[port] = 1'b0;
+        group_gap[port] = 1'b0;
+        group_drop[port] = !txo_link[18] && ($urandom % 100) < drop_percent;
+        check(txo_link[19] == 1'b0 || txo_link[9:8] == 2'd3, "reply bit without restart kind");
+        check(txo_link[18] || txo_link[9:8] != 2'd3, "restart kind on a data group");
+        check(txo_link[18] || !is_null, $sformatf("port %0d data group opens with a null flit", port));
+        distance = (group_first[port] - expected[port]) & 255;
+        if (!txo_link[18] && distance >= 1 && distance < 128)
+          group_gap[port] = 1'b1;
+      end
+
+      // data flits carry their number, null flits only close
+      if (group_null[port]) begin
+        check(is_null, $sformatf("port %0d data flit inside a null codeword", port));
+      end else if (is_null) begin
+        group_filled[port] = 1'b1;
+      end else begin
+        check(!group_filled[port], $sformatf("port %0d data flit after a null flit", port));
+        seq = (group_first[port] + group_pos[port]) & 255;
+        data[503:496] = data[503:496] ^ 8'(seq);
+        check(data == sent[port][seq], $sformatf("port %0d flit %0d does not match the flit sent under that number", port, seq));
+        group_data[port]++;
+        if (seq == expected[port] && !group_drop[port] && !group_gap[port]) begin
+          expected[port] = (expected[port] + 1) & 255;
+          delivered[port]++;
+        end
+        distance = (seq - highest[port]) & 255;
+        if (distance < 128) begin
+          highest[port] = (seq + 1) & 255;
+          new_count[port]++;
+        end
+      end
+
+      item.cycle = cycle;
+      item.first = txo_first;
+      item.is_null = is_null;
+      item.seq = seq;
+      item.link = txo_link;
+      log_q[port].push_back(item);
+
+      group_pos[port]++;
+      if (group_pos[port] == 10) begin
+        group_pos[port] = 0;
+        group_end(port);
+      end
+    end
+  end
+
+  // reset the path with new settings and wait for every port to restart
+  task automatic start(logic [15:0] enable, int wait_cycles, int timeout, int trip);
+    port_enable = enable;
+    group_wait = 16'(wait_cycles);
+    retry_timeout = 16'(timeout);
+    round_trip = trip;
+    enabled = enable;
+    @(negedge clk);
+    rst_n = 1'b0;
+    offers.delete();
+    peer_q.delete();
+    for (int p = 0; p < 16; p++) begin
+      core_seq[p] = 0;
+      group_pos[p] = 0;
+      expected[p] = 0;
+      highest[p] = 0;
+      new_count[p] = 0;
+      accepted[p] = 0;
+      delivered[p] = 0;
+      log_q[p].delete();
+    end
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (auto_restart)
+      wait_resumed(enable);
+    $display("[%0d] reset with ports %04h, group wait %0d, retry %0d, round trip %0d", cycle, enable, wait_cycles, timeout, trip);
+  endtask
+
+  task automatic wait_resumed(logic [15:0] ports);
+    int guard;
+    guard = 0;
+    @(posedge clk);
+    while ((port_restarting & ports) != 0 && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    check((port_restarting & ports) == 0, "ports did not leave restart");
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // wait until the core queue is empty and the output has been quiet
+  task automatic wait_quiet(int quiet);
+    int idle;
+    int guard;
+    idle = 0;
+    guard = 0;
+    while (idle < quiet && guard < 100000) begin
+      @(posedge clk);
+      guard++;
+      if (offers.size() == 0 && !txo_valid && !dut.input_valid)
+        idle++;
+      else
+        idle = 0;
+    end
+    check(idle >= quiet, "output never went quiet");
+  endtask
+
+  task automatic pulse_verdict(int port, int kind, int seq);
+    @(negedge clk);
+    verdict_valid = 1'b1;
+    verdict_port = 4'(port);
+    verdict_kind = 2'(kind);
+    verdict_seq = 8'(seq);
+    @(negedge clk);
+    verdict_valid = 1'b0;
+  endtask
+
+  // data group first numbers of a port from log entry `from` on
+  function automatic string group_list(int port, int from);
+    string text;
+    text = "";
+    for (int i = from; i < log_q[port].size(); i++) begin
+      if (log_q[port][i].first)
+        text = {text, $sformatf("%s%0d ", log_q[port][i].link[18] ? "N" : "D", log_q[port][i].link[7:0])};
+    end
+    return text;
+  endfunction
+
+  // the flits of a port from log entry `from` on: numbers, or '-' for null
+  function automatic string flit_list(int port, int from);
+    string text;
+    text = "";
+    for (int i = from; i < log_q[port].size(); i++) begin
+      if (log_q[port][i].first)
+        text = {text, "| "};
+      if (log_q[port][i].is_null)
+        text = {text, "- "};
+      else
+        text = {text, $sformatf("%0d ", log_q[port][i].seq)};
+    end
+    return text;
+  endfunction
+
+  // numbering, groups and the direct path
+  task automatic test_numbering();
+    longint latency;
+    int mark3;
+    int mark7;
+    start(16'h1089, 400, 4000, 50);
+    wait_cycles(20);
+    mark3 = log_q[3].size();
+    mark7 = log_q[7].size();
+    send(3, 1);
+    wait_cycles(10);
+    latency = log_q[3][mark3].cycle - accept_cycle[3][0];
+    $display("[%0d] first flit left %0d cycle after it was accepted", cycle, latency);
+    check(latency == 1, "an idle path must send a new flit in the next cycle");
+    if (fault)
+      corrupt_flit = 4;
+    send(1, 1);
+    for (int i = 0; i < 25; i++) begin
+      send(3, 1);
+      if (i < 7)
+        send(7, 1);
+    end
+    wait_quiet(600);
+    $display("[%0d] port 3 groups: %s", cycle, group_list(3, mark3));
+    $display("[%0d] port 7 groups: %s", cycle, group_list(7, mark7));
+    check(group_list(3, mark3) == "D0 D10 D20 ", "port 3 groups");
+    check(group_list(7, mark7) == "D0 ", "port 7 groups");
+    check(new_count[3] == 26 && new_count[7] == 7, "every flit numbered once");
+    check(replays == 0, "no replay expected");
+    check(log_q[1].size() == 0, "a flit for a disabled port is dropped");
+  endtask
+
+  // a full window holds the flit in the input register
+  task automatic test_window();
+    int seen;
+    bit ready_low;
+    auto_ack = 1'b0;
+    start(16'hFFFF, 3000, 60000, 50);
+    send(2, 17);
+    wait_cycles(40);
+    ready_low = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      @(posedge clk);
+      ready_low = ready_low && !txi_ready;
+    end
+    seen = int'(new_count[2]);
+    $display("[%0d] port 2 sent %0d flits with a 16-entry window, txi_ready low while waiting: %0d", cycle, seen, ready_low);
+    check(seen == (fault ? 15 : 16), "window of 16 flits");
+    check(ready_low, "txi_ready must stay low while the flit waits");
+    check(dut.input_valid && offers.size() == 0, "17th flit must wait in the input register");
+    peer_push(2, 1, 0, 1'b0, 0);
+    wait_cycles(20);
+    $display("[%0d] after ack 0: port 2 sent %0d flits", cycle, new_count[2]);
+    check(new_count[2] == 17, "ack must release the waiting flit");
+    check(txi_ready, "txi_ready must return");
+  endtask
+
+  // ack and nak free entries, nak replays
+  task automatic test_ack_nak();
+    int mark;
+    string flits;
+    auto_ack = 1'b0;
+    start(16'hFFFF, 3000, 60000, 50);
+    send(0, 23);
+    wait_cycles(60);
+    check(new_count[0] == 16, "window full at 16");
+    peer_push(0, 1, 4, 1'b0, 0);
+    wait_cycles(40);
+    $display("[%0d] after ack 4: %0d flits sent", cycle, new_count[0]);
+    check(new_count[0] == 21, "ack 4 frees five entries");
+    mark = log_q[0].size();
+    peer_push(0, 2, 10, 1'b0, 0);
+    wait_cycles(60);
+    peer_push(0, 1, 22, 1'b0, 0);
+    wait_cycles(60);
+    flits = flit_list(0, mark);
+    $display("[%0d] port 0 after nak 10: %s", cycle, flits);
+    if (fault)
+      check(flits == "- - - - - - - - - | 11 12 13 14 15 16 17 18 19 20 | 20 21 22 ", "replay after nak 10");
+    else
+      check(flits == "- - - - - - - - - | 10 11 12 13 14 15 16 17 18 19 | 20 21 22 ", "replay after nak 10");
+    check(replays == 1, "one replay");
+    check(new_count[0] == 23, "every flit sent");
+  endtask
+
+  // retry time-out with an open group: the lost acks of 40 to 49
+  task automatic test_timeout();
+    int mark;
+    string flits;
+    drop_ack_seq = 49;
+    start(16'h0001, 1000, 2000, 100);
+    send(0, 50);
+    wait_cycles(300);
+    check(expected[0] == 50, "peer has 0 to 49");
+    $display("[%0d] last ack at %0d, ack 49 lost", cycle, last_ack_cycle[0]);
+    wait_cycles(int'(last_ack_cycle[0] + 1700 - cycle));
+    mark = log_q[0].size();
+    send(0, 4);
+    wait_cycles(1600);
+    flits = flit_list(0, mark);
+    $display("[%0d] port 0 from flit 50: %s", cycle, flits);
+    if (fault)
+      check(flits == "| 50 51 52 53 - - - - - | 40 41 42 43 44 45 46 47 48 49 | 50 51 52 53 - - - - - - ", "null fill before the replay");
+    else
+      check(flits == "| 50 51 52 53 - - - - - - | 40 41 42 43 44 45 46 47 48 49 | 50 51 52 53 - - - - - - ", "null fill before the replay");
+    check(replays == 1, "one replay");
+  endtask
+
+  // a started group closes with nulls after the group wait
+  task automatic test_group_wait();
+    longint opened;
+    longint closed;
+    int mark;
+    start(16'h8421, 200, 4000, 50);
+    wait_cycles(10);
+    mark = log_q[10].size();
+    send(10, 3);
+    wait_cycles(400);
+    check(flit_list(10, mark) == "| 0 1 2 - - - - - - - ", "three flits and seven nulls");
+    opened = log_q[10][mark].cycle;
+    closed = log_q[10][mark + 3].cycle;
+    $display("[%0d] port 10: %s, first null %0d cycles after the first flit", cycle, flit_list(10, mark), closed - opened);
+    if (fault)
+      check(closed - opened >= 100 && closed - opened <= 110, "group wait of 200 cycles");
+    else
+      check(closed - opened >= 200 && closed - opened <= 210, "group wait of 200 cycles");
+  endtask
+
+  // an owed verdict goes in a null codeword, or with the next data group
+  task automatic test_verdict();
+    int mark3;
+    int mark0;
+    logic [19:0] link;
+    start(16'h000F, 300, 4000, 50);
+    wait_cycles(10);
+    mark3 = log_q[3].size();
+    pulse_verdict(3, 1, 77);
+    wait_cycles(30);
+    check(log_q[3].size() == mark3 + 10, "one null codeword for port 3");
+    if (log_q[3].size() > mark3) begin
+      link = log_q[3][mark3].link;
+      $display("[%0d] port 3 link word %05h: null %0d kind %0d seq %0d", cycle, link, link[18], link[9:8], link[17:10]);
+      check(link[18] && link[9:8] == 2'd1 && int'(link[17:10]) == (fault ? 78 : 77), "null codeword carries ack 77");
+    end
+    mark0 = log_q[0].size();
+    send(0, 5);
+    wait_cycles(20);
+    pulse_verdict(0, 2, 5);
+    wait_cycles(20);
+    send(0, 6);
+    wait_cycles(30);
+    $display("[%0d] port 0 groups: %s", cycle, group_list(0, mark0));
+    check(group_list(0, mark0) == "D0 D10 ", "verdict waits for the next data group");
+    for (int i = mark0; i < log_q[0].size(); i++) begin
+      if (log_q[0][i].first && log_q[0][i].link[7:0] == 8'd10) begin
+        link = log_q[0][i].link;
+        check(link[9:8] == 2'd2 && link[17:10] == 8'd5, "data group 10 carries nak 5");
+      end
+    end
+  endtask
+
+  // restart requests, the answer and a request while running
+  task automatic test_restart();
+    int requests;
+    int replies;
+    int mark;
+    int first;
+    longint previous;
+    longint gap;
+    bit spacing_ok;
+    auto_restart = 1'b0;
+    start(16'h0202, 300, 4000, 50);
+    send(1, 1);
+    wait_cycles(1400);
+    requests = 0;
+    spacing_ok = 1'b1;
+    previous = -1;
+    foreach (log_q[1][i]) begin
+      if (log_q[1][i].first) begin
+        check(log_q[1][i].link[18] && log_q[1][i].link[9:8] == 2'd3 && !log_q[1][i].link[19], "restart request codeword");
+        if (previous >= 0) begin
+          gap = log_q[1][i].cycle - previous;
+          spacing_ok = spacing_ok && gap >= 300 && gap <= (fault ? 305 : 320);
+          if (requests == 1)
+            $display("[%0d] request spacing %0d cycles", cycle, gap);
+        end
+        previous = log_q[1][i].cycle;
+        requests++;
+      end else begin
+        check(log_q[1][i].is_null, "only nulls while restarting");
+      end
+    end
+    $display("[%0d] port 1 sent %0d restart requests, restarting %04h", cycle, requests, port_restarting);
+    check(requests >= 4 && spacing_ok, "a request every group wait");
+    check(port_restarting == 16'h0202, "both ports restarting");
+    check(new_count[1] == 0 && !txi_ready, "no data while restarting");
+
+    // the peer answers port 1
+    peer_push(1, 3, 0, 1'b1, 0);
+    wait_cycles(40);
+    check(port_restarting == 16'h0200, "port 1 resumed on the answer");
+    $display("[%0d] port 1 groups: %s", cycle, group_list(1, 0));
+    check(new_count[1] == 1 && log_q[1][log_q[1].size() - 1].seq == 0, "waiting flit leaves as number 0");
+
+    // the peer asks port 9, which answers once
+    mark = log_q[9].size();
+    peer_push(9, 3, 0, 1'b0, 0);
+    wait_cycles(400);
+    replies = 0;
+    for (int i = mark; i < log_q[9].size(); i++) begin
+      if (log_q[9][i].first && log_q[9][i].link[19])
+        replies++;
+    end
+    $display("[%0d] port 9 groups after the request: %s, %0d answer", cycle, group_list(9, mark), replies);
+    check(replies == 1 && port_restarting == 16'h0000, "one answer and resume");
+
+    // a request to running port 1 with an open group
+    first = log_q[1].size();
+    send(1, 4);
+    wait_cycles(20);
+    mark = log_q[1].size();
+    peer_push(1, 3, 0, 1'b0, 0);
+    core_seq[1] = 0;
+    highest[1] = 0;
+    wait_cycles(30);
+    send(1, 2);
+    wait_cycles(40);
+    $display("[%0d] port 1 after a request: %s", cycle, flit_list(1, first));
+    replies = 0;
+    for (int i = mark; i < log_q[1].size(); i++) begin
+      if (log_q[1][i].first && log_q[1][i].link[19] && log_q[1][i].link[9:8] == 2'd3)
+        replies++;
+    end
+    check(replies == (fault ? 2 : 1), "one answer from the running port");
+    check(flit_list(1, first) == "| 1 2 3 4 - - - - - - | - - - - - - - - - - | 0 1 ", "group closed, answer sent, numbers from 0");
+  endtask
+
+  // replay buffer shares for 1, 4 and 16 enabled ports
+  task automatic share_case(logic [15:0] enable, int port, int base, int share, int limit);
+    auto_ack = 1'b0;
+    start(enable, 10000, 60000, 50);
+    write_count = 0;
+    write_low = 256;
+    write_high = -1;
+    for (int a = 0; a < 256; a++) begin
+      written[a] = 1'b0;
+    end
+    send(port, limit + 1);
+    wait_cycles(limit + 100);
+    $display("[%0d] ports %04h: port %0d sent %0d, writes %0d in %0d..%0d", cycle, enable, port, new_count[port], write_count, write_low, write_high);
+    check(int'(new_count[port]) == (fault ? limit + 1 : limit), $sformatf("window of %0d", limit));
+    check(write_count == limit && write_low == base && write_high == base + limit - 1, "writes fill the port's share");
+    check(share >= limit, "share holds the window");
+    check(dut.input_valid, "next flit waits");
+  endtask
+
+  task automatic test_shares();
+    share_case(16'h0040, 6, 0, 256, 255);
+    share_case(16'h8124, 8, 128, 64, 64);
+    share_case(16'hFFFF, 13, 208, 16, 16);
+  endtask
+
+  // sustained rate with an ideal peer
+  task automatic test_rate();
+    int ports;
+    int measure;
+    longint baseline [16];
+    real rate;
+    real low;
+    real high;
+    real sum;
+    logic [15:0] enable;
+    int group_wait_cycles;
+    if (!$value$plusargs("ports=%d", ports))
+      ports = 16;
+    if (!$value$plusargs("group_wait=%d", group_wait_cycles))
+      group_wait_cycles = 512;
+    measure = 60000;
+    enable = 16'((32'd1 << ports) - 1);
+    if (ports == 4)
+      enable = 16'h1111;
+    if (fault)
+      mute_port = 0;
+    start(enable, group_wait_cycles, 4096, 1000);
+    fork
+      begin
+        int next_port;
+        next_port = 0;
+        while (1) begin
+          @(posedge clk);
+          if (offers.size() < 4) begin
+            while (!enable[next_port])
+              next_port = (next_port + 1) % 16;
+            send(next_port, 1);
+            next_port = (next_port + 1) % 16;
+          end
+        end
+      end
+    join_none
+    wait_cycles(10000);
+    for (int p = 0; p < 16; p++) begin
+      baseline[p] = new_count[p];
+    end
+    wait_cycles(measure);
+    low = 1.0;
+    high = 0.0;
+    sum = 0.0;
+    for (int p = 0; p < 16; p++) begin
+      if (enable[p]) begin
+        rate = real'(new_count[p] - baseline[p]) / real'(measure);
+        low = rate < low ? rate : low;
+        high = rate > high ? rate : high;
+        sum += rate;
+      end
+    end
+    $display("[%0d] rate, %0d ports, round trip 1000, group wait %0d: per port %.4f to %.4f flits/cycle (%.1f to %.1f Gb/s), all ports %.3f flits/cycle, %0d replays",
+             cycle, ports, group_wait_cycles, low, high, low * 512.0 * 1.0625, high * 512.0 * 1.0625, sum, replays);
+    check(low > 0.0, "every port makes progress");
+    disable fork;
+  endtask
+
+  // random traffic, lost codewords and verdicts, backpressure
+  task automatic test_random();
+    int ports;
+    int guard;
+    bit done;
+    logic [15:0] enable;
+    if (!$value$plusargs("ports=%d", ports))
+      ports = 16;
+    enable = ports == 4 ? 16'h4321 : 16'hFFFF;
+    if (!$value$plusargs("drop=%d", drop_percent))
+      drop_percent = 5;
+    if (!$value$plusargs("lose=%d", lose_percent))
+      lose_percent = 5;
+    stall = 1'b1;
+    start(enable, 150, 1500, 200);
+    if (fault)
+      corrupt_flit = 3000;
+    for (int step = 0; step < 400; step++) begin
+      int port;
+      port = int'($urandom % 16);
+      if (enable[port])
+        send(port, 1 + int'($urandom % 12));
+      if (($urandom % 8) == 0)
+        pulse_verdict(int'($urandom % 16), 1 + int'($urandom % 2), int'($urandom % 256));
+      wait_cycles(int'($urandom % 40));
+      if (step % 100 == 99)
+        $display("[%0d] step %0d, %0d replays so far", cycle, step + 1, replays);
+    end
+    drop_percent = 0;
+    lose_percent = 0;
+    guard = 0;
+    done = 1'b0;
+    while (!done && guard < 100000) begin
+      wait_cycles(100);
+      guard += 100;
+      done = offers.size() == 0;
+      for (int p = 0; p < 16; p++) begin
+        done = done && delivered[p] == accepted[p];
+      end
+    end
+    for (int p = 0; p < 16; p++) begin
+      if (enable[p])
+        check(delivered[p] == accepted[p], $sformatf("port %0d delivered %0d of %0d", p, delivered[p], accepted[p]));
+    end
+    $display("[%0d] all flits delivered in order after %0d replays, %0d moved by a verdict, %0d replay reads repeated", cycle, replays, repositions, flushes);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "numbering";
+    fault = $test$plusargs("fault");
+    stall = $test$plusargs("stall");
+    $display("[0] test %s%s%s", test_name, fault ? " with a bad input" : "", stall ? " with output backpressure" : "");
+    case (test_name)
+      "numbering": test_numbering();
+      "window": test_window();
+      "ack_nak": test_ack_nak();
+      "timeout": test_timeout();
+      "group_wait": test_group_wait();
+      "verdict": test_verdict();
+      "restart": test_restart();
+      "shares": test_shares();
+      "rate": test_rate();
+      "random": test_random();
+      default: check(1'b0, {"unknown test ", test_name});
+    endcase
+    if (errors == 0) begin
+      $display("PASS %s", test_name);
+      $finish;
+    end else begin
+      $display("FAIL %s: %0d errors", test_name, errors);
+      $fatal(1, "test failed");
+    end
+  end
+
+endmodule
