@@ -1,0 +1,111 @@
+// Clock generation
+
+module clock_gen (
+  input  logic       clk_core,
+  input  logic       clk_pcs,
+  input  logic       clk_cfg,
+  input  logic       scan_clk,
+  input  logic       test_mode,
+  input  logic       rst_core_n,
+  input  logic       rate_b,
+  output logic       clk_core_root,
+  output logic       clk_half,
+  output logic       clk_pcs_root,
+  output logic       clk_cfg_root,
+  output logic [3:0] clk_fec,
+  output logic [3:0] fec_on_half,
+  output logic [3:0] fec_phase,
+  output logic       switching
+);
+
+  logic       gen_rst_n;
+  logic       rate_half;
+  logic       divider;
+  logic [3:0] clk_core_leg;
+  logic [3:0] clk_switched;
+  logic [3:0] moving;
+
+  // Take every root from scan_clk in test mode
+  clock_mux u_core_mux (
+    .clk_0   (clk_core),
+    .clk_1   (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_core_root)
+  );
+
+  clock_mux u_pcs_mux (
+    .clk_0   (clk_pcs),
+    .clk_1   (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_pcs_root)
+  );
+
+  clock_mux u_cfg_mux (
+    .clk_0   (clk_cfg),
+    .clk_1   (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_cfg_root)
+  );
+
+  // Synchronize reset and rate select into clk_core.
+  // Both edges of this reset are synchronous because clk_core always runs
+  // and the switches must see its assertion on a clock edge.
+  sync_cell u_reset_sync (
+    .clk (clk_core_root),
+    .d   (rst_core_n),
+    .q   (gen_rst_n)
+  );
+
+  sync_cell u_rate_sync (
+    .clk (clk_core_root),
+    .d   (rate_b),
+    .q   (rate_half)
+  );
+
+  // Divide by two
+  always_ff @(posedge clk_core_root) begin
+    if (!gen_rst_n) begin
+      divider <= 1'b0;
+    end else begin
+      divider <= !divider;
+    end
+  end
+
+  assign clk_half = divider;
+
+  // Switch and gate each channel clock
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+    delay_cell u_leg_delay (
+      .clk_in  (clk_core_root),
+      .clk_out (clk_core_leg[channel])
+    );
+
+    fec_clock_switch u_switch (
+      .clk_core       (clk_core_root),
+      .clk_core_leg   (clk_core_leg[channel]),
+      .clk_half       (clk_half),
+      .rst_n          (gen_rst_n),
+      .test_mode      (test_mode),
+      .rate_half      (rate_half),
+      .half_rise_next (divider),
+      .clk_out        (clk_switched[channel]),
+      .on_half        (fec_on_half[channel]),
+      .moving         (moving[channel]),
+      .phase          (fec_phase[channel])
+    );
+
+    // Keep the functional enable high; the root gate opens for scan
+    clock_gate u_root_gate (
+      .clk         (clk_switched[channel]),
+      .enable      (1'b1),
+      .test_enable (test_mode),
+      .gated_clk   (clk_fec[channel])
+    );
+  end
+
+  // Report a switch in progress, including one not yet started
+  always_ff @(posedge clk_core_root) begin
+    switching <= |(moving | (fec_on_half ^ {4{rate_half}}));
+  end
+
+endmodule
