@@ -127,7 +127,11 @@ module fec_clock_switch (
   );
 
   // Join the legs
-  assign clk_out = core_gated | half_gated;
+  clock_or u_join (
+    .clk_0   (core_gated),
+    .clk_1   (half_gated),
+    .clk_out (clk_out)
+  );
 
   // Predict whether the next clk_core edge is a rising edge of clk_out.
   // Both gates latch their enable while their clock is low, so the core leg
