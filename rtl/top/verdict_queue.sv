@@ -1,0 +1,127 @@
+// Verdict, peer and event merge
+module verdict_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  in_verdict_valid,
+  input  logic [15:0] in_verdict_port,
+  input  logic [7:0]  in_verdict_kind,
+  input  logic [31:0] in_verdict_seq,
+  input  logic [3:0]  in_peer_valid,
+  input  logic [15:0] in_peer_port,
+  input  logic [7:0]  in_peer_kind,
+  input  logic [31:0] in_peer_seq,
+  input  logic [3:0]  in_peer_reply,
+  input  logic [3:0]  in_crc_fail,
+  input  logic [3:0]  in_uncorrectable,
+  input  logic [3:0]  in_corrected_valid,
+  input  logic [19:0] in_corrected_count,
+  output logic        verdict_valid,
+  output logic [3:0]  verdict_port,
+  output logic [1:0]  verdict_kind,
+  output logic [7:0]  verdict_seq,
+  output logic        peer_valid,
+  output logic [3:0]  peer_port,
+  output logic [1:0]  peer_kind,
+  output logic [7:0]  peer_seq,
+  output logic        peer_reply,
+  output logic        nak_event,
+  output logic        crc_fail_event,
+  output logic        uncorrectable_event,
+  output logic [4:0]  corrected_count
+);
+
+  // One channel is served a cycle in turn. A channel raises each kind of
+  // item at most once in ten cycles, so an item waits three cycles at most.
+  logic [1:0] turn;
+  logic [3:0] serve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 2'd1;
+    end
+  end
+
+  assign serve = 4'b0001 << turn;
+
+  // Pending items
+  logic [3:0] verdict_pending;
+  logic [3:0] peer_pending;
+  logic [3:0] crc_pending;
+  logic [3:0] uncorrectable_pending;
+  logic [3:0] corrected_pending;
+  logic [3:0] verdict_port_held [4];
+  logic [1:0] verdict_kind_held [4];
+  logic [7:0] verdict_seq_held [4];
+  logic [3:0] peer_port_held [4];
+  logic [1:0] peer_kind_held [4];
+  logic [7:0] peer_seq_held [4];
+  logic       peer_reply_held [4];
+  logic [4:0] corrected_held [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_pending <= '0;
+      peer_pending <= '0;
+      crc_pending <= '0;
+      uncorrectable_pending <= '0;
+      corrected_pending <= '0;
+    end else begin
+      verdict_pending <= (verdict_pending & ~serve) | in_verdict_valid;
+      peer_pending <= (peer_pending & ~serve) | in_peer_valid;
+      crc_pending <= (crc_pending & ~serve) | in_crc_fail;
+      uncorrectable_pending <= (uncorrectable_pending & ~serve) | in_uncorrectable;
+      corrected_pending <= (corrected_pending & ~serve) | in_corrected_valid;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (in_verdict_valid[c]) begin
+        verdict_port_held[c] <= in_verdict_port[4*c +: 4];
+        verdict_kind_held[c] <= in_verdict_kind[2*c +: 2];
+        verdict_seq_held[c] <= in_verdict_seq[8*c +: 8];
+      end
+      if (in_peer_valid[c]) begin
+        peer_port_held[c] <= in_peer_port[4*c +: 4];
+        peer_kind_held[c] <= in_peer_kind[2*c +: 2];
+        peer_seq_held[c] <= in_peer_seq[8*c +: 8];
+        peer_reply_held[c] <= in_peer_reply[c];
+      end
+      if (in_corrected_valid[c]) begin
+        corrected_held[c] <= in_corrected_count[5*c +: 5];
+      end
+    end
+  end
+
+  // Output registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+      peer_valid <= 1'b0;
+      nak_event <= 1'b0;
+      crc_fail_event <= 1'b0;
+      uncorrectable_event <= 1'b0;
+      corrected_count <= '0;
+    end else begin
+      verdict_valid <= verdict_pending[turn];
+      peer_valid <= peer_pending[turn];
+      nak_event <= verdict_pending[turn] && verdict_kind_held[turn] == 2'd2;
+      crc_fail_event <= crc_pending[turn];
+      uncorrectable_event <= uncorrectable_pending[turn];
+      corrected_count <= corrected_pending[turn] ? corrected_held[turn] : 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_port <= verdict_port_held[turn];
+    verdict_kind <= verdict_kind_held[turn];
+    verdict_seq <= verdict_seq_held[turn];
+    peer_port <= peer_port_held[turn];
+    peer_kind <= peer_kind_held[turn];
+    peer_seq <= peer_seq_held[turn];
+    peer_reply <= peer_reply_held[turn];
+  end
+
+endmodule

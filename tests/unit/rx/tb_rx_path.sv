@@ -1,0 +1,542 @@
+// Receive path testbench
+`timescale 1ns / 1ps
+
+module tb_rx_path;
+
+  localparam logic [15:0] NULL_FIELD = 16'h3624;
+
+  // Clocks: channel 3 runs on the half-rate clock
+  logic clk_core = 1'b0;
+  logic clk_half = 1'b0;
+  logic half_phase = 1'b1;
+  logic [3:0] mode_b = 4'b1000;
+
+  always #5 clk_core = ~clk_core;
+
+  initial begin
+    #5;
+    forever begin
+      clk_half = ~clk_half;
+      #10;
+    end
+  end
+
+  // High in the core cycles that end on a rising edge of the half clock
+  always @(posedge clk_core) begin
+    half_phase <= !half_phase;
+  end
+
+  logic         rst_n = 1'b0;
+  logic [3:0]   clk_fec;
+  logic [3:0]   fec_rst_n;
+  logic [3:0]   fec_phase;
+  logic [3:0]   corr_valid = '0;
+  logic [199:0] corr_data = '0;
+  logic [7:0]   corr_port = '0;
+  logic [3:0]   corr_first = '0;
+  logic [3:0]   corr_last = '0;
+  logic [3:0]   corr_fail = '0;
+  logic [3:0]   corr_drop = '0;
+  logic [19:0]  corr_errors = '0;
+  logic [15:0]  port_restarting = '0;
+  logic         rxf_valid;
+  logic         rxf_ready = 1'b1;
+  logic [511:0] rxf_data;
+  logic [3:0]   rxf_port;
+  logic [7:0]   rxf_seq;
+  logic         rxa_valid;
+  logic [3:0]   rxa_port;
+  logic [1:0]   rxa_kind;
+  logic [7:0]   rxa_seq;
+  logic         verdict_valid;
+  logic [3:0]   verdict_port;
+  logic [1:0]   verdict_kind;
+  logic [7:0]   verdict_seq;
+  logic         peer_valid;
+  logic [3:0]   peer_port;
+  logic [1:0]   peer_kind;
+  logic [7:0]   peer_seq;
+  logic         peer_reply;
+  logic [4:0]   corrected_count;
+  logic         uncorrectable_event;
+  logic         crc_fail_event;
+  logic         nak_event;
+
+  for (genvar c = 0; c < 4; c++) begin : g_clock
+    assign clk_fec[c] = mode_b[c] ? clk_half : clk_core;
+    assign fec_phase[c] = mode_b[c] ? half_phase : 1'b1;
+  end
+
+  assign fec_rst_n = {4{rst_n}};
+
+  rx_path u_dut (
+    .clk_core            (clk_core),
+    .rst_n               (rst_n),
+    .clk_fec             (clk_fec),
+    .fec_rst_n           (fec_rst_n),
+    .fec_phase           (fec_phase),
+    .corr_valid          (corr_valid),
+    .corr_data           (corr_data),
+    .corr_port           (corr_port),
+    .corr_first          (corr_first),
+    .corr_last           (corr_last),
+    .corr_fail           (corr_fail),
+    .corr_drop           (corr_drop),
+    .corr_errors         (corr_errors),
+    .port_restarting     (port_restarting),
+    .rxf_valid           (rxf_valid),
+    .rxf_ready           (rxf_ready),
+    .rxf_data            (rxf_data),
+    .rxf_port            (rxf_port),
+    .rxf_seq             (rxf_seq),
+    .rxa_valid           (rxa_valid),
+    .rxa_port            (rxa_port),
+    .rxa_kind            (rxa_kind),
+    .rxa_seq             (rxa_seq),
+    .verdict_valid       (verdict_valid),
+    .verdict_port        (verdict_port),
+    .verdict_kind        (verdict_kind),
+    .verdict_seq         (verdict_seq),
+    .peer_valid          (peer_valid),
+    .peer_port           (peer_port),
+    .peer_kind           (peer_kind),
+    .peer_seq            (peer_seq),
+    .peer_reply          (peer_reply),
+    .corrected_count     (corrected_count),
+    .uncorrectable_event (uncorrectable_event),
+    .crc_fail_event      (crc_fail_event),
+    .nak_event           (nak_event)
+  );
+
+  string fault;
+  int    errors = 0;
+  int    checks = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR at %0t: %s", $time, what);
+  endtask
+
+  // Flit contents: the body is a function of port and number
+  function automatic logic [15:0] crc16(input logic [495:0] body);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = 16'hFFFF;
+    for (int i = 0; i < 496; i++) begin
+      feedback = crc[15] ^ body[i];
+      crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [511:0] core_flit(input int port, input int seq);
+    logic [495:0] body;
+    logic [31:0]  state;
+    state = 32'h9E37_79B9 ^ (32'(port) << 12) ^ 32'(seq);
+    for (int w = 0; w < 16; w++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      body[32*w +: 32] = (w == 15) ? {16'd0, state[15:0]} : state;
+    end
+    return {crc16(body), body};
+  endfunction
+
+  // Beat queues, one a channel
+  typedef struct packed {
+    logic        valid;
+    logic [49:0] data;
+    logic [1:0]  port;
+    logic        first;
+    logic        last;
+    logic        fail;
+    logic        drop;
+    logic [4:0]  errors;
+  } beat_t;
+
+  beat_t beats [4][$];
+  int    latency_start = 0;
+  int    core_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    for (int c = 0; c < 4; c++) begin
+      if (!mode_b[c] || half_phase) begin
+        beat_t b;
+        b = '0;
+        if (beats[c].size() != 0) begin
+          b = beats[c].pop_front();
+        end
+        corr_valid[c] <= b.valid;
+        corr_data[50*c +: 50] <= b.data;
+        corr_port[2*c +: 2] <= b.port;
+        corr_first[c] <= b.first;
+        corr_last[c] <= b.last;
+        corr_fail[c] <= b.fail;
+        corr_drop[c] <= b.drop;
+        corr_errors[5*c +: 5] <= b.errors;
+      end
+    end
+  end
+
+  // Codeword options
+  int  gap_percent = 0;
+  int  fail_from = 200;
+  int  errors_found = 0;
+  logic [15:0] null_field = NULL_FIELD;
+
+  task automatic send_codeword(input int gport, input int first_seq, input int data_flits,
+                               input logic [1:0] ack_kind, input int ack_seq, input bit reply,
+                               input int bad_flit);
+    logic [5149:0] payload;
+    logic [511:0]  flit;
+    int            c;
+    beat_t         b;
+    c = gport / 4;
+    payload = '0;
+    payload[7:0] = 8'(first_seq);
+    payload[9:8] = ack_kind;
+    payload[17:10] = 8'(ack_seq);
+    payload[18] = data_flits == 0;
+    payload[19] = reply;
+    for (int f = 0; f < 10; f++) begin
+      if (f < data_flits) begin
+        flit = core_flit(gport, (first_seq + f) % 256);
+        flit[503:496] ^= 8'(first_seq + f);
+        if (f == bad_flit) begin
+          flit[100] = !flit[100];
+        end
+      end else begin
+        flit = {null_field, 496'd0};
+      end
+      payload[20 + 512*f +: 512] = flit;
+    end
+    payload[5149:5140] = 10'($urandom);
+    for (int g = 0; g < 103; g++) begin
+      while ($urandom_range(99) < gap_percent) begin
+        beats[c].push_back('0);
+      end
+      b = '0;
+      b.valid = 1'b1;
+      b.data = payload[50*g +: 50];
+      b.port = 2'(gport);
+      b.first = g == 0;
+      b.last = g == 102;
+      b.fail = g >= fail_from;
+      b.errors = (g == 102) ? 5'(errors_found) : 5'd0;
+      beats[c].push_back(b);
+    end
+  endtask
+
+  task automatic send_drop(input int gport);
+    beat_t b;
+    b = '0;
+    b.valid = 1'b1;
+    b.port = 2'(gport);
+    b.first = 1'b1;
+    b.last = 1'b1;
+    b.drop = fault != "drop";
+    beats[gport / 4].push_back(b);
+  endtask
+
+  // Monitors
+  int flits_seen [16][$];
+  int verdicts_seen [16][$];
+  int peers_seen [16][$];
+  int crc_fails = 0;
+  int uncorrectables = 0;
+  int naks = 0;
+  int corrected = 0;
+  int last_seq [16];
+  int first_flit_cycle [16];
+
+  always @(posedge clk_core) begin
+    if (rxf_valid && rxf_ready) begin
+      if (rxf_data !== core_flit(int'(rxf_port), int'(rxf_seq))) begin
+        fail($sformatf("port %0d flit %0d: data differs", rxf_port, rxf_seq));
+      end
+      if (flits_seen[rxf_port].size() == 0) begin
+        first_flit_cycle[rxf_port] = core_cycle;
+      end
+      flits_seen[rxf_port].push_back(int'(rxf_seq));
+    end
+    if (rxa_valid !== verdict_valid || (rxa_valid && {rxa_port, rxa_kind, rxa_seq} !==
+        {verdict_port, verdict_kind, verdict_seq})) begin
+      fail("rxa and verdict outputs differ");
+    end
+    if (rxa_valid) begin
+      verdicts_seen[rxa_port].push_back(256 * int'(rxa_kind) + int'(rxa_seq));
+      if (nak_event !== (rxa_kind == 2'd2)) begin
+        fail("nak event does not follow the verdict");
+      end
+    end else if (nak_event) begin
+      fail("nak event without a verdict");
+    end
+    if (peer_valid) begin
+      peers_seen[peer_port].push_back(512 * int'(peer_reply) + 256 * int'(peer_kind) + int'(peer_seq));
+    end
+    crc_fails += int'(crc_fail_event);
+    uncorrectables += int'(uncorrectable_event);
+    naks += int'(nak_event);
+    corrected += int'(corrected_count);
+  end
+
+  // Random ready for the busy scenario
+  bit random_ready = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (random_ready) begin
+      rxf_ready <= $urandom_range(99) < 85;
+    end
+  end
+
+  // Flits stay unchanged while they wait
+  logic [527:0] held;
+  logic         holding = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (holding && {rxf_valid, rxf_port, rxf_seq, rxf_data} !== {1'b1, held[523:0]}) begin
+      fail("offered flit changed before it was taken");
+    end
+    holding <= rxf_valid && !rxf_ready;
+    held <= {4'd0, rxf_port, rxf_seq, rxf_data};
+  end
+
+  // Scenario checks
+  function automatic string show(input int list [$]);
+    string text;
+    text = "";
+    foreach (list[i]) begin
+      text = {text, $sformatf(" %0d", list[i])};
+    end
+    return (list.size() == 0) ? " none" : text;
+  endfunction
+
+  task automatic expect_flits(input string name, input int gport, input int first, input int count);
+    int want [$];
+    for (int i = 0; i < count; i++) begin
+      want.push_back((first + i) % 256);
+    end
+    checks++;
+    if (flits_seen[gport] != want) begin
+      fail($sformatf("%s: port %0d delivered%s, expected%s", name, gport,
+                     show(flits_seen[gport]), show(want)));
+    end
+    flits_seen[gport].delete();
+  endtask
+
+  task automatic expect_verdicts(input string name, input int gport, input int want [$]);
+    checks++;
+    if (verdicts_seen[gport] != want) begin
+      fail($sformatf("%s: port %0d verdicts%s, expected%s (kind*256+seq)", name, gport,
+                     show(verdicts_seen[gport]), show(want)));
+    end
+    verdicts_seen[gport].delete();
+  endtask
+
+  task automatic expect_peers(input string name, input int gport, input int want [$]);
+    checks++;
+    if (peers_seen[gport] != want) begin
+      fail($sformatf("%s: port %0d peer fields%s, expected%s (reply*512+kind*256+seq)", name,
+                     gport, show(peers_seen[gport]), show(want)));
+    end
+    peers_seen[gport].delete();
+  endtask
+
+  task automatic settle();
+    while (beats[0].size() + beats[1].size() + beats[2].size() + beats[3].size() != 0) begin
+      @(posedge clk_core);
+    end
+    repeat (60) @(posedge clk_core);
+  endtask
+
+  function automatic int ack(input int seq);
+    return 256 + (seq % 256);
+  endfunction
+
+  function automatic int nak(input int seq);
+    return 512 + (seq % 256);
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "none";
+    end
+    $display("[rx_path] fault injected: %s", fault);
+    repeat (10) @(posedge clk_core);
+    rst_n <= 1'b1;
+    repeat (10) @(posedge clk_core);
+
+    // Delivery in order
+    errors_found = 3;
+    send_codeword(0, 0, 10, 2'd0, 0, 1'b0, (fault == "crc") ? 2 : -1);
+    send_codeword(0, 10, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    errors_found = 0;
+    expect_flits("delivery", 0, 0, 20);
+    expect_verdicts("delivery", 0, '{ack(9), ack(19)});
+    checks++;
+    if (corrected != 6) begin
+      fail($sformatf("delivery: %0d corrected symbols counted, expected 6", corrected));
+    end
+    $display("[rx_path] delivery: done");
+
+    // Overlapping replay: flits below E are skipped
+    gap_percent = 30;
+    send_codeword(0, (fault == "skip") ? 16 : 15, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("skip", 0, 20, 5);
+    expect_verdicts("skip", 0, '{ack(24)});
+    $display("[rx_path] skip: done");
+
+    // A codeword above E is dropped with nak E
+    send_codeword(0, 30, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("drop above", 0, 0, 0);
+    expect_verdicts("drop above", 0, '{nak(25)});
+    $display("[rx_path] drop above: done");
+
+    // CRC failure in the middle of a codeword
+    crc_fails = 0;
+    send_codeword(0, 25, 10, 2'd0, 0, 1'b0, 4);
+    send_codeword(0, 29, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("crc fail", 0, 25, 14);
+    expect_verdicts("crc fail", 0, '{nak(29), ack(38)});
+    checks++;
+    if (crc_fails != 1) begin
+      fail($sformatf("crc fail: %0d failures counted, expected 1", crc_fails));
+    end
+    $display("[rx_path] crc fail mid-codeword: done");
+
+    // Null codewords carry peer fields only; null flits end a group
+    gap_percent = 0;
+    if (fault == "null") begin
+      null_field = NULL_FIELD ^ 16'h0001;
+    end
+    send_codeword(1, 0, 0, 2'd1, 77, 1'b0, -1);
+    send_codeword(1, 0, 6, 2'd2, 12, 1'b0, -1);
+    settle();
+    null_field = NULL_FIELD;
+    expect_flits("null", 1, 0, 6);
+    expect_verdicts("null", 1, '{ack(5)});
+    expect_peers("null", 1, '{256 + 77, 512 + 12});
+    $display("[rx_path] null codewords and null flits: done");
+
+    // Backpressure: flits find the channel's buffer full
+    rxf_ready <= fault == "ready";
+    send_codeword(2, 0, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    rxf_ready <= 1'b1;
+    repeat (10) @(posedge clk_core);
+    send_codeword(2, 2, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("backpressure", 2, 0, 12);
+    expect_verdicts("backpressure", 2, '{nak(2), ack(11)});
+    $display("[rx_path] backpressure drop: done");
+
+    // Restart: nothing delivered while restarting, numbers from zero after
+    send_codeword(5, 0, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("restart", 5, 0, 10);
+    port_restarting[5] <= fault != "restart";
+    send_codeword(5, 10, 10, 2'd0, 0, 1'b0, -1);
+    send_codeword(5, 0, 0, 2'd3, 0, 1'b0, -1);
+    settle();
+    port_restarting[5] <= 1'b0;
+    send_codeword(5, 0, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("restart", 5, 0, 10);
+    expect_verdicts("restart", 5, '{ack(9), ack(9)});
+    expect_peers("restart", 5, '{3 * 256});
+    $display("[rx_path] restart: done");
+
+    // Uncorrectable codewords: known with the last group, and from the first
+    fail_from = 102;
+    send_codeword(6, 0, 10, 2'd1, 5, 1'b0, -1);
+    settle();
+    fail_from = 0;
+    send_codeword(6, 9, 10, 2'd1, 5, 1'b0, -1);
+    settle();
+    fail_from = 200;
+    expect_flits("uncorrectable", 6, 0, 9);
+    expect_verdicts("uncorrectable", 6, '{nak(9), nak(9)});
+    begin
+      int none [$];
+      expect_peers("uncorrectable", 6, none);
+    end
+    checks++;
+    if (uncorrectables != 2) begin
+      fail($sformatf("uncorrectable: %0d events, expected 2", uncorrectables));
+    end
+    $display("[rx_path] uncorrectable: done");
+
+    // A codeword dropped by the writer
+    send_drop(7);
+    settle();
+    expect_verdicts("writer drop", 7, '{nak(0)});
+    $display("[rx_path] writer drop: done");
+
+    // Latency: edges from the last group of flit 0 into the path to the flit out
+    send_codeword(3, 0, 10, 2'd0, 0, 1'b0, -1);
+    while (!(corr_valid[0] && corr_port[1:0] == 2'd3 && corr_first[0])) begin
+      @(posedge clk_core);
+    end
+    repeat (10) @(posedge clk_core);
+    latency_start = core_cycle;
+    if (fault == "latency") begin
+      rxf_ready <= 1'b0;
+      repeat (12) @(posedge clk_core);
+      rxf_ready <= 1'b1;
+    end
+    settle();
+    checks++;
+    $display("[rx_path] latency: first flit taken %0d cycles after its last group",
+             first_flit_cycle[3] - latency_start);
+    if (first_flit_cycle[3] - latency_start > 9) begin
+      fail($sformatf("latency: %0d cycles", first_flit_cycle[3] - latency_start));
+    end
+    expect_flits("latency", 3, 0, 10);
+    expect_verdicts("latency", 3, '{ack(9)});
+
+    // All channels at once, channel 3 at half rate, random ready
+    gap_percent = 10;
+    random_ready = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 8; p < 16; p++) begin
+        send_codeword(p, 10 * n, 10, 2'd1, n, 1'b0, -1);
+      end
+      send_codeword(4, 10 * n, 10, 2'd0, 0, 1'b0, -1);
+      send_codeword(1, 6 + 10 * n, 10, 2'd0, 0, 1'b0, -1);
+    end
+    repeat (3000) @(posedge clk_core);
+    random_ready = 1'b0;
+    rxf_ready <= 1'b1;
+    settle();
+    for (int p = 8; p < 16; p++) begin
+      expect_flits("all channels", p, 0, 40);
+      expect_verdicts("all channels", p, '{ack(9), ack(19), ack(29), ack(39)});
+      expect_peers("all channels", p, '{256, 257, 258, 259});
+    end
+    expect_flits("all channels", 4, 0, 40);
+    expect_verdicts("all channels", 4, '{ack(9), ack(19), ack(29), ack(39)});
+    expect_flits("all channels", 1, 6, 40);
+    expect_verdicts("all channels", 1, '{ack(15), ack(25), ack(35), ack(45)});
+    $display("[rx_path] all channels, channel 3 at half rate: done");
+
+    if (checks == 0) begin
+      fail("no check ran");
+    end
+    if (errors != 0) begin
+      $fatal(1, "[rx_path] FAILED with %0d errors", errors);
+    end
+    $display("[rx_path] PASSED, %0d checks", checks);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "[rx_path] FAILED: time-out");
+  end
+
+endmodule
