@@ -7,26 +7,19 @@ module reset_sync (
   output logic rst_out_n
 );
 
-  logic stage_n;
+  logic first;
   logic synced_n;
 
-  // Clear both flops at once and release through two edges of clk.
-  // The first flop is reset and the second set because both drive QN.
-  DFFASRHQNx1_ASAP7_75t_R u_first (
-    .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_in_n),
-    .SETN   (1'b1),
-    .QN     (stage_n)
-  );
-
-  DFFASRHQNx1_ASAP7_75t_R u_second (
-    .CLK    (clk),
-    .D      (stage_n),
-    .RESETN (1'b1),
-    .SETN   (rst_in_n),
-    .QN     (synced_n)
-  );
+  // Clear both flops at once and release through two edges of clk
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      first <= 1'b0;
+      synced_n <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      synced_n <= first;
+    end
+  end
 
   // Bypass in scan test so that the reset pin controls the flops
   assign rst_out_n = test_mode ? rst_in_n : synced_n;

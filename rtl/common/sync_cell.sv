@@ -6,19 +6,12 @@ module sync_cell (
   output logic q
 );
 
-  logic stage_n;
+  logic first;
 
-  // Chain two inverting flops so that the output keeps the input polarity
-  DFFHQNx1_ASAP7_75t_R u_first (
-    .CLK (clk),
-    .D   (d),
-    .QN  (stage_n)
-  );
-
-  DFFHQNx1_ASAP7_75t_R u_second (
-    .CLK (clk),
-    .D   (stage_n),
-    .QN  (q)
-  );
+  // Keep both stages free of reset and logic so that the first stage feeds the second alone
+  always_ff @(posedge clk) begin
+    first <= d;
+    q <= first;
+  end
 
 endmodule
