@@ -1,0 +1,48 @@
+# Keila-FEC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci bench design-fec_channel model-tests unit-tests early-fec_channel early-keila_fec
+
+help:
+	@echo "make ci                 the checks that run on every landing"
+	@echo "make bench              lock, design description and testbench on the RTL"
+	@echo "make unit-tests         the unit benches of the RTL"
+	@echo "make place-fec_channel  partition through placement; place-keila_fec for the top"
+	@echo "make model              Murphi models and the reference model's tests (outside CI)"
+
+# Lock, design description and testbench
+bench:
+	$(SIGNOFF) run signoff/keila_fec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+design-fec_channel:
+	$(SIGNOFF) run signoff/fec_channel.toml --only lock,design --out $(SIGNOFF_OUT)/design_fec_channel
+
+# Reference model tests
+model-tests:
+	PYTHONPATH=model python3 -m unittest discover -s model/tests -v
+
+# Unit benches
+unit-tests:
+	bash tests/unit/decoder/run.sh
+	bash tests/unit/rx/run.sh
+	bash tests/unit/tx/run.sh
+	sh tests/unit/top/run.sh
+
+# Constraints and taps before routing
+early-fec_channel: $(FEC)/place/place.odb
+	$(SIGNOFF) run signoff/fec_channel.toml --early $(FEC)/place/place.def --out $(SIGNOFF_OUT)/early_fec_channel
+
+early-keila_fec: $(TOP)/synth/netlist.v
+	$(SIGNOFF) run signoff/keila_fec.toml --early $(TOP)/synth/netlist.v --out $(SIGNOFF_OUT)/early_keila_fec
+
+# Checks of every landing
+ci: bench design-fec_channel model-tests place-fec_channel check-fec_channel early-fec_channel early-keila_fec
