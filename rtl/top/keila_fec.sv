@@ -1,8 +1,6 @@
 // Keila-FEC top
 
-module keila_fec #(
-  parameter int CONTEXTS = 4
-) (
+module keila_fec (
   input  logic         clk_core,
   input  logic         clk_pcs,
   input  logic         clk_cfg,
@@ -43,6 +41,10 @@ module keila_fec #(
   output logic         cfg_ack,
   output logic [31:0]  cfg_rdata
 );
+
+  // Contexts per channel; fec_channel takes the same value as its default,
+  // because a hardened block is instantiated without overrides
+  localparam int CONTEXTS = 4;
 
   // Clocks and resets
   logic         clk_core_root;
@@ -163,6 +165,16 @@ module keila_fec #(
     .drop_event          (drop_event)
   );
 
+  // Partition boundary, channel c in slice c
+  logic [3:0]    chan_desc_valid;
+  logic [3:0]    chan_desc_ready;
+  logic [83:0]   chan_desc_data;
+  logic [3:0]    chan_free_valid;
+  logic [27:0]   chan_free_row;
+  logic [3:0]    chan_rd_en;
+  logic [27:0]   chan_rd_row;
+  logic [999:0]  chan_rd_data;
+
   // Channels
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic         free_valid;
@@ -258,33 +270,116 @@ module keila_fec #(
       );
     end
 
-    fec_channel #(
-      .CONTEXTS (CONTEXTS)
-    ) u_chan (
-      .clk_fec     (clk_fec[channel]),
-      .rst_n       (fec_rst_n[channel]),
-      .test_mode   (test_mode),
-      .scan_en     (scan_en),
-      .scan_in     (scan_in[4*channel +: 4]),
-      .scan_out    (scan_out[4*channel +: 4]),
-      .desc_valid  (desc_valid),
-      .desc_ready  (desc_ready),
-      .desc_data   (desc_data),
-      .free_valid  (free_push),
-      .free_row    (free_push_row),
-      .rd_en       (rd_en),
-      .rd_row      (rd_row),
-      .rd_data     (rd_data[249:0]),
-      .corr_valid  (corr_valid[channel]),
-      .corr_data   (corr_data[50*channel +: 50]),
-      .corr_port   (corr_port[2*channel +: 2]),
-      .corr_first  (corr_first[channel]),
-      .corr_last   (corr_last[channel]),
-      .corr_fail   (corr_fail[channel]),
-      .corr_drop   (corr_drop[channel]),
-      .corr_errors (corr_errors[5*channel +: 5])
-    );
+    assign chan_desc_valid[channel] = desc_valid;
+    assign desc_ready = chan_desc_ready[channel];
+    assign chan_desc_data[21*channel +: 21] = desc_data;
+    assign free_push = chan_free_valid[channel];
+    assign free_push_row = chan_free_row[7*channel +: 7];
+    assign rd_en = chan_rd_en[channel];
+    assign rd_row = chan_rd_row[7*channel +: 7];
+    assign chan_rd_data[250*channel +: 250] = rd_data[249:0];
   end
+
+  // Channel partitions
+  fec_channel u_chan0 (
+    .clk_fec     (clk_fec[0]),
+    .rst_n       (fec_rst_n[0]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[4*0 +: 4]),
+    .scan_out    (scan_out[4*0 +: 4]),
+    .desc_valid  (chan_desc_valid[0]),
+    .desc_ready  (chan_desc_ready[0]),
+    .desc_data   (chan_desc_data[21*0 +: 21]),
+    .free_valid  (chan_free_valid[0]),
+    .free_row    (chan_free_row[7*0 +: 7]),
+    .rd_en       (chan_rd_en[0]),
+    .rd_row      (chan_rd_row[7*0 +: 7]),
+    .rd_data     (chan_rd_data[250*0 +: 250]),
+    .corr_valid  (corr_valid[0]),
+    .corr_data   (corr_data[50*0 +: 50]),
+    .corr_port   (corr_port[2*0 +: 2]),
+    .corr_first  (corr_first[0]),
+    .corr_last   (corr_last[0]),
+    .corr_fail   (corr_fail[0]),
+    .corr_drop   (corr_drop[0]),
+    .corr_errors (corr_errors[5*0 +: 5])
+  );
+
+  fec_channel u_chan1 (
+    .clk_fec     (clk_fec[1]),
+    .rst_n       (fec_rst_n[1]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[4*1 +: 4]),
+    .scan_out    (scan_out[4*1 +: 4]),
+    .desc_valid  (chan_desc_valid[1]),
+    .desc_ready  (chan_desc_ready[1]),
+    .desc_data   (chan_desc_data[21*1 +: 21]),
+    .free_valid  (chan_free_valid[1]),
+    .free_row    (chan_free_row[7*1 +: 7]),
+    .rd_en       (chan_rd_en[1]),
+    .rd_row      (chan_rd_row[7*1 +: 7]),
+    .rd_data     (chan_rd_data[250*1 +: 250]),
+    .corr_valid  (corr_valid[1]),
+    .corr_data   (corr_data[50*1 +: 50]),
+    .corr_port   (corr_port[2*1 +: 2]),
+    .corr_first  (corr_first[1]),
+    .corr_last   (corr_last[1]),
+    .corr_fail   (corr_fail[1]),
+    .corr_drop   (corr_drop[1]),
+    .corr_errors (corr_errors[5*1 +: 5])
+  );
+
+  fec_channel u_chan2 (
+    .clk_fec     (clk_fec[2]),
+    .rst_n       (fec_rst_n[2]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[4*2 +: 4]),
+    .scan_out    (scan_out[4*2 +: 4]),
+    .desc_valid  (chan_desc_valid[2]),
+    .desc_ready  (chan_desc_ready[2]),
+    .desc_data   (chan_desc_data[21*2 +: 21]),
+    .free_valid  (chan_free_valid[2]),
+    .free_row    (chan_free_row[7*2 +: 7]),
+    .rd_en       (chan_rd_en[2]),
+    .rd_row      (chan_rd_row[7*2 +: 7]),
+    .rd_data     (chan_rd_data[250*2 +: 250]),
+    .corr_valid  (corr_valid[2]),
+    .corr_data   (corr_data[50*2 +: 50]),
+    .corr_port   (corr_port[2*2 +: 2]),
+    .corr_first  (corr_first[2]),
+    .corr_last   (corr_last[2]),
+    .corr_fail   (corr_fail[2]),
+    .corr_drop   (corr_drop[2]),
+    .corr_errors (corr_errors[5*2 +: 5])
+  );
+
+  fec_channel u_chan3 (
+    .clk_fec     (clk_fec[3]),
+    .rst_n       (fec_rst_n[3]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[4*3 +: 4]),
+    .scan_out    (scan_out[4*3 +: 4]),
+    .desc_valid  (chan_desc_valid[3]),
+    .desc_ready  (chan_desc_ready[3]),
+    .desc_data   (chan_desc_data[21*3 +: 21]),
+    .free_valid  (chan_free_valid[3]),
+    .free_row    (chan_free_row[7*3 +: 7]),
+    .rd_en       (chan_rd_en[3]),
+    .rd_row      (chan_rd_row[7*3 +: 7]),
+    .rd_data     (chan_rd_data[250*3 +: 250]),
+    .corr_valid  (corr_valid[3]),
+    .corr_data   (corr_data[50*3 +: 50]),
+    .corr_port   (corr_port[2*3 +: 2]),
+    .corr_first  (corr_first[3]),
+    .corr_last   (corr_last[3]),
+    .corr_fail   (corr_fail[3]),
+    .corr_drop   (corr_drop[3]),
+    .corr_errors (corr_errors[5*3 +: 5])
+  );
 
   // Top chains are stitched after placement
   assign scan_out[19:16] = '0;
