@@ -108,7 +108,8 @@
   "model": "model/keila_model/__init__.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fec_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,192 @@
+Keila-FEC verification
+======================
+
+The top-level testbench ``keila_fec_tb`` (``tb/keila_fec_tb.sv``) checks
+``keila_fec`` at its ports against the Keila-FEC interface page and nothing
+else. It places the design once as ``dut``, never looks inside it, and writes
+no files. A peer model stands at the far end of the link. It encodes
+RS(544,514) codewords of its own, sends them on the PCS bus, takes the flits
+on ``txo_*`` as a receiving block would, and answers with acks and naks in
+its own link words. Scoreboards check every flit, verdict and register read.
+
+Building and running
+--------------------
+
+The bench is built once with Verilator (``--binary --timing``) from the RTL
+file list plus ``tb/keila_fec_tb.sv``, and run once for each run below from
+the repository root. The sign-off harness appends ``+period_ns=0.941``, which
+sets the ``clk_core`` period. The bench sets its own time unit (1 ps, with a
+precision of 1 fs), so give the build a default time scale for the RTL (for
+example ``--timescale 1ns/1ps``) or let warnings pass.
+
+.. code-block:: sh
+
+   ./obj/Vkeila_fec_tb +test=workload +period_ns=0.941
+
+The same file runs in the project's four-state simulator with
+``--top keila_fec_tb`` and ``+test=NAME``. A run passes when its last line is
+``BENCH PASS``. Any error prints ``ERROR`` with the time and the port, and the
+run ends with ``BENCH FAIL`` and a fatal error. Twenty errors stop a run
+early, and a watchdog stops a run that is still going after 150 us.
+
+Stimulus
+--------
+
+The clocks are set as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+   * - ``clk_core``
+     - ``+period_ns`` (941 ps)
+   * - ``clk_pcs``
+     - 941 ps in mode A, 1882 ps in mode B, offset by a random -100 to
+       +100 ppm and started at a random phase
+   * - ``clk_cfg``
+     - 8 ns, random phase
+   * - ``scan_clk``
+     - 10 ns in the ``registers`` run, held low in the others
+
+``test_mode``, ``scan_en`` and ``scan_in`` stay at zero. Inputs are driven a
+quarter period after the rising edge of their clock and outputs are sampled at
+the edge. Every ``clk_core`` output is also compared at one eighth and seven
+eighths of the cycle, which catches an output that follows an input.
+
+The peer keeps one codeword stream for each port. Each slot carries the beats
+of its four ports, packed back to back, so starts fall at every symbol offset.
+In the full-rate runs the four ports share a slot in strict turn and end their
+codewords within four cycles of each other. Every slot is idle in one cycle
+of 4096. Data flits carry random bits and a correct CRC, and the peer XORs
+each flit's number into CRC bits 7:0. The peer holds at most 120 flits
+without an ack, replays on a nak, and replays from its oldest flit when no ack
+has come for 6 us.
+
+The peer answers each restart request with a null codeword that carries
+``ack_kind`` 3 and ``reply`` 1. It sends data to a port only after the
+requests have stopped for ``GROUP_WAIT`` plus 300 cycles, so that no late
+request can reset numbers that are already in use.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - what is checked
+   * - ``rxf_*``
+     - every flit, per port, in order, with the peer's data and number, no
+       gaps or duplicates, fields held until taken, none for a port that
+       restarts
+   * - ``rxa_*``
+     - kind 1 or 2, an enabled port, numbers that never go back and never pass
+       the flits sent, one verdict for each codeword that holds data or was
+       uncorrectable, and at the end a last verdict that matches the
+       deliveries
+   * - ``txo_*``
+     - groups of ten flits per port, data flits before null flits, the link
+       word fields, every data flit against the flit the core gave and the
+       number in its CRC field, replayed flits against their first copy, every
+       carried verdict against one given on ``rxa_*``, no group open longer
+       than ``GROUP_WAIT`` plus 200 cycles
+   * - ``txi_*``
+     - flits taken per port never exceed the port's share of the replay
+       buffer plus the input register, counted against the acks the peer has
+       sent
+   * - ``cfg_*``
+     - acknowledge between 1 and 16 cycles after the request, for one cycle,
+       never without a request and never in reset; reset values; unused
+       addresses read zero
+   * - counters
+     - ``NAK_SENT`` equals the naks on ``rxa_*``; the others lie between the
+       counts that the peer is sure of and the counts that it could have
+       caused
+
+A counter range is wide where the interface leaves the count open. Codewords
+sent around a reset may or may not be counted, and ``CRC_FAIL`` counts every
+data flit whose check fails, so an uncorrectable codeword can add up to ten.
+``REPLAYS`` lies between the replays seen on ``txo_*`` and that number plus
+the naks that the peer sent.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+     - what must hold
+   * - ``workload``
+     - mode A, sixteen ports at full rate, 0 to 15 symbol errors in every
+       codeword, transmit traffic on every port
+     - every check; prints ``FIGURE rx_gbps``, the flit bits delivered over
+       a whole number of codeword periods after a 3 us warm-up
+   * - ``latency``
+     - four interleaved ports of channel 0, codeword ends 218 cycles apart,
+       first in mode A and then in mode B, with ``clk_pcs`` 300 ppm fast so
+       that the phase sweeps
+     - the worst ``clk_fec`` cycles from the edge that samples a codeword's
+       last symbol to the launch of its first flit on ``rxf_*`` are equal in
+       both modes; prints ``FIGURE fec_latency_cycles``
+   * - ``mode_b``
+     - mode B, sixteen ports at full rate, 0 to 15 errors and 2% of
+       codewords uncorrectable
+     - every check
+   * - ``rate_switch``
+     - traffic both ways while the channels go to mode B and back, with
+       ``clk_pcs`` lowered before ``rate_b`` is set and raised after
+       ``STATUS`` bits 3:0 read zero
+     - no codeword lost, no nak
+   * - ``errors``
+     - single codewords on ports 0 and 13: exactly 15 errors in payload and
+       parity, at the edges and in parity alone, 16 and 30 errors, a failed
+       check in flits 0, 2, 4 and 9, ``first_seq`` one and three below and
+       five above, and an overlapping replay
+     - each verdict and delivery count; counters exact after each port
+   * - ``replay``
+     - two ports enabled, ``RETRY_TIMEOUT`` 1500 and ``GROUP_WAIT`` 300;
+       the peer loses groups and its acks, loses a group during the replay,
+       and acks a slow port late
+     - a nak reaches a running replay, a replay starts while a group is
+       open, every flit arrives once
+   * - ``oneway``
+     - receive traffic only, then transmit traffic only
+     - verdicts come back in null codewords, the peer never waits on its
+       window or its timer, no replay, ``txi_ready`` never low for half of
+       ``RETRY_TIMEOUT``
+   * - ``tx_rate``
+     - transmit flits offered in every cycle with 16 and then 4 enabled ports,
+       the peer loaded both ways
+     - each port takes exactly its share plus one flit while its acks are held
+       back; prints ``FIGURE tx_rate_16_ports_pct`` and
+       ``FIGURE tx_rate_4_ports_pct``
+   * - ``backpressure``
+     - ``rxf_ready`` low for 3 us, then low 70% of the time
+     - naks and verdicts continue, transmit flits keep being taken, no
+       codeword dropped, all flits delivered once
+   * - ``resets``
+     - ``rst_pcs_n``, ``rst_cfg_n`` and ``rst_core_n`` alone under traffic,
+       each with an access in the first cycle after it ends, and a core reset
+       released while ``clk_pcs`` is stopped
+     - ``STATUS`` bits 8 and 9 follow the resets, settings return to their
+       reset values, the peer keeps its numbers until it sees the restart,
+       and traffic resumes with every flit accounted for
+   * - ``registers``
+     - every register, read-only and unused addresses, a rate switch, and
+       counters read while they count
+     - reset values, read-back, counters within their ranges
+
+Each run drains its traffic at the end: it stops new flits and waits until
+every flit has been delivered and acknowledged in both directions. It then
+reads the counters and ``STATUS``.
+
+Known limits
+------------
+
+A data flit whose bits 495 to 0 are zero and whose number is zero would look
+like a null flit on the link, so the bench never sends one. Outputs are
+checked from the second ``clk_core`` edge of a core reset onwards, because
+registers take the synchronous reset at the first edge.

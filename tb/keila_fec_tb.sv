@@ -1,0 +1,2386 @@
+// Keila-FEC top-level testbench
+/* verilator lint_off ZERODLY */
+
+package keila_tb_pkg;
+
+  typedef logic [9:0]    symbol_t;
+  typedef logic [511:0]  flit_t;
+
+  localparam logic [15:0] NULL_CRC = 16'h3624;
+  localparam flit_t       NULL_FLIT = {NULL_CRC, 496'd0};
+
+  int      gf_exp [2048];
+  int      gf_log [1024];
+  symbol_t generator [31];
+
+  function automatic symbol_t gf_mul(symbol_t a, symbol_t b);
+    if (a == 0 || b == 0)
+      return '0;
+    return symbol_t'(gf_exp[gf_log[a] + gf_log[b]]);
+  endfunction
+
+  // Build the field tables and g(x) = (x - alpha^0) ... (x - alpha^29)
+  function automatic void gf_setup();
+    int value;
+    value = 1;
+    for (int i = 0; i < 1023; i++) begin
+      gf_exp[i] = value;
+      gf_exp[i + 1023] = value;
+      gf_log[value] = i;
+      value = value << 1;
+      if ((value & 'h400) != 0)
+        value = value ^ 'h409;
+    end
+    gf_exp[2046] = gf_exp[0];
+    gf_exp[2047] = gf_exp[1];
+    gf_log[0] = 0;
+
+    for (int k = 0; k < 31; k++)
+      generator[k] = '0;
+    generator[0] = 10'd1;
+    for (int j = 0; j < 30; j++) begin
+      for (int k = j + 1; k > 0; k--)
+        generator[k] = generator[k - 1] ^ gf_mul(symbol_t'(gf_exp[j]), generator[k]);
+      generator[0] = gf_mul(symbol_t'(gf_exp[j]), generator[0]);
+    end
+  endfunction
+
+  // CRC-16 over flit bits 0 to 495, bit 0 first
+  function automatic logic [15:0] flit_crc(flit_t flit);
+    logic [15:0] state;
+    logic feedback;
+    state = 16'hFFFF;
+    for (int b = 0; b < 496; b++) begin
+      feedback = state[15] ^ flit[b];
+      state = {state[14:0], 1'b0};
+      if (feedback)
+        state = state ^ 16'h1021;
+    end
+    return state;
+  endfunction
+
+  function automatic flit_t random_flit();
+    flit_t flit;
+    for (int w = 0; w < 16; w++)
+      flit[32 * w +: 32] = $urandom();
+    flit[0] = 1'b1;
+    flit[511:496] = flit_crc(flit);
+    return flit;
+  endfunction
+
+  // Link form of a data flit: its number XORed into CRC bits 7:0
+  function automatic flit_t on_link(flit_t flit, logic [7:0] number);
+    flit[503:496] = flit[503:496] ^ number;
+    return flit;
+  endfunction
+
+  function automatic logic [19:0] link_word(logic [7:0] first_seq, logic [1:0] ack_kind,
+                                            logic [7:0] ack_seq, logic is_null, logic reply);
+    return {reply, is_null, ack_seq, ack_kind, first_seq};
+  endfunction
+
+  function automatic int seq_diff(int a, int b);
+    return (a - b) & 255;
+  endfunction
+
+endpackage
+
+module keila_fec_tb;
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  import keila_tb_pkg::*;
+
+  localparam int PORTS = 16;
+  localparam int PEER_WINDOW = 120;
+
+  // A variable bound keeps the port loops rolled up
+  int nports = PORTS;
+
+  localparam int LINK_DOWN = 0;
+  localparam int LINK_ANSWER = 1;
+  localparam int LINK_REPLYING = 2;
+  localparam int LINK_QUIET = 3;
+  localparam int LINK_UP = 4;
+
+  localparam int C_CORRECTED = 0;
+  localparam int C_UNCORRECTABLE = 1;
+  localparam int C_DROPPED = 2;
+  localparam int C_CRC_FAIL = 3;
+
+  // DUT ports
+  logic         clk_core = 1'b0;
+  logic         clk_pcs = 1'b0;
+  logic         clk_cfg = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_pcs_n = 1'b0;
+  logic         rst_cfg_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+  logic         pcs_valid = 1'b0;
+  logic [199:0] pcs_data = '0;
+  logic [27:0]  pcs_tag = '0;
+  logic         rxf_valid;
+  logic         rxf_ready = 1'b0;
+  logic [511:0] rxf_data;
+  logic [3:0]   rxf_port;
+  logic [7:0]   rxf_seq;
+  logic         rxa_valid;
+  logic [3:0]   rxa_port;
+  logic [1:0]   rxa_kind;
+  logic [7:0]   rxa_seq;
+  logic         txi_valid = 1'b0;
+  logic         txi_ready;
+  logic [511:0] txi_data = '0;
+  logic [3:0]   txi_port = '0;
+  logic         txo_valid;
+  logic         txo_ready = 1'b0;
+  logic [511:0] txo_data;
+  logic [3:0]   txo_port;
+  logic         txo_first;
+  logic [19:0]  txo_link;
+  logic         cfg_req = 1'b0;
+  logic         cfg_write = 1'b0;
+  logic [7:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  keila_fec dut (
+    .clk_core   (clk_core),
+    .clk_pcs    (clk_pcs),
+    .clk_cfg    (clk_cfg),
+    .scan_clk   (scan_clk),
+    .rst_core_n (rst_core_n),
+    .rst_pcs_n  (rst_pcs_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .pcs_valid  (pcs_valid),
+    .pcs_data   (pcs_data),
+    .pcs_tag    (pcs_tag),
+    .rxf_valid  (rxf_valid),
+    .rxf_ready  (rxf_ready),
+    .rxf_data   (rxf_data),
+    .rxf_port   (rxf_port),
+    .rxf_seq    (rxf_seq),
+    .rxa_valid  (rxa_valid),
+    .rxa_port   (rxa_port),
+    .rxa_kind   (rxa_kind),
+    .rxa_seq    (rxa_seq),
+    .txi_valid  (txi_valid),
+    .txi_ready  (txi_ready),
+    .txi_data   (txi_data),
+    .txi_port   (txi_port),
+    .txo_valid  (txo_valid),
+    .txo_ready  (txo_ready),
+    .txo_data   (txo_data),
+    .txo_port   (txo_port),
+    .txo_first  (txo_first),
+    .txo_link   (txo_link),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata)
+  );
+
+  //--------------------------------------------------------------------------
+  // Run state
+  //--------------------------------------------------------------------------
+
+  string   test_name = "";
+  int      error_count = 0;
+  bit      finished = 1'b0;
+
+  real     core_period = 941.0;
+  real     pcs_period = 941.0;
+  real     pcs_ppm = 0.0;
+  real     pcs_slip = 0.0;
+  real     cfg_period = 8000.0;
+  real     scan_period = 10000.0;
+  bit      clocks_ready = 1'b0;
+  bit      pcs_hold = 1'b0;
+  bit      scan_running = 1'b0;
+  bit      mode_b = 1'b0;
+
+  longint  core_cycle = 0;
+  longint  pcs_cycle = 0;
+  longint  cfg_cycle = 0;
+  realtime last_cfg_edge = 0;
+  realtime reset_event_time = -1.0e12;
+  bit      core_checks_on = 1'b0;
+
+  // Register settings as the bench last wrote them
+  logic [15:0] port_enable = 16'hFFFF;
+  logic [15:0] port_enable_written = 16'hFFFF;
+  int      retry_timeout = 4096;
+  int      group_wait = 512;
+
+  //--------------------------------------------------------------------------
+  // Reporting
+  //--------------------------------------------------------------------------
+
+  function automatic void note(string text);
+    $display("[%9.3f us] %s", $realtime / 1.0e6, text);
+  endfunction
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("[%9.3f us] ERROR %s", $realtime / 1.0e6, text);
+  endfunction
+
+  // Stop early once the errors pile up
+  always @(error_count) begin : error_limit
+    if (error_count >= 20 && !finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL (%0d errors, stopped early)", error_count);
+      $fatal(1, "bench failed");
+    end
+  end
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (error_count == 0) begin
+      note($sformatf("%s run complete", test_name));
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  function automatic int share_size(logic [15:0] enables);
+    int count;
+    int shares;
+    count = $countones(enables);
+    shares = 1;
+    while (shares < count)
+      shares = shares * 2;
+    if (shares == 1)
+      return 255;
+    return 256 / shares;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Clocks
+  //--------------------------------------------------------------------------
+
+  initial begin : core_clock
+    wait (clocks_ready);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : pcs_clock
+    wait (clocks_ready);
+    #(pcs_period * real'($urandom_range(999, 0)) / 1000.0);
+    forever begin
+      if (pcs_hold)
+        wait (!pcs_hold);
+      clk_pcs = 1'b1;
+      #(pcs_period / 2.0);
+      clk_pcs = 1'b0;
+      #(pcs_period / 2.0 + pcs_slip);
+      pcs_slip = 0.0;
+    end
+  end
+
+  initial begin : cfg_clock
+    wait (clocks_ready);
+    #(cfg_period * real'($urandom_range(999, 0)) / 1000.0);
+    forever begin
+      #(cfg_period / 2.0);
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  initial begin : shift_clock
+    wait (clocks_ready);
+    forever begin
+      if (!scan_running)
+        wait (scan_running);
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle++;
+    last_cfg_edge = $realtime;
+  end
+
+  // Set the PCS clock for the current rate, with the run's offset
+  function automatic void set_pcs_rate(bit slow);
+    pcs_period = core_period * (slow ? 2.0 : 1.0) * (1.0 + pcs_ppm * 1.0e-6);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Peer state
+  //--------------------------------------------------------------------------
+
+  // Peer transmit side, toward the DUT receiver (numbers unwrapped)
+  flit_t   ptx_buf [PORTS][$];
+  int      ptx_base [PORTS];
+  int      ptx_resend [PORTS];
+  realtime ptx_progress [PORTS];
+  realtime ptx_nak_time [PORTS];
+  int      ptx_nak_number [PORTS];
+  int      gen_credit [PORTS];
+  flit_t   peer_history [PORTS][256];
+  int      peer_timeouts = 0;
+  int      peer_stalls = 0;
+  real     peer_timeout_ps = 6.0e6;
+  real     nak_holdoff_ps = 2.0e6;
+
+  // Peer receive side, of the DUT transmitter
+  int      prx_expect [PORTS];
+  bit      owe_valid [PORTS];
+  logic [1:0] owe_kind [PORTS];
+  logic [7:0] owe_seq [PORTS];
+  int      owe_count [PORTS];
+  int      link_state [PORTS];
+  realtime link_quiet_until [PORTS];
+  bit      restart_expected [PORTS];
+  bit      mute_verdicts [PORTS];
+  int      rx_lose [PORTS];
+  bit      rx_lose_in_replay [PORTS];
+  bit      rx_loss_excuse [PORTS];
+  int      peer_naks_sent = 0;
+  int      naks_during_replay = 0;
+  int      dut_null_verdicts [PORTS];
+  int      peer_null_verdicts = 0;
+  int      restart_requests = 0;
+
+  // Faults for the peer's next codeword on a port
+  int      fault_errors [PORTS];
+  int      fault_zone [PORTS];
+  int      fault_crc_flit [PORTS];
+  int      fault_seq_shift [PORTS];
+  int      fault_rewind [PORTS];
+  int      fault_crc_expect [PORTS];
+  realtime lossy_until [PORTS];
+  int      background_errors = 0;
+  int      background_uncorrectable = 0;
+
+  // Codeword streams on the PCS bus
+  symbol_t cw_sym [PORTS][544];
+  symbol_t scratch [544];
+  bit      cw_active [PORTS];
+  int      cw_pos [PORTS];
+  int      cw_first_number [PORTS];
+  int      cw_data_count [PORTS];
+  bit      cw_is_reply [PORTS];
+  realtime start_gate [PORTS];
+  real     gate_period = 0.0;
+  bit      tdm = 1'b0;
+  int      slot_last [4];
+  int      end_ports [$];
+  bit      end_reply [$];
+  int      end_first [$];
+  int      end_count [$];
+  longint  codewords_sent = 0;
+
+  // DUT transmit scoreboard
+  flit_t   dtx_expect [PORTS][$];
+  flit_t   dtx_history [PORTS][256];
+  bit      dtx_history_valid [PORTS][256];
+  int      accepted_count [PORTS];
+  int      acked_count [PORTS];
+  int      cont_number [PORTS];
+  bit      cont_valid [PORTS];
+  int      replays_visible = 0;
+  bit      replay_running [PORTS];
+  int      replay_target [PORTS];
+  int      replays_after_open_group = 0;
+  bit      last_group_short [PORTS];
+  longint  txi_accepted_total = 0;
+  longint  txo_data_flits = 0;
+
+  // DUT receive scoreboard
+  flit_t   drx_expect [PORTS][$];
+  int      drx_next [PORTS];
+  bit      drx_blocked [PORTS];
+  bit      verdict_seen [PORTS];
+  int      verdict_e [PORTS];
+  logic [9:0] rxa_queue [PORTS][$];
+  int      verdict_count [PORTS];
+  int      verdicts_expected [PORTS];
+  bit      verdict_count_exact = 1'b1;
+  int      rxa_naks = 0;
+  int      rxa_last_kind [PORTS];
+  int      rxa_last_seq [PORTS];
+  longint  delivered_total = 0;
+
+  // Expected counters: certain and possible contributions
+  int      count_sure [4];
+  int      count_maybe [4];
+  typedef struct {
+    realtime at;
+    int      corrected;
+    int      uncorrectable;
+    int      crc_fail;
+  } pending_t;
+  pending_t pending [$];
+  realtime uncertain_until = 0;
+  real     settle_ps = 3.0e6;
+  int      replay_allowance = 2;
+
+  // Latency and rate measurement
+  bit      latency_on = 1'b0;
+  int      lat_number [PORTS][$];
+  realtime lat_time [PORTS][$];
+  int      lat_worst = -1;
+  int      lat_samples = 0;
+  bit      measure_on = 1'b0;
+  int      mark_port = 0;
+  realtime mark_time [$];
+  longint  mark_count [$];
+
+  // Core-side traffic
+  bit      txi_on = 1'b0;
+  logic [15:0] txi_ports = '0;
+  int      txi_permille = 1000;
+  int      txi_last_port = 0;
+  bit      txi_taken = 1'b0;
+  bit      txi_force = 1'b0;
+  int      rxf_mode = 0;
+  int      rxf_low_permille = 0;
+  int      txo_permille = 1000;
+  longint  txo_stalls = 0;
+  int      txi_max_stall = 0;
+  int      txi_stall_run = 0;
+
+  // Group assembly on txo_*
+  bit      grp_open [PORTS];
+  int      grp_count [PORTS];
+  logic [19:0] grp_link [PORTS];
+  flit_t   grp_flits [PORTS][10];
+  longint  grp_start [PORTS];
+  longint  grp_stall_base [PORTS];
+  bit      grp_late_reported [PORTS];
+
+  //--------------------------------------------------------------------------
+  // Peer transmitter
+  //--------------------------------------------------------------------------
+
+  function automatic void add_counts(int corrected, int uncorrectable, int crc_sure, int crc_maybe);
+    pending_t entry;
+    count_maybe[C_CORRECTED] += corrected;
+    count_maybe[C_UNCORRECTABLE] += uncorrectable;
+    count_maybe[C_CRC_FAIL] += (crc_maybe > crc_sure) ? crc_maybe : crc_sure;
+    if ($realtime < uncertain_until) begin
+      count_maybe[C_DROPPED] += 1;
+      return;
+    end
+    entry.at = $realtime;
+    entry.corrected = corrected;
+    entry.uncorrectable = uncorrectable;
+    entry.crc_fail = crc_sure;
+    pending.push_back(entry);
+  endfunction
+
+  // Settle contributions old enough to have been counted
+  function automatic void settle_counts();
+    while (pending.size() > 0 && $realtime - pending[0].at > settle_ps) begin
+      count_sure[C_CORRECTED] += pending[0].corrected;
+      count_sure[C_UNCORRECTABLE] += pending[0].uncorrectable;
+      count_sure[C_CRC_FAIL] += pending[0].crc_fail;
+      void'(pending.pop_front());
+    end
+  endfunction
+
+  // Codewords near a reset may be lost: keep them as possible only
+  function automatic void unsettle_counts(real hold_ps);
+    count_maybe[C_DROPPED] += pending.size() + 4;
+    pending.delete();
+    uncertain_until = $realtime + hold_ps;
+    verdict_count_exact = 1'b0;
+  endfunction
+
+  // Codeword under construction, c(i) in scratch[i]
+  function automatic void scratch_clear();
+    for (int i = 0; i < 544; i++)
+      scratch[i] = '0;
+  endfunction
+
+  // Payload bit n is bit n mod 10 of c(n / 10)
+  function automatic void scratch_put(int position, int width, flit_t bits);
+    int n;
+    for (int b = 0; b < width; b++) begin
+      n = position + b;
+      scratch[n / 10][n % 10] = bits[b];
+    end
+  endfunction
+
+  // Fill c(514) to c(543) from the payload, c(0) being the highest power
+  function automatic void scratch_encode();
+    symbol_t parity [30];
+    symbol_t feedback;
+    for (int j = 0; j < 30; j++)
+      parity[j] = '0;
+    for (int i = 0; i < 514; i++) begin
+      feedback = scratch[i] ^ parity[29];
+      for (int j = 29; j > 0; j--)
+        parity[j] = parity[j - 1] ^ gf_mul(feedback, generator[j]);
+      parity[0] = gf_mul(feedback, generator[0]);
+    end
+    for (int j = 0; j < 30; j++)
+      scratch[514 + j] = parity[29 - j];
+  endfunction
+
+  // Count the syndromes S(0) to S(29) that are not zero
+  function automatic int scratch_syndrome_faults();
+    int faults;
+    symbol_t sum;
+    symbol_t point;
+    faults = 0;
+    for (int j = 0; j < 30; j++) begin
+      point = symbol_t'(gf_exp[j]);
+      sum = '0;
+      for (int i = 0; i < 544; i++)
+        sum = gf_mul(sum, point) ^ scratch[i];
+      if (sum != 0)
+        faults++;
+    end
+    return faults;
+  endfunction
+
+  function automatic void scratch_send(int p);
+    for (int i = 0; i < 544; i++)
+      cw_sym[p][i] = scratch[i];
+    cw_active[p] = 1'b1;
+    cw_pos[p] = 0;
+  endfunction
+
+  function automatic void add_symbol_errors(int count, int zone);
+    bit used [544];
+    int position;
+    int placed;
+    int fixed [6];
+    fixed[0] = 0;
+    fixed[1] = 1;
+    fixed[2] = 513;
+    fixed[3] = 514;
+    fixed[4] = 515;
+    fixed[5] = 543;
+    for (int i = 0; i < 544; i++)
+      used[i] = 1'b0;
+    placed = 0;
+    while (placed < count) begin
+      if (zone == 2 && placed < 6)
+        position = fixed[placed];
+      else if (zone == 1 || (zone == 3 && placed >= (2 * count) / 3))
+        position = 514 + $urandom_range(29, 0);
+      else if (zone == 3)
+        position = $urandom_range(513, 0);
+      else
+        position = $urandom_range(543, 0);
+      if (!used[position]) begin
+        used[position] = 1'b1;
+        scratch[position] = scratch[position] ^ symbol_t'($urandom_range(1023, 1));
+        placed++;
+      end
+    end
+  endfunction
+
+  // Build the port's next codeword; returns 0 when it has nothing to send
+  function automatic bit peer_compose(int p);
+    flit_t data [10];
+    int numbers [10];
+    int count;
+    int start;
+    int first;
+    bit verdict;
+    int errors;
+    int zone;
+    int crc_flit;
+    int shift;
+    int crc_expect;
+    flit_t flit;
+    logic [19:0] link;
+
+    count = 0;
+    cw_is_reply[p] = 1'b0;
+
+    // Answer a restart request with a null reply
+    if (link_state[p] == LINK_ANSWER) begin
+      scratch_clear();
+      scratch_put(0, 20, flit_t'(link_word(8'd0, 2'd3, 8'd0, 1'b1, 1'b1)));
+      for (int f = 0; f < 10; f++)
+        scratch_put(20 + 512 * f, 512, NULL_FLIT);
+      scratch_encode();
+      scratch_send(p);
+      cw_first_number[p] = -1;
+      cw_data_count[p] = 0;
+      cw_is_reply[p] = 1'b1;
+      link_state[p] = LINK_REPLYING;
+      codewords_sent++;
+      add_counts(0, 0, 0, 0);
+      return 1'b1;
+    end
+    if (link_state[p] != LINK_UP)
+      return 1'b0;
+
+    // Replay from the oldest flit when no ack came in time
+    if (ptx_buf[p].size() > 0 && ptx_resend[p] > 0 && $realtime - ptx_progress[p] > peer_timeout_ps) begin
+      ptx_resend[p] = 0;
+      ptx_progress[p] = $realtime;
+      peer_timeouts++;
+    end
+
+    // Overlap: repeat flits that the DUT already took
+    if (fault_rewind[p] > 0 && ptx_resend[p] == ptx_buf[p].size()) begin
+      start = ptx_base[p] + ptx_buf[p].size() - fault_rewind[p];
+      for (int k = 0; k < fault_rewind[p]; k++) begin
+        data[count] = peer_history[p][(start + k) & 255];
+        numbers[count] = start + k;
+        count++;
+      end
+      fault_rewind[p] = 0;
+    end
+
+    // Replayed flits, then new ones
+    while (count < 10 && ptx_resend[p] < ptx_buf[p].size()) begin
+      data[count] = ptx_buf[p][ptx_resend[p]];
+      numbers[count] = ptx_base[p] + ptx_resend[p];
+      ptx_resend[p]++;
+      count++;
+    end
+    while (count < 10 && gen_credit[p] != 0) begin
+      if (ptx_buf[p].size() >= PEER_WINDOW) begin
+        peer_stalls++;
+        break;
+      end
+      flit = random_flit();
+      if (ptx_buf[p].size() == 0)
+        ptx_progress[p] = $realtime;
+      ptx_buf[p].push_back(flit);
+      drx_expect[p].push_back(flit);
+      numbers[count] = ptx_base[p] + ptx_buf[p].size() - 1;
+      peer_history[p][numbers[count] & 255] = flit;
+      data[count] = flit;
+      ptx_resend[p] = ptx_buf[p].size();
+      if (gen_credit[p] > 0)
+        gen_credit[p]--;
+      count++;
+    end
+
+    verdict = owe_valid[p] && !mute_verdicts[p];
+    if (count == 0 && !verdict)
+      return 1'b0;
+
+    // Pick this codeword's faults
+    errors = 0;
+    zone = 0;
+    crc_flit = fault_crc_flit[p];
+    shift = fault_seq_shift[p];
+    crc_expect = fault_crc_expect[p];
+    if (fault_errors[p] >= 0) begin
+      errors = fault_errors[p];
+      zone = fault_zone[p];
+    end else if ($realtime < lossy_until[p]) begin
+      errors = 20 + $urandom_range(10, 0);
+    end else begin
+      if (background_errors > 0)
+        errors = $urandom_range(background_errors, 0);
+      if (background_uncorrectable > 0 && $urandom_range(999, 0) < background_uncorrectable)
+        errors = 16 + $urandom_range(14, 0);
+    end
+    fault_errors[p] = -1;
+    fault_crc_flit[p] = -1;
+    fault_seq_shift[p] = 0;
+    fault_crc_expect[p] = 0;
+    if (count == 0) begin
+      crc_flit = -1;
+      shift = 0;
+    end
+
+    // Link word
+    first = (count > 0) ? numbers[0] : ptx_base[p] + ptx_buf[p].size();
+    link = link_word(8'((first + shift) & 255), verdict ? owe_kind[p] : 2'd0,
+                     verdict ? owe_seq[p] : 8'd0, count == 0, 1'b0);
+    if (verdict) begin
+      owe_valid[p] = 1'b0;
+      if (owe_kind[p] == 2'd2) begin
+        peer_naks_sent++;
+        if (replay_running[p])
+          naks_during_replay++;
+      end
+      if (count == 0)
+        peer_null_verdicts++;
+      if (errors <= 15)
+        acked_count[p] = owe_count[p];
+    end
+    scratch_clear();
+    scratch_put(0, 20, flit_t'(link));
+
+    // Flits in link form, then null fill
+    for (int k = 0; k < 10; k++) begin
+      if (k < count) begin
+        flit = on_link(data[k], 8'(numbers[k] & 255));
+        if (k == crc_flit)
+          flit[200] = ~flit[200];
+      end else begin
+        flit = NULL_FLIT;
+      end
+      scratch_put(20 + 512 * k, 512, flit);
+    end
+    scratch_encode();
+    if (errors > 0)
+      add_symbol_errors(errors, zone);
+
+    if (count > 0 || errors > 15)
+      verdicts_expected[p]++;
+    add_counts((errors <= 15) ? errors : 0, (errors > 15) ? 1 : 0, crc_expect,
+               (errors > 15) ? 10 : ((shift != 0) ? count : ((crc_flit >= 0) ? 1 : 0)));
+
+    scratch_send(p);
+    cw_first_number[p] = (count > 0) ? numbers[0] : -1;
+    cw_data_count[p] = count;
+    codewords_sent++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit try_start(int p);
+    if ($realtime < start_gate[p])
+      return 1'b0;
+    if (!peer_compose(p))
+      return 1'b0;
+    if (gate_period > 0.0)
+      start_gate[p] = start_gate[p] + gate_period;
+    return 1'b1;
+  endfunction
+
+  function automatic int pick_port(int s);
+    int p;
+    if (tdm) begin
+      p = 4 * s + int'(pcs_cycle % 4);
+      if (cw_active[p] || try_start(p))
+        return p;
+      return -1;
+    end
+    for (int i = 1; i <= 4; i++) begin
+      p = 4 * s + ((slot_last[s] + i) % 4);
+      if (cw_active[p] || try_start(p)) begin
+        slot_last[s] = p % 4;
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  // PCS bus: one beat per slot, driven a quarter period after the edge
+  always @(posedge clk_pcs) begin : pcs_driver
+    logic         next_valid;
+    logic [199:0] next_data;
+    logic [27:0]  next_tag;
+    logic [49:0]  beat;
+    logic [6:0]   tag;
+    int           p;
+    int           first;
+    int           count;
+    realtime      now;
+
+    pcs_cycle++;
+    now = $realtime;
+
+    // Stamp codewords whose last symbol is sampled at this edge
+    while (end_ports.size() > 0) begin
+      p = end_ports.pop_front();
+      first = end_first.pop_front();
+      count = end_count.pop_front();
+      if (end_reply.pop_front() && link_state[p] == LINK_REPLYING) begin
+        link_state[p] = LINK_QUIET;
+        link_quiet_until[p] = now + core_period * real'((group_wait + 300 > 700) ? group_wait + 300 : 700);
+      end
+      if (latency_on && count > 0) begin
+        lat_number[p].push_back(first);
+        lat_time[p].push_back(now);
+      end
+    end
+
+    // Bring quiet ports up
+    for (int q = 0; q < nports; q++)
+      if (link_state[q] == LINK_QUIET && now >= link_quiet_until[q]) begin
+        link_state[q] = LINK_UP;
+        restart_expected[q] = 1'b0;
+      end
+
+    next_valid = 1'b0;
+    next_data = '0;
+    next_tag = '0;
+    for (int s = 0; s < 4; s++) begin
+      beat = {18'($urandom()), 32'($urandom())};
+      tag = 7'($urandom()) & 7'b1111110;
+      p = -1;
+      if ((pcs_cycle % 4096) != 4095)
+        p = pick_port(s);
+      if (p >= 0) begin
+        tag = {3'd0, 1'b0, 2'(p % 4), 1'b1};
+        for (int k = 0; k < 5; k++) begin
+          if (!cw_active[p] && k > 0)
+            void'(try_start(p));
+          if (cw_active[p]) begin
+            if (cw_pos[p] == 0) begin
+              tag[3] = 1'b1;
+              tag[6:4] = 3'(k);
+            end
+            beat[10 * k +: 10] = cw_sym[p][cw_pos[p]];
+            cw_pos[p]++;
+            if (cw_pos[p] == 544) begin
+              cw_active[p] = 1'b0;
+              end_ports.push_back(p);
+              end_reply.push_back(cw_is_reply[p]);
+              end_first.push_back(cw_first_number[p]);
+              end_count.push_back(cw_data_count[p]);
+            end
+          end
+        end
+        next_valid = 1'b1;
+      end
+      next_data[50 * s +: 50] = beat;
+      next_tag[7 * s +: 7] = tag;
+    end
+
+    #(pcs_period / 4.0);
+    pcs_valid = next_valid;
+    pcs_data = next_data;
+    pcs_tag = next_tag;
+  end
+
+  //--------------------------------------------------------------------------
+  // Peer receiver
+  //--------------------------------------------------------------------------
+
+  function automatic void owe(int p, logic [1:0] kind, int number, int count);
+    owe_valid[p] = 1'b1;
+    owe_kind[p] = kind;
+    owe_seq[p] = 8'(number & 255);
+    owe_count[p] = count;
+  endfunction
+
+  // Forget every number of a port, as after a restart
+  function automatic void reset_numbers(int p);
+    ptx_buf[p].delete();
+    ptx_base[p] = 0;
+    ptx_resend[p] = 0;
+    ptx_nak_number[p] = -1;
+    drx_expect[p].delete();
+    drx_next[p] = 0;
+    drx_blocked[p] = 1'b0;
+    prx_expect[p] = 0;
+    owe_valid[p] = 1'b0;
+    accepted_count[p] = dtx_expect[p].size();
+    acked_count[p] = 0;
+    cont_number[p] = 0;
+    cont_valid[p] = 1'b1;
+    replay_running[p] = 1'b0;
+    for (int n = 0; n < 256; n++)
+      dtx_history_valid[p][n] = 1'b0;
+    verdict_seen[p] = 1'b0;
+    rxa_queue[p].delete();
+    lat_number[p].delete();
+    lat_time[p].delete();
+    rx_loss_excuse[p] = 1'b0;
+  endfunction
+
+  function automatic void take_restart_request(int p);
+    restart_requests++;
+    if (link_state[p] == LINK_UP && !restart_expected[p])
+      fail($sformatf("port %0d: restart request without a reset at this end", p));
+    if (link_state[p] == LINK_UP || link_state[p] == LINK_DOWN)
+      note($sformatf("port %0d: restart request, answering", p));
+    reset_numbers(p);
+    link_state[p] = LINK_ANSWER;
+  endfunction
+
+  function automatic void match_link_verdict(int p, logic [1:0] kind, logic [7:0] number);
+    logic [9:0] entry;
+    while (rxa_queue[p].size() > 0) begin
+      entry = rxa_queue[p].pop_front();
+      if (entry == {kind, number})
+        return;
+    end
+    fail($sformatf("port %0d: link word carries verdict %0d/%0d that rxa never gave", p, kind, number));
+  endfunction
+
+  // Apply the DUT's ack or nak to the peer's replay buffer
+  function automatic void apply_dut_verdict(int p, logic [1:0] kind, logic [7:0] number);
+    int size;
+    int offset;
+    int freed;
+    size = ptx_buf[p].size();
+    offset = seq_diff(number, ptx_base[p] & 255);
+    if (kind == 2'd1) begin
+      if (offset < size) begin
+        freed = offset + 1;
+      end else if (offset == 255) begin
+        freed = 0;
+      end else begin
+        fail($sformatf("port %0d: ack %0d outside the peer's window (base %0d, %0d sent)",
+                       p, number, ptx_base[p] & 255, size));
+        return;
+      end
+    end else begin
+      if (offset <= size) begin
+        freed = offset;
+      end else begin
+        fail($sformatf("port %0d: nak %0d outside the peer's window (base %0d, %0d sent)",
+                       p, number, ptx_base[p] & 255, size));
+        return;
+      end
+    end
+    for (int i = 0; i < freed; i++)
+      void'(ptx_buf[p].pop_front());
+    ptx_base[p] += freed;
+    ptx_resend[p] = (ptx_resend[p] > freed) ? ptx_resend[p] - freed : 0;
+    if (freed > 0)
+      ptx_progress[p] = $realtime;
+    if (kind == 2'd2) begin
+      if (!(ptx_nak_number[p] == ptx_base[p] && $realtime - ptx_nak_time[p] < nak_holdoff_ps)) begin
+        ptx_resend[p] = 0;
+        ptx_nak_number[p] = ptx_base[p];
+        ptx_nak_time[p] = $realtime;
+        ptx_progress[p] = $realtime;
+      end
+    end
+  endfunction
+
+  function automatic void accept_data(int p, int first, int count);
+    int distance;
+    int number;
+    flit_t flit;
+    distance = seq_diff(first, prx_expect[p] & 255);
+    if (distance >= 1 && distance <= 127) begin
+      if (!rx_loss_excuse[p])
+        fail($sformatf("port %0d: group starts at %0d, expected %0d (gap)", p, first, prx_expect[p] & 255));
+      owe(p, 2'd2, prx_expect[p], prx_expect[p]);
+      return;
+    end
+    for (int k = 0; k < count; k++) begin
+      number = (first + k) & 255;
+      flit = grp_flits[p][k];
+      if (seq_diff(number, prx_expect[p] & 255) >= 128) begin
+        if (dtx_history_valid[p][number] && flit !== on_link(dtx_history[p][number], 8'(number)))
+          fail($sformatf("port %0d: replayed flit %0d differs from its first copy", p, number));
+      end else if (dtx_expect[p].size() == 0) begin
+        fail($sformatf("port %0d: flit %0d that the core never sent", p, number));
+        break;
+      end else begin
+        if (flit !== on_link(dtx_expect[p][0], 8'(number)))
+          fail($sformatf("port %0d: flit %0d differs from the core's flit (data or number)", p, number));
+        dtx_history[p][number] = dtx_expect[p][0];
+        dtx_history_valid[p][number] = 1'b1;
+        void'(dtx_expect[p].pop_front());
+        prx_expect[p]++;
+      end
+    end
+    rx_loss_excuse[p] = 1'b0;
+    owe(p, 2'd1, prx_expect[p] - 1, prx_expect[p]);
+  endfunction
+
+  // A complete group of ten flits from txo_*
+  function automatic void take_group(int p);
+    logic [19:0] link;
+    int first;
+    logic [1:0] kind;
+    logic [7:0] number;
+    bit is_null;
+    bit reply;
+    int count;
+    bit null_seen;
+
+    link = grp_link[p];
+    first = int'(link[7:0]);
+    kind = link[9:8];
+    number = link[17:10];
+    is_null = link[18];
+    reply = link[19];
+
+    // Check the group structure
+    count = 0;
+    null_seen = 1'b0;
+    for (int k = 0; k < 10; k++) begin
+      if (grp_flits[p][k] === NULL_FLIT) begin
+        null_seen = 1'b1;
+      end else begin
+        if (null_seen)
+          fail($sformatf("port %0d: data flit after a null flit in a group", p));
+        count++;
+      end
+    end
+    if ($isunknown(link))
+      fail($sformatf("port %0d: link word has unknown bits", p));
+    if (reply && kind != 2'd3)
+      fail($sformatf("port %0d: reply bit set with ack_kind %0d", p, kind));
+    if (is_null && count != 0)
+      fail($sformatf("port %0d: null codeword carries %0d data flits", p, count));
+    if (!is_null && count == 0)
+      fail($sformatf("port %0d: codeword without null bit has no data flit", p));
+    if (is_null && kind == 2'd0)
+      fail($sformatf("port %0d: null codeword carries no verdict", p));
+    if (kind == 2'd1 || kind == 2'd2)
+      match_link_verdict(p, kind, number);
+
+    // Restart handshake
+    if (kind == 2'd3) begin
+      if (reply)
+        fail($sformatf("port %0d: restart reply without a request from the peer", p));
+      if (!is_null)
+        fail($sformatf("port %0d: restart request in a data codeword", p));
+      take_restart_request(p);
+      return;
+    end
+    if (is_null && (kind == 2'd1 || kind == 2'd2))
+      dut_null_verdicts[p]++;
+
+    // Replays seen on the wire
+    if (count > 0) begin
+      txo_data_flits += count;
+      // A jump back starts a replay; a nak inside a running replay only restarts it
+      if (cont_valid[p] && seq_diff(first, cont_number[p]) >= 128) begin
+        if (!replay_running[p]) begin
+          replays_visible++;
+          if (last_group_short[p])
+            replays_after_open_group++;
+          replay_target[p] = cont_number[p];
+        end
+        note($sformatf("port %0d: replay from %0d, the last group ended before %0d", p, first, cont_number[p]));
+        replay_running[p] = 1'b1;
+        if (rx_lose_in_replay[p]) begin
+          rx_lose_in_replay[p] = 1'b0;
+          rx_lose[p] = 1;
+        end
+      end
+      cont_number[p] = (first + count) & 255;
+      cont_valid[p] = 1'b1;
+      if (replay_running[p] && seq_diff(cont_number[p], replay_target[p]) < 128)
+        replay_running[p] = 1'b0;
+      if (rx_lose[p] > 0) begin
+        rx_lose[p]--;
+        rx_loss_excuse[p] = 1'b1;
+        return;
+      end
+    end
+
+    last_group_short[p] = (count > 0 && count < 10 && core_cycle - grp_start[p] < longint'(group_wait) - 20);
+
+    if (link_state[p] < LINK_QUIET) begin
+      if (count > 0)
+        fail($sformatf("port %0d: data group before the restart completed", p));
+      return;
+    end
+    if (count > 0)
+      accept_data(p, first, count);
+    if (kind == 2'd1 || kind == 2'd2)
+      apply_dut_verdict(p, kind, number);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Core side: monitors at the edge, drive a quarter period later
+  //--------------------------------------------------------------------------
+
+  bit          rxf_held = 1'b0;
+  logic [523:0] rxf_held_value;
+  bit          txo_held = 1'b0;
+  logic [536:0] txo_held_value;
+
+  function automatic void watch_rxa();
+    int p;
+    int e_new;
+    int peer_next;
+    if (rxa_valid !== 1'b1)
+      return;
+    if ($isunknown({rxa_port, rxa_kind, rxa_seq})) begin
+      fail("rxa fields unknown while rxa_valid is high");
+      return;
+    end
+    p = int'(rxa_port);
+    if (!port_enable[p])
+      fail($sformatf("verdict for disabled port %0d", p));
+    if (rxa_kind != 2'd1 && rxa_kind != 2'd2) begin
+      fail($sformatf("port %0d: verdict kind %0d", p, rxa_kind));
+      return;
+    end
+    if (rxa_kind == 2'd2)
+      rxa_naks++;
+    verdict_count[p]++;
+    rxa_last_kind[p] = int'(rxa_kind);
+    rxa_last_seq[p] = int'(rxa_seq);
+    rxa_queue[p].push_back({rxa_kind, rxa_seq});
+    if (drx_blocked[p] || link_state[p] < LINK_QUIET)
+      return;
+
+    // Verdicts never move back and never pass what the peer sent
+    e_new = (rxa_kind == 2'd1) ? (int'(rxa_seq) + 1) & 255 : int'(rxa_seq);
+    if (verdict_seen[p] && seq_diff(e_new, verdict_e[p]) >= 128)
+      fail($sformatf("port %0d: verdict %0d/%0d goes back from %0d", p, rxa_kind, rxa_seq, verdict_e[p]));
+    peer_next = (ptx_base[p] + ptx_buf[p].size()) & 255;
+    if (seq_diff(peer_next, e_new) >= 128)
+      fail($sformatf("port %0d: verdict %0d/%0d beyond the flits sent (next %0d)", p, rxa_kind, rxa_seq, peer_next));
+    verdict_e[p] = e_new;
+    verdict_seen[p] = 1'b1;
+  endfunction
+
+  function automatic void watch_txo();
+    int p;
+    logic [536:0] value;
+    value = {txo_data, txo_port, txo_first, txo_link};
+    if (txo_held && (txo_valid !== 1'b1 || value !== txo_held_value))
+      fail("txo_* changed while txo_ready was low");
+    txo_held = (txo_valid === 1'b1) && !txo_ready;
+    txo_held_value = value;
+    if (txo_valid === 1'b1 && !txo_ready)
+      txo_stalls++;
+    if (txo_valid !== 1'b1 || !txo_ready)
+      return;
+    if ($isunknown({txo_port, txo_first})) begin
+      fail("txo fields unknown while txo_valid is high");
+      return;
+    end
+    p = int'(txo_port);
+    if (!port_enable[p])
+      fail($sformatf("txo flit for disabled port %0d", p));
+    if (txo_first) begin
+      if (grp_open[p])
+        fail($sformatf("port %0d: new group after %0d flits of the last", p, grp_count[p]));
+      grp_open[p] = 1'b1;
+      grp_count[p] = 0;
+      grp_link[p] = txo_link;
+      grp_start[p] = core_cycle;
+      grp_stall_base[p] = txo_stalls;
+      grp_late_reported[p] = 1'b0;
+    end else if (!grp_open[p]) begin
+      fail($sformatf("port %0d: flit without txo_first outside a group", p));
+      return;
+    end
+    grp_flits[p][grp_count[p]] = txo_data;
+    grp_count[p]++;
+    if (grp_count[p] == 10) begin
+      grp_open[p] = 1'b0;
+      take_group(p);
+    end
+  endfunction
+
+  function automatic void watch_rxf();
+    int p;
+    logic [523:0] value;
+    value = {rxf_data, rxf_port, rxf_seq};
+    if (rxf_held && (rxf_valid !== 1'b1 || value !== rxf_held_value))
+      fail("rxf_* changed before the flit was taken");
+    rxf_held = (rxf_valid === 1'b1) && !rxf_ready;
+    rxf_held_value = value;
+    if (rxf_valid !== 1'b1 || !rxf_ready)
+      return;
+    if ($isunknown({rxf_port, rxf_seq})) begin
+      fail("rxf fields unknown while rxf_valid is high");
+      return;
+    end
+    p = int'(rxf_port);
+    delivered_total++;
+    if (!port_enable[p]) begin
+      fail($sformatf("flit delivered for disabled port %0d", p));
+      return;
+    end
+    if (drx_blocked[p]) begin
+      fail($sformatf("port %0d: flit %0d delivered while the port restarts", p, rxf_seq));
+      return;
+    end
+    if (drx_expect[p].size() == 0) begin
+      fail($sformatf("port %0d: flit %0d delivered but none is owed", p, rxf_seq));
+      return;
+    end
+    if (rxf_seq != 8'(drx_next[p] & 255))
+      fail($sformatf("port %0d: flit number %0d, expected %0d", p, rxf_seq, drx_next[p] & 255));
+    else if (rxf_data !== drx_expect[p][0])
+      fail($sformatf("port %0d: flit %0d data differs from the peer's", p, rxf_seq));
+    void'(drx_expect[p].pop_front());
+
+    // Latency from the last symbol to the first flit
+    if (latency_on && lat_number[p].size() > 0 && lat_number[p][0] == drx_next[p]) begin
+      real fec_period;
+      real span;
+      int cycles;
+      fec_period = mode_b ? 2.0 * core_period : core_period;
+      span = ($realtime - core_period - lat_time[p][0]) / fec_period;
+      cycles = int'(span);
+      if (real'(cycles) < span - 1.0e-6)
+        cycles++;
+      if (cycles > lat_worst)
+        lat_worst = cycles;
+      lat_samples++;
+      void'(lat_number[p].pop_front());
+      void'(lat_time[p].pop_front());
+    end
+    if (measure_on && p == mark_port && (drx_next[p] % 10) == 0) begin
+      mark_time.push_back($realtime);
+      mark_count.push_back(delivered_total - 1);
+    end
+    drx_next[p]++;
+  endfunction
+
+  function automatic void watch_txi();
+    int p;
+    int limit;
+    txi_taken = 1'b0;
+    if (!(txi_valid && txi_ready === 1'b1))
+      return;
+    p = int'(txi_port);
+    txi_taken = 1'b1;
+    txi_accepted_total++;
+    dtx_expect[p].push_back(txi_data);
+    accepted_count[p]++;
+    limit = share_size(port_enable) + 1;
+    if (accepted_count[p] - acked_count[p] > limit)
+      fail($sformatf("port %0d: %0d flits accepted beyond the peer's acks, window allows %0d",
+                     p, accepted_count[p] - acked_count[p], limit));
+  endfunction
+
+  function automatic void watch_groups();
+    for (int p = 0; p < nports; p++)
+      if (grp_open[p] && !grp_late_reported[p] &&
+          core_cycle - grp_start[p] > longint'(group_wait) + 200 + (txo_stalls - grp_stall_base[p])) begin
+        grp_late_reported[p] = 1'b1;
+        fail($sformatf("port %0d: group open for %0d cycles, GROUP_WAIT is %0d", p,
+                       core_cycle - grp_start[p], group_wait));
+      end
+  endfunction
+
+  function automatic int next_txi_port();
+    int p;
+    for (int i = 1; i <= PORTS; i++) begin
+      p = (txi_last_port + i) % PORTS;
+      if (txi_ports[p] && port_enable[p] && link_state[p] == LINK_UP) begin
+        txi_last_port = p;
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk_core) begin : core_side
+    int p;
+    core_cycle++;
+    if (core_checks_on && rst_core_n === 1'b1) begin
+      watch_rxa();
+      watch_txo();
+      watch_rxf();
+      watch_txi();
+      watch_groups();
+    end else begin
+      txi_taken = 1'b0;
+      rxf_held = 1'b0;
+      txo_held = 1'b0;
+      // Registers take the reset at the first edge inside it
+      if (core_checks_on && $realtime - reset_event_time > core_period &&
+          {txi_ready, txo_valid, rxf_valid, rxa_valid} !== 4'b0000)
+        fail($sformatf("txi_ready %b, txo_valid %b, rxf_valid %b, rxa_valid %b in core reset",
+                       txi_ready, txo_valid, rxf_valid, rxa_valid));
+    end
+    if (core_cycle % 64 == 0)
+      settle_counts();
+
+    #(core_period / 4.0);
+
+    // Transmit flits: hold an offer until it is taken
+    if (txi_force) begin
+      txi_force = 1'b0;
+    end else if (txi_taken || !txi_valid) begin
+      p = -1;
+      if (txi_on && $urandom_range(999, 0) < txi_permille)
+        p = next_txi_port();
+      if (p >= 0) begin
+        txi_valid = 1'b1;
+        txi_port = 4'(p);
+        txi_data = random_flit();
+      end else begin
+        txi_valid = 1'b0;
+        txi_port = 4'($urandom());
+        txi_data = {16{32'($urandom())}};
+      end
+    end
+
+    // Receive and transmit handshakes
+    case (rxf_mode)
+      0: rxf_ready = 1'b1;
+      1: rxf_ready = ($urandom_range(999, 0) >= rxf_low_permille);
+      default: rxf_ready = 1'b0;
+    endcase
+    txo_ready = ($urandom_range(999, 0) < txo_permille);
+  end
+
+  // Outputs come from registers: they hold between edges while inputs move
+  always @(posedge clk_core) begin : output_hold
+    logic [1078:0] early;
+    logic [1078:0] late;
+    realtime edge_time;
+    edge_time = $realtime;
+    #(core_period / 8.0);
+    early = {txi_ready, rxf_valid, rxf_data, rxf_port, rxf_seq, rxa_valid, rxa_port, rxa_kind, rxa_seq,
+             txo_valid, txo_data, txo_port, txo_first, txo_link};
+    #(core_period * 0.75);
+    late = {txi_ready, rxf_valid, rxf_data, rxf_port, rxf_seq, rxa_valid, rxa_port, rxa_kind, rxa_seq,
+            txo_valid, txo_data, txo_port, txo_first, txo_link};
+    if (core_checks_on && reset_event_time < edge_time && early !== late)
+      fail("a clk_core output changed between edges");
+  end
+
+  //--------------------------------------------------------------------------
+  // Register host
+  //--------------------------------------------------------------------------
+
+  localparam logic [7:0] A_ID = 8'h00;
+  localparam logic [7:0] A_CONTROL = 8'h04;
+  localparam logic [7:0] A_PORT_ENABLE = 8'h08;
+  localparam logic [7:0] A_RETRY_TIMEOUT = 8'h0C;
+  localparam logic [7:0] A_GROUP_WAIT = 8'h10;
+  localparam logic [7:0] A_STATUS = 8'h14;
+  localparam logic [7:0] A_CORRECTED = 8'h20;
+  localparam logic [7:0] A_NAK_SENT = 8'h30;
+  localparam logic [7:0] A_REPLAYS = 8'h34;
+  localparam logic [31:0] ID_VALUE = 32'h4B46_0001;
+  localparam logic [31:0] STATUS_IDLE = 32'h0004_0300;
+
+  bit      cfg_busy = 1'b0;
+  bit      cfg_checks_on = 1'b0;
+  realtime cfg_idle_from = 0;
+  realtime cfg_phase_time = -1.0;
+  int      cfg_limit = 17;
+  int      crc_allowance = 0;
+
+  always @(posedge clk_cfg) begin : cfg_monitor
+    if (cfg_checks_on) begin
+      if (rst_cfg_n !== 1'b1 && cfg_ack !== 1'b0)
+        fail("cfg_ack not low in register reset");
+      if (rst_cfg_n === 1'b1 && !cfg_busy && $realtime > cfg_idle_from && cfg_ack !== 1'b0)
+        fail("cfg_ack without a request");
+    end
+  end
+
+  // One access; a call at the end time of the last one follows it back to back
+  task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int cycles;
+    if ($realtime != cfg_phase_time) begin
+      @(posedge clk_cfg);
+      #(cfg_period / 4.0);
+    end
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = write ? wdata : 32'($urandom());
+    cfg_busy = 1'b1;
+    cycles = 0;
+    rdata = '0;
+    forever begin
+      @(posedge clk_cfg);
+      cycles++;
+      if (cfg_ack === 1'b1)
+        break;
+      if (cycles > cfg_limit + 4) begin
+        fail($sformatf("no cfg_ack for %s of 0x%02h", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    rdata = cfg_rdata;
+    if (cycles < 2)
+      fail($sformatf("cfg_ack in the first cycle of the request to 0x%02h", addr));
+    if (cycles > cfg_limit)
+      fail($sformatf("cfg_ack after %0d cycles for 0x%02h", cycles, addr));
+    if (!write && $isunknown(rdata))
+      fail($sformatf("read of 0x%02h returns unknown bits", addr));
+    #(cfg_period / 4.0);
+    cfg_req = 1'b0;
+    cfg_write = 1'($urandom());
+    cfg_addr = 8'($urandom());
+    cfg_busy = 1'b0;
+    cfg_idle_from = $realtime;
+    cfg_phase_time = $realtime;
+  endtask
+
+  // Accesses are served by one process, so back-to-back calls stay back to back
+  bit          cmd_write = 1'b0;
+  logic [7:0]  cmd_addr = '0;
+  logic [31:0] cmd_wdata = '0;
+  logic [31:0] cmd_rdata = '0;
+  int          cmd_posted = 0;
+  int          cmd_done = 0;
+
+  initial begin : cfg_server
+    logic [31:0] value;
+    forever begin
+      wait (cmd_posted != cmd_done);
+      cfg_access(cmd_write, cmd_addr, cmd_wdata, value);
+      cmd_rdata = value;
+      cmd_done = cmd_posted;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    cmd_write = write;
+    cmd_addr = addr;
+    cmd_wdata = wdata;
+    cmd_posted++;
+    wait (cmd_done == cmd_posted);
+    rdata = cmd_rdata;
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] value);
+    reg_access(1'b0, addr, '0, value);
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] seen;
+    reg_read(addr, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, seen, value));
+  endtask
+
+  task automatic set_group_wait(int cycles);
+    reg_write(A_GROUP_WAIT, 32'(cycles));
+    group_wait = cycles;
+  endtask
+
+  task automatic set_retry_timeout(int cycles);
+    reg_write(A_RETRY_TIMEOUT, 32'(cycles));
+    retry_timeout = cycles;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run helpers
+  //--------------------------------------------------------------------------
+
+  task automatic wait_ns(real ns);
+    #(ns * 1000.0);
+  endtask
+
+  function automatic bit port_quiet(int p);
+    return drx_expect[p].size() == 0 && dtx_expect[p].size() == 0 && ptx_buf[p].size() == 0 &&
+           !cw_active[p] && !grp_open[p] && !owe_valid[p];
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int p = 0; p < nports; p++)
+      if (port_enable[p] && !port_quiet(p))
+        return 1'b0;
+    return !txi_valid;
+  endfunction
+
+  task automatic report_progress(string label);
+    note($sformatf("%s: %0d codewords sent, %0d flits delivered, %0d flits accepted, %0d naks, %0d replays seen",
+                   label, codewords_sent, delivered_total, txi_accepted_total, rxa_naks, replays_visible));
+  endtask
+
+  task automatic run_for(real us, string label);
+    real left;
+    left = us;
+    while (left > 0.0) begin
+      wait_ns(((left > 2.0) ? 2.0 : left) * 1000.0);
+      left = left - 2.0;
+      report_progress(label);
+    end
+  endtask
+
+  task automatic link_up(real timeout_us);
+    realtime deadline;
+    bit up;
+    deadline = $realtime + timeout_us * 1.0e6;
+    forever begin
+      up = 1'b1;
+      for (int p = 0; p < nports; p++)
+        if (port_enable[p] && link_state[p] != LINK_UP)
+          up = 1'b0;
+      if (up)
+        break;
+      if ($realtime > deadline) begin
+        for (int p = 0; p < nports; p++)
+          if (port_enable[p] && link_state[p] != LINK_UP)
+            fail($sformatf("port %0d: restart handshake not complete (state %0d)", p, link_state[p]));
+        break;
+      end
+      wait_ns(50.0);
+    end
+    note($sformatf("link up on %0d ports", $countones(port_enable)));
+  endtask
+
+  task automatic stop_traffic();
+    txi_on = 1'b0;
+    for (int p = 0; p < nports; p++)
+      gen_credit[p] = 0;
+  endtask
+
+  task automatic drain(real timeout_us);
+    realtime deadline;
+    stop_traffic();
+    rxf_mode = 0;
+    txo_permille = 1000;
+    deadline = $realtime + timeout_us * 1.0e6;
+    while (!all_quiet()) begin
+      if ($realtime > deadline) begin
+        for (int p = 0; p < nports; p++)
+          if (port_enable[p] && !port_quiet(p))
+            fail($sformatf("port %0d not drained: %0d flits owed on rxf, %0d core flits not at the peer, %0d unacked at the peer",
+                           p, drx_expect[p].size(), dtx_expect[p].size(), ptx_buf[p].size()));
+        break;
+      end
+      wait_ns(50.0);
+    end
+    wait_ns(500.0);
+    note("traffic drained");
+  endtask
+
+  task automatic wait_settled();
+    realtime deadline;
+    deadline = $realtime + settle_ps + 1.0e6;
+    while (pending.size() > 0 && $realtime < deadline)
+      wait_ns(100.0);
+    settle_counts();
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    string names [4];
+    names[0] = "CORRECTED";
+    names[1] = "UNCORRECTABLE";
+    names[2] = "DROPPED";
+    names[3] = "CRC_FAIL";
+    wait_settled();
+    for (int k = 0; k < 4; k++) begin
+      int top;
+      top = count_maybe[k] + ((k == C_CRC_FAIL) ? crc_allowance : 0);
+      reg_read(A_CORRECTED + 8'(4 * k), value);
+      if (value < 32'(count_sure[k]) || value > 32'(top))
+        fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, names[k], value, count_sure[k], top));
+    end
+    reg_read(A_NAK_SENT, value);
+    if (value != 32'(rxa_naks))
+      fail($sformatf("%s: NAK_SENT reads %0d, rxa gave %0d naks", where, value, rxa_naks));
+    reg_read(A_REPLAYS, value);
+    if (value < 32'(replays_visible) || value > 32'(replays_visible + peer_naks_sent + replay_allowance))
+      fail($sformatf("%s: REPLAYS reads %0d, expected %0d to %0d", where, value, replays_visible,
+                     replays_visible + peer_naks_sent + replay_allowance));
+    note($sformatf("%s: counters checked (corrected %0d, uncorrectable %0d, naks %0d, replays seen %0d)",
+                   where, count_sure[C_CORRECTED], count_sure[C_UNCORRECTABLE], rxa_naks, replays_visible));
+  endtask
+
+  task automatic final_checks();
+    check_counters("end of run");
+    reg_expect(A_STATUS, STATUS_IDLE | (mode_b ? 32'h0000_000F : 32'h0), "final status");
+    for (int p = 0; p < nports; p++) begin
+      if (!port_enable[p])
+        continue;
+      if (verdict_count_exact && verdict_count[p] != verdicts_expected[p])
+        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords that owe one", p,
+                       verdict_count[p], verdicts_expected[p]));
+      if (verdict_seen[p] && verdict_e[p] != (drx_next[p] & 255))
+        fail($sformatf("port %0d: last verdict expects %0d, but %0d was delivered next", p,
+                       verdict_e[p], drx_next[p] & 255));
+    end
+  endtask
+
+  function automatic void on_core_reset();
+    for (int p = 0; p < nports; p++) begin
+      dtx_expect[p].delete();
+      accepted_count[p] = 0;
+      acked_count[p] = 0;
+      drx_blocked[p] = 1'b1;
+      verdict_seen[p] = 1'b0;
+      rxa_queue[p].delete();
+      grp_open[p] = 1'b0;
+      restart_expected[p] = port_enable_written[p];
+      if (!port_enable_written[p]) begin
+        link_state[p] = LINK_DOWN;
+        gen_credit[p] = 0;
+        cw_active[p] = 1'b0;
+        reset_numbers(p);
+        drx_blocked[p] = 1'b1;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      count_sure[k] = 0;
+      count_maybe[k] = 0;
+    end
+    unsettle_counts(6.0e6);
+    rxa_naks = 0;
+    replays_visible = 0;
+    peer_naks_sent = 0;
+    port_enable = port_enable_written;
+  endfunction
+
+  // Pulse rst_core_n; offer a flit in the first cycle after it ends
+  task automatic core_reset_pulse(real hold_ns, bit offer);
+    int p;
+    @(posedge clk_core);
+    #(core_period / 2.0);
+    rst_core_n = 1'b0;
+    reset_event_time = $realtime;
+    on_core_reset();
+    note("rst_core_n asserted");
+    wait_ns(hold_ns);
+    @(posedge clk_core);
+    #(core_period / 2.0);
+    rst_core_n = 1'b1;
+    reset_event_time = $realtime;
+    if (offer) begin
+      p = 0;
+      while (!port_enable[p])
+        p++;
+      txi_valid = 1'b1;
+      txi_port = 4'(p);
+      txi_data = random_flit();
+    end
+    note("rst_core_n released");
+  endtask
+
+  task automatic switch_rate(bit slow);
+    logic [31:0] status;
+    realtime deadline;
+    if (slow)
+      set_pcs_rate(1'b1);
+    wait_ns(200.0);
+    reg_write(A_CONTROL, {31'd0, slow});
+    reg_expect(A_CONTROL, {31'd0, slow}, "rate control");
+    deadline = $realtime + 5.0e6;
+    forever begin
+      reg_read(A_STATUS, status);
+      if (status[4:0] == (slow ? 5'h0F : 5'h00))
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("STATUS 0x%08h: rate switch did not complete", status));
+        break;
+      end
+    end
+    mode_b = slow;
+    settle_ps = slow ? 6.0e6 : 3.0e6;
+    if (!slow)
+      set_pcs_rate(1'b0);
+    note($sformatf("channels now in mode %s (STATUS 0x%08h)", slow ? "B" : "A", status));
+  endtask
+
+  task automatic start_up();
+    pcs_ppm = real'($urandom_range(200, 0)) - 100.0;
+    set_pcs_rate(1'b0);
+    clocks_ready = 1'b1;
+    note($sformatf("%s: clk_core %.1f ps, clk_pcs %.4f ps (%.0f ppm)", test_name, core_period, pcs_period, pcs_ppm));
+    wait_ns(150.0);
+    rst_cfg_n = 1'b1;
+    wait_ns(37.0);
+    rst_pcs_n = 1'b1;
+    wait_ns(41.0);
+    rst_core_n = 1'b1;
+    reset_event_time = $realtime;
+    repeat (4) @(posedge clk_core);
+    core_checks_on = 1'b1;
+    cfg_checks_on = 1'b1;
+
+    // Reset values
+    reg_expect(A_ID, ID_VALUE, "reset value");
+    reg_expect(A_CONTROL, 32'h0, "reset value");
+    reg_expect(A_PORT_ENABLE, 32'h0000_FFFF, "reset value");
+    reg_expect(A_RETRY_TIMEOUT, 32'd4096, "reset value");
+    reg_expect(A_GROUP_WAIT, 32'd512, "reset value");
+    for (int k = 0; k < 6; k++)
+      reg_expect(A_CORRECTED + 8'(4 * k), 32'h0, "reset value");
+    link_up(8.0);
+    reg_expect(A_STATUS, STATUS_IDLE, "status after reset");
+  endtask
+
+  function automatic real window_rate();
+    int first;
+    int last;
+    first = -1;
+    for (int i = 0; i < mark_time.size(); i++)
+      if (mark_time[i] >= mark_time[0] + 3.0e6) begin
+        first = i;
+        break;
+      end
+    last = mark_time.size() - 1;
+    if (first < 0 || last - first < 4)
+      return -1.0;
+    return real'(mark_count[last] - mark_count[first]) * 512.0 / ((mark_time[last] - mark_time[first]) / 1000.0);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  task automatic traffic_all(int txi_rate);
+    for (int p = 0; p < nports; p++)
+      if (port_enable[p])
+        gen_credit[p] = -1;
+    txi_ports = port_enable;
+    txi_permille = txi_rate;
+    txi_on = (txi_rate > 0);
+  endtask
+
+  task automatic run_workload();
+    real rate;
+    start_up();
+    tdm = 1'b1;
+    background_errors = 15;
+    traffic_all(250);
+    measure_on = 1'b1;
+    mark_port = 0;
+    run_for(13.0, "workload");
+    measure_on = 1'b0;
+    rate = window_rate();
+    if (rate < 0.0)
+      fail("too few codewords delivered to measure the receive rate");
+    note($sformatf("receive rate %.3f Gb/s over %0d codewords of port 0", rate, mark_time.size()));
+    $display("FIGURE rx_gbps %.2f", rate);
+    drain(20.0);
+    final_checks();
+  endtask
+
+  task automatic latency_rounds(int rounds, string label);
+    realtime now;
+    lat_worst = -1;
+    lat_samples = 0;
+    now = $realtime;
+    gate_period = 872.0 * pcs_period;
+    for (int p = 0; p < 4; p++) begin
+      start_gate[p] = now + real'(218 * p) * pcs_period;
+      gen_credit[p] = 10 * rounds;
+    end
+    latency_on = 1'b1;
+    wait_ns((real'(rounds) + 1.5) * 872.0 * pcs_period / 1000.0);
+    drain(10.0);
+    latency_on = 1'b0;
+    gate_period = 0.0;
+    for (int p = 0; p < 4; p++)
+      start_gate[p] = 0;
+    if (lat_samples < 4 * rounds)
+      fail($sformatf("%s: only %0d latency samples for %0d codewords", label, lat_samples, 4 * rounds));
+    note($sformatf("%s: worst %0d clk_fec cycles over %0d codewords", label, lat_worst, lat_samples));
+  endtask
+
+  task automatic run_latency();
+    int worst_a;
+    int worst_b;
+    start_up();
+    tdm = 1'b1;
+    pcs_ppm = 300.0;
+    set_pcs_rate(1'b0);
+    latency_rounds(5, "mode A latency");
+    worst_a = lat_worst;
+    switch_rate(1'b1);
+    latency_rounds(5, "mode B latency");
+    worst_b = lat_worst;
+    if (worst_a != worst_b)
+      fail($sformatf("latency differs between modes: %0d clk_fec cycles in A, %0d in B", worst_a, worst_b));
+    $display("FIGURE fec_latency_cycles %0d", (worst_a > worst_b) ? worst_a : worst_b);
+    final_checks();
+  endtask
+
+  task automatic run_mode_b();
+    real rate;
+    start_up();
+    switch_rate(1'b1);
+    tdm = 1'b1;
+    background_errors = 15;
+    background_uncorrectable = 20;
+    traffic_all(250);
+    measure_on = 1'b1;
+    run_for(14.0, "mode B");
+    measure_on = 1'b0;
+    rate = window_rate();
+    note($sformatf("mode B receive rate %.3f Gb/s", rate));
+    drain(25.0);
+    final_checks();
+  endtask
+
+  task automatic run_rate_switch();
+    start_up();
+    background_errors = 8;
+    traffic_all(300);
+    run_for(3.0, "mode A traffic");
+    switch_rate(1'b1);
+    run_for(4.0, "mode B traffic");
+    switch_rate(1'b0);
+    run_for(3.0, "mode A traffic");
+    drain(20.0);
+    final_checks();
+    if (rxa_naks != 0)
+      fail($sformatf("%0d naks across the rate switches", rxa_naks));
+  endtask
+
+  // Send one codeword with a fault on port p and check its verdict
+  task automatic error_step(int p, string label, int errors, int zone, int crc_flit, int shift, int rewind,
+                            int delivered, bit nak, int crc_expect);
+    int first;
+    int verdicts_before;
+    int seen_kind;
+    int seen_seq;
+    int expected_seq;
+    realtime deadline;
+    deadline = $realtime + 5.0e6;
+    while (!port_quiet(p) && $realtime < deadline)
+      wait_ns(20.0);
+    first = drx_next[p];
+    verdicts_before = verdict_count[p];
+    fault_errors[p] = errors;
+    fault_zone[p] = zone;
+    fault_crc_flit[p] = crc_flit;
+    fault_seq_shift[p] = shift;
+    fault_rewind[p] = rewind;
+    fault_crc_expect[p] = crc_expect;
+    gen_credit[p] = 10 - rewind;
+    deadline = $realtime + 3.0e6;
+    while (verdict_count[p] == verdicts_before && $realtime < deadline)
+      @(posedge clk_core);
+    if (verdict_count[p] == verdicts_before) begin
+      fail($sformatf("port %0d %s: no verdict", p, label));
+      return;
+    end
+    seen_kind = rxa_last_kind[p];
+    seen_seq = rxa_last_seq[p];
+    repeat (60) @(posedge clk_core);
+    // An uncorrectable codeword may deliver flits before the failure is known
+    if (errors > 15 && drx_next[p] - first <= 10)
+      delivered = drx_next[p] - first;
+    expected_seq = (first + delivered - (nak ? 0 : 1)) & 255;
+    if (seen_kind != (nak ? 2 : 1) || seen_seq != expected_seq)
+      fail($sformatf("port %0d %s: verdict %0d/%0d, expected %0d/%0d", p, label, seen_kind, seen_seq,
+                     nak ? 2 : 1, expected_seq));
+    if (drx_next[p] - first != delivered)
+      fail($sformatf("port %0d %s: %0d flits delivered, expected %0d", p, label, drx_next[p] - first, delivered));
+    deadline = $realtime + 5.0e6;
+    while (!port_quiet(p) && $realtime < deadline)
+      wait_ns(20.0);
+    if (!port_quiet(p))
+      fail($sformatf("port %0d %s: no recovery", p, label));
+    note($sformatf("port %0d %s: verdict %s %0d, %0d flits delivered", p, label, nak ? "nak" : "ack",
+                   seen_seq, delivered));
+  endtask
+
+  typedef struct {
+    string label;
+    int    errors;
+    int    zone;
+    int    crc_flit;
+    int    shift;
+    int    rewind;
+    int    delivered;
+    bit    nak;
+    int    crc_expect;
+  } step_t;
+
+  function automatic step_t make_step(string label, int errors, int zone, int crc_flit, int shift, int rewind,
+                                      int delivered, bit nak, int crc_expect);
+    step_t step;
+    step.label = label;
+    step.errors = errors;
+    step.zone = zone;
+    step.crc_flit = crc_flit;
+    step.shift = shift;
+    step.rewind = rewind;
+    step.delivered = delivered;
+    step.nak = nak;
+    step.crc_expect = crc_expect;
+    return step;
+  endfunction
+
+  task automatic run_errors();
+    step_t steps [$];
+    step_t step;
+    int p;
+    start_up();
+    settle_ps = 1.0e6;
+    steps.push_back(make_step("clean codeword", 0, 0, -1, 0, 0, 10, 1'b0, 0));
+    steps.push_back(make_step("15 errors in payload and parity", 15, 3, -1, 0, 0, 10, 1'b0, 0));
+    steps.push_back(make_step("15 errors at the edges", 15, 2, -1, 0, 0, 10, 1'b0, 0));
+    steps.push_back(make_step("15 errors in parity", 15, 1, -1, 0, 0, 10, 1'b0, 0));
+    steps.push_back(make_step("16 errors", 16, 0, -1, 0, 0, 0, 1'b1, 0));
+    steps.push_back(make_step("30 errors", 30, 0, -1, 0, 0, 0, 1'b1, 0));
+    steps.push_back(make_step("CRC failure in flit 4", 0, 0, 4, 0, 0, 4, 1'b1, 1));
+    steps.push_back(make_step("CRC failure in flit 0", 0, 0, 0, 0, 0, 0, 1'b1, 1));
+    steps.push_back(make_step("CRC failure in flit 9", 0, 0, 9, 0, 0, 9, 1'b1, 1));
+    steps.push_back(make_step("15 errors and CRC failure in flit 2", 15, 3, 2, 0, 0, 2, 1'b1, 1));
+    steps.push_back(make_step("first_seq three below", 0, 0, -1, -3, 0, 0, 1'b1, 7));
+    steps.push_back(make_step("first_seq one below", 0, 0, -1, -1, 0, 0, 1'b1, 9));
+    steps.push_back(make_step("first_seq five above", 0, 0, -1, 5, 0, 0, 1'b1, 0));
+    steps.push_back(make_step("overlapping replay of four", 0, 0, -1, 0, 4, 6, 1'b0, 0));
+    for (int i = 0; i < 2 * steps.size(); i++) begin
+      p = (i < steps.size()) ? 0 : 13;
+      step = steps[i % steps.size()];
+      error_step(p, step.label, step.errors, step.zone, step.crc_flit, step.shift, step.rewind,
+                 step.delivered, step.nak, step.crc_expect);
+      if (i == steps.size() - 1 || i == 2 * steps.size() - 1)
+        check_counters($sformatf("after port %0d steps", p));
+    end
+    drain(10.0);
+    final_checks();
+  endtask
+
+  task automatic run_replay();
+    logic [31:0] value;
+    start_up();
+    reg_write(A_PORT_ENABLE, 32'h0000_0003);
+    port_enable_written = 16'h0003;
+    core_reset_pulse(100.0, 1'b0);
+    link_up(8.0);
+    set_retry_timeout(1500);
+    set_group_wait(300);
+    replay_allowance = 200;
+
+    // Lost groups and acks: the retry timer replays, a nak hits the replay
+    note("lost acks on port 0, then a nak during the replay");
+    txi_ports = 16'h0001;
+    txi_permille = 1000;
+    gen_credit[0] = 0;
+    txi_on = 1'b1;
+    rx_lose[0] = 3;
+    rx_lose_in_replay[0] = 1'b1;
+    lossy_until[0] = $realtime + 1.0e6;
+    txo_permille = 250;
+    run_for(2.0, "replay");
+    txi_on = 1'b0;
+    run_for(4.0, "replay");
+    txo_permille = 1000;
+    if (naks_during_replay == 0)
+      fail("no nak reached port 0 during a replay");
+
+    // A replay while a group is open
+    note("slow traffic on port 1 with lost acks");
+    txi_ports = 16'h0002;
+    txi_permille = 25;
+    txi_on = 1'b1;
+    gen_credit[1] = 0;
+    lossy_until[1] = $realtime + 2.5e6;
+    run_for(5.0, "replay");
+    if (replays_after_open_group == 0)
+      fail("no replay began while a group was open");
+    if (replays_visible < 2)
+      fail($sformatf("only %0d replays seen", replays_visible));
+    drain(20.0);
+    reg_read(A_REPLAYS, value);
+    note($sformatf("REPLAYS reads %0d, %0d seen on txo, %0d after an open group, %0d naks during a replay",
+                   value, replays_visible, replays_after_open_group, naks_during_replay));
+    final_checks();
+  endtask
+
+  task automatic run_oneway();
+    int replays_before;
+    longint accepted_before;
+    start_up();
+
+    // Receive only: verdicts return in null codewords
+    note("receive only");
+    traffic_all(0);
+    run_for(5.0, "receive only");
+    stop_traffic();
+    drain(10.0);
+    for (int p = 0; p < nports; p++)
+      if (dut_null_verdicts[p] == 0)
+        fail($sformatf("port %0d: no verdict came back in a null codeword", p));
+    if (peer_stalls != 0 || peer_timeouts != 0)
+      fail($sformatf("peer waited for acks: %0d window stalls, %0d time-outs", peer_stalls, peer_timeouts));
+
+    // Transmit only: the peer acks in null codewords
+    note("transmit only");
+    replays_before = replays_visible;
+    accepted_before = txi_accepted_total;
+    txi_ports = 16'hFFFF;
+    txi_permille = 1000;
+    txi_on = 1'b1;
+    run_for(5.0, "transmit only");
+    drain(10.0);
+    if (peer_null_verdicts < PORTS)
+      fail($sformatf("only %0d null codewords with verdicts from the peer", peer_null_verdicts));
+    if (replays_visible != replays_before)
+      fail($sformatf("%0d replays while acks flowed in null codewords", replays_visible - replays_before));
+    if (txi_max_stall > retry_timeout / 2)
+      fail($sformatf("txi_ready low for %0d cycles in a row", txi_max_stall));
+    note($sformatf("transmit only: %0d flits accepted, longest txi stall %0d cycles",
+                   txi_accepted_total - accepted_before, txi_max_stall));
+    final_checks();
+  endtask
+
+  // Offer flits continuously and return the accepted share of cycles in percent
+  task automatic measure_tx_rate(string label, output real percent);
+    longint accepted;
+    longint cycles;
+    traffic_all(1000);
+    wait_ns(1500.0);
+    accepted = txi_accepted_total;
+    cycles = core_cycle;
+    run_for(4.0, label);
+    percent = 100.0 * real'(txi_accepted_total - accepted) / real'(core_cycle - cycles);
+    note($sformatf("%s: %.1f%% of cycles accepted a flit", label, percent));
+    drain(20.0);
+  endtask
+
+  // With its acks held back, a port takes exactly its share plus the input register
+  task automatic window_fill(int p);
+    longint accepted;
+    int low;
+    realtime deadline;
+    mute_verdicts[p] = 1'b1;
+    accepted = txi_accepted_total;
+    txi_ports = 16'(1) << p;
+    txi_permille = 1000;
+    txi_on = 1'b1;
+    low = 0;
+    deadline = $realtime + 4.0e6;
+    while (low < 400 && $realtime < deadline) begin
+      @(posedge clk_core);
+      low = (txi_ready === 1'b1) ? 0 : low + 1;
+    end
+    txi_on = 1'b0;
+    if (txi_accepted_total - accepted != longint'(share_size(port_enable) + 1))
+      fail($sformatf("port %0d took %0d flits without acks, expected %0d", p, txi_accepted_total - accepted,
+                     share_size(port_enable) + 1));
+    else
+      note($sformatf("port %0d took %0d flits without acks", p, txi_accepted_total - accepted));
+    mute_verdicts[p] = 1'b0;
+    drain(10.0);
+  endtask
+
+  task automatic run_tx_rate();
+    real rate16;
+    real rate4;
+    start_up();
+    measure_tx_rate("16 ports", rate16);
+    window_fill(3);
+    check_counters("16 ports");
+    reg_write(A_PORT_ENABLE, 32'h0000_1111);
+    port_enable_written = 16'h1111;
+    core_reset_pulse(100.0, 1'b0);
+    link_up(8.0);
+    measure_tx_rate("4 ports", rate4);
+    window_fill(4);
+    final_checks();
+    $display("FIGURE tx_rate_4_ports_pct %.1f", rate4);
+    $display("FIGURE tx_rate_16_ports_pct %.1f", rate16);
+  endtask
+
+  task automatic run_backpressure();
+    int naks;
+    int verdicts;
+    longint accepted;
+    start_up();
+    tdm = 1'b1;
+    background_errors = 8;
+    crc_allowance = 100000;
+    traffic_all(300);
+    run_for(2.0, "free flow");
+
+    note("rxf_ready held low");
+    naks = rxa_naks;
+    verdicts = 0;
+    for (int p = 0; p < nports; p++)
+      verdicts -= verdict_count[p];
+    accepted = txi_accepted_total;
+    rxf_mode = 2;
+    run_for(3.0, "rxf_ready low");
+    rxf_mode = 0;
+    for (int p = 0; p < nports; p++)
+      verdicts += verdict_count[p];
+    if (rxa_naks - naks < 8)
+      fail($sformatf("only %0d naks while rxf_ready was low", rxa_naks - naks));
+    if (verdicts < 32)
+      fail($sformatf("only %0d verdicts while rxf_ready was low", verdicts));
+    if (txi_accepted_total - accepted < 200)
+      fail($sformatf("only %0d transmit flits accepted while rxf_ready was low", txi_accepted_total - accepted));
+    note($sformatf("rxf_ready low: %0d verdicts, %0d naks, %0d transmit flits accepted", verdicts,
+                   rxa_naks - naks, txi_accepted_total - accepted));
+    run_for(2.0, "recovery");
+
+    rxf_mode = 1;
+    rxf_low_permille = 700;
+    run_for(2.0, "rxf_ready mostly low");
+    rxf_mode = 0;
+    drain(25.0);
+    final_checks();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] status;
+    start_up();
+    background_errors = 4;
+    traffic_all(300);
+    run_for(2.0, "traffic");
+
+    // PCS reset alone
+    @(posedge clk_pcs);
+    #(pcs_period * 0.37);
+    rst_pcs_n = 1'b0;
+    reset_event_time = $realtime;
+    unsettle_counts(4.0e6);
+    note("rst_pcs_n asserted");
+    wait_ns(100.0);
+    reg_read(A_STATUS, status);
+    if (status[9] !== 1'b0 || status[8] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h during the PCS reset", status));
+    wait_ns(100.0);
+    rst_pcs_n = 1'b1;
+    reset_event_time = $realtime;
+    note("rst_pcs_n released");
+    run_for(3.0, "after PCS reset");
+    reg_expect(A_STATUS, STATUS_IDLE, "status after PCS reset");
+
+    // Register reset alone, with a read in its first cycle
+    set_retry_timeout(3000);
+    set_group_wait(400);
+    @(posedge clk_cfg);
+    #(cfg_period * 0.6);
+    rst_cfg_n = 1'b0;
+    note("rst_cfg_n asserted");
+    wait_ns(100.0);
+    @(posedge clk_cfg);
+    #(cfg_period / 4.0);
+    rst_cfg_n = 1'b1;
+    note("rst_cfg_n released");
+    cfg_phase_time = $realtime;
+    cfg_limit = 26;
+    reg_expect(A_GROUP_WAIT, 32'd512, "first read after register reset");
+    cfg_limit = 17;
+    group_wait = 512;
+    retry_timeout = 4096;
+    reg_expect(A_RETRY_TIMEOUT, 32'd4096, "after register reset");
+    reg_expect(A_PORT_ENABLE, 32'h0000_FFFF, "after register reset");
+    reg_expect(A_CONTROL, 32'h0, "after register reset");
+    run_for(2.0, "after register reset");
+
+    // Core reset alone, in mid-traffic
+    core_reset_pulse(150.0, 1'b1);
+    reg_read(A_STATUS, status);
+    link_up(10.0);
+    run_for(3.0, "after core reset");
+
+    // Core reset released while clk_pcs is stopped
+    note("clk_pcs stopped");
+    pcs_hold = 1'b1;
+    wait_ns(50.0);
+    core_reset_pulse(100.0, 1'b1);
+    wait_ns(1000.0);
+    reg_read(A_STATUS, status);
+    if (status[8] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h: core side not out of reset", status));
+    pcs_hold = 1'b0;
+    note("clk_pcs running again");
+    link_up(10.0);
+    run_for(3.0, "after restart");
+    drain(25.0);
+    final_checks();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] last;
+    logic [7:0] unused [8];
+    start_up();
+    scan_running = 1'b1;
+
+    // Read-write registers
+    reg_write(A_PORT_ENABLE, 32'h0000_A5A5);
+    reg_expect(A_PORT_ENABLE, 32'h0000_A5A5, "PORT_ENABLE");
+    reg_write(A_PORT_ENABLE, 32'h0000_FFFF);
+    reg_expect(A_PORT_ENABLE, 32'h0000_FFFF, "PORT_ENABLE");
+    set_retry_timeout(32'h1234);
+    reg_expect(A_RETRY_TIMEOUT, 32'h0000_1234, "RETRY_TIMEOUT");
+    set_group_wait(32'h0123);
+    reg_expect(A_GROUP_WAIT, 32'h0000_0123, "GROUP_WAIT");
+    set_group_wait(512);
+    set_retry_timeout(4096);
+    reg_expect(A_GROUP_WAIT, 32'd512, "GROUP_WAIT");
+    reg_expect(A_RETRY_TIMEOUT, 32'd4096, "RETRY_TIMEOUT");
+    switch_rate(1'b1);
+    switch_rate(1'b0);
+
+    // Read-only and unused addresses
+    for (int k = 0; k < 12; k++) begin
+      logic [7:0] address;
+      address = (k < 2) ? ((k == 0) ? A_ID : A_STATUS) : A_CORRECTED + 8'(4 * (k - 2));
+      if (k >= 8)
+        continue;
+      reg_read(address, last);
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, last, "read-only register after a write");
+    end
+    unused[0] = 8'h18;
+    unused[1] = 8'h1C;
+    unused[2] = 8'h38;
+    unused[3] = 8'h3C;
+    unused[4] = 8'h40;
+    unused[5] = 8'h7C;
+    unused[6] = 8'h80;
+    unused[7] = 8'hFC;
+    for (int k = 0; k < 8; k++) begin
+      reg_expect(unused[k], 32'h0, "unused address");
+      reg_write(unused[k], 32'hFFFF_FFFF);
+      reg_expect(unused[k], 32'h0, "unused address after a write");
+    end
+    reg_expect(A_ID, ID_VALUE, "ID after writes");
+    reg_expect(A_CONTROL, 32'h0, "CONTROL after writes");
+    note("register access checks done");
+
+    // Counters against the scoreboard, read while they count
+    background_errors = 15;
+    background_uncorrectable = 40;
+    traffic_all(300);
+    last = 0;
+    for (int i = 0; i < 12; i++) begin
+      wait_ns(500.0);
+      reg_read(A_CORRECTED, value);
+      if (value < last || value > 32'(count_maybe[C_CORRECTED]))
+        fail($sformatf("CORRECTED reads %0d while counting, last %0d, at most %0d", value, last,
+                       count_maybe[C_CORRECTED]));
+      last = value;
+    end
+    report_progress("counters");
+    drain(20.0);
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------------
+
+  realtime watchdog_limit = 150.0e6;
+
+  always @(posedge clk_core) begin : txi_stall_watch
+    if (txi_valid && txi_ready !== 1'b1 && rst_core_n === 1'b1 && link_state[txi_port] == LINK_UP) begin
+      txi_stall_run++;
+      if (txi_stall_run > txi_max_stall)
+        txi_max_stall = txi_stall_run;
+    end else begin
+      txi_stall_run = 0;
+    end
+  end
+
+  initial begin : watchdog
+    wait (clocks_ready);
+    while ($realtime < watchdog_limit)
+      #(1.0e6);
+    if (!finished) begin
+      fail($sformatf("watchdog: %s still running after %.0f us", test_name, watchdog_limit / 1.0e6));
+      finished = 1'b1;
+      $display("BENCH FAIL (watchdog)");
+      $fatal(1, "bench failed");
+    end
+  end
+
+  function automatic void self_test();
+    scratch_clear();
+    for (int i = 0; i < 514; i++)
+      scratch[i] = symbol_t'($urandom_range(1023, 0));
+    scratch_encode();
+    if (scratch_syndrome_faults() != 0)
+      fail("bench encoder: codeword syndromes are not zero");
+    scratch[77] = scratch[77] ^ 10'h155;
+    if (scratch_syndrome_faults() == 0)
+      fail("bench encoder: an error leaves the syndromes at zero");
+    if (flit_crc('0) != 16'hC9DB)
+      fail("bench CRC: zero flit does not give 0xC9DB");
+  endfunction
+
+  initial begin : main
+    real period_ns;
+    for (int p = 0; p < nports; p++) begin
+      ptx_base[p] = 0;
+      ptx_resend[p] = 0;
+      ptx_progress[p] = 0;
+      ptx_nak_time[p] = 0;
+      ptx_nak_number[p] = -1;
+      gen_credit[p] = 0;
+      prx_expect[p] = 0;
+      owe_valid[p] = 1'b0;
+      owe_kind[p] = 2'd0;
+      owe_seq[p] = 8'd0;
+      owe_count[p] = 0;
+      link_state[p] = LINK_DOWN;
+      link_quiet_until[p] = 0;
+      restart_expected[p] = 1'b0;
+      mute_verdicts[p] = 1'b0;
+      rx_lose[p] = 0;
+      rx_lose_in_replay[p] = 1'b0;
+      rx_loss_excuse[p] = 1'b0;
+      dut_null_verdicts[p] = 0;
+      fault_errors[p] = -1;
+      fault_zone[p] = 0;
+      fault_crc_flit[p] = -1;
+      fault_seq_shift[p] = 0;
+      fault_rewind[p] = 0;
+      fault_crc_expect[p] = 0;
+      lossy_until[p] = 0;
+      cw_active[p] = 1'b0;
+      cw_pos[p] = 0;
+      cw_first_number[p] = -1;
+      cw_data_count[p] = 0;
+      cw_is_reply[p] = 1'b0;
+      start_gate[p] = 0;
+      accepted_count[p] = 0;
+      acked_count[p] = 0;
+      cont_number[p] = 0;
+      cont_valid[p] = 1'b0;
+      replay_running[p] = 1'b0;
+      replay_target[p] = 0;
+      last_group_short[p] = 1'b0;
+      drx_next[p] = 0;
+      drx_blocked[p] = 1'b0;
+      verdict_seen[p] = 1'b0;
+      verdict_e[p] = 0;
+      verdict_count[p] = 0;
+      verdicts_expected[p] = 0;
+      rxa_last_kind[p] = 0;
+      rxa_last_seq[p] = 0;
+      grp_open[p] = 1'b0;
+      grp_count[p] = 0;
+      grp_link[p] = '0;
+      grp_start[p] = 0;
+      grp_stall_base[p] = 0;
+      grp_late_reported[p] = 1'b0;
+      for (int n = 0; n < 256; n++)
+        dtx_history_valid[p][n] = 1'b0;
+    end
+    for (int s = 0; s < 4; s++)
+      slot_last[s] = 0;
+    for (int k = 0; k < 4; k++) begin
+      count_sure[k] = 0;
+      count_maybe[k] = 0;
+    end
+
+    gf_setup();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period = period_ns * 1000.0;
+    self_test();
+
+    case (test_name)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "mode_b":       run_mode_b();
+      "rate_switch":  run_rate_switch();
+      "errors":       run_errors();
+      "replay":       run_replay();
+      "oneway":       run_oneway();
+      "tx_rate":      run_tx_rate();
+      "backpressure": run_backpressure();
+      "resets":       run_resets();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
