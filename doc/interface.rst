@@ -261,8 +261,10 @@ peer in this port's next link word.
 or ``txi_port`` in the same cycle. An accepted flit enters a one-flit input
 register. If its port's window is full, the flit waits there, and
 ``txi_ready`` stays low, until an ack frees an entry of that port.
-``txi_ready`` is also low while a replay read is in progress, while
-``txo_ready`` holds the output, and while the core side is in reset.
+``txi_ready`` is also low in the cycle after each acceptance, while a replay
+read is in progress, while ``txo_ready`` holds the output, and while the core
+side is in reset. The input therefore takes at most one flit every two
+cycles, above the 0.37 flits a cycle that 200 Gb/s of transmit flits needs.
 
 .. list-table:: Transmit flits to the PCS (``clk_core``)
    :header-rows: 1
@@ -298,8 +300,9 @@ register. If its port's window is full, the flit waits there, and
 
 Ten consecutive flits of one port on ``txo_*`` form one codeword, in order,
 and the link word travels with the first. Groups of different ports may
-interleave flit by flit. A new flit goes out on ``txo_*`` in the cycle after
-it was accepted on ``txi_*`` when nothing waits ahead of it.
+interleave flit by flit. A new flit goes out on ``txo_*`` two cycles after it
+was accepted on ``txi_*`` when nothing waits ahead of it, because it is
+registered at the east edge before it crosses the die.
 
 .. list-table:: Register port (``clk_cfg``)
    :header-rows: 1

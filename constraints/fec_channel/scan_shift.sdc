@@ -1,0 +1,30 @@
+# Channel partition, scan shift
+
+# Clock
+# The top drives clk_fec from scan_clk through its test muxes while test_mode is high.
+create_clock -name clk_fec -period 10000 [get_ports clk_fec]
+set_clock_uncertainty -setup 56 [get_clocks clk_fec]
+set_clock_uncertainty -hold 8 [get_clocks clk_fec]
+
+# Mode
+# Hold test_mode high for the test paths of the partition.
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high, so that every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Boundary budgets
+source /opt/signoff/sdc.tcl
+set shift_clock [at_mean_arrival clk_fec]
+set inputs [get_ports {rst_n desc_valid desc_data[*] rd_data[*] scan_in[*]}]
+set_input_delay {*}$shift_clock -max 4000 $inputs
+set_input_delay {*}$shift_clock -min 0 $inputs
+set_output_delay {*}$shift_clock -max 5000 [all_outputs]
+set_output_delay {*}$shift_clock -min 0 [all_outputs]

@@ -1,0 +1,165 @@
+# Keila-FEC top floorplan
+
+source flow/keila_fec/setup.tcl
+read_views $vt_list $macro_lefs $macro_libs
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $flow_sdc
+set_platform_rules
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the macros by master, and order them by the indexes in their names
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set indexes [regexp -all -inline {\d+} [$inst getName]]
+      lappend found [list {*}$indexes [$inst getName]]
+    }
+  }
+  set sorted [lsort -index end $found]
+  for {set index [expr {[llength [lindex $found 0]] - 2}]} {$index >= 0} {incr index -1} {
+    set sorted [lsort -integer -index $index $sorted]
+  }
+  return [lmap entry $sorted {lindex $entry end}]
+}
+set partitions [macros_of fec_channel]
+set fragments [macros_of fakeregfile_128x64]
+set replays [macros_of fakeram_256x128]
+puts "floorplan: [llength $partitions] partitions, [llength $fragments] fragment SRAMs, [llength $replays] replay SRAMs"
+if {[llength $partitions] != 4 || [llength $fragments] != 16 || [llength $replays] != 4} {
+  error "floorplan: the netlist does not hold the planned macros"
+}
+
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [size_of fec_channel] partition_width partition_height
+lassign [size_of fakeregfile_128x64] fragment_width fragment_height
+lassign [size_of fakeram_256x128] replay_width replay_height
+
+# Lay out the bands from the data flow: replay SRAMs west, partitions in a row, fragment SRAMs under them
+set partition_x0 [expr {$replay_strip + 2 * $replay_width + $west_channel}]
+set east_x [expr {$partition_x0 + 4 * $partition_width + 3 * $partition_channel}]
+set partition_y [expr {$fragment_height + $south_gap}]
+set core_width [expr {$east_x + $east_band}]
+set core_height [expr {max($partition_y + $partition_height + $north_band, $partition_y + 2 * $replay_height + $macro_halo)}]
+
+# Grow the core at the planned aspect until the top's own cells fit at the planned utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set needed [expr {$cell_area / $utilization + $macro_area}]
+if {$needed > $core_width * $core_height} {
+  set grown_height [expr {sqrt($needed / $aspect_ratio)}]
+  set grown_width [expr {$grown_height * $aspect_ratio}]
+  set east_band [expr {$east_band + max(0.0, $grown_width - $core_width)}]
+  set north_band [expr {$north_band + max(0.0, $grown_height - $core_height)}]
+  set core_width [expr {max($core_width, $grown_width)}]
+  set core_height [expr {max($core_height, $grown_height)}]
+}
+set core_width [expr {0.054 * ceil($core_width / 0.054)}]
+set core_height [expr {0.27 * ceil($core_height / 0.27)}]
+puts [format "floorplan: %.0f um2 of cells and %.0f um2 of macros, core %.2f x %.2f um, east band %.1f um, north band %.1f um" \
+  $cell_area $macro_area $core_width $core_height $east_band $north_band]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place a macro with its corner snapped to the rows
+proc put_macro {name x y orientation} {
+  set x [expr {0.054 * round(($::core_margin + $x) / 0.054)}]
+  set y [expr {0.27 * round(($::core_margin + $y) / 0.27)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# Replay SRAMs as a 2x2 block, the west column facing the txo pins and the east column facing the transmit logic
+foreach name $replays index {0 1 2 3} {
+  set column [expr {$index / 2}]
+  set x [expr {$replay_strip + $column * $replay_width}]
+  set y [expr {$partition_y + ($index % 2) * $replay_height}]
+  put_macro $name $x $y [expr {$column ? "MY" : "R0"}]
+}
+
+# Partitions west to east, channel 0 first
+foreach name $partitions index {0 1 2 3} {
+  put_macro $name [expr {$partition_x0 + $index * ($partition_width + $partition_channel)}] $partition_y R0
+}
+
+# Fragment SRAMs under their partition, in two pairs whose pins face a shared channel
+foreach name $fragments index [lsearch -all $fragments *] {
+  set channel [expr {$index / 4}]
+  set slice [expr {$index % 4}]
+  set left [expr {$partition_x0 + $channel * ($partition_width + $partition_channel)}]
+  set x [dict get [list \
+    0 $left \
+    1 [expr {$left + $fragment_width + $fragment_gap}] \
+    2 [expr {$left + $partition_width - 2 * $fragment_width - $fragment_gap}] \
+    3 [expr {$left + $partition_width - $fragment_width}]] $slice]
+  put_macro $name $x 0 [expr {$slice % 2 ? "R0" : "MY"}]
+}
+
+# Keep the rows clear of the macros' halos and place taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the grid: rails, straps on M5 and M6 between the macros, and a mesh on M7 to M9 over all
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the M6 to M7 cuts out, because the default array breaks the V6 spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# Space the M8 to M9 cuts out, because the default array breaks the deck's via rule there.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the partitions' M6 supply pins from the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_channel -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Reach the SRAMs' M4 supply pins from the M5 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# Put the pins on the edges that the data flow names: PCS south-west, txo beside the replay SRAMs, core side east
+set pcs_top [expr {$core_margin + $partition_y}]
+set txo_bottom [expr {$core_margin + $partition_y}]
+set txo_top [expr {$core_margin + $partition_y + 2 * $replay_height}]
+place_pins_by_side $pin_sides $pin_hor_layer $pin_ver_layer [list pcs_ left:0-$pcs_top txo_ left:$txo_bottom-$txo_top]
+
+# Swap in the scan flops
+swap_scan_flops scan_en $scan_skip_patterns
+report_design_area
+save_stage floorplan

@@ -1,0 +1,60 @@
+# Keila-FEC top settings
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+
+set design keila_fec
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+# Views and constraints
+set vt_list {RVT}
+set partition_dir $::env(PARTITION_DIR)
+set macro_lefs [list \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $partition_dir/fec_channel.lef]
+set macro_libs [list \
+  $lib_dir/fakeregfile_128x64.lib \
+  $lib_dir/fakeram_256x128.lib \
+  $partition_dir/fec_channel_slow.lib]
+set flow_sdc constraints/keila_fec/flow.sdc
+
+# Floorplan, in um
+set utilization 0.55
+set utilization_range {0.40 0.80}
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set macro_pin_room 3.0
+set replay_strip 12.0
+set west_channel 10.0
+set partition_channel 10.0
+set east_band 50.0
+set south_gap 6.0
+set north_band 36.0
+set fragment_gap 6.0
+set pin_sides {
+  pcs_ left txo_ left
+  rxf_ right rxa_ right txi_ right
+  cfg_ top clk_ top rst_ top scan_ top test_ top
+}
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# Routing
+set min_layer M2
+set min_clock_layer M4
+set max_layer M7
+
+# Placement
+set place_density 0.55
+
+# Scan
+# The top's own chains take scan_in and scan_out bits 19 to 16.
+set scan_chains 4
+set scan_first_port 16
+set scan_skip_patterns {}
+set scan_no_end_patterns {*.first$*}
