@@ -1,0 +1,1 @@
+"""Keila-FEC reference model"""
