@@ -485,12 +485,24 @@ Restart
 
 After ``rst_core_n`` each enabled port restarts. It sends null codewords with
 ``ack_kind`` 3 and ``reply`` 0 every ``GROUP_WAIT`` cycles, accepts no
-``txi_*`` flit for the port, and delivers no received flit. A block that
-receives a restart request resets the port's transmit and receive sequence
-numbers to zero, frees its replay entries, and answers with ``ack_kind`` 3 and
-``reply`` 1. A restarting port that receives either kind resets its numbers
-too, answers a request once, and resumes. Neither end then sends or accepts
-data under old numbers.
+``txi_*`` flit for the port, and delivers no received flit. Because requests
+repeat while answers are in flight, the handshake follows these rules, which
+the protocol models fixed (see :doc:`link_protocol`):
+
+- A running port that receives a request resets the port's transmit and
+  receive numbers, frees its replay entries, answers with ``ack_kind`` 3 and
+  ``reply`` 1, and enters the answered state. In that state it answers every
+  further request without resetting again, repeats its reply every
+  ``GROUP_WAIT`` cycles and sends no data flit. The state ends when the port
+  receives a data codeword, or a corrected codeword that is not a restart.
+- A restarting port that receives a request answers it and keeps restarting.
+  It resumes only on a reply, and it ignores every request and reply for
+  ``RETRY_TIMEOUT`` cycles after its reset.
+- A port resumes owing ack 255, so that the peer leaves its answered state
+  even when no data flows towards it.
+- A running port that receives a reply keeps its numbers and, unless it
+  already owes a verdict, owes ack E - 1.
+- A port that owes a reply sends it before any data flit.
 
 Resets
 ------
