@@ -35,7 +35,9 @@ module beat_fifo #(
   // Read side
   // Both clocks come from one source, so the write pointer is sampled
   // directly. The read pointer follows it while either side is in reset,
-  // which leaves the FIFO empty whichever reset ends last.
+  // which leaves the FIFO empty whichever reset ends last. The read side
+  // steps only in fec_phase, so on clk_half a beat stays valid for two
+  // core cycles.
   logic not_empty;
 
   assign not_empty = rd_ptr != wr_ptr;
@@ -44,11 +46,11 @@ module beat_fifo #(
     if (!rst_n || !fec_rst_n) begin
       rd_ptr <= wr_ptr;
       rd_valid <= 1'b0;
-    end else if (fec_phase && not_empty) begin
-      rd_ptr <= rd_ptr + 3'd1;
-      rd_valid <= 1'b1;
-    end else begin
-      rd_valid <= 1'b0;
+    end else if (fec_phase) begin
+      rd_valid <= not_empty;
+      if (not_empty) begin
+        rd_ptr <= rd_ptr + 3'd1;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module east_pipe #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             fec_phase,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -17,17 +18,17 @@ module east_pipe #(
     if (!rst_n) begin
       mid_valid <= 1'b0;
       out_valid <= 1'b0;
-    end else begin
+    end else if (fec_phase) begin
       mid_valid <= in_valid;
       out_valid <= mid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (fec_phase && in_valid) begin
       mid_data <= in_data;
     end
-    if (mid_valid) begin
+    if (fec_phase && mid_valid) begin
       out_data <= mid_data;
     end
   end

@@ -2,6 +2,7 @@
 module flit_assembler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         fec_phase,
   input  logic         in_valid,
   input  logic [49:0]  in_data,
   input  logic [1:0]   in_port,
@@ -37,14 +38,16 @@ module flit_assembler (
   localparam int END_BIT [ALIGNS] = '{19, 31, 43, 5, 17, 29, 41, 3, 15, 27, 39};
 
   // Group window
+  logic         take;
   logic [49:0]  prev;
   logic [49:0]  prev2;
   logic [149:0] window;
 
+  assign take = fec_phase && in_valid;
   assign window = {in_data, prev, prev2};
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (take) begin
       prev <= in_data;
       prev2 <= prev;
     end
@@ -73,7 +76,7 @@ module flit_assembler (
       word_count <= '0;
       align <= '0;
       open_cw <= 1'b0;
-    end else if (in_valid) begin
+    end else if (take) begin
       if (in_first) begin
         flit_count <= '0;
         word_count <= '0;
@@ -111,7 +114,7 @@ module flit_assembler (
   logic [7:0] first_seq;
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_first) begin
+    if (take && in_first) begin
       first_seq <= in_data[7:0];
       link <= in_data[19:8];
     end
@@ -131,21 +134,21 @@ module flit_assembler (
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_beat <= 1'b0;
-    end else begin
+    end else if (fec_phase) begin
       word_valid <= emit;
       word_beat <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (fec_phase && emit) begin
       word_data <= funnel_word;
       word_tail <= funnel_tail;
       word_index <= word_count;
       word_flit <= flit_count;
       word_seq <= first_seq + 8'(flit_count);
     end
-    if (in_valid) begin
+    if (take) begin
       word_port <= in_port;
       word_first <= in_first;
       word_last <= in_last;
@@ -158,20 +161,22 @@ module flit_assembler (
   // Assembly register
   // Take the sequence number out of the CRC field as the last word is
   // written, so a delivered flit carries the field as its sender wrote it.
+  logic word_take;
   logic word_is_last;
 
+  assign word_take = fec_phase && word_valid;
   assign word_is_last = word_valid && word_index == 4'd9;
 
   for (genvar w = 0; w < 9; w++) begin : g_word
     always_ff @(posedge clk) begin
-      if (word_valid && word_index == 4'(w)) begin
+      if (word_take && word_index == 4'(w)) begin
         flit_data[50*w +: 50] <= word_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_is_last) begin
+    if (fec_phase && word_is_last) begin
       flit_data[450 +: 12] <= word_tail;
       flit_data[462 +: 50] <= word_data ^ {8'd0, word_seq, 34'd0};
     end
@@ -182,18 +187,18 @@ module flit_assembler (
     if (!rst_n) begin
       flit_done <= 1'b0;
       beat_valid <= 1'b0;
-    end else begin
+    end else if (fec_phase) begin
       flit_done <= word_is_last;
       beat_valid <= word_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_is_last) begin
+    if (fec_phase && word_is_last) begin
       flit_index <= word_flit;
       flit_seq <= word_seq;
     end
-    if (word_beat) begin
+    if (fec_phase && word_beat) begin
       beat_port <= word_port;
       beat_first <= word_first;
       beat_last <= word_last;

@@ -1,6 +1,7 @@
 // Flit CRC and null check
 module flit_check (
   input  logic        clk,
+  input  logic        fec_phase,
   input  logic        word_valid,
   input  logic [49:0] word_data,
   input  logic [11:0] word_tail,
@@ -13,6 +14,7 @@ module flit_check (
   localparam logic [15:0] CRC_INIT = 16'hFFFF;
   localparam logic [15:0] NULL_FIELD = 16'h3624;
 
+  logic        take;
   logic        first_word;
   logic        last_word;
   logic [15:0] crc;
@@ -23,6 +25,7 @@ module flit_check (
   logic [45:0] last_data;
   logic [15:0] last_field;
 
+  assign take = fec_phase && word_valid;
   assign first_word = word_index == 4'd0;
   assign last_word = word_index == 4'd9;
   assign crc_start = first_word ? CRC_INIT : crc;
@@ -45,7 +48,7 @@ module flit_check (
   );
 
   always_ff @(posedge clk) begin
-    if (word_valid && !last_word) begin
+    if (take && !last_word) begin
       crc <= crc_word;
       zeros <= (first_word || zeros) && word_data == '0;
     end
@@ -53,7 +56,7 @@ module flit_check (
 
   // Remove the expected number from the field before the compare
   always_ff @(posedge clk) begin
-    if (word_valid && last_word) begin
+    if (take && last_word) begin
       check_ok <= crc_final == (last_field ^ {8'd0, word_seq});
       check_null <= zeros && last_data == '0 && last_field == NULL_FIELD;
     end

@@ -80,9 +80,11 @@ module rx_path (
       .rd_data   (fifo_beat)
     );
 
+    // Every lane register below steps only in fec_phase
     east_pipe #(.WIDTH(BEAT_BITS)) u_east_pipe (
       .clk       (clk_core),
       .rst_n     (rst_n),
+      .fec_phase (fec_phase[c]),
       .in_valid  (fifo_valid),
       .in_data   (fifo_beat),
       .out_valid (east_valid),
@@ -112,6 +114,7 @@ module rx_path (
     flit_assembler u_flit_assembler (
       .clk         (clk_core),
       .rst_n       (rst_n),
+      .fec_phase   (fec_phase[c]),
       .in_valid    (east_valid),
       .in_data     (east_beat[49:0]),
       .in_port     (east_beat[51:50]),
@@ -141,6 +144,7 @@ module rx_path (
 
     flit_check u_flit_check (
       .clk        (clk_core),
+      .fec_phase  (fec_phase[c]),
       .word_valid (word_valid),
       .word_data  (word_data),
       .word_tail  (word_tail),
@@ -154,6 +158,7 @@ module rx_path (
     seq_checker #(.CHANNEL(c)) u_seq_checker (
       .clk             (clk_core),
       .rst_n           (rst_n),
+      .fec_phase       (fec_phase[c]),
       .link            (link),
       .flit_done       (flit_done),
       .flit_index      (flit_index),

@@ -4,6 +4,7 @@ module seq_checker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        fec_phase,
   input  logic [19:8] link,
   input  logic        flit_done,
   input  logic [3:0]  flit_index,
@@ -76,13 +77,16 @@ module seq_checker #(
   assign drop_now = (flit_index == 4'd0) ? (data_flit && above) : cw_drop;
   assign checked = data_flit && !drop_now && !below;
   assign wanted = checked && !restarting[beat_port];
-  assign deliver = wanted && !cw_stopped && !fail_now && check_ok && !buffer_full;
+
+  // Pulses that leave the lane are qualified with fec_phase, because on
+  // clk_half every lane register holds for two core cycles
+  assign deliver = fec_phase && wanted && !cw_stopped && !fail_now && check_ok && !buffer_full;
   assign stop_now = wanted && !deliver;
   assign deliver_port = {2'(CHANNEL), beat_port};
   assign deliver_seq = flit_seq;
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_first) begin
+    if (fec_phase && beat_valid && beat_first) begin
       cw_null <= link[18];
       cw_kind <= link[9:8];
       cw_ack_seq <= link[17:10];
@@ -96,19 +100,21 @@ module seq_checker #(
       cw_fail <= 1'b0;
       cw_stopped <= 1'b0;
       cw_data <= 1'b0;
-    end else if (beat_valid && beat_first) begin
-      cw_drop <= 1'b0;
-      cw_fail <= beat_fail;
-      cw_stopped <= 1'b0;
-      cw_data <= 1'b0;
-    end else begin
-      if (flit_done) begin
-        cw_drop <= drop_now;
-        cw_stopped <= cw_stopped || stop_now;
-        cw_data <= cw_data || data_flit;
-      end
-      if (beat_valid && beat_fail) begin
-        cw_fail <= 1'b1;
+    end else if (fec_phase) begin
+      if (beat_valid && beat_first) begin
+        cw_drop <= 1'b0;
+        cw_fail <= beat_fail;
+        cw_stopped <= 1'b0;
+        cw_data <= 1'b0;
+      end else begin
+        if (flit_done) begin
+          cw_drop <= drop_now;
+          cw_stopped <= cw_stopped || stop_now;
+          cw_data <= cw_data || data_flit;
+        end
+        if (beat_valid && beat_fail) begin
+          cw_fail <= 1'b1;
+        end
       end
     end
   end
@@ -117,7 +123,7 @@ module seq_checker #(
     if (!rst_n) begin
       crc_fail <= 1'b0;
     end else begin
-      crc_fail <= checked && !check_ok;
+      crc_fail <= fec_phase && checked && !check_ok;
     end
   end
 
@@ -137,7 +143,7 @@ module seq_checker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_valid <= 1'b0;
-    end else begin
+    end else if (fec_phase) begin
       end_valid <= beat_valid && beat_last;
     end
   end
@@ -145,7 +151,7 @@ module seq_checker #(
   // A beat that is both first and last (a writer drop) sees no state of
   // the codeword before it
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_last) begin
+    if (fec_phase && beat_valid && beat_last) begin
       end_port <= beat_port;
       end_drop <= beat_drop;
       end_fail <= beat_first ? beat_fail : fail_now;
@@ -162,10 +168,12 @@ module seq_checker #(
   // Verdict and peer fields
   logic [7:0] expected_end;
   logic       end_restarting;
+  logic       end_step;
   logic       owes;
   logic       refuse;
   logic       corrected;
 
+  assign end_step = fec_phase && end_valid;
   assign expected_end = expected[end_port];
   assign end_restarting = restarting[end_port];
   assign refuse = end_drop || end_fail || end_nak;
@@ -179,15 +187,15 @@ module seq_checker #(
       uncorrectable <= 1'b0;
       corrected_valid <= 1'b0;
     end else begin
-      verdict_valid <= end_valid && owes && !end_restarting;
-      peer_valid <= end_valid && corrected && end_kind != 2'd0;
-      uncorrectable <= end_valid && end_fail && !end_drop;
-      corrected_valid <= end_valid && corrected;
+      verdict_valid <= end_step && owes && !end_restarting;
+      peer_valid <= end_step && corrected && end_kind != 2'd0;
+      uncorrectable <= end_step && end_fail && !end_drop;
+      corrected_valid <= end_step && corrected;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (end_valid) begin
+    if (end_step) begin
       verdict_port <= {2'(CHANNEL), end_port};
       verdict_kind <= refuse ? KIND_NAK : KIND_ACK;
       verdict_seq <= refuse ? expected_end : expected_end - 8'd1;
@@ -209,7 +217,7 @@ module seq_checker #(
       if (deliver) begin
         expected[beat_port] <= flit_seq + 8'd1;
       end
-      if (end_valid && corrected && end_kind == KIND_RESTART) begin
+      if (end_step && corrected && end_kind == KIND_RESTART) begin
         expected[end_port] <= '0;
       end
     end

@@ -62,9 +62,12 @@ module tb_rx_path;
   logic         crc_fail_event;
   logic         nak_event;
 
+  // A stuck phase lets a half-rate lane run at the core rate
+  bit phase_stuck = 1'b0;
+
   for (genvar c = 0; c < 4; c++) begin : g_clock
     assign clk_fec[c] = mode_b[c] ? clk_half : clk_core;
-    assign fec_phase[c] = mode_b[c] ? half_phase : 1'b1;
+    assign fec_phase[c] = mode_b[c] ? (half_phase || phase_stuck) : 1'b1;
   end
 
   assign fec_rst_n = {4{rst_n}};
@@ -152,14 +155,13 @@ module tb_rx_path;
     logic        fail;
     logic        drop;
     logic [4:0]  errors;
+    logic [6:0]  group;
   } beat_t;
 
-  beat_t beats [4][$];
-  int    latency_start = 0;
-  int    core_cycle = 0;
+  beat_t      beats [4][$];
+  logic [6:0] corr_group [4];
 
   always @(posedge clk_core) begin
-    core_cycle <= core_cycle + 1;
     for (int c = 0; c < 4; c++) begin
       if (!mode_b[c] || half_phase) begin
         beat_t b;
@@ -175,6 +177,7 @@ module tb_rx_path;
         corr_fail[c] <= b.fail;
         corr_drop[c] <= b.drop;
         corr_errors[5*c +: 5] <= b.errors;
+        corr_group[c] <= b.group;
       end
     end
   end
@@ -224,6 +227,7 @@ module tb_rx_path;
       b.last = g == 102;
       b.fail = g >= fail_from;
       b.errors = (g == 102) ? 5'(errors_found) : 5'd0;
+      b.group = 7'(g);
       beats[c].push_back(b);
     end
   endtask
@@ -247,8 +251,7 @@ module tb_rx_path;
   int uncorrectables = 0;
   int naks = 0;
   int corrected = 0;
-  int last_seq [16];
-  int first_flit_cycle [16];
+  realtime first_flit_time [16];
 
   always @(posedge clk_core) begin
     if (rxf_valid && rxf_ready) begin
@@ -256,7 +259,7 @@ module tb_rx_path;
         fail($sformatf("port %0d flit %0d: data differs", rxf_port, rxf_seq));
       end
       if (flits_seen[rxf_port].size() == 0) begin
-        first_flit_cycle[rxf_port] = core_cycle;
+        first_flit_time[rxf_port] = $realtime;
       end
       flits_seen[rxf_port].push_back(int'(rxf_seq));
     end
@@ -279,6 +282,47 @@ module tb_rx_path;
     uncorrectables += int'(uncorrectable_event);
     naks += int'(nak_event);
     corrected += int'(corrected_count);
+  end
+
+  // Edge that writes the last group of flit 0 of the watched port
+  localparam int FLIT0_LAST_GROUP = 10;
+  localparam realtime CORE_PERIOD = 10.0;
+
+  int      watch_port = -1;
+  realtime write_time = 0.0;
+  bit      write_seen = 1'b0;
+
+  for (genvar c = 0; c < 4; c++) begin : g_watch
+    always @(posedge clk_fec[c]) begin
+      if (corr_valid[c] && corr_group[c] == 7'(FLIT0_LAST_GROUP) &&
+          4 * c + int'(corr_port[2*c +: 2]) == watch_port) begin
+        write_time = $realtime;
+        write_seen = 1'b1;
+      end
+    end
+  end
+
+  // A half-rate lane raises each pulse toward the shared logic once a
+  // phase, so it is never high in two core cycles in a row
+  logic [5:0] lane_pulses [4];
+  logic [5:0] lane_pulses_before [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_pulses
+    assign lane_pulses[c] = {u_dut.deliver[c], u_dut.lane_verdict_valid[c], u_dut.lane_peer_valid[c],
+                             u_dut.lane_crc_fail[c], u_dut.lane_uncorrectable[c],
+                             u_dut.lane_corrected_valid[c]};
+
+    always @(posedge clk_core) begin
+      if (!rst_n) begin
+        lane_pulses_before[c] <= '0;
+      end else begin
+        if (mode_b[c] && (lane_pulses[c] & lane_pulses_before[c]) != '0) begin
+          fail($sformatf("channel %0d held pulses %b (deliver, verdict, peer, crc, uncorrectable, corrected) for two core cycles",
+                         c, lane_pulses[c] & lane_pulses_before[c]));
+        end
+        lane_pulses_before[c] <= lane_pulses[c];
+      end
+    end
   end
 
   // Random ready for the busy scenario
@@ -350,6 +394,40 @@ module tb_rx_path;
     repeat (60) @(posedge clk_core);
   endtask
 
+  // Count clk_fec cycles from the write of flit 0's last group into the
+  // beat FIFO to the edge that launches the flit on rxf. The output stage
+  // runs on clk_core, so a half-rate count is rounded up to whole cycles.
+  task automatic measure_latency(input int gport, input int first_seq, output int cycles);
+    int      c;
+    realtime fec_period;
+    real     span;
+    c = gport / 4;
+    fec_period = mode_b[c] ? 2.0 * CORE_PERIOD : CORE_PERIOD;
+    watch_port = gport;
+    write_seen = 1'b0;
+    flits_seen[gport].delete();
+    first_flit_time[gport] = 0.0;
+    send_codeword(gport, first_seq, 10, 2'd0, 0, 1'b0, -1);
+    while (!write_seen) begin
+      @(posedge clk_core);
+    end
+    if (fault == "latency") begin
+      rxf_ready <= 1'b0;
+      repeat (12) @(posedge clk_core);
+      rxf_ready <= 1'b1;
+    end
+    settle();
+    watch_port = -1;
+    span = (first_flit_time[gport] - CORE_PERIOD - write_time) / fec_period;
+    cycles = int'($ceil(span - 0.001));
+    if (first_flit_time[gport] <= write_time) begin
+      fail($sformatf("latency: port %0d launched no flit", gport));
+      cycles = -1;
+    end
+    $display("[rx_path] latency: port %0d on %s, first flit launched %0d clk_fec cycles after its last group",
+             gport, mode_b[c] ? "clk_half" : "clk_core", cycles);
+  endtask
+
   function automatic int ack(input int seq);
     return 256 + (seq % 256);
   endfunction
@@ -358,12 +436,18 @@ module tb_rx_path;
     return 512 + (seq % 256);
   endfunction
 
+  int latency_a = 0;
+  int latency_b = 0;
+
   initial begin
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "none";
     end
     $display("[rx_path] fault injected: %s", fault);
-    repeat (10) @(posedge clk_core);
+    // Release the reset on an odd edge so that the verdict queue can serve
+    // channel 3 in the second core cycle of a half-rate phase, where a lane
+    // pulse that lasted the whole phase would be served twice.
+    repeat (11) @(posedge clk_core);
     rst_n <= 1'b1;
     repeat (10) @(posedge clk_core);
 
@@ -477,24 +561,12 @@ module tb_rx_path;
     expect_verdicts("writer drop", 7, '{nak(0)});
     $display("[rx_path] writer drop: done");
 
-    // Latency: edges from the last group of flit 0 into the path to the flit out
-    send_codeword(3, 0, 10, 2'd0, 0, 1'b0, -1);
-    while (!(corr_valid[0] && corr_port[1:0] == 2'd3 && corr_first[0])) begin
-      @(posedge clk_core);
-    end
-    repeat (10) @(posedge clk_core);
-    latency_start = core_cycle;
-    if (fault == "latency") begin
-      rxf_ready <= 1'b0;
-      repeat (12) @(posedge clk_core);
-      rxf_ready <= 1'b1;
-    end
-    settle();
+    // Latency on a full-rate lane, within the 9 cycles that the
+    // Latency and throughput table of the specification allows this path
+    measure_latency(3, 0, latency_a);
     checks++;
-    $display("[rx_path] latency: first flit taken %0d cycles after its last group",
-             first_flit_cycle[3] - latency_start);
-    if (first_flit_cycle[3] - latency_start > 9) begin
-      fail($sformatf("latency: %0d cycles", first_flit_cycle[3] - latency_start));
+    if (latency_a > 9) begin
+      fail($sformatf("latency: %0d clk_fec cycles on clk_core", latency_a));
     end
     expect_flits("latency", 3, 0, 10);
     expect_verdicts("latency", 3, '{ack(9)});
@@ -523,6 +595,40 @@ module tb_rx_path;
     expect_flits("all channels", 1, 6, 40);
     expect_verdicts("all channels", 1, '{ack(15), ack(25), ack(35), ack(45)});
     $display("[rx_path] all channels, channel 3 at half rate: done");
+
+    // Latency on the half-rate lane, equal to the full-rate lane's
+    gap_percent = 0;
+    phase_stuck = fault == "phase";
+    measure_latency(12, 40, latency_b);
+    checks++;
+    if (latency_b != latency_a) begin
+      fail($sformatf("latency: %0d clk_fec cycles on clk_half, %0d on clk_core", latency_b, latency_a));
+    end
+    expect_flits("half-rate latency", 12, 40, 10);
+    expect_verdicts("half-rate latency", 12, '{ack(49)});
+
+    // Events of the half-rate lane count once
+    crc_fails = 0;
+    uncorrectables = 0;
+    naks = 0;
+    corrected = 0;
+    errors_found = 4;
+    send_codeword(13, 40, 10, 2'd0, 0, 1'b0, 5);
+    errors_found = 0;
+    fail_from = 102;
+    send_codeword(14, 40, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    fail_from = 200;
+    expect_flits("half-rate events", 13, 40, 5);
+    expect_verdicts("half-rate events", 13, '{nak(45)});
+    expect_flits("half-rate events", 14, 40, 9);
+    expect_verdicts("half-rate events", 14, '{nak(49)});
+    checks++;
+    if (crc_fails != 1 || uncorrectables != 1 || naks != 2 || corrected != 4) begin
+      fail($sformatf("half-rate events: %0d crc, %0d uncorrectable, %0d nak, %0d corrected, expected 1, 1, 2, 4",
+                     crc_fails, uncorrectables, naks, corrected));
+    end
+    $display("[rx_path] half-rate latency and events: done");
 
     if (checks == 0) begin
       fail("no check ran");
