@@ -107,6 +107,9 @@ module tx_path (
   logic [511:0] input_data;
   logic [3:0]   input_port;
   logic         accept;
+  logic         arrive_valid;
+  logic [511:0] arrive_data;
+  logic [3:0]   arrive_port;
   logic         candidate;
   logic [3:0]   new_port;
   logic [511:0] new_data;
@@ -244,7 +247,7 @@ module tx_path (
   // collect background work by port
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      data_waiting[p] = input_valid && input_port == 4'(p) && data_ok[p] && !full[p];
+      data_waiting[p] = candidate && new_port == 4'(p) && data_ok[p] && !full[p];
       need_close[p] = closing[p];
       need_codeword[p] = enabled[p] && group_count[p] == 4'd0 && !replay_pending[p] && !replaying[p]
                          && (reply_owed[p] || (restarting[p] && request_due[p]) || (!restarting[p] && owed_kind[p] != 2'd0));
@@ -253,8 +256,12 @@ module tx_path (
     end
   end
 
-  // recheck last cycle's choice against the state now
-  assign select_guard = (arriving_valid && arriving_port == select_port) || (event_valid && event_port == select_port);
+  // Recheck last cycle's choice against the state now. A flit of the chosen
+  // port in the arrival register was accepted too late to withdraw the request,
+  // so it takes the slot and carries the owed verdict instead of a null codeword.
+  assign select_guard = (arriving_valid && arriving_port == select_port)
+                        || (event_valid && event_port == select_port)
+                        || (arrive_valid && arrive_port == select_port);
   assign codeword_valid = need_codeword[select_port];
   assign background_close = select_valid && need_close[select_port];
   assign background_codeword = select_valid && !need_close[select_port] && codeword_valid && !select_guard;
@@ -262,11 +269,29 @@ module tx_path (
   assign background_slot = background_want && !replay_load;
   assign replay_start = select_valid && !need_close[select_port] && !codeword_valid && need_replay[select_port] && !select_guard;
 
-  // pick the new flit from the core or the input register
+  // Register every accepted flit at the east edge before it is decoded,
+  // because the transmit flits cross the die from txi to txo.
   assign accept = txi_valid && txi_ready;
-  assign candidate = accept || input_valid;
-  assign new_port = accept ? txi_port : input_port;
-  assign new_data = accept ? txi_data : input_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accept) begin
+      arrive_data <= txi_data;
+      arrive_port <= txi_port;
+    end
+  end
+
+  // pick the new flit from the arrival or the input register
+  assign candidate = arrive_valid || input_valid;
+  assign new_port = arrive_valid ? arrive_port : input_port;
+  assign new_data = arrive_valid ? arrive_data : input_data;
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
@@ -286,14 +311,14 @@ module tx_path (
       txi_ready <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
-      txi_ready <= !input_valid_next && !replay_active && !replay_start;
+      txi_ready <= !input_valid_next && !accept && !replay_active && !replay_start;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (accept) begin
-      input_data <= txi_data;
-      input_port <= txi_port;
+    if (arrive_valid) begin
+      input_data <= arrive_data;
+      input_port <= arrive_port;
     end
   end
 

@@ -135,6 +135,7 @@ module tb_tx_path;
   int           repositions = 0;
   int           flushes = 0;
   int           corrupt_flit = -1;
+  bit           accepted_last = 1'b0;
 
   // peer model
   bit           auto_ack = 1'b1;
@@ -230,6 +231,15 @@ module tb_tx_path;
       txo_ready <= ($urandom % 4) != 0;
     else
       txo_ready <= 1'b1;
+  end
+
+  // check the input handshake every cycle
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check(!(accepted_last && txi_ready), "txi_ready high in the cycle after an acceptance");
+      check(!(dut.arrive_valid && dut.input_valid), "arrival and input registers hold a flit together");
+    end
+    accepted_last <= rst_n && txi_valid && txi_ready;
   end
 
   // peer link words to the path, one a cycle
@@ -468,8 +478,8 @@ module tb_tx_path;
     send(3, 1);
     wait_cycles(10);
     latency = log_q[3][mark3].cycle - accept_cycle[3][0];
-    $display("[%0d] first flit left %0d cycle after it was accepted", cycle, latency);
-    check(latency == 1, "an idle path must send a new flit in the next cycle");
+    $display("[%0d] first flit left %0d cycles after it was accepted", cycle, latency);
+    check(latency == 2, "an idle path must send a new flit two cycles after acceptance");
     if (fault)
       corrupt_flit = 4;
     send(1, 1);
@@ -704,7 +714,7 @@ module tb_tx_path;
       written[a] = 1'b0;
     end
     send(port, limit + 1);
-    wait_cycles(limit + 100);
+    wait_cycles(2 * limit + 100);
     $display("[%0d] ports %04h: port %0d sent %0d, writes %0d in %0d..%0d", cycle, enable, port, new_count[port], write_count, write_low, write_high);
     check(int'(new_count[port]) == (fault ? limit + 1 : limit), $sformatf("window of %0d", limit));
     check(write_count == limit && write_low == base && write_high == base + limit - 1, "writes fill the port's share");
