@@ -262,9 +262,11 @@ or ``txi_port`` in the same cycle. An accepted flit enters a one-flit input
 register. If its port's window is full, the flit waits there, and
 ``txi_ready`` stays low, until an ack frees an entry of that port.
 ``txi_ready`` is also low in the cycle after each acceptance, while a replay
-read is in progress, while ``txo_ready`` holds the output, and while the core
+read is in progress, while a flit waits for ``txo_ready``, and while the core
 side is in reset. The input therefore takes at most one flit every two
-cycles, above the 0.37 flits a cycle that 200 Gb/s of transmit flits needs.
+cycles. Null flits share the output with data flits, so the transmit rate
+that results is measured by the testbench run ``tx_rate`` and stated in
+:doc:`specification`.
 
 .. list-table:: Transmit flits to the PCS (``clk_core``)
    :header-rows: 1
