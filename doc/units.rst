@@ -288,8 +288,10 @@ latency in ``clk_fec`` cycles.
      output logic [3:0]   verdict_port,
      output logic [1:0]   verdict_kind,
      output logic [7:0]   verdict_seq,
-     output logic         peer_valid,     // the peer's link word fields, at codeword end
+     output logic         peer_valid,     // end of a received codeword of the port
      output logic [3:0]   peer_port,
+     output logic         peer_corrected, // the fields below may be applied
+     output logic         peer_data,      // the codeword held data flits
      output logic [1:0]   peer_kind,
      output logic [7:0]   peer_seq,
      output logic         peer_reply,
@@ -301,8 +303,13 @@ latency in ``clk_fec`` cycles.
 
 The verdict and peer outputs are single-cycle pulses, at most one of each a
 cycle. A later verdict for a port replaces an earlier one that has not been
-sent. ``peer_kind`` 3 with ``peer_reply`` 0 is a restart request and with 1 a
-reply. The receive side resets the port's expected number to zero on either.
+sent. ``peer_valid`` comes at the end of every codeword of the port that the
+writer did not drop, with ``peer_kind`` 0 when the link word names nothing.
+``peer_corrected`` is low for an uncorrectable codeword, whose fields must
+not be applied. ``peer_kind`` 3 with ``peer_reply`` 0 is a restart request
+and with 1 a reply. The receive side resets the port's expected number to
+zero when the transmit side resets the port's numbers (``port_restarting``
+rising, or a request answered from the running state).
 
 Transmit path
 ~~~~~~~~~~~~~
@@ -335,6 +342,8 @@ single-port SRAMs side by side.
      input  logic [7:0]   verdict_seq,
      input  logic         peer_valid,
      input  logic [3:0]   peer_port,
+     input  logic         peer_corrected,
+     input  logic         peer_data,
      input  logic [1:0]   peer_kind,
      input  logic [7:0]   peer_seq,
      input  logic         peer_reply,
