@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner in
+mode A with the locked uncertainty and a 5% derate, before the clock tree
+unless the stage says otherwise. Overflow and DRC count are given from
+global and detailed routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - fec-synth-1
+     - ec4123e
+     - partition
+     - synthesis
+     - +12 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,330 um2, 66,929 cells
+     - :doc:`2026-12-20-fec-synth-1`
+   * - fec-place-1
+     - 92048dc
+     - partition
+     - placement
+     - +47.4
+     - 0
+     - +15.7
+     - n/a
+     - n/a
+     - 10,383 um2, 54.1%
+     - :doc:`2026-12-20-fec-place-1`
+   * - top-place-1
+     - 92048dc
+     - top
+     - placement
+     - -703.8
+     - -632,391
+     - +6.3
+     - n/a
+     - n/a
+     - 105,652 um2, 72%
+     - :doc:`2026-12-20-top-place-1`
+   * - bench-1
+     - 3fb1859
+     - top RTL
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 11 runs
+     - :doc:`2026-12-20-bench-1`
+   * - bench-2
+     - 02e3159
+     - top RTL
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 runs
+     - :doc:`2026-12-20-bench-1`
