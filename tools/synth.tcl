@@ -46,6 +46,14 @@ set_keep_registers
 # Keep the instantiated clock gates, the always-open root gates among them
 set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 
+# Turn register enables into clock gates where the level asks for it.
+# The gates come out with their test pin tied low, and the floorplan ties it to test_mode.
+if {[info exists env(SYNTH_CLOCK_GATE)] && $env(SYNTH_CLOCK_GATE) ne ""} {
+  unset_dont_use $env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+  puts "synth: enables become $env(SYNTH_CLOCK_GATE) clock gates"
+}
+
 # Constrain and build
 read_sdc -read_dir /opt/signoff $sdc_file
 synthesize

@@ -16,5 +16,15 @@ RUN_SIM = $(SIM_TOOL) sim
 EQUIV_TOOL := eqcheck
 RUN_EQUIV = $(EQUIV_TOOL) --config
 
+# Equivalence of a placed level: reference, netlist copy and job, then the check
+RUN_EQUIV_LEVEL = bash tools/equiv.sh
+
 # Print each tool's version into a stage's log
 TOOL_VERSIONS = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; }
+
+# Fail when a tool of the flow is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool not found"; exit 1; }; \
+	done
