@@ -267,10 +267,25 @@ module cfg_regs #(
     .q   (setting_echo_next)
   );
 
+  // Hold the clk_core copies at their reset values while the register block
+  // is in reset, so that a core side released first never runs on unknown settings
+  logic settings_rst_n;
+
+  reset_sync u_settings_reset (
+    .clk       (clk_core),
+    .rst_in_n  (cfg_rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (settings_rst_n)
+  );
+
   always_ff @(posedge clk_core) begin
     setting_echo <= setting_echo_next;
 
-    if (setting_echo_next != setting_echo) begin
+    if (!settings_rst_n) begin
+      port_enable   <= 16'hFFFF;
+      retry_timeout <= 16'd4096;
+      group_wait    <= 16'd512;
+    end else if (setting_echo_next != setting_echo) begin
       port_enable   <= port_enable_cfg;
       retry_timeout <= retry_timeout_cfg;
       group_wait    <= group_wait_cfg;
