@@ -1,0 +1,51 @@
+# GDS of a routed level
+
+import pya
+
+
+# Raise rather than exit, because KLayout ends with 0 after sys.exit
+def fail(message):
+    raise RuntimeError(f"gds: {message}")
+
+
+# Take the settings from klayout's -rd options
+def_path = globals()["def"]
+out_path = globals()["out"]
+lef_paths = [tech_lef] + cell_lefs.split()
+gds_paths = cell_gds.split()
+
+# Take the platform's layer map, and name every view by its full path so that no path counts from the DEF's folder
+technology = pya.Technology()
+technology.load(layer_map)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = lef_paths
+config.macro_layout_files = gds_paths
+config.macro_resolution_mode = 2
+config.read_lef_with_def = False
+print(f"gds: reading {def_path} with {len(lef_paths)} LEF and {len(gds_paths)} GDS files")
+
+layout = pya.Layout()
+layout.read(def_path, options)
+top = layout.top_cell()
+if top is None:
+    fail("the DEF gave no top cell")
+
+# Stop on any cell that has no layout, since its instances would be empty in the GDS
+empty = []
+for cell_index in top.each_child_cell():
+    cell = layout.cell(cell_index)
+    if cell.is_empty() or cell.bbox().empty():
+        empty.append(cell.name)
+if empty:
+    fail(f"{len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
+
+# Check that the signal vias came through, since a lost LEF only warns
+via_masters = [layout.cell(child).name for child in top.each_child_cell() if layout.cell(child).name.upper().startswith("VIA")]
+masters = len(list(top.each_child_cell())) - len(via_masters)
+print(f"gds: top cell {top.name} with {masters} cell masters and {len(via_masters)} via masters")
+if not via_masters:
+    fail("no vias in the top cell")
+
+layout.write(out_path)
+print(f"gds: wrote {out_path}")
