@@ -101,7 +101,8 @@
       "+test=tx_rate",
       "+test=backpressure",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -262,8 +262,8 @@ or ``txi_port`` in the same cycle. An accepted flit enters a one-flit input
 register. If its port's window is full, the flit waits there, and
 ``txi_ready`` stays low, until an ack frees an entry of that port.
 ``txi_ready`` is also low in the cycle after each acceptance, while a replay
-read is in progress, while a flit waits for ``txo_ready``, and while the core
-side is in reset. The input therefore takes at most one flit every two
+read is in progress, while a flit waits for ``txo_ready``, while any enabled
+port restarts, and while the core side is in reset. The input therefore takes at most one flit every two
 cycles. Null flits share the output with data flits, so the transmit rate
 that results is measured by the testbench run ``tx_rate`` and stated in
 :doc:`specification`.
@@ -499,7 +499,7 @@ the protocol models fixed (see :doc:`link_protocol`):
   receives a data codeword, or a corrected codeword that is not a restart.
 - A restarting port that receives a request answers it and keeps restarting.
   It resumes only on a reply, and it ignores every request and reply for
-  ``RETRY_TIMEOUT`` cycles after its reset.
+  ``RETRY_TIMEOUT`` cycles after its reset ends.
 - A port resumes owing ack 255, so that the peer leaves its answered state
   even when no data flows towards it.
 - A running port that receives a reply keeps its numbers and, unless it

@@ -275,6 +275,7 @@ latency in ``clk_fec`` cycles.
      input  logic [3:0]   corr_drop,
      input  logic [19:0]  corr_errors,
      input  logic [15:0]  port_restarting,
+     input  logic [15:0]  numbers_reset,  // the port's expected number starts again at zero
      output logic         rxf_valid,
      input  logic         rxf_ready,
      output logic [511:0] rxf_data,
@@ -307,9 +308,11 @@ sent. ``peer_valid`` comes at the end of every codeword of the port that the
 writer did not drop, with ``peer_kind`` 0 when the link word names nothing.
 ``peer_corrected`` is low for an uncorrectable codeword, whose fields must
 not be applied. ``peer_kind`` 3 with ``peer_reply`` 0 is a restart request
-and with 1 a reply. The receive side resets the port's expected number to
-zero when the transmit side resets the port's numbers (``port_restarting``
-rising, or a request answered from the running state).
+and with 1 a reply. The transmit side decides when a port's numbers start
+again, and the receive side sets the port's expected number to zero in the
+cycle after ``numbers_reset`` is high for it. The pulse can fall in any
+``clk_core`` cycle, also outside ``fec_phase``. A restart field in a received
+link word changes no number on the receive side.
 
 Transmit path
 ~~~~~~~~~~~~~
@@ -348,6 +351,7 @@ single-port SRAMs side by side.
      input  logic [7:0]   peer_seq,
      input  logic         peer_reply,
      output logic [15:0]  port_restarting,
+     output logic [15:0]  numbers_reset,  // one cycle for each port whose numbers start again
      output logic         replay_event,
      output logic         ram_ce,         // replay SRAMs, one address for all four
      output logic         ram_we,
@@ -355,6 +359,11 @@ single-port SRAMs side by side.
      output logic [511:0] ram_wdata,
      input  logic [511:0] ram_rdata       // one cycle after ram_ce
    );
+
+``numbers_reset`` is high for one cycle for each port whose transmit and
+receive numbers start again. That happens when a running port that is not in
+the answered state accepts a restart request, and when a restarting port
+resumes on a reply.
 
 Registers, clocks and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

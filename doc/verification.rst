@@ -26,7 +26,9 @@ example ``--timescale 1ns/1ps``) or let warnings pass.
 The same file runs in the project's four-state simulator with
 ``--top keila_fec_tb`` and ``+test=NAME``. A run passes when its last line is
 ``BENCH PASS``. Any error prints ``ERROR`` with the time and the port, and the
-run ends with ``BENCH FAIL`` and a fatal error. Twenty errors stop a run
+run ends with ``BENCH FAIL`` and a fatal error. A directed case that could not
+be set up, such as codewords that were meant to be back to back but were not,
+also counts as an error. Twenty errors stop a run
 early, and a watchdog stops a run that is still going after 150 us.
 
 Stimulus
@@ -63,10 +65,25 @@ each flit's number into CRC bits 7:0. The peer holds at most 120 flits
 without an ack, replays on a nak, and replays from its oldest flit when no ack
 has come for 6 us.
 
-The peer answers each restart request with a null codeword that carries
-``ack_kind`` 3 and ``reply`` 1. It sends data to a port only after the
-requests have stopped for ``GROUP_WAIT`` plus 300 cycles, so that no late
-request can reset numbers that are already in use.
+Restart model
+~~~~~~~~~~~~~
+
+The peer follows the restart rules of *Keila-FEC interface*, section Restart,
+at its own end of every port. A running peer that receives a request forgets
+its numbers, answers with a reply, and enters the answered state. There it
+answers every further request without forgetting again, repeats its reply
+every ``GROUP_WAIT`` cycles, and sends no data flit, only owed verdicts in
+null codewords. The first codeword from the DUT that is not a restart ends
+the state, and data then flows at once.
+
+The ``restart`` run also resets the peer's end of a port. The peer then forgets
+its numbers, sends a request every ``GROUP_WAIT`` cycles, ignores requests and
+replies for a quiet time that the run chooses, and resumes on the first reply
+after it, owing ack 255. A running peer that receives a reply keeps its
+numbers and owes ack E - 1 unless it owes a verdict already. To build the
+counterexamples of *Link protocol*, a run can also make the peer send a reply
+that nothing asked for, lose the port's requests for a while, or hold the
+port's replies and apply one later, as a slow link would.
 
 Checks
 ------
@@ -89,12 +106,24 @@ Checks
      - groups of ten flits per port, data flits before null flits, the link
        word fields, every data flit against the flit the core gave and the
        number in its CRC field, replayed flits against their first copy, every
-       carried verdict against one given on ``rxa_*``, no group open longer
-       than ``GROUP_WAIT`` plus 200 cycles
+       carried verdict against one given on ``rxa_*`` or against the ack
+       E - 1 owed on a resume or a reply, no group open longer than
+       ``GROUP_WAIT`` plus 200 cycles
    * - ``txi_*``
      - flits taken per port never exceed the port's share of the replay
        buffer plus the input register, counted against the acks the peer has
        sent
+   * - restart
+     - requests only from a port between its core reset and its resume;
+       replies only after a request of the peer and never within
+       ``RETRY_TIMEOUT`` cycles of the reset; the resume no earlier than
+       ``RETRY_TIMEOUT`` cycles after the release, after a reply that ended
+       at most 1500 cycles before the quiet time ran out, with ack 255 in the
+       first link word; no data flit from a port that answered until the peer
+       has sent a codeword other than a restart since its request; replies
+       repeated at most ``GROUP_WAIT`` plus 300 cycles apart in the answered
+       state; no verdict and no delivered flit while a port restarts; at most
+       one flit taken on ``txi_*`` for restarting ports
    * - ``cfg_*``
      - acknowledge between 1 and 16 cycles after the request, for one cycle,
        never without a request and never in reset; reset values; unused
@@ -174,6 +203,26 @@ Runs
      - ``STATUS`` bits 8 and 9 follow the resets, settings return to their
        reset values, the peer keeps its numbers until it sees the restart,
        and traffic resumes with every flit accounted for
+   * - ``restart``
+     - the counterexamples of *Link protocol*, each on its own port with
+       traffic before and after: a late reply to running port 2; the peer of
+       port 5 reset, ignoring replies for 3 ``GROUP_WAIT`` plus 200 cycles
+       while the core offers flits; 60 flits back to back on ports 0 and 13;
+       three flits on port 6 and then nak of the second, with ``GROUP_WAIT``
+       3000; a reply sent to port 10 just after a second core reset while
+       the peer loses its requests for ``RETRY_TIMEOUT`` plus 2
+       ``GROUP_WAIT`` cycles; a core reset right after port 12 answered the
+       peer, one more request from the peer, and the old reply applied late;
+       both ends of port 14 reset together, the peer holding replies until
+       one of its requests follows the port's resume
+     - port 2 acks E - 1 and keeps its numbers; port 5 holds its data,
+       answers at least two requests and restarts at 0; six acks and no nak
+       for six codewords that follow each other without a gap; the open group
+       ends with 3 data and 7 null flits well before ``GROUP_WAIT``, and the
+       next group starts at the nakked flit with 2 data flits; no resume on
+       the stale reply or request; port 14 answers while it restarts and
+       holds its data after its resume; then every check, with traffic on
+       all ports to end
    * - ``registers``
      - every register, read-only and unused addresses, a rate switch, and
        counters read while they count
@@ -187,6 +236,14 @@ Known limits
 ------------
 
 A data flit whose bits 495 to 0 are zero and whose number is zero would look
-like a null flit on the link, so the bench never sends one. Outputs are
+like a null flit on the link, so the bench never sends one.
+
+The interface lets a restarting port accept no ``txi_*`` flit, but
+``txi_ready`` cannot depend on ``txi_port``. The bench therefore allows one
+flit for a restarting port to be taken into the input register, where it
+waits until the port resumes. The peer sees a codeword only when its last
+symbol has left the PCS bus, so the answered-state check counts a codeword of
+the peer as soon as it has been sent, which is the earliest time that the
+port can have decoded it. Outputs are
 checked from the second ``clk_core`` edge of a core reset onwards, because
 registers take the synchronous reset at the first edge.

@@ -98,10 +98,16 @@ module keila_fec_tb;
   int nports = PORTS;
 
   localparam int LINK_DOWN = 0;
-  localparam int LINK_ANSWER = 1;
-  localparam int LINK_REPLYING = 2;
-  localparam int LINK_QUIET = 3;
-  localparam int LINK_UP = 4;
+  localparam int LINK_RESTARTING = 1;
+  localparam int LINK_RUNNING = 2;
+
+  localparam int END_PLAIN = 0;
+  localparam int END_REQUEST = 1;
+  localparam int END_REPLY = 2;
+  localparam int END_FAILED = 3;
+
+  // A reply that ends this close to the quiet time's end can already count
+  localparam int REPLY_MARGIN = 1500;
 
   localparam int C_CORRECTED = 0;
   localparam int C_UNCORRECTABLE = 1;
@@ -351,8 +357,17 @@ module keila_fec_tb;
   logic [7:0] owe_seq [PORTS];
   int      owe_count [PORTS];
   int      link_state [PORTS];
-  realtime link_quiet_until [PORTS];
-  bit      restart_expected [PORTS];
+  bit      peer_answered [PORTS];
+  bit      peer_owe_reply [PORTS];
+  bit      peer_inject_reply [PORTS];
+  bit      peer_hold_replies [PORTS];
+  realtime peer_reply_due [PORTS];
+  realtime peer_request_due [PORTS];
+  realtime peer_quiet_until [PORTS];
+  realtime peer_deaf_until [PORTS];
+  int      peer_cut [PORTS];
+  int      peer_requests_ended [PORTS];
+  int      peer_replies_ended [PORTS];
   bit      mute_verdicts [PORTS];
   int      rx_lose [PORTS];
   bit      rx_lose_in_replay [PORTS];
@@ -362,6 +377,27 @@ module keila_fec_tb;
   int      dut_null_verdicts [PORTS];
   int      peer_null_verdicts = 0;
   int      restart_requests = 0;
+
+  // Restart state of the DUT's ports as the peer can tell it
+  realtime dut_release_time = 0;
+  bit      dut_restarting [PORTS];
+  bit      dut_answered [PORTS];
+  bit      dut_may_reply [PORTS];
+  bit      dut_resumed [PORTS];
+  realtime dut_resume_time [PORTS];
+  int      dut_replies [PORTS];
+  int      dut_replies_restarting [PORTS];
+  longint  dut_reply_cycle [PORTS];
+  longint  dut_reply_stalls [PORTS];
+  bit      dut_reply_late [PORTS];
+  bit      peer_spoke_since_request [PORTS];
+  bit      peer_reply_in_time [PORTS];
+  int      spare_low [PORTS][$];
+  int      dut_e [PORTS];
+  int      requests_after_resume [PORTS];
+  int      link_verdicts [PORTS];
+  int      link_verdict_kind [PORTS];
+  int      link_verdict_seq [PORTS];
 
   // Faults for the peer's next codeword on a port
   int      fault_errors [PORTS];
@@ -381,13 +417,15 @@ module keila_fec_tb;
   int      cw_pos [PORTS];
   int      cw_first_number [PORTS];
   int      cw_data_count [PORTS];
-  bit      cw_is_reply [PORTS];
+  int      cw_kind [PORTS];
+  longint  cw_end_cycle [PORTS];
+  int      back_to_back [PORTS];
   realtime start_gate [PORTS];
   real     gate_period = 0.0;
   bit      tdm = 1'b0;
   int      slot_last [4];
   int      end_ports [$];
-  bit      end_reply [$];
+  int      end_kind [$];
   int      end_first [$];
   int      end_count [$];
   longint  codewords_sent = 0;
@@ -451,6 +489,9 @@ module keila_fec_tb;
   // Core-side traffic
   bit      txi_on = 1'b0;
   logic [15:0] txi_ports = '0;
+  logic [15:0] txi_early = '0;
+  int      txi_budget = -1;
+  int      restart_waiting = 0;
   int      txi_permille = 1000;
   int      txi_last_port = 0;
   bit      txi_taken = 1'b0;
@@ -470,6 +511,11 @@ module keila_fec_tb;
   longint  grp_start [PORTS];
   longint  grp_stall_base [PORTS];
   bit      grp_late_reported [PORTS];
+  int      groups_done [PORTS];
+  int      done_data [PORTS];
+  int      done_first [PORTS];
+  longint  done_start [PORTS];
+  longint  done_end [PORTS];
 
   //--------------------------------------------------------------------------
   // Peer transmitter
@@ -595,6 +641,21 @@ module keila_fec_tb;
     end
   endfunction
 
+  // Null codeword with ack_kind 3, a request or a reply
+  function automatic void restart_codeword(int p, bit reply);
+    scratch_clear();
+    scratch_put(0, 20, flit_t'(link_word(8'd0, 2'd3, 8'd0, 1'b1, reply)));
+    for (int f = 0; f < 10; f++)
+      scratch_put(20 + 512 * f, 512, NULL_FLIT);
+    scratch_encode();
+    scratch_send(p);
+    cw_first_number[p] = -1;
+    cw_data_count[p] = 0;
+    cw_kind[p] = reply ? END_REPLY : END_REQUEST;
+    codewords_sent++;
+    add_counts(0, 0, 0, 0);
+  endfunction
+
   // Build the port's next codeword; returns 0 when it has nothing to send
   function automatic bit peer_compose(int p);
     flit_t data [10];
@@ -612,36 +673,39 @@ module keila_fec_tb;
     logic [19:0] link;
 
     count = 0;
-    cw_is_reply[p] = 1'b0;
-
-    // Answer a restart request with a null reply
-    if (link_state[p] == LINK_ANSWER) begin
-      scratch_clear();
-      scratch_put(0, 20, flit_t'(link_word(8'd0, 2'd3, 8'd0, 1'b1, 1'b1)));
-      for (int f = 0; f < 10; f++)
-        scratch_put(20 + 512 * f, 512, NULL_FLIT);
-      scratch_encode();
-      scratch_send(p);
-      cw_first_number[p] = -1;
-      cw_data_count[p] = 0;
-      cw_is_reply[p] = 1'b1;
-      link_state[p] = LINK_REPLYING;
-      codewords_sent++;
-      add_counts(0, 0, 0, 0);
-      return 1'b1;
-    end
-    if (link_state[p] != LINK_UP)
+    cw_kind[p] = END_PLAIN;
+    if (link_state[p] == LINK_DOWN)
       return 1'b0;
 
+    // Replies go before any data flit and repeat in the answered state
+    if (peer_owe_reply[p] || peer_inject_reply[p] ||
+        (link_state[p] == LINK_RUNNING && peer_answered[p] && $realtime >= peer_reply_due[p])) begin
+      peer_owe_reply[p] = 1'b0;
+      peer_inject_reply[p] = 1'b0;
+      peer_reply_due[p] = $realtime + real'(group_wait) * core_period;
+      restart_codeword(p, 1'b1);
+      return 1'b1;
+    end
+
+    // Requests every GROUP_WAIT while the peer restarts
+    if (link_state[p] == LINK_RESTARTING) begin
+      if ($realtime < peer_request_due[p])
+        return 1'b0;
+      peer_request_due[p] = $realtime + real'(group_wait) * core_period;
+      restart_codeword(p, 1'b0);
+      return 1'b1;
+    end
+
     // Replay from the oldest flit when no ack came in time
-    if (ptx_buf[p].size() > 0 && ptx_resend[p] > 0 && $realtime - ptx_progress[p] > peer_timeout_ps) begin
+    if (!peer_answered[p] && ptx_buf[p].size() > 0 && ptx_resend[p] > 0 &&
+        $realtime - ptx_progress[p] > peer_timeout_ps) begin
       ptx_resend[p] = 0;
       ptx_progress[p] = $realtime;
       peer_timeouts++;
     end
 
     // Overlap: repeat flits that the DUT already took
-    if (fault_rewind[p] > 0 && ptx_resend[p] == ptx_buf[p].size()) begin
+    if (!peer_answered[p] && fault_rewind[p] > 0 && ptx_resend[p] == ptx_buf[p].size()) begin
       start = ptx_base[p] + ptx_buf[p].size() - fault_rewind[p];
       for (int k = 0; k < fault_rewind[p]; k++) begin
         data[count] = peer_history[p][(start + k) & 255];
@@ -651,14 +715,14 @@ module keila_fec_tb;
       fault_rewind[p] = 0;
     end
 
-    // Replayed flits, then new ones
-    while (count < 10 && ptx_resend[p] < ptx_buf[p].size()) begin
+    // Replayed flits, then new ones, none in the answered state
+    while (!peer_answered[p] && count < 10 && ptx_resend[p] < ptx_buf[p].size()) begin
       data[count] = ptx_buf[p][ptx_resend[p]];
       numbers[count] = ptx_base[p] + ptx_resend[p];
       ptx_resend[p]++;
       count++;
     end
-    while (count < 10 && gen_credit[p] != 0) begin
+    while (!peer_answered[p] && count < 10 && gen_credit[p] != 0) begin
       if (ptx_buf[p].size() >= PEER_WINDOW) begin
         peer_stalls++;
         break;
@@ -749,6 +813,7 @@ module keila_fec_tb;
     scratch_send(p);
     cw_first_number[p] = (count > 0) ? numbers[0] : -1;
     cw_data_count[p] = count;
+    cw_kind[p] = (count > 0 || errors <= 15) ? END_PLAIN : END_FAILED;
     codewords_sent++;
     return 1'b1;
   endfunction
@@ -791,6 +856,7 @@ module keila_fec_tb;
     int           p;
     int           first;
     int           count;
+    int           kind;
     realtime      now;
 
     pcs_cycle++;
@@ -801,22 +867,30 @@ module keila_fec_tb;
       p = end_ports.pop_front();
       first = end_first.pop_front();
       count = end_count.pop_front();
-      if (end_reply.pop_front() && link_state[p] == LINK_REPLYING) begin
-        link_state[p] = LINK_QUIET;
-        link_quiet_until[p] = now + core_period * real'((group_wait + 300 > 700) ? group_wait + 300 : 700);
-      end
+      kind = end_kind.pop_front();
+      case (kind)
+        END_REQUEST: begin
+          peer_requests_ended[p]++;
+          peer_spoke_since_request[p] = 1'b0;
+          dut_may_reply[p] = 1'b1;
+          if (dut_resumed[p])
+            requests_after_resume[p]++;
+        end
+        END_REPLY: begin
+          peer_replies_ended[p]++;
+          spare_low[p].push_back(dut_e[p]);
+          if (now >= dut_release_time + real'(retry_timeout - REPLY_MARGIN) * core_period)
+            peer_reply_in_time[p] = 1'b1;
+        end
+        END_PLAIN:
+          peer_spoke_since_request[p] = 1'b1;
+        default: ;
+      endcase
       if (latency_on && count > 0) begin
         lat_number[p].push_back(first);
         lat_time[p].push_back(now);
       end
     end
-
-    // Bring quiet ports up
-    for (int q = 0; q < nports; q++)
-      if (link_state[q] == LINK_QUIET && now >= link_quiet_until[q]) begin
-        link_state[q] = LINK_UP;
-        restart_expected[q] = 1'b0;
-      end
 
     next_valid = 1'b0;
     next_data = '0;
@@ -836,13 +910,16 @@ module keila_fec_tb;
             if (cw_pos[p] == 0) begin
               tag[3] = 1'b1;
               tag[6:4] = 3'(k);
+              if (cw_end_cycle[p] == pcs_cycle || (k == 0 && cw_end_cycle[p] == pcs_cycle - 1))
+                back_to_back[p]++;
             end
             beat[10 * k +: 10] = cw_sym[p][cw_pos[p]];
             cw_pos[p]++;
             if (cw_pos[p] == 544) begin
               cw_active[p] = 1'b0;
+              cw_end_cycle[p] = pcs_cycle;
               end_ports.push_back(p);
-              end_reply.push_back(cw_is_reply[p]);
+              end_kind.push_back(cw_kind[p]);
               end_first.push_back(cw_first_number[p]);
               end_count.push_back(cw_data_count[p]);
             end
@@ -871,8 +948,8 @@ module keila_fec_tb;
     owe_count[p] = count;
   endfunction
 
-  // Forget every number of a port, as after a restart
-  function automatic void reset_numbers(int p);
+  // Forget the peer's own numbers of a port
+  function automatic void peer_forget(int p);
     ptx_buf[p].delete();
     ptx_base[p] = 0;
     ptx_resend[p] = 0;
@@ -882,6 +959,13 @@ module keila_fec_tb;
     drx_blocked[p] = 1'b0;
     prx_expect[p] = 0;
     owe_valid[p] = 1'b0;
+    lat_number[p].delete();
+    lat_time[p].delete();
+    rx_loss_excuse[p] = 1'b0;
+  endfunction
+
+  // Forget what the DUT's port had numbered, once it has reset its numbers
+  function automatic void dut_forget(int p);
     accepted_count[p] = dtx_expect[p].size();
     acked_count[p] = 0;
     cont_number[p] = 0;
@@ -891,27 +975,88 @@ module keila_fec_tb;
       dtx_history_valid[p][n] = 1'b0;
     verdict_seen[p] = 1'b0;
     rxa_queue[p].delete();
-    lat_number[p].delete();
-    lat_time[p].delete();
-    rx_loss_excuse[p] = 1'b0;
+    spare_low[p].delete();
+    spare_low[p].push_back(0);
+    dut_e[p] = 0;
   endfunction
 
+  function automatic void reset_numbers(int p);
+    peer_forget(p);
+    dut_forget(p);
+  endfunction
+
+  // Reset the peer's end of a port
+  function automatic void peer_restart(int p, int quiet_cycles);
+    peer_forget(p);
+    link_state[p] = LINK_RESTARTING;
+    peer_answered[p] = 1'b0;
+    peer_owe_reply[p] = 1'b0;
+    peer_request_due[p] = $realtime;
+    peer_quiet_until[p] = $realtime + real'(quiet_cycles) * core_period;
+    note($sformatf("port %0d: peer reset, quiet for %0d cycles", p, quiet_cycles));
+  endfunction
+
+  // The DUT's expected number as its verdicts show it
+  function automatic int dut_expected(int p);
+    return verdict_seen[p] ? verdict_e[p] : (drx_next[p] & 255);
+  endfunction
+
+  // The peer receives a restart request
   function automatic void take_restart_request(int p);
     restart_requests++;
-    if (link_state[p] == LINK_UP && !restart_expected[p])
-      fail($sformatf("port %0d: restart request without a reset at this end", p));
-    if (link_state[p] == LINK_UP || link_state[p] == LINK_DOWN)
+    if (!dut_restarting[p])
+      fail($sformatf("port %0d: restart request from a port that has resumed (a port requests only after its own reset)", p));
+    if ($realtime < peer_deaf_until[p])
+      return;
+    if (link_state[p] == LINK_RESTARTING) begin
+      if ($realtime < peer_quiet_until[p])
+        return;
+      peer_owe_reply[p] = 1'b1;
+      peer_answered[p] = 1'b1;
+      return;
+    end
+    if (link_state[p] != LINK_RUNNING)
+      return;
+    if (!peer_answered[p]) begin
       note($sformatf("port %0d: restart request, answering", p));
-    reset_numbers(p);
-    link_state[p] = LINK_ANSWER;
+      reset_numbers(p);
+      peer_answered[p] = 1'b1;
+    end
+    peer_owe_reply[p] = 1'b1;
   endfunction
 
-  function automatic void match_link_verdict(int p, logic [1:0] kind, logic [7:0] number);
-    logic [9:0] entry;
-    while (rxa_queue[p].size() > 0) begin
-      entry = rxa_queue[p].pop_front();
-      if (entry == {kind, number})
+  // The peer takes a restart reply
+  function automatic void peer_take_reply(int p);
+    if (link_state[p] == LINK_RESTARTING) begin
+      if ($realtime < peer_quiet_until[p])
         return;
+      link_state[p] = LINK_RUNNING;
+      drx_blocked[p] = 1'b0;
+      owe(p, 2'd1, 255, 0);
+      note($sformatf("port %0d: peer resumes on a reply", p));
+      return;
+    end
+    if (link_state[p] == LINK_RUNNING && !owe_valid[p])
+      owe(p, 2'd1, prx_expect[p] - 1, prx_expect[p]);
+  endfunction
+
+  // A carried verdict is one given on rxa, or the ack E - 1 owed on a resume or a reply
+  function automatic void match_link_verdict(int p, logic [1:0] kind, logic [7:0] number);
+    for (int i = 0; i < rxa_queue[p].size(); i++)
+      if (rxa_queue[p][i] == {kind, number}) begin
+        for (int k = 0; k <= i; k++)
+          void'(rxa_queue[p].pop_front());
+        return;
+      end
+    if (kind == 2'd1 && spare_low[p].size() > 0) begin
+      int low;
+      int named;
+      low = spare_low[p][0];
+      named = low + seq_diff(int'(number) + 1, low & 255);
+      if (named <= dut_e[p]) begin
+        void'(spare_low[p].pop_front());
+        return;
+      end
     end
     fail($sformatf("port %0d: link word carries verdict %0d/%0d that rxa never gave", p, kind, number));
   endfunction
@@ -972,6 +1117,12 @@ module keila_fec_tb;
     for (int k = 0; k < count; k++) begin
       number = (first + k) & 255;
       flit = grp_flits[p][k];
+
+      // Stop where the peer has already nakked
+      if (peer_cut[p] >= 0 && prx_expect[p] == peer_cut[p]) begin
+        peer_cut[p] = -1;
+        return;
+      end
       if (seq_diff(number, prx_expect[p] & 255) >= 128) begin
         if (dtx_history_valid[p][number] && flit !== on_link(dtx_history[p][number], 8'(number)))
           fail($sformatf("port %0d: replayed flit %0d differs from its first copy", p, number));
@@ -989,6 +1140,49 @@ module keila_fec_tb;
     end
     rx_loss_excuse[p] = 1'b0;
     owe(p, 2'd1, prx_expect[p] - 1, prx_expect[p]);
+  endfunction
+
+  // The DUT's port replies to a request of the peer
+  function automatic void take_restart_reply(int p);
+    dut_replies[p]++;
+    if (!dut_may_reply[p])
+      fail($sformatf("port %0d: restart reply without a request from the peer", p));
+    if ($realtime - dut_release_time < real'(retry_timeout) * core_period)
+      fail($sformatf("port %0d: restart reply %0d cycles after the core reset, inside the RETRY_TIMEOUT of %0d",
+                     p, longint'(($realtime - dut_release_time) / core_period), retry_timeout));
+    if (dut_restarting[p]) begin
+      dut_replies_restarting[p]++;
+    end else if (!dut_answered[p]) begin
+      note($sformatf("port %0d: port answers the peer's request and resets its numbers", p));
+      dut_forget(p);
+      dtx_expect[p].delete();
+      accepted_count[p] = 0;
+    end
+    dut_answered[p] = 1'b1;
+    dut_reply_cycle[p] = core_cycle;
+    dut_reply_stalls[p] = txo_stalls;
+    dut_reply_late[p] = 1'b0;
+    if (peer_hold_replies[p])
+      return;
+    peer_take_reply(p);
+  endfunction
+
+  // The first codeword after a reset that is not a restart
+  function automatic void check_resume(int p, logic [1:0] kind, logic [7:0] number);
+    longint cycles;
+    dut_restarting[p] = 1'b0;
+    dut_resumed[p] = 1'b1;
+    dut_resume_time[p] = $realtime;
+    cycles = longint'(($realtime - dut_release_time) / core_period);
+    if (cycles < longint'(retry_timeout))
+      fail($sformatf("port %0d: resumed %0d cycles after the core reset, inside the RETRY_TIMEOUT of %0d",
+                     p, cycles, retry_timeout));
+    if (!peer_reply_in_time[p])
+      fail($sformatf("port %0d: resumed without a reply sent after its quiet time", p));
+    if (kind != 2'd1 || number != 8'd255)
+      fail($sformatf("port %0d: first link word after the restart carries %0d/%0d, the resume owes ack 255",
+                     p, kind, number));
+    note($sformatf("port %0d: resumed %0d cycles after the core reset", p, cycles));
   endfunction
 
   // A complete group of ten flits from txo_*
@@ -1021,6 +1215,11 @@ module keila_fec_tb;
         count++;
       end
     end
+    groups_done[p]++;
+    done_data[p] = count;
+    done_first[p] = first;
+    done_start[p] = grp_start[p];
+    done_end[p] = core_cycle;
     if ($isunknown(link))
       fail($sformatf("port %0d: link word has unknown bits", p));
     if (reply && kind != 2'd3)
@@ -1031,20 +1230,38 @@ module keila_fec_tb;
       fail($sformatf("port %0d: codeword without null bit has no data flit", p));
     if (is_null && kind == 2'd0)
       fail($sformatf("port %0d: null codeword carries no verdict", p));
-    if (kind == 2'd1 || kind == 2'd2)
+    if (kind == 2'd1 || kind == 2'd2) begin
       match_link_verdict(p, kind, number);
+      link_verdicts[p]++;
+      link_verdict_kind[p] = int'(kind);
+      link_verdict_seq[p] = int'(number);
+    end
 
     // Restart handshake
     if (kind == 2'd3) begin
-      if (reply)
-        fail($sformatf("port %0d: restart reply without a request from the peer", p));
       if (!is_null)
-        fail($sformatf("port %0d: restart request in a data codeword", p));
-      take_restart_request(p);
+        fail($sformatf("port %0d: restart %s in a data codeword", p, reply ? "reply" : "request"));
+      if (reply)
+        take_restart_reply(p);
+      else
+        take_restart_request(p);
       return;
     end
     if (is_null && (kind == 2'd1 || kind == 2'd2))
       dut_null_verdicts[p]++;
+
+    // The first other codeword after a reset shows that the port resumed
+    if (dut_restarting[p])
+      check_resume(p, kind, number);
+
+    // A port that answered sends data only after the peer spoke again
+    if (count > 0) begin
+      if (dut_answered[p] && !peer_spoke_since_request[p])
+        fail($sformatf("port %0d: data flit %0d in the answered state, before any codeword of the peer since its request",
+                       p, first));
+      dut_answered[p] = 1'b0;
+      dut_may_reply[p] = 1'b0;
+    end
 
     // Replays seen on the wire
     if (count > 0) begin
@@ -1077,10 +1294,12 @@ module keila_fec_tb;
 
     last_group_short[p] = (count > 0 && count < 10 && core_cycle - grp_start[p] < longint'(group_wait) - 20);
 
-    if (link_state[p] < LINK_QUIET) begin
-      if (count > 0)
-        fail($sformatf("port %0d: data group before the restart completed", p));
+    // A restarting peer takes nothing; any other codeword ends its answered state
+    if (link_state[p] != LINK_RUNNING)
       return;
+    if (peer_answered[p]) begin
+      peer_answered[p] = 1'b0;
+      note($sformatf("port %0d: peer leaves the answered state", p));
     end
     if (count > 0)
       accept_data(p, first, count);
@@ -1120,11 +1339,16 @@ module keila_fec_tb;
     rxa_last_kind[p] = int'(rxa_kind);
     rxa_last_seq[p] = int'(rxa_seq);
     rxa_queue[p].push_back({rxa_kind, rxa_seq});
-    if (drx_blocked[p] || link_state[p] < LINK_QUIET)
+    if (dut_restarting[p])
+      fail($sformatf("port %0d: verdict %0d/%0d while the port restarts (a restarting port gives none)",
+                     p, rxa_kind, rxa_seq));
+    e_new = (rxa_kind == 2'd1) ? (int'(rxa_seq) + 1) & 255 : int'(rxa_seq);
+    if (!dut_restarting[p] && seq_diff(e_new, dut_e[p] & 255) < 128)
+      dut_e[p] += seq_diff(e_new, dut_e[p] & 255);
+    if (drx_blocked[p] || link_state[p] != LINK_RUNNING)
       return;
 
     // Verdicts never move back and never pass what the peer sent
-    e_new = (rxa_kind == 2'd1) ? (int'(rxa_seq) + 1) & 255 : int'(rxa_seq);
     if (verdict_seen[p] && seq_diff(e_new, verdict_e[p]) >= 128)
       fail($sformatf("port %0d: verdict %0d/%0d goes back from %0d", p, rxa_kind, rxa_seq, verdict_e[p]));
     peer_next = (ptx_base[p] + ptx_buf[p].size()) & 255;
@@ -1194,7 +1418,7 @@ module keila_fec_tb;
       fail($sformatf("flit delivered for disabled port %0d", p));
       return;
     end
-    if (drx_blocked[p]) begin
+    if (drx_blocked[p] || dut_restarting[p]) begin
       fail($sformatf("port %0d: flit %0d delivered while the port restarts", p, rxf_seq));
       return;
     end
@@ -1240,6 +1464,15 @@ module keila_fec_tb;
     p = int'(txi_port);
     txi_taken = 1'b1;
     txi_accepted_total++;
+    if (txi_budget > 0)
+      txi_budget--;
+
+    // A flit for a restarting port can only wait in the input register
+    if (dut_restarting[p] && $realtime - dut_release_time < real'(retry_timeout) * core_period) begin
+      restart_waiting++;
+      if (restart_waiting > 1)
+        fail($sformatf("port %0d: flit accepted on txi while a flit for a restarting port waits", p));
+    end
     dtx_expect[p].push_back(txi_data);
     accepted_count[p]++;
     limit = share_size(port_enable) + 1;
@@ -1256,13 +1489,23 @@ module keila_fec_tb;
         fail($sformatf("port %0d: group open for %0d cycles, GROUP_WAIT is %0d", p,
                        core_cycle - grp_start[p], group_wait));
       end
+
+    // The answered state repeats its reply every GROUP_WAIT
+    for (int p = 0; p < nports; p++)
+      if (dut_answered[p] && !dut_restarting[p] && !peer_spoke_since_request[p] && !dut_reply_late[p] &&
+          core_cycle - dut_reply_cycle[p] > longint'(group_wait) + 300 + (txo_stalls - dut_reply_stalls[p])) begin
+        dut_reply_late[p] = 1'b1;
+        fail($sformatf("port %0d: no repeated reply for %0d cycles in the answered state, GROUP_WAIT is %0d", p,
+                       core_cycle - dut_reply_cycle[p], group_wait));
+      end
   endfunction
 
   function automatic int next_txi_port();
     int p;
     for (int i = 1; i <= PORTS; i++) begin
       p = (txi_last_port + i) % PORTS;
-      if (txi_ports[p] && port_enable[p] && link_state[p] == LINK_UP) begin
+      if (txi_ports[p] && port_enable[p] && txi_budget != 0 &&
+          ((link_state[p] == LINK_RUNNING && !peer_answered[p] && !dut_restarting[p]) || txi_early[p])) begin
         txi_last_port = p;
         return p;
       end
@@ -1499,6 +1742,10 @@ module keila_fec_tb;
     end
   endtask
 
+  function automatic bit port_up(int p);
+    return link_state[p] == LINK_RUNNING && !peer_answered[p] && !dut_restarting[p];
+  endfunction
+
   task automatic link_up(real timeout_us);
     realtime deadline;
     bit up;
@@ -1506,18 +1753,27 @@ module keila_fec_tb;
     forever begin
       up = 1'b1;
       for (int p = 0; p < nports; p++)
-        if (port_enable[p] && link_state[p] != LINK_UP)
+        if (port_enable[p] && !port_up(p))
           up = 1'b0;
       if (up)
         break;
       if ($realtime > deadline) begin
         for (int p = 0; p < nports; p++)
-          if (port_enable[p] && link_state[p] != LINK_UP)
-            fail($sformatf("port %0d: restart handshake not complete (state %0d)", p, link_state[p]));
+          if (port_enable[p] && !port_up(p))
+            fail($sformatf("port %0d: restart handshake not complete (%s, peer %s%s)", p,
+                           dut_restarting[p] ? "port restarting" : "port resumed",
+                           (link_state[p] == LINK_RESTARTING) ? "restarting" : "running",
+                           peer_answered[p] ? " and answered" : ""));
         break;
       end
       wait_ns(50.0);
     end
+
+    // Let the last restart codewords on the bus be decoded
+    for (int p = 0; p < nports; p++)
+      while (cw_active[p] && cw_kind[p] != END_PLAIN && cw_kind[p] != END_FAILED)
+        wait_ns(20.0);
+    wait_ns(200.0);
     note($sformatf("link up on %0d ports", $countones(port_enable)));
   endtask
 
@@ -1605,7 +1861,17 @@ module keila_fec_tb;
       verdict_seen[p] = 1'b0;
       rxa_queue[p].delete();
       grp_open[p] = 1'b0;
-      restart_expected[p] = port_enable_written[p];
+      dut_restarting[p] = port_enable_written[p];
+      dut_answered[p] = 1'b0;
+      dut_may_reply[p] = 1'b0;
+      dut_resumed[p] = 1'b0;
+      peer_reply_in_time[p] = 1'b0;
+      spare_low[p].delete();
+      spare_low[p].push_back(0);
+      dut_e[p] = 0;
+      requests_after_resume[p] = 0;
+      if (port_enable_written[p] && link_state[p] == LINK_DOWN)
+        link_state[p] = LINK_RUNNING;
       if (!port_enable_written[p]) begin
         link_state[p] = LINK_DOWN;
         gen_credit[p] = 0;
@@ -1639,6 +1905,8 @@ module keila_fec_tb;
     #(core_period / 2.0);
     rst_core_n = 1'b1;
     reset_event_time = $realtime;
+    dut_release_time = $realtime;
+    restart_waiting = 0;
     if (offer) begin
       p = 0;
       while (!port_enable[p])
@@ -1687,6 +1955,7 @@ module keila_fec_tb;
     wait_ns(41.0);
     rst_core_n = 1'b1;
     reset_event_time = $realtime;
+    dut_release_time = $realtime;
     repeat (4) @(posedge clk_core);
     core_checks_on = 1'b1;
     cfg_checks_on = 1'b1;
@@ -2183,6 +2452,295 @@ module keila_fec_tb;
     final_checks();
   endtask
 
+  // Wait until a port has no traffic left in either direction
+  task automatic settle_port(int p, string label);
+    realtime deadline;
+    deadline = $realtime + 10.0e6;
+    while (!port_quiet(p) && $realtime < deadline)
+      wait_ns(20.0);
+    if (!port_quiet(p))
+      fail($sformatf("port %0d %s: traffic did not drain", p, label));
+  endtask
+
+  task automatic port_exchange(int p, real us, string label);
+    gen_credit[p] = -1;
+    txi_ports = 16'(1) << p;
+    txi_permille = 300;
+    txi_on = 1'b1;
+    run_for(us, label);
+    txi_on = 1'b0;
+    gen_credit[p] = 0;
+    settle_port(p, label);
+  endtask
+
+  task automatic case_duplicate_reply(int p);
+    int verdicts;
+    int replies;
+    int expected;
+    realtime deadline;
+    note($sformatf("duplicate reply: a late reply reaches port %0d while it runs", p));
+    port_exchange(p, 0.5, "before the late reply");
+    verdicts = link_verdicts[p];
+    replies = peer_replies_ended[p];
+    expected = (dut_expected(p) - 1) & 255;
+    peer_inject_reply[p] = 1'b1;
+    deadline = $realtime + 4.0e6;
+    while (link_verdicts[p] == verdicts && $realtime < deadline)
+      wait_ns(20.0);
+    if (peer_replies_ended[p] == replies)
+      fail($sformatf("port %0d duplicate reply: the late reply was never sent", p));
+    else if (link_verdicts[p] == verdicts)
+      fail($sformatf("port %0d duplicate reply: no verdict in the port's link words for 4 us, it owes ack %0d", p,
+                     expected));
+    else if (link_verdict_kind[p] != 1 || link_verdict_seq[p] != expected)
+      fail($sformatf("port %0d duplicate reply: link word carries %0d/%0d, expected ack %0d (E - 1)", p,
+                     link_verdict_kind[p], link_verdict_seq[p], expected));
+    else
+      note($sformatf("port %0d duplicate reply: the port keeps its numbers and acks %0d", p, expected));
+    port_exchange(p, 0.5, "after the late reply");
+  endtask
+
+  task automatic case_repeated_request(int p);
+    int replies;
+    int requests;
+    realtime deadline;
+    note($sformatf("repeated request: the peer of port %0d restarts and the port holds its data", p));
+    port_exchange(p, 0.5, "before the peer's reset");
+    replies = dut_replies[p];
+    peer_restart(p, 3 * group_wait + 200);
+    deadline = $realtime + 4.0e6;
+    while (dut_replies[p] == replies && $realtime < deadline)
+      wait_ns(20.0);
+    if (dut_replies[p] == replies) begin
+      fail($sformatf("port %0d repeated request: no reply to the peer's request", p));
+      return;
+    end
+    requests = peer_requests_ended[p];
+
+    // Offer flits that the answered port must hold
+    txi_early[p] = 1'b1;
+    txi_ports = 16'(1) << p;
+    txi_permille = 300;
+    txi_on = 1'b1;
+    deadline = $realtime + 8.0e6;
+    while (link_state[p] != LINK_RUNNING && $realtime < deadline)
+      wait_ns(20.0);
+    if (link_state[p] != LINK_RUNNING)
+      fail($sformatf("port %0d repeated request: the peer never resumed", p));
+    if (peer_requests_ended[p] == requests)
+      fail($sformatf("port %0d repeated request: no further request reached the answered port", p));
+    if (dut_replies[p] - replies < 2)
+      fail($sformatf("port %0d repeated request: %0d replies, the answered port answers every request", p,
+                     dut_replies[p] - replies));
+    gen_credit[p] = -1;
+    run_for(1.0, "after the peer's restart");
+    txi_on = 1'b0;
+    txi_early[p] = 1'b0;
+    gen_credit[p] = 0;
+    settle_port(p, "repeated request");
+    if (prx_expect[p] == 0 || drx_next[p] == 0)
+      fail($sformatf("port %0d repeated request: %0d flits sent and %0d received after the peer's restart", p,
+                     prx_expect[p], drx_next[p]));
+    note($sformatf("port %0d repeated request: %0d replies, %0d requests after the first, then %0d flits each way",
+                   p, dut_replies[p] - replies, peer_requests_ended[p] - requests, prx_expect[p]));
+  endtask
+
+  task automatic case_back_to_back(int p);
+    int first;
+    int verdicts;
+    int naks;
+    int pairs;
+    realtime deadline;
+    note($sformatf("back-to-back codewords on port %0d", p));
+    settle_port(p, "before back-to-back codewords");
+    first = drx_next[p];
+    verdicts = verdict_count[p];
+    naks = rxa_naks;
+    pairs = back_to_back[p];
+    gen_credit[p] = 60;
+    deadline = $realtime + 6.0e6;
+    while (drx_next[p] - first < 60 && $realtime < deadline)
+      wait_ns(20.0);
+    repeat (100) @(posedge clk_core);
+    if (back_to_back[p] - pairs < 4)
+      fail($sformatf("port %0d back to back: only %0d of 5 codewords followed the last without a gap", p,
+                     back_to_back[p] - pairs));
+    if (drx_next[p] - first != 60)
+      fail($sformatf("port %0d back to back: %0d of 60 flits delivered", p, drx_next[p] - first));
+    if (verdict_count[p] - verdicts != 6)
+      fail($sformatf("port %0d back to back: %0d verdicts for 6 codewords", p, verdict_count[p] - verdicts));
+    if (rxa_naks != naks)
+      fail($sformatf("port %0d back to back: %0d naks, each codeword starts at E and is acked", p, rxa_naks - naks));
+    if (rxa_last_kind[p] != 1 || rxa_last_seq[p] != ((first + 59) & 255))
+      fail($sformatf("port %0d back to back: last verdict %0d/%0d, expected ack %0d", p, rxa_last_kind[p],
+                     rxa_last_seq[p], (first + 59) & 255));
+    settle_port(p, "back to back");
+    note($sformatf("port %0d back to back: %0d flits and %0d acks", p, drx_next[p] - first,
+                   verdict_count[p] - verdicts));
+  endtask
+
+  task automatic case_open_group_replay(int p);
+    int next;
+    int groups;
+    int nak;
+    realtime deadline;
+    note($sformatf("replay inside an open group on port %0d", p));
+    set_retry_timeout(8000);
+    set_group_wait(3000);
+    settle_port(p, "before the open group");
+    next = cont_number[p];
+    groups = groups_done[p];
+
+    // Three flits open a group, then the peer naks the second
+    txi_budget = 3;
+    txi_ports = 16'(1) << p;
+    txi_permille = 1000;
+    txi_on = 1'b1;
+    deadline = $realtime + 2.0e6;
+    while (!(grp_open[p] && grp_count[p] == 3) && $realtime < deadline)
+      @(posedge clk_core);
+    txi_on = 1'b0;
+    if (!(grp_open[p] && grp_count[p] == 3)) begin
+      fail($sformatf("port %0d open group: no open group with three flits", p));
+    end else begin
+      if (grp_link[p][7:0] != 8'(next))
+        fail($sformatf("port %0d open group: first_seq %0d, expected %0d", p, grp_link[p][7:0], next));
+      nak = (next + 1) & 255;
+      peer_cut[p] = prx_expect[p] + 1;
+      owe(p, 2'd2, prx_expect[p] + 1, prx_expect[p] + 1);
+      deadline = $realtime + 3.0e6;
+      while (groups_done[p] == groups && $realtime < deadline)
+        @(posedge clk_core);
+      if (groups_done[p] == groups)
+        fail($sformatf("port %0d open group: the group was never closed", p));
+      else if (done_data[p] != 3 || done_end[p] - done_start[p] >= 2000)
+        fail($sformatf("port %0d open group: closed with %0d data flits %0d cycles after it opened, expected 3 data and 7 null flits well before GROUP_WAIT (3000)",
+                       p, done_data[p], done_end[p] - done_start[p]));
+      deadline = $realtime + 5.0e6;
+      while (groups_done[p] < groups + 2 && $realtime < deadline)
+        @(posedge clk_core);
+      if (groups_done[p] < groups + 2)
+        fail($sformatf("port %0d open group: no group after the nak", p));
+      else if (done_first[p] != nak || done_data[p] != 2)
+        fail($sformatf("port %0d open group: next group starts at %0d with %0d data flits, expected %0d with 2", p,
+                       done_first[p], done_data[p], nak));
+      else
+        note($sformatf("port %0d open group: closed with 7 null flits, replay group starts at %0d", p, nak));
+    end
+    txi_budget = -1;
+    peer_cut[p] = -1;
+    settle_port(p, "open group");
+    set_group_wait(512);
+    set_retry_timeout(4096);
+  endtask
+
+  task automatic case_stale_reply(int p);
+    int replies;
+    realtime deadline;
+    note($sformatf("stale reply: port %0d is reset again while a reply is on its way", p));
+    port_exchange(p, 0.5, "before the second reset");
+    replies = peer_replies_ended[p];
+    core_reset_pulse(100.0, 1'b0);
+    peer_inject_reply[p] = 1'b1;
+    peer_deaf_until[p] = dut_release_time + real'(retry_timeout + 2 * group_wait) * core_period;
+    deadline = $realtime + 1.0e6;
+    while (peer_replies_ended[p] == replies && $realtime < deadline)
+      wait_ns(10.0);
+    if (peer_replies_ended[p] == replies || peer_reply_in_time[p])
+      fail($sformatf("port %0d stale reply: no reply ended inside the quiet time", p));
+    link_up(12.0);
+    if (dut_resume_time[p] < peer_deaf_until[p])
+      fail($sformatf("port %0d stale reply: resumed before the peer answered any request after the reset", p));
+    port_exchange(p, 0.5, "after the stale reply");
+  endtask
+
+  task automatic case_stale_request(int p);
+    int replies;
+    int requests;
+    realtime deadline;
+    note($sformatf("stale request: port %0d answers, is reset, and a late request arrives", p));
+    settle_port(p, "before the stale request");
+    replies = dut_replies[p];
+    peer_hold_replies[p] = 1'b1;
+    peer_restart(p, 0);
+    deadline = $realtime + 4.0e6;
+    while (dut_replies[p] == replies && $realtime < deadline)
+      wait_ns(10.0);
+    if (dut_replies[p] == replies)
+      fail($sformatf("port %0d stale request: no reply to the peer's request", p));
+    core_reset_pulse(100.0, 1'b0);
+
+    // The peer repeats its request at once, then takes the reply sent before the reset
+    requests = peer_requests_ended[p];
+    peer_request_due[p] = $realtime;
+    deadline = $realtime + 2.0e6;
+    while (peer_requests_ended[p] == requests && $realtime < deadline)
+      wait_ns(10.0);
+    if (peer_requests_ended[p] == requests ||
+        $realtime > dut_release_time + real'(retry_timeout - REPLY_MARGIN) * core_period)
+      fail($sformatf("port %0d stale request: no request ended inside the quiet time", p));
+    peer_hold_replies[p] = 1'b0;
+    peer_take_reply(p);
+    link_up(12.0);
+    port_exchange(p, 0.5, "after the stale request");
+  endtask
+
+  task automatic case_mutual_restart(int p);
+    realtime deadline;
+    note($sformatf("mutual restart: both ends of port %0d restart", p));
+    settle_port(p, "before the mutual restart");
+    peer_hold_replies[p] = 1'b1;
+    peer_restart(p, retry_timeout + group_wait + 300);
+    core_reset_pulse(100.0, 1'b0);
+    deadline = $realtime + 12.0e6;
+    while (!dut_resumed[p] && $realtime < deadline)
+      wait_ns(10.0);
+    if (!dut_resumed[p])
+      fail($sformatf("port %0d mutual restart: the port never resumed", p));
+
+    // Data offered now must wait for the peer's first codeword
+    txi_early[p] = 1'b1;
+    txi_ports = 16'(1) << p;
+    txi_permille = 300;
+    txi_on = 1'b1;
+    deadline = $realtime + 3.0e6;
+    while (requests_after_resume[p] == 0 && $realtime < deadline)
+      wait_ns(10.0);
+    if (requests_after_resume[p] == 0)
+      fail($sformatf("port %0d mutual restart: no request reached the port after it resumed", p));
+    if (dut_replies_restarting[p] == 0)
+      fail($sformatf("port %0d mutual restart: the port answered no request while it restarted", p));
+    peer_hold_replies[p] = 1'b0;
+    link_up(12.0);
+    gen_credit[p] = -1;
+    run_for(1.0, "after the mutual restart");
+    txi_on = 1'b0;
+    txi_early[p] = 1'b0;
+    gen_credit[p] = 0;
+    settle_port(p, "mutual restart");
+    if (prx_expect[p] == 0 || drx_next[p] == 0)
+      fail($sformatf("port %0d mutual restart: %0d flits sent and %0d received after the restart", p,
+                     prx_expect[p], drx_next[p]));
+    note($sformatf("port %0d mutual restart: %0d requests after the resume, then %0d flits each way", p,
+                   requests_after_resume[p], prx_expect[p]));
+  endtask
+
+  task automatic run_restart();
+    start_up();
+    case_duplicate_reply(2);
+    case_repeated_request(5);
+    case_back_to_back(0);
+    case_back_to_back(13);
+    case_open_group_replay(6);
+    case_stale_reply(10);
+    case_stale_request(12);
+    case_mutual_restart(14);
+    traffic_all(200);
+    run_for(1.0, "all ports");
+    drain(20.0);
+    final_checks();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] last;
@@ -2258,7 +2816,7 @@ module keila_fec_tb;
   realtime watchdog_limit = 150.0e6;
 
   always @(posedge clk_core) begin : txi_stall_watch
-    if (txi_valid && txi_ready !== 1'b1 && rst_core_n === 1'b1 && link_state[txi_port] == LINK_UP) begin
+    if (txi_valid && txi_ready !== 1'b1 && rst_core_n === 1'b1 && port_up(int'(txi_port))) begin
       txi_stall_run++;
       if (txi_stall_run > txi_max_stall)
         txi_max_stall = txi_stall_run;
@@ -2307,9 +2865,43 @@ module keila_fec_tb;
       owe_kind[p] = 2'd0;
       owe_seq[p] = 8'd0;
       owe_count[p] = 0;
-      link_state[p] = LINK_DOWN;
-      link_quiet_until[p] = 0;
-      restart_expected[p] = 1'b0;
+      link_state[p] = LINK_RUNNING;
+      peer_answered[p] = 1'b0;
+      peer_owe_reply[p] = 1'b0;
+      peer_inject_reply[p] = 1'b0;
+      peer_hold_replies[p] = 1'b0;
+      peer_reply_due[p] = 0;
+      peer_request_due[p] = 0;
+      peer_quiet_until[p] = 0;
+      peer_deaf_until[p] = 0;
+      peer_cut[p] = -1;
+      peer_requests_ended[p] = 0;
+      peer_replies_ended[p] = 0;
+      dut_restarting[p] = 1'b1;
+      dut_answered[p] = 1'b0;
+      dut_may_reply[p] = 1'b0;
+      dut_resumed[p] = 1'b0;
+      dut_resume_time[p] = 0;
+      dut_replies[p] = 0;
+      dut_replies_restarting[p] = 0;
+      dut_reply_cycle[p] = 0;
+      dut_reply_stalls[p] = 0;
+      dut_reply_late[p] = 1'b0;
+      peer_spoke_since_request[p] = 1'b0;
+      peer_reply_in_time[p] = 1'b0;
+      spare_low[p].push_back(0);
+      dut_e[p] = 0;
+      requests_after_resume[p] = 0;
+      link_verdicts[p] = 0;
+      link_verdict_kind[p] = 0;
+      link_verdict_seq[p] = 0;
+      cw_end_cycle[p] = -10;
+      back_to_back[p] = 0;
+      groups_done[p] = 0;
+      done_data[p] = 0;
+      done_first[p] = 0;
+      done_start[p] = 0;
+      done_end[p] = 0;
       mute_verdicts[p] = 1'b0;
       rx_lose[p] = 0;
       rx_lose_in_replay[p] = 1'b0;
@@ -2326,7 +2918,7 @@ module keila_fec_tb;
       cw_pos[p] = 0;
       cw_first_number[p] = -1;
       cw_data_count[p] = 0;
-      cw_is_reply[p] = 1'b0;
+      cw_kind[p] = END_PLAIN;
       start_gate[p] = 0;
       accepted_count[p] = 0;
       acked_count[p] = 0;
@@ -2377,6 +2969,7 @@ module keila_fec_tb;
       "tx_rate":      run_tx_rate();
       "backpressure": run_backpressure();
       "resets":       run_resets();
+      "restart":      run_restart();
       "registers":    run_registers();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase

@@ -88,10 +88,13 @@ module keila_fec (
   logic [7:0]   verdict_seq;
   logic         peer_valid;
   logic [3:0]   peer_port;
+  logic         peer_corrected;
+  logic         peer_data;
   logic [1:0]   peer_kind;
   logic [7:0]   peer_seq;
   logic         peer_reply;
   logic [15:0]  port_restarting;
+  logic [15:0]  numbers_reset;
 
   // Replay buffer
   logic         ram_ce;
@@ -400,6 +403,7 @@ module keila_fec (
     .corr_drop           (corr_drop),
     .corr_errors         (corr_errors),
     .port_restarting     (port_restarting),
+    .numbers_reset       (numbers_reset),
     .rxf_valid           (rxf_valid),
     .rxf_ready           (rxf_ready),
     .rxf_data            (rxf_data),
@@ -415,6 +419,8 @@ module keila_fec (
     .verdict_seq         (verdict_seq),
     .peer_valid          (peer_valid),
     .peer_port           (peer_port),
+    .peer_corrected      (peer_corrected),
+    .peer_data           (peer_data),
     .peer_kind           (peer_kind),
     .peer_seq            (peer_seq),
     .peer_reply          (peer_reply),
@@ -446,10 +452,13 @@ module keila_fec (
     .verdict_seq     (verdict_seq),
     .peer_valid      (peer_valid),
     .peer_port       (peer_port),
+    .peer_corrected  (peer_corrected),
+    .peer_data       (peer_data),
     .peer_kind       (peer_kind),
     .peer_seq        (peer_seq),
     .peer_reply      (peer_reply),
     .port_restarting (port_restarting),
+    .numbers_reset   (numbers_reset),
     .replay_event    (replay_event),
     .ram_ce          (ram_ce),
     .ram_we          (ram_we),

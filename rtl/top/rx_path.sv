@@ -14,6 +14,7 @@ module rx_path (
   input  logic [3:0]   corr_drop,
   input  logic [19:0]  corr_errors,
   input  logic [15:0]  port_restarting,
+  input  logic [15:0]  numbers_reset,
   output logic         rxf_valid,
   input  logic         rxf_ready,
   output logic [511:0] rxf_data,
@@ -29,6 +30,8 @@ module rx_path (
   output logic [7:0]   verdict_seq,
   output logic         peer_valid,
   output logic [3:0]   peer_port,
+  output logic         peer_corrected,
+  output logic         peer_data,
   output logic [1:0]   peer_kind,
   output logic [7:0]   peer_seq,
   output logic         peer_reply,
@@ -52,6 +55,8 @@ module rx_path (
   logic [31:0]   lane_verdict_seq;
   logic [3:0]    lane_peer_valid;
   logic [15:0]   lane_peer_port;
+  logic [3:0]    lane_peer_corrected;
+  logic [3:0]    lane_peer_data;
   logic [7:0]    lane_peer_kind;
   logic [31:0]   lane_peer_seq;
   logic [3:0]    lane_peer_reply;
@@ -173,6 +178,7 @@ module rx_path (
       .beat_drop       (beat_drop),
       .beat_errors     (beat_errors),
       .restarting      (port_restarting[4*c +: 4]),
+      .numbers_reset   (numbers_reset[4*c +: 4]),
       .buffer_full     (buffer_full[c]),
       .deliver         (deliver[c]),
       .deliver_port    (deliver_port[4*c +: 4]),
@@ -183,6 +189,8 @@ module rx_path (
       .verdict_seq     (lane_verdict_seq[8*c +: 8]),
       .peer_valid      (lane_peer_valid[c]),
       .peer_port       (lane_peer_port[4*c +: 4]),
+      .peer_corrected  (lane_peer_corrected[c]),
+      .peer_data       (lane_peer_data[c]),
       .peer_kind       (lane_peer_kind[2*c +: 2]),
       .peer_seq        (lane_peer_seq[8*c +: 8]),
       .peer_reply      (lane_peer_reply[c]),
@@ -219,6 +227,8 @@ module rx_path (
     .in_verdict_seq      (lane_verdict_seq),
     .in_peer_valid       (lane_peer_valid),
     .in_peer_port        (lane_peer_port),
+    .in_peer_corrected   (lane_peer_corrected),
+    .in_peer_data        (lane_peer_data),
     .in_peer_kind        (lane_peer_kind),
     .in_peer_seq         (lane_peer_seq),
     .in_peer_reply       (lane_peer_reply),
@@ -232,6 +242,8 @@ module rx_path (
     .verdict_seq         (verdict_seq),
     .peer_valid          (peer_valid),
     .peer_port           (peer_port),
+    .peer_corrected      (peer_corrected),
+    .peer_data           (peer_data),
     .peer_kind           (peer_kind),
     .peer_seq            (peer_seq),
     .peer_reply          (peer_reply),

@@ -19,6 +19,7 @@ module seq_checker #(
   input  logic        beat_drop,
   input  logic [4:0]  beat_errors,
   input  logic [3:0]  restarting,
+  input  logic [3:0]  numbers_reset,
   input  logic        buffer_full,
   output logic        deliver,
   output logic [3:0]  deliver_port,
@@ -29,6 +30,8 @@ module seq_checker #(
   output logic [7:0]  verdict_seq,
   output logic        peer_valid,
   output logic [3:0]  peer_port,
+  output logic        peer_corrected,
+  output logic        peer_data,
   output logic [1:0]  peer_kind,
   output logic [7:0]  peer_seq,
   output logic        peer_reply,
@@ -40,7 +43,6 @@ module seq_checker #(
 
   localparam logic [1:0] KIND_ACK = 2'd1;
   localparam logic [1:0] KIND_NAK = 2'd2;
-  localparam logic [1:0] KIND_RESTART = 2'd3;
 
   logic [7:0] expected [4];
 
@@ -188,7 +190,7 @@ module seq_checker #(
       corrected_valid <= 1'b0;
     end else begin
       verdict_valid <= end_step && owes && !end_restarting;
-      peer_valid <= end_step && corrected && end_kind != 2'd0;
+      peer_valid <= end_step && !end_drop;
       uncorrectable <= end_step && end_fail && !end_drop;
       corrected_valid <= end_step && corrected;
     end
@@ -200,6 +202,8 @@ module seq_checker #(
       verdict_kind <= refuse ? KIND_NAK : KIND_ACK;
       verdict_seq <= refuse ? expected_end : expected_end - 8'd1;
       peer_port <= {2'(CHANNEL), end_port};
+      peer_corrected <= corrected;
+      peer_data <= end_data;
       peer_kind <= end_kind;
       peer_seq <= end_ack_seq;
       peer_reply <= end_reply;
@@ -217,8 +221,13 @@ module seq_checker #(
       if (deliver) begin
         expected[beat_port] <= flit_seq + 8'd1;
       end
-      if (end_step && corrected && end_kind == KIND_RESTART) begin
-        expected[end_port] <= '0;
+
+      // Take the transmit side's reset in any core cycle, because its pulse
+      // is not aligned to fec_phase
+      for (int p = 0; p < 4; p++) begin
+        if (numbers_reset[p]) begin
+          expected[p] <= '0;
+        end
       end
     end
   end

@@ -21,10 +21,13 @@ module tx_path (
   input  logic [7:0]   verdict_seq,
   input  logic         peer_valid,
   input  logic [3:0]   peer_port,
+  input  logic         peer_corrected,
+  input  logic         peer_data,
   input  logic [1:0]   peer_kind,
   input  logic [7:0]   peer_seq,
   input  logic         peer_reply,
   output logic [15:0]  port_restarting,
+  output logic [15:0]  numbers_reset,
   output logic         replay_event,
   output logic         ram_ce,
   output logic         ram_we,
@@ -56,15 +59,23 @@ module tx_path (
   logic [7:0]       reposition_seq;
   logic             restart;
   logic             restart_request;
+  logic             resume;
+  logic             reply_running;
+  logic             answer_end;
 
   // port state
   logic [15:0][3:0] group_count;
   logic [15:0]      closing;
   logic [15:0][1:0] owed_kind;
   logic [15:0][7:0] owed_seq;
+  logic [15:0]      owed_nak;
+  logic [7:0]       reply_ack_seq;
   logic [15:0]      reply_owed;
   logic [15:0]      restarting;
+  logic [15:0]      answered;
   logic [15:0]      request_due;
+  logic [15:0]      fence;
+  logic [3:0]       fence_count;
   logic [15:0]      replay_pending;
   logic [15:0]      data_ok;
 
@@ -73,6 +84,7 @@ module tx_path (
   logic [15:0] retry_clear;
   logic [15:0] group_expired;
   logic [15:0] retry_expired;
+  logic [15:0] guard_open;
 
   // replay engine
   logic       replay_active;
@@ -125,6 +137,10 @@ module tx_path (
   logic [15:0] fire_new;
   logic [15:0] fire;
   logic [15:0] codeword_start;
+  logic [15:0] restart_codeword;
+  logic [15:0] reply_codeword;
+  logic [15:0] port_answer_end;
+  logic [15:0] port_restart;
   logic [15:0] verdict_used;
   logic [15:0] group_close_event;
   logic [15:0] retry_event;
@@ -132,6 +148,7 @@ module tx_path (
   logic [15:0] set_close;
   logic [15:0] closing_next;
   logic [15:0] restarting_next;
+  logic [15:0] answered_next;
   logic [15:0] reply_owed_next;
   logic [15:0] replay_pending_next;
   logic [15:0] replaying;
@@ -140,6 +157,7 @@ module tx_path (
   logic [19:0] new_link;
   logic [1:0]  codeword_kind;
   logic [7:0]  codeword_seq;
+  logic        verdict_taken;
 
   tx_partition u_partition (
     .clk         (clk_core),
@@ -157,9 +175,13 @@ module tx_path (
     .enabled         (enabled),
     .limit           (limit),
     .restarting      (restarting),
+    .answered        (answered),
+    .guard_open      (guard_open),
     .numbered        (fire_new),
     .peer_valid      (peer_valid),
     .peer_port       (peer_port),
+    .peer_corrected  (peer_corrected),
+    .peer_data       (peer_data),
     .peer_kind       (peer_kind),
     .peer_seq        (peer_seq),
     .peer_reply      (peer_reply),
@@ -179,7 +201,10 @@ module tx_path (
     .reposition      (reposition),
     .reposition_seq  (reposition_seq),
     .restart         (restart),
-    .restart_request (restart_request)
+    .restart_request (restart_request),
+    .resume          (resume),
+    .reply_running   (reply_running),
+    .answer_end      (answer_end)
   );
 
   tx_timers u_timers (
@@ -233,6 +258,8 @@ module tx_path (
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       port_event[p] = event_valid && event_port == 4'(p);
+      port_restart[p] = port_event[p] && restart;
+      port_answer_end[p] = answer_end && event_port == 4'(p);
       replaying[p] = replay_active && replay_port == 4'(p);
       group_close_event[p] = group_expired[p] && group_count[p] != 4'd0 && !closing[p];
       retry_event[p] = enabled[p] && retry_expired[p] && outstanding[p] && !replay_pending[p] && !replaying[p] && !restarting[p];
@@ -247,10 +274,12 @@ module tx_path (
   // collect background work by port
   always_comb begin
     for (int p = 0; p < 16; p++) begin
+      restart_codeword[p] = reply_owed[p] || ((restarting[p] || answered[p]) && request_due[p]);
+      reply_codeword[p] = reply_owed[p] || (!restarting[p] && answered[p] && request_due[p]);
       data_waiting[p] = candidate && new_port == 4'(p) && data_ok[p] && !full[p];
       need_close[p] = closing[p];
       need_codeword[p] = enabled[p] && group_count[p] == 4'd0 && !replay_pending[p] && !replaying[p]
-                         && (reply_owed[p] || (restarting[p] && request_due[p]) || (!restarting[p] && owed_kind[p] != 2'd0));
+                         && (restart_codeword[p] || (!restarting[p] && owed_kind[p] != 2'd0));
       need_replay[p] = enabled[p] && group_count[p] == 4'd0 && replay_pending[p] && !replay_active && !restarting[p];
       request[p] = need_close[p] || need_replay[p] || (need_codeword[p] && !data_waiting[p]);
     end
@@ -305,13 +334,15 @@ module tx_path (
   assign new_fire = candidate && port_ok[new_port] && slot_free && !background_want && !replay_active;
   assign input_valid_next = candidate && !new_fire && !drop;
 
+  // Take no flit at all while any port restarts, because txi_ready cannot
+  // depend on txi_port and a restarting port accepts no flit.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       txi_ready <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
-      txi_ready <= !input_valid_next && !accept && !replay_active && !replay_start;
+      txi_ready <= !input_valid_next && !accept && !replay_active && !replay_start && restarting_next == '0;
     end
   end
 
@@ -330,7 +361,7 @@ module tx_path (
       fire[p] = fire_other[p] || fire_new[p];
       group_start[p] = fire[p] && group_count[p] == 4'd0;
       codeword_start[p] = background_slot && background_codeword && select_port == 4'(p);
-      verdict_used[p] = group_start[p] && !(codeword_start[p] && (reply_owed[p] || restarting[p]));
+      verdict_used[p] = group_start[p] && !(codeword_start[p] && restart_codeword[p]);
     end
   end
 
@@ -339,10 +370,7 @@ module tx_path (
   assign new_link = {2'b00, owed_seq[new_port], owed_kind[new_port], seq_next[new_port]};
 
   always_comb begin
-    if (reply_owed[select_port]) begin
-      codeword_kind = 2'd3;
-      codeword_seq = 8'd0;
-    end else if (restarting[select_port]) begin
+    if (restart_codeword[select_port]) begin
       codeword_kind = 2'd3;
       codeword_seq = 8'd0;
     end else begin
@@ -351,7 +379,7 @@ module tx_path (
     end
   end
 
-  assign codeword_link = {reply_owed[select_port], 1'b1, codeword_seq, codeword_kind, seq_next[select_port]};
+  assign codeword_link = {reply_codeword[select_port], 1'b1, codeword_seq, codeword_kind, seq_next[select_port]};
 
   // load the output register
   always_ff @(posedge clk_core) begin
@@ -366,18 +394,30 @@ module tx_path (
       if (replay_load) begin
         txo_data <= {ram_rdata[511:504], ram_rdata[503:496] ^ replay_seq, ram_rdata[495:0]};
         txo_port <= replay_port;
-        txo_first <= group_count[replay_port] == 4'd0;
         txo_link <= group_count[replay_port] == 4'd0 ? replay_link : 20'd0;
       end else if (background_slot) begin
         txo_data <= NULL_FLIT;
         txo_port <= select_port;
-        txo_first <= background_codeword;
         txo_link <= background_codeword ? codeword_link : 20'd0;
       end else begin
         txo_data <= {new_data[511:504], new_data[503:496] ^ seq_next[new_port], new_data[495:0]};
         txo_port <= new_port;
-        txo_first <= group_count[new_port] == 4'd0;
         txo_link <= group_count[new_port] == 4'd0 ? new_link : 20'd0;
+      end
+    end
+  end
+
+  // Reset the group marker and load it only with a flit, so that it is never unknown
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      txo_first <= 1'b0;
+    end else if (slot_free) begin
+      if (replay_load) begin
+        txo_first <= group_count[replay_port] == 4'd0;
+      end else if (background_slot) begin
+        txo_first <= background_codeword;
+      end else begin
+        txo_first <= new_fire && group_count[new_port] == 4'd0;
       end
     end
   end
@@ -408,16 +448,45 @@ module tx_path (
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       set_close[p] = group_count[p] != 4'd0
-                     && (group_close_event[p] || retry_event[p] || (port_event[p] && (replay_request || restart))
+                     && (group_close_event[p] || retry_event[p] || (port_event[p] && replay_request) || port_restart[p]
                          || (reposition && replay_port == 4'(p)));
       closing_next[p] = ((closing[p] || set_close[p]) && !(fire_other[p] && group_count[p] == 4'd9)) || codeword_start[p];
-      restarting_next[p] = restarting[p] && !(port_event[p] && restart);
+      restarting_next[p] = restarting[p] && !(port_event[p] && resume);
+      answered_next[p] = (port_event[p] && restart_request) || (answered[p] && !port_answer_end[p]);
       reply_owed_next[p] = (port_event[p] && restart_request) || (reply_owed[p] && !codeword_start[p]);
-      replay_pending_next[p] = !(port_event[p] && restart)
+      replay_pending_next[p] = !port_restart[p]
                                && ((port_event[p] && replay_request) || retry_event[p]
                                    || (replay_pending[p] && !(replay_start && select_port == 4'(p))));
     end
   end
+
+  // Take E - 1 of the port whose fields arrive, for a reply to a running
+  // port. A verdict between this cycle and the reply's makes it unused.
+  always_ff @(posedge clk_core) begin
+    if (owed_nak[arriving_port])
+      reply_ack_seq <= owed_seq[arriving_port] - 8'd1;
+    else
+      reply_ack_seq <= owed_seq[arriving_port];
+  end
+
+  // Ignore verdicts of a port for a while after its numbers reset, because
+  // a dropped codeword that ended just after the request was judged against
+  // the old expected number.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      fence <= '0;
+      fence_count <= '0;
+    end else if (port_restart != '0) begin
+      fence <= fence | port_restart;
+      fence_count <= 4'd15;
+    end else if (fence_count != 4'd0) begin
+      fence_count <= fence_count - 4'd1;
+    end else begin
+      fence <= '0;
+    end
+  end
+
+  assign verdict_taken = verdict_valid && !fence[verdict_port];
 
   // update the port state
   always_ff @(posedge clk_core) begin
@@ -425,15 +494,19 @@ module tx_path (
       group_count <= '0;
       closing <= '0;
       owed_kind <= '0;
-      owed_seq <= '0;
+      owed_seq <= '1;
+      owed_nak <= '0;
       reply_owed <= '0;
       restarting <= port_enable;
+      answered <= '0;
       request_due <= port_enable;
       replay_pending <= '0;
       data_ok <= '0;
+      numbers_reset <= '0;
     end else begin
       closing <= closing_next;
       restarting <= restarting_next;
+      answered <= answered_next;
       reply_owed <= reply_owed_next;
       replay_pending <= replay_pending_next;
       for (int p = 0; p < 16; p++) begin
@@ -445,30 +518,48 @@ module tx_path (
             group_count[p] <= group_count[p] + 4'd1;
         end
 
-        // keep the verdict owed to the peer
-        if (verdict_valid && verdict_port == 4'(p)) begin
+        // keep the verdict owed to the peer and the last one given
+        if (port_restart[p]) begin
+          owed_kind[p] <= 2'd0;
+          owed_seq[p] <= 8'hFF;
+          owed_nak[p] <= 1'b0;
+        end else if (verdict_taken && verdict_port == 4'(p)) begin
           owed_kind[p] <= verdict_kind;
           owed_seq[p] <= verdict_seq;
-        end else if (verdict_used[p] || (port_event[p] && restart)) begin
+          owed_nak[p] <= verdict_kind == 2'd2;
+        end else if (port_event[p] && resume) begin
+          owed_kind[p] <= 2'd1;
+          owed_seq[p] <= 8'hFF;
+          owed_nak[p] <= 1'b0;
+        end else if (port_event[p] && reply_running && owed_kind[p] == 2'd0) begin
+          owed_kind[p] <= 2'd1;
+          owed_seq[p] <= reply_ack_seq;
+          owed_nak[p] <= 1'b0;
+        end else if (verdict_used[p]) begin
           owed_kind[p] <= 2'd0;
         end
 
-        // ask for a restart every group wait
-        if ((port_event[p] && restart) || (codeword_start[p] && restarting[p]))
+        // ask for a restart, or repeat the answer, every group wait
+        if (!(restarting_next[p] || answered_next[p]) || codeword_start[p])
           request_due[p] <= 1'b0;
-        else if (restarting[p] && group_expired[p] && group_count[p] == 4'd0)
+        else if (group_expired[p] && group_count[p] == 4'd0)
           request_due[p] <= 1'b1;
 
-        data_ok[p] <= enabled[p] && !restarting_next[p] && !reply_owed_next[p] && !replay_pending_next[p] && !closing_next[p];
+        data_ok[p] <= enabled[p] && !restarting_next[p] && !answered_next[p] && !reply_owed_next[p]
+                      && !replay_pending_next[p] && !closing_next[p];
+        numbers_reset[p] <= port_event[p] && (restart || resume);
       end
     end
   end
 
-  // run the retry timer only while the port waits on its oldest entry
+  // Keep the retry timer running from reset while a port restarts, so that
+  // its expiry ends the guard against answers from before the reset.
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      retry_clear[p] = !enabled[p] || !outstanding[p] || restarting[p] || replay_pending[p] || replaying[p]
-                       || retry_event[p] || (port_event[p] && (freed || restart));
+      retry_clear[p] = !restarting[p]
+                       && (!enabled[p] || !outstanding[p] || replay_pending[p] || replaying[p]
+                           || retry_event[p] || (port_event[p] && (freed || restart)));
+      guard_open[p] = retry_expired[p];
     end
   end
 

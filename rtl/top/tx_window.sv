@@ -5,9 +5,13 @@ module tx_window (
   input  logic [15:0]      enabled,
   input  logic [7:0]       limit,
   input  logic [15:0]      restarting,
+  input  logic [15:0]      answered,
+  input  logic [15:0]      guard_open,
   input  logic [15:0]      numbered,
   input  logic             peer_valid,
   input  logic [3:0]       peer_port,
+  input  logic             peer_corrected,
+  input  logic             peer_data,
   input  logic [1:0]       peer_kind,
   input  logic [7:0]       peer_seq,
   input  logic             peer_reply,
@@ -27,17 +31,30 @@ module tx_window (
   output logic             reposition,
   output logic [7:0]       reposition_seq,
   output logic             restart,
-  output logic             restart_request
+  output logic             restart_request,
+  output logic             resume,
+  output logic             reply_running,
+  output logic             answer_end
 );
 
+  logic        arriving_corrected;
+  logic        arriving_data;
   logic [1:0]  arriving_kind;
   logic [7:0]  arriving_seq;
   logic        arriving_reply;
   logic        stage_valid;
+  logic        stage_event;
   logic [3:0]  stage_port;
+  logic        stage_corrected;
+  logic        stage_data;
   logic [1:0]  stage_kind;
   logic [7:0]  stage_seq;
   logic        stage_reply;
+  logic        stage_restarting;
+  logic        stage_answered;
+  logic        stage_guard_open;
+  logic        restart_kind;
+  logic        reply;
   logic [7:0]  delta_seq;
   logic [7:0]  delta_next;
   logic [7:0]  delta_position;
@@ -56,6 +73,8 @@ module tx_window (
     else
       arriving_valid <= peer_valid;
     arriving_port <= peer_port;
+    arriving_corrected <= peer_corrected;
+    arriving_data <= peer_data;
     arriving_kind <= peer_kind;
     arriving_seq <= peer_seq;
     arriving_reply <= peer_reply;
@@ -63,30 +82,51 @@ module tx_window (
 
   // measure distances from the oldest entry a cycle before use
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       stage_valid <= 1'b0;
-    else
+      stage_event <= 1'b0;
+    end else begin
       stage_valid <= arriving_valid;
+      stage_event <= arriving_valid && arriving_corrected && arriving_kind != 2'd0 && enabled[arriving_port];
+    end
     stage_port <= arriving_port;
+    stage_corrected <= arriving_corrected;
+    stage_data <= arriving_data;
     stage_kind <= arriving_kind;
     stage_seq <= arriving_seq;
     stage_reply <= arriving_reply;
+    stage_restarting <= restarting[arriving_port];
+    stage_answered <= answered[arriving_port];
+    stage_guard_open <= guard_open[arriving_port];
     delta_seq <= arriving_seq - seq_old[arriving_port];
     delta_next <= seq_next[arriving_port] - seq_old[arriving_port];
     delta_position <= replay_position - seq_old[arriving_port];
   end
 
-  // classify the verdict against the window
-  assign event_valid = stage_valid && enabled[stage_port];
+  // Apply only the fields of a corrected codeword. The port and restart
+  // state were sampled a cycle early, which is safe because two codewords of
+  // one port end more than a hundred cycles apart.
+  assign event_valid = stage_event;
   assign event_port = stage_port;
-  assign ack_ok = event_valid && stage_kind == 2'd1 && delta_seq < delta_next;
-  assign nak_ok = event_valid && stage_kind == 2'd2 && delta_seq <= delta_next;
+
+  // classify the verdict against the window
+  assign ack_ok = event_valid && !stage_restarting && stage_kind == 2'd1 && delta_seq < delta_next;
+  assign nak_ok = event_valid && !stage_restarting && stage_kind == 2'd2 && delta_seq <= delta_next;
   assign freed = ack_ok || nak_ok;
   assign replay_hit = replay_active && replay_port == stage_port;
   assign replay_request = nak_ok && !replay_hit && delta_seq != delta_next;
   assign reposition_seq = ack_ok ? stage_seq + 8'd1 : stage_seq;
-  assign restart_request = event_valid && stage_kind == 2'd3 && !stage_reply;
-  assign restart = restart_request || (event_valid && stage_kind == 2'd3 && restarting[stage_port]);
+
+  // classify the restart fields, ignored by a restarting port until its guard ends
+  assign restart_kind = event_valid && stage_kind == 2'd3 && (!stage_restarting || stage_guard_open);
+  assign restart_request = restart_kind && !stage_reply;
+  assign reply = restart_kind && stage_reply;
+  assign restart = restart_request && !stage_restarting && !stage_answered;
+  assign resume = reply && stage_restarting;
+  assign reply_running = reply && !stage_restarting;
+
+  // end the answered state on data, even uncorrectable, or a corrected non-restart kind
+  assign answer_end = stage_valid && (stage_data || (stage_corrected && stage_kind != 2'd3));
 
   // move a running replay that a verdict overtakes
   assign reposition = replay_hit && ((ack_ok && delta_seq >= delta_position) || (nak_ok && delta_seq != delta_position));
@@ -98,7 +138,7 @@ module tx_window (
       seq_old <= '0;
     end else begin
       for (int p = 0; p < 16; p++) begin
-        if (restart && stage_port == 4'(p)) begin
+        if ((restart || resume) && stage_port == 4'(p)) begin
           seq_next[p] <= '0;
           seq_old[p] <= '0;
         end else begin

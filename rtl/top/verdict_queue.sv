@@ -8,6 +8,8 @@ module verdict_queue (
   input  logic [31:0] in_verdict_seq,
   input  logic [3:0]  in_peer_valid,
   input  logic [15:0] in_peer_port,
+  input  logic [3:0]  in_peer_corrected,
+  input  logic [3:0]  in_peer_data,
   input  logic [7:0]  in_peer_kind,
   input  logic [31:0] in_peer_seq,
   input  logic [3:0]  in_peer_reply,
@@ -21,6 +23,8 @@ module verdict_queue (
   output logic [7:0]  verdict_seq,
   output logic        peer_valid,
   output logic [3:0]  peer_port,
+  output logic        peer_corrected,
+  output logic        peer_data,
   output logic [1:0]  peer_kind,
   output logic [7:0]  peer_seq,
   output logic        peer_reply,
@@ -55,6 +59,8 @@ module verdict_queue (
   logic [1:0] verdict_kind_held [4];
   logic [7:0] verdict_seq_held [4];
   logic [3:0] peer_port_held [4];
+  logic       peer_corrected_held [4];
+  logic       peer_data_held [4];
   logic [1:0] peer_kind_held [4];
   logic [7:0] peer_seq_held [4];
   logic       peer_reply_held [4];
@@ -85,6 +91,8 @@ module verdict_queue (
       end
       if (in_peer_valid[c]) begin
         peer_port_held[c] <= in_peer_port[4*c +: 4];
+        peer_corrected_held[c] <= in_peer_corrected[c];
+        peer_data_held[c] <= in_peer_data[c];
         peer_kind_held[c] <= in_peer_kind[2*c +: 2];
         peer_seq_held[c] <= in_peer_seq[8*c +: 8];
         peer_reply_held[c] <= in_peer_reply[c];
@@ -119,6 +127,8 @@ module verdict_queue (
     verdict_kind <= verdict_kind_held[turn];
     verdict_seq <= verdict_seq_held[turn];
     peer_port <= peer_port_held[turn];
+    peer_corrected <= peer_corrected_held[turn];
+    peer_data <= peer_data_held[turn];
     peer_kind <= peer_kind_held[turn];
     peer_seq <= peer_seq_held[turn];
     peer_reply <= peer_reply_held[turn];

@@ -83,7 +83,7 @@ suite tb_pcs_writer "data offset nostart" \
   "$here/tb_pcs_writer.sv" "$top/pcs_writer.sv"
 
 # Receive path
-suite tb_rx_path "crc skip null ready restart drop latency phase" \
+suite tb_rx_path "crc skip null ready restart renumber peer drop latency phase" \
   "$here/tb_rx_path.sv" "$top/rx_path.sv" "$top/beat_fifo.sv" "$top/east_pipe.sv" \
   "$top/flit_assembler.sv" "$top/flit_check.sv" "$top/crc16_update.sv" \
   "$top/seq_checker.sv" "$top/rx_arbiter.sv" "$top/verdict_queue.sv"

@@ -39,6 +39,7 @@ module tb_rx_path;
   logic [3:0]   corr_drop = '0;
   logic [19:0]  corr_errors = '0;
   logic [15:0]  port_restarting = '0;
+  logic [15:0]  numbers_reset = '0;
   logic         rxf_valid;
   logic         rxf_ready = 1'b1;
   logic [511:0] rxf_data;
@@ -54,6 +55,8 @@ module tb_rx_path;
   logic [7:0]   verdict_seq;
   logic         peer_valid;
   logic [3:0]   peer_port;
+  logic         peer_corrected;
+  logic         peer_data;
   logic [1:0]   peer_kind;
   logic [7:0]   peer_seq;
   logic         peer_reply;
@@ -87,6 +90,7 @@ module tb_rx_path;
     .corr_drop           (corr_drop),
     .corr_errors         (corr_errors),
     .port_restarting     (port_restarting),
+    .numbers_reset       (numbers_reset),
     .rxf_valid           (rxf_valid),
     .rxf_ready           (rxf_ready),
     .rxf_data            (rxf_data),
@@ -102,6 +106,8 @@ module tb_rx_path;
     .verdict_seq         (verdict_seq),
     .peer_valid          (peer_valid),
     .peer_port           (peer_port),
+    .peer_corrected      (peer_corrected),
+    .peer_data           (peer_data),
     .peer_kind           (peer_kind),
     .peer_seq            (peer_seq),
     .peer_reply          (peer_reply),
@@ -276,7 +282,8 @@ module tb_rx_path;
       fail("nak event without a verdict");
     end
     if (peer_valid) begin
-      peers_seen[peer_port].push_back(512 * int'(peer_reply) + 256 * int'(peer_kind) + int'(peer_seq));
+      peers_seen[peer_port].push_back(4096 * int'(peer_data) + 2048 * int'(peer_corrected) + 512 * int'(peer_reply)
+                                      + 256 * int'(peer_kind) + int'(peer_seq));
     end
     crc_fails += int'(crc_fail_event);
     uncorrectables += int'(uncorrectable_event);
@@ -381,7 +388,7 @@ module tb_rx_path;
   task automatic expect_peers(input string name, input int gport, input int want [$]);
     checks++;
     if (peers_seen[gport] != want) begin
-      fail($sformatf("%s: port %0d peer fields%s, expected%s (reply*512+kind*256+seq)", name,
+      fail($sformatf("%s: port %0d peer fields%s, expected%s (data*4096+corrected*2048+reply*512+kind*256+seq)", name,
                      gport, show(peers_seen[gport]), show(want)));
     end
     peers_seen[gport].delete();
@@ -435,6 +442,22 @@ module tb_rx_path;
   function automatic int nak(input int seq);
     return 512 + (seq % 256);
   endfunction
+
+  // Peer fields of a corrected codeword, with or without data flits
+  function automatic int peer_null(input int kind, input int seq, input int reply);
+    return 2048 + 512 * reply + 256 * kind + (seq % 256);
+  endfunction
+
+  function automatic int peer_full(input int kind, input int seq);
+    return 4096 + peer_null(kind, seq, 0);
+  endfunction
+
+  // Reset a port's expected number as the transmit side does, for one core cycle
+  task automatic pulse_numbers_reset(input int gport);
+    numbers_reset[gport] <= 1'b1;
+    @(posedge clk_core);
+    numbers_reset[gport] <= 1'b0;
+  endtask
 
   int latency_a = 0;
   int latency_b = 0;
@@ -504,7 +527,7 @@ module tb_rx_path;
     null_field = NULL_FIELD;
     expect_flits("null", 1, 0, 6);
     expect_verdicts("null", 1, '{ack(5)});
-    expect_peers("null", 1, '{256 + 77, 512 + 12});
+    expect_peers("null", 1, '{peer_null(1, 77, 0), peer_full(2, 12)});
     $display("[rx_path] null codewords and null flits: done");
 
     // Backpressure: flits find the channel's buffer full
@@ -519,20 +542,32 @@ module tb_rx_path;
     expect_verdicts("backpressure", 2, '{nak(2), ack(11)});
     $display("[rx_path] backpressure drop: done");
 
-    // Restart: nothing delivered while restarting, numbers from zero after
+    // Restart: nothing delivered while restarting. A request alone keeps
+    // the expected number, which starts again only on the transmit side's reset.
     send_codeword(5, 0, 10, 2'd0, 0, 1'b0, -1);
     settle();
     expect_flits("restart", 5, 0, 10);
     port_restarting[5] <= fault != "restart";
     send_codeword(5, 10, 10, 2'd0, 0, 1'b0, -1);
+    fail_from = (fault == "peer") ? 0 : 200;
     send_codeword(5, 0, 0, 2'd3, 0, 1'b0, -1);
     settle();
+    fail_from = 200;
     port_restarting[5] <= 1'b0;
-    send_codeword(5, 0, 10, 2'd0, 0, 1'b0, -1);
+    expect_flits("restart", 5, 0, 0);
+    send_codeword(5, 10, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("restart", 5, 10, 10);
+    if (fault != "renumber") begin
+      pulse_numbers_reset(5);
+    end
+    send_codeword(5, 0, 10, 2'd1, 255, 1'b0, -1);
+    send_codeword(5, 10, 0, 2'd3, 0, 1'b1, -1);
     settle();
     expect_flits("restart", 5, 0, 10);
-    expect_verdicts("restart", 5, '{ack(9), ack(9)});
-    expect_peers("restart", 5, '{3 * 256});
+    expect_verdicts("restart", 5, '{ack(9), ack(19), ack(9)});
+    expect_peers("restart", 5, '{peer_full(0, 0), peer_full(0, 0), peer_null(3, 0, 0), peer_full(0, 0),
+                                 peer_full(1, 255), peer_null(3, 0, 1)});
     $display("[rx_path] restart: done");
 
     // Uncorrectable codewords: known with the last group, and from the first
@@ -545,10 +580,7 @@ module tb_rx_path;
     fail_from = 200;
     expect_flits("uncorrectable", 6, 0, 9);
     expect_verdicts("uncorrectable", 6, '{nak(9), nak(9)});
-    begin
-      int none [$];
-      expect_peers("uncorrectable", 6, none);
-    end
+    expect_peers("uncorrectable", 6, '{4096 + 256 + 5, 4096 + 256 + 5});
     checks++;
     if (uncorrectables != 2) begin
       fail($sformatf("uncorrectable: %0d events, expected 2", uncorrectables));
@@ -559,6 +591,10 @@ module tb_rx_path;
     send_drop(7);
     settle();
     expect_verdicts("writer drop", 7, '{nak(0)});
+    begin
+      int none [$];
+      expect_peers("writer drop", 7, none);
+    end
     $display("[rx_path] writer drop: done");
 
     // Latency on a full-rate lane, within the 9 cycles that the
@@ -588,7 +624,7 @@ module tb_rx_path;
     for (int p = 8; p < 16; p++) begin
       expect_flits("all channels", p, 0, 40);
       expect_verdicts("all channels", p, '{ack(9), ack(19), ack(29), ack(39)});
-      expect_peers("all channels", p, '{256, 257, 258, 259});
+      expect_peers("all channels", p, '{peer_full(1, 0), peer_full(1, 1), peer_full(1, 2), peer_full(1, 3)});
     end
     expect_flits("all channels", 4, 0, 40);
     expect_verdicts("all channels", 4, '{ack(9), ack(19), ack(29), ack(39)});
@@ -629,6 +665,19 @@ module tb_rx_path;
                      crc_fails, uncorrectables, naks, corrected));
     end
     $display("[rx_path] half-rate latency and events: done");
+
+    // A reset pulse outside the half-rate lane's phase still takes effect
+    while (half_phase) begin
+      @(posedge clk_core);
+    end
+    if (fault != "renumber") begin
+      pulse_numbers_reset(15);
+    end
+    send_codeword(15, 0, 10, 2'd0, 0, 1'b0, -1);
+    settle();
+    expect_flits("half-rate reset", 15, 0, 10);
+    expect_verdicts("half-rate reset", 15, '{ack(9)});
+    $display("[rx_path] half-rate numbers reset: done");
 
     if (checks == 0) begin
       fail("no check ran");

@@ -19,6 +19,8 @@ module tb_tx_path;
     int     kind;
     int     seq;
     bit     reply;
+    bit     corrected;
+    bit     data;
   } peer_event_t;
 
   typedef struct {
@@ -52,10 +54,13 @@ module tb_tx_path;
   logic [7:0]   verdict_seq = '0;
   logic         peer_valid = 1'b0;
   logic [3:0]   peer_port = '0;
+  logic         peer_corrected = 1'b0;
+  logic         peer_data = 1'b0;
   logic [1:0]   peer_kind = '0;
   logic [7:0]   peer_seq = '0;
   logic         peer_reply = 1'b0;
   logic [15:0]  port_restarting;
+  logic [15:0]  numbers_reset;
   logic         replay_event;
 
   // replay buffer
@@ -89,10 +94,13 @@ module tb_tx_path;
     .verdict_seq     (verdict_seq),
     .peer_valid      (peer_valid),
     .peer_port       (peer_port),
+    .peer_corrected  (peer_corrected),
+    .peer_data       (peer_data),
     .peer_kind       (peer_kind),
     .peer_seq        (peer_seq),
     .peer_reply      (peer_reply),
     .port_restarting (port_restarting),
+    .numbers_reset   (numbers_reset),
     .replay_event    (replay_event),
     .ram_ce          (ram_ce),
     .ram_we          (ram_we),
@@ -151,6 +159,8 @@ module tb_tx_path;
   longint       accepted [16];
   longint       delivered [16];
   longint       last_ack_cycle [16];
+  int           resets_seen [16];
+  longint       reset_cycle;
 
   // replay buffer writes
   int           write_count = 0;
@@ -189,8 +199,8 @@ module tb_tx_path;
     end
   endtask
 
-  // schedule a peer link word, in due order
-  task automatic peer_push(int port, int kind, int seq, bit reply, int delay);
+  // schedule the end of a peer codeword, in due order
+  task automatic peer_codeword(int port, int kind, int seq, bit reply, bit corrected, bit data, int delay);
     peer_event_t event_item;
     int at;
     event_item.due = cycle + longint'(delay);
@@ -198,11 +208,18 @@ module tb_tx_path;
     event_item.kind = kind;
     event_item.seq = seq & 255;
     event_item.reply = reply;
+    event_item.corrected = corrected;
+    event_item.data = data;
     at = peer_q.size();
     while (at > 0 && peer_q[at - 1].due > event_item.due) begin
       at--;
     end
     peer_q.insert(at, event_item);
+  endtask
+
+  // a corrected null codeword with these fields
+  task automatic peer_push(int port, int kind, int seq, bit reply, int delay);
+    peer_codeword(port, kind, seq, reply, 1'b1, 1'b0, delay);
   endtask
 
   // core driver
@@ -238,6 +255,7 @@ module tb_tx_path;
     if (rst_n) begin
       check(!(accepted_last && txi_ready), "txi_ready high in the cycle after an acceptance");
       check(!(dut.arrive_valid && dut.input_valid), "arrival and input registers hold a flit together");
+      check(!(txi_valid && txi_ready && port_restarting != '0), "flit accepted while a port restarts");
     end
     accepted_last <= rst_n && txi_valid && txi_ready;
   end
@@ -247,6 +265,8 @@ module tb_tx_path;
     if (peer_q.size() > 0 && peer_q[0].due <= cycle) begin
       peer_valid <= 1'b1;
       peer_port <= 4'(peer_q[0].port);
+      peer_corrected <= peer_q[0].corrected;
+      peer_data <= peer_q[0].data;
       peer_kind <= 2'(peer_q[0].kind);
       peer_seq <= 8'(peer_q[0].seq);
       peer_reply <= peer_q[0].reply;
@@ -260,6 +280,10 @@ module tb_tx_path;
 
   // replay buffer writes and replays
   always @(posedge clk) begin
+    for (int p = 0; p < 16; p++) begin
+      if (rst_n && numbers_reset[p])
+        resets_seen[p]++;
+    end
     if (ram_ce && ram_we) begin
       write_count++;
       written[ram_addr] = 1'b1;
@@ -388,13 +412,20 @@ module tb_tx_path;
       new_count[p] = 0;
       accepted[p] = 0;
       delivered[p] = 0;
+      resets_seen[p] = 0;
       log_q[p].delete();
     end
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    if (auto_restart)
+    reset_cycle = cycle;
+    if (auto_restart) begin
       wait_resumed(enable);
+      wait_idle(20);
+      for (int p = 0; p < 16; p++) begin
+        resets_seen[p] = 0;
+      end
+    end
     $display("[%0d] reset with ports %04h, group wait %0d, retry %0d, round trip %0d", cycle, enable, wait_cycles, timeout, trip);
   endtask
 
@@ -402,7 +433,7 @@ module tb_tx_path;
     int guard;
     guard = 0;
     @(posedge clk);
-    while ((port_restarting & ports) != 0 && guard < 20000) begin
+    while ((port_restarting & ports) != 0 && guard < int'(retry_timeout) + 4 * int'(group_wait) + 4 * round_trip + 2000) begin
       @(posedge clk);
       guard++;
     end
@@ -411,6 +442,26 @@ module tb_tx_path;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // wait for the output to stay idle, as after the owed acks that follow a restart
+  task automatic wait_idle(int quiet);
+    int idle;
+    int guard;
+    idle = 0;
+    guard = 0;
+    while (idle < quiet && guard < 10000) begin
+      @(posedge clk);
+      guard++;
+      idle = txo_valid ? 0 : idle + 1;
+    end
+    check(idle >= quiet, "output never went idle after the restart");
+  endtask
+
+  // wait until a cycle counted from the last reset
+  task automatic wait_until(longint since_reset);
+    while (cycle < reset_cycle + since_reset)
+      @(posedge clk);
   endtask
 
   // wait until the core queue is empty and the output has been quiet
@@ -627,17 +678,70 @@ module tb_tx_path;
     end
   endtask
 
-  // restart requests, the answer and a request while running
+  // name a link word: req, ans, ack N, nak N, null, or D first/verdict
+  function automatic string link_name(logic [19:0] link);
+    string verdict;
+    verdict = "";
+    if (link[9:8] == 2'd1)
+      verdict = $sformatf("ack%0d", link[17:10]);
+    else if (link[9:8] == 2'd2)
+      verdict = $sformatf("nak%0d", link[17:10]);
+    if (!link[18])
+      return verdict == "" ? $sformatf("D%0d", link[7:0]) : $sformatf("D%0d/%s", link[7:0], verdict);
+    if (link[9:8] == 2'd3)
+      return link[19] ? "ans" : "req";
+    return verdict == "" ? "null" : verdict;
+  endfunction
+
+  // the codewords of a port from log entry `from` on
+  function automatic string codeword_list(int port, int from);
+    string text;
+    text = "";
+    for (int i = from; i < log_q[port].size(); i++) begin
+      if (log_q[port][i].first)
+        text = {text, text == "" ? "" : " ", link_name(log_q[port][i].link)};
+    end
+    return text;
+  endfunction
+
+  // count the codewords of one name from log entry `from` on
+  function automatic int codeword_count(int port, int from, string name);
+    int count;
+    count = 0;
+    for (int i = from; i < log_q[port].size(); i++) begin
+      if (log_q[port][i].first && link_name(log_q[port][i].link) == name)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // data flits of a port from log entry `from` on
+  function automatic int data_count(int port, int from);
+    int count;
+    count = 0;
+    for (int i = from; i < log_q[port].size(); i++) begin
+      if (!log_q[port][i].is_null)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // the core's numbering starts again with the port's
+  task automatic renumber(int port);
+    core_seq[port] = 0;
+    highest[port] = 0;
+    expected[port] = 0;
+  endtask
+
+  // requests after reset, the guard, and the answer of a restarting port
   task automatic test_restart();
     int requests;
-    int replies;
     int mark;
-    int first;
     longint previous;
     longint gap;
     bit spacing_ok;
     auto_restart = 1'b0;
-    start(16'h0202, 300, 4000, 50);
+    start(16'h0202, 300, 2000, 50);
     send(1, 1);
     wait_cycles(1400);
     requests = 0;
@@ -645,10 +749,10 @@ module tb_tx_path;
     previous = -1;
     foreach (log_q[1][i]) begin
       if (log_q[1][i].first) begin
-        check(log_q[1][i].link[18] && log_q[1][i].link[9:8] == 2'd3 && !log_q[1][i].link[19], "restart request codeword");
+        check(link_name(log_q[1][i].link) == "req", "restart request codeword");
         if (previous >= 0) begin
           gap = log_q[1][i].cycle - previous;
-          spacing_ok = spacing_ok && gap >= 300 && gap <= (fault ? 305 : 320);
+          spacing_ok = spacing_ok && gap >= 300 && gap <= 320;
           if (requests == 1)
             $display("[%0d] request spacing %0d cycles", cycle, gap);
         end
@@ -663,44 +767,257 @@ module tb_tx_path;
     check(port_restarting == 16'h0202, "both ports restarting");
     check(new_count[1] == 0 && !txi_ready, "no data while restarting");
 
-    // the peer answers port 1
-    peer_push(1, 3, 0, 1'b1, 0);
-    wait_cycles(40);
-    check(port_restarting == 16'h0200, "port 1 resumed on the answer");
-    $display("[%0d] port 1 groups: %s", cycle, group_list(1, 0));
-    check(new_count[1] == 1 && log_q[1][log_q[1].size() - 1].seq == 0, "waiting flit leaves as number 0");
-
-    // the peer asks port 9, which answers once
+    // both kinds are ignored inside the guard
     mark = log_q[9].size();
+    peer_push(1, 3, 0, 1'b1, 0);
     peer_push(9, 3, 0, 1'b0, 0);
     wait_cycles(400);
-    replies = 0;
-    for (int i = mark; i < log_q[9].size(); i++) begin
-      if (log_q[9][i].first && log_q[9][i].link[19])
-        replies++;
-    end
-    $display("[%0d] port 9 groups after the request: %s, %0d answer", cycle, group_list(9, mark), replies);
-    check(replies == 1 && port_restarting == 16'h0000, "one answer and resume");
+    $display("[%0d] inside the guard: port 9 sent %s, restarting %04h", cycle, codeword_list(9, mark), port_restarting);
+    check(port_restarting == 16'h0202, "a reply inside the guard must not resume the port");
+    check(codeword_count(9, mark, "ans") == 0, "a request inside the guard must not be answered");
 
-    // a request to running port 1 with an open group
-    first = log_q[1].size();
-    send(1, 4);
-    wait_cycles(20);
+    // a restarting port answers a request and keeps restarting
+    wait_until(2100);
+    mark = log_q[9].size();
+    peer_push(9, 3, 0, 1'b0, 0);
+    wait_cycles(700);
+    $display("[%0d] port 9 after a request: %s", cycle, codeword_list(9, mark));
+    check(codeword_list(9, mark).substr(0, 2) == "ans", "the answer comes first");
+    check(codeword_count(9, mark, "req") >= 2 && port_restarting[9], "port 9 keeps restarting");
+    check(resets_seen[9] == 0, "the answer of a restarting port resets nothing");
+
+    // a reply resumes the port, which owes ack 255
     mark = log_q[1].size();
-    peer_push(1, 3, 0, 1'b0, 0);
-    core_seq[1] = 0;
-    highest[1] = 0;
-    wait_cycles(30);
-    send(1, 2);
+    peer_push(1, 3, 0, fault ? 1'b0 : 1'b1, 0);
     wait_cycles(40);
-    $display("[%0d] port 1 after a request: %s", cycle, flit_list(1, first));
-    replies = 0;
-    for (int i = mark; i < log_q[1].size(); i++) begin
-      if (log_q[1][i].first && log_q[1][i].link[19] && log_q[1][i].link[9:8] == 2'd3)
-        replies++;
-    end
-    check(replies == (fault ? 2 : 1), "one answer from the running port");
-    check(flit_list(1, first) == "| 1 2 3 4 - - - - - - | - - - - - - - - - - | 0 1 ", "group closed, answer sent, numbers from 0");
+    $display("[%0d] port 1 after the reply: %s", cycle, codeword_list(1, mark));
+    check(!port_restarting[1], "port 1 resumed on the reply");
+    check(codeword_list(1, mark) == "ack255", "port 1 resumes owing ack 255");
+    check(resets_seen[1] == 1, "one numbers reset on resume");
+    check(accepted[1] == 0 && !txi_ready, "no flit taken while port 9 restarts");
+
+    // the flit is taken once every port has resumed
+    peer_push(9, 3, 0, 1'b1, 0);
+    wait_cycles(40);
+    $display("[%0d] port 1 after port 9 resumed: %s", cycle, codeword_list(1, mark));
+    check(port_restarting == '0, "port 9 resumed on the reply");
+    check(codeword_list(1, mark) == "ack255 D0", "the waiting flit leaves as number 0");
+  endtask
+
+  // a running port answers a request and waits for the peer's first codeword
+  task automatic test_answered();
+    int first;
+    int mark;
+    auto_ack = 1'b0;
+    start(16'h0006, 300, 2000, 50);
+
+    // the request closes the open group and resets the numbers
+    first = log_q[2].size();
+    send(2, 4);
+    wait_cycles(20);
+    peer_push(2, 3, 0, 1'b0, 0);
+    renumber(2);
+
+    // a verdict judged against the old numbers is ignored
+    wait_cycles(fault ? 40 : 6);
+    pulse_verdict(2, 2, 7);
+    wait_cycles(30);
+    send(2, 2);
+    wait_cycles(700);
+    $display("[%0d] port 2 after a request: %s, flits %s", cycle, codeword_list(2, first), flit_list(2, first));
+    check(codeword_list(2, first) == "D0 ans ans ans", "answer first, repeated every group wait, no data");
+    check(resets_seen[2] == 1 && !dut.outstanding[2], "numbers reset and entries freed once");
+    check(resets_seen[1] == 0, "other ports keep their numbers");
+
+    // a repeated request is answered without a reset
+    mark = log_q[2].size();
+    peer_push(2, 3, 0, 1'b0, 0);
+    wait_cycles(40);
+    check(codeword_list(2, mark) == "ans" && resets_seen[2] == 1, "repeated request answered without a reset");
+
+    // an uncorrectable request changes nothing
+    mark = log_q[2].size();
+    peer_codeword(2, 3, 0, 1'b0, 1'b0, 1'b0, 0);
+    wait_cycles(40);
+    check(codeword_list(2, mark) == "" && resets_seen[2] == 1, "uncorrectable request ignored");
+
+    // the peer's data codeword, even uncorrectable, ends the answered state
+    mark = log_q[2].size();
+    if (fault)
+      peer_codeword(2, 3, 0, 1'b1, 1'b1, 1'b0, 0);
+    else
+      peer_codeword(2, 3, 0, 1'b0, 1'b0, 1'b1, 0);
+    wait_cycles(40);
+    $display("[%0d] port 2 after the peer's data: %s, flits %s", cycle, codeword_list(2, mark), flit_list(2, mark));
+    check(codeword_list(2, mark) == "D0" && data_count(2, mark) == 2, "data numbered from 0 after the answered state");
+  endtask
+
+  // a reply to a running port keeps its numbers and owes ack E - 1
+  task automatic test_reply();
+    int mark;
+    int first;
+    auto_ack = 1'b0;
+    start(16'h0010, 300, 2000, 50);
+    first = log_q[4].size();
+    send(4, 10);
+    wait_cycles(40);
+
+    // after an ack, and after a nak
+    pulse_verdict(4, 1, 41);
+    wait_cycles(30);
+    mark = log_q[4].size();
+    peer_push(4, 3, 0, fault ? 1'b0 : 1'b1, 0);
+    wait_cycles(30);
+    check(codeword_list(4, mark) == "ack41", "reply after ack 41 owes ack 41");
+    pulse_verdict(4, 2, 42);
+    wait_cycles(30);
+    mark = log_q[4].size();
+    peer_push(4, 3, 0, 1'b1, 0);
+    wait_cycles(30);
+    check(codeword_list(4, mark) == "ack41", "reply after nak 42 owes ack 41");
+
+    // an owed verdict is kept
+    mark = log_q[4].size();
+    send(4, 3);
+    wait_cycles(20);
+    pulse_verdict(4, 2, 50);
+    peer_push(4, 3, 0, 1'b1, 5);
+    wait_cycles(400);
+    check(codeword_list(4, mark) == "D10 nak50", "an owed verdict is not replaced");
+    $display("[%0d] port 4: %s", cycle, codeword_list(4, first));
+    check(resets_seen[4] == 0 && new_count[4] == 13, "numbers kept");
+  endtask
+
+  // counterexample: duplicate reply
+  task automatic test_duplicate_reply();
+    int mark;
+    auto_restart = 1'b0;
+    auto_ack = 1'b0;
+    start(16'h0001, 300, 2000, 50);
+    wait_until(2400);
+    mark = log_q[0].size();
+    check(codeword_count(0, 0, "req") >= 8, "requests before the replies");
+    peer_push(0, 3, 0, 1'b1, 0);
+    wait_cycles(20);
+    send(0, 3);
+    wait_cycles(20);
+    peer_push(0, 3, 0, fault ? 1'b0 : 1'b1, 0);
+    if (fault)
+      renumber(0);
+    wait_cycles(20);
+    send(0, 2);
+    wait_cycles(400);
+    $display("[%0d] port 0 after two replies: %s, flits %s", cycle, codeword_list(0, mark), flit_list(0, mark));
+    check(!port_restarting[0] && resets_seen[0] == 1, "resumed once");
+    check(codeword_list(0, mark) == "ack255 D0 ack255", "second reply owes ack 255 again");
+    check(flit_list(0, mark) == "| - - - - - - - - - - | 0 1 2 3 4 - - - - - | - - - - - - - - - - ", "numbers kept across the second reply");
+  endtask
+
+  // counterexample: repeated request after data
+  task automatic test_repeated_request();
+    int mark;
+    string flits;
+    auto_ack = 1'b0;
+    start(16'h0008, 300, 2000, 50);
+    send(3, 5);
+    wait_cycles(400);
+    pulse_verdict(3, 1, 9);
+    wait_cycles(30);
+
+    // the peer restarts and sends two requests
+    mark = log_q[3].size();
+    peer_push(3, 3, 0, 1'b0, 0);
+    renumber(3);
+    wait_cycles(30);
+    send(3, 2);
+    wait_cycles(100);
+    peer_push(3, 3, 0, 1'b0, 0);
+    wait_cycles(100);
+    check(data_count(3, mark) == 0, "no data before the peer's first codeword");
+
+    // the peer resumes owing ack 255, delivers flit 0 and naks 1
+    if (fault)
+      peer_codeword(3, 1, 255, 1'b0, 1'b0, 1'b0, 0);
+    else
+      peer_push(3, 1, 255, 1'b0, 0);
+    wait_cycles(30);
+    peer_push(3, 2, 1, 1'b0, 0);
+    wait_cycles(400);
+    flits = flit_list(3, mark);
+    $display("[%0d] port 3: %s, flits %s", cycle, codeword_list(3, mark), flits);
+    check(resets_seen[3] == 1, "one reset for two requests");
+    check(codeword_count(3, mark, "ans") == 2, "both requests answered");
+    check(flits == "| - - - - - - - - - - | - - - - - - - - - - | 0 1 - - - - - - - - | 1 - - - - - - - - - ", "nak 1 replays flit 1");
+    check(replays == 1, "one replay");
+  endtask
+
+  // counterexample: stale reply after a second reset
+  task automatic test_stale_reply();
+    start(16'h0020, 300, 2000, 50);
+    send(5, 3);
+    wait_cycles(40);
+    check(new_count[5] == 3, "data before the second reset");
+    auto_restart = 1'b0;
+    start(16'h0020, 300, 2000, 50);
+    peer_push(5, 3, 0, 1'b1, fault ? 2100 : 150);
+    wait_until(2300);
+    $display("[%0d] port 5 after the stale reply: %s, restarting %0d", cycle, codeword_list(5, 0), port_restarting[5]);
+    check(port_restarting[5] && resets_seen[5] == 0, "stale reply ignored");
+    peer_push(5, 3, 0, 1'b1, 0);
+    wait_cycles(30);
+    check(!port_restarting[5], "a reply after the guard resumes the port");
+  endtask
+
+  // counterexample: stale request to a restarting port
+  task automatic test_stale_request();
+    int mark;
+    start(16'h0040, 300, 2000, 50);
+    mark = log_q[6].size();
+    peer_push(6, 3, 0, 1'b0, 0);
+    wait_cycles(40);
+    check(codeword_list(6, mark) == "ans", "answer before the reset");
+    auto_restart = 1'b0;
+    start(16'h0040, 300, 2000, 50);
+    peer_push(6, 3, 0, 1'b0, fault ? 2100 : 200);
+    wait_until(2300);
+    $display("[%0d] port 6 after the stale request: %s", cycle, codeword_list(6, 0));
+    check(codeword_count(6, 0, "ans") == 0, "stale request not answered");
+    check(port_restarting[6] && resets_seen[6] == 0, "stale request changes nothing");
+  endtask
+
+  // counterexample: mutual restart
+  task automatic test_mutual();
+    int mark;
+    int resumed;
+    auto_restart = 1'b0;
+    auto_ack = 1'b0;
+    start(16'h0080, 300, 2000, 50);
+    wait_until(2100);
+
+    // the peer's request, answered while restarting, then its reply
+    mark = log_q[7].size();
+    peer_push(7, 3, 0, 1'b0, 0);
+    wait_cycles(400);
+    check(port_restarting[7], "still restarting after the answer");
+    send(7, 2);
+    resumed = log_q[7].size();
+    peer_codeword(7, 3, 0, 1'b1, !fault, 1'b0, 0);
+    wait_cycles(30);
+    check(!port_restarting[7], "resumed on the reply");
+
+    // the peer's repeated request, then its owed ack
+    wait_cycles(300);
+    peer_push(7, 3, 0, 1'b0, 0);
+    wait_cycles(400);
+    check(data_count(7, mark) == 0, "no data in the answered state");
+    peer_push(7, 1, 255, 1'b0, 0);
+    wait_cycles(40);
+    $display("[%0d] port 7: %s", cycle, codeword_list(7, mark));
+    $display("[%0d] port 7 from the reply: %s", cycle, codeword_list(7, resumed));
+    check(codeword_list(7, resumed).substr(0, 5) == "ack255" && codeword_count(7, resumed, "ans") >= 2, "ack 255, then answers");
+    check(codeword_count(7, resumed, "D0") == 1 && link_name(log_q[7][log_q[7].size() - 10].link) == "D0", "data from 0 only after the peer's ack");
+    check(codeword_list(7, mark).substr(0, 2) == "ans", "the answer comes first");
+    check(resets_seen[7] == 1, "no reset after the resume");
   endtask
 
   // replay buffer shares for 1, 4 and 16 enabled ports
@@ -848,6 +1165,13 @@ module tb_tx_path;
       "group_wait": test_group_wait();
       "verdict": test_verdict();
       "restart": test_restart();
+      "answered": test_answered();
+      "reply": test_reply();
+      "duplicate_reply": test_duplicate_reply();
+      "repeated_request": test_repeated_request();
+      "stale_reply": test_stale_reply();
+      "stale_request": test_stale_request();
+      "mutual": test_mutual();
       "shares": test_shares();
       "rate": test_rate();
       "random": test_random();
