@@ -38,8 +38,10 @@ Levels
 The partition is hardened once and placed four times. It contains no SRAM,
 and every clock, reset and crossing circuit is in the top. The number of
 contexts per channel (``CONTEXTS``, 2 to 4) is a parameter of the RTL. It is
-4, the planned value, because the first synthesis left the partition within
-its planned cell count (see the run record of the first synthesis).
+4, the planned value, because the 16-port workload needs four ports a
+channel. The first synthesis (run fec-synth-1) gave 66,929 cells for the
+partition, within the 81,000 that its planned 54,000 allows, and two
+contexts would have saved only about a tenth of them.
 
 Data flow
 ---------
@@ -263,16 +265,20 @@ decode latencies. That round trip is about 25 to 35 flit times of the port.
      - rate per port
    * - 4
      - 64
-     - full rate (planned)
+     - 99.8% of line rate (36.7% of ``clk_core`` cycles, run bench-2)
    * - 8
      - 32
-     - about 70 to 90% (estimate)
+     - about 70 to 90% (estimate, not measured)
    * - 16
      - 16
-     - about 50 to 65% (planned)
+     - 40% of line rate (14.6% of ``clk_core`` cycles, run bench-2)
 
 The rates for 4 and 16 ports are measured by the testbench run ``tx_rate``
-and recorded in the README. ``RETRY_TIMEOUT`` must exceed the longest round
+as the share of ``clk_core`` cycles that accept a flit, with every port
+offering flits and the peer answering after the round trip that its model
+gives. 200 Gb/s of flits needs 36.8% of the cycles. The rate at 16 ports
+lies below the plan's 50 to 65%, because the input takes at most one flit
+every two cycles and null flits that carry verdicts share the output. ``RETRY_TIMEOUT`` must exceed the longest round
 trip, about 1,500 ``clk_core`` cycles with 16 ports, so its reset value is
 4096. ``GROUP_WAIT`` must be below it, and its reset value is 512.
 
@@ -281,8 +287,10 @@ Physical plan
 
 The die is a 1.6:1 rectangle with the four partitions in a row from west to
 east (``u_chan0`` in the west), separated by channels of at most 12 um. The
-first outline is 366 x 229 um and is replaced by the first synthesis's
-measured area.
+first outline below was 366 x 229 um. The first synthesis measured the
+partition at 9,330 um2 of cells, more than twice the estimate, so the
+partition's core became 92.4 x 207.9 um at 54% utilization (run
+fec-place-1), and the top's outline follows from it.
 
 .. list-table:: Outline derivation (first estimate)
    :header-rows: 1
