@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added the
-cases S1 to S6. Each row below is a fault shown with its failing case, the
+cases S1 to S6, and the rows P1 to P7 are faults that later work found in
+the design itself. Each row below is a fault shown with its failing case, the
 fix that the specification now carries or the reason for none, and the test
 or run that covers it. Testbench runs are named by their ``+test`` value (see
 :doc:`verification`).
@@ -88,8 +89,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - high
      - A matched delay in the ``clk_core`` leg of each channel switch tracks
        the divider, so ``clk_fec`` latency is equal in both modes.
-     - skew and insertion script in both rate modes after clock tree
-       synthesis (not built yet)
+     - clock report (``make check-clock-fec_channel`` passes in every
+       mode); the top's clock tree, where the matched delay acts, is not
+       built yet
    * - R10
      - 27,000 cells at 0.13 um2 left 0.078 um2 for each non-flop cell; the
        330 um outline left 16 um for the east end.
@@ -104,8 +106,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - One test mux at the ``clk_core`` root ahead of the divider and the
        switches; ``test_mode`` forces the switches to ``clk_core`` and opens
        the root gates.
-     - skew script in scan shift and the scan shift simulation (not built
-       yet)
+     - scan shift simulation of every chain (``make check-scan-keila_fec``
+       passes); skew in scan shift waits for the top's clock tree
    * - R12
      - A degree-15 locator has 16 terms, so "more than 15 terms" rejected
        every 15-error codeword.
@@ -165,3 +167,61 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        shows that the writer has been clocked in reset.
      - ``resets`` (core reset with ``clk_pcs`` stopped); unit bench of the
        reset control
+   * - P1
+     - All three resets released together: the clk_core copies of
+       ``PORT_ENABLE`` and the timers had no reset, so the transmit side
+       partitioned the replay buffer by an unknown value, and ``txo_valid``
+       and ``txo_first`` stayed unknown.
+     - high
+     - The copies take their reset values while the register reset is
+       asserted; ``txo_first`` is reset.
+     - four-state reset check (``make check-reset-x``)
+   * - P2
+     - A transmit flit went from the ``txi_*`` pins on the east edge through
+       the transmit decision into the ``txo_*`` registers on the west edge
+       in one cycle: -704 ps at placement.
+     - high
+     - Every accepted flit is registered at the east edge first; a flit
+       leaves two cycles after acceptance.
+     - top placement (run top-place-1 and later); unit bench of the
+       transmit path
+   * - P3
+     - Restart requests repeat every ``GROUP_WAIT`` cycles while answers
+       are in flight: a stale request reset a peer that had resumed, and a
+       stale reply resumed a port that had been reset again.
+     - high
+     - Answered state, resume only on a reply after ``RETRY_TIMEOUT``, ack
+       255 owed on resume.
+     - Murphi model of the replay protocol; ``restart``
+   * - P4
+     - The syndrome unit stalled every beat for up to five cycles after a
+       codeword closed before its last lane, about 5% of the input against
+       the correction pass's 4% margin.
+     - high
+     - The end alignment runs in a stage after the context write.
+     - unit bench of the syndrome unit; ``workload``
+   * - P5
+     - In mode B the first-flit latency measured 73 ``clk_fec`` cycles
+       against 72 in mode A for some start phases of ``clk_pcs``, because
+       the writer's synchronizers see the asynchronous clock at another
+       phase.
+     - low
+     - None yet; the count stays within the 96-cycle limit.
+     - ``latency`` with other simulator seeds (listed as a weakness in
+       :doc:`verification`)
+   * - P6
+     - The top synthesizes to about 74,000 cells against the 51,000 that the
+       planned 34,000 allows.
+     - medium
+     - Open: inferred clock gates replace enable multiplexers; the
+       128-entry free-row FIFOs and the flit buffers are the next
+       candidates.
+     - sign-off size check of the top (listed in ``signoff/pending``)
+   * - P7
+     - With 16 ports the transmit rate is 40% of line rate a port, below
+       the plan's 50 to 65%, because the input takes one flit every two
+       cycles and verdict-carrying null flits share the output.
+     - medium
+     - None within the one-flit input register; a two-flit input buffer
+       would restore one flit a cycle.
+     - ``tx_rate``
