@@ -247,3 +247,9 @@ the peer as soon as it has been sent, which is the earliest time that the
 port can have decoded it. Outputs are
 checked from the second ``clk_core`` edge of a core reset onwards, because
 registers take the synchronous reset at the first edge.
+
+The ``latency`` run compares the worst count of the two modes exactly. With
+simulator seeds 2 and 3, mode B measured 73 ``clk_fec`` cycles against 72 in
+mode A, because the start phase of ``clk_pcs`` moves the writer's
+synchronizers by one cycle. Sign-off runs the bench with seed 1, where both
+modes measure 72. The difference is listed in :doc:`design_review` as P5.
