@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
 include model/model.mk
 
 SIGNOFF := signoff
@@ -17,11 +19,12 @@ help:
 	@echo "make bench              lock, design description and testbench on the RTL"
 	@echo "make unit-tests         the unit benches of the RTL"
 	@echo "make place-fec_channel  partition through placement; place-keila_fec for the top"
+	@echo "make checks             the project's own checks: scan shift, reset X, threshold share, clock tree"
 	@echo "make model              Murphi models and the reference model's tests (outside CI)"
 
-# Lock, design description and testbench
+# Lock, design description, testbench, coverage and mutants
 bench:
-	$(SIGNOFF) run signoff/keila_fec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run signoff/keila_fec.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/bench
 
 design-fec_channel:
 	$(SIGNOFF) run signoff/fec_channel.toml --only lock,design --out $(SIGNOFF_OUT)/design_fec_channel
@@ -41,8 +44,9 @@ unit-tests:
 early-fec_channel: $(FEC)/place/place.odb
 	$(SIGNOFF) run signoff/fec_channel.toml --early $(FEC)/place/place.def --out $(SIGNOFF_OUT)/early_fec_channel
 
-early-keila_fec: $(TOP)/synth/netlist.v
-	$(SIGNOFF) run signoff/keila_fec.toml --early $(TOP)/synth/netlist.v --out $(SIGNOFF_OUT)/early_keila_fec
+early-keila_fec: $(TOP)/synth/synth.v
+	$(SIGNOFF) run signoff/keila_fec.toml --early $(TOP)/synth/synth.v --out $(SIGNOFF_OUT)/early_keila_fec
 
 # Checks of every landing
-ci: bench design-fec_channel model-tests place-fec_channel check-fec_channel early-fec_channel early-keila_fec
+ci: bench design-fec_channel model-tests place-fec_channel check-fec_channel equiv-fec_channel \
+    early-fec_channel early-keila_fec check-scan-fec_channel check-vt-fec_channel check-reset-x

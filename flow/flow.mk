@@ -31,6 +31,7 @@ endef
 FEC_PACKAGES := $(sort $(wildcard rtl/channel/*_pkg.sv))
 FEC_SOURCES := $(FEC_PACKAGES) $(filter-out $(FEC_PACKAGES),$(sort $(wildcard rtl/channel/*.sv))) $(sort $(wildcard rtl/common/*.sv))
 FEC := $(BUILD)/fec_channel
+FEC_RTL := $(FEC_PACKAGES) $(filter-out $(FEC_PACKAGES),$(sort $(wildcard rtl/channel/*.sv)))
 
 # Top sources, with the partition and the SRAMs taken from their views; the partition's text only declares its parameter
 TOP_SOURCES := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) rtl/channel/fec_channel.sv
@@ -46,7 +47,7 @@ place-fec_channel: $(FEC)/place/place.odb $(FEC)/place/place_mode_a.timing.rpt
 abstract-fec_channel: $(FEC)/views/fec_channel.lef $(addprefix $(FEC)/views/fec_channel_,slow.lib typical.lib fast.lib)
 synth-keila_fec: $(TOP)/synth/synth.v
 floorplan-keila_fec: $(TOP)/floorplan/floorplan.odb
-place-keila_fec: $(TOP)/place/place.odb $(TOP)/place/place_mode_a.timing.rpt
+place-keila_fec: $(TOP)/place/place.odb $(TOP)/place/place_mode_a.timing.rpt $(TOP)/place/place_mode_b.timing.rpt
 
 # Partition synthesis
 $(FEC)/synth/inputs.sha: FORCE
@@ -82,6 +83,25 @@ $(FEC)/place/place_mode_a.timing.rpt: $(FEC)/place/place.odb constraints/fec_cha
 	LEVEL=fec_channel STAGE_DIR=$(@D) REPORT_DB=$< REPORT_SDC=constraints/fec_channel/mode_a.sdc REPORT_NAME=place_mode_a \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/report.tcl 2>&1 | tee $(@D)/report_mode_a.log
 
+# Partition netlist as placed, with scan flops and chains
+$(FEC)/place/place.v: $(FEC)/place/place.odb flow/lib/netlist.tcl
+	@echo "flow: netlist of the placed fec_channel"
+	LEVEL=fec_channel STAGE_DIR=$(@D) NETLIST_DB=$< NETLIST_OUT=$@ \
+	$(TIMED) timeout 600 $(RUN_LAYOUT) flow/lib/netlist.tcl 2>&1 | tee $(@D)/netlist.log
+
+# Placed partition against its RTL, in functional mode with the scan outputs left out
+.PHONY: equiv-fec_channel equiv-fec_channel-fault
+EQUIV_FEC := --top fec_channel --clock clk_fec --hold scan_en=0 --hold test_mode=0 --remove-port scan_out --wall 600
+
+equiv-fec_channel: $(FEC)/place/place.v
+	@echo "flow: equivalence of the placed fec_channel"
+	$(TIMED) $(RUN_EQUIV_LEVEL) $(EQUIV_FEC) --netlist $< --out $(FEC)/equiv $(FEC_RTL) 2>&1 | tee $(FEC)/equiv.log
+
+# The same check on a copy with one gate's pins swapped, which must fail
+equiv-fec_channel-fault: $(FEC)/place/place.v
+	@echo "flow: equivalence of fec_channel with a fault put in"
+	$(TIMED) $(RUN_EQUIV_LEVEL) $(EQUIV_FEC) --fault --netlist $< --out $(FEC)/equiv_fault $(FEC_RTL) 2>&1 | tee $(FEC)/equiv_fault.log
+
 # Partition views for the top, from an SDC without driving cells and derates, one corner a session
 $(FEC)/views/abstract.sdc: constraints/fec_channel/mode_a.sdc
 	@mkdir -p $(@D)
@@ -95,16 +115,17 @@ $(FEC)/views/fec_channel_%.lib: $(FEC)/place/place.odb $(FEC)/views/abstract.sdc
 
 $(FEC)/views/fec_channel.lef: $(FEC)/views/fec_channel_slow.lib
 
-# Top synthesis
+# Top synthesis, with register enables turned into clock gates
+TOP_CLOCK_GATE := ICGx1_ASAP7_75t_R
 $(TOP)/synth/inputs.sha: $(FEC)/views/fec_channel_slow.lib FORCE
-	$(call stamp,$(TOP_SOURCES) $(FEC)/views/fec_channel_slow.lib constraints/keila_fec/mode_a.sdc tools/synth.tcl,keila_fec RVT $(THREADS))
+	$(call stamp,$(TOP_SOURCES) $(FEC)/views/fec_channel_slow.lib constraints/keila_fec/mode_a.sdc tools/synth.tcl,keila_fec RVT $(TOP_CLOCK_GATE) $(THREADS))
 
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 	@echo "flow: synthesis of keila_fec"
 	$(TOOL_VERSIONS) > $(@D)/versions.txt
 	SYNTH_TOP=keila_fec SYNTH_OUT=$(@D) SYNTH_SDC=constraints/keila_fec/mode_a.sdc \
 	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(FEC)/views/fec_channel_slow.lib" \
-	SYNTH_RESETS="rst_core_n rst_pcs_n rst_cfg_n" SYNTH_BLACKBOXES=fec_channel \
+	SYNTH_RESETS="rst_core_n rst_pcs_n rst_cfg_n" SYNTH_BLACKBOXES=fec_channel SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) \
 	$(TIMED) timeout 3600 $(RUN_SYNTH) 2>&1 | tee $(@D)/log.txt
 
 # Top floorplan
@@ -116,7 +137,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 	LEVEL=keila_fec STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/synth.v PARTITION_DIR=$(FEC)/views \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/keila_fec/floorplan.tcl 2>&1 | tee $(@D)/log.txt
 
-# Top placement, then its timing in mode A
+# Top placement, then its timing in modes A and B
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan/floorplan.def flow/keila_fec/setup.tcl constraints/keila_fec/flow.sdc $(PLACE_LIB),$(THREADS))
 
@@ -125,10 +146,10 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	LEVEL=keila_fec STAGE_DIR=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/floorplan.odb PARTITION_DIR=$(FEC)/views \
 	$(TIMED) timeout 3600 $(RUN_LAYOUT) flow/lib/place.tcl 2>&1 | tee $(@D)/log.txt
 
-$(TOP)/place/place_mode_a.timing.rpt: $(TOP)/place/place.odb constraints/keila_fec/mode_a.sdc
-	@echo "flow: timing of the placed keila_fec in mode A"
-	LEVEL=keila_fec STAGE_DIR=$(@D) REPORT_DB=$< REPORT_SDC=constraints/keila_fec/mode_a.sdc REPORT_NAME=place_mode_a PARTITION_DIR=$(FEC)/views \
-	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/report.tcl 2>&1 | tee $(@D)/report_mode_a.log
+$(TOP)/place/place_mode_%.timing.rpt: $(TOP)/place/place.odb constraints/keila_fec/mode_%.sdc
+	@echo "flow: timing of the placed keila_fec in mode $*"
+	LEVEL=keila_fec STAGE_DIR=$(@D) REPORT_DB=$< REPORT_SDC=constraints/keila_fec/mode_$*.sdc REPORT_NAME=place_mode_$* PARTITION_DIR=$(FEC)/views \
+	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/report.tcl 2>&1 | tee $(@D)/report_mode_$*.log
 
 # Floorplan and scan checks of the placed levels
 .PHONY: check-fec_channel check-keila_fec

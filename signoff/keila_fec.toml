@@ -39,3 +39,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports in the functional modes, where they only hold their value
+[[timing.port]]
+name = "scan_*"
+modes = ["mode_a", "mode_b"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks, resets and test_mode: drive and load only
+[[timing.port]]
+name = "*"
+modes = ["mode_a", "mode_b"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -43,6 +43,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# Cap the fanout so that repair builds balanced trees for the wide selects and resets, which timing repair alone grows into long chains.
+set_max_fanout 24 [current_design]
 
 # Port budgets
 source /opt/signoff/sdc.tcl
@@ -83,7 +85,9 @@ set_output_delay {*}$cfg_clock -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 set_max_delay 4000 -from [get_ports scan_en]
 # Leave out hold from scan_en, which never changes while a capture edge comes.
 set_false_path -hold -from [get_ports scan_en]
-# Leave test_mode unconstrained, since it only selects clocks and reset bypasses, which the sign-off modes hold by case analysis.
+# Hold test_mode low, so that placement times the functional clocks and resets that modes A and B judge.
+# Shift runs at 10 ns on the same trees, and its hold is repaired through scan_en, which stays free.
+set_case_analysis 0 [get_ports test_mode]
 # Time the scan ports against the core clock, leaving the partitions' own output budget for the way to scan_out.
 set_input_delay {*}$core_clock -max 380 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
@@ -91,8 +95,12 @@ set_output_delay {*}$core_clock -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # Resets
-# Bound each reset to 4000 ps here, because with test_mode free the reset bypass makes it a scan-speed path to every register; the sign-off modes hold the synchronizers to one core period.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
+# Bound each asynchronous reset to one core period, since every domain releases it through its own synchronizer.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
+# Bound the pool reset three core periods where it reaches the later stages of the pool chain, one for each synchronizer that it clears on the way.
+set_max_delay 2823 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcs_n}] -to [get_pins {u_reset_ctrl.g_pool?*?.u_fec_sync.*/RESETN u_reset_ctrl.g_pool?*?.u_writer_sync.*/RESETN u_chan*/rst_n u_cfg_regs.u_pcs_ready.first*/D u_cfg_regs.g_drop?*?.u_writer_ready.first*/D}]
+# Bound the pool state into the same status synchronizers three core periods, since it passes the clears of the pool chain on the way, and these single bits have no neighbours to keep in step with.
+set_max_delay 2823 -ignore_clock_latency -from [get_clocks {clk_fec* clk_pcs}] -to [get_pins {u_cfg_regs.u_pcs_ready.first*/D u_cfg_regs.g_drop?*?.u_writer_ready.first*/D}]
 # Leave out hold on the asynchronous resets, because their synchronizers take them at any time.
 set_false_path -hold -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
 

@@ -153,13 +153,124 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
-# Put the pins on the edges that the data flow names: PCS south-west, txo beside the replay SRAMs, core side east
+# Put the pins on the edges that the data flow names: PCS south-west, txo beside the upper replay SRAM next to the transmit control, core side east
 set pcs_top [expr {$core_margin + $partition_y}]
-set txo_bottom [expr {$core_margin + $partition_y}]
+set txo_bottom [expr {$core_margin + $partition_y + $replay_height}]
 set txo_top [expr {$core_margin + $partition_y + 2 * $replay_height}]
 place_pins_by_side $pin_sides $pin_hor_layer $pin_ver_layer [list pcs_ left:0-$pcs_top txo_ left:$txo_bottom-$txo_top]
 
 # Swap in the scan flops
 swap_scan_flops scan_en $scan_skip_patterns
+
+# Tie the test pin of every clock gate that synthesis made to test_mode, so that scan shift clocks the registers behind it.
+# The gates of the clock generator are instantiated with their own test pins and keep them.
+set test_net [port_net test_mode]
+set tied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match {clockgate$*} [$inst getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $test_net
+  if {$old_net ne "NULL"} {
+    drop_dangling $old_net
+  }
+  incr tied
+}
+puts "floorplan: tied the test pins of $tied synthesized clock gates to test_mode"
+
+# Collect the registers that each guide names, with CHANNEL standing for each channel
+proc to_dbu {value} {
+  return [expr {round(($::core_margin + $value) * $::dbu)}]
+}
+set guide_boxes {}
+set prefixes {}
+foreach {guide names} $guides {
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set label [expr {$guide eq "south" ? "$guide$channel" : $guide}]
+    foreach name $names {
+      dict lappend prefixes [string map [list CHANNEL $channel] $name] $label
+    }
+  }
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+  set left [expr {$partition_x0 + $channel * ($partition_width + $partition_channel)}]
+  dict set guide_boxes south$channel [list $left 0 [expr {$left + $partition_width}] [expr {$partition_y - $macro_halo}]]
+}
+dict set guide_boxes east [list [expr {$east_x + $macro_halo}] 0 $core_width $core_height]
+dict set guide_boxes west [list 0 [expr {$partition_y + $replay_height}] [expr {$replay_strip - $macro_halo}] [expr {$partition_y + 2 * $replay_height}]]
+dict set guide_boxes northwest [list 0 [expr {$partition_y + 2 * $replay_height + $macro_halo}] [expr {$partition_x0 + $partition_width}] $core_height]
+
+# Match names without the escapes that the database keeps before brackets
+set labels {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set plain [string map [list \\ {}] $name]
+  dict for {prefix label} $prefixes {
+    if {[string equal -length [string length $prefix] $prefix $plain]} {
+      dict set labels $name [lindex $label 0]
+      break
+    }
+  }
+}
+puts "floorplan: [dict size $labels] registers named by the guides"
+
+# Grow each guide over the logic that only its own registers reach, a few gates deep, leaving out wide nets
+for {set round 0} {$round < $guide_depth} {incr round} {
+  set seen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] > $guide_fanout} {
+      continue
+    }
+    set names {}
+    set here {}
+    foreach term $terms {
+      set name [[$term getInst] getName]
+      lappend names $name
+      if {[dict exists $labels $name]} {
+        dict set here [dict get $labels $name] 1
+      }
+    }
+    if {![dict size $here]} {
+      continue
+    }
+    foreach name $names {
+      if {![dict exists $labels $name]} {
+        foreach label [dict keys $here] {
+          dict set seen $name $label 1
+        }
+      }
+    }
+  }
+  dict for {name found} $seen {
+    set inst [$block findInst $name]
+    if {[dict size $found] == 1 && ![[$inst getMaster] isBlock]} {
+      dict set labels $name [lindex [dict keys $found] 0]
+    }
+  }
+}
+
+# Hold each guide's cells in its box for the first placement, which the placement stage then lifts
+dict for {label box} $guide_boxes {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block guide_$label]
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  set group [odb::dbGroup_create $region guide_$label]
+  set members 0
+  dict for {name member_label} $labels {
+    if {$member_label eq $label} {
+      $group addInst [$block findInst $name]
+      incr members
+    }
+  }
+  puts [format "floorplan: guide %s holds %d cells in %.1f %.1f %.1f %.1f" $label $members $x0 $y0 $x1 $y1]
+}
+
 report_design_area
 save_stage floorplan

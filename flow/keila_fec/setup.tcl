@@ -29,11 +29,11 @@ set aspect_ratio 1.6
 set core_margin 2.16
 set macro_halo 2.0
 set macro_pin_room 3.0
-set replay_strip 12.0
+set replay_strip 20.0
 set west_channel 10.0
 set partition_channel 10.0
 set east_band 50.0
-set south_gap 6.0
+set south_gap 14.0
 set north_band 36.0
 set fragment_gap 6.0
 set pin_sides {
@@ -43,6 +43,18 @@ set pin_sides {
 }
 set pin_hor_layer M4
 set pin_ver_layer M5
+
+# Placement guides: registers by prefix, and the band that holds them during the first placement.
+# CHANNEL stands for the channel index, and each south guide lies under its own partition.
+# The first prefix that matches a register decides, so the transmit registers at the edges come before the rest of the transmit path.
+set guides {
+  south {g_channel[CHANNEL].u_writer. g_channel[CHANNEL].u_desc_fifo. g_channel[CHANNEL].u_free_fifo. u_rx_path.g_lane[CHANNEL].u_beat_fifo. u_reset_ctrl.g_pool[CHANNEL].}
+  east {u_rx_path.g_lane[CHANNEL].u_flit_assembler. u_rx_path.g_lane[CHANNEL].u_flit_check. u_rx_path.g_lane[CHANNEL].u_seq_checker. u_rx_path.u_rx_arbiter. u_rx_path.u_verdict_queue. u_tx_path.arrive_ u_tx_path.txi_ready}
+  west {u_tx_path.txo_}
+  northwest {u_tx_path.}
+}
+set guide_depth 4
+set guide_fanout 24
 
 # Routing
 set min_layer M2
@@ -58,3 +70,4 @@ set scan_chains 4
 set scan_first_port 16
 set scan_skip_patterns {}
 set scan_no_end_patterns {*.first$*}
+set scan_pins_follow_chains 1

@@ -10,10 +10,49 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 # Spread the cells once by wire length, so that chains can follow their places
 global_placement -density $place_density
 stitch_scan_chains $scan_chains $scan_first_port scan_in scan_out $scan_no_end_patterns
+
+# Move a scan port along its edge to the flop at its end of the chain, where the level asks for it.
+# The chains are cut by location after the pins are placed, so a port can otherwise lie across the die from its flop.
+proc move_scan_pin {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set flop ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match scan_in* $name] || [$iterm isOutputSignal]} {
+      set flop [$iterm getInst]
+    }
+  }
+  lassign [$flop getLocation] x
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set width [ord::dbu_to_microns [$box getDX]]
+  set height [ord::dbu_to_microns [$box getDY]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list [ord::dbu_to_microns $x] $y] \
+    -pin_size [list $width $height] -force_to_die_boundary
+}
+if {[info exists scan_pins_follow_chains] && $scan_pins_follow_chains} {
+  for {set port $scan_first_port} {$port < $scan_first_port + $scan_chains} {incr port} {
+    move_scan_pin "scan_in\[$port\]"
+    move_scan_pin "scan_out\[$port\]"
+  }
+  puts "place: moved the scan ports of chains $scan_first_port to [expr {$scan_first_port + $scan_chains - 1}] beside their end flops"
+}
 save_stage scan
 
-# Place again for timing with the chains in
-global_placement -timing_driven -density $place_density
+# Place again for timing with the chains in.
+# Where the floorplan held cells in guide boxes, lift the boxes and go on from the guided places, since boxes would also keep repair buffers out.
+set regions [[ord::get_db_block] getRegions]
+if {[llength $regions]} {
+  foreach region $regions {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  puts "place: lifted [llength $regions] guide boxes"
+  global_placement -timing_driven -incremental -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 estimate_parasitics -placement
 repair_design
 report_stage global_place
