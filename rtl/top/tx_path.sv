@@ -114,25 +114,43 @@ module tx_path (
   logic        background_want;
   logic        background_slot;
 
-  // input register and new flits
-  logic         input_valid;
-  logic [511:0] input_data;
-  logic [3:0]   input_port;
+  // arrival register and new flits
   logic         accept;
   logic         arrive_valid;
   logic [511:0] arrive_data;
   logic [3:0]   arrive_port;
+  logic         input_valid;
+  logic         input_valid_next;
   logic         candidate;
-  logic [3:0]   new_port;
-  logic [511:0] new_data;
   logic [15:0]  port_ok;
   logic         new_fire;
   logic         drop;
-  logic         input_valid_next;
-  logic [7:0]   write_seq;
+  logic [7:0]   write_addr;
 
-  // output slot
-  logic        slot_free;
+  // output slot and skid register
+  logic         slot_free;
+  logic         output_free;
+  logic         launch;
+  logic         launch_null;
+  logic [3:0]   launch_port;
+  logic         launch_first;
+  logic [19:0]  launch_link;
+  logic [7:0]   launch_seq;
+  logic [7:0]   launch_addr;
+  logic         txo_skid_valid;
+  logic         txo_skid_null;
+  logic [3:0]   txo_skid_port;
+  logic         txo_skid_first;
+  logic [19:0]  txo_skid_link;
+  logic [7:0]   txo_skid_seq;
+  logic [7:0]   txo_skid_addr;
+  logic         txo_skid_read;
+  logic         txo_skid_ready;
+  logic         skid_go;
+  logic         skid_read_next;
+  logic         from_ram;
+  logic         from_null;
+  logic [7:0]   ram_seq;
   logic [15:0] fire_other;
   logic [15:0] fire_new;
   logic [15:0] fire;
@@ -252,7 +270,6 @@ module tx_path (
   );
 
   assign port_restarting = restarting;
-  assign slot_free = !txo_valid || txo_ready;
 
   // decode this cycle's events by port
   always_comb begin
@@ -266,8 +283,8 @@ module tx_path (
     end
   end
 
-  // hold the replay while its port's group closes or a verdict for it lands
-  assign replay_hold = event_valid && event_port == replay_port;
+  // hold the replay while its port's group closes, a verdict for it lands or the skid register reads
+  assign replay_hold = (event_valid && event_port == replay_port) || txo_skid_valid;
   assign replay_paused = closing[replay_port];
   assign replay_abort = restart && replaying[event_port];
 
@@ -276,7 +293,7 @@ module tx_path (
     for (int p = 0; p < 16; p++) begin
       restart_codeword[p] = reply_owed[p] || ((restarting[p] || answered[p]) && request_due[p]);
       reply_codeword[p] = reply_owed[p] || (!restarting[p] && answered[p] && request_due[p]);
-      data_waiting[p] = candidate && new_port == 4'(p) && data_ok[p] && !full[p];
+      data_waiting[p] = candidate && arrive_port == 4'(p) && data_ok[p] && !full[p];
       need_close[p] = closing[p];
       need_codeword[p] = enabled[p] && group_count[p] == 4'd0 && !replay_pending[p] && !replaying[p]
                          && (restart_codeword[p] || (!restarting[p] && owed_kind[p] != 2'd0));
@@ -298,8 +315,10 @@ module tx_path (
   assign background_slot = background_want && !replay_load;
   assign replay_start = select_valid && !need_close[select_port] && !codeword_valid && need_replay[select_port] && !select_guard;
 
-  // Register every accepted flit at the east edge before it is decoded,
-  // because the transmit flits cross the die from txi to txo.
+  // Keep every accepted flit in the arrival register at the east edge until
+  // it leaves, because the transmit flits cross the die from txi to txo.
+  // The data is loaded in every cycle that the register is empty, so that
+  // neither txi_valid nor the txi_ready output drives the wide enable.
   assign accept = txi_valid && txi_ready;
 
   always_ff @(posedge clk_core) begin
@@ -311,16 +330,14 @@ module tx_path (
   end
 
   always_ff @(posedge clk_core) begin
-    if (accept) begin
+    if (!candidate)
       arrive_data <= txi_data;
+    if (accept)
       arrive_port <= txi_port;
-    end
   end
 
-  // pick the new flit from the arrival or the input register
+  // decide whether the held flit leaves
   assign candidate = arrive_valid || input_valid;
-  assign new_port = arrive_valid ? arrive_port : input_port;
-  assign new_data = arrive_valid ? arrive_data : input_data;
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
@@ -328,10 +345,10 @@ module tx_path (
     end
   end
 
-  assign drop = candidate && !enabled[new_port];
+  assign drop = candidate && !enabled[arrive_port];
   // Leave the replay load out of this term, because an active replay already
   // holds new flits back and the load is on the longest path.
-  assign new_fire = candidate && port_ok[new_port] && slot_free && !background_want && !replay_active;
+  assign new_fire = candidate && port_ok[arrive_port] && slot_free && !background_want && !replay_active;
   assign input_valid_next = candidate && !new_fire && !drop;
 
   // Take no flit at all while any port restarts, because txi_ready cannot
@@ -346,18 +363,11 @@ module tx_path (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (arrive_valid) begin
-      input_data <= arrive_data;
-      input_port <= arrive_port;
-    end
-  end
-
   // decode the flits that take the slot
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       fire_other[p] = (replay_load && replay_port == 4'(p)) || (background_slot && select_port == 4'(p));
-      fire_new[p] = new_fire && new_port == 4'(p);
+      fire_new[p] = new_fire && arrive_port == 4'(p);
       fire[p] = fire_other[p] || fire_new[p];
       group_start[p] = fire[p] && group_count[p] == 4'd0;
       codeword_start[p] = background_slot && background_codeword && select_port == 4'(p);
@@ -367,7 +377,7 @@ module tx_path (
 
   // build the link words of the three sources
   assign replay_link = {2'b00, owed_seq[replay_port], owed_kind[replay_port], replay_seq};
-  assign new_link = {2'b00, owed_seq[new_port], owed_kind[new_port], seq_next[new_port]};
+  assign new_link = {2'b00, owed_seq[arrive_port], owed_kind[arrive_port], seq_next[arrive_port]};
 
   always_comb begin
     if (restart_codeword[select_port]) begin
@@ -381,68 +391,133 @@ module tx_path (
 
   assign codeword_link = {reply_codeword[select_port], 1'b1, codeword_seq, codeword_kind, seq_next[select_port]};
 
-  // load the output register
-  always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      txo_valid <= 1'b0;
-    else if (slot_free)
-      txo_valid <= replay_load || background_slot || new_fire;
-  end
+  // select the flit that takes the slot
+  assign launch = replay_load || background_slot || new_fire;
+  assign launch_null = background_slot;
+  assign write_addr = base[arrive_port] | (seq_next[arrive_port] & mask);
 
-  always_ff @(posedge clk_core) begin
-    if (slot_free) begin
-      if (replay_load) begin
-        txo_data <= {ram_rdata[511:504], ram_rdata[503:496] ^ replay_seq, ram_rdata[495:0]};
-        txo_port <= replay_port;
-        txo_link <= group_count[replay_port] == 4'd0 ? replay_link : 20'd0;
-      end else if (background_slot) begin
-        txo_data <= NULL_FLIT;
-        txo_port <= select_port;
-        txo_link <= background_codeword ? codeword_link : 20'd0;
-      end else begin
-        txo_data <= {new_data[511:504], new_data[503:496] ^ seq_next[new_port], new_data[495:0]};
-        txo_port <= new_port;
-        txo_link <= group_count[new_port] == 4'd0 ? new_link : 20'd0;
-      end
+  always_comb begin
+    if (replay_load) begin
+      launch_port = replay_port;
+      launch_first = group_count[replay_port] == 4'd0;
+      launch_link = group_count[replay_port] == 4'd0 ? replay_link : 20'd0;
+    end else if (background_slot) begin
+      launch_port = select_port;
+      launch_first = background_codeword;
+      launch_link = background_codeword ? codeword_link : 20'd0;
+    end else begin
+      launch_port = arrive_port;
+      launch_first = new_fire && group_count[arrive_port] == 4'd0;
+      launch_link = group_count[arrive_port] == 4'd0 ? new_link : 20'd0;
     end
   end
 
-  // Reset the group marker and load it only with a flit, so that it is never unknown
+  // locate the flit in the replay buffer, for a read back
+  always_comb begin
+    if (replay_load) begin
+      launch_seq = replay_seq;
+      launch_addr = base[replay_port] | (replay_seq & mask);
+    end else begin
+      launch_seq = seq_next[arrive_port];
+      launch_addr = write_addr;
+    end
+  end
+
+  // The slot logic sees only the skid register, never txo_ready, because
+  // txo_ready arrives late at the west edge. A flit launched while the
+  // output register is held waits in the skid register without its data.
+  // The skid register reads the data back from the replay buffer, where a
+  // new flit was written a cycle after its launch, and the replay reads
+  // hold off meanwhile. A null flit needs no read.
+  assign slot_free = !txo_skid_valid;
+  assign output_free = !txo_valid || txo_ready;
+  assign skid_go = txo_skid_valid && (txo_skid_null || txo_skid_ready);
+  assign skid_read_next = txo_skid_valid && !txo_skid_null;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      txo_first <= 1'b0;
-    end else if (slot_free) begin
-      if (replay_load) begin
-        txo_first <= group_count[replay_port] == 4'd0;
-      end else if (background_slot) begin
-        txo_first <= background_codeword;
-      end else begin
-        txo_first <= new_fire && group_count[new_port] == 4'd0;
-      end
+      txo_skid_valid <= 1'b0;
+      txo_skid_first <= 1'b0;
+      txo_skid_read <= 1'b0;
+      txo_skid_ready <= 1'b0;
+    end else begin
+      if (txo_skid_valid)
+        txo_skid_valid <= !(output_free && skid_go);
+      else
+        txo_skid_valid <= launch && !output_free;
+      if (!txo_skid_valid)
+        txo_skid_first <= launch_first;
+      txo_skid_read <= skid_read_next;
+      txo_skid_ready <= txo_skid_read && txo_skid_valid;
     end
   end
 
-  // write a new flit from the output register a cycle later
+  always_ff @(posedge clk_core) begin
+    if (!txo_skid_valid) begin
+      txo_skid_null <= launch_null;
+      txo_skid_port <= launch_port;
+      txo_skid_link <= launch_link;
+      txo_skid_seq <= launch_seq;
+      txo_skid_addr <= launch_addr;
+    end
+  end
+
+  // load the output register from the skid register first
+  assign from_ram = txo_skid_valid ? !txo_skid_null : replay_load;
+  assign from_null = txo_skid_valid ? txo_skid_null : background_slot;
+  assign ram_seq = txo_skid_valid ? txo_skid_seq : replay_seq;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      txo_valid <= 1'b0;
+      txo_first <= 1'b0;
+    end else if (output_free) begin
+      txo_valid <= skid_go || (!txo_skid_valid && launch);
+      txo_first <= txo_skid_valid ? txo_skid_first : launch_first;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (output_free) begin
+      if (txo_skid_valid) begin
+        txo_port <= txo_skid_port;
+        txo_link <= txo_skid_link;
+      end else begin
+        txo_port <= launch_port;
+        txo_link <= launch_link;
+      end
+      if (from_ram)
+        txo_data <= {ram_rdata[511:504], ram_rdata[503:496] ^ ram_seq, ram_rdata[495:0]};
+      else if (from_null)
+        txo_data <= NULL_FLIT;
+      else
+        txo_data <= {arrive_data[511:504], arrive_data[503:496] ^ seq_next[arrive_port], arrive_data[495:0]};
+    end
+  end
+
+  // Write a new flit from the arrival register a cycle after its launch,
+  // because the next accepted flit replaces it at the end of that cycle at
+  // the earliest. The data crosses the die to the replay buffer as wires.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
     end else begin
-      ram_ce <= new_fire || replay_issue;
+      ram_ce <= new_fire || replay_issue || skid_read_next;
       ram_we <= new_fire;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (replay_active)
+    if (txo_skid_valid)
+      ram_addr <= txo_skid_addr;
+    else if (replay_active)
       ram_addr <= replay_addr;
     else
-      ram_addr <= base[new_port] | (seq_next[new_port] & mask);
-    if (new_fire)
-      write_seq <= seq_next[new_port];
+      ram_addr <= write_addr;
   end
 
-  assign ram_wdata = {txo_data[511:504], txo_data[503:496] ^ write_seq, txo_data[495:0]};
+  assign ram_wdata = arrive_data;
 
   // compute the next port flags
   always_comb begin
