@@ -141,8 +141,4 @@ module fec_clock_switch (
     phase <= test_mode || core_request_seen || (half_gate_enable && half_rise_next);
   end
 
-  // Never enable both legs
-  assert property (@(posedge clk_core) disable iff (!rst_n)
-    !(core_enable === 1'b1 && half_enable === 1'b1));
-
 endmodule

@@ -89,6 +89,17 @@ module tb_clock_gen;
     end
   end
 
+  // Never enable both legs of a switch
+  for (genvar channel = 0; channel < 4; channel++) begin : g_legs
+    always @(posedge clk_core_root) begin
+      if (rst_core_n && u_dut.g_channel[channel].u_switch.core_enable === 1'b1
+          && u_dut.g_channel[channel].u_switch.half_enable === 1'b1) begin
+        $display("FAIL %0t: both legs of channel %0d enabled", $time, channel);
+        failures++;
+      end
+    end
+  end
+
   // Count finished switches
   always @(fec_on_half[0]) begin
     completed++;
