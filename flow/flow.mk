@@ -29,7 +29,7 @@ endef
 
 # Partition sources
 FEC_PACKAGES := $(sort $(wildcard rtl/channel/*_pkg.sv))
-FEC_SOURCES := $(FEC_PACKAGES) $(filter-out $(FEC_PACKAGES),$(sort $(wildcard rtl/channel/*.sv))) $(sort $(wildcard rtl/common/*.sv))
+FEC_SOURCES := $(FEC_PACKAGES) $(filter-out $(FEC_PACKAGES),$(sort $(wildcard rtl/channel/*.sv)))
 FEC := $(BUILD)/fec_channel
 FEC_RTL := $(FEC_PACKAGES) $(filter-out $(FEC_PACKAGES),$(sort $(wildcard rtl/channel/*.sv)))
 

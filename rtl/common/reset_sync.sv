@@ -21,7 +21,14 @@ module reset_sync (
     end
   end
 
-  // Bypass in scan test so that the reset pin controls the flops
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // Pass the reset pin through in scan test.
+  // The mux is made of kit cells because synthesis merged a plain mux into
+  // larger gates, where holding test_mode low no longer cut the reset pin.
+  clock_mux u_bypass (
+    .clk_0   (synced_n),
+    .clk_1   (rst_in_n),
+    .select  (test_mode),
+    .clk_out (rst_out_n)
+  );
 
 endmodule

@@ -94,8 +94,14 @@ module cfg_regs #(
   logic [3:0][2:0] drop_binary;
   logic [3:0][2:0] drop_last;
   logic [3:0][2:0] drop_delta;
+  logic [3:0][2:0] drop_delta_q;
 
   // Decode
+  // Collect the byte address and the upper write half for lint only, because
+  // registers are whole words and settings are 16 bits wide
+  logic [17:0] unused_bits;
+
+  assign unused_bits  = {cfg_addr[1:0], cfg_wdata[31:16]};
   assign word         = cfg_addr[7:2];
   assign counter_word = (word >= WORD_FIRST_COUNTER) && (word <= WORD_LAST_COUNTER);
   assign setting_word = (word == WORD_PORT_ENABLE) || (word == WORD_RETRY_TIMEOUT) || (word == WORD_GROUP_WAIT);
@@ -370,6 +376,7 @@ module cfg_regs #(
       crc_fail_q      <= 1'b0;
       nak_q           <= 1'b0;
       replay_q        <= 1'b0;
+      drop_delta_q    <= '0;
       drop_sum        <= '0;
       corrected       <= '0;
       uncorrectable   <= '0;
@@ -383,7 +390,8 @@ module cfg_regs #(
       crc_fail_q      <= crc_fail_event;
       nak_q           <= nak_event;
       replay_q        <= replay_event;
-      drop_sum        <= 5'(drop_delta[0]) + 5'(drop_delta[1]) + 5'(drop_delta[2]) + 5'(drop_delta[3]);
+      drop_delta_q    <= drop_delta;
+      drop_sum        <= 5'(drop_delta_q[0]) + 5'(drop_delta_q[1]) + 5'(drop_delta_q[2]) + 5'(drop_delta_q[3]);
       corrected       <= corrected + 32'(corrected_q);
       uncorrectable   <= uncorrectable + 32'(uncorrectable_q);
       dropped         <= dropped + 32'(drop_sum);

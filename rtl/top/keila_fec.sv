@@ -57,6 +57,7 @@ module keila_fec (
   logic         core_rst_n;
   logic         cfg_rst_n;
   logic [3:0]   fec_rst_n;
+  logic [3:0]   partition_rst_n;
   logic [3:0]   writer_rst_n;
 
   // Settings and events
@@ -125,18 +126,19 @@ module keila_fec (
   /* verilator lint_on PINCONNECTEMPTY */
 
   reset_ctrl u_reset_ctrl (
-    .clk_core     (clk_core_root),
-    .clk_pcs      (clk_pcs_root),
-    .clk_cfg      (clk_cfg_root),
-    .clk_fec      (clk_fec),
-    .rst_core_n   (rst_core_n),
-    .rst_pcs_n    (rst_pcs_n),
-    .rst_cfg_n    (rst_cfg_n),
-    .test_mode    (test_mode),
-    .core_rst_n   (core_rst_n),
-    .cfg_rst_n    (cfg_rst_n),
-    .fec_rst_n    (fec_rst_n),
-    .writer_rst_n (writer_rst_n)
+    .clk_core        (clk_core_root),
+    .clk_pcs         (clk_pcs_root),
+    .clk_cfg         (clk_cfg_root),
+    .clk_fec         (clk_fec),
+    .rst_core_n      (rst_core_n),
+    .rst_pcs_n       (rst_pcs_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .test_mode       (test_mode),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .fec_rst_n       (fec_rst_n),
+    .partition_rst_n (partition_rst_n),
+    .writer_rst_n    (writer_rst_n)
   );
 
   cfg_regs #(
@@ -286,7 +288,7 @@ module keila_fec (
   // Channel partitions
   fec_channel u_chan0 (
     .clk_fec     (clk_fec[0]),
-    .rst_n       (fec_rst_n[0]),
+    .rst_n       (partition_rst_n[0]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*0 +: 4]),
@@ -311,7 +313,7 @@ module keila_fec (
 
   fec_channel u_chan1 (
     .clk_fec     (clk_fec[1]),
-    .rst_n       (fec_rst_n[1]),
+    .rst_n       (partition_rst_n[1]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*1 +: 4]),
@@ -336,7 +338,7 @@ module keila_fec (
 
   fec_channel u_chan2 (
     .clk_fec     (clk_fec[2]),
-    .rst_n       (fec_rst_n[2]),
+    .rst_n       (partition_rst_n[2]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*2 +: 4]),
@@ -361,7 +363,7 @@ module keila_fec (
 
   fec_channel u_chan3 (
     .clk_fec     (clk_fec[3]),
-    .rst_n       (fec_rst_n[3]),
+    .rst_n       (partition_rst_n[3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*3 +: 4]),

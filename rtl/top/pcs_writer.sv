@@ -212,6 +212,26 @@ module pcs_writer #(
     end else if (begins) begin
       active[port] <= 1'b1;
       row_held[port] <= 1'b1;
+    end else if (opens || continues) begin
+      if (!write) begin
+        active[port] <= 1'b0;
+        if (row_ready) begin
+          row_held[port] <= 1'b1;
+        end
+      end else if (closes) begin
+        active[port] <= !ends || shared;
+        row_held[port] <= 1'b0;
+      end else begin
+        row_held[port] <= 1'b1;
+      end
+    end
+  end
+
+  // Keep the row and codeword fields out of reset.
+  // They are read only while active or row_held is set, and a reset term in
+  // their enables would lengthen the path from the descriptor FIFO level.
+  always_ff @(posedge clk_pcs) begin
+    if (begins) begin
       row[port] <= beat_row;
       beats[port] <= 3'd1;
       row_start[port] <= 1'b1;
@@ -219,19 +239,14 @@ module pcs_writer #(
       left[port] <= 10'd539 + 10'(in_offset);
     end else if (opens || continues) begin
       if (!write) begin
-        active[port] <= 1'b0;
         if (row_ready) begin
-          row_held[port] <= 1'b1;
           row[port] <= beat_row;
           beats[port] <= 3'd0;
         end
       end else if (closes) begin
-        active[port] <= !ends || shared;
-        row_held[port] <= 1'b0;
         row_start[port] <= 1'b0;
         left[port] <= shared ? 10'd539 + 10'(in_offset) : now_left - 10'd5;
       end else begin
-        row_held[port] <= 1'b1;
         row[port] <= beat_row;
         beats[port] <= beat_index + 3'd1;
         row_start[port] <= row_has_start;
@@ -253,15 +268,31 @@ module pcs_writer #(
     end
   end
 
+  // Register the beat and its one-hot slot only.
+  // Every 50-bit slot of the row carries the same beat, and the mask picks one.
+  logic [49:0] wr_beat;
+  logic [4:0]  wr_slot;
+
   always_ff @(posedge clk_pcs) begin
     if (write) begin
       wr_row <= beat_row;
-      wr_data <= {6'd0, {5{in_data}}};
-      wr_mask <= {206'd0, {50{1'b1}}} << (50 * write_index);
+      wr_beat <= in_data;
+      for (int slot = 0; slot < 5; slot++) begin
+        wr_slot[slot] <= (write_index == 3'(slot));
+      end
     end
     if (describe || abort_now || send_owed) begin
       desc_data <= describe ? row_desc : abort_desc;
     end
   end
+
+  // Spread the beat and the slot over the row
+  assign wr_data = {6'd0, {5{wr_beat}}};
+
+  for (genvar slot = 0; slot < 5; slot++) begin : g_mask
+    assign wr_mask[50*slot +: 50] = {50{wr_slot[slot]}};
+  end
+
+  assign wr_mask[255:250] = '0;
 
 endmodule

@@ -12,6 +12,7 @@ module reset_ctrl (
   output logic       core_rst_n,
   output logic       cfg_rst_n,
   output logic [3:0] fec_rst_n,
+  output logic [3:0] partition_rst_n,
   output logic [3:0] writer_rst_n
 );
 
@@ -39,6 +40,8 @@ module reset_ctrl (
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_pool
     logic       writer_clocked_n;
+    logic       fec_synced_n;
+    logic       local_rst_n;
     logic [7:0] rebuild_count;
     logic       rebuilt;
     logic       writer_release_n;
@@ -57,12 +60,25 @@ module reset_ctrl (
       .clk       (clk_fec[channel]),
       .rst_in_n  (writer_clocked_n),
       .test_mode (test_mode),
-      .rst_out_n (fec_rst_n[channel])
+      .rst_out_n (fec_synced_n)
     );
 
-    // Wait for the free list to be rebuilt
+    // Add a register stage after the synchronizer, one copy for the partition
+    // and one for the clk_fec side of the top. The synchronizer is placed with
+    // the writer, far from the partition's reset pin, so the partition's copy
+    // can be placed near the pin and the top's copy in the south band.
     always_ff @(posedge clk_fec[channel]) begin
-      if (!fec_rst_n[channel]) begin
+      partition_rst_n[channel] <= fec_synced_n;
+      local_rst_n <= fec_synced_n;
+    end
+
+    assign fec_rst_n[channel] = local_rst_n;
+
+    // Wait for the free list to be rebuilt, counting from the partition's release.
+    // Clear the count with the synchronizer as well, so that rebuilt is already
+    // low when the synchronizer can next release.
+    always_ff @(posedge clk_fec[channel]) begin
+      if (!fec_synced_n || !local_rst_n) begin
         rebuild_count <= '0;
         rebuilt       <= 1'b0;
       end else if (!rebuilt) begin
@@ -71,9 +87,9 @@ module reset_ctrl (
       end
     end
 
-    // Clear the release at once when the clk_fec side enters reset, because
-    // rebuilt is only cleared on a clk_fec edge
-    assign writer_release_n = fec_rst_n[channel] && rebuilt;
+    // Clear the release at once when the pool enters reset, because rebuilt
+    // is only cleared on a clk_fec edge
+    assign writer_release_n = fec_synced_n && rebuilt;
 
     // Release the writer side last
     reset_sync u_writer_sync (

@@ -61,6 +61,7 @@ if build tb_reset_ctrl "$ROOT/rtl/top/reset_ctrl.sv"; then
   run tb_reset_ctrl 0 none
   run tb_reset_ctrl 1 ack
   run tb_reset_ctrl 1 order
+  run tb_reset_ctrl 1 stage
 fi
 
 if build tb_cfg_regs "$ROOT/rtl/top/cfg_regs.sv"; then

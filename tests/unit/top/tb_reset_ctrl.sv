@@ -17,6 +17,7 @@ module tb_reset_ctrl;
   logic       core_rst_n;
   logic       cfg_rst_n;
   logic [3:0] fec_rst_n;
+  logic [3:0] partition_rst_n;
   logic [3:0] writer_rst_n;
   bit         pcs_running = 1'b1;
 
@@ -35,6 +36,7 @@ module tb_reset_ctrl;
     .core_rst_n   (core_rst_n),
     .cfg_rst_n    (cfg_rst_n),
     .fec_rst_n    (fec_rst_n),
+    .partition_rst_n (partition_rst_n),
     .writer_rst_n (writer_rst_n)
   );
 
@@ -87,17 +89,51 @@ module tb_reset_ctrl;
     end
   end
 
-  // Check that a reset is asserted at once, without a clock
+  // Synchronizer outputs of the clk_fec side, ahead of the partition stage
+  logic [3:0] fec_synced_n;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_synced
+    assign fec_synced_n[channel] = u_dut.g_pool[channel].fec_synced_n;
+  end
+
+  // Check that the synchronizers and the writers' resets are asserted at once,
+  // without a clock, and each partition's reset by the next edge of its clk_fec
   task automatic check_asserted(input string what);
     #1;
     if (core_rst_n && !rst_core_n) begin
       $display("FAIL %0t: core reset not asserted at once (%0s)", $time, what);
       failures++;
     end
-    if (fec_rst_n != 4'h0 || writer_rst_n != 4'h0) begin
-      $display("FAIL %0t: pool resets %b %b not asserted at once (%0s)", $time, fec_rst_n, writer_rst_n, what);
+    if (fec_synced_n != 4'h0 || writer_rst_n != 4'h0) begin
+      $display("FAIL %0t: pool resets %b %b not asserted at once (%0s)", $time, fec_synced_n, writer_rst_n,
+               what);
       failures++;
     end
+    check_partitions(what);
+  endtask
+
+  // Each armed channel checks its partition's reset just after its next clk_fec edge
+  logic [3:0] partition_armed = '0;
+  string      partition_case;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_partition
+    always @(posedge clk_fec[channel]) begin
+      if (partition_armed[channel]) begin
+        #1;
+        if (fec_rst_n[channel]) begin
+          $display("FAIL %0t: partition %0d reset not asserted by the next clk_fec edge (%0s)", $time, channel,
+                   partition_case);
+          failures++;
+        end
+        partition_armed[channel] = 1'b0;
+      end
+    end
+  end
+
+  task automatic check_partitions(input string what);
+    partition_case = what;
+    partition_armed = 4'hF;
+    wait (partition_armed == 4'h0);
   endtask
 
   task automatic wait_released(input int limit);
@@ -150,8 +186,12 @@ module tb_reset_ctrl;
 
     // PCS reset alone
     #($urandom_range(5000, 1));
+    if (fault == "stage") begin
+      force u_dut.g_pool[1].local_rst_n = 1'b1;
+    end
     rst_pcs_n = 1'b0;
     check_asserted("pcs");
+    release u_dut.g_pool[1].local_rst_n;
     #5000;
     pcs_edges_since_release = 0;
     rst_pcs_n = 1'b1;
@@ -184,10 +224,11 @@ module tb_reset_ctrl;
     test_mode = 1'b1;
     rst_core_n = 1'b0;
     #1;
-    if (core_rst_n || fec_rst_n != 4'h0) begin
+    if (core_rst_n || fec_synced_n != 4'h0 || writer_rst_n != 4'h0) begin
       $display("FAIL %0t: test mode does not pass the reset pin", $time);
       failures++;
     end
+    check_partitions("test mode");
     $display("test mode bypass checked");
 
     if (failures != 0) begin
