@@ -61,7 +61,7 @@ $(FEC)/views/views.sdc: constraints/fec_channel/mode_a.sdc
 	@mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
-$(FEC)/views/inputs.sha: $(FEC)/final/final.odb FORCE
+$(FEC)/views/inputs.sha: $(FEC)/final/final.odb $(FEC)/views/views.sdc FORCE
 	$(call stamp,$(FEC)/final/final.def $(FEC)/views/views.sdc flow/fec_channel/setup.tcl $(VIEW_LIB),$(THREADS))
 
 $(FEC)/views/fec_channel_slow.lib $(FEC)/views/fec_channel_typical.lib $(FEC)/views/fec_channel_fast.lib: $(FEC)/views/fec_channel_%.lib: $(FEC)/views/inputs.sha $(FEC)/views/views.sdc
