@@ -75,3 +75,36 @@ global and detailed routing on.
      - n/a
      - 11 of 11 runs
      - :doc:`2026-12-20-bench-1`
+   * - fec-signoff-1
+     - 21fa141
+     - partition
+     - routed, sign-off
+     - +35.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,592 um2, 55.5%
+     - :doc:`2026-12-20-fec-signoff-1`
+   * - fec-signoff-2
+     - 7886618
+     - partition
+     - routed, sign-off
+     - +35.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,592 um2, 55.5%
+     - :doc:`2026-12-20-fec-signoff-2`
+   * - top-place-2
+     - 29c37de
+     - top
+     - placement
+     - -783.7
+     - -152,772
+     - +1.9
+     - n/a
+     - n/a
+     - 102,660 um2, 67%
+     - :doc:`2026-12-20-top-place-2`
