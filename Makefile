@@ -44,7 +44,7 @@ unit-tests:
 early-fec_channel: $(FEC)/place/place.odb
 	$(SIGNOFF) run signoff/fec_channel.toml --early $(FEC)/place/place.def --out $(SIGNOFF_OUT)/early_fec_channel
 
-early-keila_fec: $(TOP)/synth/synth.v
+early-keila_fec: $(TOP)/synth/synth.v views-fec_channel
 	$(SIGNOFF) run signoff/keila_fec.toml --early $(TOP)/synth/synth.v --out $(SIGNOFF_OUT)/early_keila_fec
 
 # Checks of every landing
