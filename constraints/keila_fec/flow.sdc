@@ -97,9 +97,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 # Resets
 # Bound each asynchronous reset to one core period, since every domain releases it through its own synchronizer.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
-# Bound the pool reset three core periods where it reaches the later stages of the pool chain, one for each synchronizer that it clears on the way.
-set_max_delay 2823 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcs_n}] -to [get_pins {u_reset_ctrl.g_pool?*?.u_fec_sync.*/RESETN u_reset_ctrl.g_pool?*?.u_writer_sync.*/RESETN u_cfg_regs.u_pcs_ready.first*/D u_cfg_regs.g_drop?*?.u_writer_ready.first*/D}]
-# Bound the pool state into the same status synchronizers three core periods, since it passes the clears of the pool chain on the way, and these single bits have no neighbours to keep in step with.
+# Bound the pool state into the register block's writer status synchronizers three core periods, since it passes the clears of the pool chain on the way, and these single bits have no neighbours to keep in step with.
 set_max_delay 2823 -ignore_clock_latency -from [get_clocks {clk_fec* clk_pcs}] -to [get_pins {u_cfg_regs.u_pcs_ready.first*/D u_cfg_regs.g_drop?*?.u_writer_ready.first*/D}]
 # Leave out hold on the asynchronous resets, because their synchronizers take them at any time.
 set_false_path -hold -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
