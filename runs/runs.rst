@@ -108,3 +108,14 @@ global and detailed routing on.
      - n/a
      - 102,660 um2, 67%
      - :doc:`2026-12-20-top-place-2`
+   * - top-place-3
+     - not kept
+     - top
+     - placement
+     - -207.3
+     - n/a
+     - +13.1
+     - n/a
+     - n/a
+     - 51,760 cells
+     - :doc:`2026-12-20-top-place-3`
