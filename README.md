@@ -10,49 +10,63 @@ core clock or on its half) and scan shift. The channel partition
 `fec_channel` is hardened once and placed four times in the top `keila_fec`
 beside 20 SRAMs.
 
-![Placed channel partition](doc/images/fec_channel.png)
+![Routed channel partition](doc/images/fec_channel.png)
 
-The design is **not signed off**. Every open item stands in
-`signoff/pending` or `tb/pending` with its figure.
+The design is **not signed off**. The partition is routed and passes every
+sign-off check but gate-level simulation, which was fixed after the run and
+waits for the next one. The top is placed only, and misses mode A setup by
+784 ps in its transmit path. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.11 Gb/s | bench-2 |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | bench-2 |
-| transmit rate, 4 ports | stated in the specification | 36.7% of cycles (99.8% of line rate) | bench-2 |
-| transmit rate, 16 ports | stated in the specification | 14.6% of cycles (40% of line rate) | bench-2 |
-| partition setup, mode A, placed, slow corner | WNS within 5% of 941 ps | +47.4 ps | fec-place-1 |
-| partition utilization, placed | 52% start | 54.1% | fec-place-1 |
-| partition cells | 54,000 planned, 81,000 allowed | 66,929 | fec-synth-1 |
-| top cells | 34,000 planned, 51,000 allowed | 74,316 (open) | top-place-1 |
-| top setup, mode A, placed | WNS within 5% of 941 ps | -703.8 ps (open, fixed in RTL since) | top-place-1 |
-| placed partition equal to its RTL | proof | equivalent | fec-place-1 |
-| clock insertion, skew, IR drop, SLVT share, standby power | see `doc/specification.rst` | not measured yet | none |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | fec-signoff-2 |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | fec-signoff-2 |
+| transmit rate, 4 ports | full rate planned | 36.7% of cycles, 99.8% of 200 Gb/s | bench-2 |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-2 |
+| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-2 |
+| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-2 |
+| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-2 |
+| partition static IR drop | 1% | 0.34% | fec-signoff-2 |
+| partition DRC, LVS, routing | clean | clean | fec-signoff-2 |
+| partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 |
+| partition utilization | 52% start | 55.5% routed | fec-signoff-2 |
+| SLVT share | at most 28% | 0% | fec-signoff-2 |
+| top cells | 51,000 (1.5 x 34,000) | 49,741 | top-place-2 |
+| top setup, mode A, placed | within 5% of 941 ps | -783.7 ps (open) | top-place-2 |
+| top clock insertion and skew, IR drop, routing | see the specification | not built yet | none |
+| standby power against full load | at most 15% | not measured yet | none |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
-decided.
+decided. The design review's findings and the tests that cover them are in
+`doc/design_review.rst`.
 
 ## Using the repository
 
 The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the
 protocol models in `model/`, constraints by level and mode in
-`constraints/`, the layout flow in `flow/`, sign-off configurations in
-`signoff/`, and the documents (specification, interface, units, link
-protocol, verification plan, design review) in `doc/`.
+`constraints/`, the layout flow in `flow/`, the project's own checks in
+`scripts/`, sign-off configurations in `signoff/`, and the documents
+(specification, interface, units, link protocol, verification plan, checks,
+design review) in `doc/`.
 
 The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the sign-off command on the lock, the design description and the
-testbench, the reference model's tests, the partition's flow through
-placement, the equivalence proof of the placed partition against its RTL,
-the early sign-off of both levels and the floorplan check.
+It runs the sign-off command on the lock, the design description, the
+testbench, coverage and mutants, the reference model's tests, the
+partition's flow through placement with its floorplan check, the
+equivalence proof of the placed partition against its RTL, the early
+sign-off of both levels, the scan shift simulation, the threshold share and
+the four-state reset check. `make signoff` takes every level as far as its
+flow goes and runs the sign-off command and the project's own checks.
+`make model` runs the Murphi models outside CI.
 
 These tools are needed: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD, Verilator, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` runs the Murphi
-models (Debian package `rumur`) outside CI.
+OpenROAD, KLayout, Verilator, Python 3 with NumPy, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, and, for `make model`, the Debian
+package `rumur`.
