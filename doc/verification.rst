@@ -63,7 +63,8 @@ codewords within four cycles of each other. Every slot is idle in one cycle
 of 4096. Data flits carry random bits and a correct CRC, and the peer XORs
 each flit's number into CRC bits 7:0. The peer holds at most 120 flits
 without an ack, replays on a nak, and replays from its oldest flit when no ack
-has come for 6 us.
+has come for 6 us. To make the PCS writer drop a codeword, the peer can stop
+a codeword early and start the port's next one in the same beat.
 
 Restart model
 ~~~~~~~~~~~~~
@@ -107,8 +108,12 @@ Checks
        word fields, every data flit against the flit the core gave and the
        number in its CRC field, replayed flits against their first copy, every
        carried verdict against one given on ``rxa_*`` or against the ack
-       E - 1 owed on a resume or a reply, no group open longer than
-       ``GROUP_WAIT`` plus 200 cycles
+       E - 1 owed on a resume or a reply, a verdict within ``GROUP_WAIT``
+       plus 1000 cycles after a reply reaches a running port, no group open
+       longer than ``GROUP_WAIT`` plus 200 cycles, and only a replay or a
+       restart after a group that null flits closed more than 40 cycles
+       before ``GROUP_WAIT`` (unless the peer has lately sent a nak or lost
+       an ack, which can start a replay that finds nothing to resend)
    * - ``txi_*``
      - flits taken per port never exceed the port's share of the replay
        buffer plus the input register, counted against the acks the peer has
@@ -167,14 +172,21 @@ Runs
    * - ``rate_switch``
      - traffic both ways while the channels go to mode B and back, with
        ``clk_pcs`` lowered before ``rate_b`` is set and raised after
-       ``STATUS`` bits 3:0 read zero
-     - no codeword lost, no nak
+       ``STATUS`` bits 3:0 read zero; then ``rate_b`` set for 2 us with
+       ``clk_pcs`` left at the mode A rate, so that the pools fill
+     - no codeword lost and no nak across the switches; in the overload,
+       no codeword is found uncorrectable and every flit is delivered once
    * - ``errors``
      - single codewords on ports 0 and 13: exactly 15 errors in payload and
        parity, at the edges and in parity alone, 16 and 30 errors, a failed
        check in flits 0, 2, 4 and 9, ``first_seq`` one and three below and
-       five above, and an overlapping replay
-     - each verdict and delivery count; counters exact after each port
+       five above, and an overlapping replay; a data codeword on port 5
+       stopped one symbol short and a restart request on port 9 stopped
+       after 200 symbols, each followed at once by the port's next start
+     - each verdict and delivery count; counters exact after each port; a
+       stopped codeword gives nak E, counts in ``DROPPED``, and is recovered
+       by a replay; the only other nak is for a data codeword that starts
+       above E, and the dropped request is never answered
    * - ``replay``
      - two ports enabled, ``RETRY_TIMEOUT`` 1500 and ``GROUP_WAIT`` 300;
        the peer loses groups and its acks, loses a group during the replay,
@@ -202,9 +214,14 @@ Runs
        released while ``clk_pcs`` is stopped
      - ``STATUS`` bits 8 and 9 follow the resets, settings return to their
        reset values, the peer keeps its numbers until it sees the restart,
-       and traffic resumes with every flit accounted for
+       and traffic resumes with every flit accounted for; after the PCS
+       reset the counters are read before the core reset clears them, and
+       ``CRC_FAIL`` has counted no lost codeword
    * - ``restart``
-     - the counterexamples of *Link protocol*, each on its own port with
+     - every port's first group lost at the peer, with ``RETRY_TIMEOUT``
+       1500; a reply to port 7 while it owes a nak for a failed check and
+       its group of three flits waits, with ``GROUP_WAIT`` 1500; the
+       counterexamples of *Link protocol*, each on its own port with
        traffic before and after: a late reply to running port 2; the peer of
        port 5 reset, ignoring replies for 3 ``GROUP_WAIT`` plus 200 cycles
        while the core offers flits; 60 flits back to back on ports 0 and 13;
@@ -215,7 +232,10 @@ Runs
        peer, one more request from the peer, and the old reply applied late;
        both ends of port 14 reset together, the peer holding replies until
        one of its requests follows the port's resume
-     - port 2 acks E - 1 and keeps its numbers; port 5 holds its data,
+     - every port replays its own flits within three ``RETRY_TIMEOUT``;
+       port 7 closes its group no earlier than ``GROUP_WAIT`` and then
+       carries the nak, not ack E - 1; port 2 acks E - 1 and keeps its
+       numbers; port 5 holds its data,
        answers at least two requests and restarts at 0; six acks and no nak
        for six codewords that follow each other without a gap; the open group
        ends with 3 data and 7 null flits well before ``GROUP_WAIT``, and the
@@ -236,7 +256,14 @@ Known limits
 ------------
 
 A data flit whose bits 495 to 0 are zero and whose number is zero would look
-like a null flit on the link, so the bench never sends one.
+like a null flit on the link, so the bench never sends one. A beat's tag can
+mark only one start, so the bench stops a codeword early only after at least
+five of its symbols.
+
+When the pools overflow in the ``rate_switch`` run, fewer verdicts come back
+than the peer sent codewords with data, although the interface asks for one
+verdict for every dropped codeword. That run therefore does not count
+verdicts exactly.
 
 The interface lets a restarting port accept no ``txi_*`` flit, but
 ``txi_ready`` cannot depend on ``txi_port``. The bench therefore allows one

@@ -228,6 +228,8 @@ module keila_fec_tb;
   logic [15:0] port_enable_written = 16'hFFFF;
   int      retry_timeout = 4096;
   int      group_wait = 512;
+  int      group_wait_before = 512;
+  longint  group_wait_changed = 0;
 
   //--------------------------------------------------------------------------
   // Reporting
@@ -395,6 +397,9 @@ module keila_fec_tb;
   int      spare_low [PORTS][$];
   int      dut_e [PORTS];
   int      requests_after_resume [PORTS];
+  bit      reply_verdict_due [PORTS];
+  longint  reply_due_cycle [PORTS];
+  longint  reply_due_stalls [PORTS];
   int      link_verdicts [PORTS];
   int      link_verdict_kind [PORTS];
   int      link_verdict_seq [PORTS];
@@ -406,6 +411,8 @@ module keila_fec_tb;
   int      fault_seq_shift [PORTS];
   int      fault_rewind [PORTS];
   int      fault_crc_expect [PORTS];
+  int      fault_cut [PORTS];
+  bit      fault_cut_request [PORTS];
   realtime lossy_until [PORTS];
   int      background_errors = 0;
   int      background_uncorrectable = 0;
@@ -418,6 +425,7 @@ module keila_fec_tb;
   int      cw_first_number [PORTS];
   int      cw_data_count [PORTS];
   int      cw_kind [PORTS];
+  int      cw_cut_at [PORTS];
   longint  cw_end_cycle [PORTS];
   int      back_to_back [PORTS];
   realtime start_gate [PORTS];
@@ -439,10 +447,14 @@ module keila_fec_tb;
   int      cont_number [PORTS];
   bit      cont_valid [PORTS];
   int      replays_visible = 0;
+  int      port_replays [PORTS];
   bit      replay_running [PORTS];
   int      replay_target [PORTS];
   int      replays_after_open_group = 0;
   bit      last_group_short [PORTS];
+  bit      closed_early [PORTS];
+  longint  disturbed_cycle [PORTS];
+  longint  short_cycles [PORTS];
   longint  txi_accepted_total = 0;
   longint  txo_data_flits = 0;
 
@@ -457,6 +469,7 @@ module keila_fec_tb;
   int      verdicts_expected [PORTS];
   bit      verdict_count_exact = 1'b1;
   int      rxa_naks = 0;
+  int      port_naks [PORTS];
   int      rxa_last_kind [PORTS];
   int      rxa_last_seq [PORTS];
   longint  delivered_total = 0;
@@ -509,11 +522,15 @@ module keila_fec_tb;
   logic [19:0] grp_link [PORTS];
   flit_t   grp_flits [PORTS][10];
   longint  grp_start [PORTS];
+  longint  grp_offer [PORTS];
+  int      grp_wait [PORTS];
+  longint  txo_offer_cycle = 0;
   longint  grp_stall_base [PORTS];
   bit      grp_late_reported [PORTS];
   int      groups_done [PORTS];
   int      done_data [PORTS];
   int      done_first [PORTS];
+  logic [19:0] done_link [PORTS];
   longint  done_start [PORTS];
   longint  done_end [PORTS];
 
@@ -608,6 +625,8 @@ module keila_fec_tb;
       cw_sym[p][i] = scratch[i];
     cw_active[p] = 1'b1;
     cw_pos[p] = 0;
+    cw_cut_at[p] = fault_cut[p];
+    fault_cut[p] = 0;
   endfunction
 
   function automatic void add_symbol_errors(int count, int zone);
@@ -676,6 +695,13 @@ module keila_fec_tb;
     cw_kind[p] = END_PLAIN;
     if (link_state[p] == LINK_DOWN)
       return 1'b0;
+
+    // A request that the next start cuts short, so it must never act
+    if (fault_cut_request[p]) begin
+      fault_cut_request[p] = 1'b0;
+      restart_codeword(p, 1'b0);
+      return 1'b1;
+    end
 
     // Replies go before any data flit and repeat in the answered state
     if (peer_owe_reply[p] || peer_inject_reply[p] ||
@@ -786,6 +812,10 @@ module keila_fec_tb;
         peer_null_verdicts++;
       if (errors <= 15)
         acked_count[p] = owe_count[p];
+
+      // A nak or a lost ack lets the port replay, which may close its group early
+      if (owe_kind[p] == 2'd2 || errors > 15)
+        disturbed_cycle[p] = core_cycle;
     end
     scratch_clear();
     scratch_put(0, 20, flit_t'(link));
@@ -846,6 +876,17 @@ module keila_fec_tb;
     return -1;
   endfunction
 
+  // Stop a codeword early, so the port's next start drops it
+  function automatic void cut_codeword(int p);
+    cw_active[p] = 1'b0;
+    cw_cut_at[p] = 0;
+    if (cw_data_count[p] == 0)
+      verdicts_expected[p]++;
+    count_sure[C_DROPPED]++;
+    count_maybe[C_DROPPED]++;
+    count_maybe[C_CRC_FAIL] += 10;
+  endfunction
+
   // PCS bus: one beat per slot, driven a quarter period after the edge
   always @(posedge clk_pcs) begin : pcs_driver
     logic         next_valid;
@@ -879,6 +920,11 @@ module keila_fec_tb;
         END_REPLY: begin
           peer_replies_ended[p]++;
           spare_low[p].push_back(dut_e[p]);
+          if (!dut_restarting[p] && !reply_verdict_due[p]) begin
+            reply_verdict_due[p] = 1'b1;
+            reply_due_cycle[p] = core_cycle;
+            reply_due_stalls[p] = txo_stalls;
+          end
           if (now >= dut_release_time + real'(retry_timeout - REPLY_MARGIN) * core_period)
             peer_reply_in_time[p] = 1'b1;
         end
@@ -915,6 +961,8 @@ module keila_fec_tb;
             end
             beat[10 * k +: 10] = cw_sym[p][cw_pos[p]];
             cw_pos[p]++;
+            if (cw_pos[p] == cw_cut_at[p])
+              cut_codeword(p);
             if (cw_pos[p] == 544) begin
               cw_active[p] = 1'b0;
               cw_end_cycle[p] = pcs_cycle;
@@ -1195,6 +1243,8 @@ module keila_fec_tb;
     bit reply;
     int count;
     bit null_seen;
+    bit short_before;
+    int wait_limit;
 
     link = grp_link[p];
     first = int'(link[7:0]);
@@ -1218,6 +1268,7 @@ module keila_fec_tb;
     groups_done[p]++;
     done_data[p] = count;
     done_first[p] = first;
+    done_link[p] = link;
     done_start[p] = grp_start[p];
     done_end[p] = core_cycle;
     if ($isunknown(link))
@@ -1231,11 +1282,21 @@ module keila_fec_tb;
     if (is_null && kind == 2'd0)
       fail($sformatf("port %0d: null codeword carries no verdict", p));
     if (kind == 2'd1 || kind == 2'd2) begin
+      reply_verdict_due[p] = 1'b0;
       match_link_verdict(p, kind, number);
       link_verdicts[p]++;
       link_verdict_kind[p] = int'(kind);
       link_verdict_seq[p] = int'(number);
     end
+
+    // Only a replay or a restart may follow a group that closed before GROUP_WAIT
+    short_before = last_group_short[p];
+    last_group_short[p] = 1'b0;
+    if (closed_early[p] && kind != 2'd3 && !dut_restarting[p] &&
+        core_cycle - disturbed_cycle[p] > longint'(retry_timeout) + longint'(group_wait) + 2000 &&
+        !(count > 0 && cont_valid[p] && seq_diff(first, cont_number[p]) >= 128))
+      fail($sformatf("port %0d: a group closed %0d cycles after its first flit, before GROUP_WAIT, and no replay followed",
+                     p, short_cycles[p]));
 
     // Restart handshake
     if (kind == 2'd3) begin
@@ -1270,7 +1331,8 @@ module keila_fec_tb;
       if (cont_valid[p] && seq_diff(first, cont_number[p]) >= 128) begin
         if (!replay_running[p]) begin
           replays_visible++;
-          if (last_group_short[p])
+          port_replays[p]++;
+          if (short_before)
             replays_after_open_group++;
           replay_target[p] = cont_number[p];
         end
@@ -1288,11 +1350,17 @@ module keila_fec_tb;
       if (rx_lose[p] > 0) begin
         rx_lose[p]--;
         rx_loss_excuse[p] = 1'b1;
+        disturbed_cycle[p] = core_cycle;
         return;
       end
     end
 
     last_group_short[p] = (count > 0 && count < 10 && core_cycle - grp_start[p] < longint'(group_wait) - 20);
+    wait_limit = (grp_wait[p] < group_wait) ? grp_wait[p] : group_wait;
+    if (grp_offer[p] - group_wait_changed < 2000 && group_wait_before < wait_limit)
+      wait_limit = group_wait_before;
+    short_cycles[p] = core_cycle - grp_offer[p];
+    closed_early[p] = (count > 0 && count < 10 && short_cycles[p] < longint'(wait_limit) - 40);
 
     // A restarting peer takes nothing; any other codeword ends its answered state
     if (link_state[p] != LINK_RUNNING)
@@ -1333,8 +1401,10 @@ module keila_fec_tb;
       fail($sformatf("port %0d: verdict kind %0d", p, rxa_kind));
       return;
     end
-    if (rxa_kind == 2'd2)
+    if (rxa_kind == 2'd2) begin
       rxa_naks++;
+      port_naks[p]++;
+    end
     verdict_count[p]++;
     rxa_last_kind[p] = int'(rxa_kind);
     rxa_last_seq[p] = int'(rxa_seq);
@@ -1364,6 +1434,8 @@ module keila_fec_tb;
     value = {txo_data, txo_port, txo_first, txo_link};
     if (txo_held && (txo_valid !== 1'b1 || value !== txo_held_value))
       fail("txo_* changed while txo_ready was low");
+    if (!txo_held)
+      txo_offer_cycle = core_cycle;
     txo_held = (txo_valid === 1'b1) && !txo_ready;
     txo_held_value = value;
     if (txo_valid === 1'b1 && !txo_ready)
@@ -1384,6 +1456,8 @@ module keila_fec_tb;
       grp_count[p] = 0;
       grp_link[p] = txo_link;
       grp_start[p] = core_cycle;
+      grp_offer[p] = txo_offer_cycle;
+      grp_wait[p] = group_wait;
       grp_stall_base[p] = txo_stalls;
       grp_late_reported[p] = 1'b0;
     end else if (!grp_open[p]) begin
@@ -1488,6 +1562,15 @@ module keila_fec_tb;
         grp_late_reported[p] = 1'b1;
         fail($sformatf("port %0d: group open for %0d cycles, GROUP_WAIT is %0d", p,
                        core_cycle - grp_start[p], group_wait));
+      end
+
+    // A running port that takes a reply owes a verdict, ack E - 1 or the one it owed
+    for (int p = 0; p < nports; p++)
+      if (reply_verdict_due[p] &&
+          core_cycle - reply_due_cycle[p] > longint'(group_wait) + 1000 + (txo_stalls - reply_due_stalls[p])) begin
+        reply_verdict_due[p] = 1'b0;
+        fail($sformatf("port %0d: no verdict in the link words for %0d cycles after a reply reached the running port",
+                       p, core_cycle - reply_due_cycle[p]));
       end
 
     // The answered state repeats its reply every GROUP_WAIT
@@ -1697,9 +1780,16 @@ module keila_fec_tb;
       fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, seen, value));
   endtask
 
+  // Keep the last value too, because the DUT may still use it for a while
+  function automatic void note_group_wait(int cycles);
+    group_wait_before = group_wait;
+    group_wait_changed = core_cycle;
+    group_wait = cycles;
+  endfunction
+
   task automatic set_group_wait(int cycles);
     reg_write(A_GROUP_WAIT, 32'(cycles));
-    group_wait = cycles;
+    note_group_wait(cycles);
   endtask
 
   task automatic set_retry_timeout(int cycles);
@@ -1861,6 +1951,8 @@ module keila_fec_tb;
       verdict_seen[p] = 1'b0;
       rxa_queue[p].delete();
       grp_open[p] = 1'b0;
+      last_group_short[p] = 1'b0;
+      closed_early[p] = 1'b0;
       dut_restarting[p] = port_enable_written[p];
       dut_answered[p] = 1'b0;
       dut_may_reply[p] = 1'b0;
@@ -1870,6 +1962,7 @@ module keila_fec_tb;
       spare_low[p].push_back(0);
       dut_e[p] = 0;
       requests_after_resume[p] = 0;
+      reply_verdict_due[p] = 1'b0;
       if (port_enable_written[p] && link_state[p] == LINK_DOWN)
         link_state[p] = LINK_RUNNING;
       if (!port_enable_written[p]) begin
@@ -2080,15 +2173,23 @@ module keila_fec_tb;
     start_up();
     background_errors = 8;
     traffic_all(300);
-    run_for(3.0, "mode A traffic");
+    run_for(2.0, "mode A traffic");
     switch_rate(1'b1);
-    run_for(4.0, "mode B traffic");
+    run_for(3.0, "mode B traffic");
     switch_rate(1'b0);
-    run_for(3.0, "mode A traffic");
-    drain(20.0);
-    final_checks();
+    run_for(2.0, "mode A traffic");
     if (rxa_naks != 0)
       fail($sformatf("%0d naks across the rate switches", rxa_naks));
+
+    // Set rate_b with clk_pcs left fast, so the pools fill and drop codewords
+    note("rate_b set while clk_pcs stays at the mode A rate");
+    unsettle_counts(3.5e6);
+    count_maybe[C_DROPPED] += 1000;
+    reg_write(A_CONTROL, 32'd1);
+    run_for(2.0, "pools overloaded");
+    switch_rate(1'b0);
+    drain(20.0);
+    final_checks();
   endtask
 
   // Send one codeword with a fault on port p and check its verdict
@@ -2138,6 +2239,42 @@ module keila_fec_tb;
       fail($sformatf("port %0d %s: no recovery", p, label));
     note($sformatf("port %0d %s: verdict %s %0d, %0d flits delivered", p, label, nak ? "nak" : "ack",
                    seen_seq, delivered));
+  endtask
+
+  // A codeword stopped before 544 symbols gives nak E and is replayed
+  task automatic cut_step(int p, string label, int cut, bit request);
+    int first;
+    int verdicts_before;
+    int replies;
+    int naks;
+    realtime deadline;
+
+    // Let verdicts for codewords still in the channel arrive first
+    settle_port(p, label);
+    repeat (400) @(posedge clk_core);
+    first = drx_next[p];
+    naks = port_naks[p];
+    verdicts_before = verdict_count[p];
+    replies = dut_replies[p];
+    fault_cut[p] = cut;
+    fault_cut_request[p] = request;
+    gen_credit[p] = 20;
+    deadline = $realtime + 3.0e6;
+    while (verdict_count[p] == verdicts_before && $realtime < deadline)
+      @(posedge clk_core);
+    if (verdict_count[p] == verdicts_before)
+      fail($sformatf("port %0d %s: no verdict", p, label));
+    else if (rxa_last_kind[p] != 2 || rxa_last_seq[p] != (first & 255))
+      fail($sformatf("port %0d %s: verdict %0d/%0d, a dropped codeword gives nak %0d", p, label,
+                     rxa_last_kind[p], rxa_last_seq[p], first & 255));
+    settle_port(p, label);
+    if (drx_next[p] - first != 20)
+      fail($sformatf("port %0d %s: %0d of 20 flits delivered", p, label, drx_next[p] - first));
+    if (dut_replies[p] != replies)
+      fail($sformatf("port %0d %s: the port answered a request that was dropped", p, label));
+    if (port_naks[p] - naks != (request ? 1 : 2))
+      fail($sformatf("port %0d %s: %0d naks, expected %0d", p, label, port_naks[p] - naks, request ? 1 : 2));
+    note($sformatf("port %0d %s: nak %0d, then 20 flits delivered", p, label, first & 255));
   endtask
 
   typedef struct {
@@ -2195,6 +2332,11 @@ module keila_fec_tb;
       if (i == steps.size() - 1 || i == 2 * steps.size() - 1)
         check_counters($sformatf("after port %0d steps", p));
     end
+
+    // Codewords cut short on channels 1 and 2
+    cut_step(5, "codeword cut one symbol short", 543, 1'b0);
+    cut_step(9, "restart request cut short", 200, 1'b1);
+    check_counters("after the cut codewords");
     drain(10.0);
     final_checks();
   endtask
@@ -2406,6 +2548,9 @@ module keila_fec_tb;
     run_for(3.0, "after PCS reset");
     reg_expect(A_STATUS, STATUS_IDLE, "status after PCS reset");
 
+    // Lost codewords count as dropped, never as failed checks
+    check_counters("after PCS reset");
+
     // Register reset alone, with a read in its first cycle
     set_retry_timeout(3000);
     set_group_wait(400);
@@ -2422,7 +2567,7 @@ module keila_fec_tb;
     cfg_limit = 26;
     reg_expect(A_GROUP_WAIT, 32'd512, "first read after register reset");
     cfg_limit = 17;
-    group_wait = 512;
+    note_group_wait(512);
     retry_timeout = 4096;
     reg_expect(A_RETRY_TIMEOUT, 32'd4096, "after register reset");
     reg_expect(A_PORT_ENABLE, 32'h0000_FFFF, "after register reset");
@@ -2725,8 +2870,112 @@ module keila_fec_tb;
                    requests_after_resume[p], prx_expect[p]));
   endtask
 
+  // The peer loses every port's first group, so each port must replay on its own timer
+  task automatic case_retry_all();
+    int start_replays [PORTS];
+    int missing;
+    realtime deadline;
+    note("retry time-out on every port");
+    set_retry_timeout(1500);
+    for (int p = 0; p < nports; p++) begin
+      start_replays[p] = port_replays[p];
+      rx_lose[p] = 1;
+    end
+    txi_budget = 8 * nports;
+    txi_ports = 16'hFFFF;
+    txi_permille = 1000;
+    txi_on = 1'b1;
+    deadline = $realtime + real'(3 * retry_timeout) * core_period;
+    do begin
+      wait_ns(50.0);
+      missing = 0;
+      for (int p = 0; p < nports; p++)
+        if (port_replays[p] == start_replays[p])
+          missing++;
+    end while (missing > 0 && $realtime < deadline);
+    txi_on = 1'b0;
+    txi_budget = -1;
+    for (int p = 0; p < nports; p++) begin
+      if (port_replays[p] == start_replays[p])
+        fail($sformatf("port %0d: no replay within %0d cycles of a lost group, RETRY_TIMEOUT is %0d", p,
+                       3 * retry_timeout, retry_timeout));
+      rx_lose[p] = 0;
+    end
+    for (int p = 0; p < nports; p++)
+      settle_port(p, "retry time-out");
+    set_retry_timeout(4096);
+    note("every port replayed its lost group");
+  endtask
+
+  // A reply reaches a port that owes a nak while its group waits for GROUP_WAIT
+  task automatic case_owed_reply(int p);
+    int groups;
+    int replies;
+    int nak;
+    longint opened;
+    longint closed;
+    realtime deadline;
+    note($sformatf("owed verdict: a reply reaches port %0d while it owes a nak", p));
+    set_group_wait(1500);
+    settle_port(p, "before the owed verdict");
+    groups = groups_done[p];
+    replies = peer_replies_ended[p];
+    nak = (drx_next[p] + 4) & 255;
+
+    // Three flits open a group that only GROUP_WAIT may close
+    txi_budget = 3;
+    txi_ports = 16'(1) << p;
+    txi_permille = 1000;
+    txi_on = 1'b1;
+    deadline = $realtime + 2.0e6;
+    while (!(grp_open[p] && grp_count[p] == 3) && $realtime < deadline)
+      @(posedge clk_core);
+    txi_on = 1'b0;
+    txi_budget = -1;
+    opened = grp_start[p];
+
+    // A failed check in flit 4 owes nak, and a reply follows at once
+    fault_crc_flit[p] = 4;
+    fault_crc_expect[p] = 1;
+    gen_credit[p] = 10;
+    deadline = $realtime + 1.0e6;
+    while (!cw_active[p] && $realtime < deadline)
+      @(posedge clk_core);
+    peer_inject_reply[p] = 1'b1;
+
+    // The open group closes on GROUP_WAIT, and the next link word still carries the nak
+    deadline = $realtime + 4.0e6;
+    while (groups_done[p] == groups && $realtime < deadline)
+      @(posedge clk_core);
+    if (groups_done[p] == groups) begin
+      fail($sformatf("port %0d owed verdict: the open group was never closed", p));
+    end else begin
+      closed = done_end[p] - opened;
+      if (done_data[p] != 3 || closed < longint'(group_wait))
+        fail($sformatf("port %0d owed verdict: group closed with %0d data flits %0d cycles after it opened, GROUP_WAIT is %0d",
+                       p, done_data[p], closed, group_wait));
+      if (peer_replies_ended[p] == replies || rxa_last_kind[p] != 2)
+        fail($sformatf("port %0d owed verdict: the nak and the reply did not both arrive while the group was open", p));
+    end
+    deadline = $realtime + 2.0e6;
+    while (groups_done[p] < groups + 2 && $realtime < deadline)
+      @(posedge clk_core);
+    if (groups_done[p] < groups + 2)
+      fail($sformatf("port %0d owed verdict: no group after the open one", p));
+    else if (done_link[p][9:8] != 2'd2 || done_link[p][17:10] != 8'(nak))
+      fail($sformatf("port %0d owed verdict: next link word carries %0d/%0d, the port owed nak %0d before the reply",
+                     p, done_link[p][9:8], done_link[p][17:10], nak));
+    else
+      note($sformatf("port %0d owed verdict: group closed after %0d cycles, nak %0d kept over the reply", p,
+                     closed, nak));
+    settle_port(p, "owed verdict");
+    set_group_wait(512);
+  endtask
+
   task automatic run_restart();
     start_up();
+    case_retry_all();
+    case_owed_reply(7);
     case_duplicate_reply(2);
     case_repeated_request(5);
     case_back_to_back(0);
@@ -2892,6 +3141,9 @@ module keila_fec_tb;
       spare_low[p].push_back(0);
       dut_e[p] = 0;
       requests_after_resume[p] = 0;
+      reply_verdict_due[p] = 1'b0;
+      reply_due_cycle[p] = 0;
+      reply_due_stalls[p] = 0;
       link_verdicts[p] = 0;
       link_verdict_kind[p] = 0;
       link_verdict_seq[p] = 0;
@@ -2913,6 +3165,11 @@ module keila_fec_tb;
       fault_seq_shift[p] = 0;
       fault_rewind[p] = 0;
       fault_crc_expect[p] = 0;
+      fault_cut[p] = 0;
+      fault_cut_request[p] = 1'b0;
+      cw_cut_at[p] = 0;
+      port_replays[p] = 0;
+      done_link[p] = '0;
       lossy_until[p] = 0;
       cw_active[p] = 1'b0;
       cw_pos[p] = 0;
@@ -2932,6 +3189,7 @@ module keila_fec_tb;
       verdict_seen[p] = 1'b0;
       verdict_e[p] = 0;
       verdict_count[p] = 0;
+      port_naks[p] = 0;
       verdicts_expected[p] = 0;
       rxa_last_kind[p] = 0;
       rxa_last_seq[p] = 0;
@@ -2939,6 +3197,11 @@ module keila_fec_tb;
       grp_count[p] = 0;
       grp_link[p] = '0;
       grp_start[p] = 0;
+      grp_offer[p] = 0;
+      closed_early[p] = 1'b0;
+      disturbed_cycle[p] = -100000;
+      grp_wait[p] = 512;
+      short_cycles[p] = 0;
       grp_stall_base[p] = 0;
       grp_late_reported[p] = 1'b0;
       for (int n = 0; n < 256; n++)

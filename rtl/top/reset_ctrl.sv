@@ -67,9 +67,16 @@ module reset_ctrl (
     // and one for the clk_fec side of the top. The synchronizer is placed with
     // the writer, far from the partition's reset pin, so the partition's copy
     // can be placed near the pin and the top's copy in the south band.
-    always_ff @(posedge clk_fec[channel]) begin
-      partition_rst_n[channel] <= fec_synced_n;
-      local_rst_n <= fec_synced_n;
+    // Clear both copies at once with the synchronizer, so that the clk_fec
+    // side is in reset from the moment the pool reset is asserted.
+    always_ff @(posedge clk_fec[channel] or negedge writer_clocked_n) begin
+      if (!writer_clocked_n) begin
+        partition_rst_n[channel] <= 1'b0;
+        local_rst_n <= 1'b0;
+      end else begin
+        partition_rst_n[channel] <= fec_synced_n;
+        local_rst_n <= fec_synced_n;
+      end
     end
 
     assign fec_rst_n[channel] = local_rst_n;
