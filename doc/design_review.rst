@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added the
-cases S1 to S6, and the rows P1 to P7 are faults that later work found in
+cases S1 to S6, and the rows P1 to P9 are faults that later work found in
 the design itself. Each row below is a fault shown with its failing case, the
 fix that the specification now carries or the reason for none, and the test
 or run that covers it. Testbench runs are named by their ``+test`` value (see
@@ -225,3 +225,19 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - None within the one-flit input register; a two-flit input buffer
        would restore one flit a cycle.
      - ``tx_rate``
+   * - P8
+     - Channel 2's writer drops a port 9 codeword while port 10 of the same
+       channel is busy: port 10 loses one verdict (ack 79 never appears on
+       ``rxa_*``).
+     - medium
+     - Open: the receive path's verdict for a writer drop and the
+       neighbour port's verdict meet in one cycle.
+     - none yet; the bench leaves the case out (see :doc:`verification`)
+   * - P9
+     - With the pools overflowing (``rate_b`` set while ``clk_pcs`` runs
+       fast), fewer verdicts come back than codewords with data were sent,
+       although every dropped codeword should give nak E.
+     - medium
+     - Open: the writer's aborts wait behind a full descriptor FIFO and
+       some are merged.
+     - ``rate_switch`` overload phase, which counts verdicts loosely

@@ -280,3 +280,17 @@ simulator seeds 2 and 3, mode B measured 73 ``clk_fec`` cycles against 72 in
 mode A, because the start phase of ``clk_pcs`` moves the writer's
 synchronizers by one cycle. Sign-off runs the bench with seed 1, where both
 modes measure 72. The difference is listed in :doc:`design_review` as P5.
+
+Three mutants of the sign-off command's draw survive the bench. A stuck
+``end_drop`` term in channel 2's sequence checker reports a dropped
+codeword's end as corrected, but no run found a case in which the transmit
+side then acts differently. A stuck reset of channel 3's row read enable and
+a stuck descriptor push in channel 3's syndrome reader left every output
+unchanged in 24 PCS resets of channel 3 in both modes and in two- to
+four-port traffic of every shape tried. They stay listed until a test
+reaches them.
+
+When channel 2's writer drops a port 9 codeword while port 10 of the same
+channel is busy, port 10 loses one verdict, which breaks the rule that every
+codeword with data gives one verdict. The bench leaves that case out, and it
+is listed in :doc:`design_review` as P8.
