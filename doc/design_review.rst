@@ -230,14 +230,12 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        channel is busy: port 10 loses one verdict (ack 79 never appears on
        ``rxa_*``).
      - medium
-     - Open: the receive path's verdict for a writer drop and the
-       neighbour port's verdict meet in one cycle.
+     - Open: the cause is not found yet.
      - none yet; the bench leaves the case out (see :doc:`verification`)
    * - P9
      - With the pools overflowing (``rate_b`` set while ``clk_pcs`` runs
        fast), fewer verdicts come back than codewords with data were sent,
        although every dropped codeword should give nak E.
      - medium
-     - Open: the writer's aborts wait behind a full descriptor FIFO and
-       some are merged.
+     - Open: the cause is not found yet.
      - ``rate_switch`` overload phase, which counts verdicts loosely
