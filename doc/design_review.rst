@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added the
-cases S1 to S6, and the rows P1 to P9 are faults that later work found in
+cases S1 to S6, and the rows P1 to P10 are faults that later work found in
 the design itself. Each row below is a fault shown with its failing case, the
 fix that the specification now carries or the reason for none, and the test
 or run that covers it. Testbench runs are named by their ``+test`` value (see
@@ -239,3 +239,11 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - medium
      - Open: the cause is not found yet.
      - ``rate_switch`` overload phase, which counts verdicts loosely
+   * - P10
+     - Gate-level simulation from one of four random starts: ``CORRECTED``
+       reads 0x10 right after reset and port 12's restart does not
+       complete.
+     - medium
+     - Open: the probable cause is that no ``clk_fec`` edge reaches the
+       partition while the core reset is held.
+     - sign-off gate-level simulation (run fec-gatesim-1)

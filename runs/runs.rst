@@ -119,3 +119,14 @@ global and detailed routing on.
      - n/a
      - 51,760 cells
      - :doc:`2026-12-20-top-place-3`
+   * - fec-gatesim-1
+     - d711e73
+     - partition
+     - gate simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 of 4 starts pass
+     - :doc:`2026-12-20-fec-gatesim-1`
