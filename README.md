@@ -13,10 +13,10 @@ beside 20 SRAMs.
 ![Routed channel partition](doc/images/fec_channel.png)
 
 The design is **not signed off**. The partition is routed and passes every
-sign-off check but gate-level simulation, which was fixed after the run and
-waits for the next one. The top is placed only, and misses mode A setup by
-784 ps in its transmit path. Every open item stands in `signoff/pending` with
-its figure.
+sign-off check but gate-level simulation, which fails from one of its four
+random starts (run fec-gatesim-1). The top is placed only, and misses mode A
+setup by 784 ps in its transmit path. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
