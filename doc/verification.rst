@@ -294,3 +294,7 @@ When channel 2's writer drops a port 9 codeword while port 10 of the same
 channel is busy, port 10 loses one verdict, which breaks the rule that every
 codeword with data gives one verdict. The bench leaves that case out, and it
 is listed in :doc:`design_review` as P8.
+
+The twelve runs take about 54 s together in the sign-off command's bench
+check, above the 40 s that it aims at, so its gate-level simulation and
+mutation checks run longer than they could.
