@@ -20,22 +20,22 @@ setup by 784 ps in its transmit path. Every open item stands in
 
 ## Targets and results
 
-| target | limit | result | run |
+| target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | fec-signoff-2 |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | fec-signoff-2 |
-| transmit rate, 4 ports | full rate planned | 36.7% of cycles, 99.8% of 200 Gb/s | bench-2 |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-2 |
-| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-2 |
-| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-2 |
-| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-2 |
-| partition static IR drop | 1% | 0.34% | fec-signoff-2 |
-| partition DRC, LVS, routing | clean | clean | fec-signoff-2 |
-| partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 |
-| partition utilization | 52% start | 55.5% routed | fec-signoff-2 |
-| SLVT share | at most 28% | 0% | fec-signoff-2 |
-| top cells | 51,000 (1.5 x 34,000) | 49,741 | top-place-2 |
-| top setup, mode A, placed | within 5% of 941 ps | -783.7 ps (open) | top-place-2 |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | fec-signoff-2 (7886618) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | fec-signoff-2 (7886618) |
+| transmit rate, 4 ports | full rate planned | 36.7% of cycles, 99.8% of 200 Gb/s | bench-2 (02e3159) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-2 (02e3159) |
+| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-2 (7886618) |
+| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-2 (7886618) |
+| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-2 (7886618) |
+| partition static IR drop | 1% | 0.34% | fec-signoff-2 (7886618) |
+| partition DRC, LVS, routing | clean | clean | fec-signoff-2 (7886618) |
+| partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 (ec4123e) |
+| partition utilization | 52% start | 55.5% routed | fec-signoff-2 (7886618) |
+| SLVT share | at most 28% | 0% | fec-signoff-2 (7886618) |
+| top cells | 51,000 (1.5 x 34,000) | 49,741 | top-place-2 (29c37de) |
+| top setup, mode A, placed | within 5% of 941 ps | -783.7 ps (open) | top-place-2 (29c37de) |
 | top clock insertion and skew, IR drop, routing | see the specification | not built yet | none |
 | standby power against full load | at most 15% | not measured yet | none |
 
