@@ -33,7 +33,7 @@ setup by 784 ps in its transmit path. Every open item stands in
 | partition DRC, LVS, routing | clean | clean | fec-signoff-2 (7886618) |
 | partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 (ec4123e) |
 | partition utilization | 52% start | 55.5% routed | fec-signoff-2 (7886618) |
-| SLVT share | at most 28% | 0% | fec-signoff-2 (7886618) |
+| SLVT share, routed partition | at most 28% | 0% | make check-vt-fec_channel in CI (d711e73) |
 | top cells | 51,000 (1.5 x 34,000) | 49,741 | top-place-2 (29c37de) |
 | top setup, mode A, placed | within 5% of 941 ps | -783.7 ps (open) | top-place-2 (29c37de) |
 | top clock insertion and skew, IR drop, routing | see the specification | not built yet | none |
