@@ -219,8 +219,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - sign-off size check of the top (listed in ``signoff/pending``)
    * - P7
      - With 16 ports the transmit rate is 40% of line rate a port, below
-       the plan's 50 to 65%, because the input takes one flit every two
-       cycles and verdict-carrying null flits share the output.
+       the plan's 50 to 65%, and with 4 ports 93% of full rate (run
+       bench-3), because the input takes one flit every two cycles and
+       verdict-carrying null flits share the output.
      - medium
      - None within the one-flit input register; a two-flit input buffer
        would restore one flit a cycle.

@@ -265,19 +265,19 @@ decode latencies. That round trip is about 25 to 35 flit times of the port.
      - rate per port
    * - 4
      - 64
-     - 99.8% of line rate (36.7% of ``clk_core`` cycles, run bench-2)
+     - 93% of line rate (34.3% of ``clk_core`` cycles, run bench-3)
    * - 8
      - 32
      - about 70 to 90% (estimate, not measured)
    * - 16
      - 16
-     - 40% of line rate (14.6% of ``clk_core`` cycles, run bench-2)
+     - 40% of line rate (14.6% of ``clk_core`` cycles, run bench-3)
 
 The rates for 4 and 16 ports are measured by the testbench run ``tx_rate``
 as the share of ``clk_core`` cycles that accept a flit, with every port
 offering flits and the peer answering after the round trip that its model
-gives. 200 Gb/s of flits needs 36.8% of the cycles. The rate at 16 ports
-lies below the plan's 50 to 65%, because the input takes at most one flit
+gives. 200 Gb/s of flits needs 36.8% of the cycles. Neither rate reaches
+the plan (full rate at 4 ports, 50 to 65% at 16), because the input takes at most one flit
 every two cycles and null flits that carry verdicts share the output. ``RETRY_TIMEOUT`` must exceed the longest round
 trip, about 1,500 ``clk_core`` cycles with 16 ports, so its reset value is
 4096. ``GROUP_WAIT`` must be below it, and its reset value is 512.

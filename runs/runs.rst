@@ -130,3 +130,14 @@ global and detailed routing on.
      - n/a
      - 3 of 4 starts pass
      - :doc:`2026-12-20-fec-gatesim-1`
+   * - bench-3
+     - d711e73
+     - top RTL
+     - testbench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs
+     - :doc:`2026-12-20-bench-3`

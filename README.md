@@ -22,10 +22,10 @@ setup by 784 ps in its transmit path. Every open item stands in
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | fec-signoff-2 (7886618) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | fec-signoff-2 (7886618) |
-| transmit rate, 4 ports | full rate planned | 36.7% of cycles, 99.8% of 200 Gb/s | bench-2 (02e3159) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-2 (02e3159) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.13 Gb/s | bench-3 (d711e73) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | bench-3 (d711e73) |
+| transmit rate, 4 ports | full rate planned | 34.3% of cycles, 93% of 200 Gb/s (open) | bench-3 (d711e73) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-3 (d711e73) |
 | partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-2 (7886618) |
 | partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-2 (7886618) |
 | partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-2 (7886618) |
