@@ -28,6 +28,7 @@
     "rtl/top/fec_clock_switch.sv",
     "rtl/top/flit_assembler.sv",
     "rtl/top/flit_check.sv",
+    "rtl/top/free_row_map.sv",
     "rtl/top/keila_fec.sv",
     "rtl/top/pcs_writer.sv",
     "rtl/top/reset_ctrl.sv",

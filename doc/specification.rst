@@ -56,9 +56,11 @@ side by side as 128 rows of 256 bits. A row holds five beats (250 bits) of
 one port, is written one beat a cycle under a bit mask, and is the unit of
 allocation. A channel therefore holds 640 beats. The writer closes a row
 when it is full or when it holds a codeword's last symbol, and announces it
-to the partition through a 16-entry descriptor FIFO. Free rows return through
-a 128-entry free-row FIFO. Both FIFOs cross between ``clk_pcs`` and the
-channel's ``clk_fec`` with Gray pointers behind two-flop synchronizers.
+to the partition through a 16-entry descriptor FIFO. Free rows return to a
+free-row map in ``clk_fec``, a bit for each row, which hands them to the
+writer through an eight-entry queue. The descriptor FIFO and the queue cross
+between ``clk_pcs`` and the channel's ``clk_fec`` with Gray pointers behind
+two-flop synchronizers.
 
 In the partition (``clk_fec``), the syndrome reader takes one closed row in
 one access and feeds the syndrome unit one beat a cycle. At each row boundary
@@ -192,16 +194,18 @@ and released through a synchronizer in each domain, and each channel gets its
 own ``clk_fec`` release. Flip-flops behind the synchronizers use synchronous
 reset, because no ASAP7 scan flip-flop has an asynchronous reset.
 
-A channel's fragment pool (its ``pcs_writer``, both crossing FIFOs, and the
-partition's row and context state) is reset as one unit when either
-``rst_pcs_n`` or ``rst_core_n`` is asserted. The release runs in this order:
+A channel's fragment pool (its ``pcs_writer``, the descriptor FIFO, the
+free-row map and its queue, and the partition's row and context state) is
+reset as one unit when either ``rst_pcs_n`` or ``rst_core_n`` is asserted. The
+release runs in this order:
 
 1. The writer is clocked in reset, and an acknowledge that is cleared
    asynchronously by the pool reset and set from ``clk_pcs`` is
    synchronized to ``clk_fec``. A stopped ``clk_pcs`` holds the pool in
    reset, because the write pointers would otherwise be random.
 2. The ``clk_fec`` side is released and rebuilds the free list by pushing
-   rows 0 to 127 into the free-row FIFO, one a cycle.
+   rows 0 to 127 into the free-row map, one a cycle. The map and its queue
+   were cleared in reset, so no row from before the reset is left in them.
 3. The writer is released last and discards beats until each port's next
    start of codeword.
 

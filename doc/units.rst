@@ -26,7 +26,7 @@ return the row one cycle after ``rd_en``.
      input  logic         desc_valid,     // head of the descriptor FIFO
      output logic         desc_ready,     // pops the head
      input  logic [20:0]  desc_data,
-     output logic         free_valid,     // pushes one row into the free-row FIFO
+     output logic         free_valid,     // pushes one row into the free-row map
      output logic [6:0]   free_row,
      output logic         rd_en,
      output logic [6:0]   rd_row,
@@ -42,9 +42,9 @@ return the row one cycle after ``rd_en``.
    );
 
 Every output is driven from a register. ``desc_ready`` may depend on
-``desc_valid`` through registers only. The free-row FIFO holds all 128 rows,
-so ``free_valid`` needs no flow control. After ``rst_n`` ends, the partition
-pushes rows 0 to 127 into the free-row FIFO, one a cycle, before it frees any
+``desc_valid`` through registers only. The free-row map has a bit for each of
+the 128 rows, so ``free_valid`` needs no flow control. After ``rst_n`` ends, the
+partition pushes rows 0 to 127 into the map, one a cycle, before it frees any
 other row. ``corr_valid`` has no ready: the top takes every beat.
 
 A group ``g`` holds symbols c(5g) to c(5g+4), c(5g) in bits 9:0. Groups 0 to
@@ -210,7 +210,7 @@ five-beat rows into the channel's four fragment SRAMs, used side by side as
      input  logic         pcs_valid,
      input  logic [49:0]  slot_data,
      input  logic [6:0]   slot_tag,
-     input  logic         free_valid,       // head of the free-row FIFO
+     input  logic         free_valid,       // head of the free-row queue
      input  logic [6:0]   free_row,
      output logic         free_pop,
      output logic         desc_push,
@@ -227,9 +227,10 @@ Crossing FIFOs
 ~~~~~~~~~~~~~~
 
 ``async_fifo`` has Gray pointers behind two-flop synchronizers
-(``sync_cell``). The descriptor FIFO is 16 entries deep and the free-row FIFO
-128. ``beat_fifo`` takes corrected beats from ``clk_fec`` to ``clk_core``; the
-two clocks have one source, so its pointers cross without synchronizers.
+(``sync_cell``). The descriptor FIFO is 16 entries deep and the queue of the
+free-row map 8. ``beat_fifo`` takes corrected beats from ``clk_fec`` to
+``clk_core``; the two clocks have one source, so its pointers cross without
+synchronizers.
 
 .. code-block:: systemverilog
 
@@ -246,6 +247,40 @@ two clocks have one source, so its pointers cross without synchronizers.
      output logic [WIDTH-1:0] rd_data,
      input  logic             rd_pop
    );
+
+Free-row map
+~~~~~~~~~~~~
+
+``free_row_map`` keeps each channel's free rows as one bit a row in
+``clk_fec``. A push from the partition sets the row's bit. A scan pointer
+visits the map in 16 groups of eight rows and stays on a group until it is
+empty. The lowest free row of the group is cleared from the map and loaded
+into an output register, which feeds an eight-entry ``async_fifo`` (the
+queue) to ``clk_pcs``. A row is therefore in exactly one place while it is
+free: the map, the output register or the queue. The writer sees the head of
+the queue, ``free_row`` is valid while ``free_valid`` is high, and
+``free_pop`` takes the head in the same cycle.
+
+.. code-block:: systemverilog
+
+   module free_row_map (
+     input  logic       clk_fec,
+     input  logic       fec_rst_n,
+     input  logic       push_valid,     // from the partition's free_valid
+     input  logic [6:0] push_row,
+     input  logic       clk_pcs,
+     input  logic       pcs_rst_n,      // the writer's reset
+     output logic       free_valid,     // head of the queue
+     output logic [6:0] free_row,
+     input  logic       free_pop
+   );
+
+The map must not receive a push of a row that is already free. The partition
+keeps to this, because it frees a row only after the writer has described it.
+A row pushed into a group that the pointer has just left is found when the
+pointer comes round again, which takes one cycle for each empty group. Both
+sides are cleared by the pool reset, and the writer is released only after the
+rebuild, so no row from before a reset reaches the writer.
 
 Receive path
 ~~~~~~~~~~~~

@@ -241,24 +241,20 @@ module keila_fec (
       .rd_pop         (desc_ready)
     );
 
-    // The FIFO holds every row, so the partition pushes without flow control
-    async_fifo #(
-      .WIDTH      (7),
-      .DEPTH_LOG2 (7)
-    ) u_free_fifo (
-      .wr_clk         (clk_fec[channel]),
-      .wr_rst_n       (fec_rst_n[channel]),
-      .wr_push        (free_push),
-      .wr_data        (free_push_row),
-      .wr_full        (),
-      .wr_almost_full (),
-      .rd_clk         (clk_pcs_root),
-      .rd_rst_n       (writer_rst_n[channel]),
-      .rd_valid       (free_valid),
-      .rd_data        (free_row),
-      .rd_pop         (free_pop)
-    );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // The map has a bit for every row, so the partition pushes without flow control
+    free_row_map u_free_map (
+      .clk_fec    (clk_fec[channel]),
+      .fec_rst_n  (fec_rst_n[channel]),
+      .push_valid (free_push),
+      .push_row   (free_push_row),
+      .clk_pcs    (clk_pcs_root),
+      .pcs_rst_n  (writer_rst_n[channel]),
+      .free_valid (free_valid),
+      .free_row   (free_row),
+      .free_pop   (free_pop)
+    );
 
     // Four fragment SRAMs side by side make one 256-bit row
     for (genvar slice = 0; slice < 4; slice++) begin : g_fragment

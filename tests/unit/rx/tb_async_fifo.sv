@@ -3,7 +3,7 @@
 
 module tb_async_fifo;
 
-  // Sizes of the descriptor FIFO by default, the free-row FIFO with +deep
+  // Sizes of the descriptor FIFO by default, a 128-entry FIFO with +deep
   localparam int WIDTH = 21;
 
   logic             wr_clk = 1'b0;

@@ -70,6 +70,12 @@ if build tb_cfg_regs "$ROOT/rtl/top/cfg_regs.sv"; then
   run tb_cfg_regs 1 setting
 fi
 
+if build tb_free_row_map "$ROOT/rtl/top/reset_ctrl.sv" "$ROOT/rtl/top/async_fifo.sv" "$ROOT/rtl/top/free_row_map.sv"; then
+  run tb_free_row_map 0 none
+  run tb_free_row_map 1 clear
+  run tb_free_row_map 1 full
+fi
+
 if [ "$failed" != 0 ]; then
   echo "top unit tests: FAIL"
   exit 1
