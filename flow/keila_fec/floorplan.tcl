@@ -75,6 +75,13 @@ if {$needed > $core_width * $core_height} {
   set core_width [expr {max($core_width, $grown_width)}]
   set core_height [expr {max($core_height, $grown_height)}]
 }
+
+# Raise the north band until the die has the planned aspect, since the row of partitions fixes the width
+set planned_height [expr {($core_width + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin}]
+if {$planned_height > $core_height} {
+  set north_band [expr {$north_band + $planned_height - $core_height}]
+  set core_height $planned_height
+}
 set core_width [expr {0.054 * ceil($core_width / 0.054)}]
 set core_height [expr {0.27 * ceil($core_height / 0.27)}]
 puts [format "floorplan: %.0f um2 of cells and %.0f um2 of macros, core %.2f x %.2f um, east band %.1f um, north band %.1f um" \
