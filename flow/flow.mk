@@ -10,6 +10,8 @@ SHELL := /bin/bash
 BUILD := build
 THREADS := 4
 export THREADS
+# Run the partition's stages at a fixed count whatever the top uses, since a stage repeats exactly only at one count
+FEC_THREADS := 4
 export FLOW_HOME
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -51,42 +53,42 @@ place-keila_fec: $(TOP)/place/place.odb $(TOP)/place/place_mode_a.timing.rpt $(T
 
 # Partition synthesis
 $(FEC)/synth/inputs.sha: FORCE
-	$(call stamp,$(FEC_SOURCES) constraints/fec_channel/mode_a.sdc tools/synth.tcl,fec_channel RVT $(THREADS))
+	$(call stamp,$(FEC_SOURCES) constraints/fec_channel/mode_a.sdc tools/synth.tcl,fec_channel RVT $(FEC_THREADS))
 
 $(FEC)/synth/synth.v: $(FEC)/synth/inputs.sha
 	@echo "flow: synthesis of fec_channel"
 	$(TOOL_VERSIONS) > $(@D)/versions.txt
-	SYNTH_TOP=fec_channel SYNTH_OUT=$(@D) SYNTH_SDC=constraints/fec_channel/mode_a.sdc \
+	THREADS=$(FEC_THREADS) SYNTH_TOP=fec_channel SYNTH_OUT=$(@D) SYNTH_SDC=constraints/fec_channel/mode_a.sdc \
 	SYNTH_SOURCES="$(FEC_SOURCES)" SYNTH_RESETS=rst_n \
 	$(TIMED) timeout 3600 $(RUN_SYNTH) 2>&1 | tee $(@D)/log.txt
 
 # Partition floorplan
 $(FEC)/floorplan/inputs.sha: $(FEC)/synth/synth.v FORCE
-	$(call stamp,$(FEC)/synth/synth.v flow/fec_channel/setup.tcl flow/fec_channel/floorplan.tcl constraints/fec_channel/flow.sdc $(FLOOR_LIB),$(THREADS))
+	$(call stamp,$(FEC)/synth/synth.v flow/fec_channel/setup.tcl flow/fec_channel/floorplan.tcl constraints/fec_channel/flow.sdc $(FLOOR_LIB),$(FEC_THREADS))
 
 $(FEC)/floorplan/floorplan.odb: $(FEC)/floorplan/inputs.sha
 	@echo "flow: floorplan of fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) NETLIST=$(FEC)/synth/synth.v \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) NETLIST=$(FEC)/synth/synth.v \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/fec_channel/floorplan.tcl 2>&1 | tee $(@D)/log.txt
 
 # Partition placement, then its timing in mode A
 $(FEC)/place/inputs.sha: $(FEC)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(FEC)/floorplan/floorplan.def flow/fec_channel/setup.tcl constraints/fec_channel/flow.sdc $(PLACE_LIB),$(THREADS))
+	$(call stamp,$(FEC)/floorplan/floorplan.def flow/fec_channel/setup.tcl constraints/fec_channel/flow.sdc $(PLACE_LIB),$(FEC_THREADS))
 
 $(FEC)/place/place.odb: $(FEC)/place/inputs.sha
 	@echo "flow: placement of fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) FLOORPLAN_DB=$(FEC)/floorplan/floorplan.odb \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) FLOORPLAN_DB=$(FEC)/floorplan/floorplan.odb \
 	$(TIMED) timeout 3600 $(RUN_LAYOUT) flow/lib/place.tcl 2>&1 | tee $(@D)/log.txt
 
 $(FEC)/place/place_mode_a.timing.rpt: $(FEC)/place/place.odb constraints/fec_channel/mode_a.sdc
 	@echo "flow: timing of the placed fec_channel in mode A"
-	LEVEL=fec_channel STAGE_DIR=$(@D) REPORT_DB=$< REPORT_SDC=constraints/fec_channel/mode_a.sdc REPORT_NAME=place_mode_a \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) REPORT_DB=$< REPORT_SDC=constraints/fec_channel/mode_a.sdc REPORT_NAME=place_mode_a \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/report.tcl 2>&1 | tee $(@D)/report_mode_a.log
 
 # Partition netlist as placed, with scan flops and chains
 $(FEC)/place/place.v: $(FEC)/place/place.odb flow/lib/netlist.tcl
 	@echo "flow: netlist of the placed fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) NETLIST_DB=$< NETLIST_OUT=$@ \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) NETLIST_DB=$< NETLIST_OUT=$@ \
 	$(TIMED) timeout 600 $(RUN_LAYOUT) flow/lib/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 # Placed partition against its RTL, in functional mode with the scan outputs left out
@@ -109,7 +111,7 @@ $(FEC)/views/abstract.sdc: constraints/fec_channel/mode_a.sdc
 
 $(FEC)/views/fec_channel_%.lib: $(FEC)/place/place.odb $(FEC)/views/abstract.sdc flow/lib/abstract.tcl
 	@echo "flow: $* view of the placed fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) VIEW_DB=$< VIEW_SDC=$(FEC)/views/abstract.sdc \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) VIEW_DB=$< VIEW_SDC=$(FEC)/views/abstract.sdc \
 	VIEW_CORNER=$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)) \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/abstract.tcl 2>&1 | tee $(@D)/log_$*.txt
 
