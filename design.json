@@ -41,6 +41,7 @@
     "rtl/top/tx_replay.sv",
     "rtl/top/tx_timers.sv",
     "rtl/top/tx_window.sv",
+    "rtl/top/tx_west.sv",
     "rtl/top/verdict_queue.sv"
   ],
   "inc": [],

@@ -262,11 +262,11 @@ or ``txi_port`` in the same cycle. An accepted flit enters a one-flit input
 register. If its port's window is full, the flit waits there, and
 ``txi_ready`` stays low, until an ack frees an entry of that port.
 ``txi_ready`` is also low in the cycle after each acceptance, while a replay
-read is in progress, while a flit waits for ``txo_ready``, while any enabled
-port restarts, and while the core side is in reset. The input therefore takes at most one flit every two
-cycles. Null flits share the output with data flits, so the transmit rate
-that results is measured by the testbench run ``tx_rate`` and stated in
-:doc:`specification`.
+is in progress, while a flit waits for room in the output queue, while any
+enabled port restarts, and while the core side is in reset. The input
+therefore takes at most one flit every two cycles. Null flits share the
+output with data flits, so the transmit rate that results is measured by the
+testbench run ``tx_rate`` and stated in :doc:`specification`.
 
 .. list-table:: Transmit flits to the PCS (``clk_core``)
    :header-rows: 1
@@ -302,9 +302,13 @@ that results is measured by the testbench run ``tx_rate`` and stated in
 
 Ten consecutive flits of one port on ``txo_*`` form one codeword, in order,
 and the link word travels with the first. Groups of different ports may
-interleave flit by flit. A new flit goes out on ``txo_*`` two cycles after it
+interleave flit by flit. A new flit goes out on ``txo_*`` four cycles after it
 was accepted on ``txi_*`` when nothing waits ahead of it, because it is
-registered at the east edge before it crosses the die.
+registered at the east edge and again in mid-die before it reaches the output
+register at the west edge. Flits that cannot go out at once wait in a short
+output queue. It fills only while ``txo_ready`` holds flits back or replayed
+flits are read from the replay buffer, and a full queue stops the launch of
+further flits.
 
 .. list-table:: Register port (``clk_cfg``)
    :header-rows: 1
@@ -479,8 +483,9 @@ replays the port from n. When a port's oldest entry has waited longer than
 A replay first closes the port's open group with null flits and then starts a
 new group whose link word names the first replayed flit. A group that has
 waited ``GROUP_WAIT`` cycles since its first flit is closed with null flits. A
-port that owes a verdict and has no data sends a null codeword that carries
-the verdict.
+verdict that a port owes travels in the link word of its next group. If the
+port has numbered no new flit for 17 to 24 cycles and no group is open, it
+sends a null codeword that carries the verdict.
 
 Restart
 ~~~~~~~
@@ -544,8 +549,12 @@ Where requests meet
 
    * - case
      - outcome
-   * - a replay read against a ``txi_*`` write
-     - the replay takes the replay buffer; ``txi_ready`` is low until it ends
+   * - a replay against new flits on ``txi_*``
+     - the replay goes first, and ``txi_ready`` is low until its last flit is
+       launched
+   * - a new flit written into the replay buffer against a read of a queued
+       flit
+     - the write goes first, and the read is repeated in the next cycle
    * - a nak for a port during that port's replay
      - the running replay ends at the flit before the nak's number if that is
        later, else the port restarts its replay from the nak's number

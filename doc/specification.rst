@@ -191,7 +191,11 @@ Resets
 
 ``rst_core_n``, ``rst_pcs_n`` and ``rst_cfg_n`` are asserted asynchronously
 and released through a synchronizer in each domain, and each channel gets its
-own ``clk_fec`` release. Flip-flops behind the synchronizers use synchronous
+own ``clk_fec`` release. The transmit output queue at the west edge has a
+second ``rst_core_n`` synchronizer of its own, because the die is too wide
+for the domain's synchronizer to reach ``txo_valid`` in one cycle. The two
+may release one cycle apart, which is harmless because no flit is in flight
+after a core reset. Flip-flops behind the synchronizers use synchronous
 reset, because no ASAP7 scan flip-flop has an asynchronous reset.
 
 A channel's fragment pool (its ``pcs_writer``, the descriptor FIFO, the

@@ -361,6 +361,7 @@ single-port SRAMs side by side.
    module tx_path (
      input  logic         clk_core,
      input  logic         rst_n,
+     input  logic         west_rst_n,      // core reset from a synchronizer at the west edge
      input  logic [15:0]  port_enable,
      input  logic [15:0]  retry_timeout,
      input  logic [15:0]  group_wait,
@@ -399,6 +400,73 @@ single-port SRAMs side by side.
 receive numbers start again. That happens when a running port that is not in
 the answered state accepts a restart request, and when a restarting port
 resumes on a reply.
+
+The path is placed in three parts along the die, so that no transmit signal
+crosses it in one cycle. The east part holds every control decision (windows,
+timers, the port arbiter, the replay sequencer ``tx_replay``, the port state,
+the launch and ``txi_ready``). Each launch leaves it as a record of port,
+group start, link word, sequence number, replay-buffer address and kind (new,
+replay or null), registered once at the east end and once in the transport
+stage in mid-die. The transport stage also copies the arrival register in
+every cycle, which holds a launched flit in the cycle after its launch.
+
+The west part, ``tx_west``, owns the replay SRAM port and the ``txo_*``
+registers, and it is the only part that reads ``txo_ready``. A new flit is
+written into the replay buffer from the transport register in the cycle that
+its record arrives. It goes straight to the output register if the queue is
+empty and the output is free, else its record queues and the flit is read
+back when the record reaches the head. Replay records always queue and are
+read back, and null records need no read. Reads run one a cycle in record
+order. A read that meets a write is dropped and sent again in the next cycle.
+When the held output register cannot take a flit, the reads behind it are
+cancelled and sent again from the head a cycle later, so that ``txo_ready``
+reaches only the output register, the queue pointers and the credit.
+
+The east part and the west queue each take the reset through one register
+of their own, a cycle after ``txi_ready`` and ``txo_valid``, so that the core
+reset tree has few loads at either end.
+
+The east part counts free queue entries as credits and launches only while it
+holds one. When a record leaves on ``txo_*``, the west part returns its
+credit through a register at the west end and one in the transport stage.
+
+.. code-block:: systemverilog
+
+   module tx_west #(
+     parameter int DEPTH = 5              // queue entries
+   ) (
+     input  logic         clk,
+     input  logic         rst_n,
+     input  logic         record_valid,   // transport stage
+     input  logic         record_null,
+     input  logic         record_write,   // a new flit, written this cycle
+     input  logic [3:0]   record_port,
+     input  logic         record_first,
+     input  logic [10:0]  record_link,    // link word bits 19 and 17:8
+     input  logic [7:0]   record_seq,     // XORed into the CRC field
+     input  logic [7:0]   record_addr,
+     input  logic [511:0] record_data,    // valid with record_write only
+     output logic         txo_valid,
+     input  logic         txo_ready,
+     output logic [511:0] txo_data,
+     output logic [3:0]   txo_port,
+     output logic         txo_first,
+     output logic [19:0]  txo_link,
+     output logic         ram_ce,
+     output logic         ram_we,
+     output logic [7:0]   ram_addr,
+     input  logic [511:0] ram_rdata,
+     output logic         credit          // one cycle for each record sent
+   );
+
+The queue has five entries, as many as the cycles from a launch to the
+return of its credit when the record goes straight out, so that a null flit
+can be launched in every cycle. The west end rebuilds ``first_seq`` of the
+link word from ``record_seq``, which a null record sets to its port's next
+number, and the null bit from the record kind. ``ram_ce``, ``ram_we`` and
+``ram_addr`` are driven through one multiplexer from the transport stage and
+the west read registers, because the write must meet the transport register
+in the one cycle that it holds the flit.
 
 Registers, clocks and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -208,7 +208,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
 }
 dict set guide_boxes east [list [expr {$east_x + $macro_halo}] 0 $core_width $core_height]
 dict set guide_boxes west [list 0 [expr {$partition_y + $replay_height}] [expr {$replay_strip - $macro_halo}] [expr {$partition_y + 2 * $replay_height}]]
-dict set guide_boxes northwest [list 0 [expr {$partition_y + 2 * $replay_height + $macro_halo}] [expr {$partition_x0 + $partition_width}] $core_height]
+dict set guide_boxes middle [list [expr {0.33 * $core_width}] [expr {$partition_y + $partition_height + $macro_halo}] [expr {0.45 * $core_width}] $core_height]
 
 # Match names without the escapes that the database keeps before brackets
 set labels {}

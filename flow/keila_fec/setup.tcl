@@ -46,12 +46,12 @@ set pin_ver_layer M5
 
 # Placement guides: registers by prefix, and the band that holds them during the first placement.
 # CHANNEL stands for the channel index, and each south guide lies under its own partition.
-# The first prefix that matches a register decides, so the transmit registers at the edges come before the rest of the transmit path.
+# The first prefix that matches a register decides, so the west queue and the transport stage come before the rest of the transmit path.
 set guides {
   south {g_channel[CHANNEL].u_writer. g_channel[CHANNEL].u_desc_fifo. g_channel[CHANNEL].u_free_map. u_rx_path.g_lane[CHANNEL].u_beat_fifo. u_reset_ctrl.g_pool[CHANNEL].}
-  east {u_rx_path.g_lane[CHANNEL].u_flit_assembler. u_rx_path.g_lane[CHANNEL].u_flit_check. u_rx_path.g_lane[CHANNEL].u_seq_checker. u_rx_path.u_rx_arbiter. u_rx_path.u_verdict_queue. u_tx_path.arrive_ u_tx_path.txi_ready}
-  west {u_tx_path.txo_}
-  northwest {u_tx_path.}
+  west {u_tx_path.u_west. u_west_sync.}
+  middle {u_tx_path.transport_}
+  east {u_rx_path.g_lane[CHANNEL].u_flit_assembler. u_rx_path.g_lane[CHANNEL].u_flit_check. u_rx_path.g_lane[CHANNEL].u_seq_checker. u_rx_path.u_rx_arbiter. u_rx_path.u_verdict_queue. u_tx_path.}
 }
 set guide_depth 4
 set guide_fanout 24

@@ -55,6 +55,7 @@ module keila_fec (
   logic [3:0]   fec_phase;
   logic         switching;
   logic         core_rst_n;
+  logic         west_rst_n;
   logic         cfg_rst_n;
   logic [3:0]   fec_rst_n;
   logic [3:0]   partition_rst_n;
@@ -428,9 +429,20 @@ module keila_fec (
     .nak_event           (nak_event)
   );
 
+  // Give the transmit output its own core reset synchronizer, because the
+  // domain's synchronizer stands far from the west edge and txo_valid must
+  // fall in the first cycle of a reset.
+  reset_sync u_west_sync (
+    .clk       (clk_core_root),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (west_rst_n)
+  );
+
   tx_path u_tx_path (
     .clk_core        (clk_core_root),
     .rst_n           (core_rst_n),
+    .west_rst_n      (west_rst_n),
     .port_enable     (port_enable),
     .retry_timeout   (retry_timeout),
     .group_wait      (group_wait),

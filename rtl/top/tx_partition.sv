@@ -10,15 +10,38 @@ module tx_partition (
 );
 
   logic [4:0]       total;
+  logic [4:0]       count;
+  logic [2:0][2:0]  quad;
+  logic [3:1][3:0]  below;
+  logic [3:1][3:0]  below_next;
   logic [15:0][3:0] rank;
   logic [2:0]       shares_log2;
 
+  // count the enabled ports
+  always_comb begin
+    count = '0;
+    for (int p = 0; p < 16; p++) begin
+      count = count + 5'(port_enable[p]);
+    end
+  end
+
+  // count the enabled ports below each group of four
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      quad[g] = 3'(port_enable[4*g]) + 3'(port_enable[4*g+1]) + 3'(port_enable[4*g+2]) + 3'(port_enable[4*g+3]);
+    end
+    below_next[1] = 4'(quad[0]);
+    below_next[2] = 4'(quad[0]) + 4'(quad[1]);
+    below_next[3] = 4'(quad[0]) + 4'(quad[1]) + 4'(quad[2]);
+  end
+
   // rank each port among the enabled ones
   always_comb begin
-    total = '0;
     for (int p = 0; p < 16; p++) begin
-      rank[p] = total[3:0];
-      total = total + 5'(port_enable[p]);
+      rank[p] = p < 4 ? 4'd0 : below[p/4];
+      for (int q = 4 * (p / 4); q < p; q++) begin
+        rank[p] = rank[p] + 4'(enabled[q]);
+      end
     end
   end
 
@@ -36,10 +59,14 @@ module tx_partition (
       shares_log2 = 3'd4;
   end
 
-  // load the partition while the core side is held in reset
+  // Load the partition in two steps while the core side is held in reset,
+  // which lasts more than two cycles, because the register block is placed
+  // far from the transmit control and the ranking is too deep for one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enabled <= port_enable;
+      total <= count;
+      below <= below_next;
       mask <= 8'hFF >> shares_log2;
       if (shares_log2 == 3'd0)
         limit <= 8'd255;

@@ -2,6 +2,7 @@
 module tx_path (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         west_rst_n,
   input  logic [15:0]  port_enable,
   input  logic [15:0]  retry_timeout,
   input  logic [15:0]  group_wait,
@@ -36,9 +37,10 @@ module tx_path (
   input  logic [511:0] ram_rdata
 );
 
-  localparam logic [511:0] NULL_FLIT = {16'h3624, 496'd0};
+  localparam int QUEUE_DEPTH = 5;
 
   // partition
+  logic             rst_east_n;
   logic [15:0]      enabled;
   logic [15:0][7:0] base;
   logic [7:0]       mask;
@@ -85,6 +87,7 @@ module tx_path (
   logic [15:0] group_expired;
   logic [15:0] retry_expired;
   logic [15:0] guard_open;
+  logic [15:0] quiet;
 
   // replay engine
   logic       replay_active;
@@ -92,7 +95,6 @@ module tx_path (
   logic [7:0] replay_position;
   logic       replay_load;
   logic [7:0] replay_seq;
-  logic       replay_issue;
   logic [7:0] replay_addr;
   logic       replay_hold;
   logic       replay_paused;
@@ -127,30 +129,35 @@ module tx_path (
   logic         drop;
   logic [7:0]   write_addr;
 
-  // output slot and skid register
+  // launch record, transport stage and credits
   logic         slot_free;
-  logic         output_free;
   logic         launch;
   logic         launch_null;
   logic [3:0]   launch_port;
   logic         launch_first;
-  logic [19:0]  launch_link;
   logic [7:0]   launch_seq;
   logic [7:0]   launch_addr;
-  logic         txo_skid_valid;
-  logic         txo_skid_null;
-  logic [3:0]   txo_skid_port;
-  logic         txo_skid_first;
-  logic [19:0]  txo_skid_link;
-  logic [7:0]   txo_skid_seq;
-  logic [7:0]   txo_skid_addr;
-  logic         txo_skid_read;
-  logic         txo_skid_ready;
-  logic         skid_go;
-  logic         skid_read_next;
-  logic         from_ram;
-  logic         from_null;
-  logic [7:0]   ram_seq;
+  logic         record_valid;
+  logic         record_null;
+  logic         record_write;
+  logic [3:0]   record_port;
+  logic         record_first;
+  logic [9:0]   record_data_link;
+  logic [10:0]  record_codeword_link;
+  logic [7:0]   record_seq;
+  logic [7:0]   record_addr;
+  logic         transport_valid;
+  logic         transport_null;
+  logic         transport_write;
+  logic [3:0]   transport_port;
+  logic         transport_first;
+  logic [10:0]  transport_link;
+  logic [7:0]   transport_seq;
+  logic [7:0]   transport_addr;
+  logic [511:0] transport_data;
+  logic         transport_credit;
+  logic         west_credit;
+  logic [2:0]   credits;
   logic [15:0] fire_other;
   logic [15:0] fire_new;
   logic [15:0] fire;
@@ -170,16 +177,16 @@ module tx_path (
   logic [15:0] reply_owed_next;
   logic [15:0] replay_pending_next;
   logic [15:0] replaying;
-  logic [19:0] replay_link;
-  logic [19:0] codeword_link;
-  logic [19:0] new_link;
+  logic [3:0]  data_port;
+  logic [9:0]  data_link;
+  logic [10:0] codeword_link;
   logic [1:0]  codeword_kind;
   logic [7:0]  codeword_seq;
   logic        verdict_taken;
 
   tx_partition u_partition (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (rst_east_n),
     .port_enable (port_enable),
     .enabled     (enabled),
     .base        (base),
@@ -189,7 +196,7 @@ module tx_path (
 
   tx_window u_window (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_east_n),
     .enabled         (enabled),
     .limit           (limit),
     .restarting      (restarting),
@@ -227,18 +234,20 @@ module tx_path (
 
   tx_timers u_timers (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (rst_east_n),
     .retry_timeout (retry_timeout),
     .group_wait    (group_wait),
     .group_start   (group_start),
     .retry_clear   (retry_clear),
+    .numbered      (fire_new),
     .group_expired (group_expired),
-    .retry_expired (retry_expired)
+    .retry_expired (retry_expired),
+    .quiet         (quiet)
   );
 
   tx_arbiter u_arbiter (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (rst_east_n),
     .request     (request),
     .grant_valid (select_valid),
     .grant_port  (select_port)
@@ -246,12 +255,13 @@ module tx_path (
 
   tx_replay u_replay (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_east_n),
     .start          (replay_start),
     .start_port     (select_port),
     .start_base     (base[select_port]),
     .start_seq      (seq_old[select_port]),
     .start_end      (seq_next[select_port]),
+    .start_waiting  (outstanding[select_port]),
     .mask           (mask),
     .slot_free      (slot_free),
     .hold           (replay_hold),
@@ -264,12 +274,21 @@ module tx_path (
     .position       (replay_position),
     .load           (replay_load),
     .load_seq       (replay_seq),
-    .issue          (replay_issue),
-    .issue_addr     (replay_addr),
+    .load_addr      (replay_addr),
     .started        (replay_event)
   );
 
   assign port_restarting = restarting;
+
+  // Give the transmit control a copy of the reset a cycle later, so that the
+  // core reset tree has one load here instead of a thousand. The ports keep
+  // the reset itself, because they must be low in its first cycle.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      rst_east_n <= 1'b0;
+    else
+      rst_east_n <= 1'b1;
+  end
 
   // decode this cycle's events by port
   always_comb begin
@@ -283,12 +302,14 @@ module tx_path (
     end
   end
 
-  // hold the replay while its port's group closes, a verdict for it lands or the skid register reads
-  assign replay_hold = (event_valid && event_port == replay_port) || txo_skid_valid;
+  // hold the replay while its port's group closes or a verdict for it lands
+  assign replay_hold = event_valid && event_port == replay_port;
   assign replay_paused = closing[replay_port];
   assign replay_abort = restart && replaying[event_port];
 
-  // collect background work by port
+  // Collect background work by port. An owed verdict waits while its port
+  // is still taking new flits, so that it rides the next data group rather
+  // than ten null flits.
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       restart_codeword[p] = reply_owed[p] || ((restarting[p] || answered[p]) && request_due[p]);
@@ -296,7 +317,7 @@ module tx_path (
       data_waiting[p] = candidate && arrive_port == 4'(p) && data_ok[p] && !full[p];
       need_close[p] = closing[p];
       need_codeword[p] = enabled[p] && group_count[p] == 4'd0 && !replay_pending[p] && !replaying[p]
-                         && (restart_codeword[p] || (!restarting[p] && owed_kind[p] != 2'd0));
+                         && (restart_codeword[p] || (!restarting[p] && owed_kind[p] != 2'd0 && quiet[p]));
       need_replay[p] = enabled[p] && group_count[p] == 4'd0 && replay_pending[p] && !replay_active && !restarting[p];
       request[p] = need_close[p] || need_replay[p] || (need_codeword[p] && !data_waiting[p]);
     end
@@ -316,13 +337,13 @@ module tx_path (
   assign replay_start = select_valid && !need_close[select_port] && !codeword_valid && need_replay[select_port] && !select_guard;
 
   // Keep every accepted flit in the arrival register at the east edge until
-  // it leaves, because the transmit flits cross the die from txi to txo.
+  // it launches, because the transmit control sits beside txi at the east end.
   // The data is loaded in every cycle that the register is empty, so that
   // neither txi_valid nor the txi_ready output drives the wide enable.
   assign accept = txi_valid && txi_ready;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_east_n) begin
       arrive_valid <= 1'b0;
     end else begin
       arrive_valid <= accept;
@@ -354,13 +375,17 @@ module tx_path (
   // Take no flit at all while any port restarts, because txi_ready cannot
   // depend on txi_port and a restarting port accepts no flit.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
+    if (!rst_n)
       txi_ready <= 1'b0;
-    end else begin
-      input_valid <= input_valid_next;
+    else
       txi_ready <= !input_valid_next && !accept && !replay_active && !replay_start && restarting_next == '0;
-    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_east_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= input_valid_next;
   end
 
   // decode the flits that take the slot
@@ -375,9 +400,11 @@ module tx_path (
     end
   end
 
-  // build the link words of the three sources
-  assign replay_link = {2'b00, owed_seq[replay_port], owed_kind[replay_port], replay_seq};
-  assign new_link = {2'b00, owed_seq[arrive_port], owed_kind[arrive_port], seq_next[arrive_port]};
+  // Build the link words of data and null codewords apart. The launch
+  // decision picks one of them only in the transport stage, because it is
+  // too late for a multiplexer in front of the launch record.
+  assign data_port = replay_active ? replay_port : arrive_port;
+  assign data_link = {owed_seq[data_port], owed_kind[data_port]};
 
   always_comb begin
     if (restart_codeword[select_port]) begin
@@ -389,135 +416,113 @@ module tx_path (
     end
   end
 
-  assign codeword_link = {reply_codeword[select_port], 1'b1, codeword_seq, codeword_kind, seq_next[select_port]};
+  assign codeword_link = {reply_codeword[select_port], codeword_seq, codeword_kind};
 
   // select the flit that takes the slot
   assign launch = replay_load || background_slot || new_fire;
   assign launch_null = background_slot;
   assign write_addr = base[arrive_port] | (seq_next[arrive_port] & mask);
 
+  // Send the link word without first_seq and the null bit, which the west
+  // end rebuilds from the record's number and kind. A null record carries
+  // its port's next number for that.
   always_comb begin
     if (replay_load) begin
       launch_port = replay_port;
       launch_first = group_count[replay_port] == 4'd0;
-      launch_link = group_count[replay_port] == 4'd0 ? replay_link : 20'd0;
+      launch_seq = replay_seq;
     end else if (background_slot) begin
       launch_port = select_port;
       launch_first = background_codeword;
-      launch_link = background_codeword ? codeword_link : 20'd0;
+      launch_seq = seq_next[select_port];
     end else begin
       launch_port = arrive_port;
       launch_first = new_fire && group_count[arrive_port] == 4'd0;
-      launch_link = group_count[arrive_port] == 4'd0 ? new_link : 20'd0;
+      launch_seq = seq_next[arrive_port];
     end
   end
 
   // locate the flit in the replay buffer, for a read back
-  always_comb begin
-    if (replay_load) begin
-      launch_seq = replay_seq;
-      launch_addr = base[replay_port] | (replay_seq & mask);
-    end else begin
-      launch_seq = seq_next[arrive_port];
-      launch_addr = write_addr;
-    end
-  end
+  assign launch_addr = replay_active ? replay_addr : write_addr;
 
-  // The slot logic sees only the skid register, never txo_ready, because
-  // txo_ready arrives late at the west edge. A flit launched while the
-  // output register is held waits in the skid register without its data.
-  // The skid register reads the data back from the replay buffer, where a
-  // new flit was written a cycle after its launch, and the replay reads
-  // hold off meanwhile. A null flit needs no read.
-  assign slot_free = !txo_skid_valid;
-  assign output_free = !txo_valid || txo_ready;
-  assign skid_go = txo_skid_valid && (txo_skid_null || txo_skid_ready);
-  assign skid_read_next = txo_skid_valid && !txo_skid_null;
+  // Count the free entries of the output queue at the west end. A credit
+  // comes back through the transport stage when a record leaves on txo, so
+  // nothing here waits on txo_ready. The count takes a launch from the
+  // launch record a cycle late, because the launch itself is late.
+  assign slot_free = credits > 3'd1 || (credits == 3'd1 && !record_valid);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      txo_skid_valid <= 1'b0;
-      txo_skid_first <= 1'b0;
-      txo_skid_read <= 1'b0;
-      txo_skid_ready <= 1'b0;
-    end else begin
-      if (txo_skid_valid)
-        txo_skid_valid <= !(output_free && skid_go);
-      else
-        txo_skid_valid <= launch && !output_free;
-      if (!txo_skid_valid)
-        txo_skid_first <= launch_first;
-      txo_skid_read <= skid_read_next;
-      txo_skid_ready <= txo_skid_read && txo_skid_valid;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!txo_skid_valid) begin
-      txo_skid_null <= launch_null;
-      txo_skid_port <= launch_port;
-      txo_skid_link <= launch_link;
-      txo_skid_seq <= launch_seq;
-      txo_skid_addr <= launch_addr;
-    end
-  end
-
-  // load the output register from the skid register first
-  assign from_ram = txo_skid_valid ? !txo_skid_null : replay_load;
-  assign from_null = txo_skid_valid ? txo_skid_null : background_slot;
-  assign ram_seq = txo_skid_valid ? txo_skid_seq : replay_seq;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      txo_valid <= 1'b0;
-      txo_first <= 1'b0;
-    end else if (output_free) begin
-      txo_valid <= skid_go || (!txo_skid_valid && launch);
-      txo_first <= txo_skid_valid ? txo_skid_first : launch_first;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (output_free) begin
-      if (txo_skid_valid) begin
-        txo_port <= txo_skid_port;
-        txo_link <= txo_skid_link;
-      end else begin
-        txo_port <= launch_port;
-        txo_link <= launch_link;
-      end
-      if (from_ram)
-        txo_data <= {ram_rdata[511:504], ram_rdata[503:496] ^ ram_seq, ram_rdata[495:0]};
-      else if (from_null)
-        txo_data <= NULL_FLIT;
-      else
-        txo_data <= {arrive_data[511:504], arrive_data[503:496] ^ seq_next[arrive_port], arrive_data[495:0]};
-    end
-  end
-
-  // Write a new flit from the arrival register a cycle after its launch,
-  // because the next accepted flit replaces it at the end of that cycle at
-  // the earliest. The data crosses the die to the replay buffer as wires.
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      ram_ce <= 1'b0;
-      ram_we <= 1'b0;
-    end else begin
-      ram_ce <= new_fire || replay_issue || skid_read_next;
-      ram_we <= new_fire;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (txo_skid_valid)
-      ram_addr <= txo_skid_addr;
-    else if (replay_active)
-      ram_addr <= replay_addr;
+    if (!rst_east_n)
+      credits <= 3'(QUEUE_DEPTH);
     else
-      ram_addr <= write_addr;
+      credits <= credits + 3'(transport_credit) - 3'(record_valid);
   end
 
-  assign ram_wdata = arrive_data;
+  // register the launch at the east end
+  always_ff @(posedge clk_core) begin
+    if (!rst_east_n)
+      record_valid <= 1'b0;
+    else
+      record_valid <= launch;
+    record_null <= launch_null;
+    record_write <= new_fire;
+    record_port <= launch_port;
+    record_first <= launch_first;
+    record_data_link <= data_link;
+    record_codeword_link <= codeword_link;
+    record_seq <= launch_seq;
+    record_addr <= launch_addr;
+  end
+
+  // Copy the arrival register into the transport register in every cycle.
+  // A launched flit is still held there in the cycle after its launch,
+  // because txi_ready is low in the cycle after each acceptance.
+  always_ff @(posedge clk_core) begin
+    if (!rst_east_n) begin
+      transport_valid <= 1'b0;
+      transport_credit <= 1'b0;
+    end else begin
+      transport_valid <= record_valid;
+      transport_credit <= west_credit;
+    end
+    transport_null <= record_null;
+    transport_write <= record_write;
+    transport_port <= record_port;
+    transport_first <= record_first;
+    transport_link <= record_null ? record_codeword_link : {1'b0, record_data_link};
+    transport_seq <= record_seq;
+    transport_addr <= record_addr;
+    transport_data <= arrive_data;
+  end
+
+  tx_west #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_west (
+    .clk          (clk_core),
+    .rst_n        (west_rst_n),
+    .record_valid (transport_valid),
+    .record_null  (transport_null),
+    .record_write (transport_write),
+    .record_port  (transport_port),
+    .record_first (transport_first),
+    .record_link  (transport_link),
+    .record_seq   (transport_seq),
+    .record_addr  (transport_addr),
+    .record_data  (transport_data),
+    .txo_valid    (txo_valid),
+    .txo_ready    (txo_ready),
+    .txo_data     (txo_data),
+    .txo_port     (txo_port),
+    .txo_first    (txo_first),
+    .txo_link     (txo_link),
+    .ram_ce       (ram_ce),
+    .ram_we       (ram_we),
+    .ram_addr     (ram_addr),
+    .ram_rdata    (ram_rdata),
+    .credit       (west_credit)
+  );
+
+  assign ram_wdata = transport_data;
 
   // compute the next port flags
   always_comb begin
@@ -548,7 +553,7 @@ module tx_path (
   // a dropped codeword that ended just after the request was judged against
   // the old expected number.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_east_n) begin
       fence <= '0;
       fence_count <= '0;
     end else if (port_restart != '0) begin
@@ -565,7 +570,7 @@ module tx_path (
 
   // update the port state
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_east_n) begin
       group_count <= '0;
       closing <= '0;
       owed_kind <= '0;

@@ -42,6 +42,9 @@ module tx_window (
   logic [1:0]  arriving_kind;
   logic [7:0]  arriving_seq;
   logic        arriving_reply;
+  logic [7:0]  arriving_old;
+  logic [7:0]  arriving_next;
+  logic        arriving_numbered;
   logic        stage_valid;
   logic        stage_event;
   logic [3:0]  stage_port;
@@ -66,7 +69,9 @@ module tx_window (
   logic        replay_hit;
   logic [7:0]  count [16];
 
-  // take the peer fields into registers first
+  // Take the peer fields into registers first, with the port's numbers. The
+  // oldest number cannot move before use, and the next number moves only by
+  // the flit numbered in this cycle, which is kept beside it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       arriving_valid <= 1'b0;
@@ -78,6 +83,9 @@ module tx_window (
     arriving_kind <= peer_kind;
     arriving_seq <= peer_seq;
     arriving_reply <= peer_reply;
+    arriving_old <= seq_old[peer_port];
+    arriving_next <= seq_next[peer_port];
+    arriving_numbered <= numbered[peer_port];
   end
 
   // measure distances from the oldest entry a cycle before use
@@ -98,9 +106,9 @@ module tx_window (
     stage_restarting <= restarting[arriving_port];
     stage_answered <= answered[arriving_port];
     stage_guard_open <= guard_open[arriving_port];
-    delta_seq <= arriving_seq - seq_old[arriving_port];
-    delta_next <= seq_next[arriving_port] - seq_old[arriving_port];
-    delta_position <= replay_position - seq_old[arriving_port];
+    delta_seq <= arriving_seq - arriving_old;
+    delta_next <= arriving_next + 8'(arriving_numbered) - arriving_old;
+    delta_position <= replay_position - arriving_old;
   end
 
   // Apply only the fields of a corrected codeword. The port and restart

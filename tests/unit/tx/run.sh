@@ -42,7 +42,7 @@ run_case() {
 }
 
 # directed tests, each also with a bad input that its check must reject
-for test in numbering window ack_nak timeout group_wait verdict restart answered reply shares \
+for test in numbering window ack_nak timeout group_wait verdict quiet restart answered reply shares \
     duplicate_reply repeated_request stale_reply stale_request mutual; do
   run_case pass "$test" +test=$test
   run_case fail "$test-bad" +test=$test +fault

@@ -75,6 +75,7 @@ module tb_tx_path;
   tx_path dut (
     .clk_core        (clk),
     .rst_n           (rst_n),
+    .west_rst_n      (rst_n),
     .port_enable     (port_enable),
     .retry_timeout   (retry_timeout),
     .group_wait      (group_wait),
@@ -296,7 +297,7 @@ module tb_tx_path;
       replays++;
     if (dut.reposition)
       repositions++;
-    if (dut.u_replay.flush)
+    if (dut.u_west.flush || dut.u_west.drop)
       flushes++;
   end
 
@@ -530,7 +531,7 @@ module tb_tx_path;
     wait_cycles(10);
     latency = log_q[3][mark3].cycle - accept_cycle[3][0];
     $display("[%0d] first flit left %0d cycles after it was accepted", cycle, latency);
-    check(latency == 2, "an idle path must send a new flit two cycles after acceptance");
+    check(latency == 4, "an idle path must send a new flit four cycles after acceptance");
     if (fault)
       corrupt_flit = 4;
     send(1, 1);
@@ -643,6 +644,42 @@ module tb_tx_path;
       check(closed - opened >= 100 && closed - opened <= 110, "group wait of 200 cycles");
     else
       check(closed - opened >= 200 && closed - opened <= 210, "group wait of 200 cycles");
+  endtask
+
+  // an owed verdict rides data while its port takes new flits, then goes in a null codeword
+  task automatic test_quiet();
+    int mark;
+    int null_at;
+    longint gap;
+    string groups;
+    start(16'h0004, 2000, 4000, 50);
+    wait_cycles(10);
+    mark = log_q[2].size();
+    for (int i = 0; i < 10; i++) begin
+      send(2, 1);
+      wait_cycles(6);
+    end
+    pulse_verdict(2, 1, 5);
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(6);
+      send(2, 1);
+    end
+    wait_cycles(10);
+    pulse_verdict(2, 1, 9);
+    wait_cycles(80);
+    groups = group_list(2, mark);
+    $display("[%0d] port 2 groups: %s", cycle, groups);
+    check(groups == (fault ? "D0 N10 D10 N20 " : "D0 D10 N20 "), "verdicts ride the data groups until the port is quiet");
+    null_at = -1;
+    for (int i = mark; i < log_q[2].size(); i++) begin
+      if (null_at < 0 && log_q[2][i].first && log_q[2][i].link[18])
+        null_at = i;
+    end
+    if (null_at > mark) begin
+      gap = log_q[2][null_at].cycle - log_q[2][null_at - 1].cycle;
+      $display("[%0d] null codeword %0d cycles after the last data flit", cycle, gap);
+      check(gap >= 17 && gap <= 32, "null codeword 17 to 32 cycles after the last data flit");
+    end
   endtask
 
   // an owed verdict goes in a null codeword, or with the next data group
@@ -1164,6 +1201,7 @@ module tb_tx_path;
       "timeout": test_timeout();
       "group_wait": test_group_wait();
       "verdict": test_verdict();
+      "quiet": test_quiet();
       "restart": test_restart();
       "answered": test_answered();
       "reply": test_reply();
