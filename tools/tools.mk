@@ -13,6 +13,9 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -exit
 # Simulation of a file list and equivalence of a job file
 SIM_TOOL := poppy
 RUN_SIM = $(SIM_TOOL) sim
+# Gate-level run that keeps the switching activity of one instance from a start time in ticks.
+# Registers and the cells' state tables start at 0, because from unknown values the partition netlist delivers no codeword in the workload run.
+RUN_SIM_ACTIVITY = $(SIM_TOOL) sim -nospecify --x-initial 0 -initreg 0 --activity {saif} --activity-scope {scope} --activity-from {start}
 EQUIV_TOOL := eqcheck
 RUN_EQUIV = $(EQUIV_TOOL) --config
 
