@@ -15,29 +15,29 @@ views-fec_channel: $(FEC)/views/fec_channel.lef $(addprefix $(FEC)/views/fec_cha
 
 # Clock tree, with setup and hold repaired at the slow and fast corners
 $(FEC)/clock/inputs.sha: $(FEC)/place/place.odb FORCE
-	$(call stamp,$(FEC)/place/place.def flow/fec_channel/setup.tcl flow/fec_channel/clock.tcl constraints/fec_channel/flow.sdc $(CLOCK_LIB),$(THREADS))
+	$(call stamp,$(FEC)/place/place.def flow/fec_channel/setup.tcl flow/fec_channel/clock.tcl constraints/fec_channel/flow.sdc $(CLOCK_LIB),$(FEC_THREADS))
 
 $(FEC)/clock/clock.odb: $(FEC)/clock/inputs.sha
 	@echo "flow: clock tree of fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) PLACE_DB=$(FEC)/place/place.odb \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) PLACE_DB=$(FEC)/place/place.odb \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/fec_channel/clock.tcl 2>&1 | tee $(@D)/log.txt
 
 # Global route with repair, then detailed route
 $(FEC)/route/inputs.sha: $(FEC)/clock/clock.odb FORCE
-	$(call stamp,$(FEC)/clock/clock.def flow/fec_channel/setup.tcl constraints/fec_channel/flow.sdc $(ROUTE_LIB),$(THREADS))
+	$(call stamp,$(FEC)/clock/clock.def flow/fec_channel/setup.tcl constraints/fec_channel/flow.sdc $(ROUTE_LIB),$(FEC_THREADS))
 
 $(FEC)/route/route.odb: $(FEC)/route/inputs.sha
 	@echo "flow: routing of fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) CLOCK_DB=$(FEC)/clock/clock.odb \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) CLOCK_DB=$(FEC)/clock/clock.odb \
 	$(TIMED) timeout 5400 $(RUN_LAYOUT) flow/lib/route.tcl 2>&1 | tee $(@D)/log.txt
 
 # Fillers, supply connections, final database, DEF and netlist
 $(FEC)/final/inputs.sha: $(FEC)/route/route.odb FORCE
-	$(call stamp,$(FEC)/route/route.def flow/fec_channel/setup.tcl constraints/fec_channel/flow.sdc $(FINAL_LIB),$(THREADS))
+	$(call stamp,$(FEC)/route/route.def flow/fec_channel/setup.tcl constraints/fec_channel/flow.sdc $(FINAL_LIB),$(FEC_THREADS))
 
 $(FEC)/final/final.odb: $(FEC)/final/inputs.sha
 	@echo "flow: final database of fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) ROUTE_DB=$(FEC)/route/route.odb \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) ROUTE_DB=$(FEC)/route/route.odb \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/final.tcl 2>&1 | tee $(@D)/log.txt
 
 $(FEC)/final/final.def $(FEC)/final/final.v: $(FEC)/final/final.odb
@@ -62,11 +62,11 @@ $(FEC)/views/views.sdc: constraints/fec_channel/mode_a.sdc
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
 $(FEC)/views/inputs.sha: $(FEC)/final/final.odb $(FEC)/views/views.sdc FORCE
-	$(call stamp,$(FEC)/final/final.def $(FEC)/views/views.sdc flow/fec_channel/setup.tcl $(VIEW_LIB),$(THREADS))
+	$(call stamp,$(FEC)/final/final.def $(FEC)/views/views.sdc flow/fec_channel/setup.tcl $(VIEW_LIB),$(FEC_THREADS))
 
 $(FEC)/views/fec_channel_slow.lib $(FEC)/views/fec_channel_typical.lib $(FEC)/views/fec_channel_fast.lib: $(FEC)/views/fec_channel_%.lib: $(FEC)/views/inputs.sha $(FEC)/views/views.sdc
 	@echo "flow: $* view of the routed fec_channel"
-	LEVEL=fec_channel STAGE_DIR=$(@D) VIEW_DB=$(FEC)/final/final.odb VIEW_SDC=$(FEC)/views/views.sdc \
+	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) VIEW_DB=$(FEC)/final/final.odb VIEW_SDC=$(FEC)/views/views.sdc \
 	VIEW_CORNER=$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)) \
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/views.tcl 2>&1 | tee $(@D)/log_$*.txt
 

@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 BUILD := build
-THREADS := 4
+THREADS := 8
 export THREADS
 # Run the partition's stages at a fixed count whatever the top uses, since a stage repeats exactly only at one count
 FEC_THREADS := 4
