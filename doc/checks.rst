@@ -3,8 +3,10 @@ Checks outside sign-off
 
 The sign-off run judges timing, electrical limits, crossings and the layout,
 but it doesn't trace scan chains, look for unknown values after reset, count
-threshold flavours or measure the clock trees against the limits of
-:doc:`specification`. The short checks on this page cover those. Each one is a
+threshold flavours, measure the clock trees against the limits of
+:doc:`specification`, compare standby with full-load power, split the IR drop
+budget between the levels or time the top flat with its partitions. The short
+checks on this page cover those. Each one is a
 make target in ``scripts/checks.mk``, prints its progress as it runs, and
 exits with 1 on a miss. It exits with 2 when it cannot give a verdict: an input
 is missing, a line can't be read, or the simulator crashes or runs out of
@@ -42,14 +44,29 @@ on that copy with a miss, so you can see that the check still bites.
        ``clock/latency.txt``
      - insertion and skew are within their limits in every mode, across the
        hierarchy
+   * - ``check-standby-power``
+     - ``final/final.v`` and ``final/final.spef`` of each level
+     - standard-cell power in standby is at most 15% of mode A full load, in
+       the partition and in the whole design
+   * - ``check-ir-share``
+     - the sign-off runs in ``build/signoff/keila_fec`` and
+       ``build/signoff/fec_channel``
+     - each rail drops at most 2% in the top, 1% in the partition and 3% in
+       all, with the SRAM powers of :doc:`specification`
+   * - ``check-flat-timing``
+     - the final netlists and parasitics of both levels
+     - setup and hold slack are not negative in every mode at SS and FF, with
+       no unconstrained endpoint and no constraint that matches nothing
 
 The target ``checks`` runs them all. Each target builds its inputs through the
 flow if they are out of date. To judge another file, set the input variable
 on the command line, for example
 ``make check-scan-fec_channel SCAN_FEC_NETLIST=build/fec_channel/final/final.v``.
 The other variables are ``SCAN_TOP_NETLIST``, ``VT_FEC_DESIGN``,
-``VT_TOP_DESIGN``, ``CLOCK_FEC_DB``, ``CLOCK_TOP_DB`` and
-``PARTITION_LATENCY``. Results go to folders under ``build/checks``.
+``VT_TOP_DESIGN``, ``CLOCK_FEC_DB``, ``CLOCK_TOP_DB``,
+``PARTITION_LATENCY``, ``POWER_FEC_NETLIST``, ``POWER_FEC_SPEF``,
+``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``, ``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_FEC_NETLIST`` and ``FLAT_FEC_SPEF``. Results go to folders under ``build/checks``.
 
 Scan shift
 ----------
@@ -278,3 +295,278 @@ partitions' registers at 3191 to 3325 ps. ``clk_pcs`` (442 to 484 ps) and
 The arrivals include the delay of the driving cell that each SDC sets on
 every input, the clock ports too. In the partition that is about 12 ps, and
 its arrivals lie about 9 ps above the figures in ``latency.txt``.
+
+Standby power
+-------------
+
+The requirement limits the standard-cell power in standby to 15% of the
+power at mode A full load. Standby means that the block is out of reset with
+every clock running and nothing to do: no codewords on ``pcs_*`` and no
+flits on ``txi_*``. The ports are enabled by the reset value of
+``PORT_ENABLE``. A link comes up only on a reply that arrives in a codeword,
+so in standby every port stays in its restart and sends a null codeword with
+a restart request every ``GROUP_WAIT`` cycles, as :doc:`interface` describes
+under Restart.
+
+``scripts/standby_power.py`` simulates both states on the final netlist and
+then computes each state's power in a session of its own at the typical
+corner (TT, 0.7 V, 25 C), with the level's extracted parasitics and its mode
+A SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - bench
+     - activity window
+   * - full load
+     - ``tb/keila_fec_tb.sv`` with ``+test=workload``
+     - the whole run, as in the sign-off power check
+   * - standby
+     - ``tests/power/standby_tb.sv``
+     - 2 us to 6 us, after the resets are released at 0.3 us
+
+Both benches run the top. For the partition, the partition's final netlist
+stands in the place of its RTL in all four channels, the rest of the top is
+RTL, and the activity of ``u_chan0`` is kept. For the top, both final
+netlists are simulated and the activity of the whole ``dut`` is kept. The
+simulator starts every register and every cell state at 0, because from
+unknown values the partition's netlist corrects no codeword in the workload
+run. The standby bench fails if a flit or a verdict reaches the core.
+
+The simulator writes the activity of nets, not of cell pins, so the script
+converts it and gives every pin of each simulated net that net's transition
+density and duty. Fewer than 95% of the cell pins annotated stops the check
+with exit 2, as does a simulation that fails or a power run that prints no
+result. Only kit cells are summed. The SRAMs are read so that the top links,
+but their power is left out.
+
+For the top, the figure is the top's own cells plus the four partitions,
+each with the activity of its own instance. The limit is on the standard-cell
+power of the design, and the partitions' cells are standard cells whose clock
+trees keep running in standby, so the top's own cells alone would leave out
+most of the standby power. Until ``build/keila_fec/final/final.v`` and its
+SPEF exist, ``check-standby-power-keila_fec`` fails with exit 2 and says which
+file is missing. ``check-standby-power`` runs the partition's target and then
+the top's.
+
+A simulation is not repeated while its activity file is newer than the
+netlists and the bench. The fault target annotates the workload's activity
+in place of the standby activity, so the ratio becomes 100%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - state
+     - pins annotated
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - total (mW)
+     - result
+   * - ``check-standby-power-fec_channel``
+     - full load
+     - 96.5% of 284,127
+     - 16.250
+     - 7.986
+     - 0.009
+     - 24.245
+     -
+   * - ``check-standby-power-fec_channel``
+     - standby
+     - 96.5%
+     - 13.848
+     - 3.604
+     - 0.012
+     - 17.464
+     - fails, 72.0% of full load
+   * - ``check-standby-power-fault``
+     - standby taken from full load
+     - 96.5%
+     - 16.250
+     - 7.986
+     - 0.009
+     - 24.245
+     - fails with exit 1, 100.0%, as it must
+   * - ``check-standby-power-keila_fec``
+     -
+     -
+     -
+     -
+     -
+     -
+     - fails with exit 2, no final netlist of the top
+
+The full-load figure lies 3.6% above the 23.4 mW of the sign-off power check
+in run fec-signoff-2, which uses its own extraction of the same layout. The
+workload simulation takes about 16 minutes and the standby one under a
+minute. Each power session takes about 15 s.
+
+``check-standby-power-fec_channel`` fails on the partition as it stands. In
+standby the flip-flops take 12.0 mW and the clock tree 5.4 mW, against
+12.3 mW and 5.4 mW at full load, while the logic between the flip-flops
+falls from 6.5 mW to almost nothing. The partition's ``clk_fec`` runs
+whenever the channel is out of reset, and no register of the partition sits
+behind a clock gate, so the flip-flops' clock power does not fall in
+standby. To meet 15%, ``clk_fec`` must stop while a channel has no codeword,
+or the partition's register groups must be gated by their enables.
+
+Shared IR drop
+--------------
+
+The static IR drop limit of 3% a rail is shared as 2% for the top and 1%
+inside the partition, because the drops add. The sign-off command measures
+each level's drop in its own whole run. ``scripts/ir_share.py`` reads both
+runs and judges each level against its share and the sum of the two levels
+against 3%, rail by rail.
+
+For each rail the script takes the drop that ``report.json`` gives for the
+``ir`` check and recomputes it from ``ir/RAIL.voltage.csv``, the voltage of
+every cell pin, against the supply that the run's ``ir/RAIL.tcl`` states.
+When the two differ by more than 0.01% the larger one counts. For the top it
+also reads the power that the run put on every SRAM instance. It requires
+16 instances of ``fakeregfile_128x64`` with at least 3 mW each and 4 of
+``fakeram_256x128`` with at least 7 mW each. A missing run, an ``ir`` check that did not run or an
+unreadable item stops the check with exit 2. A level above its share or a
+rail above 3% in sum gives exit 1, even when the other level's run is
+missing.
+
+The fault target copies the partition's run and sets one cell pin in the
+middle of ``VDD.voltage.csv`` 2% below the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - rail
+     - partition (1%)
+     - top (2%)
+     - result
+   * - ``check-ir-share``
+     - VDD
+     - 0.341% (2.38 mV), run fec-signoff-2
+     - not measured
+     - fails with exit 2, the top has no sign-off run
+   * - ``check-ir-share``
+     - VSS
+     - 0.329% (2.30 mV), run fec-signoff-2
+     - not measured
+     - as above
+   * - ``check-ir-share-fault``
+     - VDD
+     - 2.000% (14.00 mV) at ``FILLER_539_928``
+     - not measured
+     - fails with exit 1, as it must
+
+Flat timing
+-----------
+
+The sign-off run times the top with the partition's Liberty view, which
+leaves out the paths inside the partition. ``scripts/flat_timing.py`` times
+the whole design flat instead. It runs ``scripts/flat_timing.tcl`` in the
+router, once for each mode (``mode_a``, ``mode_b`` and ``scan_shift``) at SS
+and once at FF, with one corner loaded in each session. The session reads
+the RVT cells of its corner from ``$FLOW_HOME/platforms/asap7/lib/NLDM``,
+the SRAMs' typical views, which the SDC derates by 10%, the top's final
+netlist and the partition's final netlist as a module of its own. It then
+reads the top's SPEF and the partition's SPEF once for each of ``u_chan0``
+to ``u_chan3`` with ``read_spef -path``, and the mode's SDC from
+``constraints/keila_fec``. The clocks are propagated.
+
+A session prints the worst setup and hold slack with the three worst paths
+of each clock group, and lists the endpoints that ``check_setup`` finds
+unconstrained. Every warning printed while the SDC is read counts as a
+constraint that matched nothing. The check fails with exit 1 on a negative
+slack, an unconstrained endpoint or an unmatched constraint in any session.
+It fails with exit 2 while the top's final netlist or SPEF is missing, and
+when a session crashes, runs past 30 minutes or prints no result.
+
+The top is not routed yet, so ``check-flat-timing`` fails with exit 2 and
+names ``build/keila_fec/final/final.v``. ``check-flat-timing-trial`` runs the
+same sessions on the placed netlist ``build/keila_fec/place/place.v`` with
+ideal clocks and without top parasitics, to try the script. It labels its
+result a trial and is no verdict. ``check-flat-timing-fec_channel`` times the
+routed partition on its own, and the fault target adds a false path to a pin
+that does not exist to a copy of the partition's mode A SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - mode
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - unconstrained
+     - result
+   * - ``check-flat-timing-fec_channel``
+     - ``mode_a``
+     - +27.5
+     - +270.1
+     - +37.2
+     - +11.8
+     - 0
+     - pass, about 10 s a session
+   * - ``check-flat-timing-fec_channel``
+     - ``mode_b``
+     - +539.5
+     - +713.1
+     - +37.2
+     - +11.8
+     - 0
+     - pass
+   * - ``check-flat-timing-fec_channel``
+     - ``scan_shift``
+     - +4597.5
+     - +4771.1
+     - +37.2
+     - +11.8
+     - 0
+     - pass
+   * - ``check-flat-timing-fault``
+     - ``mode_a``
+     - +27.5
+     - not run
+     - +37.2
+     - not run
+     - 0
+     - fails with exit 1 on two SDC warnings (pin not found, empty false path)
+   * - ``check-flat-timing-trial``
+     - ``mode_a``
+     - -49.8
+     - +283.7
+     - -7.1
+     - -10.4
+     - 21
+     - trial, about 35 s a session
+   * - ``check-flat-timing-trial``
+     - ``mode_b``
+     - -77.8
+     - +255.7
+     - -7.1
+     - -10.4
+     - 1
+     - trial
+   * - ``check-flat-timing-trial``
+     - ``scan_shift``
+     - +4571.0
+     - +4764.9
+     - -7.1
+     - -10.4
+     - 16
+     - trial
+
+In the trial the worst setup path runs from ``u_tx_path.input_valid`` to
+``u_tx_path.txo_link[13]``, the transmit path that the placed top already
+misses. The hold misses (``pcs_data`` into the writers' input registers, and
+the writers into the fragment SRAMs at FF) come from ideal clocks and may
+change with the top's tree. The unconstrained endpoints are real findings of
+the constraints, not of the trial. In ``mode_a`` they are five pins in each
+channel's clock switch (the D pins of ``half_enable``,
+``u_half_request.first``, ``u_half_request.q`` and ``u_half_seen.first``,
+and the enable of ``u_half_gate``), whose ``clk_half`` the SDC holds at 0,
+and the D pin of ``u_clock_gen.u_reset_sync.first``. That last pin is the
+only one in ``mode_b``. In ``scan_shift`` the four switch registers of each
+channel are unconstrained again.

@@ -10,9 +10,12 @@ CHECK_TIMEOUT := 1800
 .PHONY: check-reset-x check-reset-x-fault
 .PHONY: check-vt-fec_channel check-vt-fec_channel-fault check-vt-keila_fec
 .PHONY: check-clock-fec_channel check-clock-fec_channel-fault check-clock-keila_fec
+.PHONY: check-standby-power check-standby-power-fec_channel check-standby-power-keila_fec check-standby-power-fault
+.PHONY: check-ir-share check-ir-share-fault
+.PHONY: check-flat-timing check-flat-timing-trial check-flat-timing-fec_channel check-flat-timing-fault
 
 checks: check-scan-fec_channel check-scan-keila_fec check-reset-x check-vt-fec_channel check-vt-keila_fec \
-  check-clock-fec_channel check-clock-keila_fec
+  check-clock-fec_channel check-clock-keila_fec check-standby-power check-ir-share check-flat-timing
 
 # Top netlist as placed, with the partitions and SRAMs as instances
 $(TOP)/place/place.v: $(TOP)/place/place.odb flow/lib/netlist.tcl
@@ -108,3 +111,72 @@ check-clock-keila_fec: $(CLOCK_TOP_DB) $(PARTITION_LATENCY)
 # The same report with one leaf buffer made a weak delay cell, which must fail
 check-clock-fec_channel-fault: $(CLOCK_FEC_DB)
 	$(call clock_modes,fec_channel,$<,$(CHECKS)/fec_channel/clock_fault,CLOCK_FAULT=1,fault)
+
+# Standby against mode A full-load power, from gate-level activity at the typical corner
+POWER_FEC_NETLIST ?= $(FEC)/final/final.v
+POWER_FEC_SPEF ?= $(FEC)/final/final.spef
+POWER_TOP_NETLIST ?= $(TOP)/final/final.v
+POWER_TOP_SPEF ?= $(TOP)/final/final.spef
+STANDBY_LIMIT := 15
+STANDBY_FEC := --level fec_channel --netlist $(POWER_FEC_NETLIST) --spef $(POWER_FEC_SPEF) --instance u_chan0 \
+  --rtl $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  --sdc constraints/fec_channel/mode_a.sdc
+STANDBY_TOP := --level keila_fec --netlist $(POWER_TOP_NETLIST) --spef $(POWER_TOP_SPEF) \
+  --partition $(POWER_FEC_NETLIST) --partition-spef $(POWER_FEC_SPEF) \
+  --sdc constraints/keila_fec/mode_a.sdc $(addprefix --macro-lib ,$(TOP_MACRO_LIBS))
+STANDBY_COMMON := --bench tb/keila_fec_tb.sv --standby-bench tests/power/standby_tb.sv --limit $(STANDBY_LIMIT) \
+  --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) \
+  --sim "$(RUN_SIM_ACTIVITY)" --layout "$(RUN_LAYOUT)" --timeout 5400
+
+check-standby-power: check-standby-power-fec_channel check-standby-power-keila_fec
+
+check-standby-power-fec_channel:
+	python3 scripts/standby_power.py $(STANDBY_FEC) $(STANDBY_COMMON) --out $(CHECKS)/fec_channel/power
+
+check-standby-power-keila_fec:
+	python3 scripts/standby_power.py $(STANDBY_TOP) $(STANDBY_COMMON) --out $(CHECKS)/keila_fec/power
+
+# The workload's activity in place of the standby one, which must fail with exit 1.
+# It reuses the activity of check-standby-power-fec_channel when that is newer than the netlist and benches.
+check-standby-power-fault:
+	@mkdir -p $(CHECKS)/fec_channel/power_fault
+	cp -p $(wildcard $(CHECKS)/fec_channel/power/*.saif) $(CHECKS)/fec_channel/power_fault/ 2>/dev/null || true
+	python3 scripts/standby_power.py $(STANDBY_FEC) $(STANDBY_COMMON) --fault --out $(CHECKS)/fec_channel/power_fault; test $$? -eq 1
+
+# Static IR drop of each level against its share of the 3% rail budget
+IR_SHARE = --level keila_fec=$(SIGNOFF_OUT)/keila_fec:2.0 --level fec_channel=$(SIGNOFF_OUT)/fec_channel:1.0 --total 3.0 \
+  --macro fakeregfile_128x64=3.0*16 --macro fakeram_256x128=7.0*4
+
+check-ir-share:
+	python3 scripts/ir_share.py $(IR_SHARE)
+
+# A copy of the partition's run with one pin 2% below the supply, which must fail with exit 1
+check-ir-share-fault:
+	python3 scripts/ir_share.py $(IR_SHARE) --fault $(CHECKS)/fec_channel/ir_fault; test $$? -eq 1
+
+# Flat timing of the top with the partition's netlist and parasitics in each instance, every mode at SS and FF
+FLAT_TOP_NETLIST ?= $(TOP)/final/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final/final.spef
+FLAT_FEC_NETLIST ?= $(FEC)/final/final.v
+FLAT_FEC_SPEF ?= $(FEC)/final/final.spef
+FLAT_PARTITIONS := --partition $(FLAT_FEC_NETLIST) --partition-spef $(FLAT_FEC_SPEF) \
+  $(addprefix --instance u_chan,0 1 2 3) $(addprefix --macro-lib ,$(TOP_MACRO_LIBS))
+FLAT_COMMON := --layout "$(RUN_LAYOUT)" --timeout 1800
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --top keila_fec --netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) $(FLAT_PARTITIONS) \
+	  --sdc-dir constraints/keila_fec $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat
+
+# The placed top with ideal clocks and no top parasitics, to try the script before the top is routed; never a verdict
+check-flat-timing-trial: $(TOP)/place/place.v
+	python3 scripts/flat_timing.py --trial --top keila_fec --netlist $< $(FLAT_PARTITIONS) \
+	  --sdc-dir constraints/keila_fec $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat_trial
+
+# The routed partition on its own, which passes, and the same with a constraint on a missing pin, which must fail with exit 1
+check-flat-timing-fec_channel:
+	python3 scripts/flat_timing.py --top fec_channel --netlist $(FLAT_FEC_NETLIST) --top-spef $(FLAT_FEC_SPEF) \
+	  --sdc-dir constraints/fec_channel $(FLAT_COMMON) --out $(CHECKS)/fec_channel/flat
+
+check-flat-timing-fault:
+	python3 scripts/flat_timing.py --fault --top fec_channel --netlist $(FLAT_FEC_NETLIST) --top-spef $(FLAT_FEC_SPEF) \
+	  --sdc-dir constraints/fec_channel --mode mode_a --corner SS $(FLAT_COMMON) --out $(CHECKS)/fec_channel/flat_fault; test $$? -eq 1
