@@ -22,6 +22,7 @@
     "rtl/top/async_fifo.sv",
     "rtl/top/beat_fifo.sv",
     "rtl/top/cfg_regs.sv",
+    "rtl/top/channel_sleep.sv",
     "rtl/top/clock_gen.sv",
     "rtl/top/crc16_update.sv",
     "rtl/top/east_pipe.sv",

@@ -39,12 +39,14 @@
       "rtl/top/async_fifo.sv",
       "rtl/top/beat_fifo.sv",
       "rtl/top/cfg_regs.sv",
+      "rtl/top/channel_sleep.sv",
       "rtl/top/clock_gen.sv",
       "rtl/top/crc16_update.sv",
       "rtl/top/east_pipe.sv",
       "rtl/top/fec_clock_switch.sv",
       "rtl/top/flit_assembler.sv",
       "rtl/top/flit_check.sv",
+      "rtl/top/free_row_map.sv",
       "rtl/top/keila_fec.sv",
       "rtl/top/pcs_writer.sv",
       "rtl/top/reset_ctrl.sv",
@@ -57,6 +59,7 @@
       "rtl/top/tx_replay.sv",
       "rtl/top/tx_timers.sv",
       "rtl/top/tx_window.sv",
+      "rtl/top/tx_west.sv",
       "rtl/top/verdict_queue.sv",
       "tb/keila_fec_tb.sv"
     ],

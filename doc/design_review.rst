@@ -243,8 +243,15 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
    * - P10
      - Gate-level simulation from one of four random starts: ``CORRECTED``
        reads 0x10 right after reset and port 12's restart does not
-       complete.
+       complete. Channel 3's ``clk_fec`` synchronizer and partition reset
+       register started released, its ``clk_pcs`` acknowledge started low
+       and never fell, and the switch held ``clk_fec`` off for the whole
+       core reset. The partition never saw its reset, never rebuilt its free
+       list, and dropped every codeword.
      - medium
-     - Open: the probable cause is that no ``clk_fec`` edge reaches the
-       partition while the core reset is held.
-     - sign-off gate-level simulation (run fec-gatesim-1)
+     - Every channel clock runs on its ``clk_core`` leg while
+       ``rst_core_n`` is asserted, and the divider runs until every
+       ``clk_half`` leg has stopped, so the ``clk_fec`` side is reset during
+       the core reset.
+     - sign-off gate-level simulation (run fec-gatesim-2); unit bench of the
+       clock generator (``clk_fec`` edges in a core reset from each mode)

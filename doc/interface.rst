@@ -435,6 +435,13 @@ result. The PHY must order its own rate change against the switch so that the
 fragment pool never fills: lower ``clk_pcs`` to 531.25 MHz before you set
 ``rate_b``, and raise it only after ``STATUS`` bits 3:0 read zero.
 
+A channel stops its internal clock (``clk_fec``) after 1,024 of its cycles
+with no codeword in progress, and starts it again when a valid beat arrives
+in its PCS slot. A pool reset also starts it. You see no change at the
+ports: beats are accepted at once, the first codeword after a pause between
+codewords has the same latency as under steady traffic, and ``STATUS`` and
+the counters read as before. In scan test the clock always runs.
+
 ``PORT_ENABLE`` takes effect at the next release of ``rst_core_n``, because it
 repartitions the replay buffer. ``RETRY_TIMEOUT`` and ``GROUP_WAIT`` take
 effect within 16 ``clk_core`` cycles of the write's acknowledge. ``GROUP_WAIT``

@@ -129,6 +129,7 @@ Clocks and modes
      - ``scan_clk``
    * - ``clk_fec0`` to ``clk_fec3``
      - glitch-free switch of ``clk_core`` or ``clk_half``, then a root gate
+       that stops it while the channel is idle
      - 941 ps
      - 1882 ps
      - ``scan_clk``
@@ -186,6 +187,93 @@ holds about 500 of 640 beats, and the 140 free beats would last 280
 every channel back on ``clk_core``. The rate select is the one setting that
 acts under traffic without waiting for idle.
 
+Channel sleep
+~~~~~~~~~~~~~
+
+Each channel's ``clk_fec`` stops while the channel has nothing to do. The
+partition has no clock gate of its own, so without this its flip-flops and
+clock tree would take as much power in standby as at full load, far above
+the 15% of mode A full load that the requirements allow for standby
+standard-cell power. With the root gate closed, the partition draws only
+leakage.
+
+The gate enable comes from ``channel_sleep``, one for each channel in
+``clock_gen``. Its gate state and idle count are registers of the switched
+clock ahead of the gate, so the enable changes only while that clock is high
+and the gate's latch is closed. The gate closes after 1,024 cycles of the
+switched clock with no partition activity and no wake request. It opens on
+the fifth edge of the switched clock after a wake request at the latest, and
+only after an even number of gated edges. The partition's two row readers
+take alternate cycles, so an even pause leaves that alternation where a
+running clock would have left it, and a sleep changes no timing that the
+ports show.
+
+.. list-table:: What keeps a channel clock running
+   :header-rows: 1
+
+   * - source
+     - domain
+     - role
+   * - a valid beat in the channel's PCS slot (``pcs_valid`` and tag bit 0)
+     - ``clk_pcs``
+     - wake request
+   * - a descriptor push by the ``pcs_writer``
+     - ``clk_pcs``
+     - wake request
+   * - the channel's ``pcs_writer`` in reset
+     - ``clk_pcs``
+     - synchronous reset of the sleep control, which opens the gate
+   * - ``desc_valid`` (a descriptor waiting), ``free_valid``, ``rd_en`` or
+       ``corr_valid`` of the partition
+     - ``clk_fec``
+     - activity, registered once before the idle count
+
+A wake request is a register in ``clk_pcs`` that stays set until its own
+acknowledge returns through a second synchronizer, so an event of one cycle
+is never lost and no part of the wake path runs on the stopped ``clk_fec``.
+The activity inputs only keep a running clock running, because a stopped
+partition cannot change them.
+
+The figures are safe for these reasons:
+
+- The first descriptor of a burst changes the descriptor FIFO's write
+  pointer six ``clk_pcs`` cycles after the first beat is registered (five
+  beats fill the row, then the row closes and the push is registered). The
+  gate opens within five cycles, so the ``clk_fec`` side samples the pointer
+  on the same edge as with a running clock, and the latency of the first
+  codeword after a sleep is unchanged. A codeword that was left open for
+  more than 1,024 cycles can close its row with the first beat after the
+  pause, and its row read may then start a few cycles late.
+- A sleeping channel's free-row queue and output register hold nine free
+  rows. The writer needs a new row for a port only after it has closed a
+  row, which pushes a descriptor, so it cannot run out before the channel
+  wakes.
+- The longest time that the partition works with no output active is the
+  key solver's run between the last syndrome row read of a codeword and the
+  correction reader's first row read, under 70 cycles by the latency table
+  below. The 1,024-cycle window is more than ten times that. After its last
+  corrected group the partition holds no work, and the beat FIFO is empty
+  four cycles later.
+- The pool reset (``rst_core_n`` or ``rst_pcs_n``) holds the writer in reset
+  from its assertion until the free list is rebuilt, so the gate opens
+  within four edges of the assertion and stays open through the whole reset
+  sequence and for 1,024 cycles after it. The reset reaches the sleep control through
+  a two-flop synchronizer rather than an asynchronous clear, because the gate
+  state must only change on a clock edge. When a core reset stops the switch
+  first, the gate can hold back the first three edges after the switch
+  restarts, which is harmless because the ``clk_fec`` side cannot leave reset
+  without those edges.
+- No register crossing uses ``clk_fec``. ``STATUS`` and the counters come
+  from ``clk_core`` and ``clk_pcs``.
+
+The rate switch works ahead of the gate, so a channel can sleep through a
+switch and ``STATUS`` still follows the switch. ``fec_phase`` marks the rising
+edges of the switched clock, and ``clk_fec`` has those edges only while the
+gate is open. The ``clk_core`` registers of a lane keep stepping in
+``fec_phase`` while the channel sleeps, which is harmless because the lane
+holds no beat by then. In scan test, ``test_mode`` opens every root gate
+through its test pin.
+
 Resets
 ------
 
@@ -197,6 +285,15 @@ for the domain's synchronizer to reach ``txo_valid`` in one cycle. The two
 may release one cycle apart, which is harmless because no flit is in flight
 after a core reset. Flip-flops behind the synchronizers use synchronous
 reset, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+A synchronous reset needs clock edges, so every channel clock runs on its
+``clk_core`` leg while ``rst_core_n`` is asserted. A channel already on
+``clk_core`` keeps its clock without a gap. A channel on ``clk_half`` is
+switched in the usual order, and the divider keeps running in reset until
+every ``clk_half`` leg has stopped. The partition and the top's ``clk_fec``
+registers therefore take their reset during the core reset, whatever state
+they start from, and ``rate_b`` takes the channels back to ``clk_half`` after
+the release.
 
 A channel's fragment pool (its ``pcs_writer``, the descriptor FIFO, the
 free-row map and its queue, and the partition's row and context state) is

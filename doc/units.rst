@@ -475,9 +475,31 @@ Registers, clocks and resets
 ``clk_core`` by a toggle handshake. Counters count in ``clk_core`` and are
 copied on a read request by the same handshake. ``clock_gen`` holds the root
 test muxes, the divider, the four glitch-free channel muxes with the matched
-delay, and the root gates. ``reset_ctrl`` holds the reset synchronizers and
-the pool reset sequence of each channel. Clock gates, clock muxes, the matched
-delay and synchronizers are kit cells behind the wrappers ``clock_gate``,
-``clock_mux``, ``delay_cell`` and ``sync_cell``. The SRAMs are behind
-``fragment_sram`` (``fakeregfile_128x64``) and ``replay_sram``
-(``fakeram_256x128``).
+delay, and the root gates with their sleep control. ``reset_ctrl`` holds the
+reset synchronizers and the pool reset sequence of each channel. Clock gates,
+clock muxes, the matched delay and synchronizers are kit cells behind the
+wrappers ``clock_gate``, ``clock_mux``, ``delay_cell`` and ``sync_cell``. The
+SRAMs are behind ``fragment_sram`` (``fakeregfile_128x64``) and
+``replay_sram`` (``fakeram_256x128``).
+
+One ``channel_sleep`` in ``clock_gen`` drives the enable of each channel's
+root gate.
+
+.. code-block:: systemverilog
+
+   module channel_sleep #(parameter int IDLE_CYCLES = 1024) (
+     input  logic clk_pcs,
+     input  logic writer_rst_n,   // the channel's writer reset, in clk_pcs
+     input  logic wake,           // a valid beat in the slot or a descriptor push, in clk_pcs
+     input  logic clk_switched,   // the channel clock ahead of its root gate
+     input  logic busy,           // desc_valid, free_valid, rd_en or corr_valid, in clk_fec
+     output logic enable          // to the root gate, from a register of clk_switched
+   );
+
+``wake`` is taken as a request that is held until it has crossed, so a
+pulse of one ``clk_pcs`` cycle is enough. ``enable`` falls after
+``IDLE_CYCLES`` cycles of ``clk_switched`` with ``busy`` low and no request,
+and rises on the fifth edge of ``clk_switched`` after a request at the
+latest, always after an even number of gated edges. ``writer_rst_n`` reaches
+the ``clk_switched`` registers through a two-flop synchronizer as their
+synchronous reset, which opens the gate.

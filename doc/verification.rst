@@ -281,14 +281,39 @@ mode A, because the start phase of ``clk_pcs`` moves the writer's
 synchronizers by one cycle. Sign-off runs the bench with seed 1, where both
 modes measure 72. The difference is listed in :doc:`design_review` as P5.
 
-Three mutants of the sign-off command's draw survive the bench. A stuck
-``end_drop`` term in channel 2's sequence checker reports a dropped
-codeword's end as corrected, but no run found a case in which the transmit
-side then acts differently. A stuck reset of channel 3's row read enable and
-a stuck descriptor push in channel 3's syndrome reader left every output
-unchanged in 24 PCS resets of channel 3 in both modes and in two- to
-four-port traffic of every shape tried. They stay listed until a test
-reaches them.
+Five mutants of the sign-off command's draw survive the bench (run
+fec-gatesim-2), within its bars of 26 of 30 and 14 of 20. Three of them
+cannot change an output:
+
+- A lost reset of channel 3's row read enable changes ``rd_en`` only at the
+  first ``clk_fec`` edge of a reset, where it repeats the readers' last
+  request. Both readers clear their read pipelines at that edge, so the data
+  of that read is never taken, and every later capture takes the data of its
+  own read.
+- A stuck ``push`` condition in channel 3's syndrome reader writes the
+  descriptor input into the window slot just past the valid entries in
+  every cycle. A real push writes the same slot with the same data, and no
+  logic uses the data of a slot that is not valid.
+- A stuck ``select_n`` in the test bypass of the core reset synchronizer
+  leaves the output unchanged while ``test_mode`` is low. With ``test_mode``
+  high it differs only while ``rst_core_n`` is low and the second stage
+  holds a one, which the asynchronous clear of that stage does not allow.
+
+The other two are not reached by any run yet:
+
+- A stuck ``end_drop`` term in channel 2's sequence checker adds a dropped
+  codeword's error count to ``CORRECTED`` when its drop beat carries no
+  failure. From the RTL, a drop beat is evaluated with the parity count
+  left by the previous codeword and, when the drop needs no key, with the
+  previous key. It can then show as corrected with a count above zero right
+  after a codeword whose errors were all in its parity, when the dropped
+  codeword starts on a beat boundary and is cut before its first row
+  closes. The bench does not build that sequence, and no run has confirmed
+  the reading yet.
+- A lost reset of the second stage of channel 0's pool acknowledge lets the
+  writer and the ``clk_fec`` side run one ``clk_pcs`` cycle into a pool
+  reset. The bench accepts a codeword that a reset cuts as either delivered
+  or replayed, so it cannot see the extra cycle.
 
 When channel 2's writer drops a port 9 codeword while port 10 of the same
 channel is busy, port 10 loses one verdict, which breaks the rule that every

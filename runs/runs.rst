@@ -141,3 +141,14 @@ global and detailed routing on.
      - n/a
      - 12 of 12 runs
      - :doc:`2026-12-20-bench-3`
+   * - fec-gatesim-2
+     - on 00f9eed, with the reset clock fix
+     - partition
+     - gate simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 of 4 starts pass
+     - :doc:`2026-12-20-fec-gatesim-2`

@@ -56,7 +56,21 @@ module async_fifo #(
   logic          wr_take;
   logic [PW-1:0] wr_bin_next;
 
-  assign wr_used = wr_bin - gray_to_bin(rd_gray_sync);
+  logic [PW-1:0] rd_bin_seen;
+
+  // Convert the synchronized read pointer in a register stage of its own,
+  // because the conversion and the fill count do not fit in one cycle ahead
+  // of the writer's pacing. The count is a cycle late and can only read high,
+  // so almost full comes early and the FIFO never overflows.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      rd_bin_seen <= '0;
+    end else begin
+      rd_bin_seen <= gray_to_bin(rd_gray_sync);
+    end
+  end
+
+  assign wr_used = wr_bin - rd_bin_seen;
   assign wr_full = wr_gray == {~rd_gray_sync[PW-1:PW-2], rd_gray_sync[PW-3:0]};
   assign wr_almost_full = wr_used >= PW'(DEPTH - 2);
 

@@ -39,11 +39,19 @@ module beat_fifo #(
   // steps only in fec_phase, so on clk_half a beat stays valid for two
   // core cycles.
   logic not_empty;
+  logic core_rst_n;
 
   assign not_empty = rd_ptr != wr_ptr;
 
+  // Take the core reset through a register beside the FIFO, because the
+  // domain's synchronizer stands far away at the east end. The read side
+  // enters and leaves reset a cycle late, when no beat is in flight.
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !fec_rst_n) begin
+    core_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || !fec_rst_n) begin
       rd_ptr <= wr_ptr;
       rd_valid <= 1'b0;
     end else if (fec_phase) begin

@@ -85,6 +85,7 @@ module cfg_regs #(
   logic        crc_fail_q;
   logic        nak_q;
   logic        replay_q;
+  logic [1:0][3:0] drop_pair;
   logic [4:0]  drop_sum;
   logic [3:0]  writer_ready;
 
@@ -377,6 +378,7 @@ module cfg_regs #(
       nak_q           <= 1'b0;
       replay_q        <= 1'b0;
       drop_delta_q    <= '0;
+      drop_pair       <= '0;
       drop_sum        <= '0;
       corrected       <= '0;
       uncorrectable   <= '0;
@@ -391,7 +393,11 @@ module cfg_regs #(
       nak_q           <= nak_event;
       replay_q        <= replay_event;
       drop_delta_q    <= drop_delta;
-      drop_sum        <= 5'(drop_delta_q[0]) + 5'(drop_delta_q[1]) + 5'(drop_delta_q[2]) + 5'(drop_delta_q[3]);
+      // Add the channels in pairs first, because their deltas come from
+      // writers spread along the whole south band.
+      drop_pair[0]    <= 4'(drop_delta_q[0]) + 4'(drop_delta_q[1]);
+      drop_pair[1]    <= 4'(drop_delta_q[2]) + 4'(drop_delta_q[3]);
+      drop_sum        <= 5'(drop_pair[0]) + 5'(drop_pair[1]);
       corrected       <= corrected + 32'(corrected_q);
       uncorrectable   <= uncorrectable + 32'(uncorrectable_q);
       dropped         <= dropped + 32'(drop_sum);

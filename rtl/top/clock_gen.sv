@@ -8,6 +8,9 @@ module clock_gen (
   input  logic       test_mode,
   input  logic       rst_core_n,
   input  logic       rate_b,
+  input  logic [3:0] writer_rst_n,
+  input  logic [3:0] channel_wake,
+  input  logic [3:0] channel_busy,
   output logic       clk_core_root,
   output logic       clk_half,
   output logic       clk_pcs_root,
@@ -15,15 +18,19 @@ module clock_gen (
   output logic [3:0] clk_fec,
   output logic [3:0] fec_on_half,
   output logic [3:0] fec_phase,
+  output logic [3:0] fec_phase_next,
   output logic       switching
 );
 
   logic       gen_rst_n;
   logic       rate_half;
   logic       divider;
+  logic       divider_copy;
   logic [3:0] clk_core_leg;
   logic [3:0] clk_switched;
   logic [3:0] moving;
+  logic [3:0] half_stopped;
+  logic [3:0] fec_enable;
 
   // Take every root from scan_clk in test mode
   clock_mux u_core_mux (
@@ -63,8 +70,10 @@ module clock_gen (
   );
 
   // Divide by two
+  // Keep dividing in reset until every switch has stopped its half leg,
+  // because a half leg clears its enable only on clk_half edges.
   always_ff @(posedge clk_core_root) begin
-    if (!gen_rst_n) begin
+    if (!gen_rst_n && (&half_stopped)) begin
       divider <= 1'b0;
     end else begin
       divider <= !divider;
@@ -72,6 +81,17 @@ module clock_gen (
   end
 
   assign clk_half = divider;
+
+  // Give the switches' logic a copy of the divider, so that no data path
+  // starts inside the clk_half clock network, whose nets repair leaves alone.
+  // Both are cleared by the same reset, so they toggle in step after it.
+  always_ff @(posedge clk_core_root) begin
+    if (!gen_rst_n && (&half_stopped)) begin
+      divider_copy <= 1'b0;
+    end else begin
+      divider_copy <= !divider_copy;
+    end
+  end
 
   // Switch and gate each channel clock
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
@@ -87,17 +107,28 @@ module clock_gen (
       .rst_n          (gen_rst_n),
       .test_mode      (test_mode),
       .rate_half      (rate_half),
-      .half_rise_next (divider),
+      .half_rise_next (divider_copy),
       .clk_out        (clk_switched[channel]),
       .on_half        (fec_on_half[channel]),
       .moving         (moving[channel]),
-      .phase          (fec_phase[channel])
+      .half_stopped   (half_stopped[channel]),
+      .phase          (fec_phase[channel]),
+      .phase_next     (fec_phase_next[channel])
     );
 
-    // Keep the functional enable high; the root gate opens for scan
+    channel_sleep u_sleep (
+      .clk_pcs      (clk_pcs_root),
+      .writer_rst_n (writer_rst_n[channel]),
+      .wake         (channel_wake[channel]),
+      .clk_switched (clk_switched[channel]),
+      .busy         (channel_busy[channel]),
+      .enable       (fec_enable[channel])
+    );
+
+    // Stop the channel clock while idle and pass it in scan test
     clock_gate u_root_gate (
       .clk         (clk_switched[channel]),
-      .enable      (1'b1),
+      .enable      (fec_enable[channel]),
       .test_enable (test_mode),
       .gated_clk   (clk_fec[channel])
     );

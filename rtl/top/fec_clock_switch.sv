@@ -11,7 +11,9 @@ module fec_clock_switch (
   output logic clk_out,
   output logic on_half,
   output logic moving,
-  output logic phase
+  output logic half_stopped,
+  output logic phase,
+  output logic phase_next
 );
 
   localparam logic [3:0] SETTLE = 4'd15;
@@ -36,12 +38,22 @@ module fec_clock_switch (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      // Move to the clk_core leg in reset and keep it running, because every
+      // register behind clk_fec, the partition included, resets synchronously.
+      // A channel already on clk_core keeps its clock without a gap.
       target_half  <= 1'b0;
       moving       <= 1'b1;
       on_half      <= 1'b0;
-      settle       <= '0;
-      request_core <= 1'b0;
       request_half <= 1'b0;
+
+      if (half_seen || request_half) begin
+        settle       <= '0;
+        request_core <= 1'b0;
+      end else if (settle != SETTLE) begin
+        settle <= settle + 4'd1;
+      end else begin
+        request_core <= 1'b1;
+      end
     end else if (moving) begin
       // Count clean cycles of the old leg so that a request still in its
       // synchronizers can no longer raise its enable
@@ -73,6 +85,10 @@ module fec_clock_switch (
       request_half <= 1'b0;
     end
   end
+
+  // The core leg is requested only after the half leg has been seen off
+  // for SETTLE cycles, so its synchronizers are clear by then
+  assign half_stopped = request_core;
 
   sync_cell u_core_seen (
     .clk (clk_core),
@@ -137,8 +153,12 @@ module fec_clock_switch (
   // Both gates latch their enable while their clock is low, so the core leg
   // passes the next edge when core_enable is about to take core_request_seen,
   // and the half leg when half_enable is set and clk_half rises there.
+  // The next value goes out as well, so that a copy far from here can be
+  // registered in step with this one.
+  assign phase_next = test_mode || core_request_seen || (half_gate_enable && half_rise_next);
+
   always_ff @(posedge clk_core) begin
-    phase <= test_mode || core_request_seen || (half_gate_enable && half_rise_next);
+    phase <= phase_next;
   end
 
 endmodule

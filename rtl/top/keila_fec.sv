@@ -53,6 +53,7 @@ module keila_fec (
   logic [3:0]   clk_fec;
   logic [3:0]   fec_on_half;
   logic [3:0]   fec_phase;
+  logic [3:0]   fec_phase_next;
   logic         switching;
   logic         core_rst_n;
   logic         west_rst_n;
@@ -60,6 +61,8 @@ module keila_fec (
   logic [3:0]   fec_rst_n;
   logic [3:0]   partition_rst_n;
   logic [3:0]   writer_rst_n;
+  logic [3:0]   channel_wake;
+  logic [3:0]   channel_busy;
 
   // Settings and events
   logic         rate_b;
@@ -115,6 +118,9 @@ module keila_fec (
     .test_mode     (test_mode),
     .rst_core_n    (rst_core_n),
     .rate_b        (rate_b),
+    .writer_rst_n  (writer_rst_n),
+    .channel_wake  (channel_wake),
+    .channel_busy  (channel_busy),
     .clk_core_root (clk_core_root),
     .clk_half      (),
     .clk_pcs_root  (clk_pcs_root),
@@ -122,6 +128,7 @@ module keila_fec (
     .clk_fec       (clk_fec),
     .fec_on_half   (fec_on_half),
     .fec_phase     (fec_phase),
+    .fec_phase_next (fec_phase_next),
     .switching     (switching)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -280,6 +287,10 @@ module keila_fec (
     assign rd_en = chan_rd_en[channel];
     assign rd_row = chan_rd_row[7*channel +: 7];
     assign chan_rd_data[250*channel +: 250] = rd_data[249:0];
+
+    // Wake the channel clock on a beat or a descriptor, and keep it running while the partition works
+    assign channel_wake[channel] = (pcs_valid && pcs_tag[7*channel]) || desc_push;
+    assign channel_busy[channel] = desc_valid || free_push || rd_en || corr_valid[channel];
   end
 
   // Channel partitions
@@ -393,6 +404,7 @@ module keila_fec (
     .clk_fec             (clk_fec),
     .fec_rst_n           (fec_rst_n),
     .fec_phase           (fec_phase),
+    .fec_phase_next      (fec_phase_next),
     .corr_valid          (corr_valid),
     .corr_data           (corr_data),
     .corr_port           (corr_port),

@@ -5,6 +5,7 @@ module rx_path (
   input  logic [3:0]   clk_fec,
   input  logic [3:0]   fec_rst_n,
   input  logic [3:0]   fec_phase,
+  input  logic [3:0]   fec_phase_next,
   input  logic [3:0]   corr_valid,
   input  logic [199:0] corr_data,
   input  logic [7:0]   corr_port,
@@ -85,11 +86,20 @@ module rx_path (
       .rd_data   (fifo_beat)
     );
 
-    // Every lane register below steps only in fec_phase
+    // Register a copy of the lane's phase at the east end, in step with the
+    // clock generator's own, because one register cannot reach the beat FIFO
+    // beside the partition and the east end in one cycle.
+    logic lane_phase;
+
+    always_ff @(posedge clk_core) begin
+      lane_phase <= fec_phase_next[c];
+    end
+
+    // Every lane register below steps only in lane_phase
     east_pipe #(.WIDTH(BEAT_BITS)) u_east_pipe (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .fec_phase (fec_phase[c]),
+      .fec_phase (lane_phase),
       .in_valid  (fifo_valid),
       .in_data   (fifo_beat),
       .out_valid (east_valid),
@@ -119,7 +129,7 @@ module rx_path (
     flit_assembler u_flit_assembler (
       .clk         (clk_core),
       .rst_n       (rst_n),
-      .fec_phase   (fec_phase[c]),
+      .fec_phase   (lane_phase),
       .in_valid    (east_valid),
       .in_data     (east_beat[49:0]),
       .in_port     (east_beat[51:50]),
@@ -149,7 +159,7 @@ module rx_path (
 
     flit_check u_flit_check (
       .clk        (clk_core),
-      .fec_phase  (fec_phase[c]),
+      .fec_phase  (lane_phase),
       .word_valid (word_valid),
       .word_data  (word_data),
       .word_tail  (word_tail),
@@ -163,7 +173,7 @@ module rx_path (
     seq_checker #(.CHANNEL(c)) u_seq_checker (
       .clk             (clk_core),
       .rst_n           (rst_n),
-      .fec_phase       (fec_phase[c]),
+      .fec_phase       (lane_phase),
       .link            (link),
       .flit_done       (flit_done),
       .flit_index      (flit_index),

@@ -30,6 +30,7 @@ module tb_rx_path;
   logic [3:0]   clk_fec;
   logic [3:0]   fec_rst_n;
   logic [3:0]   fec_phase;
+  logic [3:0]   fec_phase_next;
   logic [3:0]   corr_valid = '0;
   logic [199:0] corr_data = '0;
   logic [7:0]   corr_port = '0;
@@ -71,6 +72,7 @@ module tb_rx_path;
   for (genvar c = 0; c < 4; c++) begin : g_clock
     assign clk_fec[c] = mode_b[c] ? clk_half : clk_core;
     assign fec_phase[c] = mode_b[c] ? (half_phase || phase_stuck) : 1'b1;
+    assign fec_phase_next[c] = mode_b[c] ? (!half_phase || phase_stuck) : 1'b1;
   end
 
   assign fec_rst_n = {4{rst_n}};
@@ -81,6 +83,7 @@ module tb_rx_path;
     .clk_fec             (clk_fec),
     .fec_rst_n           (fec_rst_n),
     .fec_phase           (fec_phase),
+    .fec_phase_next      (fec_phase_next),
     .corr_valid          (corr_valid),
     .corr_data           (corr_data),
     .corr_port           (corr_port),

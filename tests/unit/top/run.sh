@@ -36,7 +36,7 @@ run() {
   echo "== run $name, fault $fault"
   timeout 600 "$BUILD/$name/V$name" +fault="$fault" +verilator+seed+7 > "$log" 2>&1
   status=$?
-  grep -E "^(FAIL|PASS)|PASS$|failures|Assertion|mode|settled|checked|reset|counter|phase" "$log" | head -12
+  grep -E "^(FAIL|PASS)|PASS$|failures|Assertion|mode|settled|checked|reset|counter|phase|asleep|jobs" "$log" | head -16
   if [ "$expect" = 0 ] && [ "$status" != 0 ]; then
     echo "FAIL: $name failed, see $log"
     failed=1
@@ -50,11 +50,19 @@ run() {
   fi
 }
 
-if build tb_clock_gen "$ROOT/rtl/top/fec_clock_switch.sv" "$ROOT/rtl/top/clock_gen.sv"; then
+if build tb_clock_gen "$ROOT/rtl/top/fec_clock_switch.sv" "$ROOT/rtl/top/channel_sleep.sv" "$ROOT/rtl/top/clock_gen.sv"; then
   run tb_clock_gen 0 none
   run tb_clock_gen 1 glitch
   run tb_clock_gen 1 phase
   run tb_clock_gen 1 overlap
+fi
+
+if build tb_channel_sleep "$ROOT/rtl/top/fec_clock_switch.sv" "$ROOT/rtl/top/channel_sleep.sv" "$ROOT/rtl/top/clock_gen.sv" \
+    "$ROOT/rtl/top/reset_ctrl.sv" "$ROOT/rtl/top/async_fifo.sv"; then
+  run tb_channel_sleep 0 none
+  run tb_channel_sleep 1 wake
+  run tb_channel_sleep 1 busy
+  run tb_channel_sleep 1 reset
 fi
 
 if build tb_reset_ctrl "$ROOT/rtl/top/reset_ctrl.sv"; then

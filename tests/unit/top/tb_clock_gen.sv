@@ -15,6 +15,8 @@ module tb_clock_gen;
   logic       test_mode = 1'b0;
   logic       rst_core_n = 1'b0;
   logic       rate_b = 1'b0;
+  // Hold every pool in reset, which keeps the root gates open
+  logic [3:0] writer_rst_n = 4'h0;
   logic       clk_core_root;
   logic       clk_half;
   logic       clk_pcs_root;
@@ -22,6 +24,7 @@ module tb_clock_gen;
   logic [3:0] clk_fec;
   logic [3:0] fec_on_half;
   logic [3:0] fec_phase;
+  logic [3:0] fec_phase_next;
   logic       switching;
 
   string fault;
@@ -39,6 +42,9 @@ module tb_clock_gen;
     .test_mode     (test_mode),
     .rst_core_n    (rst_core_n),
     .rate_b        (rate_b),
+    .writer_rst_n  (writer_rst_n),
+    .channel_wake  (4'h0),
+    .channel_busy  (4'h0),
     .clk_core_root (clk_core_root),
     .clk_half      (clk_half),
     .clk_pcs_root  (clk_pcs_root),
@@ -46,6 +52,7 @@ module tb_clock_gen;
     .clk_fec       (clk_fec),
     .fec_on_half   (fec_on_half),
     .fec_phase     (fec_phase),
+    .fec_phase_next (fec_phase_next),
     .switching     (switching)
   );
 
@@ -99,6 +106,39 @@ module tb_clock_gen;
       end
     end
   end
+
+  // Count channel clock edges while the core reset is held
+  int reset_edges [4];
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_reset_edges
+    always @(posedge clk_fec[channel]) begin
+      if (!rst_core_n) begin
+        reset_edges[channel]++;
+      end
+    end
+  end
+
+  // Hold the core reset for 100 cycles from a settled mode and expect every
+  // channel clock to run on clk_core for most of it
+  task automatic check_reset_clock(input bit half);
+    rate_b = half;
+    wait_settled(half);
+    for (int channel = 0; channel < 4; channel++) begin
+      reset_edges[channel] = 0;
+    end
+    rst_core_n = 1'b0;
+    #(100 * CORE_PERIOD);
+    rst_core_n = 1'b1;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (reset_edges[channel] < 60) begin
+        $display("FAIL %0t: clk_fec[%0d] rose %0d times in a core reset of 100 cycles from mode %0s", $time,
+                 channel, reset_edges[channel], half ? "B" : "A");
+        failures++;
+      end
+    end
+    $display("core reset from mode %0s: clk_fec rose %0d, %0d, %0d and %0d times", half ? "B" : "A",
+             reset_edges[0], reset_edges[1], reset_edges[2], reset_edges[3]);
+  endtask
 
   // Count finished switches
   always @(fec_on_half[0]) begin
@@ -187,6 +227,10 @@ module tb_clock_gen;
     wait_settled(rate_b);
     check_period(rate_b);
     $display("reset during a switch recovered in mode %0s", rate_b ? "B" : "A");
+
+    check_reset_clock(1'b0);
+    check_reset_clock(1'b1);
+    wait_settled(1'b1);
 
     if (fault == "overlap") begin
       rate_b = 1'b0;

@@ -13,8 +13,9 @@ beside 20 SRAMs.
 ![Routed channel partition](doc/images/fec_channel.png)
 
 The design is **not signed off**. The partition is routed and passes every
-sign-off check but gate-level simulation, which fails from one of its four
-random starts (run fec-gatesim-1). The top is placed only, and misses mode A
+sign-off check, gate-level simulation from all four starts included since a
+fix to the channel clocks in reset (run fec-gatesim-2), although its last
+whole sign-off run predates that fix. The top is placed only, and misses mode A
 setup by 784 ps in its transmit path. Every open item stands in
 `signoff/pending` with its figure.
 
