@@ -1810,9 +1810,15 @@ module keila_fec_tb;
            !cw_active[p] && !grp_open[p] && !owe_valid[p];
   endfunction
 
+  // The peer's last ack for a port went out in an uncorrectable codeword, so
+  // the port still holds flits that only its retry time-out will replay
+  function automatic bit ack_lost(int p);
+    return !owe_valid[p] && acked_count[p] < prx_expect[p];
+  endfunction
+
   function automatic bit all_quiet();
     for (int p = 0; p < nports; p++)
-      if (port_enable[p] && !port_quiet(p))
+      if (port_enable[p] && (!port_quiet(p) || ack_lost(p)))
         return 1'b0;
     return !txi_valid;
   endfunction
@@ -1875,16 +1881,26 @@ module keila_fec_tb;
 
   task automatic drain(real timeout_us);
     realtime deadline;
+    bit waiting [PORTS];
     stop_traffic();
     rxf_mode = 0;
     txo_permille = 1000;
     deadline = $realtime + timeout_us * 1.0e6;
+    for (int p = 0; p < nports; p++)
+      waiting[p] = 1'b0;
     while (!all_quiet()) begin
+      for (int p = 0; p < nports; p++)
+        if (port_enable[p] && ack_lost(p) && !waiting[p]) begin
+          waiting[p] = 1'b1;
+          note($sformatf("port %0d: ack for flit %0d lost, waiting for the retry time-out", p,
+                         (prx_expect[p] - 1) & 255));
+        end
       if ($realtime > deadline) begin
         for (int p = 0; p < nports; p++)
-          if (port_enable[p] && !port_quiet(p))
-            fail($sformatf("port %0d not drained: %0d flits owed on rxf, %0d core flits not at the peer, %0d unacked at the peer",
-                           p, drx_expect[p].size(), dtx_expect[p].size(), ptx_buf[p].size()));
+          if (port_enable[p] && (!port_quiet(p) || ack_lost(p)))
+            fail($sformatf("port %0d not drained: %0d flits owed on rxf, %0d core flits not at the peer, %0d unacked at the peer, %0d whose ack was lost",
+                           p, drx_expect[p].size(), dtx_expect[p].size(), ptx_buf[p].size(),
+                           ack_lost(p) ? prx_expect[p] - acked_count[p] : 0));
         break;
       end
       wait_ns(50.0);
