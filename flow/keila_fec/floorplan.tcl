@@ -196,7 +196,7 @@ set guide_boxes {}
 set prefixes {}
 foreach {guide names} $guides {
   for {set channel 0} {$channel < 4} {incr channel} {
-    set label [expr {$guide eq "south" ? "$guide$channel" : $guide}]
+    set label [expr {$guide in {south reset} ? "$guide$channel" : $guide}]
     foreach name $names {
       dict lappend prefixes [string map [list CHANNEL $channel] $name] $label
     }
@@ -208,7 +208,14 @@ for {set channel 0} {$channel < 4} {incr channel} {
 }
 dict set guide_boxes east [list [expr {$east_x + $macro_halo}] 0 $core_width $core_height]
 dict set guide_boxes west [list 0 [expr {$partition_y + $replay_height}] [expr {$replay_strip - $macro_halo}] [expr {$partition_y + 2 * $replay_height}]]
-dict set guide_boxes middle [list [expr {0.33 * $core_width}] [expr {$partition_y + $partition_height + $macro_halo}] [expr {0.45 * $core_width}] $core_height]
+# Put each partition's reset register in a small box beside its rst_n pin on the partition's north edge
+set north_y [expr {$partition_y + $partition_height + $macro_halo}]
+foreach name $partitions channel {0 1 2 3} {
+  set pin_box [[[$block findInst $name] findITerm rst_n] getBBox]
+  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu - $core_margin}]
+  dict set guide_boxes reset$channel [list [expr {$pin_x - $reset_box / 2}] $north_y [expr {$pin_x + $reset_box / 2}] [expr {$north_y + $reset_box}]]
+}
+dict set guide_boxes middle [list [expr {$middle_band_x0 * $core_width}] [expr {$north_y + $reset_box + $macro_halo}] [expr {$middle_band_x1 * $core_width}] $core_height]
 
 # Match names without the escapes that the database keeps before brackets
 set labels {}

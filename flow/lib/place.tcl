@@ -40,15 +40,30 @@ save_stage scan
 
 # Place again for timing with the chains in.
 # Where the floorplan held cells in guide boxes, lift the boxes and go on from the guided places, since boxes would also keep repair buffers out.
+# Fix the registers of the boxes that the level names in kept_guides where the first placement put them, once legalized,
+# for registers whose only loads are far away and which the timing placement would pull off the middle of their paths.
+set kept [expr {[info exists kept_guides] ? [lmap label $kept_guides {string cat guide_ $label}] : {}}]
 set regions [[ord::get_db_block] getRegions]
 if {[llength $regions]} {
+  if {[llength $kept]} {
+    detailed_placement
+  }
+  set fixed 0
   foreach region $regions {
     foreach group [$region getGroups] {
+      if {[$region getName] in $kept} {
+        foreach inst [$group getInsts] {
+          if {[[$inst getMaster] isSequential]} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+          }
+        }
+      }
       odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
   }
-  puts "place: lifted [llength $regions] guide boxes"
+  puts "place: lifted [llength $regions] guide boxes and fixed $fixed registers of [llength $kept] of them"
   global_placement -timing_driven -incremental -density $place_density
 } else {
   global_placement -timing_driven -density $place_density
