@@ -119,11 +119,10 @@ POWER_TOP_NETLIST ?= $(TOP)/final/final.v
 POWER_TOP_SPEF ?= $(TOP)/final/final.spef
 STANDBY_LIMIT := 15
 STANDBY_FEC := --level fec_channel --netlist $(POWER_FEC_NETLIST) --spef $(POWER_FEC_SPEF) --instance u_chan0 \
-  --rtl $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
-  --sdc constraints/fec_channel/mode_a.sdc
+  --rtl $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 STANDBY_TOP := --level keila_fec --netlist $(POWER_TOP_NETLIST) --spef $(POWER_TOP_SPEF) \
   --partition $(POWER_FEC_NETLIST) --partition-spef $(POWER_FEC_SPEF) \
-  --sdc constraints/keila_fec/mode_a.sdc $(addprefix --macro-lib ,$(TOP_MACRO_LIBS))
+  $(addprefix --macro-lib ,$(TOP_MACRO_LIBS))
 STANDBY_COMMON := --bench tb/keila_fec_tb.sv --standby-bench tests/power/standby_tb.sv --limit $(STANDBY_LIMIT) \
   --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) \
   --sim "$(RUN_SIM_ACTIVITY)" --layout "$(RUN_LAYOUT)" --timeout 5400

@@ -133,7 +133,6 @@ def main():
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--model", action="append", default=[], help="SRAM model")
     parser.add_argument("--macro-lib", action="append", default=[], help="Liberty of an SRAM, read so that the top links")
-    parser.add_argument("--sdc", required=True)
     parser.add_argument("--sim", required=True, help="simulator command with {saif}, {scope} and {start}")
     parser.add_argument("--layout", required=True, help="command that runs one Tcl script of the timer")
     parser.add_argument("--limit", type=float, default=15.0, help="standby power as a share of full load, in percent")
@@ -189,7 +188,6 @@ def main():
             "POWER_TOP": args.level,
             "POWER_NETLISTS": " ".join(netlists),
             "POWER_SPEFS": " ".join(spefs),
-            "POWER_SDC": args.sdc,
             "POWER_ACTIVITY": tcl,
             "POWER_MACRO_LIBS": " ".join(args.macro_lib),
         }

@@ -28,7 +28,9 @@ foreach {path spef} $::env(POWER_SPEFS) {
     read_spef -path $path $spef
   }
 }
-read_sdc $::env(POWER_SDC)
+
+# Read no constraints, so that every net takes its activity from the simulation, clocks included.
+# A clock from the SDC would count every edge of a channel clock that the root gate has stopped.
 
 # Annotate every pin of each simulated net with the net's activity.
 # The simulator's activity names nets, not cell pins, so it is set pin by pin here instead of read as SAIF.
