@@ -219,12 +219,15 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - sign-off size check of the top (listed in ``signoff/pending``)
    * - P7
      - With 16 ports the transmit rate is 40% of line rate a port, below
-       the plan's 50 to 65%, and with 4 ports 93% of full rate (run
-       bench-3), because the input takes one flit every two cycles and
-       verdict-carrying null flits share the output.
+       the plan's 50 to 65%, because each port's window share (16 flits)
+       waits a whole ack round trip. With 4 ports the rate was 93% of
+       full rate (run bench-3), because verdict-carrying null codewords
+       took output slots.
      - medium
-     - None within the one-flit input register; a two-flit input buffer
-       would restore one flit a cycle.
+     - A port now sends an owed verdict with its next data group and a null
+       codeword only after 17 to 24 idle cycles, so 4 ports reach 49.8% of
+       cycles, the input's limit (run bench-4). 16 ports stay at 14.6%: open,
+       because a deeper window would need a larger replay buffer.
      - ``tx_rate``
    * - P8
      - Channel 2's writer drops a port 9 codeword while port 10 of the same
@@ -255,3 +258,22 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        the core reset.
      - sign-off gate-level simulation (run fec-gatesim-2); unit bench of the
        clock generator (``clk_fec`` edges in a core reset from each mode)
+   * - P11
+     - A replay record that waits in the west output queue reads its flit
+       back from the replay buffer when it reaches the head. If the peer
+       acked that flit meanwhile and a new flit took its slot, the read
+       returns the new flit's data under the old sequence number.
+     - low
+     - None: the peer already holds that sequence number and drops the
+       flit as a duplicate before its CRC matters.
+     - none yet; found by reading the RTL
+   * - P12
+     - Standby power of the partition was 72.0% of full load against the
+       15% target, because ``clk_fec`` never stopped and the partition has
+       no clock gate.
+     - high
+     - Each channel's root gate closes after 1,024 idle cycles and opens
+       on a PCS beat or descriptor for the channel; the partition then
+       reads 0.1% in standby.
+     - ``make check-standby-power-fec_channel``; unit bench of the sleep
+       control

@@ -102,9 +102,12 @@ Transmit
 
 Flits from ``txi_*`` get the port's next sequence number, are written into the
 replay buffer (four 256x128 single-port SRAMs side by side, 256 flits) and go
-out on ``txo_*`` in the next cycle. Acks free entries, and a nak or a retry
+out on ``txo_*`` four cycles after they were accepted. The control sits at
+the east edge with ``txi_*``, and each flit crosses the die through a
+mid-die register stage to an output queue at the west edge, which owns the
+replay buffer and ``txo_*``. Acks free entries, and a nak or a retry
 time-out replays the port. Null flits close groups, carry verdicts when a
-port has no data, and carry the restart handshake.
+port has had no data for a while, and carry the restart handshake.
 
 Clocks and modes
 ----------------
@@ -370,20 +373,24 @@ decode latencies. That round trip is about 25 to 35 flit times of the port.
      - rate per port
    * - 4
      - 64
-     - 93% of line rate (34.3% of ``clk_core`` cycles, run bench-3)
+     - full line rate (49.8% of ``clk_core`` cycles, input-bound, run bench-4)
    * - 8
      - 32
      - about 70 to 90% (estimate, not measured)
    * - 16
      - 16
-     - 40% of line rate (14.6% of ``clk_core`` cycles, run bench-3)
+     - 40% of line rate (14.6% of ``clk_core`` cycles, run bench-4)
 
 The rates for 4 and 16 ports are measured by the testbench run ``tx_rate``
 as the share of ``clk_core`` cycles that accept a flit, with every port
 offering flits and the peer answering after the round trip that its model
-gives. 200 Gb/s of flits needs 36.8% of the cycles. Neither rate reaches
-the plan (full rate at 4 ports, 50 to 65% at 16), because the input takes at most one flit
-every two cycles and null flits that carry verdicts share the output. ``RETRY_TIMEOUT`` must exceed the longest round
+gives. 200 Gb/s of flits needs 36.8% of the cycles. With 4 ports the rate
+is bound by the input, which takes at most one flit every two cycles. A
+port sends an owed verdict with its next data group, and a null codeword
+only after it has numbered no flit for 17 to 24 cycles, so verdicts take
+few output slots. With 16 ports the rate stays below the plan's 50 to 65%,
+because each port's share of 16 flits waits for the ack round trip.
+``RETRY_TIMEOUT`` must exceed the longest round
 trip, about 1,500 ``clk_core`` cycles with 16 ports, so its reset value is
 4096. ``GROUP_WAIT`` must be below it, and its reset value is 512.
 

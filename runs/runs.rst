@@ -142,7 +142,7 @@ global and detailed routing on.
      - 12 of 12 runs
      - :doc:`2026-12-20-bench-3`
    * - fec-gatesim-2
-     - on 00f9eed, with the reset clock fix
+     - 4997afb
      - partition
      - gate simulation
      - n/a
@@ -152,3 +152,25 @@ global and detailed routing on.
      - n/a
      - 4 of 4 starts pass
      - :doc:`2026-12-20-fec-gatesim-2`
+   * - bench-4
+     - 37dcb5f
+     - top RTL
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs
+     - :doc:`2026-12-20-bench-4`
+   * - top-place-4
+     - 91cc183
+     - top
+     - placement
+     - -21.1 (mode B -13.3)
+     - see record
+     - -4.9 before repair
+     - n/a
+     - n/a
+     - 47,832 cells, 60% utilization
+     - :doc:`2026-12-20-top-place-4`
