@@ -51,13 +51,12 @@ early-keila_fec: $(TOP)/synth/synth.v views-fec_channel
 ci: bench design-fec_channel model-tests place-fec_channel check-fec_channel equiv-fec_channel \
     early-fec_channel early-keila_fec check-scan-fec_channel check-vt-fec_channel check-reset-x
 
-# Every level from the checkout to GDS, then the sign-off command and the own checks.
-# The top stops at placement until its back end is written, so its run lists the rest as open.
+# Every level from the checkout to GDS, then the sign-off command and the own checks
 .PHONY: signoff signoff-fec_channel signoff-keila_fec
 signoff: signoff-fec_channel signoff-keila_fec checks
 
 signoff-fec_channel: gds-fec_channel views-fec_channel
 	$(SIGNOFF) run signoff/fec_channel.toml -j 8 --out $(SIGNOFF_OUT)/fec_channel
 
-signoff-keila_fec: place-keila_fec signoff-fec_channel
+signoff-keila_fec: gds-keila_fec route-keila_fec signoff-fec_channel
 	$(SIGNOFF) run signoff/keila_fec.toml -j 8 --out $(SIGNOFF_OUT)/keila_fec

@@ -1,4 +1,4 @@
-# Clock tree, routing, GDS and views of the channel partition
+# Clock trees, routing, GDS and views of both levels
 
 CLOCK_LIB := $(FLOOR_LIB) flow/lib/corners.tcl
 ROUTE_LIB := $(CLOCK_LIB) flow/lib/route.tcl
@@ -71,3 +71,87 @@ $(FEC)/views/fec_channel_slow.lib $(FEC)/views/fec_channel_typical.lib $(FEC)/vi
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/views.tcl 2>&1 | tee $(@D)/log_$*.txt
 
 $(FEC)/views/fec_channel.lef: $(FEC)/views/fec_channel_slow.lib
+
+# Top: clock trees, global route with its timing in each mode, detailed route, final database, GDS and picture
+TOP_VIEWS := $(addprefix $(FEC)/views/fec_channel_,slow.lib fast.lib)
+TOP_CLOCK_LIB := $(CLOCK_LIB) flow/keila_fec/setup.tcl flow/keila_fec/clocks.tcl constraints/keila_fec/flow.sdc $(TOP_VIEWS)
+TOP_MACRO_LEFS := $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram_256x128.lef $(FEC)/views/fec_channel.lef
+
+.PHONY: clock-cts-keila_fec global-route-keila_fec route-keila_fec gds-keila_fec
+
+clock-cts-keila_fec: $(TOP)/clock/clock.odb
+global-route-keila_fec: $(TOP)/global_route/congestion.png $(addprefix $(TOP)/global_route/global_route_,mode_a.timing.rpt mode_b.timing.rpt scan_shift.timing.rpt)
+route-keila_fec: $(TOP)/final/final.odb
+gds-keila_fec: $(TOP)/final/final.gds $(TOP)/final/layout.png
+
+# Clock trees, with setup and hold repaired at the slow and fast corners
+$(TOP)/clock/inputs.sha: $(TOP)/place/place.odb FORCE
+	$(call stamp,$(TOP)/place/place.def flow/keila_fec/clock.tcl $(TOP_CLOCK_LIB),$(THREADS))
+
+$(TOP)/clock/clock.odb: $(TOP)/clock/inputs.sha
+	@echo "flow: clock trees of keila_fec"
+	LEVEL=keila_fec STAGE_DIR=$(@D) PLACE_DB=$(TOP)/place/place.odb PARTITION_DIR=$(FEC)/views \
+	$(TIMED) timeout 3600 $(RUN_LAYOUT) flow/keila_fec/clock.tcl 2>&1 | tee $(@D)/log.txt
+
+# Global route with repair, and its guides for the later stages
+$(TOP)/global_route/inputs.sha: $(TOP)/clock/clock.odb FORCE
+	$(call stamp,$(TOP)/clock/clock.def flow/keila_fec/global_route.tcl $(TOP_CLOCK_LIB),$(THREADS))
+
+$(TOP)/global_route/global_route.odb: $(TOP)/global_route/inputs.sha
+	@echo "flow: global route of keila_fec"
+	LEVEL=keila_fec STAGE_DIR=$(@D) CLOCK_DB=$(TOP)/clock/clock.odb PARTITION_DIR=$(FEC)/views \
+	$(TIMED) timeout 3600 $(RUN_LAYOUT) flow/keila_fec/global_route.tcl 2>&1 | tee $(@D)/log.txt
+
+$(TOP)/global_route/global_route.def $(TOP)/global_route/global_route.guide $(TOP)/global_route/slack.txt: $(TOP)/global_route/global_route.odb
+
+# Congestion map, with the gcell edges over the adjusted capacity in red and the macros in grey
+$(TOP)/global_route/congestion.png: $(TOP)/global_route/global_route.odb flow/keila_fec/congestion_map.py
+	python3 flow/keila_fec/congestion_map.py --def $(TOP)/global_route/global_route.def \
+	  --report $(TOP)/global_route/congestion_incremental.rpt $(addprefix --lef ,$(TOP_MACRO_LEFS)) --out $@
+
+$(TOP)/global_route/global_route_%.timing.rpt: $(TOP)/global_route/global_route.odb constraints/keila_fec/%.sdc flow/keila_fec/report.tcl
+	@echo "flow: timing of the globally routed keila_fec in $*"
+	LEVEL=keila_fec STAGE_DIR=$(@D) REPORT_DB=$< REPORT_GUIDES=$(@D)/global_route.guide REPORT_SDC=constraints/keila_fec/$*.sdc \
+	REPORT_NAME=global_route_$* PARTITION_DIR=$(FEC)/views \
+	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/keila_fec/report.tcl 2>&1 | tee $(@D)/report_$*.log
+
+# Detailed route, once the global route is near its timing.
+# ROUTE_SETUP_FLOOR lowers the setup floor for a trial of the later stages, and is part of the stamp.
+ROUTE_SETUP_FLOOR ?= -10
+export ROUTE_SETUP_FLOOR
+$(TOP)/route/inputs.sha: $(TOP)/global_route/global_route.odb FORCE
+	$(call stamp,$(TOP)/global_route/global_route.def $(TOP)/global_route/global_route.guide $(TOP)/global_route/slack.txt flow/keila_fec/route.tcl $(TOP_CLOCK_LIB),$(THREADS) $(ROUTE_SETUP_FLOOR))
+
+$(TOP)/route/route.odb: $(TOP)/route/inputs.sha
+	@echo "flow: detailed route of keila_fec"
+	LEVEL=keila_fec STAGE_DIR=$(@D) GLOBAL_ROUTE_DB=$(TOP)/global_route/global_route.odb \
+	GLOBAL_ROUTE_GUIDES=$(TOP)/global_route/global_route.guide GLOBAL_ROUTE_SLACK=$(TOP)/global_route/slack.txt PARTITION_DIR=$(FEC)/views \
+	$(TIMED) timeout 3600 $(RUN_LAYOUT) flow/keila_fec/route.tcl 2>&1 | tee $(@D)/log.txt
+
+# Fillers, supply connections, final database, DEF, netlist and SPEF
+$(TOP)/final/inputs.sha: $(TOP)/route/route.odb FORCE
+	$(call stamp,$(TOP)/route/route.def flow/keila_fec/final.tcl $(TOP_CLOCK_LIB),$(THREADS))
+
+$(TOP)/final/final.odb: $(TOP)/final/inputs.sha
+	@echo "flow: final database of keila_fec"
+	LEVEL=keila_fec STAGE_DIR=$(@D) ROUTE_DB=$(TOP)/route/route.odb PARTITION_DIR=$(FEC)/views \
+	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/keila_fec/final.tcl 2>&1 | tee $(@D)/log.txt
+
+$(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final.spef: $(TOP)/final/final.odb
+
+# GDS from the final DEF with the layouts of the cells and the routed partition.
+# The platform has no SRAM layout, so the SRAMs stay empty cells.
+$(TOP)/final/final.gds: $(TOP)/final/final.odb $(FEC)/final/final.gds flow/keila_fec/gds.py
+	@echo "flow: GDS of keila_fec"
+	$(TIMED) timeout 1800 klayout -b -zz -r flow/keila_fec/gds.py \
+	  -rd def=$(TOP)/final/final.def -rd out=$@ -rd tech_lef=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  -rd cell_lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	  -rd cell_gds="$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(FEC)/final/final.gds" \
+	  -rd allow_empty="fakeregfile_128x64|fakeram_256x128" \
+	  -rd layer_map=$(ASAP7)/KLayout/asap7.lyt 2>&1 | tee $(@D)/gds_log.txt
+
+$(TOP)/final/layout.png: $(TOP)/final/final.odb flow/lib/image.tcl
+	@echo "flow: picture of keila_fec"
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/final.def IMAGE_PNG=$@ IMAGE_WIDTH=400 \
+	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	$(TIMED) timeout 900 openroad -no_init -exit flow/lib/image.tcl 2>&1 | tee $(@D)/picture_log.txt
