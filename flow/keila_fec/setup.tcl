@@ -35,7 +35,7 @@ set partition_channel 10.0
 set east_band 50.0
 set south_gap 14.0
 set north_band 36.0
-set fragment_gap 6.0
+set fragment_gap 20.0
 set pin_sides {
   pcs_ left txo_ left
   rxf_ right rxa_ right txi_ right
