@@ -44,11 +44,11 @@ lassign [size_of fakeregfile_128x64] fragment_width fragment_height
 lassign [size_of fakeram_256x128] replay_width replay_height
 
 # Lay out the bands from the data flow: replay SRAMs west, partitions in a row, fragment SRAMs under them
-set partition_x0 [expr {$replay_strip + 2 * $replay_width + $west_channel}]
+set partition_x0 [expr {$replay_strip + 2 * $replay_width + $replay_gap + $west_channel}]
 set east_x [expr {$partition_x0 + 4 * $partition_width + 3 * $partition_channel}]
 set partition_y [expr {$fragment_height + $south_gap}]
 set core_width [expr {$east_x + $east_band}]
-set core_height [expr {max($partition_y + $partition_height + $north_band, $partition_y + 2 * $replay_height + $macro_halo)}]
+set core_height [expr {max($partition_y + $partition_height + $north_band, $partition_y + 2 * $replay_height + $replay_gap + $macro_halo)}]
 
 # Grow the core at the planned aspect until the top's own cells fit at the planned utilization
 set cell_area 0.0
@@ -99,11 +99,12 @@ proc put_macro {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-# Replay SRAMs as a 2x2 block, the west column facing the txo pins and the east column facing the transmit logic
+# Replay SRAMs as a 2x2 block, the west column facing the txo pins and the east column facing the transmit logic.
+# A small gap parts them, because abutted SRAMs break the M4 spacing rules along their shared edges.
 foreach name $replays index {0 1 2 3} {
   set column [expr {$index / 2}]
-  set x [expr {$replay_strip + $column * $replay_width}]
-  set y [expr {$partition_y + ($index % 2) * $replay_height}]
+  set x [expr {$replay_strip + $column * ($replay_width + $replay_gap)}]
+  set y [expr {$partition_y + ($index % 2) * ($replay_height + $replay_gap)}]
   put_macro $name $x $y [expr {$column ? "MY" : "R0"}]
 }
 
@@ -162,8 +163,8 @@ pdngen
 
 # Put the pins on the edges that the data flow names: PCS south-west, txo beside the upper replay SRAM next to the transmit control, core side east
 set pcs_top [expr {$core_margin + $partition_y}]
-set txo_bottom [expr {$core_margin + $partition_y + $replay_height}]
-set txo_top [expr {$core_margin + $partition_y + 2 * $replay_height}]
+set txo_bottom [expr {$core_margin + $partition_y + $replay_height + $replay_gap}]
+set txo_top [expr {$core_margin + $partition_y + 2 * $replay_height + $replay_gap}]
 place_pins_by_side $pin_sides $pin_hor_layer $pin_ver_layer [list pcs_ left:0-$pcs_top txo_ left:$txo_bottom-$txo_top]
 
 # Swap in the scan flops
@@ -207,7 +208,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   dict set guide_boxes south$channel [list $left 0 [expr {$left + $partition_width}] [expr {$partition_y - $macro_halo}]]
 }
 dict set guide_boxes east [list [expr {$east_x + $macro_halo}] 0 $core_width $core_height]
-dict set guide_boxes west [list 0 [expr {$partition_y + $replay_height}] [expr {$replay_strip - $macro_halo}] [expr {$partition_y + 2 * $replay_height}]]
+dict set guide_boxes west [list 0 [expr {$partition_y + $replay_height + $replay_gap}] [expr {$replay_strip - $macro_halo}] [expr {$partition_y + 2 * $replay_height + $replay_gap}]]
 # Put each partition's reset register in a small box beside its rst_n pin on the partition's north edge
 set north_y [expr {$partition_y + $partition_height + $macro_halo}]
 foreach name $partitions channel {0 1 2 3} {

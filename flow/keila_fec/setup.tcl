@@ -36,6 +36,7 @@ set east_band 50.0
 set south_gap 14.0
 set north_band 36.0
 set fragment_gap 20.0
+set replay_gap 2.0
 set pin_sides {
   pcs_ left txo_ left
   rxf_ right rxa_ right txi_ right
