@@ -119,8 +119,10 @@ $(TOP)/global_route/global_route_%.timing.rpt: $(TOP)/global_route/global_route.
 # ROUTE_SETUP_FLOOR lowers the setup floor for a trial of the later stages, and is part of the stamp.
 ROUTE_SETUP_FLOOR ?= -10
 export ROUTE_SETUP_FLOOR
+ROUTE_VIOLATIONS_ALLOWED ?= 0
+export ROUTE_VIOLATIONS_ALLOWED
 $(TOP)/route/inputs.sha: $(TOP)/global_route/global_route.odb FORCE
-	$(call stamp,$(TOP)/global_route/global_route.def $(TOP)/global_route/global_route.guide $(TOP)/global_route/slack.txt flow/keila_fec/route.tcl $(TOP_CLOCK_LIB),$(THREADS) $(ROUTE_SETUP_FLOOR))
+	$(call stamp,$(TOP)/global_route/global_route.def $(TOP)/global_route/global_route.guide $(TOP)/global_route/slack.txt flow/keila_fec/route.tcl $(TOP_CLOCK_LIB),$(THREADS) $(ROUTE_SETUP_FLOOR) $(ROUTE_VIOLATIONS_ALLOWED))
 
 $(TOP)/route/route.odb: $(TOP)/route/inputs.sha
 	@echo "flow: detailed route of keila_fec"

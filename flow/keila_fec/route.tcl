@@ -29,7 +29,36 @@ if {[file exists $stage_dir/drc.rpt]} {
   close $file
 }
 puts "route: $violations violations left after detailed routing"
-save_stage route
+
+# Route the nets that the report names once more from scratch, because a few violations at an SRAM's pin edge
+# are left where the router's own rounds stopped early.
 if {$violations > 0} {
+  set file [open $stage_dir/drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+  close $file
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "route: routing $rerouted nets again"
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  set file [open $stage_dir/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  puts "route: $violations violations left after routing them again"
+}
+save_stage route
+
+# A trial of the later stages may go on with a few violations through ROUTE_VIOLATIONS_ALLOWED, for the sign-off run to list
+set allowed [expr {[info exists ::env(ROUTE_VIOLATIONS_ALLOWED)] ? $::env(ROUTE_VIOLATIONS_ALLOWED) : 0}]
+if {$violations > $allowed} {
   error "route: the detailed route did not converge, see $stage_dir/drc.rpt"
 }

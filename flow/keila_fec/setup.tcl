@@ -30,13 +30,15 @@ set core_margin 2.16
 set macro_halo 2.0
 set macro_pin_room 3.0
 set replay_strip 20.0
-set west_channel 10.0
+set west_channel 7.84
 set partition_channel 10.0
 set east_band 50.0
 set south_gap 14.0
 set north_band 36.0
 set fragment_gap 20.0
-set replay_gap 2.0
+# Keep the replay SRAMs 2.16 um apart, a whole number of rows, sites and M4 and M5 tracks, and take it from the west channel,
+# so that every other macro keeps the place where its pins were seen to route clean.
+set replay_gap 2.16
 set pin_sides {
   pcs_ left txo_ left
   rxf_ right rxa_ right txi_ right
