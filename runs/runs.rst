@@ -174,3 +174,14 @@ global and detailed routing on.
      - n/a
      - 47,832 cells, 60% utilization
      - :doc:`2026-12-20-top-place-4`
+   * - fec-signoff-3
+     - 37dcb5f
+     - partition
+     - whole sign-off, PASS
+     - +35.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,592 um2, 55.5%
+     - :doc:`2026-12-21-fec-signoff-3`

@@ -34,6 +34,17 @@ lef = "build/fec_channel/views/fec_channel.lef"
 gds = "build/fec_channel/final/final.gds"
 lib = { slow = "build/fec_channel/views/fec_channel_slow.lib", fast = "build/fec_channel/views/fec_channel_fast.lib", typical = "build/fec_channel/views/fec_channel_typical.lib" }
 
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches that the scan stitch puts where a chain passes from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register port takes word-aligned byte addresses, and no register has a writable field above bit 15"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
