@@ -49,8 +49,10 @@ Data flow
 Receive
 ~~~~~~~
 
-Slot s of the PCS bus always carries channel s. The channel's ``pcs_writer``
-(``clk_pcs``) registers the slot, counts each port's symbols and writes the
+Slot s of the PCS bus always carries channel s. The whole bus is registered
+once at the west edge beside its pins, because channel 3's writer stands most
+of the die's width away. The channel's ``pcs_writer`` (``clk_pcs``)
+registers the slot again, counts each port's symbols and writes the
 beats into the channel's four 128x64 fragment SRAMs. The four SRAMs are used
 side by side as 128 rows of 256 bits. A row holds five beats (250 bits) of
 one port, is written one beat a cycle under a bit mask, and is the unit of

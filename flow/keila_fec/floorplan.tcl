@@ -207,6 +207,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   set left [expr {$partition_x0 + $channel * ($partition_width + $partition_channel)}]
   dict set guide_boxes south$channel [list $left 0 [expr {$left + $partition_width}] [expr {$partition_y - $macro_halo}]]
 }
+dict set guide_boxes pcs [list 0 0 [expr {$partition_x0 - $macro_halo}] [expr {$partition_y - $macro_halo}]]
 dict set guide_boxes east [list [expr {$east_x + $macro_halo}] 0 $core_width $core_height]
 dict set guide_boxes west [list 0 [expr {$partition_y + $replay_height + $replay_gap}] [expr {$replay_strip - $macro_halo}] [expr {$partition_y + 2 * $replay_height + $replay_gap}]]
 # Put each partition's reset register in a small box beside its rst_n pin on the partition's north edge

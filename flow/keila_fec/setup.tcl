@@ -53,14 +53,15 @@ set pin_ver_layer M5
 set guides {
   south {g_channel[CHANNEL].u_writer. g_channel[CHANNEL].u_desc_fifo. g_channel[CHANNEL].u_free_map. u_rx_path.g_lane[CHANNEL].u_beat_fifo. u_reset_ctrl.g_pool[CHANNEL]. u_clock_gen.g_channel[CHANNEL].u_sleep.request u_clock_gen.g_channel[CHANNEL].u_sleep.u_acknowledge_sync.}
   reset {u_reset_ctrl.partition_rst_n[CHANNEL]}
+  pcs {pcs_valid_q pcs_data_q pcs_tag_q}
   west {u_tx_path.u_west. u_west_sync.}
   middle {u_tx_path.transport_ u_clock_gen.}
   east {u_rx_path.g_lane[CHANNEL].lane_phase u_rx_path.g_lane[CHANNEL].u_flit_assembler. u_rx_path.g_lane[CHANNEL].u_flit_check. u_rx_path.g_lane[CHANNEL].u_seq_checker. u_rx_path.u_rx_arbiter. u_rx_path.u_verdict_queue. u_tx_path.}
 }
 set guide_depth 4
-# The transport stage and the partitions' reset registers keep their boxes through the timing placement,
+# The transport stage, the PCS input registers and the partitions' reset registers keep their boxes through the timing placement,
 # because their only loads are far away and placement would otherwise pull them off the middle of their paths.
-set kept_guides {middle reset0 reset1 reset2 reset3}
+set kept_guides {middle reset0 reset1 reset2 reset3 pcs}
 set middle_band_x0 0.36
 set middle_band_x1 0.48
 set reset_box 8.0

@@ -4,7 +4,8 @@ module east_pipe #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             fec_phase,
+  input  logic             mid_phase,
+  input  logic             out_phase,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -18,17 +19,19 @@ module east_pipe #(
     if (!rst_n) begin
       mid_valid <= 1'b0;
       out_valid <= 1'b0;
-    end else if (fec_phase) begin
-      mid_valid <= in_valid;
-      out_valid <= mid_valid;
+    end else begin
+      if (mid_phase)
+        mid_valid <= in_valid;
+      if (out_phase)
+        out_valid <= mid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fec_phase && in_valid) begin
+    if (mid_phase && in_valid) begin
       mid_data <= in_data;
     end
-    if (fec_phase && mid_valid) begin
+    if (out_phase && mid_valid) begin
       out_data <= mid_data;
     end
   end

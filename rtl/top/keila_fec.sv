@@ -188,6 +188,18 @@ module keila_fec (
   logic [27:0]   chan_rd_row;
   logic [999:0]  chan_rd_data;
 
+  // Register the PCS bus at the west edge, because channel 3's writer stands
+  // most of the die's width away from the pins
+  logic         pcs_valid_q;
+  logic [199:0] pcs_data_q;
+  logic [27:0]  pcs_tag_q;
+
+  always_ff @(posedge clk_pcs_root) begin
+    pcs_valid_q <= pcs_valid;
+    pcs_data_q  <= pcs_data;
+    pcs_tag_q   <= pcs_tag;
+  end
+
   // Channels
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic         free_valid;
@@ -214,9 +226,9 @@ module keila_fec (
     ) u_writer (
       .clk_pcs          (clk_pcs_root),
       .rst_n            (writer_rst_n[channel]),
-      .pcs_valid        (pcs_valid),
-      .slot_data        (pcs_data[50*channel +: 50]),
-      .slot_tag         (pcs_tag[7*channel +: 7]),
+      .pcs_valid        (pcs_valid_q),
+      .slot_data        (pcs_data_q[50*channel +: 50]),
+      .slot_tag         (pcs_tag_q[7*channel +: 7]),
       .free_valid       (free_valid),
       .free_row         (free_row),
       .free_pop         (free_pop),
@@ -289,7 +301,7 @@ module keila_fec (
     assign chan_rd_data[250*channel +: 250] = rd_data[249:0];
 
     // Wake the channel clock on a beat or a descriptor, and keep it running while the partition works
-    assign channel_wake[channel] = (pcs_valid && pcs_tag[7*channel]) || desc_push;
+    assign channel_wake[channel] = (pcs_valid_q && pcs_tag_q[7*channel]) || desc_push;
     assign channel_busy[channel] = desc_valid || free_push || rd_en || corr_valid[channel];
   end
 

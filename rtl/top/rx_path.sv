@@ -95,11 +95,14 @@ module rx_path (
       lane_phase <= fec_phase_next[c];
     end
 
-    // Every lane register below steps only in lane_phase
+    // Every lane register below steps only in its phase. The pipeline's
+    // middle stage takes the clock generator's phase, because it stands
+    // between the two.
     east_pipe #(.WIDTH(BEAT_BITS)) u_east_pipe (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .fec_phase (lane_phase),
+      .mid_phase (fec_phase[c]),
+      .out_phase (lane_phase),
       .in_valid  (fifo_valid),
       .in_data   (fifo_beat),
       .out_valid (east_valid),
