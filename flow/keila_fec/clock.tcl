@@ -5,6 +5,7 @@ source flow/lib/corners.tcl
 source flow/keila_fec/clocks.tcl
 read_corner_views $vt_list $macro_libs
 read_db $::env(PLACE_DB)
+set_mode layout
 read_sdc $flow_sdc
 set_platform_rules
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
@@ -17,21 +18,36 @@ set hold_margin 12
 # Buffer the switching ports
 buffer_ports -inputs -outputs
 
+# Gather the clock generator
+# The root mux moves from the port to the matched delays, so that the port buffer drives the long wire
+# and the mux drives the delays, the divider and the tree from one point with a sharp edge.
+cluster_clock_generator
+replace_cell [get_cells u_clock_gen.u_core_mux.u_mux] AO22x2_ASAP7_75t_R
+detailed_placement
+fix_clock_generator
+set_dont_touch [get_cells u_clock_gen.u_core_mux.u_mux]
+
 # Clock the divider from the bare root of its net.
 # The tree builder would otherwise balance it with the registers, which delays clk_half, and with it clk_fec in mode B,
 # by the whole insertion, so the matched delay of the clk_core leg could no longer keep the two modes together.
-set early_pins [detach_clock_pins {^u_clock_gen\.divider}]
+# The divider's copy is a data register and stays on the tree.
+set early_pins [detach_clock_pins {^u_clock_gen\.divider\$}]
+
+# Leave the nets from the core leg gates to the joins without buffers, as are those of the half leg gates,
+# which the layout SDC stops. A buffer on one leg alone would put clk_fec later in mode A than in mode B.
+set_cts_config -skip_nets [nets_of_outputs {u_clock_gen.g_channel?*?.u_switch.u_core_gate.u_icg/GCLK}]
 
 # Build the trees from strong buffers.
 # The partitions' views carry their own tree delay as clock tree path arcs, so each clk_fec pin is reached that much early.
+# Copies of the root muxes are not allowed, so that each tree keeps one root at which it can be delayed as a whole.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew $tree_skew
+  -max_skew $tree_skew -no_gate_clones
 attach_clock_pins $early_pins
 
 # Give the scan input behind the divider a buffer of its own.
 # The chain runs on from the divider's output, which is the clk_half root, and hold repair pads no clock net.
-set divider_out [get_pins -of_objects [get_cells {u_clock_gen.divider*}] -filter "direction == output"]
+set divider_out [get_pins -of_objects [get_cells {u_clock_gen.divider$*}] -filter "direction == output"]
 foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $divider_out] -filter "name == SI"] {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_after_divider -net_name scan_after_divider
   puts "clock: buffered [get_full_name $pin] off the clk_half root"
@@ -42,12 +58,28 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
+
+# Bring the clk_pcs and clk_cfg trees to the clk_core registers.
+# In scan shift every root mux passes scan_clk, so the three trees form one domain there.
+buffer_scan_clock
+estimate_parasitics -placement
+set core_arrival [mean_register_arrival clk_core]
+delay_clock_root clk_pcs u_clock_gen.u_pcs_mux.u_mux $core_arrival
+delay_clock_root clk_cfg u_clock_gen.u_cfg_mux.u_mux $core_arrival
+read_sdc $flow_sdc
+estimate_parasitics -placement
 report_clock_trees $stage_dir/tree {fakeregfile_128x64 fakeram_256x128}
 
 # Repair setup, then hold at the fast corner, with margins for routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold in mode B and scan shift too, which the layout SDC does not time, and keep their setup
+add_timing_mode mode_b constraints/keila_fec/mode_b.sdc
+add_timing_mode scan_shift constraints/keila_fec/scan_shift.sdc
+report_scene_slacks clock
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_scene_slacks clock
 detailed_placement
 check_placement
 estimate_parasitics -placement

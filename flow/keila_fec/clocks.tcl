@@ -114,3 +114,150 @@ proc report_clock_trees {path sram_masters} {
   close $file
   puts "flow: wrote $path.txt and $path.rpt"
 }
+
+# Return the instances whose plain names match a pattern
+proc find_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [string map [list \\ {}] [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Move an instance next to a point, free for legalizing
+proc move_inst {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+}
+
+# Gather the clock generator's clock cells round the four matched delays: the root mux in the middle,
+# and each channel's join and root gate beside its two leg gates
+proc cluster_clock_generator {} {
+  set delays [find_insts {^u_clock_gen\.g_channel\[\d\]\.u_leg_delay\.}]
+  set x 0
+  set y 0
+  foreach inst $delays {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [expr {$x / [llength $delays]}]
+  set y [expr {$y / [llength $delays]}]
+  foreach inst [find_insts {^u_clock_gen\.u_core_mux\.}] {
+    move_inst $inst $x $y
+  }
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set core_gate [lindex [find_insts "^u_clock_gen\\.g_channel\\\[$channel\\\]\\.u_switch\\.u_core_gate\\.u_icg\$"] 0]
+    set half_gate [lindex [find_insts "^u_clock_gen\\.g_channel\\\[$channel\\\]\\.u_switch\\.u_half_gate\\.u_icg\$"] 0]
+    lassign [$core_gate getLocation] core_x core_y
+    lassign [$half_gate getLocation] half_x half_y
+    set mid_x [expr {($core_x + $half_x) / 2}]
+    set mid_y [expr {($core_y + $half_y) / 2}]
+    foreach pattern [list "u_switch\\.u_join\\." "u_root_gate\\."] {
+      foreach inst [find_insts "^u_clock_gen\\.g_channel\\\[$channel\\\]\\.$pattern"] {
+        move_inst $inst $mid_x $mid_y
+      }
+    }
+  }
+  puts "clock: gathered the clock generator round ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
+
+# Fix the clock generator's clock cells where legalizing put them
+proc fix_clock_generator {} {
+  set count 0
+  foreach inst [find_insts {^u_clock_gen\.(u_core_mux\.|g_channel\[\d\]\.(u_leg_delay\.|u_switch\.u_(core_gate|half_gate|join)\.|u_root_gate\.))}] {
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+  puts "clock: fixed $count clock generator cells"
+}
+
+# Return the nets driven by the given output pins
+proc nets_of_outputs {pattern} {
+  get_nets -of_objects [get_pins $pattern]
+}
+
+# Library files of one corner, in the order that read_corner_views reads them
+proc corner_libraries {code corner} {
+  global lib_dir vt_list macro_libs
+  set files {}
+  foreach vt $vt_list {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    foreach group {INVBUF_${vt}_${code}_nldm_220122 SIMPLE_${vt}_${code}_nldm_211120 AO_${vt}_${code}_nldm_211120 OA_${vt}_${code}_nldm_211120} {
+      lappend files $lib_dir/asap7sc7p5t_[subst $group].lib.gz
+    }
+  }
+  foreach lib $macro_libs {
+    lappend files [string map [list _slow _$corner] $lib]
+  }
+  return $files
+}
+
+# Add a sign-off mode with its own SDC, timed at the slow and fast corners beside the layout's own mode.
+# The scenes come before the SDC, whose port budgets look up the mean clock arrival in them.
+proc add_timing_mode {mode sdc} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [corner_libraries SS slow]
+  define_scene ${mode}_fast -mode $mode -liberty [corner_libraries FF fast]
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+  set_mode layout
+  puts "clock: timing $mode from $sdc at both corners"
+}
+
+# Print the worst setup and hold of every scene
+proc report_scene_slacks {stage} {
+  foreach scene [get_scenes *] {
+    puts [format "%s: %s setup %.1f ps, hold %.1f ps" $stage [get_name $scene] \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+}
+
+# Give scan_clk a strong port buffer, as the tree builder gives clk_core one.
+# The layout SDC holds test_mode low, so nothing else buffers the wire from the port to the root muxes.
+proc buffer_scan_clock {} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]
+  set cell [get_cells -of_objects [lindex $loads 0]]
+  if {[llength $loads] == 1 && [string match BUF* [get_property $cell ref_name]]} {
+    replace_cell $cell BUFx12f_ASAP7_75t_R
+  } else {
+    set cell [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects [get_ports scan_clk]] \
+      -buffer_name scan_clk_root -net_name scan_clk_root]
+  }
+  set_dont_touch $cell
+  puts "clock: scan_clk leaves its port through [get_full_name $cell]"
+}
+
+# Return the mean rising arrival of a clock's registers at the slow corner
+proc mean_register_arrival {clock} {
+  set pins [dict get [::clock_arrival::sinks $clock] slow]
+  expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
+}
+
+# Delay the tree of a clock at its root mux until its registers reach a target arrival.
+# Each step puts one more buffer between the mux and the tree, so the whole tree moves together.
+proc delay_clock_root {clock mux target} {
+  set start [mean_register_arrival $clock]
+  set root_pin [get_pins $mux/Y]
+  set probe [lindex [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"] 0]
+  set probe_start [get_property $probe arrival_max_rise]
+  set count 0
+  set added {}
+  while {[get_property $probe arrival_max_rise] - $probe_start < $target - $start - 15} {
+    set loads [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"]
+    lappend added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay]
+    estimate_parasitics -placement
+    incr count
+    if {$count > 40} {
+      error "clock: $clock still early after $count buffers"
+    }
+  }
+  # Keep the chain from repair, which would take it out again
+  foreach cell $added {
+    set_dont_touch $cell
+  }
+  puts [format "clock: %s moved from %.1f to %.1f ps by %d buffers at its root" $clock $start [mean_register_arrival $clock] $count]
+}

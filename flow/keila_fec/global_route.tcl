@@ -5,6 +5,7 @@ source flow/lib/corners.tcl
 source flow/keila_fec/clocks.tcl
 read_corner_views $vt_list $macro_libs
 read_db $::env(CLOCK_DB)
+set_mode layout
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
@@ -25,7 +26,14 @@ report_stage global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold in mode B and scan shift as well, keeping setup in every mode
+add_timing_mode mode_b constraints/keila_fec/mode_b.sdc
+add_timing_mode scan_shift constraints/keila_fec/scan_shift.sdc
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_scene_slacks route
+
+# Legalize and route the changed nets
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
