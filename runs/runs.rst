@@ -185,3 +185,25 @@ global and detailed routing on.
      - 0
      - 10,592 um2, 55.5%
      - :doc:`2026-12-21-fec-signoff-3`
+   * - top-route-1
+     - bcce37c
+     - top
+     - detailed route, GDS
+     - -108.1 (GR -108.6)
+     - see record
+     - +10.7
+     - 0
+     - 3
+     - 61% utilization
+     - :doc:`2026-12-21-top-route-1`
+   * - bench-5
+     - 4f8c600
+     - top RTL
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs
+     - :doc:`2026-12-21-bench-5`
