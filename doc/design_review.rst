@@ -90,8 +90,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - A matched delay in the ``clk_core`` leg of each channel switch tracks
        the divider, so ``clk_fec`` latency is equal in both modes.
      - clock report (``make check-clock-fec_channel`` passes in every
-       mode); the top's clock tree, where the matched delay acts, is not
-       built yet
+       mode); on the routed top (run top-route-1) insertion is 640 to 775 ps
+       against 600 ps and the clock generator's cells lay apart: open, the
+       clock stage of commit fab6ade places them as one cluster
    * - R10
      - 27,000 cells at 0.13 um2 left 0.078 um2 for each non-flop cell; the
        330 um outline left 16 um for the east end.
@@ -208,7 +209,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - low
      - None yet; the count stays within the 96-cycle limit.
      - ``latency`` with other simulator seeds (listed as a weakness in
-       :doc:`verification`)
+       :doc:`verification`); the top's gate-level simulation from random
+       starts reads 74 in mode A against 72 in mode B (run top-signoff-1)
    * - P6
      - The top synthesizes to about 74,000 cells against the 51,000 that the
        planned 34,000 allows.
@@ -277,3 +279,10 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        reads 0.1% in standby.
      - ``make check-standby-power-fec_channel``; unit bench of the sleep
        control
+   * - P13
+     - Gate-level simulation of the top from one random start (seed 3, run
+       ``resets``): port 6 gives no verdict in its link words for 1,513
+       cycles after a reply reached the running port.
+     - medium
+     - Open: the cause is not found yet.
+     - sign-off gate-level simulation of the top (run top-signoff-1)

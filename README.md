@@ -10,35 +10,52 @@ core clock or on its half) and scan shift. The channel partition
 `fec_channel` is hardened once and placed four times in the top `keila_fec`
 beside 20 SRAMs.
 
+![Routed top](doc/images/keila_fec.png)
 ![Routed channel partition](doc/images/fec_channel.png)
 
-The design is **not signed off**. The partition is routed and passes every
-sign-off check, gate-level simulation from all four starts included since a
-fix to the channel clocks in reset (run fec-gatesim-2), although its last
-whole sign-off run predates that fix. The top is placed only, and misses mode A
-setup by 784 ps in its transmit path. Every open item stands in
+The pictures are made by `make gds-keila_fec` and `make gds-fec_channel`.
+
+The channel partition is **signed off**: its whole sign-off run says
+SIGNOFF PASS in every mode at every corner (run fec-signoff-3). The top is
+**not signed off**. It has been taken once through clock trees, routing,
+GDS and a whole sign-off run (runs top-route-1 and top-signoff-1, a first
+full pass with its timing not yet closed), and every miss stands in
 `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 4f8c600. A later RTL change needs a reason
+from a report, a review or a failing test. The floorplans use these
+outlines:
+
+| level | die | core | cells (synthesis) | utilization |
+|---|---|---|---|---|
+| `fec_channel` | 94.55 x 210.06 um | 92.39 x 207.90 um | 66,929 | 55.5% routed |
+| `keila_fec` | 526.01 x 328.86 um (1.6:1) | 521.69 x 324.54 um | 47,832 at top-place-4, four partitions and 20 SRAMs beside | 61% routed |
 
 ## Targets and results
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.13 Gb/s | bench-3 (d711e73) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 72 in mode A and in mode B | bench-3 (d711e73) |
-| transmit rate, 4 ports | full rate planned | 34.3% of cycles, 93% of 200 Gb/s (open) | bench-3 (d711e73) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-3 (d711e73) |
-| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-2 (7886618) |
-| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-2 (7886618) |
-| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-2 (7886618) |
-| partition static IR drop | 1% | 0.34% | fec-signoff-2 (7886618) |
-| partition DRC, LVS, routing | clean | clean | fec-signoff-2 (7886618) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | bench-5 (4f8c600) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | bench-5 (4f8c600) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | bench-5 (4f8c600) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-5 (4f8c600) |
+| partition sign-off, every mode and corner | SIGNOFF PASS | PASS | fec-signoff-3 (37dcb5f) |
+| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-3 (37dcb5f) |
+| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-3 (37dcb5f) |
+| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-3 (37dcb5f) |
+| partition static IR drop | 1% | 0.32% | fec-signoff-3 (37dcb5f) |
+| partition coverage, lines and branches | 90% | 98.0%, 96.4% | fec-signoff-3 (37dcb5f) |
 | partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 (ec4123e) |
-| partition utilization | 52% start | 55.5% routed | fec-signoff-2 (7886618) |
-| SLVT share, routed partition | at most 28% | 0% | make check-vt-fec_channel in CI (d711e73) |
-| top cells | 51,000 (1.5 x 34,000) | 49,741 | top-place-2 (29c37de) |
-| top setup, mode A, placed | within 5% of 941 ps | -783.7 ps (open) | top-place-2 (29c37de) |
-| top clock insertion and skew, IR drop, routing | see the specification | not built yet | none |
-| standby power against full load | at most 15% | not measured yet | none |
+| SLVT share, routed partition | at most 28% | 0% | make check-vt-fec_channel in CI |
+| standby power, partition | at most 15% of full load | 0.1% of 22.6 mW full load; 72.0% before the channel sleep gates | make check-standby-power-fec_channel (4997afb) |
+| top cells | 51,000 (1.5 x 34,000) | 47,832 | top-place-4 (91cc183) |
+| top setup, placed, slow | within 5% of 941 ps | -21.1 ps mode A, -13.3 ps mode B | top-place-4 (91cc183) |
+| top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -108.1 / -3.8 ps, mode B -129.9 / -94.0 ps, scan shift hold -681.0 ps (open) | top-route-1 (bcce37c) |
+| top clock insertion | 600 ps (700 through the divider) | about 640 to 775 ps (open) | top-route-1 (bcce37c) |
+| top DRC after routing | clean | 3 router violations on one net (open) | top-route-1 (bcce37c) |
+TOP_SIGNOFF_ROWS
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
@@ -62,8 +79,14 @@ testbench, coverage and mutants, the reference model's tests, the
 partition's flow through placement with its floorplan check, the
 equivalence proof of the placed partition against its RTL, the early
 sign-off of both levels, the scan shift simulation, the threshold share and
-the four-state reset check. `make signoff` takes every level as far as its
-flow goes and runs the sign-off command and the project's own checks.
+the four-state reset check. `make signoff` takes both levels from the
+checkout to GDS and runs the sign-off command and the project's own checks
+(scan shift, reset X, threshold share, clock insertion and skew, standby
+power, shared IR drop, flat timing). The top's route stops while its global
+route misses setup by more than 10 ps or hold at all; the first pass was
+made with `make signoff ROUTE_SETUP_FLOOR=-200 ROUTE_VIOLATIONS_ALLOWED=3`,
+which lets it go on for the sign-off run to list every miss. The layout
+flow and its stages are described in `flow/README.rst`.
 `make model` runs the Murphi models outside CI.
 
 These tools are needed: the sign-off command `signoff`, the synthesis,
