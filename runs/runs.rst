@@ -207,3 +207,14 @@ global and detailed routing on.
      - n/a
      - 12 of 12 runs
      - :doc:`2026-12-21-bench-5`
+   * - top-signoff-1
+     - bcce37c
+     - top
+     - whole sign-off, first pass
+     - -100.5
+     - see record
+     - -57.0 (mode B)
+     - 0
+     - 3
+     - 61% utilization
+     - :doc:`2026-12-21-top-signoff-1`
