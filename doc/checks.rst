@@ -310,8 +310,12 @@ under Restart.
 
 ``scripts/standby_power.py`` simulates both states on the final netlist and
 then computes each state's power in a session of its own at the typical
-corner (TT, 0.7 V, 25 C), with the level's extracted parasitics and its mode
-A SDC.
+corner (TT, 0.7 V, 25 C), with the level's extracted parasitics and no SDC.
+Every net, clocks included, takes its activity from the simulation, because
+a clock from the SDC would count every edge of a channel clock that its root
+gate has stopped. The first version read the mode A SDC and so measured
+72.0% in standby even with the sleep gates, whose stopped clock it could not
+see.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +385,22 @@ in place of the standby activity, so the ratio becomes 100%.
      - 0.012
      - 17.464
      - fails, 72.0% of full load
+   * - ``check-standby-power-fec_channel``, with the channel sleep gates and the clocks' activity taken from the simulation (commit 4997afb)
+     - full load
+     - 100.0%
+     - 14.863
+     - 7.719
+     - 0.009
+     - 22.591
+     -
+   * - ``check-standby-power-fec_channel``, the same
+     - standby
+     - 100.0%
+     - 0.000
+     - 0.000
+     - 0.013
+     - 0.013
+     - passes, 0.1% of full load
    * - ``check-standby-power-fault``
      - standby taken from full load
      - 96.5%
@@ -396,7 +416,7 @@ in place of the standby activity, so the ratio becomes 100%.
      -
      -
      -
-     - fails with exit 2, no final netlist of the top
+     - fails with exit 2 before the top was routed; not run on the routed top
 
 The full-load figure lies 3.6% above the 23.4 mW of the sign-off power check
 in run fec-signoff-2, which uses its own extraction of the same layout. The
