@@ -218,3 +218,14 @@ global and detailed routing on.
      - 3
      - 61% utilization
      - :doc:`2026-12-21-top-signoff-1`
+   * - top-gr-2
+     - fab6ade
+     - top
+     - global route
+     - -148.8 (worst of three modes)
+     - not read
+     - -33.7
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-21-top-gr-2`
