@@ -222,7 +222,7 @@ global and detailed routing on.
      - fab6ade
      - top
      - global route
-     - -148.8 (worst of three modes)
+     - -148.8 (mode A; mode B -46.4)
      - not read
      - -33.7
      - 0
