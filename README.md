@@ -17,10 +17,12 @@ The pictures are made by `make gds-keila_fec` and `make gds-fec_channel`.
 
 The channel partition is **signed off**: its whole sign-off run says
 SIGNOFF PASS in every mode at every corner (run fec-signoff-3). The top is
-**not signed off**. It has been taken once through clock trees, routing,
-GDS and a whole sign-off run (runs top-route-1 and top-signoff-1, a first
-full pass with its timing not yet closed), and every miss stands in
-`signoff/pending` with its figure.
+**not signed off**. It has been taken once through clock trees, routing and
+GDS (run top-route-1), and a whole sign-off run was started on it (run
+top-signoff-1, a first full pass with its timing not yet closed). That run
+had not finished its DRC and the checks after it when this was written.
+Every miss it found stands in `signoff/pending` with its figure, and so do
+the checks it had not judged yet.
 
 ## RTL freeze
 
