@@ -15,6 +15,8 @@ pass: it exists to show every class of miss, and its timing was not closed.
    PASS  mutants      2 of 2 items passed
    OPEN  gatesim      20 of 24 items passed
    OPEN  crossings    2 of 4 items passed
+   power: every item passes but the stale pending row; each partition
+          counts with the 22.43 mW of its own run
 
 .. list-table:: Worst slack from the run's timing reports (partitions by their views)
    :header-rows: 1
@@ -56,6 +58,6 @@ Classes of miss found:
   netlist, placement); those rows are gone.
 
 The run took over 90 minutes, most of it in the nine timing sessions and
-the DRC. The checks after the DRC (grid, routing, power, IR drop, LVS,
-levels, record) had not ended when this record was written, and stand in
+the DRC. The checks after the DRC (grid, routing, IR drop, LVS, levels,
+record) had not ended when this record was written, and stand in
 ``signoff/pending`` as not judged yet.
