@@ -17,6 +17,9 @@ pass: it exists to show every class of miss, and its timing was not closed.
    OPEN  crossings    2 of 4 items passed
    power: every item passes but the stale pending row; each partition
           counts with the 22.43 mW of its own run
+   lvs:   every item passes but the stale pending row; the SRAMs are black
+          boxes taken as their LEF pins, and the partitions are traced to
+          their pins
 
 .. list-table:: Worst slack from the run's timing reports (partitions by their views)
    :header-rows: 1
@@ -58,6 +61,6 @@ Classes of miss found:
   netlist, placement); those rows are gone.
 
 The run took over 90 minutes, most of it in the nine timing sessions and
-the DRC. The checks after the DRC (grid, routing, IR drop, LVS, levels,
-record) had not ended when this record was written, and stand in
+the DRC. The checks after the DRC (grid, routing, IR drop, levels, record)
+had not ended when this record was written, and stand in
 ``signoff/pending`` as not judged yet.
