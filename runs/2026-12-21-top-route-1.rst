@@ -77,3 +77,19 @@ the clock stage of commit fab6ade repairs hold in all three modes. Clock
 insertion is over the 600 ps limit everywhere (design review R9), because
 the partitions add about 250 ps behind their pins and the clock generator's
 cells lay apart.
+
+The project's clock report on these trees (``make check-clock-keila_fec``,
+slow corner, no derates, partitions' registers counted through their pins):
+
+.. code-block:: text
+
+   mode_a  clk_core   10931  mean 704.2  min 112.3  max 803.5  skew 691.2  600/80  MISS insertion, skew
+   mode_a  clk_fec0     526  mean 796.3  min 762.0  max 817.0  skew  54.9  600/80  MISS insertion
+   mode_a  u_chan0     8965  mean 828.0  min 825.4  max 831.3             600/-   MISS insertion
+   mode_a  together                      min 112.3  max 843.0  skew 730.7  -/100  MISS skew
+   mode_b  u_chan0     8965  mean 913.5                                    700/-   MISS insertion
+   scan    together                      min 127.2  max 1015.2 skew 888.0  -/100  MISS skew
+
+The ``clk_core`` minimum is the divider, which is clocked from the bare
+root on purpose; the report counts it as a ``clk_core`` register.
+

@@ -41,6 +41,18 @@ pass: it exists to show every class of miss, and its timing was not closed.
      - -426.1 (TT)
      - -319.0
 
+Worst path of each miss, from the run's reports:
+
+.. code-block:: text
+
+   mode_a SS setup  -100.5 ps  g_channel[3].u_writer.in_port[1] -> clockgate$_1666
+   mode_b SS hold    -57.0 ps  scan_in[1] -> u_chan0
+   scan_shift FF hold -319.0 ps u_cfg_regs.setting_toggle -> u_cfg_regs.u_setting_request.first
+
+The mode A path is the one that the PCS input register of commit 4f8c600
+answers; the hold paths are those that the three-mode repair of commit
+fab6ade answers.
+
 Classes of miss found:
 
 - Gate-level simulation from random starts: run ``latency`` reads 74

@@ -142,7 +142,7 @@ global and detailed routing on.
      - 12 of 12 runs
      - :doc:`2026-12-20-bench-3`
    * - fec-gatesim-2
-     - 4997afb
+     - 00f9eed with the clock fix that landed in 4997afb
      - partition
      - gate simulation
      - n/a
@@ -229,3 +229,25 @@ global and detailed routing on.
      - n/a
      - n/a
      - :doc:`2026-12-21-top-gr-2`
+   * - standby-1
+     - 4997afb
+     - partition
+     - standby power check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.1% of full load
+     - :doc:`2026-12-21-standby-1`
+   * - ci-1
+     - 05ffeba
+     - both levels
+     - clean-checkout CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed
+     - :doc:`2026-12-21-ci-1`

@@ -50,16 +50,16 @@ outlines:
 | partition static IR drop | 1% | 0.32% | fec-signoff-3 (37dcb5f) |
 | partition coverage, lines and branches | 90% | 98.0%, 96.4% | fec-signoff-3 (37dcb5f) |
 | partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 (ec4123e) |
-| SLVT share, routed partition | at most 28% | 0% | make check-vt-fec_channel in CI |
-| standby power, partition | at most 15% of full load | 0.1% of 22.6 mW full load; 72.0% before the channel sleep gates | make check-standby-power-fec_channel (4997afb) |
+| SLVT share, routed partition | at most 28% | 0% | ci-1 (05ffeba) |
+| standby power, partition | at most 15% of full load | 0.1% of 22.6 mW full load; 72.0% before the channel sleep gates | standby-1 (4997afb) |
 | top cells | 51,000 (1.5 x 34,000) | 47,832 | top-place-4 (91cc183) |
 | top setup, placed, slow | within 5% of 941 ps | -21.1 ps mode A, -13.3 ps mode B | top-place-4 (91cc183) |
 | top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -108.1 / -3.8 ps, mode B -129.9 / -94.0 ps, scan shift hold -681.0 ps (open) | top-route-1 (bcce37c) |
 | top clock insertion | 600 ps (700 through the divider) | about 640 to 775 ps (open) | top-route-1 (bcce37c) |
 | top DRC after routing | clean | 3 router violations on one net (open) | top-route-1 (bcce37c) |
 | top sign-off, every mode and corner | SIGNOFF PASS | first pass, not signed off: setup mode A -100.5 ps, mode B -110.2 ps; hold mode B -57.0 ps, scan shift -426.1 ps; 3,037 crossings unlisted; gate-level runs fail from 2 random starts | top-signoff-1 (bcce37c) |
-| top static IR drop, shared | 2% top, 3% in all | not measured yet (open) | none |
-| standby power, top | at most 15% of full load | not measured yet (open) | none |
+| top static IR drop, shared | 2% top, 3% in all | not measured yet: the top's sign-off run had not reached its IR analysis (open) | none |
+| standby power, top | at most 15% of full load | not measured yet: no gate-level workload run of the routed top (open) | none |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
