@@ -108,7 +108,11 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        switches; ``test_mode`` forces the switches to ``clk_core`` and opens
        the root gates.
      - scan shift simulation of every chain (``make check-scan-keila_fec``
-       passes); skew in scan shift waits for the top's clock tree
+       passes); skew in scan shift by the clock report on run top-route-1:
+       888 ps across the hierarchy against 100 ps, open (partitions' pins
+       reached about 84 ps after ``clk_core`` even with the root test mux;
+       most of the figure is the early divider and the unbalanced
+       ``clk_core`` tree)
    * - R12
      - A degree-15 locator has 16 terms, so "more than 15 terms" rejected
        every 15-error codeword.
