@@ -15,6 +15,7 @@ pass: it exists to show every class of miss, and its timing was not closed.
    PASS  mutants      2 of 2 items passed
    OPEN  gatesim      20 of 24 items passed
    OPEN  crossings    2 of 4 items passed
+   electrical, parasitics, corners: every item passes but a stale pending row
    power: every item passes but the stale pending row; each partition
           counts with the 22.43 mW of its own run
    lvs:   every item passes but the stale pending row; the SRAMs are black
@@ -38,16 +39,17 @@ pass: it exists to show every class of miss, and its timing was not closed.
      - -14.8
    * - scan shift
      - +4077 (TT)
-     - -426.1 (TT)
-     - -319.0
+     - -618.5
+     - -318.9
 
 Worst path of each miss, from the run's reports:
 
 .. code-block:: text
 
-   mode_a SS setup  -100.5 ps  g_channel[3].u_writer.in_port[1] -> clockgate$_1666
+   mode_a SS setup  -100.5 ps  g_channel[3].u_writer.in_port[1] -> clockgate$_1666 (405 endpoints)
+   mode_b SS setup  -110.2 ps  rxf_ready -> u_rx_path.u_rx_arbiter.rxf_data[359] (920 endpoints)
    mode_b SS hold    -57.0 ps  scan_in[1] -> u_chan0
-   scan_shift FF hold -319.0 ps u_cfg_regs.setting_toggle -> u_cfg_regs.u_setting_request.first
+   scan_shift SS hold -618.5 ps u_cfg_regs.setting_toggle -> u_cfg_regs.u_setting_request.first
 
 The mode A path is the one that the PCS input register of commit 4f8c600
 answers; the hold paths are those that the three-mode repair of commit
@@ -73,6 +75,6 @@ Classes of miss found:
   netlist, placement); those rows are gone.
 
 The run took over 90 minutes, most of it in the nine timing sessions and
-the DRC. The checks after the DRC (grid, routing, IR drop, levels, record)
+the DRC. The checks still running when this record was written (grid, routing, IR drop, DRC, levels, record)
 had not ended when this record was written, and stand in
 ``signoff/pending`` as not judged yet.

@@ -57,7 +57,7 @@ outlines:
 | top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -108.1 / -3.8 ps, mode B -129.9 / -94.0 ps, scan shift hold -681.0 ps (open) | top-route-1 (bcce37c) |
 | top clock insertion | 600 ps (700 through the divider) | about 640 to 775 ps (open) | top-route-1 (bcce37c) |
 | top DRC after routing | clean | 3 router violations on one net (open) | top-route-1 (bcce37c) |
-| top sign-off, every mode and corner | SIGNOFF PASS | first pass, not signed off: setup mode A -100.5 ps, mode B -110.2 ps; hold mode B -57.0 ps, scan shift -426.1 ps; 3,037 crossings unlisted; gate-level runs fail from 2 random starts | top-signoff-1 (bcce37c) |
+| top sign-off, every mode and corner | SIGNOFF PASS | first pass, not signed off: setup mode A -100.5 ps, mode B -110.2 ps; hold mode B -57.0 ps, scan shift -618.5 ps; 3,037 crossings unlisted; gate-level runs fail from 2 random starts | top-signoff-1 (bcce37c) |
 | top static IR drop, shared | 2% top, 3% in all | not measured yet: the top's sign-off run had not reached its IR analysis (open) | none |
 | standby power, top | at most 15% of full load | not measured yet: no gate-level workload run of the routed top (open) | none |
 
