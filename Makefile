@@ -55,6 +55,12 @@ ci: bench design-fec_channel model-tests place-fec_channel check-fec_channel equ
 .PHONY: signoff signoff-fec_channel signoff-keila_fec
 signoff: signoff-fec_channel signoff-keila_fec checks
 
+# The whole run routes the top as it stands, so that sign-off lists every class of violation:
+# the floors that keep a plain 'make route-keila_fec' from a detailed route far from timing are lowered here
+signoff signoff-keila_fec: ROUTE_SETUP_FLOOR = -200
+signoff signoff-keila_fec: ROUTE_HOLD_FLOOR = -60
+signoff signoff-keila_fec: ROUTE_VIOLATIONS_ALLOWED = 20
+
 signoff-fec_channel: gds-fec_channel views-fec_channel
 	$(SIGNOFF) run signoff/fec_channel.toml -j 8 --out $(SIGNOFF_OUT)/fec_channel
 

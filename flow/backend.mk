@@ -117,13 +117,15 @@ $(TOP)/global_route/global_route_%.timing.rpt: $(TOP)/global_route/global_route.
 	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/keila_fec/report.tcl 2>&1 | tee $(@D)/report_$*.log
 
 # Detailed route, once the global route is near its timing.
-# ROUTE_SETUP_FLOOR lowers the setup floor for a trial of the later stages, and is part of the stamp.
+# ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR lower the floors for a trial of the later stages, and are part of the stamp.
 ROUTE_SETUP_FLOOR ?= -10
 export ROUTE_SETUP_FLOOR
+ROUTE_HOLD_FLOOR ?= 0
+export ROUTE_HOLD_FLOOR
 ROUTE_VIOLATIONS_ALLOWED ?= 0
 export ROUTE_VIOLATIONS_ALLOWED
 $(TOP)/route/inputs.sha: $(TOP)/global_route/global_route.odb FORCE
-	$(call stamp,$(TOP)/global_route/global_route.def $(TOP)/global_route/global_route.guide $(TOP)/global_route/slack.txt flow/keila_fec/route.tcl $(TOP_CLOCK_LIB),$(THREADS) $(ROUTE_SETUP_FLOOR) $(ROUTE_VIOLATIONS_ALLOWED))
+	$(call stamp,$(TOP)/global_route/global_route.def $(TOP)/global_route/global_route.guide $(TOP)/global_route/slack.txt flow/keila_fec/route.tcl $(TOP_CLOCK_LIB),$(THREADS) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR) $(ROUTE_VIOLATIONS_ALLOWED))
 
 $(TOP)/route/route.odb: $(TOP)/route/inputs.sha
 	@echo "flow: detailed route of keila_fec"

@@ -9,9 +9,9 @@ set_platform_rules
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # Stop unless setup is nearly met and hold is met at the global route, since the detailed route keeps what it is given.
-# A trial of the later stages may lower the setup floor through ROUTE_SETUP_FLOOR.
+# A trial of the later stages may lower the floors through ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR.
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -10}]
-set hold_floor 0
+set hold_floor [expr {[info exists ::env(ROUTE_HOLD_FLOOR)] ? $::env(ROUTE_HOLD_FLOOR) : 0}]
 set file [open $::env(GLOBAL_ROUTE_SLACK)]
 lassign [read $file] - setup_slack - hold_slack
 close $file
