@@ -75,3 +75,74 @@ name = "*"
 modes = ["mode_a", "mode_b"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Clock-domain crossings and asynchronous inputs, in the order that the command takes them
+[[crossing]]
+scheme = "other"
+from = ["g_channel[*].u_desc_fifo.storage"]
+to = ["scan_out"]
+reason = "the last flip-flop of a scan chain drives scan_out, which carries no function while scan_en is held low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_desc_fifo.rd_gray", "g_channel[*].u_desc_fifo.wr_gray", "g_channel[*].u_free_map.u_queue.rd_gray", "g_channel[*].u_free_map.u_queue.wr_gray", "u_cfg_regs.drop_gray", "u_cfg_regs.rate_b", "u_cfg_regs.setting_echo", "u_cfg_regs.setting_toggle", "u_cfg_regs.snapshot_echo", "u_cfg_regs.snapshot_toggle", "u_clock_gen.g_channel[*].u_sleep.request", "u_clock_gen.g_channel[*].u_sleep.u_request_sync.q", "u_clock_gen.g_channel[*].u_switch.on_half", "u_clock_gen.switching"]
+reason = "Gray pointers of the descriptor FIFOs, the free-row queues and the drop counts; request and echo toggles of the register port; the rate setting, the sleep request and acknowledge, and the clock switch's status levels, each taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_ctrl.u_cfg_sync.first", "u_reset_ctrl.u_cfg_sync.synced_n"]
+reason = "the register port's reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_ctrl.g_pool[*].u_pcs_ack.first", "u_reset_ctrl.g_pool[*].u_pcs_ack.synced_n", "u_reset_ctrl.u_core_sync.first", "u_reset_ctrl.u_core_sync.synced_n", "u_west_sync.first", "u_west_sync.synced_n"]
+reason = "the core reset is released through the core synchronizer, the west edge's copy and each pool's PCS acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pcs_n"]
+to = ["u_reset_ctrl.g_pool[*].u_pcs_ack.first", "u_reset_ctrl.g_pool[*].u_pcs_ack.synced_n"]
+reason = "the PCS reset joins the core reset into each pool's PCS-side synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_gen.u_reset_sync.first"]
+reason = "the clock generator takes the core reset through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.g_pool[*].rebuilt", "u_reset_ctrl.g_pool[*].u_fec_sync.synced_n", "u_reset_ctrl.g_pool[*].u_pcs_ack.synced_n", "u_reset_ctrl.g_pool[*].u_writer_sync.synced_n", "u_reset_ctrl.u_cfg_sync.synced_n", "u_reset_ctrl.u_core_sync.synced_n"]
+reason = "reset releases that pass from one domain to another are taken again by the receiving domain's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.port_enable_cfg", "u_cfg_regs.retry_timeout_cfg", "u_cfg_regs.group_wait_cfg"]
+to = ["u_cfg_regs.port_enable", "u_cfg_regs.retry_timeout", "u_cfg_regs.group_wait"]
+reason = "settings held in clk_cfg from the write until the echo returns; clk_core takes them when the synchronized setting toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.snapshot_select"]
+to = ["u_cfg_regs.snapshot"]
+reason = "the counter select is held in clk_cfg until the echo returns; clk_core takes it when the synchronized snapshot toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.snapshot"]
+to = ["u_cfg_regs.cfg_rdata"]
+reason = "the snapshot is held in clk_core after its echo; clk_cfg reads it once the synchronized echo matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_desc_fifo.storage"]
+to = ["u_chan*.desc_data"]
+reason = "descriptor FIFO words, read only at entries that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_free_map.u_queue.storage"]
+to = ["g_channel[*].u_writer.desc_data", "g_channel[*].u_writer.row", "g_channel[*].u_writer.wr_row"]
+reason = "free-row queue words, read only at entries that the synchronized Gray write pointer has passed"
