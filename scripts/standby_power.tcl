@@ -41,7 +41,7 @@ foreach net [get_nets -hierarchical *] {
   set key [string map {\\ {}} [get_full_name $net]]
   if {[dict exists $activity $key]} {
     lassign [dict get $activity $key] density duty
-    set pins [get_pins -quiet -of_objects $net]
+    set pins [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]
     if {[llength $pins]} {
       set_power_activity -pins $pins -density $density -duty $duty
     }
