@@ -214,7 +214,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - None yet; the count stays within the 96-cycle limit.
      - ``latency`` with other simulator seeds (listed as a weakness in
        :doc:`verification`); the top's gate-level simulation from random
-       starts reads 74 in mode A against 72 in mode B (run top-signoff-1)
+       starts reads 74 in mode A against 72 in mode B (run top-signoff-1),
+       and 73 in mode A against 75 in mode B from seed 3 (run
+       top-signoff-2)
    * - P6
      - The top synthesizes to about 74,000 cells against the 51,000 that the
        planned 34,000 allows.
@@ -288,5 +290,18 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        ``resets``): port 6 gives no verdict in its link words for 1,513
        cycles after a reply reached the running port.
      - medium
-     - Open: the cause is not found yet.
+     - Open: the cause is not found yet. On the netlist of run
+       top-route-2 the same start passes ``resets`` (run top-signoff-2),
+       which does not show that the cause is gone.
      - sign-off gate-level simulation of the top (run top-signoff-1)
+   * - P14
+     - Gate-level simulation of the top from one random start (seed 3, run
+       ``replay``): the run's traffic gave two replays, neither of which
+       began while a group was open, so the bench's check that one does
+       fails. The counters and the replays themselves were checked and
+       agree.
+     - low
+     - Open: the bench's lost-ack timing depends on the start state; it
+       is not yet known whether the design or the bench's stimulus is at
+       fault.
+     - sign-off gate-level simulation of the top (run top-signoff-2)

@@ -281,6 +281,15 @@ mode A, because the start phase of ``clk_pcs`` moves the writer's
 synchronizers by one cycle. Sign-off runs the bench with seed 1, where both
 modes measure 72. The difference is listed in :doc:`design_review` as P5.
 
+The sign-off command also runs the bench on the top's synthesized and final
+netlists from random start states. From seed 3 on the netlists of run
+top-route-2, the ``replay`` run gave two replays, neither of which began
+while a group was open, so its check that one does fails, while its
+counters agree (run top-signoff-2). Whether the design or the run's
+stimulus is at fault is not known yet; it is listed in
+:doc:`design_review` as P14, beside P13 (``resets``, port 6 without a
+verdict from seed 3 on the earlier netlists).
+
 Five mutants of the sign-off command's draw survive the bench (run
 fec-gatesim-2), within its bars of 26 of 30 and 14 of 20. Three of them
 cannot change an output:
