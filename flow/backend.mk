@@ -64,7 +64,8 @@ $(FEC)/views/views.sdc: constraints/fec_channel/mode_a.sdc
 $(FEC)/views/inputs.sha: $(FEC)/final/final.odb $(FEC)/views/views.sdc FORCE
 	$(call stamp,$(FEC)/final/final.def $(FEC)/views/views.sdc flow/fec_channel/setup.tcl $(VIEW_LIB),$(FEC_THREADS))
 
-$(FEC)/views/fec_channel_slow.lib $(FEC)/views/fec_channel_typical.lib $(FEC)/views/fec_channel_fast.lib: $(FEC)/views/fec_channel_%.lib: $(FEC)/views/inputs.sha $(FEC)/views/views.sdc
+# The stamp holds the SDC's content, so a newer date of the SDC alone redoes nothing
+$(FEC)/views/fec_channel_slow.lib $(FEC)/views/fec_channel_typical.lib $(FEC)/views/fec_channel_fast.lib: $(FEC)/views/fec_channel_%.lib: $(FEC)/views/inputs.sha
 	@echo "flow: $* view of the routed fec_channel"
 	THREADS=$(FEC_THREADS) LEVEL=fec_channel STAGE_DIR=$(@D) VIEW_DB=$(FEC)/final/final.odb VIEW_SDC=$(FEC)/views/views.sdc \
 	VIEW_CORNER=$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)) \
@@ -150,13 +151,13 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(FEC)/final/final.gds flow/keila
 	@echo "flow: GDS of keila_fec"
 	$(TIMED) timeout 1800 klayout -b -zz -r flow/keila_fec/gds.py \
 	  -rd def=$(TOP)/final/final.def -rd out=$@ -rd tech_lef=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
-	  -rd cell_lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_MACRO_LEFS)" \
-	  -rd cell_gds="$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(FEC)/final/final.gds" \
+	  -rd cell_lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	  -rd cell_gds="$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(FEC)/final/final.gds" \
 	  -rd allow_empty="fakeregfile_128x64|fakeram_256x128" \
 	  -rd layer_map=$(ASAP7)/KLayout/asap7.lyt 2>&1 | tee $(@D)/gds_log.txt
 
 $(TOP)/final/layout.png: $(TOP)/final/final.odb flow/lib/image.tcl
 	@echo "flow: picture of keila_fec"
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/final.def IMAGE_PNG=$@ IMAGE_WIDTH=400 \
-	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_MACRO_LEFS)" \
 	$(TIMED) timeout 900 openroad -no_init -exit flow/lib/image.tcl 2>&1 | tee $(@D)/picture_log.txt

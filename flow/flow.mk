@@ -164,4 +164,5 @@ check-fec_channel: $(FEC)/place/place.odb
 check-keila_fec: $(TOP)/place/place.odb
 	python3 scripts/check_floorplan.py --def $(TOP)/place/place.def --settings flow/keila_fec/setup.tcl \
 	  --limits signoff/keila_fec.limits.toml --lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef $(PLATFORM_LEF)/fakeram_256x128.lef --lef $(FEC)/views/fec_channel.lef

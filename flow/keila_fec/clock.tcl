@@ -27,6 +27,12 @@ detailed_placement
 fix_clock_generator
 set_dont_touch [get_cells u_clock_gen.u_core_mux.u_mux]
 
+# Keep the other root muxes and the joins from repair too: with LVT twins at hand, the clock stage's repair
+# had swapped the clk_pcs root mux, which put the PCS registers late in scan shift (trial closure-2)
+foreach inst [find_insts {^u_clock_gen\.(u_(pcs|cfg)_mux\.u_mux|g_channel\[\d\]\.u_switch\.u_join\.u_or)$}] {
+  $inst setDoNotTouch 1
+}
+
 # Clock the divider from the bare root of its net.
 # The tree builder would otherwise balance it with the registers, which delays clk_half, and with it clk_fec in mode B,
 # by the whole insertion, so the matched delay of the clk_core leg could no longer keep the two modes together.
@@ -70,13 +76,16 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 report_clock_trees $stage_dir/tree {fakeregfile_128x64 fakeram_256x128}
 
-# Repair setup, then hold at the fast corner, with margins for routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-
-# Repair hold in mode B and scan shift too, which the layout SDC does not time, and keep their setup
+# Time mode B and scan shift too, which the layout SDC does not time.
+# Their scenes get wire estimates only from an estimate made after they exist.
 add_timing_mode mode_b constraints/keila_fec/mode_b.sdc
 add_timing_mode scan_shift constraints/keila_fec/scan_shift.sdc
+estimate_parasitics -placement
+report_scene_slacks clock
+
+# Repair setup in every mode, then hold at the fast corner, with margins for routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 report_scene_slacks clock
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_scene_slacks clock

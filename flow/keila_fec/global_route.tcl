@@ -19,18 +19,21 @@ set hold_margin 12
 # The router stops on overflow. Its report also lists the gcell edges that only exceed the quarter kept back.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_report_file $stage_dir/congestion.rpt
-estimate_parasitics -global_routing
-report_stage global_route_before_repair
 
-# Repair on the routed estimates, then legalize and route the changed nets again
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-
-# Repair hold in mode B and scan shift as well, keeping setup in every mode
+# Time mode B and scan shift as well; their scenes get wire estimates only from an estimate made after they exist
 add_timing_mode mode_b constraints/keila_fec/mode_b.sdc
 add_timing_mode scan_shift constraints/keila_fec/scan_shift.sdc
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+report_scene_slacks before_repair
+
+# Repair hold and then setup in every mode on the routed estimates, then legalize and route the changed nets again.
+# No repair_design here: on the routed estimates it buffered some 10,000 nets over and into the partitions for sharper edges,
+# which no limit asks for, and took setup from -39 to -289 ps (trial closure-1).
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_scene_slacks route_hold
+repair_timing -setup -setup_margin $setup_margin
 report_scene_slacks route
 
 # Legalize and route the changed nets
