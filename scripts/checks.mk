@@ -1,7 +1,20 @@
 # Checks outside the sign-off run
 
 CHECKS := $(BUILD)/checks
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# Run-time cell models: the kit's RVT models, and LVT twins made from them by name, since the platform ships RVT models only.
+# Both flavours have the same function, and the simulations here take no delays from the models.
+CELL_MODELS := $(BUILD)/models/stdcell
+$(CELL_MODELS)/models.sha: FORCE
+	@mkdir -p $(@D)
+	@{ ls $(KIT_CELL_MODELS)/*.v; cat $(KIT_CELL_MODELS)/*.v | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -f $(@D)/*.v; cp $(KIT_CELL_MODELS)/*.v $(@D)/; \
+	  for file in $(KIT_CELL_MODELS)/*.v; do \
+	    name=$$(basename $$file); \
+	    if [ $$name != dff.v ]; then sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/lvt_$$name; fi; \
+	  done; \
+	  mv $@.new $@; echo "models: RVT and LVT cell models in $(@D)"; fi
 SRAM_MODELS := rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_128x64.v
 CHECK_TIMEOUT := 1800
 
@@ -36,28 +49,28 @@ SCAN_TOP := --netlist $(SCAN_TOP_NETLIST) --top keila_fec --chains 0-19 --clock 
   --partition $(SCAN_FEC_NETLIST) $(addprefix --model ,$(SRAM_MODELS)) --warmup longest \
   --cells $(CELL_MODELS) --sim "$(RUN_SIM)" --timeout $(CHECK_TIMEOUT)
 
-check-scan-fec_channel: $(SCAN_FEC_NETLIST)
+check-scan-fec_channel: $(SCAN_FEC_NETLIST) $(CELL_MODELS)/models.sha
 	python3 scripts/scan_shift.py $(SCAN_FEC) --out $(CHECKS)/fec_channel/scan
 
-check-scan-keila_fec: $(SCAN_TOP_NETLIST) $(SCAN_FEC_NETLIST)
+check-scan-keila_fec: $(SCAN_TOP_NETLIST) $(SCAN_FEC_NETLIST) $(CELL_MODELS)/models.sha
 	python3 scripts/scan_shift.py $(SCAN_TOP) --out $(CHECKS)/keila_fec/scan
 
 # The same shift with one flop's scan enable tied low, which must fail with exit 1 (a miss, not a run that could not start)
-check-scan-fec_channel-fault: $(SCAN_FEC_NETLIST)
+check-scan-fec_channel-fault: $(SCAN_FEC_NETLIST) $(CELL_MODELS)/models.sha
 	python3 scripts/scan_shift.py $(SCAN_FEC) --fault --out $(CHECKS)/fec_channel/scan_fault; test $$? -eq 1
 
-check-scan-keila_fec-fault: $(SCAN_TOP_NETLIST) $(SCAN_FEC_NETLIST)
+check-scan-keila_fec-fault: $(SCAN_TOP_NETLIST) $(SCAN_FEC_NETLIST) $(CELL_MODELS)/models.sha
 	python3 scripts/scan_shift.py $(SCAN_TOP) --fault --out $(CHECKS)/keila_fec/scan_fault; test $$? -eq 1
 
 # Control outputs of the RTL top known from reset on
 RESET_X := --design design.json --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) \
   --sim "$(RUN_SIM)" --timeout $(CHECK_TIMEOUT)
 
-check-reset-x:
+check-reset-x: $(CELL_MODELS)/models.sha
 	python3 scripts/reset_xcheck.py $(RESET_X) --out $(CHECKS)/reset_x
 
 # The same run without the reset of cfg_ack, which must fail on cfg_ack
-check-reset-x-fault:
+check-reset-x-fault: $(CELL_MODELS)/models.sha
 	python3 scripts/reset_xcheck.py $(RESET_X) --drop-line rtl/top/cfg_regs.sv "cfg_ack +<= 1'b0;" --out $(CHECKS)/reset_x_fault; test $$? -eq 1
 	grep -E '^cfg_ack: [1-9]' $(CHECKS)/reset_x_fault/sim.log
 
@@ -129,15 +142,15 @@ STANDBY_COMMON := --bench tb/keila_fec_tb.sv --standby-bench tests/power/standby
 
 check-standby-power: check-standby-power-fec_channel check-standby-power-keila_fec
 
-check-standby-power-fec_channel:
+check-standby-power-fec_channel: $(CELL_MODELS)/models.sha
 	python3 scripts/standby_power.py $(STANDBY_FEC) $(STANDBY_COMMON) --out $(CHECKS)/fec_channel/power
 
-check-standby-power-keila_fec:
+check-standby-power-keila_fec: $(CELL_MODELS)/models.sha
 	python3 scripts/standby_power.py $(STANDBY_TOP) $(STANDBY_COMMON) --out $(CHECKS)/keila_fec/power
 
 # The workload's activity in place of the standby one, which must fail with exit 1.
 # It reuses the activity of check-standby-power-fec_channel when that is newer than the netlist and benches.
-check-standby-power-fault:
+check-standby-power-fault: $(CELL_MODELS)/models.sha
 	@mkdir -p $(CHECKS)/fec_channel/power_fault
 	cp -p $(wildcard $(CHECKS)/fec_channel/power/*.saif) $(CHECKS)/fec_channel/power_fault/ 2>/dev/null || true
 	python3 scripts/standby_power.py $(STANDBY_FEC) $(STANDBY_COMMON) --fault --out $(CHECKS)/fec_channel/power_fault; test $$? -eq 1

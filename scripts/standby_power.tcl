@@ -4,10 +4,12 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set state $::env(POWER_STATE)
 puts "power: $state, reading the typical corner"
 
-# Read the cells at the typical corner, and the SRAMs so that the top links
-foreach name {SEQ_RVT_TT_nldm_220123.lib INVBUF_RVT_TT_nldm_220122.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz
-              AO_RVT_TT_nldm_211120.lib.gz OA_RVT_TT_nldm_211120.lib.gz} {
-  read_liberty $lib_dir/asap7sc7p5t_$name
+# Read the cells of both flavours that the layouts use at the typical corner, and the SRAMs so that the top links
+foreach vt {RVT LVT} {
+  foreach name [list SEQ_${vt}_TT_nldm_220123.lib INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+                     AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+  }
 }
 foreach lib $::env(POWER_MACRO_LIBS) {
   read_liberty $lib
@@ -63,7 +65,7 @@ foreach inst [sta::network_leaf_instances] {
     continue
   }
   if {[$inst liberty_cell] eq "NULL"} {
-    continue
+    error "power: [get_full_name $inst] ($master) has no Liberty view, so its power would be left out"
   }
   incr cells
   set sums [lmap sum $sums value [sta::instance_power $inst [sta::cmd_scene]] {expr {$sum + $value}}]
