@@ -251,3 +251,58 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed
      - :doc:`2026-12-21-ci-1`
+   * - top-route-2
+     - 7c3146b
+     - top
+     - detailed route, GDS
+     - -117.6 (GR -148.8; flat -117.6 A, -96.3 B)
+     - -15,036
+     - +8.6 (flat scan shift -28.5)
+     - 0
+     - 0
+     - 62% utilization
+     - :doc:`2026-12-21-top-route-2`
+   * - standby-2
+     - 7c3146b
+     - top
+     - standby power check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12.7% of full load (143.8 mW)
+     - :doc:`2026-12-21-standby-2`
+   * - top-signoff-2
+     - 0576a88
+     - top
+     - whole sign-off, stopped after 75 minutes
+     - not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings pass; gatesim open
+     - :doc:`2026-12-21-top-signoff-2`
+   * - top-closure-1 to -3
+     - 0576a88 with trial changes
+     - top
+     - global route
+     - +6.5 A, -46.7 B (trial 3)
+     - not read
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-21-top-closure-1`
+   * - top-route-3
+     - 282bbff
+     - top
+     - detailed route, GDS
+     - -36.4 (GR -46.7; flat -36.4 A, -35.7 B)
+     - -46.2
+     - +9.1 (flat scan shift -55.0)
+     - 0
+     - 0
+     - 61% utilization
+     - :doc:`2026-12-21-top-route-3`
