@@ -65,6 +65,10 @@ foreach inst [sta::network_leaf_instances] {
     continue
   }
   if {[$inst liberty_cell] eq "NULL"} {
+    # Fillers and taps are physical cells only, with neither a Liberty view nor power
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+      continue
+    }
     error "power: [get_full_name $inst] ($master) has no Liberty view, so its power would be left out"
   }
   incr cells
