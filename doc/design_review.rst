@@ -305,3 +305,19 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        is not yet known whether the design or the bench's stimulus is at
        fault.
      - sign-off gate-level simulation of the top (run top-signoff-2)
+   * - P15
+     - Scan shift of the top leaves every channel clock unknown in
+       simulation, so no chain returns its pattern. In test mode the half
+       leg's clock gate is disabled but clocked by ``clk_half``, the output
+       of the divider, which is itself a scan flip-flop. Its chain passes
+       flip-flops on the channel clocks before it reaches the divider, so
+       the divider never leaves X, the gate's latch stays X, and the join
+       passes X to every ``clk_fec``. In silicon the same latch can hold a
+       power-up one, and stop the channel clocks high, until ``clk_half``
+       first falls.
+     - high
+     - Open: block ``clk_half`` ahead of the half leg's gate in test mode,
+       or stitch the divider ahead of every flip-flop on a channel clock.
+       Either changes the RTL or the layout.
+     - ``make check-scan-keila_fec`` (runs scan-top-1); the partition's own
+       chains pass alone (CI)
