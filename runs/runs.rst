@@ -306,3 +306,25 @@ global and detailed routing on.
      - 0
      - 61% utilization
      - :doc:`2026-12-21-top-route-3`
+   * - standby-3
+     - 69d1984
+     - top
+     - standby power check, SLVT share
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12.9% of full load (142.4 mW); SLVT 0%, LVT 3.2%
+     - :doc:`2026-12-21-standby-3`
+   * - scan-top-1
+     - 69d1984, c0cdf4c
+     - top
+     - scan shift check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fails: 31,044 of 31,646 bits wrong (P15)
+     - :doc:`2026-12-21-scan-top-1`
