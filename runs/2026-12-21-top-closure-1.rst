@@ -71,3 +71,41 @@ The last line of trial 3's global route is
 ``route: after global routing setup -46.7 ps, hold 12.0 ps``; the worst
 path is in mode B. Placement with the LVT twins read +41.0 ps in the flow
 SDC (-21.1 ps RVT, run top-place-4); 9,702 cells took their LVT twin there.
+
+Trial top-closure-4: LVT clock trees
+------------------------------------
+
+The flow of commit 282bbff with the tree builder's root and tree buffers
+taken from LVT (``BUFx12f_ASAP7_75t_L`` and the LVT list), built at eight
+threads from a placement that repeated run top-route-3's (+41.0 ps) and
+judged at the clock stage with ``make check-clock-keila_fec``:
+
+.. list-table:: Slow corner, the project's clock report
+   :header-rows: 1
+
+   * - sinks
+     - RVT trees, run top-route-3 (ps)
+     - LVT trees, trial 4 (ps)
+   * - mode A, ``clk_core`` registers (mean)
+     - 660.7
+     - 581.8
+   * - mode A, the top's ``clk_fec`` registers (mean)
+     - 750.2 to 767.5
+     - 671.1 to 685.8
+   * - mode A, the partitions' registers
+     - 782.8 to 813.5
+     - 701.8 to 719.3
+   * - mode B, the partitions' registers
+     - 772.1 to 840.2
+     - 980.9 to 1010.7
+   * - mode B, ``clk_half`` registers (mean)
+     - 265.4
+     - 534.9
+
+Mode A gains about 80 ps of insertion, and ``clk_core`` meets 600 ps on
+average, but in mode B the tree builder now puts a deep tree on
+``clk_half`` and hangs the half legs' gates at its leaves, so the channel
+clocks come some 300 ps later than in mode A, and mode B setup falls to
+-328.4 ps after the clock stage's repair (mode A -2.2 ps). The trial was
+not kept: the half legs need to be kept off the ``clk_half`` tree before
+LVT trees can serve.
