@@ -409,21 +409,30 @@ in place of the standby activity, so the ratio becomes 100%.
      - 0.009
      - 24.245
      - fails with exit 1, 100.0%, as it must
-   * - ``check-standby-power-keila_fec``
-     -
-     -
-     -
-     -
-     -
-     -
-     - fails with exit 2 before the top was routed; not run on the routed top
+   * - ``check-standby-power-keila_fec``, run standby-3 (top-route-3)
+     - standby
+     - 100.0%
+     - 12.277
+     - 5.932
+     - 0.106
+     - 18.315
+     - passes, 12.9% of 142.365 mW full load (run top-route-2, RVT only: 12.7% of 143.827 mW)
 
 The full-load figure lies 3.6% above the 23.4 mW of the sign-off power check
 in run fec-signoff-2, which uses its own extraction of the same layout. The
 workload simulation takes about 16 minutes and the standby one under a
 minute. Each power session takes about 15 s.
 
-``check-standby-power-fec_channel`` fails on the partition as it stands. In
+At the top the power session reads the RVT and LVT views, annotates only
+leaf pins (the top's nets into a partition also reach its hierarchical
+pins, which the annotation refuses), passes fillers and taps by name, and
+stops on any other cell without a Liberty view. The top's workload
+simulation takes about 21 minutes with the four partition netlists. The
+simulations read the kit's RVT models and LVT twins made from them by name
+under ``build/models/stdcell``, since the platform ships RVT models only.
+
+Before the channel sleep gates (run standby-1 says how they were added),
+``check-standby-power-fec_channel`` failed on the partition. In
 standby the flip-flops take 12.0 mW and the clock tree 5.4 mW, against
 12.3 mW and 5.4 mW at full load, while the logic between the flip-flops
 falls from 6.5 mW to almost nothing. The partition's ``clk_fec`` runs
@@ -487,7 +496,7 @@ leaves out the paths inside the partition. ``scripts/flat_timing.py`` times
 the whole design flat instead. It runs ``scripts/flat_timing.tcl`` in the
 router, once for each mode (``mode_a``, ``mode_b`` and ``scan_shift``) at SS
 and once at FF, with one corner loaded in each session. The session reads
-the RVT cells of its corner from ``$FLOW_HOME/platforms/asap7/lib/NLDM``,
+the RVT and LVT cells of its corner from ``$FLOW_HOME/platforms/asap7/lib/NLDM``,
 the SRAMs' typical views, which the SDC derates by 10%, the top's final
 netlist and the partition's final netlist as a module of its own. It then
 reads the top's SPEF and the partition's SPEF once for each of ``u_chan0``
@@ -502,8 +511,13 @@ slack, an unconstrained endpoint or an unmatched constraint in any session.
 It fails with exit 2 while the top's final netlist or SPEF is missing, and
 when a session crashes, runs past 30 minutes or prints no result.
 
-The top is not routed yet, so ``check-flat-timing`` fails with exit 2 and
-names ``build/keila_fec/final/final.v``. ``check-flat-timing-trial`` runs the
+On the routed top of run top-route-3, ``check-flat-timing`` fails with
+exit 1 on 10 misses over its 6 sessions: setup -36.4 ps in mode A (a scan
+lock-up latch into a synchronizer's scan input) and -35.7 ps in mode B (a
+partition's chain end into ``scan_out``, and ``rxf_ready`` into the receive
+arbiter), hold -55.0 ps at SS and -29.1 ps at FF in scan shift (register
+outputs ``rxf_data``), and 39, 19 and 16 unconstrained endpoints. Each
+session takes about a minute. ``check-flat-timing-trial`` runs the
 same sessions on the placed netlist ``build/keila_fec/place/place.v`` with
 ideal clocks and without top parasitics, to try the script. It labels its
 result a trial and is no verdict. ``check-flat-timing-fec_channel`` times the

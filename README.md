@@ -17,12 +17,12 @@ The pictures are made by `make gds-keila_fec` and `make gds-fec_channel`.
 
 The channel partition is **signed off**: its whole sign-off run says
 SIGNOFF PASS in every mode at every corner (run fec-signoff-3). The top is
-**not signed off**. It has been taken once through clock trees, routing and
-GDS (run top-route-1), and a whole sign-off run was started on it (run
-top-signoff-1, a first full pass with its timing not yet closed). That run
-had not finished its DRC and the checks after it when this was written.
-Every miss it found stands in `signoff/pending` with its figure, and so do
-the checks it had not judged yet.
+**not signed off**. The frozen RTL has been taken through clock trees,
+routing and GDS with repair free to take a cell's LVT twin (run
+top-route-3), and a whole sign-off run with `--record` was made on that
+layout (run top-signoff-3): @@VERDICT@@ Every miss stands in
+`signoff/pending` with its figure, and so do the project's own checks that
+miss (clock insertion and skew, flat timing, the top's scan shift).
 
 ## RTL freeze
 
@@ -33,7 +33,7 @@ outlines:
 | level | die | core | cells (synthesis) | utilization |
 |---|---|---|---|---|
 | `fec_channel` | 94.55 x 210.06 um | 92.39 x 207.90 um | 66,929 | 55.5% routed |
-| `keila_fec` | 526.01 x 328.86 um (1.6:1) | 521.69 x 324.54 um | 47,832 at top-place-4, four partitions and 20 SRAMs beside | 61% routed |
+| `keila_fec` | 526.01 x 328.86 um (1.6:1) | 521.69 x 324.54 um | 47,547, four partitions and 20 SRAMs beside | 61% routed (top-route-3) |
 
 ## Targets and results
 
@@ -52,14 +52,18 @@ outlines:
 | partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 (ec4123e) |
 | SLVT share, routed partition | at most 28% | 0% | ci-1 (05ffeba) |
 | standby power, partition | at most 15% of full load | 0.1% of 22.6 mW full load; 72.0% before the channel sleep gates | standby-1 (4997afb) |
-| top cells | 51,000 (1.5 x 34,000) | 47,832 | top-place-4 (91cc183) |
-| top setup, placed, slow | within 5% of 941 ps | -21.1 ps mode A, -13.3 ps mode B | top-place-4 (91cc183) |
-| top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -108.1 / -3.8 ps, mode B -129.9 / -94.0 ps, scan shift hold -681.0 ps (open) | top-route-1 (bcce37c) |
-| top clock insertion | 600 ps (700 through the divider) | about 640 to 775 ps (open) | top-route-1 (bcce37c) |
-| top DRC after routing | clean | 3 router violations on one net (open) | top-route-1 (bcce37c) |
-| top sign-off, every mode and corner | SIGNOFF PASS | first pass, not signed off: setup mode A -100.5 ps, mode B -110.2 ps; hold mode B -57.0 ps, scan shift -618.5 ps; 3,037 crossings unlisted; gate-level runs fail from 2 random starts | top-signoff-1 (bcce37c) |
-| top static IR drop, shared | 2% top, 3% in all | not measured yet: the top's sign-off run had not reached its IR analysis (open) | none |
-| standby power, top | at most 15% of full load | not measured yet: no gate-level workload run of the routed top (open) | none |
+| top cells | 51,000 (1.5 x 34,000) | 47,547 | top-route-3 (282bbff) |
+| top setup, placed, slow | within 5% of 941 ps | +41.0 ps (flow SDC, LVT twins open to repair) | top-route-3 (282bbff) |
+| top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -36.4 / +28.8 ps (SS), +8.8 ps (FF); mode B -35.7 ps; scan shift hold -55.0 ps (SS), -29.1 ps (FF) (open) | top-route-3 (282bbff) |
+| top clock insertion | 600 ps (700 through the divider) | mode A: `clk_core` 660.7 ps mean, partitions' registers 782.8 to 813.5 ps; mode B partitions' registers 772.1 to 840.2 ps (open) | top-route-3 (282bbff) |
+| top skew across the hierarchy | 100 ps | 726.6 ps mode A, 753.2 ps mode B, the divider counted (open) | top-route-3 (282bbff) |
+| top routing and DRC | clean | router clean (13 violations cleared by a second route of 8 nets); @@DRC@@ | top-route-3, top-signoff-3 |
+| top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one | top-signoff-3 |
+| top sign-off, every mode and corner | SIGNOFF PASS | @@SIGNOFF@@ | top-signoff-3 |
+| top static IR drop, shared | 2% top, 3% in all | @@IR@@ | top-signoff-3 |
+| standby power, top | at most 15% of full load | 12.9% of 142.4 mW full load | standby-3 (69d1984) |
+| SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-3 (69d1984) |
+| scan shift through every chain, top | passes | fails: the channel clocks stay unknown in shift (review P15, open) | scan-top-1 (69d1984) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
@@ -86,10 +90,11 @@ sign-off of both levels, the scan shift simulation, the threshold share and
 the four-state reset check. `make signoff` takes both levels from the
 checkout to GDS and runs the sign-off command and the project's own checks
 (scan shift, reset X, threshold share, clock insertion and skew, standby
-power, shared IR drop, flat timing). The top's route stops while its global
-route misses setup by more than 10 ps or hold at all; the first pass was
-made with `make signoff ROUTE_SETUP_FLOOR=-200 ROUTE_VIOLATIONS_ALLOWED=3`,
-which lets it go on for the sign-off run to list every miss. The layout
+power, shared IR drop, flat timing). A plain `make route-keila_fec` stops
+while the global route misses setup by more than 10 ps or hold at all;
+`make signoff` lowers those floors to -200 ps and -60 ps and allows 20
+router violations, so that the sign-off run lists every miss of a layout
+that is not closed yet. The layout
 flow and its stages are described in `flow/README.rst`.
 `make model` runs the Murphi models outside CI.
 
