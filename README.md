@@ -20,7 +20,7 @@ SIGNOFF PASS in every mode at every corner (run fec-signoff-3). The top is
 **not signed off**. The frozen RTL has been taken through clock trees,
 routing and GDS with repair free to take a cell's LVT twin (run
 top-route-3), and a whole sign-off run with `--record` was made on that
-layout (run top-signoff-3): @@VERDICT@@ Every miss stands in
+layout (run top-signoff-3), which had not ended when this was written. Every miss stands in
 `signoff/pending` with its figure, and so do the project's own checks that
 miss (clock insertion and skew, flat timing, the top's scan shift).
 
@@ -57,10 +57,10 @@ outlines:
 | top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -36.4 / +28.8 ps (SS), +8.8 ps (FF); mode B -35.7 ps; scan shift hold -55.0 ps (SS), -29.1 ps (FF) (open) | top-route-3 (282bbff) |
 | top clock insertion | 600 ps (700 through the divider) | mode A: `clk_core` 660.7 ps mean, partitions' registers 782.8 to 813.5 ps; mode B partitions' registers 772.1 to 840.2 ps (open) | top-route-3 (282bbff) |
 | top skew across the hierarchy | 100 ps | 726.6 ps mode A, 753.2 ps mode B, the divider counted (open) | top-route-3 (282bbff) |
-| top routing and DRC | clean | router clean (13 violations cleared by a second route of 8 nets); @@DRC@@ | top-route-3, top-signoff-3 |
+| top routing and DRC | clean | router clean (13 violations cleared by a second route of 8 nets); sign-off DRC not judged yet | top-route-3, top-signoff-3 |
 | top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one | top-signoff-3 |
-| top sign-off, every mode and corner | SIGNOFF PASS | @@SIGNOFF@@ | top-signoff-3 |
-| top static IR drop, shared | 2% top, 3% in all | @@IR@@ | top-signoff-3 |
+| top sign-off, every mode and corner | SIGNOFF PASS | not judged yet: run top-signoff-3 had not ended | top-signoff-3 |
+| top static IR drop, shared | 2% top, 3% in all | not measured yet: run top-signoff-3 had not reached its IR analysis (open) | top-signoff-3 |
 | standby power, top | at most 15% of full load | 12.9% of 142.4 mW full load | standby-3 (69d1984) |
 | SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-3 (69d1984) |
 | scan shift through every chain, top | passes | fails: the channel clocks stay unknown in shift (review P15, open) | scan-top-1 (69d1984) |
