@@ -41,3 +41,4 @@ set scan_chains 4
 set scan_first_port 0
 set scan_skip_patterns {}
 set scan_no_end_patterns {}
+set scan_lead_patterns {}

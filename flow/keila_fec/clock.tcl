@@ -52,9 +52,19 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 attach_clock_pins $early_pins
 
 # Give the scan input behind the divider a buffer of its own.
-# The chain runs on from the divider's output, which is the clk_half root, and hold repair pads no clock net.
+# The chain runs on from the divider's output, which is the clk_half root, through a lock-up latch or straight
+# into the next flop, and hold repair pads no clock net.
 set divider_out [get_pins -of_objects [get_cells {u_clock_gen.divider$*}] -filter "direction == output"]
-foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $divider_out] -filter "name == SI"] {
+set chain_pins [get_pins -quiet -of_objects [get_nets -of_objects $divider_out] -filter "name == SI"]
+foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $divider_out] -filter "name == D"] {
+  if {[string match scan_lockup_* [get_name [get_cells -of_objects $pin]]]} {
+    lappend chain_pins $pin
+  }
+}
+if {[llength $chain_pins] != 1} {
+  error "clock: [llength $chain_pins] scan pins behind the divider, one expected"
+}
+foreach pin $chain_pins {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_after_divider -net_name scan_after_divider
   puts "clock: buffered [get_full_name $pin] off the clk_half root"
 }

@@ -82,4 +82,7 @@ set scan_chains 4
 set scan_first_port 16
 set scan_skip_patterns {}
 set scan_no_end_patterns {*.first$*}
+# The divider heads the first chain. Its output clocks the half legs' gates, whose latches stay unknown
+# until it holds a known value, and with them every channel clock, so no flop on those clocks may shift ahead of it.
+set scan_lead_patterns {u_clock_gen.divider$*}
 set scan_pins_follow_chains 1

@@ -9,7 +9,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 
 # Spread the cells once by wire length, so that chains can follow their places
 global_placement -density $place_density
-stitch_scan_chains $scan_chains $scan_first_port scan_in scan_out $scan_no_end_patterns
+stitch_scan_chains $scan_chains $scan_first_port scan_in scan_out $scan_no_end_patterns $scan_lead_patterns
 
 # Move a scan port along its edge to the flop at its end of the chain, where the level asks for it.
 # The chains are cut by location after the pins are placed, so a port can otherwise lie across the die from its flop.

@@ -121,8 +121,9 @@ proc drop_dangling {net} {
   }
 }
 
-# Stitch the scan flops into chains by clock domain and location, with lock-up latches between domains
-proc stitch_scan_chains {chain_count first_port in_port out_port no_end_patterns {lockup_master DLLx1_ASAP7_75t_R}} {
+# Stitch the scan flops into chains by clock domain and location, with lock-up latches between domains.
+# Flops named by lead_patterns head the first chain, so that they take known values from its first shift on.
+proc stitch_scan_chains {chain_count first_port in_port out_port no_end_patterns {lead_patterns {}} {lockup_master DLLx1_ASAP7_75t_R}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set band [ord::microns_to_dbu 2.16]
@@ -160,6 +161,27 @@ proc stitch_scan_chains {chain_count first_port in_port out_port no_end_patterns
       }
     }
   }
+
+  # Put the lead flops first
+  set leads {}
+  set rest {}
+  foreach flop $ordered {
+    set lead 0
+    foreach pattern $lead_patterns {
+      if {[string match $pattern [[lindex $flop 3] getName]]} {
+        set lead 1
+      }
+    }
+    if {$lead} {
+      lappend leads $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  if {[llength $leads] != [llength $lead_patterns]} {
+    error "scan: [llength $leads] flops match the [llength $lead_patterns] lead patterns {$lead_patterns}"
+  }
+  set ordered [concat $leads $rest]
 
   # Cut into chains of equal length and wire each one
   set per_chain [expr {int(ceil(double($total) / $chain_count))}]
