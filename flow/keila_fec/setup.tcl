@@ -82,7 +82,10 @@ set scan_chains 4
 set scan_first_port 16
 set scan_skip_patterns {}
 set scan_no_end_patterns {*.first$*}
-# The divider heads the first chain. Its output clocks the half legs' gates, whose latches stay unknown
-# until it holds a known value, and with them every channel clock, so no flop on those clocks may shift ahead of it.
-set scan_lead_patterns {u_clock_gen.divider$*}
+# The first chain takes the clock divider at its second place. The divider's output clocks the half legs' gates,
+# whose latches stay unknown until it holds a known value, and with them every channel clock, so no flop on
+# those clocks may shift ahead of it. The clock generator's switch flag, a register on the clk_core tree, comes
+# first, since the divider is clocked at the bare root and a scan input port would reach it a whole tree late;
+# the divider's copy, beside it on the same clock, follows it, so that the chain leaves the clk_half root at once.
+set scan_lead_patterns {u_clock_gen.switching$* u_clock_gen.divider$* u_clock_gen.divider_copy$*}
 set scan_pins_follow_chains 1

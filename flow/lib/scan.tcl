@@ -162,24 +162,25 @@ proc stitch_scan_chains {chain_count first_port in_port out_port no_end_patterns
     }
   }
 
-  # Put the lead flops first
+  # Put the lead flops first, in the order of their patterns
   set leads {}
-  set rest {}
-  foreach flop $ordered {
-    set lead 0
-    foreach pattern $lead_patterns {
+  foreach pattern $lead_patterns {
+    set matches {}
+    foreach flop $ordered {
       if {[string match $pattern [[lindex $flop 3] getName]]} {
-        set lead 1
+        lappend matches $flop
       }
     }
-    if {$lead} {
-      lappend leads $flop
-    } else {
+    if {[llength $matches] != 1} {
+      error "scan: [llength $matches] flops match the lead pattern $pattern, one expected"
+    }
+    lappend leads [lindex $matches 0]
+  }
+  set rest {}
+  foreach flop $ordered {
+    if {[lsearch -exact $leads $flop] < 0} {
       lappend rest $flop
     }
-  }
-  if {[llength $leads] != [llength $lead_patterns]} {
-    error "scan: [llength $leads] flops match the [llength $lead_patterns] lead patterns {$lead_patterns}"
   }
   set ordered [concat $leads $rest]
 
