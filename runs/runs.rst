@@ -328,3 +328,14 @@ global and detailed routing on.
      - n/a
      - fails: 31,044 of 31,646 bits wrong (P15)
      - :doc:`2026-12-21-scan-top-1`
+   * - ci-2
+     - 7f16ec1
+     - both levels
+     - clean-checkout CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed
+     - :doc:`2026-12-21-ci-2`
