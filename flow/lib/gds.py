@@ -47,5 +47,8 @@ print(f"gds: top cell {top.name} with {masters} cell masters and {len(via_master
 if not via_masters:
     fail("no vias in the top cell")
 
-layout.write(out_path)
+# Write no time stamps, so that the same database gives the same GDS, byte for byte
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_path, options)
 print(f"gds: wrote {out_path}")

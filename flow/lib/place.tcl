@@ -68,6 +68,26 @@ if {[llength $regions]} {
 } else {
   global_placement -timing_driven -density $place_density
 }
+
+# Put each lock-up latch beside the flop that it feeds, where the stitching placed it, since the timing placement pulls it
+# to the middle of its two nets. The way out of a latch has half a period from its opening edge, the way in a whole one.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      lassign [[$iterm getInst] getLocation] x y
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+if {$moved} {
+  puts "place: put $moved lock-up latches beside the flops that they feed"
+}
+
 estimate_parasitics -placement
 repair_design
 report_stage global_place
