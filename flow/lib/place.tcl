@@ -71,18 +71,45 @@ if {[llength $regions]} {
 
 # Put each lock-up latch beside the flop that it feeds, where the stitching placed it, since the timing placement pulls it
 # to the middle of its two nets. The way out of a latch has half a period from its opening edge, the way in a whole one.
+# The timing placement may have buffered the way already: follow it through buffers to the scan input, and move them too.
+proc scan_way_behind {net} {
+  set way {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [linsert $way 0 $inst]
+      }
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend way $inst
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} {
     continue
   }
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-      lassign [[$iterm getInst] getLocation] x y
-      $inst setLocation $x $y
-      incr moved
-    }
+  set way [scan_way_behind [[$inst findITerm Q] getNet]]
+  if {![llength $way]} {
+    error "place: no scan input found behind [$inst getName]"
   }
+  lassign [[lindex $way 0] getLocation] x y
+  foreach cell [concat [list $inst] [lrange $way 1 end]] {
+    $cell setLocation $x $y
+  }
+  incr moved
 }
 if {$moved} {
   puts "place: put $moved lock-up latches beside the flops that they feed"
