@@ -316,8 +316,16 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        power-up one, and stop the channel clocks high, until ``clk_half``
        first falls.
      - high
-     - Open: block ``clk_half`` ahead of the half leg's gate in test mode,
-       or stitch the divider ahead of every flip-flop on a channel clock.
-       Either changes the RTL or the layout.
-     - ``make check-scan-keila_fec`` (runs scan-top-1); the partition's own
-       chains pass alone (CI)
+     - Fixed in the layout, not the RTL: the top's first chain now starts
+       with the clock generator's switch flag, the divider and the
+       divider's copy, so the divider takes a known value on the first
+       shift, before any flip-flop on a channel clock shifts. The silicon
+       case stays as it was described: a latch that powers up open with
+       ``clk_half`` high holds the channel clocks high until the first
+       shift edge moves the divider, which now comes from the switch flag,
+       a register on the running ``clk_core`` tree, and no longer from a
+       stopped channel clock. Blocking ``clk_half`` in test mode in the
+       RTL would remove that first-edge dependence too, and is not done.
+     - ``make check-scan-keila_fec`` failed on the old chains (run
+       scan-top-1) and passes on the new ones, 31,646 bits compared, while
+       its fault run fails with 97 bits wrong (run scan-top-2)

@@ -339,3 +339,25 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed
      - :doc:`2026-12-21-ci-2`
+   * - scan-top-2
+     - 70547ce
+     - top
+     - scan shift check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes: 31,646 bits compared; fault run 97 wrong
+     - :doc:`2026-12-21-scan-top-2`
+   * - top-signoff-3
+     - c1c93ea
+     - top
+     - whole sign-off, cut off after about 85 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 checks passed, gatesim open, the rest not reported
+     - :doc:`2026-12-21-top-signoff-3`

@@ -63,7 +63,7 @@ outlines:
 | top static IR drop, shared | 2% top, 3% in all | not measured yet: run top-signoff-3 had not reached its IR analysis (open) | top-signoff-3 |
 | standby power, top | at most 15% of full load | 12.9% of 142.4 mW full load | standby-3 (69d1984) |
 | SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-3 (69d1984) |
-| scan shift through every chain, top | passes | fails: the channel clocks stay unknown in shift (review P15, open) | scan-top-1 (69d1984) |
+| scan shift through every chain, top | passes | passes: 31,646 bits compared, the divider heads the first chain (review P15) | scan-top-2 (70547ce) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
