@@ -361,3 +361,14 @@ global and detailed routing on.
      - n/a
      - 10 checks passed, gatesim open, the rest not reported
      - :doc:`2026-12-21-top-signoff-3`
+   * - fec-signoff-4
+     - 70547ce
+     - partition
+     - whole sign-off
+     - +35.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 passed
+     - :doc:`2026-12-21-fec-signoff-4`
