@@ -372,3 +372,14 @@ global and detailed routing on.
      - 0
      - SIGNOFF PASS, 27 passed
      - :doc:`2026-12-21-fec-signoff-4`
+   * - top-route-4
+     - 70547ce
+     - top
+     - detailed route, GDS
+     - -38.1 (GR -68.6; flat -38.1 A, -65.1 B)
+     - -2,641
+     - +4.3 (flat scan shift -35.9)
+     - 0
+     - 0
+     - 61% utilization
+     - :doc:`2026-12-21-top-route-4`
