@@ -43,20 +43,20 @@ outlines:
 | first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | bench-5 (4f8c600) |
 | transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | bench-5 (4f8c600) |
 | transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | bench-5 (4f8c600) |
-| partition sign-off, every mode and corner | SIGNOFF PASS | PASS | fec-signoff-3 (37dcb5f) |
-| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-3 (37dcb5f) |
-| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-3 (37dcb5f) |
-| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-3 (37dcb5f) |
-| partition static IR drop | 1% | 0.32% | fec-signoff-3 (37dcb5f) |
-| partition coverage, lines and branches | 90% | 98.0%, 96.4% | fec-signoff-3 (37dcb5f) |
+| partition sign-off, every mode and corner | SIGNOFF PASS | PASS | fec-signoff-4 (70547ce) |
+| partition setup, mode A, slow, routed, 5% OCV | 0 ps | +35.7 ps | fec-signoff-4 (70547ce) |
+| partition hold, fast, routed | 0 ps | +11.7 ps | fec-signoff-4 (70547ce) |
+| partition clock latency and skew | 600 ps, 80 ps | 253.7 ps, 16.0 ps | fec-signoff-4 (70547ce) |
+| partition static IR drop | 1% | 0.33% | fec-signoff-4 (70547ce) |
+| partition coverage, lines and branches | 90% | 98.0%, 96.4% | fec-signoff-4 (70547ce) |
 | partition cells | 81,000 (1.5 x 54,000) | 66,929 | fec-synth-1 (ec4123e) |
 | SLVT share, routed partition | at most 28% | 0% | ci-1 (05ffeba) |
 | standby power, partition | at most 15% of full load | 0.1% of 22.6 mW full load; 72.0% before the channel sleep gates | standby-1 (4997afb) |
-| top cells | 51,000 (1.5 x 34,000) | 47,547 | top-route-3 (282bbff) |
-| top setup, placed, slow | within 5% of 941 ps | +41.0 ps (flow SDC, LVT twins open to repair) | top-route-3 (282bbff) |
-| top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -36.4 / +28.8 ps (SS), +8.8 ps (FF); mode B -35.7 ps; scan shift hold -55.0 ps (SS), -29.1 ps (FF) (open) | top-route-3 (282bbff) |
-| top clock insertion | 600 ps (700 through the divider) | mode A: `clk_core` 660.7 ps mean, partitions' registers 782.8 to 813.5 ps; mode B partitions' registers 772.1 to 840.2 ps (open) | top-route-3 (282bbff) |
-| top skew across the hierarchy | 100 ps | 726.6 ps mode A, 753.2 ps mode B, the divider counted (open) | top-route-3 (282bbff) |
+| top cells | 51,000 (1.5 x 34,000) | 47,547 | top-route-4 (70547ce) |
+| top setup, placed, slow | within 5% of 941 ps | 0.0 ps (flow SDC, LVT twins open to repair) | top-route-4 (70547ce) |
+| top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -38.1 / +12.7 ps (SS), +4.3 ps (FF); mode B -65.1 ps; scan shift hold -35.9 ps (SS), -17.6 ps (FF) (open) | top-route-4 (70547ce) |
+| top clock insertion | 600 ps (700 through the divider) | mode A: `clk_core` 711.6 ps mean, partitions' registers 809.4 to 845.5 ps mean; mode B partitions' registers 772.1 to 820.8 ps mean (open) | top-route-4 (70547ce) |
+| top skew across the hierarchy | 100 ps | 758.4 ps mode A, 733.7 ps mode B, 758.4 ps scan shift, the divider counted (open) | top-route-4 (70547ce) |
 | top routing and DRC | clean | router clean (13 violations cleared by a second route of 8 nets); sign-off DRC not judged yet | top-route-3, top-signoff-3 |
 | top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one | top-signoff-3 |
 | top sign-off, every mode and corner | SIGNOFF PASS | not judged yet: run top-signoff-3 had not ended | top-signoff-3 |
