@@ -113,14 +113,19 @@ that holds the level's own flops to 0 in a copy of the netlist.
    * - ``check-scan-fec_channel-fault``
      - the same, ``u_chien_forney.omega_term[6][1]`` held out of shift
      - chain 0 fails, 200 of 803 bits unknown
-   * - ``check-scan-keila_fec``
-     - partitions as above, top 4956, 4956, 4956, 4953 with 6 lock-up
-       latches
-     - pass, 47,439 bits compared, 46 s
-   * - ``check-scan-keila_fec-fault``
-     - the same, ``g_channel[2].u_free_fifo.storage[126][2]`` held out of
-       shift
-     - chain 16 fails, 94 bits wrong
+   * - ``check-scan-keila_fec`` (run scan-top-2)
+     - partitions as above, top 3969, 3969, 3969, 3967 with 7 lock-up
+       latches; the first chain starts with the switch flag, the divider
+       and its copy
+     - pass, 31,646 bits compared, 32 s
+   * - ``check-scan-keila_fec-fault`` (run scan-top-2)
+     - the same, ``u_rx_path.g_lane[3].u_beat_fifo.storage[3][59]`` held
+       out of shift
+     - chain 16 fails, 97 bits wrong
+
+On the chains of runs top-route-2 and top-route-3, where flip-flops on the
+channel clocks shifted ahead of the divider, ``check-scan-keila_fec``
+failed with 31,044 of 31,646 bits wrong (run scan-top-1, review P15).
 
 Unknown outputs after reset
 ---------------------------
@@ -511,12 +516,16 @@ slack, an unconstrained endpoint or an unmatched constraint in any session.
 It fails with exit 2 while the top's final netlist or SPEF is missing, and
 when a session crashes, runs past 30 minutes or prints no result.
 
-On the routed top of run top-route-3, ``check-flat-timing`` fails with
-exit 1 on 10 misses over its 6 sessions: setup -36.4 ps in mode A (a scan
-lock-up latch into a synchronizer's scan input) and -35.7 ps in mode B (a
-partition's chain end into ``scan_out``, and ``rxf_ready`` into the receive
-arbiter), hold -55.0 ps at SS and -29.1 ps at FF in scan shift (register
-outputs ``rxf_data``), and 39, 19 and 16 unconstrained endpoints. Each
+On the routed top of run top-route-4, ``check-flat-timing`` fails with
+exit 1 on 10 misses over its 6 sessions: setup -38.1 ps in mode A (the
+beat FIFO's write pointer on ``clk_fec2`` into a ``clk_core`` register
+clocked 203 ps earlier) and -65.1 ps in mode B (a channel switch's core
+request synchronizer into a receive lane's ``lane_phase``), hold -35.9 ps
+at SS and -17.6 ps at FF in scan shift (output ``rxf_data[449]``, whose
+budget the flat run counts from the mean of all ``scan_clk`` registers,
+the partitions' included), and 39, 19 and 16 unconstrained endpoints. On
+run top-route-3 the same sessions read -36.4 ps, -35.7 ps, -55.0 ps and
+-29.1 ps. Each
 session takes about a minute. ``check-flat-timing-trial`` runs the
 same sessions on the placed netlist ``build/keila_fec/place/place.v`` with
 ideal clocks and without top parasitics, to try the script. It labels its
