@@ -414,14 +414,14 @@ in place of the standby activity, so the ratio becomes 100%.
      - 0.009
      - 24.245
      - fails with exit 1, 100.0%, as it must
-   * - ``check-standby-power-keila_fec``, run standby-3 (top-route-3)
+   * - ``check-standby-power-keila_fec``, run standby-4 (top-route-4)
      - standby
      - 100.0%
-     - 12.277
-     - 5.932
-     - 0.106
-     - 18.315
-     - passes, 12.9% of 142.365 mW full load (run top-route-2, RVT only: 12.7% of 143.827 mW)
+     - 11.630
+     - 5.897
+     - 0.089
+     - 17.617
+     - passes, 12.4% of 141.909 mW full load (run standby-3 on top-route-3: 12.9% of 142.365 mW)
 
 The full-load figure lies 3.6% above the 23.4 mW of the sign-off power check
 in run fec-signoff-2, which uses its own extraction of the same layout. The

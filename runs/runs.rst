@@ -383,3 +383,14 @@ global and detailed routing on.
      - 0
      - 61% utilization
      - :doc:`2026-12-21-top-route-4`
+   * - standby-4
+     - 70547ce
+     - top
+     - standby power and Vt share
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12.4% of full load (141.9 mW); SLVT 0%, LVT 3.2%
+     - :doc:`2026-12-21-standby-4`

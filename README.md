@@ -61,8 +61,8 @@ outlines:
 | top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one | top-signoff-3 |
 | top sign-off, every mode and corner | SIGNOFF PASS | not judged yet: run top-signoff-3 had not ended | top-signoff-3 |
 | top static IR drop, shared | 2% top, 3% in all | not measured yet: run top-signoff-3 had not reached its IR analysis (open) | top-signoff-3 |
-| standby power, top | at most 15% of full load | 12.9% of 142.4 mW full load | standby-3 (69d1984) |
-| SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-3 (69d1984) |
+| standby power, top | at most 15% of full load | 12.4% of 141.9 mW full load | standby-4 (70547ce) |
+| SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-4 (70547ce) |
 | scan shift through every chain, top | passes | passes: 31,646 bits compared, the divider heads the first chain (review P15) | scan-top-2 (70547ce) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
