@@ -394,3 +394,14 @@ global and detailed routing on.
      - n/a
      - 12.4% of full load (141.9 mW); SLVT 0%, LVT 3.2%
      - :doc:`2026-12-21-standby-4`
+   * - top-closure-2
+     - 70547ce
+     - top
+     - probe of run top-route-4's misses, nothing kept
+     - -38.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - skew of 176 to 216 ps on the worst paths
+     - :doc:`2026-12-21-top-closure-2`
