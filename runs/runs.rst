@@ -405,3 +405,14 @@ global and detailed routing on.
      - n/a
      - skew of 176 to 216 ps on the worst paths
      - :doc:`2026-12-21-top-closure-2`
+   * - ci-3
+     - 513369f
+     - both levels
+     - clean-checkout CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed
+     - :doc:`2026-12-21-ci-3`
