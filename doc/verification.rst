@@ -324,6 +324,26 @@ The other two are not reached by any run yet:
   reset. The bench accepts a codeword that a reset cuts as either delivered
   or replayed, so it cannot see the extra cycle.
 
+The top's whole run top-signoff-4 drew its own mutants and passed its bars
+with eight survivors. Five are those above or their copies in other
+channels (survivors 9, 22, 24, 105 and 108 of that draw). Three are new,
+and the bench has no test that kills them yet; each is listed here as a
+weakness and needs a better test:
+
+- Survivor 27 holds channel 1's ``free_push`` term of ``channel_busy`` at
+  one, so channel 1's clock never falls asleep. Only power changes; the
+  bench checks no channel's sleep.
+- Survivor 90 inverts the eight-cycle tick of the transmit quiet timer, so
+  a port counts as quiet about three cycles after its last new flit in
+  place of about 24, and an owed ack or nak leaves earlier in a link-only
+  codeword. The bench checks the verdicts and their order, not how long a
+  port waits before such a codeword.
+- Survivor 104 holds ``asleep && !odd_gated`` at one in channel 3's sleep
+  control, so the channel clock may wake after an odd number of gated
+  edges, and the partition's alternating read phase could wake one edge
+  off. No run puts channel 3 to sleep and wakes it with work that would
+  show the shifted phase.
+
 When channel 2's writer drops a port 9 codeword while port 10 of the same
 channel is busy, port 10 loses one verdict, which breaks the rule that every
 codeword with data gives one verdict. The bench leaves that case out, and it

@@ -33,7 +33,7 @@ outlines:
 | level | die | core | cells (synthesis) | utilization |
 |---|---|---|---|---|
 | `fec_channel` | 94.55 x 210.06 um | 92.39 x 207.90 um | 66,929 | 55.5% routed |
-| `keila_fec` | 526.01 x 328.86 um (1.6:1) | 521.69 x 324.54 um | 47,547, four partitions and 20 SRAMs beside | 61% routed (top-route-3) |
+| `keila_fec` | 526.01 x 328.86 um (1.6:1) | 521.69 x 324.54 um | 47,547, four partitions and 20 SRAMs beside | 61% routed (top-route-4) |
 
 ## Targets and results
 
