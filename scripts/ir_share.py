@@ -53,7 +53,7 @@ def read_level(name, folder, share):
     if report.get("top") != name:
         raise ShareError(f"{report_path} is a run of {report.get('top')}, not {name}")
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise ShareError(f"{report_path}: the ir check did not run ({check.get('status') if check else 'absent'})")
     drops = {}
     for item in check.get("items", []):
