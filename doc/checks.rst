@@ -461,7 +461,7 @@ every cell pin, against the supply that the run's ``ir/RAIL.tcl`` states.
 When the two differ by more than 0.01% the larger one counts. For the top it
 also reads the power that the run put on every SRAM instance. It requires
 16 instances of ``fakeregfile_128x64`` with at least 3 mW each and 4 of
-``fakeram_256x128`` with at least 7 mW each. A missing run, an ``ir`` check that did not run or an
+``fakeram_256x128`` with at least 7 mW each. A missing run, an ``ir`` check that did not run (one that passed, failed or is open has run) or an
 unreadable item stops the check with exit 2. A level above its share or a
 rail above 3% in sum gives exit 1, even when the other level's run is
 missing.
@@ -479,19 +479,24 @@ middle of ``VDD.voltage.csv`` 2% below the supply.
      - result
    * - ``check-ir-share``
      - VDD
-     - 0.341% (2.38 mV), run fec-signoff-2
-     - not measured
-     - fails with exit 2, the top has no sign-off run
+     - 0.327% (2.29 mV), run fec-signoff-4
+     - 2.720% (19.04 mV), run top-signoff-4
+     - fails with exit 1: the top is above its share and the sum is
+       3.046%
    * - ``check-ir-share``
      - VSS
-     - 0.329% (2.30 mV), run fec-signoff-2
-     - not measured
-     - as above
+     - 0.308% (2.16 mV), run fec-signoff-4
+     - 2.643% (18.50 mV), run top-signoff-4
+     - fails with exit 1: the top is above its share; the sum is 2.951%
    * - ``check-ir-share-fault``
      - VDD
-     - 2.000% (14.00 mV) at ``FILLER_539_928``
-     - not measured
+     - 2.000% (14.00 mV) at one pin
+     - 2.720%, run top-signoff-4
      - fails with exit 1, as it must
+
+The top's worst drop lies at the fragment SRAM
+``g_channel[2].g_fragment[0]``, 19 um above the south edge of the die
+(review P16). Its cause has not been analysed yet.
 
 Flat timing
 -----------

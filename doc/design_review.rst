@@ -329,3 +329,15 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - ``make check-scan-keila_fec`` failed on the old chains (run
        scan-top-1) and passes on the new ones, 31,646 bits compared, while
        its fault run fails with 97 bits wrong (run scan-top-2)
+   * - P16
+     - The top's static IR drop is 2.72% on VDD and 2.64% on VSS against
+       its 2% share, worst at the fragment SRAM
+       ``g_channel[2].g_fragment[0]``, 19 um above the south edge, with
+       the supplies fed over the 24 and 25 M9 pin shapes and each SRAM
+       drawing the 3 or 7 mW of the specification. With the partition's
+       0.33% the VDD sum is 3.05% against 3%.
+     - medium
+     - Open: the cause is not analysed yet. Candidates are the SRAM band's
+       distance from the M9 pins and the grid's straps over the band.
+     - sign-off IR check of the top and ``make check-ir-share`` (runs
+       top-signoff-4 and fec-signoff-4)

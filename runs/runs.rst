@@ -416,3 +416,14 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed
      - :doc:`2026-12-21-ci-3`
+   * - top-signoff-4
+     - 70547ce
+     - top
+     - whole sign-off, every mode and corner
+     - -48.9 (A -20.9)
+     - -5,424 (B)
+     - +9.5
+     - 0
+     - 0
+     - SIGNOFF FAIL (4 stale pending rows); open gatesim, slack, ir 2.72%
+     - :doc:`2026-12-21-top-signoff-4`

@@ -16,13 +16,17 @@ beside 20 SRAMs.
 The pictures are made by `make gds-keila_fec` and `make gds-fec_channel`.
 
 The channel partition is **signed off**: its whole sign-off run says
-SIGNOFF PASS in every mode at every corner (run fec-signoff-3). The top is
+SIGNOFF PASS in every mode at every corner (run fec-signoff-4). The top is
 **not signed off**. The frozen RTL has been taken through clock trees,
-routing and GDS with repair free to take a cell's LVT twin (run
-top-route-3), and a whole sign-off run with `--record` was made on that
-layout (run top-signoff-3), which had not ended when this was written. Every miss stands in
-`signoff/pending` with its figure, and so do the project's own checks that
-miss (clock insertion and skew, flat timing, the top's scan shift).
+routing and GDS (run top-route-4), and the whole sign-off run on that
+layout (run top-signoff-4) ended SIGNOFF FAIL: four checks (DRC,
+constraint coverage, clocks, macros) passed every item of their own and
+failed only on pending rows written before any run had reached them, which
+are now removed, and three are open: setup (-20.9 ps in mode A, -48.9 ps
+in mode B), the top's static IR drop (2.72% against 2%) and the gate-level
+runs from one random start. Every miss stands in `signoff/pending` with its
+figure, and so do the project's own checks that miss (clock insertion and
+skew, flat timing, the shared IR drop).
 
 ## RTL freeze
 
@@ -57,10 +61,11 @@ outlines:
 | top setup and hold, routed, flat across the hierarchy | 0 ps | mode A -38.1 / +12.7 ps (SS), +4.3 ps (FF); mode B -65.1 ps; scan shift hold -35.9 ps (SS), -17.6 ps (FF) (open) | top-route-4 (70547ce) |
 | top clock insertion | 600 ps (700 through the divider) | mode A: `clk_core` 711.6 ps mean, partitions' registers 809.4 to 845.5 ps mean; mode B partitions' registers 772.1 to 820.8 ps mean (open) | top-route-4 (70547ce) |
 | top skew across the hierarchy | 100 ps | 758.4 ps mode A, 733.7 ps mode B, 758.4 ps scan shift, the divider counted (open) | top-route-4 (70547ce) |
-| top routing and DRC | clean | router clean (13 violations cleared by a second route of 8 nets); sign-off DRC not judged yet | top-route-3, top-signoff-3 |
-| top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one | top-signoff-3 |
-| top sign-off, every mode and corner | SIGNOFF PASS | not judged yet: run top-signoff-3 had not ended | top-signoff-3 |
-| top static IR drop, shared | 2% top, 3% in all | not measured yet: run top-signoff-3 had not reached its IR analysis (open) | top-signoff-3 |
+| top routing and DRC | clean | router clean; sign-off DRC clean on the 350 of 1,749 windows that it draws | top-route-4, top-signoff-4 (70547ce) |
+| top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one (16 of 16 items) | top-signoff-4 (70547ce) |
+| top sign-off, every mode and corner | SIGNOFF PASS | FAIL: 22 passed; DRC, constrained, clocks and macros failed only on stale pending rows; gatesim, slack and IR open | top-signoff-4 (70547ce) |
+| top setup and hold, routed, sign-off timing | 0 ps | setup -20.9 ps mode A, -48.9 ps mode B (SS); hold +9.5 ps (open) | top-signoff-4 (70547ce) |
+| top static IR drop, shared | 2% top, 3% in all | top 2.72% VDD, 2.64% VSS; with the partition 3.05% VDD, 2.95% VSS (open, review P16) | top-signoff-4, fec-signoff-4 (70547ce) |
 | standby power, top | at most 15% of full load | 12.4% of 141.9 mW full load | standby-4 (70547ce) |
 | SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-4 (70547ce) |
 | scan shift through every chain, top | passes | passes: 31,646 bits compared, the divider heads the first chain (review P15) | scan-top-2 (70547ce) |
