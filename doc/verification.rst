@@ -288,7 +288,11 @@ while a group was open, so its check that one does fails, while its
 counters agree (run top-signoff-2). Whether the design or the run's
 stimulus is at fault is not known yet; it is listed in
 :doc:`design_review` as P14, beside P13 (``resets``, port 6 without a
-verdict from seed 3 on the earlier netlists).
+verdict from seed 3 on the earlier netlists). On the netlists of run
+top-route-4 the same seed gives the same two misses, ``replay`` as above
+and ``latency`` with 73 cycles in mode A against 75 in mode B, on the
+synthesized and the final netlist alike, while ``resets`` passes (run
+top-signoff-4).
 
 Five mutants of the sign-off command's draw survive the bench (run
 fec-gatesim-2), within its bars of 26 of 30 and 14 of 20. Three of them
