@@ -91,8 +91,11 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        the divider, so ``clk_fec`` latency is equal in both modes.
      - clock report (``make check-clock-fec_channel`` passes in every
        mode); on the routed top (run top-route-1) insertion is 640 to 775 ps
-       against 600 ps and the clock generator's cells lay apart: open, the
-       clock stage of commit fab6ade places them as one cluster
+       against 600 ps and the clock generator's cells lay apart, which the
+       clock stage of commit fab6ade places as one cluster; on run
+       top-route-4 (``make check-clock-keila_fec``) the partitions'
+       registers are reached at 809 to 846 ps in mode A and 772 to 821 ps
+       in mode B against 600 and 700 ps: open
    * - R10
      - 27,000 cells at 0.13 um2 left 0.078 um2 for each non-flop cell; the
        330 um outline left 16 um for the east end.
@@ -108,9 +111,10 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        switches; ``test_mode`` forces the switches to ``clk_core`` and opens
        the root gates.
      - scan shift simulation of every chain (``make check-scan-keila_fec``
-       passes); skew in scan shift by the clock report on run top-route-1:
-       888 ps across the hierarchy against 100 ps, open (partitions' pins
-       reached about 84 ps after ``clk_core`` even with the root test mux;
+       passes, run scan-top-2); skew in scan shift by the clock report:
+       888 ps across the hierarchy on run top-route-1 and 758.4 ps on run
+       top-route-4 against 100 ps, open (on run top-route-1 the partitions'
+       pins reached about 84 ps after ``clk_core`` even with the root test mux;
        most of the figure is the early divider and the unbalanced
        ``clk_core`` tree)
    * - R12
@@ -215,16 +219,17 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - ``latency`` with other simulator seeds (listed as a weakness in
        :doc:`verification`); the top's gate-level simulation from random
        starts reads 74 in mode A against 72 in mode B (run top-signoff-1),
-       and 73 in mode A against 75 in mode B from seed 3 (run
-       top-signoff-2)
+       and 73 in mode A against 75 in mode B from seed 3 (runs
+       top-signoff-2 and top-signoff-4, listed in ``signoff/pending``)
    * - P6
      - The top synthesizes to about 74,000 cells against the 51,000 that the
        planned 34,000 allows.
      - medium
-     - Open: inferred clock gates replace enable multiplexers; the
-       128-entry free-row FIFOs and the flit buffers are the next
-       candidates.
-     - sign-off size check of the top (listed in ``signoff/pending``)
+     - Closed on the frozen RTL: inferred clock gates replace enable
+       multiplexers, and synthesis gives 47,547 cells (the sign-off count
+       is 47,523), within 51,000.
+     - sign-off size check of the top, which passes on the frozen RTL
+       (47,523 cells against 51,000, run top-signoff-4)
    * - P7
      - With 16 ports the transmit rate is 40% of line rate a port, below
        the plan's 50 to 65%, because each port's window share (16 flits)
@@ -304,7 +309,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - Open: the bench's lost-ack timing depends on the start state; it
        is not yet known whether the design or the bench's stimulus is at
        fault.
-     - sign-off gate-level simulation of the top (run top-signoff-2)
+     - sign-off gate-level simulation of the top (runs top-signoff-2 and
+       top-signoff-4, listed in ``signoff/pending``)
    * - P15
      - Scan shift of the top leaves every channel clock unknown in
        simulation, so no chain returns its pattern. In test mode the half
