@@ -27,3 +27,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.056]
+
+# Outline at RTL freeze: the partition sized for 52% placement utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19900

@@ -144,3 +144,8 @@ min = 199.5
 [[goal]]
 figure = "bench_fec_latency_cycles"
 max = 96
+
+# Outline at RTL freeze: the 1.6:1 die around the partition row, the SRAM bands and the top cells
+[[goal]]
+figure = "die_area_um2"
+max = 173000
