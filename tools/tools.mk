@@ -16,6 +16,12 @@ RUN_SIM = $(SIM_TOOL) sim
 # Gate-level run that keeps the switching activity of one instance from a start time in ticks.
 # Registers and the cells' state tables start at 0, because from unknown values the partition netlist delivers no codeword in the workload run.
 RUN_SIM_ACTIVITY = $(SIM_TOOL) sim -nospecify --x-initial 0 -initreg 0 --activity {saif} --activity-scope {scope} --activity-from {start}
+# Rate switch runs: one thread a run, so that several share the cores.
+# The netlists start with registers and state tables at 0, as in the activity run above.
+RUN_SIM_RATE = $(SIM_TOOL) sim --threads 1
+RUN_SIM_RATE_NETLIST = $(SIM_TOOL) sim --threads 1 -nospecify --x-initial 0 -initreg 0
+# Netlist with the delays of an SDF file on the instance {scope}; notifiers rest, because synchronizers see violations by design
+RUN_SIM_SDF = $(SIM_TOOL) sim --threads 1 --x-initial 0 -initreg 0 +no_notifier -sdf max:{scope}={sdf}
 EQUIV_TOOL := eqcheck
 RUN_EQUIV = $(EQUIV_TOOL) --config
 
