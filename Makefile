@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include tests/rate_switch/rate_switch.mk
 include model/model.mk
 
 SIGNOFF := signoff
@@ -20,6 +21,8 @@ help:
 	@echo "make unit-tests         the unit benches of the RTL"
 	@echo "make place-fec_channel  partition through placement; place-keila_fec for the top"
 	@echo "make checks             the project's own checks: scan shift, reset X, threshold share, clock tree"
+	@echo "make rate-switch        rate switches under traffic on the RTL; rate-switch-netlist on the routed netlists"
+	@echo "make check-pulse-width  channel clock pulse widths of the routed top in every mode at SS and FF"
 	@echo "make model              Murphi models and the reference model's tests (outside CI)"
 
 # Lock, design description, testbench, coverage and mutants

@@ -1,0 +1,70 @@
+# Rate switch runs and channel clock pulse widths
+
+RATE_OUT := $(BUILD)/rate_switch
+RATE_COMMON := --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) --jobs 4 --timeout 5400
+RATE_TOP_NETLIST ?= $(TOP)/final/final.v
+RATE_FEC_NETLIST ?= $(FEC)/final/final.v
+
+.PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf check-pulse-width check-pulse-width-fault
+
+# Every case on the RTL, then on the routed netlists
+rate-switch: $(CELL_MODELS)/models.sha
+	python3 tests/rate_switch/run.py $(RATE_COMMON) --sim "$(RUN_SIM_RATE)" --out $(RATE_OUT)/rtl
+
+rate-switch-netlist: $(CELL_MODELS)/models.sha
+	python3 tests/rate_switch/run.py $(RATE_COMMON) --netlist $(RATE_TOP_NETLIST) --partition $(RATE_FEC_NETLIST) \
+	  --sim "$(RUN_SIM_RATE_NETLIST)" --out $(RATE_OUT)/netlist
+
+# A 100 ps pulse forced on channel 0's clock pin in the last switch back to mode A, which must fail with exit 1
+rate-switch-fault: $(CELL_MODELS)/models.sha
+	python3 tests/rate_switch/run.py $(RATE_COMMON) --case rate_switch_c0 --fault glitch --sim "$(RUN_SIM_RATE)" \
+	  --out $(RATE_OUT)/rtl_fault; test $$? -eq 1
+
+# Pulse width on the routed top in each mode at SS and FF
+PULSE_TOP_DB ?= $(TOP)/final/final.odb
+PULSE_TOP_SPEF ?= $(TOP)/final/final.spef
+PULSE_PARTITION_DIR ?= $(FEC)/views
+PULSE_LIMIT := 470.5
+PULSE_OUT := $(CHECKS)/keila_fec/pulse
+
+# Run modes and corners in $(1) with limit $(2) into folder $(3); 0 only when every run meets,
+# and with $(4) set to fault, 0 only when a run misses
+define pulse_runs
+	@mkdir -p $(3)
+	status=0; for mode in $(1); do for corner in SS FF; do \
+	  LEVEL=keila_fec STAGE_DIR=$(3) PARTITION_DIR=$(PULSE_PARTITION_DIR) PULSE_DB=$(PULSE_TOP_DB) PULSE_SPEF=$(PULSE_TOP_SPEF) \
+	  PULSE_MODE=$$mode PULSE_CORNER=$$corner PULSE_SDC=constraints/keila_fec/$$mode.sdc PULSE_LIMIT=$(2) \
+	  PULSE_REPORT=$(3)/$${mode}_$$corner.txt THREADS=4 \
+	  timeout 900 $(RUN_LAYOUT) scripts/pulse_width.tcl > $(3)/$${mode}_$$corner.log 2>&1; code=$$?; \
+	  grep '^pulse:' $(3)/$${mode}_$$corner.log; \
+	  if [ $$code -ne 0 ]; then status=$$code; fi; \
+	done; done; \
+	if [ "$(4)" = fault ]; then test $$status -eq 1; else exit $$status; fi
+endef
+
+check-pulse-width:
+	$(call pulse_runs,mode_a mode_b scan_shift,$(PULSE_LIMIT),$(PULSE_OUT))
+
+# Scan shift held to just over half the scan_clk period, which no pair of phases can meet, so it must fail with exit 1
+check-pulse-width-fault:
+	$(call pulse_runs,scan_shift,5000.5,$(PULSE_OUT)_fault,fault)
+
+# Channel clock switch of the routed top with its SDF at SS and FF, the partitions as port shells
+SDF_OUT := $(RATE_OUT)/sdf
+
+rate-switch-sdf: $(CELL_MODELS)/models.sha
+	@mkdir -p $(SDF_OUT)
+	python3 tests/rate_switch/partition_stub.py $(RATE_FEC_NETLIST) fec_channel $(SDF_OUT)/fec_channel_stub.v
+	{ ls $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; realpath $(SRAM_MODELS) $(SDF_OUT)/fec_channel_stub.v $(RATE_TOP_NETLIST) \
+	  tests/rate_switch/clock_switch_sdf_tb.sv; } > $(SDF_OUT)/files.f
+	status=0; for corner in SS FF; do \
+	  LEVEL=keila_fec STAGE_DIR=$(SDF_OUT) PARTITION_DIR=$(PULSE_PARTITION_DIR) SDF_DB=$(PULSE_TOP_DB) SDF_SPEF=$(PULSE_TOP_SPEF) \
+	  SDF_CORNER=$$corner SDF_OUT=$(SDF_OUT)/keila_fec_$$corner.sdf THREADS=4 \
+	  timeout 900 $(RUN_LAYOUT) scripts/write_sdf.tcl > $(SDF_OUT)/sdf_$$corner.log 2>&1 || { echo "sdf: FAIL, no SDF at $$corner"; exit 2; }; \
+	  echo "sdf: simulating the switch at $$corner"; \
+	  timeout 3600 $(subst {scope},clock_switch_sdf_tb.dut,$(subst {sdf},$$(realpath $(SDF_OUT))/keila_fec_$$corner.sdf,$(RUN_SIM_SDF))) \
+	    -f $(SDF_OUT)/files.f --top clock_switch_sdf_tb --seed 1 > $(SDF_OUT)/sim_$$corner.log 2>&1; code=$$?; \
+	  grep -E '^(SDF|MISS|FAIL:)|^\[sdf\]' $(SDF_OUT)/sim_$$corner.log | cut -c1-300; \
+	  grep -q '^SDF DONE' $(SDF_OUT)/sim_$$corner.log || code=2; \
+	  echo "sdf: $$corner exit $$code"; if [ $$code -ne 0 ]; then status=$$code; fi; \
+	done; exit $$status
