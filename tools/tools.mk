@@ -20,8 +20,10 @@ RUN_SIM_ACTIVITY = $(SIM_TOOL) sim -nospecify --x-initial 0 -initreg 0 --activit
 # The netlists start with registers and state tables at 0, as in the activity run above.
 RUN_SIM_RATE = $(SIM_TOOL) sim --threads 1
 RUN_SIM_RATE_NETLIST = $(SIM_TOOL) sim --threads 1 -nospecify --x-initial 0 -initreg 0
-# Netlist with the delays of an SDF file on the instance {scope}; notifiers rest, because synchronizers see violations by design
-RUN_SIM_SDF = $(SIM_TOOL) sim --threads 1 --x-initial 0 -initreg 0 +no_notifier -sdf max:{scope}={sdf}
+# Netlist with the delays of an SDF file on the instance {scope}, and includes from {include}.
+# Notifiers rest, because synchronizers see violations by design. Macros are not timed at their pins,
+# because the partition's shell would move its clock edge by its negative setup limits.
+RUN_SIM_SDF = $(SIM_TOOL) sim --threads 1 --x-initial 0 -initreg 0 +no_notifier -sdf_macro none +incdir+{include} -sdf max:{scope}={sdf}
 EQUIV_TOOL := eqcheck
 RUN_EQUIV = $(EQUIV_TOOL) --config
 
