@@ -88,6 +88,7 @@ module clock_switch_sdf_tb;
   bit      in_switch = 1'b0;
   int      failures = 0;
   int      misses = 0;
+  string   fault = "none";
   realtime last_edge [4];
   bit      edge_seen [4];
   realtime steady_high [4];
@@ -153,11 +154,28 @@ module clock_switch_sdf_tb;
     cfg_req = 1'b0;
   endtask
 
+  // Force a 100 ps pulse on channel 0's pin inside a switch, to see the glitch check fail
+  task automatic force_glitch();
+    fork
+      begin
+        repeat (100) @(posedge clk_core);
+        @(negedge dut.u_chan0.clk_fec);
+        #100.0;
+        $display("%0t: fault, 100 ps pulse forced on channel 0", $realtime);
+        force dut.u_chan0.clk_fec = 1'b1;
+        #100.0;
+        release dut.u_chan0.clk_fec;
+      end
+    join_none
+  endtask
+
   // Set the rate and wait until STATUS shows every channel on it
   task automatic switch_rate(bit half);
     logic [31:0] status;
     int reads = 0;
     in_switch = 1'b1;
+    if (fault == "glitch" && !half)
+      force_glitch();
     access(1'b1, 8'h04, {31'd0, half}, status);
     do begin
       access(1'b0, 8'h14, '0, status);
@@ -172,8 +190,24 @@ module clock_switch_sdf_tb;
     $display("%0t: channels in mode %s, STATUS 0x%08h", $realtime, half ? "B" : "A", status);
   endtask
 
+  `include "start_state.svh"
+
   initial begin
     logic [31:0] value;
+    realtime steady;
+    void'($value$plusargs("fault=%s", fault));
+
+    // Hold every register at zero while the clocks start, free the divider, then the rest.
+    // With delays, a net that has had no event since time 0 reads unknown, clock nets included,
+    // so a register whose data changes before its first clock edge turns unknown, and the
+    // switch's loop between its legs never clears in four states. The divider goes first
+    // so that the clk_half registers load known data before they are freed.
+    hold_registers();
+    #(40 * CORE_PERIOD);
+    free_first_registers();
+    #(40 * CORE_PERIOD);
+    free_other_registers();
+
     for (int channel = 0; channel < 4; channel++) begin
       edge_seen[channel] = 1'b0;
       steady_high[channel] = 1.0e9;
@@ -184,7 +218,7 @@ module clock_switch_sdf_tb;
     end
 
     // Release the core and register resets; the pools stay in reset, which keeps the root gates open
-    #(100 * CORE_PERIOD);
+    #(20 * CORE_PERIOD);
     rst_cfg_n = 1'b1;
     rst_core_n = 1'b1;
     repeat (200) @(posedge clk_core);
@@ -206,17 +240,21 @@ module clock_switch_sdf_tb;
         $display("FAIL: clk_fec of channel %0d rose only %0d times", channel, rises[channel]);
         failures++;
       end
+      // A switch must make no phase shorter than steady running does
+      steady = (steady_high[channel] < steady_low[channel]) ? steady_high[channel] : steady_low[channel];
+      if (switch_high[channel] < steady - 1.0 || switch_low[channel] < steady - 1.0) begin
+        $display("FAIL: GLITCH on channel %0d, a switch made a phase shorter than the steady %.1f ps", channel, steady);
+        failures++;
+      end
       if (switch_high[channel] < LIMIT || switch_low[channel] < LIMIT || steady_high[channel] < LIMIT || steady_low[channel] < LIMIT)
       begin
         $display("MISS: channel %0d has a phase below %.1f ps", channel, LIMIT);
         misses++;
       end
     end
-    if (failures != 0)
-      $fatal(1, "clock_switch_sdf_tb: %0d failures", failures);
     $display("SDF DONE");
-    if (misses != 0)
-      $fatal(1, "clock_switch_sdf_tb: %0d channels with a phase below %.1f ps", misses, LIMIT);
+    if (failures != 0 || misses != 0)
+      $fatal(1, "clock_switch_sdf_tb: %0d failures, %0d channels with a phase below %.1f ps", failures, misses, LIMIT);
     $finish;
   end
 

@@ -5,7 +5,7 @@ RATE_COMMON := --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) --job
 RATE_TOP_NETLIST ?= $(TOP)/final/final.v
 RATE_FEC_NETLIST ?= $(FEC)/final/final.v
 
-.PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf check-pulse-width check-pulse-width-fault
+.PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf rate-switch-sdf-fault check-pulse-width check-pulse-width-fault
 
 # Every case on the RTL, then on the routed netlists
 rate-switch: $(CELL_MODELS)/models.sha
@@ -51,20 +51,38 @@ check-pulse-width-fault:
 
 # Channel clock switch of the routed top with its SDF at SS and FF, the partitions as port shells
 SDF_OUT := $(RATE_OUT)/sdf
+SDF_SIM = $(subst {include},$$(realpath $(SDF_OUT)),$(subst {scope},clock_switch_sdf_tb.dut,$(subst {sdf},$$(realpath $(SDF_OUT))/keila_fec_$$corner.sdf,$(RUN_SIM_SDF))))
 
-rate-switch-sdf: $(CELL_MODELS)/models.sha
-	@mkdir -p $(SDF_OUT)
-	python3 tests/rate_switch/partition_stub.py $(RATE_FEC_NETLIST) fec_channel $(SDF_OUT)/fec_channel_stub.v
-	{ ls $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; realpath $(SRAM_MODELS) $(SDF_OUT)/fec_channel_stub.v $(RATE_TOP_NETLIST) \
-	  tests/rate_switch/clock_switch_sdf_tb.sv; } > $(SDF_OUT)/files.f
-	status=0; for corner in SS FF; do \
-	  LEVEL=keila_fec STAGE_DIR=$(SDF_OUT) PARTITION_DIR=$(PULSE_PARTITION_DIR) SDF_DB=$(PULSE_TOP_DB) SDF_SPEF=$(PULSE_TOP_SPEF) \
-	  SDF_CORNER=$$corner SDF_OUT=$(SDF_OUT)/keila_fec_$$corner.sdf THREADS=4 \
-	  timeout 900 $(RUN_LAYOUT) scripts/write_sdf.tcl > $(SDF_OUT)/sdf_$$corner.log 2>&1 || { echo "sdf: FAIL, no SDF at $$corner"; exit 2; }; \
+$(SDF_OUT)/keila_fec_%.sdf: $(PULSE_TOP_DB) $(PULSE_TOP_SPEF) scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	LEVEL=keila_fec STAGE_DIR=$(@D) PARTITION_DIR=$(PULSE_PARTITION_DIR) SDF_DB=$(PULSE_TOP_DB) SDF_SPEF=$(PULSE_TOP_SPEF) \
+	  SDF_CORNER=$* SDF_OUT=$@ THREADS=4 timeout 900 $(RUN_LAYOUT) scripts/write_sdf.tcl > $(@D)/sdf_$*.log 2>&1 \
+	  || { echo "sdf: FAIL, no SDF at $*, see $(@D)/sdf_$*.log"; exit 2; }
+	grep '^sdf:' $(@D)/sdf_$*.log
+
+$(SDF_OUT)/files.f: $(RATE_TOP_NETLIST) $(RATE_FEC_NETLIST) $(CELL_MODELS)/models.sha
+	@mkdir -p $(@D)
+	python3 tests/rate_switch/partition_stub.py $(RATE_FEC_NETLIST) fec_channel $(@D)/fec_channel_stub.v
+	python3 tests/rate_switch/start_state.py $(RATE_TOP_NETLIST) dut 'u_clock_gen\.divider' $(@D)/start_state.svh
+	{ realpath $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; realpath $(SRAM_MODELS) $(@D)/fec_channel_stub.v $(RATE_TOP_NETLIST) \
+	  tests/rate_switch/clock_switch_sdf_tb.sv; } > $@
+
+# Simulate corners $(1) with plusargs $(2) into logs named $(3); the status is the worst exit,
+# and with $(4) set to fault, 0 only when the runs end with 1 and a glitch was found
+define sdf_runs
+	status=0; for corner in $(1); do \
 	  echo "sdf: simulating the switch at $$corner"; \
-	  timeout 3600 $(subst {scope},clock_switch_sdf_tb.dut,$(subst {sdf},$$(realpath $(SDF_OUT))/keila_fec_$$corner.sdf,$(RUN_SIM_SDF))) \
-	    -f $(SDF_OUT)/files.f --top clock_switch_sdf_tb --seed 1 > $(SDF_OUT)/sim_$$corner.log 2>&1; code=$$?; \
-	  grep -E '^(SDF|MISS|FAIL:)|^\[sdf\]' $(SDF_OUT)/sim_$$corner.log | cut -c1-300; \
-	  grep -q '^SDF DONE' $(SDF_OUT)/sim_$$corner.log || code=2; \
-	  echo "sdf: $$corner exit $$code"; if [ $$code -ne 0 ]; then status=$$code; fi; \
-	done; exit $$status
+	  timeout 3600 $(SDF_SIM) -f $(SDF_OUT)/files.f --top clock_switch_sdf_tb --seed 1 $(2) > $(SDF_OUT)/$(3)_$$corner.log 2>&1; code=$$?; \
+	  grep -E '^(SDF|MISS|FAIL:)|^\[sdf\]|fault' $(SDF_OUT)/$(3)_$$corner.log | cut -c1-300; \
+	  grep -q '^SDF DONE' $(SDF_OUT)/$(3)_$$corner.log || code=2; \
+	  echo "sdf: $$corner exit $$code"; if [ $$code -gt $$status ]; then status=$$code; fi; \
+	done; \
+	if [ "$(4)" = fault ]; then test $$status -eq 1 && grep -q 'FAIL: GLITCH' $(SDF_OUT)/$(3)_SS.log; else exit $$status; fi
+endef
+
+rate-switch-sdf: $(SDF_OUT)/keila_fec_SS.sdf $(SDF_OUT)/keila_fec_FF.sdf $(SDF_OUT)/files.f
+	$(call sdf_runs,SS FF,,sim,)
+
+# A 100 ps pulse forced on channel 0's pin in each switch back to mode A, which must fail on the glitch check
+rate-switch-sdf-fault: $(SDF_OUT)/keila_fec_SS.sdf $(SDF_OUT)/files.f
+	$(call sdf_runs,SS,+fault=glitch,fault,fault)
