@@ -22,7 +22,7 @@ RUN_SIM_RATE = $(SIM_TOOL) sim --threads 1
 RUN_SIM_RATE_NETLIST = $(SIM_TOOL) sim --threads 1 -nospecify --x-initial 0 -initreg 0
 # Netlist with the delays of an SDF file on the instance {scope}, and includes from {include}.
 # Notifiers rest, because synchronizers see violations by design. Macros are not timed at their pins,
-# because the partition's shell would move its clock edge by its negative setup limits.
+# because the partition's shell put its clk_fec rising edge 128.6 ps behind the net that drives it.
 RUN_SIM_SDF = $(SIM_TOOL) sim --threads 1 --x-initial 0 -initreg 0 +no_notifier -sdf_macro none +incdir+{include} -sdf max:{scope}={sdf}
 EQUIV_TOOL := eqcheck
 RUN_EQUIV = $(EQUIV_TOOL) --config
