@@ -158,7 +158,7 @@ module clock_switch_sdf_tb;
   task automatic force_glitch();
     fork
       begin
-        repeat (100) @(posedge clk_core);
+        repeat (10) @(posedge clk_core);
         @(negedge dut.u_chan0.clk_fec);
         #100.0;
         $display("%0t: fault, 100 ps pulse forced on channel 0", $realtime);
