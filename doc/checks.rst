@@ -57,6 +57,13 @@ on that copy with a miss, so you can see that the check still bites.
      - the final netlists and parasitics of both levels
      - setup and hold slack are not negative in every mode at SS and FF, with
        no unconstrained endpoint and no constraint that matches nothing
+   * - ``check-pulse-width``
+     - ``build/keila_fec/final/final.odb`` and ``final.spef``, the
+       partition's views
+     - every clock pin of the channel clock paths has high and low phases of
+       at least half a ``clk_core`` period (470.5 ps), and no cell's own
+       pulse width limit fails, in every mode at SS and FF (see
+       :doc:`verification`, section Rate switch)
 
 The target ``checks`` runs them all. Each target builds its inputs through the
 flow if they are out of date. To judge another file, set the input variable

@@ -252,6 +252,312 @@ Each run drains its traffic at the end: it stops new flits and waits until
 every flit has been delivered and acknowledged in both directions. It then
 reads the counters and ``STATUS``.
 
+Rate switch
+-----------
+
+The rate switch runs live in ``tests/rate_switch/``. ``run.py`` copies the
+bench into the build folder with these runs added to its run table, so they
+use the same peer, scoreboards and checks as the runs above, and the bench
+file itself stays as it is. Each run brings the link up in mode A and puts
+full traffic both ways on the ports of the chosen channels: four ports of a
+channel in strict turn on its slot, 0 to 8 symbol errors a codeword, and
+transmit flits offered in 30% of the cycles. It then switches three times
+from mode A to mode B and back in the order that the PHY must keep
+(*Keila-FEC interface*, section Registers):
+
+1. ``clk_pcs`` is lowered to 1882 ps, and 200 ns later ``CONTROL.rate_b`` is
+   set. ``STATUS`` is read until bits 4:0 read 0x0F.
+2. Traffic runs for 2 us in mode B.
+3. ``CONTROL.rate_b`` is cleared and ``STATUS`` read until bits 4:0 read 0.
+   ``clk_pcs`` is then raised to 941 ps, and traffic runs for 1.5 us in
+   mode A.
+
+The run then drains its traffic and makes the final checks of every run.
+Because ``rate_b`` is one bit for all channels, a run for one channel puts
+traffic on that channel's ports alone, while the other three switch with no
+traffic. On top of the bench's own checks, a run measures every high and
+low phase at the four partition ``clk_fec`` pins from the link-up on, and
+counts for each channel the codewords with data that the peer sent, the acks
+and naks on ``rxa_*`` and the flits delivered on ``rxf_*``. It fails on a
+phase below half a ``clk_core`` period (470.5 ps), on any nak, and when a
+channel's acks differ from its codewords sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make rate-switch``
+     - the five runs on the RTL (``rate_switch_c0`` to ``rate_switch_c3``
+       and ``rate_switch_all``), four at a time
+   * - ``make rate-switch-netlist``
+     - the same runs on the routed top netlist with the partition's netlist
+       in its four instances and the SRAM models, registers started at 0 and
+       no cell delays (``RATE_TOP_NETLIST``, ``RATE_FEC_NETLIST``)
+   * - ``make rate-switch-fault``
+     - ``rate_switch_c0`` with a 100 ps pulse forced on channel 0's pin in
+       the last switch back to mode A; passes only when the run fails
+   * - ``make check-pulse-width``
+     - the router's own pulse width check on the routed top with its
+       parasitics and the partition's timing views, in each mode at SS and
+       FF (``PULSE_TOP_DB``, ``PULSE_TOP_SPEF``, ``PULSE_PARTITION_DIR``)
+   * - ``make check-pulse-width-fault``
+     - the same in scan shift with a limit of 5000.5 ps, just over half the
+       ``scan_clk`` period, which no pair of phases can meet; passes only
+       when the check misses
+   * - ``make rate-switch-sdf``
+     - the switch on the routed top netlist with the delays that the router
+       writes as SDF at SS and FF, the partitions as port shells
+   * - ``make rate-switch-sdf-fault``
+     - the same at SS with a 100 ps pulse forced on channel 0's pin in each
+       switch back to mode A; passes only when the glitch check fails
+
+The runs of rate-switch-1 (commits 612fbfc to addcb64, RTL frozen at
+4f8c600, layout of run top-route-4) gave the following. Each row of a
+one-channel run stands for the channel with traffic, whose clock ran
+through every switch (12,348 to 12,720 rising edges). The three channels
+without traffic sent and received nothing and fell asleep after the link-up
+(1,059 to 1,250 rising edges in all, none of them shorter than 470.5 ps), so their
+switches ran behind closed root gates, where these runs do not measure.
+
+.. list-table:: Rate switch runs (run rate-switch-1)
+   :header-rows: 1
+
+   * - run
+     - design
+     - shortest high, low phase at the pins (ps)
+     - codewords sent
+     - acked
+     - nakked
+     - flits delivered
+     - result
+   * - ``rate_switch_c0``
+     - RTL
+     - 470.5, 470.5
+     - 96
+     - 96
+     - 0
+     - 960
+     - pass
+   * - ``rate_switch_c1``
+     - RTL
+     - 470.5, 470.5
+     - 96
+     - 96
+     - 0
+     - 960
+     - pass
+   * - ``rate_switch_c2``
+     - RTL
+     - 470.5, 470.5
+     - 96
+     - 96
+     - 0
+     - 960
+     - pass
+   * - ``rate_switch_c3``
+     - RTL
+     - 470.5, 470.5
+     - 96
+     - 96
+     - 0
+     - 960
+     - pass
+   * - ``rate_switch_all``
+     - RTL
+     - 470.5, 470.5 on every channel
+     - 96 a channel
+     - 96 a channel
+     - 0
+     - 960 a channel
+     - pass
+   * - ``rate_switch_c0`` to ``rate_switch_c3``
+     - routed netlists, no delays
+     - 470.5, 470.5
+     - 96 each
+     - 96 each
+     - 0
+     - 960 each
+     - pass
+   * - ``rate_switch_all``
+     - routed netlists, no delays
+     - 470.5, 470.5 on every channel
+     - 96 a channel
+     - 96 a channel
+     - 0
+     - 960 a channel
+     - pass
+   * - ``rate_switch_c0``, forced 100 ps pulse
+     - RTL
+     - 100.0, 100.0 on channel 0
+     - 96
+     - 94
+     - 2
+     - 942
+     - fails, as it must
+
+The phases in these runs are those of an ideal clock, because neither the
+RTL nor the netlist without delays has a clock tree. They show that every
+``clk_fec`` pulse through a switch is a whole pulse of one leg, and that no
+codeword is lost or nakked while the channels change clock under traffic.
+The two naks of the fault run come from the codeword that the forced pulse
+broke, which the peer replayed.
+
+Pulse width on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/pulse_width.tcl`` reads the routed top with its SPEF and the
+partition's Liberty view at the corner, sets a minimum pulse width of
+470.5 ps on the clock pins of the channel clock paths, and runs the router's
+``report_check_types -min_pulse_width`` with the mode's derates and again
+without them. The router checks pulse width only at clock pins of registers,
+clock gates and macros, so the root mux and the leg join (an AO22 and an
+OR2) are judged at the gate pins that they drive: the ``clk_core`` leg gate
+behind the mux and the matched delay, the root gate behind the join, and the
+partition pin behind the root gate. The cells' own limits are checked in
+the same report, everywhere in the top.
+
+.. list-table:: Shortest phases of the channel clock paths, with the mode's derates and (without) (run rate-switch-1)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ``clk_core`` leg gate, high / low (ps)
+     - root gate, high / low (ps)
+     - partition pin, high / low (ps)
+     - result
+   * - mode A
+     - SS
+     - 467.2 / 410.9 (414.6)
+     - 468.8 / 398.5 (402.8)
+     - 458.5 / 387.2 (392.1)
+     - misses on 21 of 26 checks
+   * - mode A
+     - FF
+     - 468.9 / 449.2 (450.2)
+     - 468.4 / 445.0 (446.3)
+     - 464.3 / 438.6 (440.2)
+     - misses on 26 of 26 checks
+   * - mode B
+     - SS
+     - 467.2 / 410.9 (414.6)
+     - 912.1 / 913.4
+     - 897.7 / 892.1
+     - misses on 8 of 34, all at the stopped ``clk_core`` leg and the divider
+   * - mode B
+     - FF
+     - 468.9 / 449.2 (450.2)
+     - 930.8 / 926.7
+     - 925.2 / 916.9
+     - misses on 10 of 34, all at the stopped ``clk_core`` leg and the divider
+   * - scan shift
+     - SS
+     - 4938.7 low
+     - 4926.4 low
+     - 4915.7 low
+     - met
+   * - scan shift
+     - FF
+     - 4976.9 low
+     - 4972.8 low
+     - 4966.6 low
+     - met
+
+No cell's own pulse width limit fails in any mode or corner, and the fault
+run misses on 23 of 26 checks as it must. The misses in mode A are a steady
+duty-cycle distortion of the ``clk_core`` path, not a product of the switch.
+Falling edges reach the pins later than rising edges, and the low phase
+shrinks step by step along the path at SS: 456 ps at the divider near the
+root, 415 ps behind the matched delay, 403 ps behind the leg gate and the
+join, and 392 ps at the partition pin, without derates. The mode's 5%
+derates take about 5 ps more. In mode B the channel clocks are whole
+``clk_half`` phases of about 900 ps, and only the ``clk_core`` leg up to its
+closed gate and the divider's clock pin miss. The requirement of half a
+``clk_core`` period is therefore unmet in mode A at both corners, by 83 ps
+at SS and 32 ps at FF at the partition pins. The miss is listed in
+``signoff/pending`` under ``pulse_width``.
+
+Switch with the routed delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate-switch-sdf`` writes SDF from the routed top with its SPEF at SS
+and FF (``scripts/write_sdf.tcl``) and runs
+``tests/rate_switch/clock_switch_sdf_tb.sv`` on the top netlist with the
+largest delay of each arc. The bench releases the core and register resets
+with the pools held in reset, so that the root gates stay open, switches the
+rate twelve times through the register port at random points of the cycle,
+and waits each time until ``STATUS`` shows every channel on the new clock.
+It measures every phase at the partition pins, apart for steady running and
+for the switches (from the ``CONTROL`` write to 20 cycles after ``STATUS``
+shows the end). A switch must make no phase shorter than the channel's
+shortest steady phase, less 1 ps, and every phase is compared with 470.5 ps.
+The partitions are port shells with their outputs held low
+(``partition_stub.py``), because the switch does not depend on them.
+
+Two things are needed to simulate with the routed delays:
+
+- With delays, a net that has had no event since time 0 reads unknown,
+  clock nets included. A register whose data changes before its first
+  clock edge then turns unknown, and the loop between the two legs of a
+  switch never clears in four states, because the switch clears its settle
+  count and its seen flags through that loop and not by reset. The bench
+  therefore holds every register output of the top at zero while the clocks
+  start (``start_state.py`` writes the forces), frees the divider after 40
+  ``clk_core`` cycles, so that the ``clk_half`` registers load known data,
+  and frees the rest 40 cycles later, while the core reset is still
+  asserted.
+- The partition is not timed at its pins. With the partition's SDF entries
+  applied to a shell, the rising edge at channel 0's pin came 128.6 ps after
+  the rising edge of the net that drives it at SS, while the falling edge
+  came 0.3 ps after, so the pin showed phases that the routed net does not
+  have. The partition's view has negative setup limits at ``clk_fec``, which
+  the shell most likely honours by delaying the clock.
+
+The simulator took the SDF. At SS it matched every standard cell of the top
+and applied 867,237 of 869,437 IOPATH and 211,964 of 217,108 interconnect
+entries. The rest belong to the partitions and the SRAMs, which are not
+timed here.
+
+.. list-table:: Channel clock phases with the routed delays (run rate-switch-1)
+   :header-rows: 1
+
+   * - corner
+     - shortest high, steady (ps)
+     - shortest low, steady (ps)
+     - shortest high, in switches (ps)
+     - shortest low, in switches (ps)
+     - result
+   * - SS
+     - 495.6 (channel 1)
+     - 436.2 (channel 2)
+     - 495.6 (channel 1)
+     - 436.2 (channel 2)
+     - no glitch; low phase below 470.5 ps on every channel
+   * - FF
+     - 480.8 (channel 1)
+     - 458.3 (channel 2)
+     - 480.8 (channel 1)
+     - 458.3 (channel 2)
+     - no glitch; low phase below 470.5 ps on every channel
+
+The switch adds no phase shorter than steady running, on any channel and at
+either corner. In every case the shortest phase through a switch is a phase
+of the ``clk_core`` leg, the same as in steady mode A. The low phase is short
+for the reason that the pulse width report gives. The simulated figures lie
+between the report's figures and the ideal 470.5 ps. The simulation takes
+one delay for each edge of an arc, the largest, and an ideal edge at the
+``clk_core`` port, while the report takes the latest opening edge against
+the earliest closing edge and the port's driving cell, so the report is the
+bound. The fault run (``make rate-switch-sdf-fault``) forces a 100 ps pulse
+on channel 0's pin in each switch back to mode A and fails on the glitch
+check, as it must.
+
+The switch with routed delays runs without traffic and with the root gates
+held open, so a switch while a channel sleeps or wakes is not covered with
+delays. The rate switch under traffic with the routed delays of the
+partitions as well has not been run. Those runs would need the partition's
+own SDF in its four instances and a start state for its registers.
+
 Known limits
 ------------
 
