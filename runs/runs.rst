@@ -427,3 +427,14 @@ global and detailed routing on.
      - 0
      - SIGNOFF FAIL (4 stale pending rows); open gatesim, slack, ir 2.72%
      - :doc:`2026-12-21-top-signoff-4`
+   * - rate-switch-1
+     - addcb64
+     - top
+     - rate switch runs on RTL and netlists, pulse width and SDF on run top-route-4's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 codewords lost; mode A low phase 387.2 ps (STA, SS) and 436.2 ps (SDF, SS) against 470.5 ps (open)
+     - :doc:`2026-12-21-rate-switch-1`

@@ -68,6 +68,7 @@ outlines:
 | top static IR drop, shared | 2% top, 3% in all | top 2.72% VDD, 2.64% VSS; with the partition 3.05% VDD, 2.95% VSS (open, review P16) | top-signoff-4, fec-signoff-4 (70547ce) |
 | standby power, top | at most 15% of full load | 12.4% of 141.9 mW full load | standby-4 (70547ce) |
 | SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-4 (70547ce) |
+| rate switch under traffic, top | no `clk_fec` phase below 470.5 ps, no codeword lost | RTL and routed netlist: whole phases, 0 of 96 codewords lost per channel; routed delays: the switch adds no short phase, but mode A low phase 436.2 ps (SDF, SS) and 387.2 ps (pulse width report, SS) (open) | rate-switch-1 (addcb64) |
 | scan shift through every chain, top | passes | passes: 31,646 bits compared, the divider heads the first chain (review P15) | scan-top-2 (70547ce) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
