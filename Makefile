@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include model/model.mk
+include flow/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff

@@ -1,0 +1,102 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_MODES := mode_a mode_b scan_shift
+CORNER_CODES := slow:ss typical:tt fast:ff
+corner_role = $(word 1,$(subst :, ,$(1)))
+corner_code = $(word 2,$(subst :, ,$(1)))
+HANDOFF_VARS = THREADS=$(HANDOFF_THREADS) STAGE_DIR=$(@D) PARTITION_DIR=$(FEC)/views
+
+# The hand-off takes the layout as it stands, so the route floors are those of the sign-off run
+HANDOFF_TARGETS := handoff views-keila_fec check-gds-keila_fec check-gds-keila_fec-fault
+.PHONY: $(HANDOFF_TARGETS)
+$(HANDOFF_TARGETS): ROUTE_SETUP_FLOOR = -200
+$(HANDOFF_TARGETS): ROUTE_HOLD_FLOOR = -60
+$(HANDOFF_TARGETS): ROUTE_VIOLATIONS_ALLOWED = 20
+
+# Top views, one mode and corner a session, from each mode's SDC without driving cells and derates
+TOP_VIEW_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNER_CODES),$(TOP)/views/keila_fec_$(mode)_$(call corner_role,$(corner)).lib))
+views-keila_fec: $(TOP_VIEW_LIBS) $(TOP)/views/keila_fec.lef
+
+$(TOP)/views/views_%.sdc: constraints/keila_fec/%.sdc
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+
+$(TOP)/views/inputs.sha: $(TOP)/final/final.odb $(addprefix $(TOP)/views/views_,$(addsuffix .sdc,$(HANDOFF_MODES))) FORCE
+	$(call stamp,$(TOP)/final/final.def $(TOP)/final/final.spef $(addprefix $(TOP)/views/views_,$(addsuffix .sdc,$(HANDOFF_MODES))) \
+	  flow/keila_fec/views.tcl flow/keila_fec/setup.tcl $(VIEW_LIB) $(TOP_VIEWS) $(FEC)/views/fec_channel_typical.lib,$(HANDOFF_THREADS))
+
+define top_view
+$(TOP)/views/keila_fec_$(1)_$(2).lib: $(TOP)/views/inputs.sha
+	@echo "flow: $(2) view of the routed keila_fec in $(1)"
+	$$(HANDOFF_VARS) LEVEL=keila_fec VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/final.spef \
+	VIEW_SDC=$(TOP)/views/views_$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(3) \
+	$$(TIMED) timeout 1800 $$(RUN_LAYOUT) flow/keila_fec/views.tcl 2>&1 | tee $(TOP)/views/log_$(1)_$(2).txt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow:SS typical:TT fast:FF,\
+  $(eval $(call top_view,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))))
+
+$(TOP)/views/keila_fec.lef: $(TOP)/views/keila_fec_mode_a_slow.lib
+
+# The top's GDS must hold the routed partition's own layout at each of its four places
+check-gds-keila_fec: $(TOP)/final/final.gds $(FEC)/final/final.gds
+	python3 scripts/check_gds_merge.py --top $(TOP)/final/final.gds --block $(FEC)/final/final.gds --name fec_channel --count 4
+
+# The same check on a copy whose partition cell was emptied, which must fail
+check-gds-keila_fec-fault: $(TOP)/final/final.gds $(FEC)/final/final.gds
+	@mkdir -p $(HANDOFF)/fault
+	python3 -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = layout.cell('fec_channel'); [cell.shapes(index).clear() for index in layout.layer_indexes()]; layout.write(sys.argv[2])" \
+	  $(TOP)/final/final.gds $(HANDOFF)/fault/emptied.gds
+	python3 scripts/check_gds_merge.py --top $(HANDOFF)/fault/emptied.gds --block $(FEC)/final/final.gds --name fec_channel --count 4; \
+	  test $$? -eq 1
+
+# Hand-off constraints and netlists without physical cells, from the routed databases
+$(HANDOFF)/fec_channel/fec_channel_%.sdc: $(FEC)/final/final.odb $(FEC)/views/slow.spef constraints/fec_channel/%.sdc flow/lib/handoff.tcl
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	$(HANDOFF_VARS) LEVEL=fec_channel HANDOFF_DB=$< HANDOFF_SPEF=$(FEC)/views/slow.spef HANDOFF_SDC=constraints/fec_channel/$*.sdc HANDOFF_SDC_OUT=$@ \
+	$(if $(filter mode_a,$*),HANDOFF_LOGIC_NETLIST=$(@D)/fec_channel_logic.v) \
+	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/$(basename $(@F)).log
+
+$(HANDOFF)/keila_fec/keila_fec_%.sdc: $(TOP)/final/final.odb $(TOP)/final/final.spef constraints/keila_fec/%.sdc flow/lib/handoff.tcl
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	$(HANDOFF_VARS) LEVEL=keila_fec HANDOFF_DB=$< HANDOFF_SPEF=$(TOP)/final/final.spef HANDOFF_SDC=constraints/keila_fec/$*.sdc HANDOFF_SDC_OUT=$@ \
+	$(if $(filter mode_a,$*),HANDOFF_LOGIC_NETLIST=$(@D)/keila_fec_logic.v) \
+	$(TIMED) timeout 1800 $(RUN_LAYOUT) flow/lib/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/$(basename $(@F)).log
+
+$(HANDOFF)/fec_channel/fec_channel_logic.v: $(HANDOFF)/fec_channel/fec_channel_mode_a.sdc
+$(HANDOFF)/keila_fec/keila_fec_logic.v: $(HANDOFF)/keila_fec/keila_fec_mode_a.sdc
+
+# Copies of the views and databases, under the names of the hand-off
+define copy_rule
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+HANDOFF_COPIES :=
+define add_copy
+$(eval HANDOFF_COPIES += $(1))
+$(eval $(call copy_rule,$(1),$(2)))
+endef
+$(call add_copy,$(HANDOFF)/fec_channel/fec_channel.gds,$(FEC)/final/final.gds)
+$(call add_copy,$(HANDOFF)/fec_channel/fec_channel.v,$(FEC)/final/final.v)
+$(call add_copy,$(HANDOFF)/fec_channel/fec_channel.lef,$(FEC)/views/fec_channel.lef)
+$(call add_copy,$(HANDOFF)/keila_fec/keila_fec.gds,$(TOP)/final/final.gds | check-gds-keila_fec)
+$(call add_copy,$(HANDOFF)/keila_fec/keila_fec.v,$(TOP)/final/final.v)
+$(call add_copy,$(HANDOFF)/keila_fec/keila_fec.lef,$(TOP)/views/keila_fec.lef)
+$(foreach corner,$(CORNER_CODES),\
+  $(call add_copy,$(HANDOFF)/fec_channel/fec_channel_$(call corner_code,$(corner)).lib,$(FEC)/views/fec_channel_$(call corner_role,$(corner)).lib)\
+  $(call add_copy,$(HANDOFF)/fec_channel/fec_channel_$(call corner_code,$(corner)).spef,$(FEC)/views/$(call corner_role,$(corner)).spef)\
+  $(call add_copy,$(HANDOFF)/keila_fec/keila_fec_$(call corner_code,$(corner)).spef,$(TOP)/final/final.spef)\
+  $(foreach mode,$(HANDOFF_MODES),\
+    $(call add_copy,$(HANDOFF)/keila_fec/keila_fec_$(mode)_$(call corner_code,$(corner)).lib,$(TOP)/views/keila_fec_$(mode)_$(call corner_role,$(corner)).lib)))
+
+# Each file with its sha256, the database it came from and the commit
+HANDOFF_FILES := $(HANDOFF_COPIES) \
+  $(foreach level,fec_channel keila_fec,$(HANDOFF)/$(level)/$(level)_logic.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
+handoff: gds-fec_channel views-fec_channel gds-keila_fec $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --out $(HANDOFF)/manifest --root $(HANDOFF) \
+	  --database fec_channel=$(FEC)/final/final.odb --database keila_fec=$(TOP)/final/final.odb $(HANDOFF_FILES)
+
