@@ -9,7 +9,7 @@ corner_code = $(word 2,$(subst :, ,$(1)))
 HANDOFF_VARS = THREADS=$(HANDOFF_THREADS) STAGE_DIR=$(@D) PARTITION_DIR=$(FEC)/views
 
 # The hand-off takes the layout as it stands, so the route floors are those of the sign-off run
-HANDOFF_TARGETS := handoff views-keila_fec check-gds-keila_fec check-gds-keila_fec-fault
+HANDOFF_TARGETS := handoff views-keila_fec check-gds-keila_fec check-gds-keila_fec-fault check-views-keila_fec check-views-keila_fec-fault
 .PHONY: $(HANDOFF_TARGETS)
 $(HANDOFF_TARGETS): ROUTE_SETUP_FLOOR = -200
 $(HANDOFF_TARGETS): ROUTE_HOLD_FLOOR = -60
@@ -25,7 +25,7 @@ $(TOP)/views/views_%.sdc: constraints/keila_fec/%.sdc
 
 $(TOP)/views/inputs.sha: $(TOP)/final/final.odb $(addprefix $(TOP)/views/views_,$(addsuffix .sdc,$(HANDOFF_MODES))) FORCE
 	$(call stamp,$(TOP)/final/final.def $(TOP)/final/final.spef $(addprefix $(TOP)/views/views_,$(addsuffix .sdc,$(HANDOFF_MODES))) \
-	  flow/keila_fec/views.tcl flow/keila_fec/setup.tcl $(VIEW_LIB) $(TOP_VIEWS) $(FEC)/views/fec_channel_typical.lib,$(HANDOFF_THREADS))
+	  flow/keila_fec/views.tcl flow/lib/masters.tcl flow/keila_fec/setup.tcl $(VIEW_LIB) $(TOP_VIEWS) $(FEC)/views/fec_channel_typical.lib,$(HANDOFF_THREADS))
 
 define top_view
 $(TOP)/views/keila_fec_$(1)_$(2).lib: $(TOP)/views/inputs.sha
@@ -100,3 +100,40 @@ handoff: gds-fec_channel views-fec_channel gds-keila_fec $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py --out $(HANDOFF)/manifest --root $(HANDOFF) \
 	  --database fec_channel=$(FEC)/final/final.odb --database keila_fec=$(TOP)/final/final.odb $(HANDOFF_FILES)
 
+# Top views against the routed top, in each mode at the slow and fast corners, with the same port constraints on both sides
+CHECK_VIEWS := $(HANDOFF)/check
+VIEW_CHECK_PAIRS :=
+
+$(CHECK_VIEWS)/wrapper.v: $(TOP)/final/final.v scripts/view_check.py
+	@mkdir -p $(@D)
+	python3 scripts/view_check.py wrapper --netlist $< --module keila_fec --out $@
+
+define view_check
+$(CHECK_VIEWS)/database_$(1)_$(2).txt: $(TOP)/final/final.odb $(TOP)/final/final.spef $(TOP)/views/views_$(1).sdc scripts/view_check.tcl flow/lib/masters.tcl
+	@mkdir -p $$(@D)
+	$$(HANDOFF_VARS) LEVEL=keila_fec CHECK_SIDE=database CHECK_CORNER=$(3) CHECK_OUT=$$@ CHECK_DB=$(TOP)/final/final.odb \
+	CHECK_SPEF=$(TOP)/final/final.spef CHECK_SDC=$(TOP)/views/views_$(1).sdc CHECK_PORT_SDC=$(CHECK_VIEWS)/ports_$(1)_$(2).sdc \
+	$$(TIMED) timeout 1800 $$(RUN_LAYOUT) scripts/view_check.tcl 2>&1 | tee $(CHECK_VIEWS)/database_$(1)_$(2).log
+
+$(CHECK_VIEWS)/view_$(1)_$(2).txt: $(TOP)/views/keila_fec_$(1)_$(2).lib $(CHECK_VIEWS)/database_$(1)_$(2).txt $(CHECK_VIEWS)/wrapper.v
+	$$(HANDOFF_VARS) CHECK_SIDE=view CHECK_CORNER=$(3) CHECK_OUT=$$@ CHECK_LIB=$$< CHECK_WRAPPER=$(CHECK_VIEWS)/wrapper.v \
+	CHECK_PORT_SDC=$(CHECK_VIEWS)/ports_$(1)_$(2).sdc \
+	$$(TIMED) timeout 1800 $$(RUN_LAYOUT) scripts/view_check.tcl 2>&1 | tee $(CHECK_VIEWS)/view_$(1)_$(2).log
+
+VIEW_CHECK_PAIRS += --pair $(1)_$(2)=$(CHECK_VIEWS)/database_$(1)_$(2).txt,$(CHECK_VIEWS)/view_$(1)_$(2).txt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow:SS fast:FF,\
+  $(eval $(call view_check,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))))
+
+check-views-keila_fec: $(foreach mode,$(HANDOFF_MODES),$(CHECK_VIEWS)/view_$(mode)_slow.txt $(CHECK_VIEWS)/view_$(mode)_fast.txt)
+	python3 scripts/view_check.py compare --tolerance 2.0 --out $(CHECK_VIEWS)/views.txt $(VIEW_CHECK_PAIRS)
+
+# The slow view timed as if it were the fast one, as a session with both corners loaded would write it, must fail
+check-views-keila_fec-fault: $(TOP)/views/keila_fec_mode_a_slow.lib $(CHECK_VIEWS)/database_mode_a_fast.txt $(CHECK_VIEWS)/wrapper.v
+	@mkdir -p $(CHECK_VIEWS)/fault
+	$(HANDOFF_VARS) CHECK_SIDE=view CHECK_CORNER=FF CHECK_OUT=$(CHECK_VIEWS)/fault/view_mode_a_fast.txt CHECK_LIB=$< \
+	CHECK_WRAPPER=$(CHECK_VIEWS)/wrapper.v CHECK_PORT_SDC=$(CHECK_VIEWS)/ports_mode_a_fast.sdc \
+	$(TIMED) timeout 1800 $(RUN_LAYOUT) scripts/view_check.tcl 2>&1 | tee $(CHECK_VIEWS)/fault/view_mode_a_fast.log
+	python3 scripts/view_check.py compare --tolerance 2.0 --out $(CHECK_VIEWS)/fault/views.txt \
+	  --pair mode_a_fast=$(CHECK_VIEWS)/database_mode_a_fast.txt,$(CHECK_VIEWS)/fault/view_mode_a_fast.txt; \
+	  test $$? -eq 1

@@ -2,6 +2,7 @@
 
 source flow/keila_fec/setup.tcl
 source flow/lib/corners.tcl
+source flow/lib/masters.tcl
 set corner $::env(VIEW_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set mode $::env(VIEW_MODE)
@@ -16,21 +17,6 @@ set_platform_rules
 read_spef $::env(VIEW_SPEF)
 
 # Find the ports and clocks whose paths pass an SRAM, since the SRAMs have one typical view for every corner
-proc port_clock {clock} {
-  if {![get_property $clock is_generated]} {
-    return [get_name $clock]
-  }
-  set masters {}
-  foreach source [get_property $clock sources] {
-    foreach other [get_property $source clocks] {
-      if {[get_name $other] ne [get_name $clock]} {
-        lappend masters {*}[port_clock $other]
-      }
-    }
-  }
-  return [lsort -unique $masters]
-}
-
 set sram_cells [get_cells -filter "ref_name == fakeregfile_128x64 || ref_name == fakeram_256x128" *]
 set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
 set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
@@ -42,11 +28,12 @@ foreach path [find_timing_paths -through $sram_outputs -to [all_outputs] -path_d
   lappend sram_ports [get_full_name [get_property $path endpoint]]
 }
 set sram_ports [lsort -unique $sram_ports]
+set sources [port_clocks $stage_dir/masters_${mode}_$role.sdc]
 set sram_clocks {}
 foreach clock [all_clocks] {
   foreach pin [get_pins -of_objects $sram_cells -filter "is_clock == 1"] {
     if {[get_name $clock] in [lmap other [get_property $pin clocks] { get_name $other }]} {
-      lappend sram_clocks {*}[port_clock $clock]
+      lappend sram_clocks [dict get $sources [get_name $clock]]
       break
     }
   }
