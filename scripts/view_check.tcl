@@ -39,7 +39,8 @@ proc write_results {path clock_ports} {
   set file [open $path w]
   dict for {key ports} [port_groups] {
     lassign $key word direction
-    if {[get_name [lindex $ports 0]] in $clock_ports} continue
+    set ports [lmap port $ports { expr {[get_name $port] in $clock_ports ? [continue] : $port} }]
+    if {![llength $ports]} continue
     lassign [port_slacks $ports $direction] setup hold
     puts $file "group ${word}_$direction [llength $ports] setup $setup hold $hold"
     puts "check: ${word}_$direction setup $setup hold $hold"
