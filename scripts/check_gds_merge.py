@@ -44,9 +44,13 @@ def main():
 
     # Read both layouts
     top_layout = db.Layout()
-    top_layout.read(args.top)
     block_layout = db.Layout()
-    block_layout.read(args.block)
+    try:
+        top_layout.read(args.top)
+        block_layout.read(args.block)
+    except RuntimeError as error:
+        print(f"gds merge: ERROR {error}")
+        return 2
     block_cell = block_layout.top_cell()
     if block_cell is None or block_cell.name != args.name:
         print(f"gds merge: {args.block} has no single top cell {args.name}")
