@@ -22,6 +22,7 @@ help:
 	@echo "make place-fec_channel  partition through placement; place-keila_fec for the top"
 	@echo "make checks             the project's own checks: scan shift, reset X, threshold share, clock tree"
 	@echo "make model              Murphi models and the reference model's tests (outside CI)"
+	@echo "make handoff            hand-off views of both levels and their manifest in build/handoff"
 
 # Lock, design description, testbench, coverage and mutants
 bench:

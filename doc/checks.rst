@@ -5,9 +5,11 @@ The sign-off run judges timing, electrical limits, crossings and the layout,
 but it doesn't trace scan chains, look for unknown values after reset, count
 threshold flavours, measure the clock trees against the limits of
 :doc:`specification`, compare standby with full-load power, split the IR drop
-budget between the levels or time the top flat with its partitions. The short
+budget between the levels, time the top flat with its partitions or hold
+the hand-off views to the layout. The short
 checks on this page cover those. Each one is a
-make target in ``scripts/checks.mk``, prints its progress as it runs, and
+make target in ``scripts/checks.mk`` (the hand-off checks in
+``flow/handoff.mk``), prints its progress as it runs, and
 exits with 1 on a miss. It exits with 2 when it cannot give a verdict: an input
 is missing, a line can't be read, or the simulator crashes or runs out of
 time. The clock report can also stop on an error of the router, with that
@@ -57,6 +59,14 @@ on that copy with a miss, so you can see that the check still bites.
      - the final netlists and parasitics of both levels
      - setup and hold slack are not negative in every mode at SS and FF, with
        no unconstrained endpoint and no constraint that matches nothing
+   * - ``check-gds-keila_fec``
+     - the final GDS of both levels
+     - the top's GDS holds the routed partition's own layout at its four
+       places
+   * - ``check-views-keila_fec``
+     - the top's final database, SPEF and views
+     - the views time every port group and clock pin as the database does,
+       within 2 ps, in each mode at SS and FF
 
 The target ``checks`` runs them all. Each target builds its inputs through the
 flow if they are out of date. To judge another file, set the input variable
@@ -618,3 +628,52 @@ and the enable of ``u_half_gate``), whose ``clk_half`` the SDC holds at 0,
 and the D pin of ``u_clock_gen.u_reset_sync.first``. That last pin is the
 only one in ``mode_b``. In ``scan_shift`` the four switch registers of each
 channel are unconstrained again.
+
+Hand-off views
+--------------
+
+``make handoff`` (in ``flow/handoff.mk``) copies the top's GDS only after
+``check-gds-keila_fec`` has passed. ``scripts/check_gds_merge.py`` reads
+the top's GDS and the routed partition's GDS with KLayout's Python module
+and fails unless the top cell places ``fec_channel`` exactly four times
+and the merged cell holds the same shapes on every layer, the same
+instances of every master and the same box as the partition's own GDS.
+KLayout renames a master that both files bring (``XNOR2x1_ASAP7_75t_R$1``),
+so masters are compared by their name without that suffix and by their
+own shapes. ``check-gds-keila_fec-fault`` empties the partition cell in a
+copy of the top's GDS.
+
+``check-views-keila_fec`` times the top's views against the routed top in
+each mode at SS and at FF, with one corner loaded in each session.
+``scripts/view_check.tcl`` first reads the final database, its SPEF and the
+mode's SDC without driving cells and derates, as the views were written.
+It writes the port constraints of that SDC with each reference register
+replaced by its clock arrival, so that a delay counts from the edge at the
+clock pin, and drops the constraints on inner pins and generated clocks.
+It then times the database again with those port delays. A second session
+reads the view, a wrapper netlist with the top's ports and the same port
+constraints, with propagated clocks. ``scripts/view_check.py`` compares
+each port group's worst setup and hold slack and each clock pin's earliest
+and latest register latency, the latter over its own registers and those
+of the clocks generated from it. It fails with exit 1 when a figure differs
+by more than 2 ps, or is timed on one side only, and with exit 2 when a
+result can't be read. ``check-views-keila_fec-fault`` times the slow view
+of mode A as if it were the fast one, which is what a session with both
+corners loaded would write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``check-gds-keila_fec``
+     - pass: four places, 661,030 shapes on 11 layers and 1,092,884
+       instances, as in the partition's GDS, 30 s
+   * - ``check-gds-keila_fec-fault``
+     - fails as it must: no shapes, and the box differs
+   * - ``check-views-keila_fec`` (run handoff-1)
+     - fails: 196 of 200 figures agree, within 0.8 ps; the reset ports'
+       setup reads 954.4 ps in the view against 319.4 ps at SS and 973.3
+       against 629.6 ps at FF, in modes A and B
+   * - ``check-views-keila_fec-fault``
+     - fails as it must: 31 of 34 figures differ

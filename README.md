@@ -81,7 +81,7 @@ protocol models in `model/`, constraints by level and mode in
 `constraints/`, the layout flow in `flow/`, the project's own checks in
 `scripts/`, sign-off configurations in `signoff/`, and the documents
 (specification, interface, units, link protocol, verification plan, checks,
-design review) in `doc/`.
+design review, integration notes) in `doc/`.
 
 The test command, which CI runs on every landing, is:
 
@@ -99,7 +99,10 @@ power, shared IR drop, flat timing). A plain `make route-keila_fec` stops
 while the global route misses setup by more than 10 ps or hold at all;
 `make signoff` lowers those floors to -200 ps and -60 ps and allows 20
 router violations, so that the sign-off run lists every miss of a layout
-that is not closed yet. The layout
+that is not closed yet. `make handoff` builds the
+views for chip integration (GDS, LEF, Liberty, netlists, SPEF and SDC of
+both levels, with a manifest) into `build/handoff/`, and the integration
+notes say what the block needs from the chip around it. The layout
 flow and its stages are described in `flow/README.rst`.
 `make model` runs the Murphi models outside CI.
 
