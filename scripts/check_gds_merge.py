@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that a top GDS carries a routed block's own layout wherever the block is placed."""
+"""Routed block's layout in a top GDS"""
 
 import argparse
 import re

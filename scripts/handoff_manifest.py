@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off: each file with its sha256, the database it came from and the commit."""
+"""Manifest of the hand-off files"""
 
 import argparse
 import datetime

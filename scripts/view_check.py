@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wrapper netlist for a Liberty view, and the comparison of the view's timing with its database's."""
+"""Timing views against their routed database"""
 
 import argparse
 import re
