@@ -431,9 +431,10 @@ These are the ASAP7 platform's stand-in memories. Their Liberty has one
 typical view, which every corner reads, so every timing and power figure
 that rests on them is an estimate. The constraints derate their delays by
 10% each way to cover the corners. No port path passes an SRAM, so no port
-arc of the views rests on them, but each view's ``minimum_period`` of
-``clk_core`` and ``clk_pcs`` counts paths into and out of the SRAMs, and
-each view's header says so. The platform has no layout for them, so they
+arc of the views rests on them. Each view's ``minimum_period`` of the
+clocks that reach an SRAM (``clk_core`` and ``clk_pcs``, and ``scan_clk``
+in scan shift) counts paths into and out of the SRAMs, and each view's
+header says so. The platform has no layout for them, so they
 are empty cells in the GDS. Sign-off DRC and LVS treat them as black boxes,
 and you must put in the memories' own layout and check them there. The
 simulation models in ``rtl/macros`` are the project's own.

@@ -427,3 +427,14 @@ global and detailed routing on.
      - 0
      - SIGNOFF FAIL (4 stale pending rows); open gatesim, slack, ir 2.72%
      - :doc:`2026-12-21-top-signoff-4`
+   * - handoff-1
+     - 477b858
+     - both levels
+     - hand-off views of top-route-4 and their check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32 files, clean manifest; views agree with the database in 196 of 200 figures, the reset ports differ
+     - :doc:`2026-12-21-handoff-1`
