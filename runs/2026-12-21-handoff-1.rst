@@ -85,9 +85,17 @@ fast one differs in 31 of 34 figures (input hold -82.0 ps against
 what a view written with both corners loaded would hide. The top's GDS
 with its partition cell emptied fails the merge check on shapes and box.
 
+Two probes by hand, outside any make target, read the results back. Each
+hand-off SDC, read on its own level's final database and SPEF at SS, gives
+the same worst setup, hold and total negative slack as the project's own
+SDC of that mode, with no warning (top: mode A -38.1 / +12.7 / -2,640.7 ps,
+mode B -65.1 / +12.7 / -9,985.4 ps, scan shift +4,213.8 / +12.7 / 0 ps;
+partition: mode A +27.5 / +38.9 / 0 ps). Every one of the top's 1,951
+signal pins in its LEF abstract has the name, layer and rectangle of the
+same pin in the final DEF.
+
 Not checked: the typical views against the database, the partition's
-views (reused from run fec-signoff-4, mode A only), the LEF abstract
-against the GDS pins, the hand-off SDC read back by another tool, and the
-netlist without fill and taps against the full one by an equivalence
-proof. The three SPEF files of each level are the same extraction, since
-the platform's rules hold one corner.
+views (reused from run fec-signoff-4, mode A only), the hand-off SDC in
+any tool but the router, and the netlist without fill and taps against the
+full one by an equivalence proof. The three SPEF files of each level are
+the same extraction, since the platform's rules hold one corner.
