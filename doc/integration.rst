@@ -148,14 +148,11 @@ Rate switch
 
 ``CONTROL.rate_b`` moves every channel between ``clk_core`` and its half
 under traffic. The fragment pools fill if ``clk_pcs`` still runs at the
-full rate while a channel runs at half rate, so the PHY must follow this
-order:
-
-1. Lower ``clk_pcs`` to 531.25 MHz.
-2. Set ``CONTROL.rate_b``.
-3. To return to mode A, clear ``CONTROL.rate_b`` and wait until ``STATUS``
-   bits 3:0 read zero.
-4. Raise ``clk_pcs`` to 1.0625 GHz.
+full rate while a channel runs at half rate, so the PHY must order its own
+rate change around the switch. To enter mode B, lower ``clk_pcs`` to
+531.25 MHz first and set ``CONTROL.rate_b`` after. To return to mode A,
+clear ``CONTROL.rate_b``, wait until ``STATUS`` bits 3:0 read zero, and
+only then raise ``clk_pcs`` to 1.0625 GHz.
 
 Port budgets
 ------------
@@ -315,17 +312,17 @@ none of it is yours to take.
 
 In scan shift every group keeps at least 4,268 ps of setup and 53.0 ps of
 hold at these budgets (run handoff-1). With the 5% derate and the driving
-cells of the sign-off constraints, the
-path from ``rxf_ready`` into the receive arbiter misses setup by 20.9 ps in
-mode A and 48.9 ps in mode B (run top-signoff-4).
+cells of the sign-off constraints, the path from ``rxf_ready`` into the
+receive arbiter misses setup by 20.9 ps in mode A and 48.9 ps in mode B
+(run top-signoff-4).
 
 Resets
 ------
 
-``rst_core_n``, ``rst_pcs_n`` and ``rst_cfg_n`` are active low. You can
-assert each one at any time, alone or with the others, and release them in
-any order. The block asserts a reset at once and releases it through a
-synchronizer in each clock domain.
+``rst_core_n``, ``rst_pcs_n`` and ``rst_cfg_n`` are active low and can be
+asserted at any time. The block takes a reset at once and releases it
+through a synchronizer in each clock domain. Each reset alone has the
+effect in the table.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +358,8 @@ Supplies
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins
 on M9: ``VDD`` has 24 straps and ``VSS`` has 25, each 1.6 um wide and
-running the whole height of the die. Connect every strap.
+running the whole height of the die. The IR analysis feeds every strap,
+so connect each of them.
 
 The sign-off workload takes 319.1 mW at TT (0.7 V), partitions and SRAMs
 included, which is about 456 mA through ``VDD`` and back through ``VSS``
@@ -399,11 +397,12 @@ capture. Shift at 100 MHz (``scan_clk``, 10 ns).
      - 3969, 3969, 3969 and 3967, with 7 lock-up latches
 
 The scan flip-flops have an inverting output only, so a chain returns its
-input bit inverted when it holds an odd count of inversions. The top's first chain starts with the clock generator's switch
-flag, the clock divider and the divider's copy. Until the divider holds a
-known value, the half-rate clock gates, and with them every channel clock,
-are unknown, so shift one whole pass of the longest chain (3,969 bits)
-before you compare. The shift through all 20 chains passes in simulation,
+input bit inverted when it holds an odd count of inversions. The top's
+first chain starts with the clock generator's switch flag, the clock
+divider and the divider's copy. Until the divider holds a known value, the
+half-rate clock gates, and with them every channel clock, are unknown, so
+shift one whole pass of the longest chain (3,969 bits) before you
+compare. The shift through all 20 chains passes in simulation,
 31,646 bits compared (run scan-top-2). No capture patterns have been made
 or run, and flat timing misses hold in scan shift (see `Known misses`_).
 
@@ -429,14 +428,15 @@ SRAMs
 
 These are the ASAP7 platform's stand-in memories. Their Liberty has one
 typical view, which every corner reads, so every timing and power figure
-that rests on them is an estimate. The constraints derate their delays by
-10% each way to cover the corners. No port path passes an SRAM, so no port
-arc of the views rests on them. Each view's ``minimum_period`` of the
+that rests on them is an estimate. The sign-off constraints derate their
+delays by 10% each way to cover the corners, and the views, which carry no
+derate, take them at the typical figure. No port path passes an SRAM, so no
+port arc of the views rests on them. Each view's ``minimum_period`` of the
 clocks that reach an SRAM (``clk_core`` and ``clk_pcs``, and ``scan_clk``
 in scan shift) counts paths into and out of the SRAMs, and each view's
-header says so. The platform has no layout for them, so they
-are empty cells in the GDS. Sign-off DRC and LVS treat them as black boxes,
-and you must put in the memories' own layout and check them there. The
+header says so. The platform has no layout for them, so they are empty
+cells in the GDS, which sign-off DRC and LVS treat as black boxes. You must
+put in the memories' own layout and run your DRC and LVS with it. The
 simulation models in ``rtl/macros`` are the project's own.
 
 Known misses
