@@ -353,6 +353,17 @@ cycles). ``STATUS`` bit 8 shows the core side and bit 9 the PCS side out
 of reset. A codeword that is in a pool when its reset is asserted is lost,
 counted in ``DROPPED`` and recovered by replay.
 
+Inside a channel, the end of a pool reset (``rst_core_n`` or ``rst_pcs_n``)
+runs in a fixed order: the PCS writer is clocked in reset first, then the
+``clk_fec`` side is released and rebuilds the free list, and the writer is
+released last and discards beats until each port's next start of codeword.
+A core reset also restarts every port's sequence numbers through the
+restart handshake of :doc:`interface`. The testbench run ``resets``
+applies each of the three resets alone under traffic, with an access in
+the first cycle after it ends, and a core reset released while ``clk_pcs``
+is stopped. It passes on the RTL, and from seed 3 on the synthesized and
+final netlists of run top-route-4 (run top-signoff-4).
+
 Supplies
 --------
 
