@@ -9,6 +9,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include tests/rate_switch/rate_switch.mk
 include model/model.mk
+include flow/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -24,6 +25,7 @@ help:
 	@echo "make rate-switch        rate switches under traffic on the RTL; rate-switch-netlist on the routed netlists"
 	@echo "make check-pulse-width  channel clock pulse widths of the routed top in every mode at SS and FF"
 	@echo "make model              Murphi models and the reference model's tests (outside CI)"
+	@echo "make handoff            hand-off views of both levels and their manifest in build/handoff"
 
 # Lock, design description, testbench, coverage and mutants
 bench:
