@@ -42,6 +42,8 @@ define pulse_runs
 	if [ "$(4)" = fault ]; then test $$status -eq 1; else exit $$status; fi
 endef
 
+checks: check-pulse-width
+
 check-pulse-width:
 	$(call pulse_runs,mode_a mode_b scan_shift,$(PULSE_LIMIT),$(PULSE_OUT))
 
