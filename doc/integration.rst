@@ -154,6 +154,15 @@ rate change around the switch. To enter mode B, lower ``clk_pcs`` to
 clear ``CONTROL.rate_b``, wait until ``STATUS`` bits 3:0 read zero, and
 only then raise ``clk_pcs`` to 1.0625 GHz.
 
+In this order the testbench switched three times each way under full
+traffic, on each channel alone and on all four, and lost no codeword (run
+rate-switch-1). Note that on the routed top the low phase of every channel
+clock in mode A is shorter than half a ``clk_core`` period, down to 436.2 ps
+in simulation and 387.2 ps in the pulse width report at SS, because the
+clock path delays falling edges more than rising ones. The switch itself
+adds no shorter phase. The miss is open, and :doc:`verification`, section
+Rate switch, gives the figures.
+
 Port budgets
 ------------
 
