@@ -67,6 +67,13 @@ on that copy with a miss, so you can see that the check still bites.
      - the top's final database, SPEF and views
      - the views time every port group and clock pin as the database does,
        within 2 ps, in each mode at SS and FF
+   * - ``check-pulse-width``
+     - ``build/keila_fec/final/final.odb`` and ``final.spef``, the
+       partition's views
+     - every clock pin of the channel clock paths has high and low phases of
+       at least half a ``clk_core`` period (470.5 ps), and no cell's own
+       pulse width limit fails, in every mode at SS and FF (see
+       :doc:`verification`, section Rate switch)
 
 The target ``checks`` runs them all. Each target builds its inputs through the
 flow if they are out of date. To judge another file, set the input variable
