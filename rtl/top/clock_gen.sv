@@ -80,7 +80,15 @@ module clock_gen (
     end
   end
 
-  assign clk_half = divider;
+  // Hold clk_half low in test mode, where the divider shifts scan data.
+  // A half leg gate whose latch powers up open would otherwise pass a high
+  // clk_half to the join and hold every channel clock high until the
+  // divider first shifts.
+  clock_stop u_half_stop (
+    .clk_n   (!divider),
+    .stop    (test_mode),
+    .clk_out (clk_half)
+  );
 
   // Give the switches' logic a copy of the divider, so that no data path
   // starts inside the clk_half clock network, whose nets repair leaves alone.

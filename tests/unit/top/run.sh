@@ -9,7 +9,7 @@ KIT=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdce
 # table models, which are read as a library. The table model of DFFHQNx1 can pass
 # an edge through both stages of a synchronizer in one step in Verilator.
 CELLS="$KIT/dff.v -v $KIT/asap7sc7p5t_SEQ_RVT_TT_220101.v $KIT/asap7sc7p5t_INVBUF_RVT_TT_201020.v $KIT/asap7sc7p5t_AO_RVT_TT_201020.v $KIT/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-COMMON="$ROOT/rtl/common/sync_cell.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/clock_gate.sv $ROOT/rtl/common/clock_mux.sv $ROOT/rtl/common/clock_or.sv $ROOT/rtl/common/delay_cell.sv"
+COMMON="$ROOT/rtl/common/sync_cell.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/clock_gate.sv $ROOT/rtl/common/clock_mux.sv $ROOT/rtl/common/clock_or.sv $ROOT/rtl/common/clock_stop.sv $ROOT/rtl/common/delay_cell.sv"
 failed=0
 
 mkdir -p "$BUILD" || exit 1
