@@ -2,19 +2,22 @@
 
 CHECKS := $(BUILD)/checks
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-# Run-time cell models: the kit's RVT models, and LVT twins made from them by name, since the platform ships RVT models only.
+# Run-time cell models: the kit's RVT models, and LVT and SLVT twins made from them by name, since the platform ships RVT models only.
 # Both flavours have the same function, and the simulations here take no delays from the models.
 CELL_MODELS := $(BUILD)/models/stdcell
 $(CELL_MODELS)/models.sha: FORCE
 	@mkdir -p $(@D)
-	@{ ls $(KIT_CELL_MODELS)/*.v; cat $(KIT_CELL_MODELS)/*.v | sha256sum; } > $@.new
+	@{ echo flavours R L SL; ls $(KIT_CELL_MODELS)/*.v; cat $(KIT_CELL_MODELS)/*.v | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
 	  rm -f $(@D)/*.v; cp $(KIT_CELL_MODELS)/*.v $(@D)/; \
 	  for file in $(KIT_CELL_MODELS)/*.v; do \
 	    name=$$(basename $$file); \
-	    if [ $$name != dff.v ]; then sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/lvt_$$name; fi; \
+	    if [ $$name != dff.v ]; then \
+	      sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/lvt_$$name; \
+	      sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(@D)/slvt_$$name; \
+	    fi; \
 	  done; \
-	  mv $@.new $@; echo "models: RVT and LVT cell models in $(@D)"; fi
+	  mv $@.new $@; echo "models: RVT, LVT and SLVT cell models in $(@D)"; fi
 SRAM_MODELS := rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_128x64.v
 CHECK_TIMEOUT := 1800
 
@@ -95,23 +98,26 @@ check-vt-fec_channel-fault: $(VT_FEC_DESIGN)
 CLOCK_FEC_DB ?= $(FEC)/clock/clock.odb
 CLOCK_TOP_DB ?= $(TOP)/clock/clock.odb
 PARTITION_LATENCY ?= $(FEC)/clock/latency.txt
-CLOCK_LIMITS := CLOCK_SKEW=80 CLOCK_GROUP_SKEW=100 CLOCK_GROUP="clk_core clk_fec* clk_half scan_clk"
+CLOCK_LIMITS := CLOCK_SKEW=80 CLOCK_GROUP_SKEW=100 CLOCK_GROUP="clk_core clk_fec* clk_half scan_clk" CLOCK_PREFERENCE="clk_fec* clk_half"
 CLOCK_INSERTION_mode_a := clk_core 600 clk_fec* 600
 CLOCK_INSERTION_mode_b := clk_core 600 clk_fec* 700 clk_half 700
 CLOCK_INSERTION_scan_shift :=
 
-# Report level $(1) from database $(2) into folder $(3) with extra settings $(4), in each mode.
+# The divider's clock pin is the source of clk_half, clocked ahead of the tree on purpose, so it is no clk_core leaf
+CLOCK_SOURCE_PINS_keila_fec := u_clock_gen.divider$$_DFF_P_/CLK
+
+# Report level $(1) from database $(2) into folder $(3) with extra settings $(4), in each mode at SS and FF.
 # The status is 0 only when every mode passes; with $(5) set to fault, only when a report holds a miss.
 define clock_modes
 	@mkdir -p $(3)
 	@rm -f $(3)/*.txt
-	status=0; for mode in mode_a mode_b scan_shift; do \
-	  echo "clock: $(1) in $$mode"; \
+	status=0; for mode in mode_a mode_b scan_shift; do for corner in SS FF; do \
+	  echo "clock: $(1) in $$mode at $$corner"; \
 	  case $$mode in mode_a) limits="$(CLOCK_INSERTION_mode_a)";; mode_b) limits="$(CLOCK_INSERTION_mode_b)";; *) limits="$(CLOCK_INSERTION_scan_shift)";; esac; \
-	  LEVEL=$(1) STAGE_DIR=$(3) CLOCK_DB=$(2) CLOCK_MODE=$$mode CLOCK_SDC=constraints/$(1)/$$mode.sdc \
-	  CLOCK_REPORT=$(3)/$$mode.txt CLOCK_INSERTION="$$limits" $(CLOCK_LIMITS) $(4) \
-	  timeout 900 $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(3)/$$mode.log | grep '^clock:' || status=1; \
-	done; \
+	  LEVEL=$(1) STAGE_DIR=$(3) CLOCK_DB=$(2) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(1)/$$mode.sdc \
+	  CLOCK_REPORT=$(3)/$${mode}_$$corner.txt CLOCK_INSERTION="$$limits" CLOCK_SOURCE_PINS='$(CLOCK_SOURCE_PINS_$(1))' $(CLOCK_LIMITS) $(4) \
+	  timeout 900 $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(3)/$${mode}_$$corner.log | grep '^clock:' || status=1; \
+	done; done; \
 	if [ "$(5)" = fault ]; then test $$status -ne 0 && grep -l MISS $(3)/*.txt; else exit $$status; fi
 endef
 

@@ -60,6 +60,28 @@ foreach master $sram_masters {
     incr sram_pins
   }
 }
+# Take the divider's clock pin out of the clk_core leaves and report it as the source of clk_half.
+# It is clocked from the bare root on purpose, ahead of the tree, because its output is the clk_half
+# root and a leaf's insertion there would delay every channel clock in mode B by as much.
+set source_pins [expr {[info exists ::env(CLOCK_SOURCE_PINS)] ? $::env(CLOCK_SOURCE_PINS) : ""}]
+set source_count 0
+foreach pattern $source_pins {
+  set matched [get_pins -quiet $pattern]
+  if {[llength $matched] != 1} {
+    puts "clock: FAIL, source pin $pattern matches [llength $matched] pins, one expected"
+    exit 2
+  }
+  set position [lsearch -exact [lmap pin $sinks {get_full_name $pin}] [get_full_name $matched]]
+  if {$position < 0} {
+    puts "clock: FAIL, source pin $pattern is not a register clock pin"
+    exit 2
+  }
+  set sinks [lreplace $sinks $position $position]
+  puts [format "clock: %s taken as a clock source at %.1f ps, not as a leaf" [get_full_name $matched] [get_property $matched arrival_max_rise]]
+  incr source_count
+}
+
+set clock_preference [expr {[info exists ::env(CLOCK_PREFERENCE)] ? $::env(CLOCK_PREFERENCE) : ""}]
 set figures [dict create]
 set unclocked 0
 set several 0
@@ -69,11 +91,20 @@ foreach pin $sinks {
     incr unclocked
     continue
   }
+  set clock [lindex $clocks 0]
   if {[llength $clocks] > 1} {
     incr several
+    # Take the most derived clock: clk_fec over clk_half over clk_core
+    foreach pattern $clock_preference {
+      set preferred [lsearch -inline -glob [lmap candidate $clocks {get_name $candidate}] $pattern]
+      if {$preferred ne ""} {
+        set clock [get_clocks $preferred]
+        break
+      }
+    }
   }
   set arrival [get_property $pin arrival_max_rise]
-  add_sinks [get_name [lindex $clocks 0]] 1 $arrival $arrival $arrival
+  add_sinks [get_name $clock] 1 $arrival $arrival $arrival
 }
 set own_clocks [dict keys $figures]
 puts "clock: [tcl::mathop::+ 0 {*}[lmap {clock figure} $figures {lindex $figure 0}]] clock pins ($sram_pins of SRAMs), $unclocked without a clock in this mode, $several with more than one clock"
