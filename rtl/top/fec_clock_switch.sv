@@ -103,13 +103,17 @@ module fec_clock_switch (
   );
 
   // clk_core leg
+  // Its enable registers run on the clk_core tree, not on the leg behind the matched delay,
+  // because a leg register sits 350 ps ahead of every other clk_core register. The gate's
+  // latch passes its enable only while the leg is low, so an enable that changes after the
+  // tree's edge, while the leg is still high, cuts no pulse.
   sync_cell u_core_request (
-    .clk (clk_core_leg),
+    .clk (clk_core),
     .d   (request_core),
     .q   (core_request_seen)
   );
 
-  always_ff @(posedge clk_core_leg) begin
+  always_ff @(posedge clk_core) begin
     core_enable <= core_request_seen;
   end
 
