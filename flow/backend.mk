@@ -47,13 +47,14 @@ $(FEC)/final/final.gds: $(FEC)/final/final.odb flow/lib/gds.py
 	@echo "flow: GDS of fec_channel"
 	$(TIMED) timeout 1800 klayout -b -zz -r flow/lib/gds.py \
 	  -rd def=$(FEC)/final/final.def -rd out=$@ -rd tech_lef=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
-	  -rd cell_lefs=$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef -rd cell_gds=$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  -rd cell_lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  -rd cell_gds="$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd layer_map=$(ASAP7)/KLayout/asap7.lyt 2>&1 | tee $(@D)/gds_log.txt
 
 $(FEC)/final/layout.png: $(FEC)/final/final.odb flow/lib/image.tcl
 	@echo "flow: picture of fec_channel"
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FEC)/final/final.def IMAGE_PNG=$@ IMAGE_WIDTH=400 \
-	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 	$(TIMED) timeout 900 openroad -no_init -exit flow/lib/image.tcl 2>&1 | tee $(@D)/picture_log.txt
 
 # Views for the top from the final database, from an SDC without driving cells and derates, one corner a session
@@ -151,13 +152,13 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(FEC)/final/final.gds flow/keila
 	@echo "flow: GDS of keila_fec"
 	$(TIMED) timeout 1800 klayout -b -zz -r flow/keila_fec/gds.py \
 	  -rd def=$(TOP)/final/final.def -rd out=$@ -rd tech_lef=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
-	  -rd cell_lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_MACRO_LEFS)" \
-	  -rd cell_gds="$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(FEC)/final/final.gds" \
+	  -rd cell_lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	  -rd cell_gds="$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds $(FEC)/final/final.gds" \
 	  -rd allow_empty="fakeregfile_128x64|fakeram_256x128" \
 	  -rd layer_map=$(ASAP7)/KLayout/asap7.lyt 2>&1 | tee $(@D)/gds_log.txt
 
 $(TOP)/final/layout.png: $(TOP)/final/final.odb flow/lib/image.tcl
 	@echo "flow: picture of keila_fec"
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/final.def IMAGE_PNG=$@ IMAGE_WIDTH=400 \
-	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS)" \
 	$(TIMED) timeout 900 openroad -no_init -exit flow/lib/image.tcl 2>&1 | tee $(@D)/picture_log.txt

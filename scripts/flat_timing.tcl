@@ -5,8 +5,8 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 puts "flat: $::env(FLAT_TOP) in $mode at $corner"
 
-# Read the cells of both flavours that the layouts use at the session's corner, and the SRAMs' typical view
-foreach vt {RVT LVT} {
+# Read the cells of every flavour that the layouts use at the session's corner, and the SRAMs' typical view
+foreach vt {RVT LVT SLVT} {
   foreach name [list SEQ_${vt}_${corner}_nldm_220123.lib INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                      AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$name

@@ -4,8 +4,8 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set state $::env(POWER_STATE)
 puts "power: $state, reading the typical corner"
 
-# Read the cells of both flavours that the layouts use at the typical corner, and the SRAMs so that the top links
-foreach vt {RVT LVT} {
+# Read the cells of every flavour that the layouts use at the typical corner, and the SRAMs so that the top links
+foreach vt {RVT LVT SLVT} {
   foreach name [list SEQ_${vt}_TT_nldm_220123.lib INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
                      AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$name

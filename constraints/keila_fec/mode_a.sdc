@@ -8,10 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # Channel clocks
 # Stop each channel's clk_half leg at its gate, so that clk_fec follows the clk_core leg alone.
 set_case_analysis 0 [get_pins {u_clock_gen.g_channel?*?.u_switch.u_half_gate.u_icg/GCLK}]
-# Hold the divider output still, because mode A has no clk_half and mode B times the half-leg registers at the same period.
-set_case_analysis 0 [get_pins -of_objects [get_nets -of_objects [get_pins {u_clock_gen.g_channel?0?.u_switch.u_half_gate.u_icg/CLK}]] -filter "direction == output"]
+# Hold clk_half still at its stop gate, because mode A has no clk_half and mode B times the half-leg registers at the same period.
+set_case_analysis 0 [get_pins u_clock_gen.u_half_stop.u_nor/Y]
 for {set channel 0} {$channel < 4} {incr channel} {
-  set switch_out [get_pins -of_objects [get_nets -of_objects [get_pins "u_clock_gen.g_channel?$channel?.u_root_gate.u_icg/CLK"]] -filter "direction == output"]
+  set switch_out [get_pins "u_clock_gen.g_channel?$channel?.u_switch.u_join.u_or/Y"]
   # Name the switch output of each channel, which the partition sees as clk_fec.
   create_generated_clock -name clk_fec$channel -source [get_ports clk_core] -divide_by 1 -combinational $switch_out
 }

@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 56 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Half clock
-# Name the divider's output at the gate after its register, since a clock on the register itself stops the tree builder.
-set half_pin [get_pins -of_objects [get_nets -of_objects [get_pins {u_clock_gen.g_channel?0?.u_switch.u_half_gate.u_icg/CLK}]] -filter "direction == output"]
+# Name the divider's output at its stop gate, since a clock on the register itself stops the tree builder.
+set half_pin [get_pins u_clock_gen.u_half_stop.u_nor/Y]
 create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 $half_pin
 set_clock_uncertainty -setup 56 [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
@@ -16,7 +16,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_half]
 # Stop each channel's clk_core leg at its gate, so that clk_fec follows the clk_half leg alone.
 set_case_analysis 0 [get_pins {u_clock_gen.g_channel?*?.u_switch.u_core_gate.u_icg/GCLK}]
 for {set channel 0} {$channel < 4} {incr channel} {
-  set switch_out [get_pins -of_objects [get_nets -of_objects [get_pins "u_clock_gen.g_channel?$channel?.u_root_gate.u_icg/CLK"]] -filter "direction == output"]
+  set switch_out [get_pins "u_clock_gen.g_channel?$channel?.u_switch.u_join.u_or/Y"]
   # Name the switch output of each channel, which the partition sees as clk_fec.
   create_generated_clock -name clk_fec$channel -source $half_pin -master_clock clk_half -divide_by 1 -combinational $switch_out
 }

@@ -15,8 +15,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
 # Stop the clk_half legs at their gates, which test_mode keeps closed.
 set_case_analysis 0 [get_pins {u_clock_gen.g_channel?*?.u_switch.u_half_gate.u_icg/GCLK}]
-# Hold the divider output still, because its few registers stay off the chains and would otherwise shift at half rate.
-set_case_analysis 0 [get_pins -of_objects [get_nets -of_objects [get_pins {u_clock_gen.g_channel?0?.u_switch.u_half_gate.u_icg/CLK}]] -filter "direction == output"]
 
 # Derates
 set_timing_derate -early 0.95

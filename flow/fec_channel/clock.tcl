@@ -15,9 +15,11 @@ set hold_margin 12
 # Buffer the ports, because sign-off wants a buffer at each port that switches
 buffer_ports -inputs -outputs
 
-# Build the tree from strong buffers, with its wires priced on M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Build the tree from strong SLVT buffers, with its wires priced on M5.
+# A leaf slew of 50 ps at SS stays under 40 ps at the typical corner, and takes a level off the tree.
+unset_dont_use [get_lib_cells [lmap cell $clock_tree_cells {string cat */ $cell}]]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_tree_cells -max_slew 50
+set_dont_use [get_lib_cells [lmap cell $clock_tree_cells {string cat */ $cell}]]
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival

@@ -10,7 +10,8 @@ set stage_dir $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
 # Views and constraints
-set vt_list {RVT}
+# Synthesis and repair use RVT; the clock tree takes SLVT buffers
+set vt_list {RVT SLVT}
 set macro_lefs {}
 set macro_libs {}
 set flow_sdc constraints/fec_channel/flow.sdc

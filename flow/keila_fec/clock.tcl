@@ -25,6 +25,8 @@ cluster_clock_generator
 replace_cell [get_cells u_clock_gen.u_core_mux.u_mux] AO22x2_ASAP7_75t_R
 detailed_placement
 fix_clock_generator
+bypass_divider_inverters
+use_slvt_generator
 set_dont_touch [get_cells u_clock_gen.u_core_mux.u_mux]
 
 # Keep the other root muxes and the joins from repair too: with LVT twins at hand, the clock stage's repair
@@ -33,22 +35,33 @@ foreach inst [find_insts {^u_clock_gen\.(u_(pcs|cfg)_mux\.u_mux|g_channel\[\d\]\
   $inst setDoNotTouch 1
 }
 
-# Clock the divider from the bare root of its net.
-# The tree builder would otherwise balance it with the registers, which delays clk_half, and with it clk_fec in mode B,
-# by the whole insertion, so the matched delay of the clk_core leg could no longer keep the two modes together.
+# Clock the divider and the four matched delays from the bare root of the mux.
+# The tree builder would otherwise balance them with the registers, which delays every channel clock in both modes
+# by a buffer level or more, and puts the matched delays behind a buffer that the divider does not have.
 # The divider's copy is a data register and stays on the tree.
 set early_pins [detach_clock_pins {^u_clock_gen\.divider\$}]
+lappend early_pins {*}[detach_clock_pins {^u_clock_gen\.g_channel\[\d\]\.u_leg_delay\.g_stage\[0\]\.u_buf$} A]
 
-# Leave the nets from the core leg gates to the joins without buffers, as are those of the half leg gates,
-# which the layout SDC stops. A buffer on one leg alone would put clk_fec later in mode A than in mode B.
-set_cts_config -skip_nets [nets_of_outputs {u_clock_gen.g_channel?*?.u_switch.u_core_gate.u_icg/GCLK}]
+# Leave the generator's short nets without buffers: from the leg gates to the joins, and clk_half from its
+# stop gate to the half leg gates and the half legs' registers, all within a few um of each other.
+# A tree on clk_half waits for the clk_core tree and put the half legs 220 ps late, and a buffer on one leg
+# alone would put clk_fec later in one mode than in the other. The stop gate drives one strong buffer, since
+# it took 134 ps to drive the sixteen pins itself. The joins keep their trees, because the channel sleep
+# registers hang on them ahead of the root gates.
+unset_dont_use [get_lib_cells [lmap cell $clock_tree_cells {string cat */ $cell}]]
+set half_drive [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [nets_of_outputs u_clock_gen.u_half_stop.u_nor/Y] \
+  -buffer_name clk_half_drive -net_name clk_half_drive]
+set_dont_touch $half_drive
+detailed_placement
+set_cts_config -skip_nets [nets_of_outputs {u_clock_gen.g_channel?*?.u_switch.u_core_gate.u_icg/GCLK
+  u_clock_gen.u_half_stop.u_nor/Y clk_half_drive*/Y}]
 
-# Build the trees from strong buffers.
+# Build the trees from strong SLVT buffers, with a leaf slew of 50 ps at SS, under 40 ps at the typical corner.
 # The partitions' views carry their own tree delay as clock tree path arcs, so each clk_fec pin is reached that much early.
 # Copies of the root muxes are not allowed, so that each tree keeps one root at which it can be delayed as a whole.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew $tree_skew -no_gate_clones
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_tree_cells \
+  -max_skew $tree_skew -max_slew 50 -distance_between_buffers 100 -no_gate_clones
+set_dont_use [get_lib_cells [lmap cell $clock_tree_cells {string cat */ $cell}]]
 attach_clock_pins $early_pins
 
 # Give the scan input behind the divider a buffer of its own.
@@ -75,10 +88,17 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-# Bring the clk_pcs and clk_cfg trees to the clk_core registers.
-# In scan shift every root mux passes scan_clk, so the three trees form one domain there.
+# Bring the clk_core tree to the channel clocks, which cross into it at the beat FIFOs and the partition ports.
+# Each clk_fec tree is balanced with its partition's registers, so their mean is the target, and only the
+# tree's root buffer moves: the divider and the matched delays stay on the bare root.
 buffer_scan_clock
 estimate_parasitics -placement
+set fec_arrival [expr {([mean_register_arrival clk_fec0] + [mean_register_arrival clk_fec1] \
+  + [mean_register_arrival clk_fec2] + [mean_register_arrival clk_fec3]) / 4}]
+delay_clock_root clk_core u_clock_gen.u_core_mux.u_mux $fec_arrival !u_clock_gen.*
+
+# Bring the clk_pcs and clk_cfg trees to the clk_core registers.
+# In scan shift every root mux passes scan_clk, so the three trees form one domain there.
 set core_arrival [mean_register_arrival clk_core]
 delay_clock_root clk_pcs u_clock_gen.u_pcs_mux.u_mux $core_arrival
 delay_clock_root clk_cfg u_clock_gen.u_cfg_mux.u_mux $core_arrival

@@ -1,17 +1,17 @@
 # Top clock tree helpers
 
 # Disconnect the clock pins of the instances whose plain names match a pattern, and return them as {instance pin net} triples
-proc detach_clock_pins {pattern} {
+proc detach_clock_pins {pattern {pin_name CLK}} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pattern [string map [list \\ {}] [$inst getName]]]} {
       continue
     }
-    set iterm [$inst findITerm CLK]
+    set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend detached [list [$inst getName] CLK [[$iterm getNet] getName]]
+    lappend detached [list [$inst getName] $pin_name [[$iterm getNet] getName]]
     $iterm disconnect
   }
   puts "clock: took [llength $detached] clock pins off the tree"
@@ -174,6 +174,52 @@ proc fix_clock_generator {} {
   puts "clock: fixed $count clock generator cells"
 }
 
+# Swap the generator's clock cells for their SLVT twins: the root mux, the divider and its clk_half stop,
+# and each channel's matched delay, leg gates, join and root gate. Both legs change alike, so the matched
+# delay still follows the divider, and every channel clock reaches its partition about a third sooner.
+proc use_slvt_generator {} {
+  set count 0
+  foreach inst [find_insts {^u_clock_gen\.(u_core_mux\.u_mux|divider\$.*|u_half_stop\.u_nor|g_channel\[\d\]\.(u_leg_delay\.g_stage\[\d+\]\.u_buf|u_switch\.u_(core_gate|half_gate)\.u_icg|u_switch\.u_join\.u_or|u_root_gate\.u_icg))$}] {
+    set twin [regsub {_R$} [[$inst getMaster] getName] _SL]
+    replace_cell [get_cells [$inst getName]] $twin
+    incr count
+  }
+  if {$count != 23} {
+    error "clock: $count generator cells swapped to SLVT, 23 expected"
+  }
+  puts "clock: swapped $count generator cells to SLVT"
+}
+
+# Take out the pair of inverters that synthesis leaves between the divider's inverted output and the
+# clk_half stop gate, which takes that output as it is. The pair cost two weak stages on the half leg only.
+proc bypass_divider_inverters {} {
+  set block [ord::get_db_block]
+  set divider_out [[[$block findInst {u_clock_gen.divider$_DFF_P_}] findITerm QN] getNet]
+  set stop_in [[$block findInst u_clock_gen.u_half_stop.u_nor] findITerm A]
+  set pair {}
+  set net [$stop_in getNet]
+  while {$net ne $divider_out && [llength $pair] < 2} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set inst [$driver getInst]
+    if {![string match INV* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "clock: [$net getName] between the divider and its stop gate is not a lone inverter's output"
+    }
+    lappend pair $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$net ne $divider_out || [llength $pair] != 2} {
+    error "clock: no inverter pair between the divider and its stop gate"
+  }
+  $stop_in disconnect
+  $stop_in connect $divider_out
+  foreach inst $pair {
+    set out_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  puts "clock: the stop gate takes the divider's output without the two inverters between"
+}
+
 # Return the nets driven by the given output pins
 proc nets_of_outputs {pattern} {
   get_nets -of_objects [get_pins $pattern]
@@ -230,6 +276,22 @@ proc buffer_scan_clock {} {
   puts "clock: scan_clk leaves its port through [get_full_name $cell]"
 }
 
+# Return the input pins on a root net whose cells match a pattern, or with a leading ! whose cells don't
+proc tree_root_loads {root_pin pattern} {
+  set loads {}
+  set keep [expr {[string index $pattern 0] ne "!"}]
+  set pattern [string trimleft $pattern !]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"] {
+    if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]] == $keep} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "clock: no load of [get_full_name $root_pin] matches $pattern"
+  }
+  return $loads
+}
+
 # Return the mean rising arrival of a clock's registers at the slow corner
 proc mean_register_arrival {clock} {
   set pins [dict get [::clock_arrival::sinks $clock] slow]
@@ -238,15 +300,20 @@ proc mean_register_arrival {clock} {
 
 # Delay the tree of a clock at its root mux until its registers reach a target arrival.
 # Each step puts one more buffer between the mux and the tree, so the whole tree moves together.
-proc delay_clock_root {clock mux target} {
+# With a pattern of tree root cells, only the loads of those cells are moved, and the mux's other loads stay where they are.
+proc delay_clock_root {clock mux target {tree_roots *}} {
   set start [mean_register_arrival $clock]
   set root_pin [get_pins $mux/Y]
-  set probe [lindex [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"] 0]
+  set probe [lindex [tree_root_loads $root_pin $tree_roots] 0]
   set probe_start [get_property $probe arrival_max_rise]
   set count 0
   set added {}
   while {[get_property $probe arrival_max_rise] - $probe_start < $target - $start - 15} {
-    set loads [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"]
+    set loads [tree_root_loads $root_pin $tree_roots]
+    if {$count > 0} {
+      set last_out [get_pins -of_objects [lindex $added end] -filter "direction == output"]
+      set loads [get_pins -of_objects [get_nets -of_objects $last_out] -filter "direction == input"]
+    }
     lappend added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
       -buffer_name ${clock}_delay -net_name ${clock}_delay]
     estimate_parasitics -placement

@@ -15,8 +15,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Fill every gap in the rows with plain fillers, since decaps added after routing can break spacing to wires.
-# Gaps beside LVT cells take the LVT fillers, which carry the same implant.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Gaps beside LVT and SLVT cells take the fillers of their flavour, which carry the same implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
 # Tie every new supply pin to its net

@@ -10,8 +10,9 @@ set stage_dir $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
 # Views and constraints
-# Synthesis maps to RVT; repair may take the LVT twin of a cell where a path needs it
-set vt_list {RVT LVT}
+# Synthesis maps to RVT; repair may take the LVT twin of a cell where a path needs it,
+# and the clock trees and the clock generator take SLVT
+set vt_list {RVT LVT SLVT}
 set partition_dir $::env(PARTITION_DIR)
 set macro_lefs [list \
   $platform_dir/lef/fakeregfile_128x64.lef \

@@ -9,8 +9,9 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_platform_rules
 
-# Fill every gap in the rows with plain fillers, since decaps added after routing can break spacing to wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every gap in the rows with plain fillers, since decaps added after routing can break spacing to wires.
+# Gaps beside the clock tree's SLVT buffers take the SLVT fillers, which carry the same implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
 # Tie every new supply pin to its net
