@@ -183,7 +183,7 @@ FLAT_COMMON := --layout "$(RUN_LAYOUT)" --timeout 1800
 
 check-flat-timing:
 	python3 scripts/flat_timing.py --top keila_fec --netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) $(FLAT_PARTITIONS) \
-	  --sdc-dir constraints/keila_fec $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat
+	  --sdc-dir constraints/keila_fec --listed constraints/keila_fec/unconstrained_endpoints.txt $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat
 
 # The placed top with ideal clocks and no top parasitics, to try the script before the top is routed; never a verdict
 check-flat-timing-trial: $(TOP)/place/place.v

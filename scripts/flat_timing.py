@@ -68,10 +68,33 @@ def run_session(args, mode, corner, sdc, log_path):
     unconstrained = sum(counts)
     if not counts and any("unconstrained" in line for line in unconstrained_lines):
         raise FlatError(f"{mode} {corner}: cannot read the unconstrained endpoint report")
+    endpoints = [line.strip() for line in unconstrained_lines if line.strip() and not UNCONSTRAINED.search(line)]
+    if len(endpoints) != unconstrained:
+        raise FlatError(f"{mode} {corner}: the report counts {unconstrained} unconstrained endpoints but names {len(endpoints)}")
     setup, hold = float(results[0].group(3)), float(results[0].group(4))
     if abs(setup) > 1e20 or abs(hold) > 1e20:
         raise FlatError(f"{mode} {corner}: no constrained path")
-    return setup, hold, unmatched, unconstrained, unconstrained_lines
+    return setup, hold, unmatched, endpoints
+
+
+def matches(pattern, name):
+    """Match a name against a pattern in which * and ? are the only wildcards, so that bus brackets stay literal."""
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name) is not None
+
+
+def read_listed(path):
+    """Read the listed unconstrained endpoints: mode (or *), endpoint pattern, reason."""
+    entries = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3:
+            raise FlatError(f"{path}:{number}: a listed endpoint needs a mode, a pattern and a reason")
+        entries.append({"mode": fields[0], "pattern": fields[1], "reason": fields[2], "used": 0, "line": number})
+    return entries
 
 
 def main():
@@ -89,6 +112,7 @@ def main():
     parser.add_argument("--layout", required=True, help="command that runs one Tcl script of the timer")
     parser.add_argument("--trial", action="store_true", help="accept a top without parasitics; the result is no verdict")
     parser.add_argument("--fault", action="store_true", help="add a constraint on a pin that does not exist to a copy of each SDC")
+    parser.add_argument("--listed", help="unconstrained endpoints that are expected, each with its mode and reason")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -111,6 +135,10 @@ def main():
     if args.trial and args.top_spef:
         raise FlatError("a trial reads no top parasitics")
 
+    listed = read_listed(args.listed) if args.listed else []
+    if args.listed:
+        say(f"{len(listed)} listed unconstrained endpoint patterns from {args.listed}")
+
     # Time each mode at each corner in a session of its own
     rows = []
     for mode in modes:
@@ -125,20 +153,31 @@ def main():
             say(f"fault: {faulty} adds a false path to a pin that does not exist")
             sdc = faulty
         for corner in corners:
-            setup, hold, unmatched, unconstrained, report = run_session(args, mode, corner, sdc, os.path.join(args.out, f"{mode}_{corner}.log"))
+            setup, hold, unmatched, endpoints = run_session(args, mode, corner, sdc, os.path.join(args.out, f"{mode}_{corner}.log"))
             for line in unmatched:
                 say(f"{mode} {corner}: unmatched constraint: {line.strip()}")
-            if unconstrained:
-                for line in report[:12]:
-                    say(f"{mode} {corner}: {line.strip()}")
-            rows.append((mode, corner, setup, hold, len(unmatched), unconstrained))
+            unlisted = []
+            for endpoint in endpoints:
+                entry = next((entry for entry in listed if entry["mode"] in ("*", mode) and matches(entry["pattern"], endpoint)), None)
+                if entry:
+                    entry["used"] += 1
+                else:
+                    unlisted.append(endpoint)
+            for endpoint in unlisted:
+                say(f"{mode} {corner}: unconstrained and not listed: {endpoint}")
+            rows.append((mode, corner, setup, hold, len(unmatched), len(endpoints), len(unlisted)))
+
+    # Every listed pattern must still name an endpoint, so that the list stays true
+    stale = [entry for entry in listed if entry["used"] == 0 and (entry["mode"] == "*" or entry["mode"] in modes)]
+    for entry in stale:
+        say(f"listed pattern on line {entry['line']} names no unconstrained endpoint: {entry['mode']} {entry['pattern']}")
 
     # Summarize
-    print(f"flat: {'mode':<12}{'corner':<8}{'setup ps':>10}{'hold ps':>10}{'unmatched':>11}{'unconstrained':>15}")
-    misses = 0
-    for mode, corner, setup, hold, unmatched, unconstrained in rows:
-        print(f"flat: {mode:<12}{corner:<8}{setup:>10.1f}{hold:>10.1f}{unmatched:>11}{unconstrained:>15}")
-        misses += (setup < 0) + (hold < 0) + (unmatched > 0) + (unconstrained > 0)
+    print(f"flat: {'mode':<12}{'corner':<8}{'setup ps':>10}{'hold ps':>10}{'unmatched':>11}{'unconstrained':>15}{'unlisted':>10}")
+    misses = len(stale)
+    for mode, corner, setup, hold, unmatched, unconstrained, unlisted in rows:
+        print(f"flat: {mode:<12}{corner:<8}{setup:>10.1f}{hold:>10.1f}{unmatched:>11}{unconstrained:>15}{unlisted:>10}")
+        misses += (setup < 0) + (hold < 0) + (unmatched > 0) + (unlisted > 0)
     if misses:
         say(f"FAIL: {misses} misses over {len(rows)} sessions" + (" (trial)" if args.trial else ""))
         return 1
