@@ -52,9 +52,17 @@ unset_dont_use [get_lib_cells [lmap cell $clock_tree_cells {string cat */ $cell}
 set half_drive [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [nets_of_outputs u_clock_gen.u_half_stop.u_nor/Y] \
   -buffer_name clk_half_drive -net_name clk_half_drive]
 set_dont_touch $half_drive
+
+# Give each clk_core leg a strong buffer of the same kind ahead of its gate, so that the matched delay
+# stands for the divider and the stop gate, and the buffer for clk_half's own (review C1: mode B 39 ps late)
+for {set channel 0} {$channel < 4} {incr channel} {
+  set_dont_touch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -net [nets_of_outputs "u_clock_gen.g_channel?$channel?.u_leg_delay.g_stage?0?.u_buf/Y"] \
+    -buffer_name leg_drive_$channel -net_name leg_drive_$channel]
+}
 detailed_placement
 set_cts_config -skip_nets [nets_of_outputs {u_clock_gen.g_channel?*?.u_switch.u_core_gate.u_icg/GCLK
-  u_clock_gen.u_half_stop.u_nor/Y clk_half_drive*/Y}]
+  u_clock_gen.u_half_stop.u_nor/Y clk_half_drive*/Y leg_drive_*/Y}]
 
 # Build the trees from strong SLVT buffers, with a leaf slew of 50 ps at SS, under 40 ps at the typical corner.
 # The partitions' views carry their own tree delay as clock tree path arcs, so each clk_fec pin is reached that much early.

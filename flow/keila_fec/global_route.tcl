@@ -12,8 +12,9 @@ set_propagated_clock [all_clocks]
 set_platform_rules
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
-set setup_margin 10
-set hold_margin 12
+# The extracted top read up to 7 ps worse in hold at FF, and setup near zero, against these estimates (run top-route-6)
+set setup_margin 20
+set hold_margin 20
 
 # Route on the grid, with a quarter of each layer kept back for the detailed router.
 # The router stops on overflow. Its report also lists the gcell edges that only exceed the quarter kept back.

@@ -63,7 +63,7 @@ proc swap_scan_flops {enable_port skip_patterns} {
   puts "scan: swapped $swapped flops, left $skipped named and $divided on divided clocks plain"
 }
 
-# Follow a clock net up through buffers, inverters and clock gates to its root
+# Follow a clock net up through buffers, inverters, stop gates and clock gates to its root
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -77,7 +77,8 @@ proc clock_root {net} {
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master_name]} {
+    # A NOR2 on a clock path is the stop gate of a divided clock, whose clock comes in on A
+    if {[regexp {^(BUF|INV|HB|NOR2)} $master_name]} {
       set next [[$inst findITerm A] getNet]
     } elseif {[regexp {^ICG} $master_name]} {
       set next [[$inst findITerm CLK] getNet]
