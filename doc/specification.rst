@@ -131,7 +131,7 @@ Clocks and modes
      - divide-by-2 of ``clk_core`` in the top
      - stopped
      - 1882 ps
-     - ``scan_clk``
+     - held low
    * - ``clk_fec0`` to ``clk_fec3``
      - glitch-free switch of ``clk_core`` or ``clk_half``, then a root gate
        that stops it while the channel is idle
@@ -160,9 +160,9 @@ Each mode has its own SDC, read with case analysis on the rate select and on
 clock.
 
 ``clk_fec`` and ``clk_core`` have one source and are timed as synchronous. The
-``clk_core`` leg of each channel switch passes a matched delay that tracks the
-divider's clock-to-output at the slow and fast corners, so ``clk_fec`` has the
-same latency in both rate modes and one balance serves both. In mode B the
+``clk_core`` leg of each channel switch passes a matched delay that stands for
+the divider's clock-to-output and its stop gate, so ``clk_fec`` arrives within
+about 40 ps in both rate modes and one balance serves both (see Clock trees). In mode B the
 top's registers that talk to a channel update only in the ``clk_core``
 cycles that end on a ``clk_fec`` edge (``fec_phase``), so the channel's
 latency in ``clk_fec`` cycles is the same in both modes.
@@ -170,16 +170,20 @@ latency in ``clk_fec`` cycles is the same in both modes.
 In scan shift one test mux at the ``clk_core`` root, ahead of the divider and
 the channel switches, selects ``scan_clk``. ``test_mode`` forces every
 channel switch to its ``clk_core`` leg and opens the root gates through their
-test pins, so the shift tree is the functional tree. ``clk_pcs`` and
+test pins, so the shift tree is the functional tree. The divider is a scan
+flip-flop, and its stop gate holds ``clk_half`` low in test mode, so the half
+leg gates see a static clock while it shifts. ``clk_pcs`` and
 ``clk_cfg`` have their own root test muxes.
 
 Rate switch
 ~~~~~~~~~~~
 
 ``CONTROL.rate_b`` reaches each channel's switch through a ``clk_core``
-synchronizer. Each leg of the switch has a clock gate whose enable is
-synchronized in that leg's clock, and a leg is enabled only after the other
-leg's enable is seen low. The old clock therefore stops low before the new
+synchronizer. Each leg of the switch has a clock gate. The ``clk_half`` leg's
+enable is synchronized in ``clk_half``, and the ``clk_core`` leg's enable in
+``clk_core`` on its own tree, of which the leg is a copy behind the matched
+delay. A leg is enabled only after the other leg's enable is seen low through a
+two-stage ``clk_core`` synchronizer. The old clock therefore stops low before the new
 one starts, and every ``clk_fec`` pulse is a whole pulse of one leg, so no
 phase is shorter than half a ``clk_core`` period. The PCS keeps writing during
 the switch, and the fragment pool holds the beats.
@@ -403,8 +407,9 @@ The die is a 1.6:1 rectangle with the four partitions in a row from west to
 east (``u_chan0`` in the west), separated by channels of at most 12 um. The
 first outline below was 366 x 229 um. The first synthesis measured the
 partition at 9,330 um2 of cells, more than twice the estimate, so the
-partition's core became 92.4 x 207.9 um at 54% utilization (run
-fec-place-1), and the top's outline follows from it.
+partition's core became 92.4 x 207.9 um. The synthesized cells fill 48.6% of
+it, and the placed design, with its taps and placement buffers (10,383 um2),
+54% (run fec-place-1), and the top's outline follows from it.
 
 .. list-table:: Outline derivation (first estimate)
    :header-rows: 1
@@ -461,13 +466,119 @@ Clock trees
 ~~~~~~~~~~~
 
 Insertion delay is at most 600 ps from the ``clk_core`` port to every
-register of ``clk_core`` and ``clk_fec`` in mode A, and 700 ps through the
-divider. Skew is at most 80 ps within a domain and 100 ps across the
-hierarchy, including ``clk_fec`` against ``clk_core`` at the beat FIFOs and
-the partition ports, in every mode. The top delivers each ``clk_fec`` to its
-partition pin early by the partition's measured tree latency. The matched
-delay (about 75 ps at the slow corner) adds to the mode A insertion, so the
-clock routes use M5 and strong buffers to stay within 600 ps.
+register of ``clk_core`` and ``clk_fec`` in mode A, the partitions' registers
+included, and 700 ps through the divider in mode B. Skew is at most 80 ps
+within a domain and 100 ps across the hierarchy, including ``clk_fec``
+against ``clk_core`` at the beat FIFOs and the partition ports, in every
+mode. In scan shift the same 100 ps holds for ``scan_clk`` across both
+levels.
+
+The clock generator sits in the middle of the north band, beside the
+``clk_core`` port. The port buffer drives the root mux, and the mux's bare
+output drives only the divider, the four matched delays and the delay chain
+ahead of the ``clk_core`` tree's root buffer. Each channel then has two legs
+within a few um of
+each other. The ``clk_core`` leg is the matched delay and the leg gate. The
+``clk_half`` leg starts at the divider's inverted output, which drives the
+stop gate (a NOR with ``test_mode``) and one strong buffer, and ends at the
+half leg gate. The legs meet in the join, and the root gate follows. The nets
+between these cells carry no tree, so both modes see the same cells in the
+same places. The root gate drives the channel's ``clk_fec`` tree, which
+reaches the partition's clock pin on its north edge and the top's
+``clk_fec`` registers and fragment SRAMs in the south band.
+
+The tree builder balances each ``clk_fec`` tree with its partition's
+registers, using the latency that the partition's views carry. The
+``clk_core`` tree is then delayed at its root, behind the divider and the
+matched delays, until its registers' mean arrival equals the mean of the
+four channels' registers. ``clk_pcs`` and ``clk_cfg`` are delayed at their
+root muxes to the ``clk_core`` mean, because in scan shift every root passes
+``scan_clk``. Every clock buffer and every cell of the generator's clock
+path is SLVT, which takes about a third off the RVT delay, and the leaves
+aim at a 50 ps slew at SS (under 40 ps at the typical corner, against the
+60 ps limit). The partition's own tree is built the same way.
+
+The divider is clocked from the bare root, ahead of every tree, because its
+output is the ``clk_half`` root. Its clock pin is the source of ``clk_half``
+and is not counted as a ``clk_core`` leaf or a ``scan_clk`` leaf. Its scan
+neighbours on the first chain are timed against it in scan shift like any
+other flip-flop. In test mode the stop gate holds ``clk_half`` low, so the
+half leg gates see a static clock while the divider shifts scan data (review
+P15). The twelve registers of the ``clk_half`` legs are therefore left out of
+the scan chains. The channel sleep registers run on the switched clock ahead
+of the root gate and hang on the join's own tree, which the tree builder
+balances with the rest of the channel's registers.
+
+``test_mode`` is static. It may change only while ``clk_core`` and
+``scan_clk`` are held low at their ports and ``rst_core_n`` is asserted, and
+the core reset must then last until every channel clock runs on its
+``clk_core`` leg with its ``clk_half`` leg stopped (review C4). The clock
+generator's unit bench shows this within a core reset of 100 ``clk_core``
+cycles from either mode. Changed in any other way, the root muxes and the stop
+gate can cut a clock pulse short.
+
+The table gives mean arrivals. The clock check also reports the earliest and
+latest register of every clock and partition, at SS and FF, and the targets
+apply to each register.
+
+The table gives the insertion to the partitions' registers piece by piece, at
+SS without derates, for the channel whose pin is reached last (channel 1 in
+run top-route-4, channel 0 in run TOPRUN). Both columns were measured on the
+routed and extracted database of their run.
+
+.. list-table:: Insertion budget, SS
+   :header-rows: 1
+
+   * - piece
+     - top-route-4 (ps)
+     - TOPRUN (ps)
+   * - port to the port buffer
+     - 5.7
+     - 6.1
+   * - port buffer
+     - 27.2
+     - 17.4
+   * - root mux (test mux)
+     - 51.5
+     - 45.8
+   * - buffers ahead of the matched delay
+     - 95.9
+     - 0.9
+   * - matched delay
+     - 108.9
+     - 81.0
+   * - buffer ahead of the leg gate
+     - 38.2
+     - 0.2
+   * - leg gate
+     - 20.5
+     - 15.1
+   * - join
+     - 34.8
+     - 21.9
+   * - buffer ahead of the root gate
+     - 0.2
+     - 17.3
+   * - root gate
+     - 35.4
+     - 28.2
+   * - distribution to the partition's clock pin
+     - 126.6
+     - 114.5
+   * - partition's own tree (routed, mean)
+     - 253.7
+     - 161.3
+   * - partition's registers, mode A
+     - 798.6
+     - 509.7
+   * - partition's registers, mode B
+     - 773.2
+     - 549.0
+
+In mode B the matched delay is replaced by the divider's clock-to-output and
+the stop gate with its buffer, and the leg gate by the half leg gate. The
+rest of the path is the same, so mode B differs from mode A only by the
+difference of these pieces.
 
 Scan
 ~~~~
