@@ -428,6 +428,9 @@ module keila_fec_tb;
   int      cw_cut_at [PORTS];
   longint  cw_end_cycle [PORTS];
   int      back_to_back [PORTS];
+  int      pause_at [PORTS];
+  int      pause_length [PORTS];
+  longint  resume_cycle [PORTS];
   realtime start_gate [PORTS];
   real     gate_period = 0.0;
   bit      tdm = 1'b0;
@@ -492,6 +495,10 @@ module keila_fec_tb;
   bit      latency_on = 1'b0;
   int      lat_number [PORTS][$];
   realtime lat_time [PORTS][$];
+  int      lat_parity [PORTS][$];
+  int      lat_last [PORTS];
+  int      lat_last_parity [PORTS];
+  int      lat_seen [PORTS];
   int      lat_worst = -1;
   int      lat_samples = 0;
   bit      measure_on = 1'b0;
@@ -868,6 +875,8 @@ module keila_fec_tb;
     end
     for (int i = 1; i <= 4; i++) begin
       p = 4 * s + ((slot_last[s] + i) % 4);
+      if (pcs_cycle < resume_cycle[p])
+        continue;
       if (cw_active[p] || try_start(p)) begin
         slot_last[s] = p % 4;
         return p;
@@ -935,6 +944,7 @@ module keila_fec_tb;
       if (latency_on && count > 0) begin
         lat_number[p].push_back(first);
         lat_time[p].push_back(now);
+        lat_parity[p].push_back(int'(core_cycle % 2));
       end
     end
 
@@ -973,6 +983,12 @@ module keila_fec_tb;
             end
           end
         end
+
+        // Hold the codeword open here for a while
+        if (cw_active[p] && cw_pos[p] == pause_at[p]) begin
+          pause_at[p] = -1;
+          resume_cycle[p] = pcs_cycle + longint'(pause_length[p]);
+        end
         next_valid = 1'b1;
       end
       next_data[50 * s +: 50] = beat;
@@ -1009,6 +1025,7 @@ module keila_fec_tb;
     owe_valid[p] = 1'b0;
     lat_number[p].delete();
     lat_time[p].delete();
+    lat_parity[p].delete();
     rx_loss_excuse[p] = 1'b0;
   endfunction
 
@@ -1519,6 +1536,9 @@ module keila_fec_tb;
       if (cycles > lat_worst)
         lat_worst = cycles;
       lat_samples++;
+      lat_last[p] = cycles;
+      lat_last_parity[p] = lat_parity[p].pop_front();
+      lat_seen[p]++;
       void'(lat_number[p].pop_front());
       void'(lat_time[p].pop_front());
     end
@@ -2150,6 +2170,135 @@ module keila_fec_tb;
     note($sformatf("%s: worst %0d clk_fec cycles over %0d codewords", label, lat_worst, lat_samples));
   endtask
 
+  // One codeword on port 1 of every channel after a gap, optionally held open after some symbols;
+  // returns each channel's latency and the clk_core parity of its last symbol
+  task automatic sleep_round(int gap, int start_parity, int hold_at, int hold_cycles, output int latency [4],
+                             output int parity [4]);
+    int seen [4];
+    bit done;
+    realtime deadline;
+    repeat (gap) @(posedge clk_pcs);
+    if (pcs_cycle % 2 != longint'(start_parity))
+      @(posedge clk_pcs);
+    #(pcs_period / 2.0);
+
+    // Stagger the channels, so that their flits never wait for each other on rxf_*
+    for (int c = 0; c < 4; c++) begin
+      if (c > 0) begin
+        repeat (4) @(posedge clk_pcs);
+        #(pcs_period / 2.0);
+      end
+      seen[c] = lat_seen[4 * c + 1];
+      pause_at[4 * c + 1] = hold_at;
+      pause_length[4 * c + 1] = hold_cycles;
+      gen_credit[4 * c + 1] = 10;
+    end
+    deadline = $realtime + real'(hold_cycles + 1000) * pcs_period;
+    do begin
+      wait_ns(20.0);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (lat_seen[4 * c + 1] == seen[c])
+          done = 1'b0;
+    end while (!done && $realtime < deadline);
+    for (int c = 0; c < 4; c++) begin
+      latency[c] = (lat_seen[4 * c + 1] == seen[c]) ? -1 : lat_last[4 * c + 1];
+      parity[c] = lat_last_parity[4 * c + 1];
+      if (latency[c] < 0)
+        fail($sformatf("channel %0d sleep: no flit of an isolated codeword", c));
+    end
+  endtask
+
+  // Lock clk_pcs to clk_core, its rising edge half a period after clk_core's
+  task automatic lock_pcs();
+    realtime core_edge;
+    real offset;
+    pcs_ppm = 0.0;
+    set_pcs_rate(1'b0);
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_pcs);
+    offset = $realtime - core_edge;
+    while (offset >= core_period)
+      offset = offset - core_period;
+    pcs_slip = 0.5 * core_period - offset;
+    if (pcs_slip < 0.0)
+      pcs_slip = pcs_slip + core_period;
+    repeat (3) @(posedge clk_pcs);
+  endtask
+
+  // Channel sleep as the ports show it. A codeword whose last beat is held
+  // back for longer than the idle time finds the clock stopped, so its last
+  // row is read a few cycles later than after a shorter hold. A sleep must
+  // leave the readers' alternation where a running clock would have left it,
+  // so the shorter hold takes the same time after the sleeps as before them.
+  task automatic sleep_checks();
+    int steady_low [4];
+    int steady_high [4];
+    int held [4][2];
+    int latency [4];
+    int parity [4];
+    bit late [4];
+    note("channel sleep: clk_pcs locked to clk_core, port 1 of each channel");
+    lock_pcs();
+    tdm = 1'b0;
+    latency_on = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      steady_low[c] = 1000;
+      steady_high[c] = -1;
+      held[c][0] = -1;
+      held[c][1] = -1;
+      late[c] = 1'b0;
+    end
+
+    // Isolated codewords while the clocks run
+    for (int i = 0; i < 2; i++) begin
+      sleep_round(300, i, -1, 0, latency, parity);
+      for (int c = 0; c < 4; c++) begin
+        steady_low[c] = (latency[c] < steady_low[c]) ? latency[c] : steady_low[c];
+        steady_high[c] = (latency[c] > steady_high[c]) ? latency[c] : steady_high[c];
+      end
+    end
+
+    // The first codeword after a sleep between codewords
+    for (int i = 0; i < 2; i++) begin
+      sleep_round(1400, i, -1, 0, latency, parity);
+      for (int c = 0; c < 4; c++)
+        if (latency[c] < steady_low[c] || latency[c] > steady_high[c])
+          fail($sformatf("channel %0d sleep: first codeword after a sleep took %0d clk_fec cycles, %0d to %0d while the clock ran",
+                         c, latency[c], steady_low[c], steady_high[c]));
+    end
+
+    // Last beat held back for 900 cycles, then 1,100, then 900 again
+    for (int i = 0; i < 6; i++) begin
+      sleep_round(400, i % 2, 540, (i / 2 == 1) ? 1100 : 900, latency, parity);
+      for (int c = 0; c < 4; c++) begin
+        if (i < 2) begin
+          held[c][parity[c]] = latency[c];
+        end else if (i < 4) begin
+          if (latency[c] < held[c][parity[c]])
+            fail($sformatf("channel %0d sleep: last beat held 1,100 cycles gives %0d clk_fec cycles, %0d after 900",
+                           c, latency[c], held[c][parity[c]]));
+          late[c] = late[c] || latency[c] > held[c][parity[c]];
+          if (latency[c] > 96)
+            fail($sformatf("channel %0d sleep: %0d clk_fec cycles after the clock woke", c, latency[c]));
+        end else if (latency[c] != held[c][parity[c]]) begin
+          fail($sformatf("channel %0d sleep: last beat held 900 cycles gives %0d clk_fec cycles after a sleep, %0d before it, so the readers woke off their alternation",
+                         c, latency[c], held[c][parity[c]]));
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++)
+      if (!late[c])
+        fail($sformatf("channel %0d sleep: a last beat held 1,100 cycles is never read later than one held 900, so the clock did not stop",
+                       c));
+      else
+        note($sformatf("channel %0d sleep: isolated codewords %0d to %0d clk_fec cycles, last beat held 900 cycles %0d and %0d",
+                       c, steady_low[c], steady_high[c], held[c][0], held[c][1]));
+    latency_on = 1'b0;
+    tdm = 1'b1;
+  endtask
+
   task automatic run_latency();
     int worst_a;
     int worst_b;
@@ -2165,6 +2314,8 @@ module keila_fec_tb;
     if (worst_a != worst_b)
       fail($sformatf("latency differs between modes: %0d clk_fec cycles in A, %0d in B", worst_a, worst_b));
     $display("FIGURE fec_latency_cycles %0d", (worst_a > worst_b) ? worst_a : worst_b);
+    switch_rate(1'b0);
+    sleep_checks();
     final_checks();
   endtask
 
@@ -3165,6 +3316,12 @@ module keila_fec_tb;
       link_verdict_seq[p] = 0;
       cw_end_cycle[p] = -10;
       back_to_back[p] = 0;
+      pause_at[p] = -1;
+      pause_length[p] = 0;
+      resume_cycle[p] = 0;
+      lat_last[p] = -1;
+      lat_last_parity[p] = 0;
+      lat_seen[p] = 0;
       groups_done[p] = 0;
       done_data[p] = 0;
       done_first[p] = 0;
