@@ -377,6 +377,8 @@ module keila_fec_tb;
   int      peer_naks_sent = 0;
   int      naks_during_replay = 0;
   int      dut_null_verdicts [PORTS];
+  longint  null_verdict_offer [PORTS];
+  longint  txi_last_accept [PORTS];
   int      peer_null_verdicts = 0;
   int      restart_requests = 0;
 
@@ -1325,8 +1327,10 @@ module keila_fec_tb;
         take_restart_request(p);
       return;
     end
-    if (is_null && (kind == 2'd1 || kind == 2'd2))
+    if (is_null && (kind == 2'd1 || kind == 2'd2)) begin
       dut_null_verdicts[p]++;
+      null_verdict_offer[p] = grp_offer[p];
+    end
 
     // The first other codeword after a reset shows that the port resumed
     if (dut_restarting[p])
@@ -1558,6 +1562,7 @@ module keila_fec_tb;
     p = int'(txi_port);
     txi_taken = 1'b1;
     txi_accepted_total++;
+    txi_last_accept[p] = core_cycle;
     if (txi_budget > 0)
       txi_budget--;
 
@@ -2571,6 +2576,7 @@ module keila_fec_tb;
         fail($sformatf("port %0d: no verdict came back in a null codeword", p));
     if (peer_stalls != 0 || peer_timeouts != 0)
       fail($sformatf("peer waited for acks: %0d window stalls, %0d time-outs", peer_stalls, peer_timeouts));
+    quiet_verdict(6);
 
     // Transmit only: the peer acks in null codewords
     note("transmit only");
@@ -2590,6 +2596,82 @@ module keila_fec_tb;
     note($sformatf("transmit only: %0d flits accepted, longest txi stall %0d cycles",
                    txi_accepted_total - accepted_before, txi_max_stall));
     final_checks();
+  endtask
+
+  // A verdict that arrives while a group of ten fills waits for the port to go
+  // quiet, and leaves in a null codeword 17 to 24 cycles after the last flit
+  // was numbered. The group is timed to take the verdict on rxa_* between its
+  // third and eighth flit, so that neither its link word nor the next carries it.
+  task automatic quiet_verdict(int p);
+    longint start;
+    longint last_flit;
+    longint wait_cycles;
+    longint accepted;
+    int delay;
+    int verdicts;
+    int nulls;
+    int taken_at;
+    bit timed;
+    realtime deadline;
+    note($sformatf("quiet port: verdict owed on port %0d after a group of ten", p));
+
+    // Cycles from the peer's codeword to its verdict
+    settle_port(p, "before the quiet verdict");
+    verdicts = verdict_count[p];
+    start = core_cycle;
+    gen_credit[p] = 10;
+    deadline = $realtime + 2.0e6;
+    while (verdict_count[p] == verdicts && $realtime < deadline)
+      @(posedge clk_core);
+    delay = int'(core_cycle - start);
+    settle_port(p, "before the quiet verdict");
+
+    timed = 1'b0;
+    for (int trial = 0; trial < 4 && !timed; trial++) begin
+      verdicts = verdict_count[p];
+      nulls = dut_null_verdicts[p];
+      accepted = txi_accepted_total;
+      taken_at = -1;
+      start = core_cycle;
+      gen_credit[p] = 10;
+      while (core_cycle < start + longint'(delay) - 14)
+        @(posedge clk_core);
+      txi_ports = 16'(1) << p;
+      txi_permille = 1000;
+      txi_budget = 10;
+      txi_on = 1'b1;
+      deadline = $realtime + 2.0e6;
+      while ((taken_at < 0 || txi_accepted_total - accepted < 10) && $realtime < deadline) begin
+        @(posedge clk_core);
+        if (taken_at < 0 && verdict_count[p] != verdicts)
+          taken_at = int'(txi_accepted_total - accepted);
+      end
+      txi_on = 1'b0;
+      txi_budget = -1;
+      last_flit = txi_last_accept[p];
+      deadline = $realtime + 2.0e6;
+      while (dut_null_verdicts[p] == nulls && $realtime < deadline)
+        @(posedge clk_core);
+      if (dut_null_verdicts[p] == nulls) begin
+        fail($sformatf("port %0d quiet: no null codeword carried the verdict", p));
+        break;
+      end
+      wait_cycles = null_verdict_offer[p] - last_flit;
+      timed = taken_at >= 3 && taken_at <= 8;
+      if (!timed) begin
+        note($sformatf("port %0d quiet: verdict came with %0d flits of the group taken, trying again", p, taken_at));
+        delay = delay + 2 * (5 - taken_at);
+      end else if (wait_cycles < 17 || wait_cycles > 24 + 10) begin
+        fail($sformatf("port %0d quiet: null codeword with the verdict offered %0d cycles after the last flit was taken, the port waits 17 to 24 cycles",
+                       p, wait_cycles));
+      end else begin
+        note($sformatf("port %0d quiet: null codeword with the verdict offered %0d cycles after the last flit",
+                       p, wait_cycles));
+      end
+      settle_port(p, "quiet verdict");
+    end
+    if (!timed)
+      fail($sformatf("port %0d quiet: the verdict never arrived while the group filled", p));
   endtask
 
   // Offer flits continuously and return the accepted share of cycles in percent
@@ -3332,6 +3414,8 @@ module keila_fec_tb;
       rx_lose_in_replay[p] = 1'b0;
       rx_loss_excuse[p] = 1'b0;
       dut_null_verdicts[p] = 0;
+      null_verdict_offer[p] = 0;
+      txi_last_accept[p] = 0;
       fault_errors[p] = -1;
       fault_zone[p] = 0;
       fault_crc_flit[p] = -1;
