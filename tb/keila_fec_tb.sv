@@ -473,6 +473,8 @@ module keila_fec_tb;
   int      verdict_count [PORTS];
   int      verdicts_expected [PORTS];
   bit      verdict_count_exact = 1'b1;
+  int      null_codewords [PORTS];
+  int      verdict_slack [PORTS];
   int      rxa_naks = 0;
   int      port_naks [PORTS];
   int      rxa_last_kind [PORTS];
@@ -846,6 +848,8 @@ module keila_fec_tb;
 
     if (count > 0 || errors > 15)
       verdicts_expected[p]++;
+    else
+      null_codewords[p]++;
     add_counts((errors <= 15) ? errors : 0, (errors > 15) ? 1 : 0, crc_expect,
                (errors > 15) ? 10 : ((shift != 0) ? count : ((crc_flit >= 0) ? 1 : 0)));
 
@@ -1699,6 +1703,7 @@ module keila_fec_tb;
   localparam logic [7:0] A_GROUP_WAIT = 8'h10;
   localparam logic [7:0] A_STATUS = 8'h14;
   localparam logic [7:0] A_CORRECTED = 8'h20;
+  localparam logic [7:0] A_DROPPED = 8'h28;
   localparam logic [7:0] A_NAK_SENT = 8'h30;
   localparam logic [7:0] A_REPLAYS = 8'h34;
   localparam logic [31:0] ID_VALUE = 32'h4B46_0001;
@@ -1974,9 +1979,12 @@ module keila_fec_tb;
     for (int p = 0; p < nports; p++) begin
       if (!port_enable[p])
         continue;
-      if (verdict_count_exact && verdict_count[p] != verdicts_expected[p])
-        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords that owe one", p,
-                       verdict_count[p], verdicts_expected[p]));
+      if (verdict_count_exact && (verdict_count[p] < verdicts_expected[p] ||
+                                  verdict_count[p] > verdicts_expected[p] + verdict_slack[p]))
+        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords that owe one%s", p,
+                       verdict_count[p], verdicts_expected[p],
+                       (verdict_slack[p] > 0) ? $sformatf(" and %0d null codewords that owe one if dropped",
+                                                          verdict_slack[p]) : ""));
       if (verdict_seen[p] && verdict_e[p] != (drx_next[p] & 255))
         fail($sformatf("port %0d: last verdict expects %0d, but %0d was delivered next", p,
                        verdict_e[p], drx_next[p] & 255));
@@ -2341,26 +2349,85 @@ module keila_fec_tb;
     final_checks();
   endtask
 
+  // Codewords of port 9 cut short while port 10 of the same channel carries
+  // traffic: each gives nak E, and port 10 keeps one verdict a codeword
+  task automatic cut_beside_busy();
+    int expected [2];
+    int verdicts [2];
+    int naks;
+    note("port 9 codewords cut short while port 10 is busy");
+    for (int k = 0; k < 2; k++) begin
+      gen_credit[9 + k] = 0;
+      txi_ports[9 + k] = 1'b0;
+      settle_port(9 + k, "before the cut codewords");
+    end
+    for (int k = 0; k < 2; k++) begin
+      gen_credit[9 + k] = -1;
+      txi_ports[9 + k] = 1'b1;
+      expected[k] = verdicts_expected[9 + k];
+      verdicts[k] = verdict_count[9 + k];
+    end
+    naks = port_naks[9];
+    for (int i = 0; i < 6; i++) begin
+      fault_cut[9] = 100 + 88 * i;
+      wait_ns(400.0);
+    end
+    gen_credit[9] = 0;
+    gen_credit[10] = 0;
+    txi_ports[9] = 1'b0;
+    txi_ports[10] = 1'b0;
+    settle_port(9, "cut beside a busy port");
+    settle_port(10, "cut beside a busy port");
+    for (int k = 0; k < 2; k++)
+      if (verdict_count[9 + k] - verdicts[k] != verdicts_expected[9 + k] - expected[k])
+        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords while port 9 codewords were cut short",
+                       9 + k, verdict_count[9 + k] - verdicts[k], verdicts_expected[9 + k] - expected[k]));
+    if (port_naks[9] - naks < 6)
+      fail($sformatf("port 9: %0d naks for 6 codewords cut short", port_naks[9] - naks));
+    gen_credit[9] = -1;
+    gen_credit[10] = -1;
+    txi_ports[9] = 1'b1;
+    txi_ports[10] = 1'b1;
+  endtask
+
   task automatic run_rate_switch();
+    logic [31:0] dropped;
+    int naks;
     start_up();
     background_errors = 8;
     traffic_all(300);
     run_for(2.0, "mode A traffic");
+    cut_beside_busy();
+    naks = rxa_naks;
     switch_rate(1'b1);
     run_for(3.0, "mode B traffic");
     switch_rate(1'b0);
     run_for(2.0, "mode A traffic");
-    if (rxa_naks != 0)
-      fail($sformatf("%0d naks across the rate switches", rxa_naks));
+    if (rxa_naks != naks)
+      fail($sformatf("%0d naks across the rate switches", rxa_naks - naks));
 
-    // Set rate_b with clk_pcs left fast, so the pools fill and drop codewords
+    // Set rate_b with clk_pcs left fast, so the pools fill and drop codewords.
+    // Every dropped codeword still gives one verdict, a nak, so verdicts are
+    // counted exactly, but a null codeword owes one only if it was dropped.
     note("rate_b set while clk_pcs stays at the mode A rate");
     unsettle_counts(3.5e6);
+    verdict_count_exact = 1'b1;
     count_maybe[C_DROPPED] += 1000;
+    for (int p = 0; p < nports; p++)
+      verdict_slack[p] = -null_codewords[p];
     reg_write(A_CONTROL, 32'd1);
     run_for(2.0, "pools overloaded");
     switch_rate(1'b0);
     drain(20.0);
+    for (int p = 0; p < nports; p++)
+      verdict_slack[p] += null_codewords[p];
+    reg_read(A_DROPPED, dropped);
+    if (dropped == 0)
+      fail("no codeword dropped while the pools were overloaded");
+    else if (32'(rxa_naks) < dropped)
+      fail($sformatf("%0d codewords dropped in the overload, but only %0d naks on rxa", dropped, rxa_naks));
+    else
+      note($sformatf("overload: %0d codewords dropped, %0d naks", dropped, rxa_naks));
     final_checks();
   endtask
 
@@ -3414,6 +3481,8 @@ module keila_fec_tb;
       rx_lose_in_replay[p] = 1'b0;
       rx_loss_excuse[p] = 1'b0;
       dut_null_verdicts[p] = 0;
+      null_codewords[p] = 0;
+      verdict_slack[p] = 0;
       null_verdict_offer[p] = 0;
       txi_last_accept[p] = 0;
       fault_errors[p] = -1;
