@@ -2643,7 +2643,8 @@ module keila_fec_tb;
         fail($sformatf("port %0d: no verdict came back in a null codeword", p));
     if (peer_stalls != 0 || peer_timeouts != 0)
       fail($sformatf("peer waited for acks: %0d window stalls, %0d time-outs", peer_stalls, peer_timeouts));
-    quiet_verdict(6);
+    for (int c = 0; c < 4; c++)
+      quiet_verdict(4 * c + (c + 1) % 4);
 
     // Transmit only: the peer acks in null codewords
     note("transmit only");
