@@ -2728,7 +2728,7 @@ module keila_fec_tb;
       timed = taken_at >= 3 && taken_at <= 8;
       if (!timed) begin
         note($sformatf("port %0d quiet: verdict came with %0d flits of the group taken, trying again", p, taken_at));
-        delay = delay + 2 * (5 - taken_at);
+        delay = delay + 2 * (taken_at - 5);
       end else if (wait_cycles < 17 || wait_cycles > 24 + 10) begin
         fail($sformatf("port %0d quiet: null codeword with the verdict offered %0d cycles after the last flit was taken, the port waits 17 to 24 cycles",
                        p, wait_cycles));
