@@ -248,14 +248,19 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        ``rxa_*``).
      - medium
      - Open: the cause is not found yet.
-     - none yet; the bench leaves the case out (see :doc:`verification`)
+     - ``rate_switch`` (six port 9 codewords cut short while port 10
+       carries traffic), which fails on the frozen RTL with four or five
+       verdicts for port 10's six codewords and is listed in
+       ``signoff/pending`` (run bench-7)
    * - P9
      - With the pools overflowing (``rate_b`` set while ``clk_pcs`` runs
        fast), fewer verdicts come back than codewords with data were sent,
        although every dropped codeword should give nak E.
      - medium
      - Open: the cause is not found yet.
-     - ``rate_switch`` overload phase, which counts verdicts loosely
+     - ``rate_switch`` overload phase, which counts verdicts exactly and
+       checks that ``NAK_SENT`` reaches ``DROPPED``; it fails on the frozen
+       RTL and is listed in ``signoff/pending`` (run bench-7)
    * - P10
      - Gate-level simulation from one of four random starts: ``CORRECTED``
        reads 0x10 right after reset and port 12's restart does not

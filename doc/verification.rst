@@ -45,7 +45,9 @@ The clocks are set as follows.
      - ``+period_ns`` (941 ps)
    * - ``clk_pcs``
      - 941 ps in mode A, 1882 ps in mode B, offset by a random -100 to
-       +100 ppm and started at a random phase
+       +100 ppm and started at a random phase; in the sleep part of the
+       ``latency`` run, locked to ``clk_core`` and rising half a period
+       after it
    * - ``clk_cfg``
      - 8 ns, random phase
    * - ``scan_clk``
@@ -64,7 +66,10 @@ of 4096. Data flits carry random bits and a correct CRC, and the peer XORs
 each flit's number into CRC bits 7:0. The peer holds at most 120 flits
 without an ack, replays on a nak, and replays from its oldest flit when no ack
 has come for 6 us. To make the PCS writer drop a codeword, the peer can stop
-a codeword early and start the port's next one in the same beat.
+a codeword early and start the port's next one in the same beat. To let a
+channel fall asleep in the middle of a codeword, the peer can hold a
+codeword's remaining beats back for a set number of cycles, and the port's
+slot stays idle meanwhile.
 
 Restart model
 ~~~~~~~~~~~~~
@@ -102,7 +107,8 @@ Checks
      - kind 1 or 2, an enabled port, numbers that never go back and never pass
        the flits sent, one verdict for each codeword that holds data or was
        uncorrectable, and at the end a last verdict that matches the
-       deliveries
+       deliveries; where the pools overflow, a null codeword may add one
+       verdict, because a dropped codeword gives nak E whatever it held
    * - ``txo_*``
      - groups of ten flits per port, data flits before null flits, the link
        word fields, every data flit against the flit the core gave and the
@@ -129,6 +135,16 @@ Checks
        repeated at most ``GROUP_WAIT`` plus 300 cycles apart in the answered
        state; no verdict and no delivered flit while a port restarts; at most
        one flit taken on ``txi_*`` for restarting ports
+   * - channel sleep
+     - with ``clk_pcs`` locked to ``clk_core`` and the channels' codewords
+       a few cycles apart, so that no flit waits for another channel's on
+       ``rxf_*``: an isolated codeword after a sleep takes the ``clk_fec``
+       cycles of one sent while the clock runs; a codeword whose last beat
+       is held back for 1,100 cycles, longer than the 1,024-cycle idle
+       time, ends no earlier than one held back for 900 cycles, later at one
+       of the two ``clk_core`` parities of its last symbol, and within 96
+       cycles; after those sleeps the 900-cycle hold takes exactly the
+       cycles it took before them
    * - ``cfg_*``
      - acknowledge between 1 and 16 cycles after the request, for one cycle,
        never without a request and never in reset; reset values; unused
@@ -161,10 +177,14 @@ Runs
    * - ``latency``
      - four interleaved ports of channel 0, codeword ends 218 cycles apart,
        first in mode A and then in mode B, with ``clk_pcs`` 300 ppm fast so
-       that the phase sweeps
+       that the phase sweeps; then back in mode A with ``clk_pcs`` locked,
+       one codeword on port 1 of every channel at a time: two after 300
+       idle cycles, two after 1,400, and six whose last beat is held back
+       for 900, 1,100 and again 900 cycles, each at both parities
      - the worst ``clk_fec`` cycles from the edge that samples a codeword's
        last symbol to the launch of its first flit on ``rxf_*`` are equal in
-       both modes; prints ``FIGURE fec_latency_cycles``
+       both modes; prints ``FIGURE fec_latency_cycles``; then the channel
+       sleep checks
    * - ``mode_b``
      - mode B, sixteen ports at full rate, 0 to 15 errors and 2% of
        codewords uncorrectable
@@ -173,9 +193,14 @@ Runs
      - traffic both ways while the channels go to mode B and back, with
        ``clk_pcs`` lowered before ``rate_b`` is set and raised after
        ``STATUS`` bits 3:0 read zero; then ``rate_b`` set for 2 us with
-       ``clk_pcs`` left at the mode A rate, so that the pools fill
-     - no codeword lost and no nak across the switches; in the overload,
-       no codeword is found uncorrectable and every flit is delivered once
+       ``clk_pcs`` left at the mode A rate, so that the pools fill; before
+       the switches, six codewords of port 9 cut short at different
+       points while port 10 of the same channel carries traffic
+     - ports 9 and 10 give one verdict for each codeword with data, at
+       least one nak a cut codeword; no codeword lost and no nak across the
+       switches; in the overload, no codeword is found uncorrectable,
+       every flit is delivered once, verdicts are counted exactly, and
+       ``NAK_SENT`` is at least ``DROPPED``
    * - ``errors``
      - single codewords on ports 0 and 13: exactly 15 errors in payload and
        parity, at the edges and in parity alone, 16 and 30 errors, a failed
@@ -194,9 +219,13 @@ Runs
      - a nak reaches a running replay, a replay starts while a group is
        open, every flit arrives once
    * - ``oneway``
-     - receive traffic only, then transmit traffic only
+     - receive traffic only, then transmit traffic only; in between, a
+       codeword to port 6 timed so that its verdict comes while a group of
+       ten flits of port 6 fills
      - verdicts come back in null codewords, the peer never waits on its
-       window or its timer, no replay, ``txi_ready`` never low for half of
+       window or its timer, no replay; port 6's verdict leaves in a null
+       codeword offered 17 to 34 cycles after the group's last flit was
+       taken (17 to 24 quiet cycles and the way to ``txo_*``); ``txi_ready`` never low for half of
        ``RETRY_TIMEOUT``
    * - ``tx_rate``
      - transmit flits offered in every cycle with 16 and then 4 enabled ports,
@@ -260,10 +289,34 @@ like a null flit on the link, so the bench never sends one. A beat's tag can
 mark only one start, so the bench stops a codeword early only after at least
 five of its symbols.
 
-When the pools overflow in the ``rate_switch`` run, fewer verdicts come back
-than the peer sent codewords with data, although the interface asks for one
-verdict for every dropped codeword. That run therefore does not count
-verdicts exactly.
+The ``rate_switch`` run fails on the frozen RTL and is listed in
+``signoff/pending``. While six port 9 codewords are cut short, port 10 of
+the same channel gives four or five verdicts for its six codewords with
+data (review P8). With the pools overloaded, ports give one to three
+verdicts fewer than their codewords with data, and up to 14 of about 95
+dropped codewords give no nak (review P9). Both break the interface's rule
+that every codeword that holds data or was dropped gives one verdict. Both
+misses appear with Verilator seeds 1 to 3 (seed 1 in run bench-7) and in
+the four-state simulator, where port 9 also gives 13 verdicts for 14
+codewords.
+
+In the four-state simulator with its default seed, the ``latency`` run
+fails as it did before these checks were added: mode A measures 73
+``clk_fec`` cycles and mode B 74 (review P5). Its sleep checks pass there.
+
+The bench sees a channel's sleep only through the timing that it leaves at
+the ports, because the interface promises no other trace. The one trace is
+the codeword whose last beat comes after the clock stopped. Its last row is
+read a little later, as *Keila-FEC specification*, section Channel sleep,
+allows. A channel clock that never stops therefore shows as a missing
+delay, and readers that wake on the wrong alternation show as a one-cycle
+change of a later codeword. With the clocks locked, the delay appears at
+only one of the two ``clk_core`` parities of the last symbol (two
+``clk_fec`` cycles on the frozen RTL). A probe that printed the sleep
+control's state saw the clock stop about 1,025 cycles after the hold began.
+The checks bracket the idle time with holds of 900 and 1,100 cycles rather
+than measure it, and the bench does not check the sleep with a
+free-running ``clk_pcs``.
 
 The interface lets a restarting port accept no ``txi_*`` flit, but
 ``txi_ready`` cannot depend on ``txi_port``. The bench therefore allows one
@@ -330,29 +383,56 @@ The other two are not reached by any run yet:
 
 The top's whole run top-signoff-4 drew its own mutants and passed its bars
 with eight survivors. Five are those above or their copies in other
-channels (survivors 9, 22, 24, 105 and 108 of that draw). Three are new,
-and the bench has no test that kills them yet; each is listed here as a
-weakness and needs a better test:
+channels (survivors 9, 22, 24, 105 and 108 of that draw). The other three
+now fail a run. Each was shown to fail on a copy of the RTL, outside the
+repository, that carries the mutant's edit:
 
 - Survivor 27 holds channel 1's ``free_push`` term of ``channel_busy`` at
-  one, so channel 1's clock never falls asleep. Only power changes; the
-  bench checks no channel's sleep.
-- Survivor 90 inverts the eight-cycle tick of the transmit quiet timer, so
-  a port counts as quiet about three cycles after its last new flit in
-  place of about 24, and an owed ack or nak leaves earlier in a link-only
-  codeword. The bench checks the verdicts and their order, not how long a
-  port waits before such a codeword.
+  one, so channel 1's clock never falls asleep. The ``latency`` run fails
+  on channel 1, because a last beat held back for 1,100 cycles is never
+  read later than one held back for 900.
+- Survivor 90 inverts the eight-cycle tick of port 1's transmit quiet
+  timer. The ``oneway`` run fails, because the null codeword with port 1's
+  verdict is offered 9 cycles after the group's last flit was taken.
 - Survivor 104 holds ``asleep && !odd_gated`` at one in channel 3's sleep
-  control, so the channel clock may wake after an odd number of gated
-  edges, and the partition's alternating read phase could wake one edge
-  off. No run puts channel 3 to sleep and wakes it with work that would
-  show the shifted phase.
+  control, so the channel clock can wake after an odd number of gated
+  edges. The ``latency`` run fails on channel 3, because after the sleeps
+  the 900-cycle hold takes 73 ``clk_fec`` cycles against 72 before them.
 
-When channel 2's writer drops a port 9 codeword while port 10 of the same
-channel is busy, port 10 loses one verdict, which breaks the rule that every
-codeword with data gives one verdict. The bench leaves that case out, and it
-is listed in :doc:`design_review` as P8.
+While the ``rate_switch`` run fails (reviews P8 and P9), the sign-off
+command judges neither coverage nor mutants, because both need every run
+to pass with no mutant on. Run bench-6 stopped there, and both checks
+stand in ``signoff/pending`` until the RTL gives every verdict (run
+bench-7). To measure the new tests anyway, probe bench-probe-2 ran the
+coverage and mutant checks on a scratch copy of the bench with the two
+misses taken out:
 
-The twelve runs take about 54 s together in the sign-off command's bench
-check, above the 40 s that it aims at, so its gate-level simulation and
-mutation checks run longer than they could.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - run top-signoff-4
+     - probe bench-probe-2
+   * - mutants, all modules
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30 (survivors 9, 22, 24)
+   * - mutants, control logic
+     - 14 of 20
+     - 16 of 20
+     - 18 of 20 (survivors 105, 108)
+   * - lines, branches
+     - 90%
+     - 99.4%, 98.4%
+     - 99.4%, 98.4%
+
+The remaining five survivors are those described above. The first probe,
+bench-probe-1, timed the quiet verdict on port 6 only, and survivor 90,
+which changes port 1's timer alone, survived it.
+
+The twelve runs took about 28 s together in run bench-7, within the 40 s
+that the sign-off command aims at: 26.1 s for the eleven that passed, and
+about 2 s for ``rate_switch``, whose failing log gives no time. The sleep
+checks add about 13 us of simulated time to the ``latency`` run and the
+quiet verdicts about 3 us to the ``oneway`` run.

@@ -427,3 +427,36 @@ global and detailed routing on.
      - 0
      - SIGNOFF FAIL (4 stale pending rows); open gatesim, slack, ir 2.72%
      - :doc:`2026-12-21-top-signoff-4`
+   * - bench-6
+     - 21db62b
+     - top RTL
+     - testbench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 12 runs; coverage and mutants not judged (P8, P9)
+     - :doc:`2026-12-21-bench-7`
+   * - bench-probe-2
+     - a52cc25
+     - top RTL
+     - probe on a scratch copy without the P8 and P9 checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 27 of 30 and 18 of 20
+     - :doc:`2026-12-21-bench-7`
+   * - bench-7
+     - a52cc25
+     - top RTL
+     - testbench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SIGNOFF PARTIAL; bench, coverage, mutants open (P8, P9)
+     - :doc:`2026-12-21-bench-7`
