@@ -377,6 +377,8 @@ module keila_fec_tb;
   int      peer_naks_sent = 0;
   int      naks_during_replay = 0;
   int      dut_null_verdicts [PORTS];
+  longint  null_verdict_offer [PORTS];
+  longint  txi_last_accept [PORTS];
   int      peer_null_verdicts = 0;
   int      restart_requests = 0;
 
@@ -428,6 +430,9 @@ module keila_fec_tb;
   int      cw_cut_at [PORTS];
   longint  cw_end_cycle [PORTS];
   int      back_to_back [PORTS];
+  int      pause_at [PORTS];
+  int      pause_length [PORTS];
+  longint  resume_cycle [PORTS];
   realtime start_gate [PORTS];
   real     gate_period = 0.0;
   bit      tdm = 1'b0;
@@ -468,6 +473,8 @@ module keila_fec_tb;
   int      verdict_count [PORTS];
   int      verdicts_expected [PORTS];
   bit      verdict_count_exact = 1'b1;
+  int      null_codewords [PORTS];
+  int      verdict_slack [PORTS];
   int      rxa_naks = 0;
   int      port_naks [PORTS];
   int      rxa_last_kind [PORTS];
@@ -492,6 +499,10 @@ module keila_fec_tb;
   bit      latency_on = 1'b0;
   int      lat_number [PORTS][$];
   realtime lat_time [PORTS][$];
+  int      lat_parity [PORTS][$];
+  int      lat_last [PORTS];
+  int      lat_last_parity [PORTS];
+  int      lat_seen [PORTS];
   int      lat_worst = -1;
   int      lat_samples = 0;
   bit      measure_on = 1'b0;
@@ -837,6 +848,8 @@ module keila_fec_tb;
 
     if (count > 0 || errors > 15)
       verdicts_expected[p]++;
+    else
+      null_codewords[p]++;
     add_counts((errors <= 15) ? errors : 0, (errors > 15) ? 1 : 0, crc_expect,
                (errors > 15) ? 10 : ((shift != 0) ? count : ((crc_flit >= 0) ? 1 : 0)));
 
@@ -868,6 +881,8 @@ module keila_fec_tb;
     end
     for (int i = 1; i <= 4; i++) begin
       p = 4 * s + ((slot_last[s] + i) % 4);
+      if (pcs_cycle < resume_cycle[p])
+        continue;
       if (cw_active[p] || try_start(p)) begin
         slot_last[s] = p % 4;
         return p;
@@ -935,6 +950,7 @@ module keila_fec_tb;
       if (latency_on && count > 0) begin
         lat_number[p].push_back(first);
         lat_time[p].push_back(now);
+        lat_parity[p].push_back(int'(core_cycle % 2));
       end
     end
 
@@ -973,6 +989,12 @@ module keila_fec_tb;
             end
           end
         end
+
+        // Hold the codeword open here for a while
+        if (cw_active[p] && cw_pos[p] == pause_at[p]) begin
+          pause_at[p] = -1;
+          resume_cycle[p] = pcs_cycle + longint'(pause_length[p]);
+        end
         next_valid = 1'b1;
       end
       next_data[50 * s +: 50] = beat;
@@ -1009,6 +1031,7 @@ module keila_fec_tb;
     owe_valid[p] = 1'b0;
     lat_number[p].delete();
     lat_time[p].delete();
+    lat_parity[p].delete();
     rx_loss_excuse[p] = 1'b0;
   endfunction
 
@@ -1308,8 +1331,10 @@ module keila_fec_tb;
         take_restart_request(p);
       return;
     end
-    if (is_null && (kind == 2'd1 || kind == 2'd2))
+    if (is_null && (kind == 2'd1 || kind == 2'd2)) begin
       dut_null_verdicts[p]++;
+      null_verdict_offer[p] = grp_offer[p];
+    end
 
     // The first other codeword after a reset shows that the port resumed
     if (dut_restarting[p])
@@ -1519,6 +1544,9 @@ module keila_fec_tb;
       if (cycles > lat_worst)
         lat_worst = cycles;
       lat_samples++;
+      lat_last[p] = cycles;
+      lat_last_parity[p] = lat_parity[p].pop_front();
+      lat_seen[p]++;
       void'(lat_number[p].pop_front());
       void'(lat_time[p].pop_front());
     end
@@ -1538,6 +1566,7 @@ module keila_fec_tb;
     p = int'(txi_port);
     txi_taken = 1'b1;
     txi_accepted_total++;
+    txi_last_accept[p] = core_cycle;
     if (txi_budget > 0)
       txi_budget--;
 
@@ -1674,6 +1703,7 @@ module keila_fec_tb;
   localparam logic [7:0] A_GROUP_WAIT = 8'h10;
   localparam logic [7:0] A_STATUS = 8'h14;
   localparam logic [7:0] A_CORRECTED = 8'h20;
+  localparam logic [7:0] A_DROPPED = 8'h28;
   localparam logic [7:0] A_NAK_SENT = 8'h30;
   localparam logic [7:0] A_REPLAYS = 8'h34;
   localparam logic [31:0] ID_VALUE = 32'h4B46_0001;
@@ -1949,9 +1979,12 @@ module keila_fec_tb;
     for (int p = 0; p < nports; p++) begin
       if (!port_enable[p])
         continue;
-      if (verdict_count_exact && verdict_count[p] != verdicts_expected[p])
-        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords that owe one", p,
-                       verdict_count[p], verdicts_expected[p]));
+      if (verdict_count_exact && (verdict_count[p] < verdicts_expected[p] ||
+                                  verdict_count[p] > verdicts_expected[p] + verdict_slack[p]))
+        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords that owe one%s", p,
+                       verdict_count[p], verdicts_expected[p],
+                       (verdict_slack[p] > 0) ? $sformatf(" and %0d null codewords that owe one if dropped",
+                                                          verdict_slack[p]) : ""));
       if (verdict_seen[p] && verdict_e[p] != (drx_next[p] & 255))
         fail($sformatf("port %0d: last verdict expects %0d, but %0d was delivered next", p,
                        verdict_e[p], drx_next[p] & 255));
@@ -2150,6 +2183,135 @@ module keila_fec_tb;
     note($sformatf("%s: worst %0d clk_fec cycles over %0d codewords", label, lat_worst, lat_samples));
   endtask
 
+  // One codeword on port 1 of every channel after a gap, optionally held open after some symbols;
+  // returns each channel's latency and the clk_core parity of its last symbol
+  task automatic sleep_round(int gap, int start_parity, int hold_at, int hold_cycles, output int latency [4],
+                             output int parity [4]);
+    int seen [4];
+    bit done;
+    realtime deadline;
+    repeat (gap) @(posedge clk_pcs);
+    if (pcs_cycle % 2 != longint'(start_parity))
+      @(posedge clk_pcs);
+    #(pcs_period / 2.0);
+
+    // Stagger the channels, so that their flits never wait for each other on rxf_*
+    for (int c = 0; c < 4; c++) begin
+      if (c > 0) begin
+        repeat (4) @(posedge clk_pcs);
+        #(pcs_period / 2.0);
+      end
+      seen[c] = lat_seen[4 * c + 1];
+      pause_at[4 * c + 1] = hold_at;
+      pause_length[4 * c + 1] = hold_cycles;
+      gen_credit[4 * c + 1] = 10;
+    end
+    deadline = $realtime + real'(hold_cycles + 1000) * pcs_period;
+    do begin
+      wait_ns(20.0);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (lat_seen[4 * c + 1] == seen[c])
+          done = 1'b0;
+    end while (!done && $realtime < deadline);
+    for (int c = 0; c < 4; c++) begin
+      latency[c] = (lat_seen[4 * c + 1] == seen[c]) ? -1 : lat_last[4 * c + 1];
+      parity[c] = lat_last_parity[4 * c + 1];
+      if (latency[c] < 0)
+        fail($sformatf("channel %0d sleep: no flit of an isolated codeword", c));
+    end
+  endtask
+
+  // Lock clk_pcs to clk_core, its rising edge half a period after clk_core's
+  task automatic lock_pcs();
+    realtime core_edge;
+    real offset;
+    pcs_ppm = 0.0;
+    set_pcs_rate(1'b0);
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_pcs);
+    offset = $realtime - core_edge;
+    while (offset >= core_period)
+      offset = offset - core_period;
+    pcs_slip = 0.5 * core_period - offset;
+    if (pcs_slip < 0.0)
+      pcs_slip = pcs_slip + core_period;
+    repeat (3) @(posedge clk_pcs);
+  endtask
+
+  // Channel sleep as the ports show it. A codeword whose last beat is held
+  // back for longer than the idle time finds the clock stopped, so its last
+  // row is read a few cycles later than after a shorter hold. A sleep must
+  // leave the readers' alternation where a running clock would have left it,
+  // so the shorter hold takes the same time after the sleeps as before them.
+  task automatic sleep_checks();
+    int steady_low [4];
+    int steady_high [4];
+    int held [4][2];
+    int latency [4];
+    int parity [4];
+    bit late [4];
+    note("channel sleep: clk_pcs locked to clk_core, port 1 of each channel");
+    lock_pcs();
+    tdm = 1'b0;
+    latency_on = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      steady_low[c] = 1000;
+      steady_high[c] = -1;
+      held[c][0] = -1;
+      held[c][1] = -1;
+      late[c] = 1'b0;
+    end
+
+    // Isolated codewords while the clocks run
+    for (int i = 0; i < 2; i++) begin
+      sleep_round(300, i, -1, 0, latency, parity);
+      for (int c = 0; c < 4; c++) begin
+        steady_low[c] = (latency[c] < steady_low[c]) ? latency[c] : steady_low[c];
+        steady_high[c] = (latency[c] > steady_high[c]) ? latency[c] : steady_high[c];
+      end
+    end
+
+    // The first codeword after a sleep between codewords
+    for (int i = 0; i < 2; i++) begin
+      sleep_round(1400, i, -1, 0, latency, parity);
+      for (int c = 0; c < 4; c++)
+        if (latency[c] < steady_low[c] || latency[c] > steady_high[c])
+          fail($sformatf("channel %0d sleep: first codeword after a sleep took %0d clk_fec cycles, %0d to %0d while the clock ran",
+                         c, latency[c], steady_low[c], steady_high[c]));
+    end
+
+    // Last beat held back for 900 cycles, then 1,100, then 900 again
+    for (int i = 0; i < 6; i++) begin
+      sleep_round(400, i % 2, 540, (i / 2 == 1) ? 1100 : 900, latency, parity);
+      for (int c = 0; c < 4; c++) begin
+        if (i < 2) begin
+          held[c][parity[c]] = latency[c];
+        end else if (i < 4) begin
+          if (latency[c] < held[c][parity[c]])
+            fail($sformatf("channel %0d sleep: last beat held 1,100 cycles gives %0d clk_fec cycles, %0d after 900",
+                           c, latency[c], held[c][parity[c]]));
+          late[c] = late[c] || latency[c] > held[c][parity[c]];
+          if (latency[c] > 96)
+            fail($sformatf("channel %0d sleep: %0d clk_fec cycles after the clock woke", c, latency[c]));
+        end else if (latency[c] != held[c][parity[c]]) begin
+          fail($sformatf("channel %0d sleep: last beat held 900 cycles gives %0d clk_fec cycles after a sleep, %0d before it, so the readers woke off their alternation",
+                         c, latency[c], held[c][parity[c]]));
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++)
+      if (!late[c])
+        fail($sformatf("channel %0d sleep: a last beat held 1,100 cycles is never read later than one held 900, so the clock did not stop",
+                       c));
+      else
+        note($sformatf("channel %0d sleep: isolated codewords %0d to %0d clk_fec cycles, last beat held 900 cycles %0d and %0d",
+                       c, steady_low[c], steady_high[c], held[c][0], held[c][1]));
+    latency_on = 1'b0;
+    tdm = 1'b1;
+  endtask
+
   task automatic run_latency();
     int worst_a;
     int worst_b;
@@ -2165,6 +2327,8 @@ module keila_fec_tb;
     if (worst_a != worst_b)
       fail($sformatf("latency differs between modes: %0d clk_fec cycles in A, %0d in B", worst_a, worst_b));
     $display("FIGURE fec_latency_cycles %0d", (worst_a > worst_b) ? worst_a : worst_b);
+    switch_rate(1'b0);
+    sleep_checks();
     final_checks();
   endtask
 
@@ -2185,26 +2349,85 @@ module keila_fec_tb;
     final_checks();
   endtask
 
+  // Codewords of port 9 cut short while port 10 of the same channel carries
+  // traffic: each gives nak E, and port 10 keeps one verdict a codeword
+  task automatic cut_beside_busy();
+    int expected [2];
+    int verdicts [2];
+    int naks;
+    note("port 9 codewords cut short while port 10 is busy");
+    for (int k = 0; k < 2; k++) begin
+      gen_credit[9 + k] = 0;
+      txi_ports[9 + k] = 1'b0;
+      settle_port(9 + k, "before the cut codewords");
+    end
+    for (int k = 0; k < 2; k++) begin
+      gen_credit[9 + k] = -1;
+      txi_ports[9 + k] = 1'b1;
+      expected[k] = verdicts_expected[9 + k];
+      verdicts[k] = verdict_count[9 + k];
+    end
+    naks = port_naks[9];
+    for (int i = 0; i < 6; i++) begin
+      fault_cut[9] = 100 + 88 * i;
+      wait_ns(400.0);
+    end
+    gen_credit[9] = 0;
+    gen_credit[10] = 0;
+    txi_ports[9] = 1'b0;
+    txi_ports[10] = 1'b0;
+    settle_port(9, "cut beside a busy port");
+    settle_port(10, "cut beside a busy port");
+    for (int k = 0; k < 2; k++)
+      if (verdict_count[9 + k] - verdicts[k] != verdicts_expected[9 + k] - expected[k])
+        fail($sformatf("port %0d: %0d verdicts on rxa for %0d codewords while port 9 codewords were cut short",
+                       9 + k, verdict_count[9 + k] - verdicts[k], verdicts_expected[9 + k] - expected[k]));
+    if (port_naks[9] - naks < 6)
+      fail($sformatf("port 9: %0d naks for 6 codewords cut short", port_naks[9] - naks));
+    gen_credit[9] = -1;
+    gen_credit[10] = -1;
+    txi_ports[9] = 1'b1;
+    txi_ports[10] = 1'b1;
+  endtask
+
   task automatic run_rate_switch();
+    logic [31:0] dropped;
+    int naks;
     start_up();
     background_errors = 8;
     traffic_all(300);
     run_for(2.0, "mode A traffic");
+    cut_beside_busy();
+    naks = rxa_naks;
     switch_rate(1'b1);
     run_for(3.0, "mode B traffic");
     switch_rate(1'b0);
     run_for(2.0, "mode A traffic");
-    if (rxa_naks != 0)
-      fail($sformatf("%0d naks across the rate switches", rxa_naks));
+    if (rxa_naks != naks)
+      fail($sformatf("%0d naks across the rate switches", rxa_naks - naks));
 
-    // Set rate_b with clk_pcs left fast, so the pools fill and drop codewords
+    // Set rate_b with clk_pcs left fast, so the pools fill and drop codewords.
+    // Every dropped codeword still gives one verdict, a nak, so verdicts are
+    // counted exactly, but a null codeword owes one only if it was dropped.
     note("rate_b set while clk_pcs stays at the mode A rate");
     unsettle_counts(3.5e6);
+    verdict_count_exact = 1'b1;
     count_maybe[C_DROPPED] += 1000;
+    for (int p = 0; p < nports; p++)
+      verdict_slack[p] = -null_codewords[p];
     reg_write(A_CONTROL, 32'd1);
     run_for(2.0, "pools overloaded");
     switch_rate(1'b0);
     drain(20.0);
+    for (int p = 0; p < nports; p++)
+      verdict_slack[p] += null_codewords[p];
+    reg_read(A_DROPPED, dropped);
+    if (dropped == 0)
+      fail("no codeword dropped while the pools were overloaded");
+    else if (32'(rxa_naks) < dropped)
+      fail($sformatf("%0d codewords dropped in the overload, but only %0d naks on rxa", dropped, rxa_naks));
+    else
+      note($sformatf("overload: %0d codewords dropped, %0d naks", dropped, rxa_naks));
     final_checks();
   endtask
 
@@ -2420,6 +2643,8 @@ module keila_fec_tb;
         fail($sformatf("port %0d: no verdict came back in a null codeword", p));
     if (peer_stalls != 0 || peer_timeouts != 0)
       fail($sformatf("peer waited for acks: %0d window stalls, %0d time-outs", peer_stalls, peer_timeouts));
+    for (int c = 0; c < 4; c++)
+      quiet_verdict(4 * c + (c + 1) % 4);
 
     // Transmit only: the peer acks in null codewords
     note("transmit only");
@@ -2439,6 +2664,82 @@ module keila_fec_tb;
     note($sformatf("transmit only: %0d flits accepted, longest txi stall %0d cycles",
                    txi_accepted_total - accepted_before, txi_max_stall));
     final_checks();
+  endtask
+
+  // A verdict that arrives while a group of ten fills waits for the port to go
+  // quiet, and leaves in a null codeword 17 to 24 cycles after the last flit
+  // was numbered. The group is timed to take the verdict on rxa_* between its
+  // third and eighth flit, so that neither its link word nor the next carries it.
+  task automatic quiet_verdict(int p);
+    longint start;
+    longint last_flit;
+    longint wait_cycles;
+    longint accepted;
+    int delay;
+    int verdicts;
+    int nulls;
+    int taken_at;
+    bit timed;
+    realtime deadline;
+    note($sformatf("quiet port: verdict owed on port %0d after a group of ten", p));
+
+    // Cycles from the peer's codeword to its verdict
+    settle_port(p, "before the quiet verdict");
+    verdicts = verdict_count[p];
+    start = core_cycle;
+    gen_credit[p] = 10;
+    deadline = $realtime + 2.0e6;
+    while (verdict_count[p] == verdicts && $realtime < deadline)
+      @(posedge clk_core);
+    delay = int'(core_cycle - start);
+    settle_port(p, "before the quiet verdict");
+
+    timed = 1'b0;
+    for (int trial = 0; trial < 4 && !timed; trial++) begin
+      verdicts = verdict_count[p];
+      nulls = dut_null_verdicts[p];
+      accepted = txi_accepted_total;
+      taken_at = -1;
+      start = core_cycle;
+      gen_credit[p] = 10;
+      while (core_cycle < start + longint'(delay) - 14)
+        @(posedge clk_core);
+      txi_ports = 16'(1) << p;
+      txi_permille = 1000;
+      txi_budget = 10;
+      txi_on = 1'b1;
+      deadline = $realtime + 2.0e6;
+      while ((taken_at < 0 || txi_accepted_total - accepted < 10) && $realtime < deadline) begin
+        @(posedge clk_core);
+        if (taken_at < 0 && verdict_count[p] != verdicts)
+          taken_at = int'(txi_accepted_total - accepted);
+      end
+      txi_on = 1'b0;
+      txi_budget = -1;
+      last_flit = txi_last_accept[p];
+      deadline = $realtime + 2.0e6;
+      while (dut_null_verdicts[p] == nulls && $realtime < deadline)
+        @(posedge clk_core);
+      if (dut_null_verdicts[p] == nulls) begin
+        fail($sformatf("port %0d quiet: no null codeword carried the verdict", p));
+        break;
+      end
+      wait_cycles = null_verdict_offer[p] - last_flit;
+      timed = taken_at >= 3 && taken_at <= 8;
+      if (!timed) begin
+        note($sformatf("port %0d quiet: verdict came with %0d flits of the group taken, trying again", p, taken_at));
+        delay = delay + 2 * (taken_at - 5);
+      end else if (wait_cycles < 17 || wait_cycles > 24 + 10) begin
+        fail($sformatf("port %0d quiet: null codeword with the verdict offered %0d cycles after the last flit was taken, the port waits 17 to 24 cycles",
+                       p, wait_cycles));
+      end else begin
+        note($sformatf("port %0d quiet: null codeword with the verdict offered %0d cycles after the last flit",
+                       p, wait_cycles));
+      end
+      settle_port(p, "quiet verdict");
+    end
+    if (!timed)
+      fail($sformatf("port %0d quiet: the verdict never arrived while the group filled", p));
   endtask
 
   // Offer flits continuously and return the accepted share of cycles in percent
@@ -3165,6 +3466,12 @@ module keila_fec_tb;
       link_verdict_seq[p] = 0;
       cw_end_cycle[p] = -10;
       back_to_back[p] = 0;
+      pause_at[p] = -1;
+      pause_length[p] = 0;
+      resume_cycle[p] = 0;
+      lat_last[p] = -1;
+      lat_last_parity[p] = 0;
+      lat_seen[p] = 0;
       groups_done[p] = 0;
       done_data[p] = 0;
       done_first[p] = 0;
@@ -3175,6 +3482,10 @@ module keila_fec_tb;
       rx_lose_in_replay[p] = 1'b0;
       rx_loss_excuse[p] = 1'b0;
       dut_null_verdicts[p] = 0;
+      null_codewords[p] = 0;
+      verdict_slack[p] = 0;
+      null_verdict_offer[p] = 0;
+      txi_last_accept[p] = 0;
       fault_errors[p] = -1;
       fault_zone[p] = 0;
       fault_crc_flit[p] = -1;
