@@ -34,8 +34,11 @@ module verdict_queue (
   output logic [4:0]  corrected_count
 );
 
+  localparam int VERDICT_DEPTH = 4;
+
   // One channel is served a cycle in turn. A channel raises each kind of
-  // item at most once in ten cycles, so an item waits three cycles at most.
+  // item other than verdicts at most once in ten cycles, so such an item
+  // waits three cycles at most.
   logic [1:0] turn;
   logic [3:0] serve;
 
@@ -55,9 +58,6 @@ module verdict_queue (
   logic [3:0] crc_pending;
   logic [3:0] uncorrectable_pending;
   logic [3:0] corrected_pending;
-  logic [3:0] verdict_port_held [4];
-  logic [1:0] verdict_kind_held [4];
-  logic [7:0] verdict_seq_held [4];
   logic [3:0] peer_port_held [4];
   logic       peer_corrected_held [4];
   logic       peer_data_held [4];
@@ -65,16 +65,17 @@ module verdict_queue (
   logic [7:0] peer_seq_held [4];
   logic       peer_reply_held [4];
   logic [4:0] corrected_held [4];
+  logic       verdict_nak_head [4];
+  logic [1:0] verdict_port_head [4];
+  logic [7:0] verdict_seq_head [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      verdict_pending <= '0;
       peer_pending <= '0;
       crc_pending <= '0;
       uncorrectable_pending <= '0;
       corrected_pending <= '0;
     end else begin
-      verdict_pending <= (verdict_pending & ~serve) | in_verdict_valid;
       peer_pending <= (peer_pending & ~serve) | in_peer_valid;
       crc_pending <= (crc_pending & ~serve) | in_crc_fail;
       uncorrectable_pending <= (uncorrectable_pending & ~serve) | in_uncorrectable;
@@ -84,11 +85,6 @@ module verdict_queue (
 
   for (genvar c = 0; c < 4; c++) begin : g_hold
     always_ff @(posedge clk) begin
-      if (in_verdict_valid[c]) begin
-        verdict_port_held[c] <= in_verdict_port[4*c +: 4];
-        verdict_kind_held[c] <= in_verdict_kind[2*c +: 2];
-        verdict_seq_held[c] <= in_verdict_seq[8*c +: 8];
-      end
       if (in_peer_valid[c]) begin
         peer_port_held[c] <= in_peer_port[4*c +: 4];
         peer_corrected_held[c] <= in_peer_corrected[c];
@@ -99,6 +95,52 @@ module verdict_queue (
       end
       if (in_corrected_valid[c]) begin
         corrected_held[c] <= in_corrected_count[5*c +: 5];
+      end
+    end
+
+    // Queue the channel's verdicts. A writer drop reaches the lane as a
+    // single beat right behind the codeword before it, so a channel can give
+    // verdicts in up to five cycles in a row (a codeword, then a dropped one
+    // for each port). Four entries hold such a burst, because the channel
+    // is served once in every four cycles.
+    logic [10:0] verdict_entry [VERDICT_DEPTH];
+    logic [1:0]  verdict_write;
+    logic [1:0]  verdict_read;
+    logic [2:0]  verdict_used;
+    logic        verdict_pop;
+
+    assign verdict_pop = serve[c] && verdict_used != 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        verdict_write <= '0;
+        verdict_read <= '0;
+        verdict_used <= '0;
+      end else begin
+        if (in_verdict_valid[c]) begin
+          verdict_write <= verdict_write + 2'd1;
+        end
+        if (verdict_pop) begin
+          verdict_read <= verdict_read + 2'd1;
+        end
+        verdict_used <= verdict_used + 3'(in_verdict_valid[c]) - 3'(verdict_pop);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_verdict_valid[c]) begin
+        verdict_entry[verdict_write] <= {in_verdict_kind[2*c +: 2] == 2'd2, in_verdict_port[4*c +: 2],
+                                         in_verdict_seq[8*c +: 8]};
+      end
+    end
+
+    assign verdict_pending[c] = verdict_used != 3'd0;
+    assign {verdict_nak_head[c], verdict_port_head[c], verdict_seq_head[c]} = verdict_entry[verdict_read];
+
+    // Flag a lost verdict
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(in_verdict_valid[c] && verdict_used == 3'(VERDICT_DEPTH) && !verdict_pop));
       end
     end
   end
@@ -115,7 +157,7 @@ module verdict_queue (
     end else begin
       verdict_valid <= verdict_pending[turn];
       peer_valid <= peer_pending[turn];
-      nak_event <= verdict_pending[turn] && verdict_kind_held[turn] == 2'd2;
+      nak_event <= verdict_pending[turn] && verdict_nak_head[turn];
       crc_fail_event <= crc_pending[turn];
       uncorrectable_event <= uncorrectable_pending[turn];
       corrected_count <= corrected_pending[turn] ? corrected_held[turn] : 5'd0;
@@ -123,9 +165,9 @@ module verdict_queue (
   end
 
   always_ff @(posedge clk) begin
-    verdict_port <= verdict_port_held[turn];
-    verdict_kind <= verdict_kind_held[turn];
-    verdict_seq <= verdict_seq_held[turn];
+    verdict_port <= {turn, verdict_port_head[turn]};
+    verdict_kind <= verdict_nak_head[turn] ? 2'd2 : 2'd1;
+    verdict_seq <= verdict_seq_head[turn];
     peer_port <= peer_port_held[turn];
     peer_corrected <= peer_corrected_held[turn];
     peer_data <= peer_data_held[turn];
