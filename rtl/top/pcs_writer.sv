@@ -53,7 +53,7 @@ module pcs_writer #(
   logic [2:0] beats [CONTEXTS];
   logic       row_start [CONTEXTS];
   logic [2:0] row_start_offset [CONTEXTS];
-  logic       abort_owed [CONTEXTS];
+  logic [3:0] abort_owed [CONTEXTS];
 
   logic [PW-1:0] port;
   logic          now_active;
@@ -115,7 +115,7 @@ module pcs_writer #(
   logic       begins;
   logic [2:0] write_index;
 
-  assign owed = abort_owed[port];
+  assign owed = abort_owed[port] != 4'd0;
   assign blocked = desc_almost_full || owed;
 
   always_comb begin
@@ -151,6 +151,9 @@ module pcs_writer #(
   // Abort descriptors
   // An abort waits while the descriptor FIFO is almost full, so that the
   // FIFO never overflows. Its port describes no row until it has gone out.
+  // Each port counts its waiting aborts, because a long overload can drop
+  // several of its codewords before the first abort goes out, and every
+  // dropped codeword owes its own nak.
   logic          abort_now;
   logic          abort_later;
   logic          owed_any;
@@ -164,7 +167,7 @@ module pcs_writer #(
     owed_any = 1'b0;
     owed_port = '0;
     for (int p = CONTEXTS - 1; p >= 0; p--) begin
-      if (abort_owed[p]) begin
+      if (abort_owed[p] != 4'd0) begin
         owed_any = 1'b1;
         owed_port = PW'(p);
       end
@@ -173,21 +176,29 @@ module pcs_writer #(
 
   assign send_owed = owed_any && !describe && !abort_now && !desc_almost_full;
 
+  // An abort that goes out at once leaves the count as it is. A port that
+  // owes aborts describes no row, so all of its aborts give the same nak and
+  // their order does not matter. A send and a new waiting abort never meet,
+  // because one needs the FIFO almost full and the other not.
   always_ff @(posedge clk_pcs) begin
     if (!rst_n) begin
       for (int p = 0; p < CONTEXTS; p++) begin
-        abort_owed[p] <= 1'b0;
+        abort_owed[p] <= '0;
       end
     end else begin
       if (send_owed) begin
-        abort_owed[owed_port] <= 1'b0;
+        abort_owed[owed_port] <= abort_owed[owed_port] - 4'd1;
       end
-      if (abort_now) begin
-        abort_owed[port] <= 1'b0;
+      if (abort_later && abort_owed[port] != 4'hF) begin
+        abort_owed[port] <= abort_owed[port] + 4'd1;
       end
-      if (abort_later) begin
-        abort_owed[port] <= 1'b1;
-      end
+    end
+  end
+
+  // Flag a lost abort
+  always_ff @(posedge clk_pcs) begin
+    if (rst_n) begin
+      assert (!(abort_later && abort_owed[port] == 4'hF));
     end
   end
 
