@@ -231,7 +231,11 @@ order between ports is free.
 
 Every received codeword that holds data flits, or was dropped, gives one
 verdict. A null codeword gives none. The same verdict is carried back to the
-peer in this port's next link word.
+peer in this port's next link word. Every verdict is kept when a channel
+ends a codeword and then one dropped codeword of each of its ports in
+consecutive cycles. Codewords that the PCS cuts short on every port of a
+channel in quick succession can end more of them in a row, and verdicts
+may then be lost.
 
 .. list-table:: Transmit flits from the core (``clk_core``)
    :header-rows: 1

@@ -99,6 +99,31 @@ decides delivery, and a round-robin arbiter delivers the flits on ``rxf_*``.
 Each codeword's verdict leaves on ``rxa_*`` and is kept for the port's next
 link word.
 
+Dropped codewords
+~~~~~~~~~~~~~~~~~
+
+When the writer drops a codeword, because it finds no free row, because
+the port's next start comes before 544 symbols, or because the descriptor
+FIFO is almost full when a row closes, it pushes an abort descriptor for the
+port in place of a row's. The partition passes the abort on as a
+single beat that is both first and last, and the sequence checker answers
+it with nak E. An abort waits while the descriptor FIFO is almost full, and
+its port describes no row until all of its aborts have gone out, so the
+port's later codewords are dropped as well. Each port counts its waiting
+aborts (up to 15), so every dropped codeword gets its own abort and its own
+nak. In overloads of 2, 10 and 30 us (``rate_b`` set with ``clk_pcs`` at
+the mode A rate) at most three aborts waited on one port (run
+p9-overload-1).
+
+A drop beat can follow the last beat of the codeword before it in the next
+cycle, so one channel can give verdicts in consecutive cycles. The verdict
+queue serves each channel once in four ``clk_core`` cycles and holds four
+verdicts for each, so it keeps up to five verdicts of one channel that come
+in consecutive cycles: a codeword followed by one dropped codeword for each
+of its ports. Codewords cut short on every port in quick succession can end
+more codewords of one channel in a row than that, and a verdict is then
+lost. An assertion in the queue flags it in simulation.
+
 Transmit
 ~~~~~~~~
 
@@ -320,6 +345,18 @@ replay. A core reset also restarts every port's sequence numbers through the
 restart handshake of :doc:`interface`, because a peer that kept its numbers
 would otherwise take new flits as already delivered.
 
+Registers without a reset are of two kinds. Data and field registers (the
+writer's row and codeword fields, FIFO and queue words, the lanes' codeword
+fields and the output buses) are read only while a valid or state bit that
+has a reset says so, and are written no later than that bit is set.
+Synchronizer stages without a reset follow their source within two edges
+of their own clock, and the pool and channel resets above last until those
+edges have come. No power-up value therefore changes the behaviour after
+reset. The testbench's twelve runs give the same output, line for line,
+from all-zero, all-one and random starts of every RTL register, for each
+of three testbench seeds (run start-compare-1), and the four-state reset
+check finds no control output unknown after reset.
+
 Latency and throughput
 ----------------------
 
@@ -347,6 +384,46 @@ Mode B keeps the same counts in ``clk_fec`` cycles. Each channel receives at
 most one beat a cycle (108.8 beats a codeword), the syndrome pass reads one
 beat a cycle without bubbles, and the correction pass takes at most 104
 cycles a codeword, about 4% faster than the input.
+
+Measuring the latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a codeword runs from the rising ``clk_pcs`` edge at which the
+PCS bus carries its last symbol to the rising ``clk_core`` edge that launches
+its first flit on ``rxf_*``. The time between the two is divided by the
+``clk_fec`` period of the mode (941 ps in mode A, 1882 ps in mode B) and
+rounded up to whole cycles. Two effects move this count, and a check of the
+requirement must hold both of them fixed between the modes:
+
+- The crossing. The descriptor of the last row reaches the partition
+  through two-flop synchronizers, and the first ``clk_fec`` edge after its
+  push can lie anywhere in one period, so a codeword's count takes one of
+  two neighbouring values with the phase of ``clk_pcs`` against
+  ``clk_fec``. The latency of a mode is the worst count over a full turn of
+  that phase. A ``clk_pcs`` offset of 300 ppm turns the phase once in about
+  3,300 cycles.
+- Contention in the channel. The syndrome reader feeds one row at a time,
+  and ending rows go first only among rows that wait. When another port's
+  row of the same channel is already being read as the last row arrives,
+  the codeword waits for the rest of that row. "No contention" means that
+  the syndrome reader is idle when the last row arrives.
+
+In mode B the flit is launched by the receive arbiter's output register,
+which steps on every ``clk_core`` edge. The launch therefore comes half a
+``clk_fec`` cycle after a ``clk_fec`` edge (16.5 ``clk_fec`` cycles after
+the first corrected group, against 17 in mode A), so a single codeword can
+read one cycle less in mode B. The worst count over a full phase turn is
+the same in both modes.
+
+The two modes have identical latencies when, for the same traffic on the
+channel counted in ``clk_pcs`` cycles, the worst count over a full phase
+turn is equal. In the testbench's latency run with the bus's idle cycle
+left out, so that the four ports' rows fall alike in both modes, codewords
+measured 72 or 73 cycles in mode A and 71 to 73 in mode B, 73 at worst in
+both, at each of four start phases of ``clk_pcs`` (run latency-idle-1).
+With the idle cycle, a codeword whose last row waited behind another
+port's row read 74 or 75 in either mode, depending on where the idle cycle
+fell (runs latency-phase-1 and latency-idle-1).
 
 The pool is sized by the worst receive case. Four ports of one channel that
 finish codewords together hold about 435 beats, the previous group's last
