@@ -210,17 +210,26 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - The end alignment runs in a stage after the context write.
      - unit bench of the syndrome unit; ``workload``
    * - P5
-     - In mode B the first-flit latency measured 73 ``clk_fec`` cycles
-       against 72 in mode A for some start phases of ``clk_pcs``, because
-       the writer's synchronizers see the asynchronous clock at another
-       phase.
+     - The ``latency`` run with simulator seed 3 reads 73 ``clk_fec``
+       cycles in mode A against 75 in mode B, on the RTL and on the
+       synthesized and final netlists alike (runs top-signoff-2 and
+       top-signoff-4).
      - low
-     - None yet; the count stays within the 96-cycle limit.
-     - ``latency`` with other simulator seeds (listed as a weakness in
-       :doc:`verification`); the top's gate-level simulation from random
-       starts reads 74 in mode A against 72 in mode B (run top-signoff-1),
-       and 73 in mode A against 75 in mode B from seed 3 (runs
-       top-signoff-2 and top-signoff-4, listed in ``signoff/pending``)
+     - No RTL change: neither the mode nor a power-up value is the cause.
+       The seed sets the testbench's traffic, and the RTL gives the same
+       counts from zero, one and random starts (run start-compare-1). With
+       the start phase of ``clk_pcs`` swept over 20 values, mode A reads 73
+       and mode B 73 to 75, the excess from one codeword whose last row
+       waited behind another port's row, which the bus's idle cycle had
+       moved in front of it (run latency-phase-1). Without the idle cycle
+       both modes read 73 at four phases, and with it either mode reaches
+       75 (run latency-idle-1). The specification now says how the latency
+       is measured and how the crossing and contention are held fixed
+       between the modes.
+     - ``latency``, which compares the worst of 20 codewords under traffic
+       that differs between the modes, so seed 3 still fails it (run
+       gatesim-findings-1); it stays in ``signoff/pending`` until the run
+       compares the modes as the specification states
    * - P6
      - The top synthesizes to about 74,000 cells against the 51,000 that the
        planned 34,000 allows.
@@ -247,15 +256,31 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        channel is busy: port 10 loses one verdict (ack 79 never appears on
        ``rxa_*``).
      - medium
-     - Open: the cause is not found yet.
-     - none yet; the bench leaves the case out (see :doc:`verification`)
+     - The drop reaches the lane as a single beat right behind port 10's
+       last beat, so the channel gave two verdicts in consecutive cycles,
+       and the second overwrote the first in the verdict queue's one
+       holding register before the channel's turn. The queue now holds
+       four verdicts for each channel (specification, Dropped codewords).
+     - a test outside the testbench that cuts five port 9 codewords while
+       port 10 is busy: 83 to 85 of port 10's 87 verdicts before the fix,
+       all of them after (run p8-cut-1); the testbench does not hold the
+       case yet
    * - P9
      - With the pools overflowing (``rate_b`` set while ``clk_pcs`` runs
        fast), fewer verdicts come back than codewords with data were sent,
        although every dropped codeword should give nak E.
      - medium
-     - Open: the cause is not found yet.
-     - ``rate_switch`` overload phase, which counts verdicts loosely
+     - Two causes. The verdict queue overwrite of P8 lost one or two
+       verdicts of channels 2 and 3 in each overload. The writer kept one
+       owed-abort bit a port, so the aborts of a port's codewords dropped
+       while the descriptor FIFO stayed almost full were merged: in a
+       10 us overload channel 0 dropped 93 codewords and gave 79 drop
+       verdicts. Each port now counts its waiting aborts.
+     - overloads of 2, 10 and 30 us give one drop verdict for each dropped
+       codeword, and every verdict of a lane reaches ``rxa_*`` (run
+       p9-overload-1); the ``rate_switch`` run still counts verdicts
+       loosely, because the testbench cannot tell which codewords the pools
+       drop
    * - P10
      - Gate-level simulation from one of four random starts: ``CORRECTED``
        reads 0x10 right after reset and port 12's restart does not
@@ -295,10 +320,22 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        ``resets``): port 6 gives no verdict in its link words for 1,513
        cycles after a reply reached the running port.
      - medium
-     - Open: the cause is not found yet. On the netlist of run
-       top-route-2 the same start passes ``resets`` (run top-signoff-2),
-       which does not show that the cause is gone.
-     - sign-off gate-level simulation of the top (run top-signoff-1)
+     - No RTL change: the design follows the interface, and the
+       testbench's bound is too short. The RTL of that netlist (commit
+       37dcb5f) fails in the same way from zero, one and random starts, so
+       the seed's traffic decides it (run p13-trace-1). The reply reached
+       port 6 while a data group without a verdict was open. That group
+       ran to ten flits, and the next one carried the owed verdict (ack
+       19, which had replaced E - 1) from 676 cycles after the reply, but
+       it closed only at ``GROUP_WAIT``, about 1,570 cycles after the reply
+       had ended at the peer, against the 1,512 that the check allows. The
+       interface lets a verdict wait for the open group and ride the next,
+       so the bound is about two ``GROUP_WAIT`` plus the decode time. On
+       the frozen RTL the timing has moved and seed 3 passes.
+     - ``resets``, which passes from all four starts on the netlists of
+       run top-route-4 (run top-signoff-4) and of commit ba138cc (run
+       gatesim-findings-1); the check's bound is for the testbench to
+       widen
    * - P14
      - Gate-level simulation of the top from one random start (seed 3, run
        ``replay``): the run's traffic gave two replays, neither of which
@@ -306,11 +343,14 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        fails. The counters and the replays themselves were checked and
        agree.
      - low
-     - Open: the bench's lost-ack timing depends on the start state; it
-       is not yet known whether the design or the bench's stimulus is at
-       fault.
-     - sign-off gate-level simulation of the top (runs top-signoff-2 and
-       top-signoff-4, listed in ``signoff/pending``)
+     - No RTL change: the stimulus is at fault. The RTL fails in the same
+       way from zero, one and random starts (run start-compare-1). Port
+       1's retry timer expired six cycles after its tenth flit had
+       completed a group, so no group was open, and the replay began a new
+       group as the interface asks (run p14-trace-1). Seeds 1, 2 and 4 to
+       8 each give a replay that closes an open group early.
+     - ``replay``, which fails from seed 3 until the run holds a group open
+       on purpose when the timer expires (listed in ``signoff/pending``)
    * - P15
      - Scan shift of the top leaves every channel clock unknown in
        simulation, so no chain returns its pattern. In test mode the half

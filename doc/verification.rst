@@ -260,10 +260,10 @@ like a null flit on the link, so the bench never sends one. A beat's tag can
 mark only one start, so the bench stops a codeword early only after at least
 five of its symbols.
 
-When the pools overflow in the ``rate_switch`` run, fewer verdicts come back
-than the peer sent codewords with data, although the interface asks for one
-verdict for every dropped codeword. That run therefore does not count
-verdicts exactly.
+When the pools overflow in the ``rate_switch`` run, the bench cannot tell
+which codewords the pools drop, so that run does not count verdicts
+exactly. The design gives one verdict for every dropped codeword there
+(review P9 in :doc:`design_review`).
 
 The interface lets a restarting port accept no ``txi_*`` flit, but
 ``txi_ready`` cannot depend on ``txi_port``. The bench therefore allows one
@@ -275,24 +275,28 @@ port can have decoded it. Outputs are
 checked from the second ``clk_core`` edge of a core reset onwards, because
 registers take the synchronous reset at the first edge.
 
-The ``latency`` run compares the worst count of the two modes exactly. With
-simulator seeds 2 and 3, mode B measured 73 ``clk_fec`` cycles against 72 in
-mode A, because the start phase of ``clk_pcs`` moves the writer's
-synchronizers by one cycle. Sign-off runs the bench with seed 1, where both
-modes measure 72. The difference is listed in :doc:`design_review` as P5.
+The ``latency`` run compares the worst count of the two modes exactly, but
+the bus's idle cycle falls on other codewords in the two modes. A codeword
+whose last row waits behind another port's row can therefore raise one
+mode's worst count alone. With seed 3, mode B reads 75 ``clk_fec`` cycles
+against 73 in mode A for that reason, on the RTL and the netlists alike.
+Seeds 1 and 2 read 73 in both modes. The specification (Latency and
+throughput, Measuring the latency) states how the modes are to be
+compared, and the difference is listed in :doc:`design_review` as P5.
 
 The sign-off command also runs the bench on the top's synthesized and final
-netlists from random start states. From seed 3 on the netlists of run
-top-route-2, the ``replay`` run gave two replays, neither of which began
-while a group was open, so its check that one does fails, while its
-counters agree (run top-signoff-2). Whether the design or the run's
-stimulus is at fault is not known yet; it is listed in
-:doc:`design_review` as P14, beside P13 (``resets``, port 6 without a
-verdict from seed 3 on the earlier netlists). On the netlists of run
-top-route-4 the same seed gives the same two misses, ``replay`` as above
-and ``latency`` with 73 cycles in mode A against 75 in mode B, on the
-synthesized and the final netlist alike, while ``resets`` passes (run
-top-signoff-4).
+netlists from all ones and from three random starts. Its simulator seed
+sets both the start state and the bench's own random choices, such as the
+phase of ``clk_pcs`` and the data. The misses from seed 3 follow the
+bench's choices, not the start state: the RTL gives the same output line
+for line from zero, one and random starts (run start-compare-1). From seed
+3 the ``replay`` run gives no replay that begins while a group is open,
+because port 1's retry timer expires just after a full group has closed
+(review P14), and ``latency`` reads 73 cycles in mode A against 75 in mode
+B (review P5). On the RTL of run top-route-1, ``resets`` from seed 3 found
+port 6 without a verdict for 1,513 cycles after a reply, because its check
+allows less time than the interface does (review P13). The bench's runs are
+unchanged, so these stay listed until its stimulus and bound are changed.
 
 Five mutants of the sign-off command's draw survive the bench (run
 fec-gatesim-2), within its bars of 26 of 30 and 14 of 20. Three of them
@@ -349,9 +353,9 @@ weakness and needs a better test:
   show the shifted phase.
 
 When channel 2's writer drops a port 9 codeword while port 10 of the same
-channel is busy, port 10 loses one verdict, which breaks the rule that every
-codeword with data gives one verdict. The bench leaves that case out, and it
-is listed in :doc:`design_review` as P8.
+channel is busy, port 10 lost one verdict in the verdict queue, which now
+holds four verdicts a channel. The bench does not hold that case yet; it is
+listed in :doc:`design_review` as P8.
 
 The twelve runs take about 54 s together in the sign-off command's bench
 check, above the 40 s that it aims at, so its gate-level simulation and
