@@ -156,12 +156,17 @@ module pcs_writer #(
   // dropped codeword owes its own nak.
   logic          abort_now;
   logic          abort_later;
+  logic          owe_abort;
   logic          owed_any;
   logic [PW-1:0] owed_port;
   logic          send_owed;
 
   assign abort_now = abort && !desc_almost_full;
   assign abort_later = abort && desc_almost_full;
+
+  // A late start is lost in the beat whose row describes the codeword
+  // before it, so its abort waits for the next free cycle
+  assign owe_abort = abort_later || (describe && late);
 
   always_comb begin
     owed_any = 1'b0;
@@ -179,7 +184,7 @@ module pcs_writer #(
   // An abort that goes out at once leaves the count as it is. A port that
   // owes aborts describes no row, so all of its aborts give the same nak and
   // their order does not matter. A send and a new waiting abort never meet,
-  // because one needs the FIFO almost full and the other not.
+  // because a send needs a cycle without a push and the FIFO not almost full.
   always_ff @(posedge clk_pcs) begin
     if (!rst_n) begin
       for (int p = 0; p < CONTEXTS; p++) begin
@@ -189,7 +194,7 @@ module pcs_writer #(
       if (send_owed) begin
         abort_owed[owed_port] <= abort_owed[owed_port] - 4'd1;
       end
-      if (abort_later && abort_owed[port] != 4'hF) begin
+      if (owe_abort && abort_owed[port] != 4'hF) begin
         abort_owed[port] <= abort_owed[port] + 4'd1;
       end
     end
@@ -198,7 +203,7 @@ module pcs_writer #(
   // Flag a lost abort
   always_ff @(posedge clk_pcs) begin
     if (rst_n) begin
-      assert (!(abort_later && abort_owed[port] == 4'hF));
+      assert (!(owe_abort && abort_owed[port] == 4'hF));
     end
   end
 
