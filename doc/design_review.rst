@@ -275,13 +275,15 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        owed-abort bit a port, so the aborts of a port's codewords dropped
        while the descriptor FIFO stayed almost full were merged: in a
        10 us overload channel 0 dropped 93 codewords and gave 79 drop
-       verdicts. Each port now counts its waiting aborts. Open, found by
-       reading the RTL and not run: a start that comes in the beat where
-       the port's codeword ends, but after a gap (a late start), is counted
-       in ``DROPPED`` without an abort, so that codeword gives no nak.
+       verdicts. Each port now counts its waiting aborts. A start that
+       comes in the beat where the port's codeword ends, but after a gap
+       (a late start), was dropped without an abort and so without a nak;
+       it now owes an abort like the others.
      - overloads of 2, 10 and 30 us give one drop verdict for each dropped
        codeword, and every verdict of a lane reaches ``rxa_*`` (run
-       p9-overload-1); the ``rate_switch`` run still counts verdicts
+       p9-overload-1); a late start on port 5 gave 101 verdicts for 102
+       codewords before the fix and 102 after (run late-start-1); the
+       ``rate_switch`` run still counts verdicts
        loosely, because the testbench cannot tell which codewords the pools
        drop
    * - P10

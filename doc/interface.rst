@@ -167,8 +167,9 @@ The global port number of a beat is 4 s + port. Every slot is idle (slot valid
 low, or ``pcs_valid`` low) for at least one cycle in 4096. The bus has no
 flow control: the block accepts every beat or drops the codeword it belongs to.
 A codeword is dropped when the channel's fragment pool has no free row, while
-the pool is in reset, and when a start arrives for a port whose open codeword
-has not reached 544 symbols. Beats of a port before its first start after a
+the pool is in reset, when a start arrives for a port whose open codeword
+has not reached 544 symbols, and when a start follows the end of the port's
+codeword in the same beat after a gap of unused symbols. Beats of a port before its first start after a
 reset or a drop are discarded.
 
 .. list-table:: Receive flits to the core (``clk_core``)

@@ -105,7 +105,9 @@ Dropped codewords
 When the writer drops a codeword, because it finds no free row, because
 the port's next start comes before 544 symbols, or because the descriptor
 FIFO is almost full when a row closes, it pushes an abort descriptor for the
-port in place of a row's. The partition passes the abort on as a
+port in place of a row's. A start that follows the end of the port's
+codeword in the same beat after a gap is dropped in the cycle that
+describes the ending row, so its abort waits for the next free cycle. The partition passes the abort on as a
 single beat that is both first and last, and the sequence checker answers
 it with nak E. An abort waits while the descriptor FIFO is almost full, and
 its port describes no row until all of its aborts have gone out, so the

@@ -144,6 +144,6 @@ not run; the fixes add 1,418 cells to the top. The testbench holds neither the P
 overload that counts verdicts exactly, and its ``latency``, ``replay`` and
 ``resets`` checks still miss from seed 3 or have the bound of P13. Codewords
 cut short on every port of a channel in quick succession can still give
-more verdicts in a row than the queue holds. From the RTL, a start that
-comes after a gap in the beat where the port's codeword ends is dropped
-and counted without an abort, so it gives no nak; no run sends one.
+more verdicts in a row than the queue holds. The testbench sends no late
+start (one after a gap in the beat where the port's codeword ends); the
+writer's fix for it was checked by a test outside the repository only.
