@@ -227,9 +227,10 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        is measured and how the crossing and contention are held fixed
        between the modes.
      - ``latency``, which compares the worst of 20 codewords under traffic
-       that differs between the modes, so seed 3 still fails it (run
-       gatesim-findings-1); it stays in ``signoff/pending`` until the run
-       compares the modes as the specification states
+       that differs between the modes, so seed 3 still fails it (runs
+       gatesim-findings-1 and gatesim-findings-2); it stays in
+       ``signoff/pending`` until the run compares the modes as the
+       specification states
    * - P6
      - The top synthesizes to about 74,000 cells against the 51,000 that the
        planned 34,000 allows.
@@ -338,9 +339,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        so the bound is about two ``GROUP_WAIT`` plus the decode time. On
        the frozen RTL the timing has moved and seed 3 passes.
      - ``resets``, which passes from all four starts on the netlists of
-       run top-route-4 (run top-signoff-4) and of commit ba138cc (run
-       gatesim-findings-1); the check's bound is for the testbench to
-       widen
+       run top-route-4 (run top-signoff-4) and of commits ba138cc and
+       5b29323 (runs gatesim-findings-1 and gatesim-findings-2); the
+       check's bound is for the testbench to widen
    * - P14
      - Gate-level simulation of the top from one random start (seed 3, run
        ``replay``): the run's traffic gave two replays, neither of which

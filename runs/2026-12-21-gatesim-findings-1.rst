@@ -4,7 +4,10 @@ Gate-level runs and the review's open functional findings
 The top was synthesized from the RTL of commit ba138cc (the verdict queue
 of review P8 and the writer's abort count of review P9), and the sign-off
 command's gate-level check ran on that netlist from all ones and from
-three random starts, as the whole sign-off runs it. No final netlist was
+three random starts, as the whole sign-off runs it. It ran again on the
+netlist of commit 5b29323, which adds the abort of a late start (run
+gatesim-findings-2), with the same result; the excerpts below are from
+that run, except mutants and coverage, which ran on commit ba138cc. No final netlist was
 built, so the check's final half could not run and reads open. The other
 runs named in the design review were made on the RTL with the testbench
 of the repository, or with a copy of it outside the repository that
@@ -12,14 +15,14 @@ prints more or drives one case.
 
 .. code-block:: text
 
-   OPEN  gatesim      10 of 13 items passed, 490 s
+   OPEN  gatesim      10 of 13 items passed, 628 s
          error final/build: files.def: there is no file build/keila_fec/final/final.def
          fail synth/test=latency: fails from seed3: [22.171 us] ERROR latency differs
               between modes: 73 clk_fec cycles in A, 75 in B
          fail synth/test=replay: fails from seed3: [20.376 us] ERROR no replay began
               while a group was open
-   PASS  size         2 of 2 items passed (synth_cells=48941)
-   PASS  bench        18 of 18 items passed, 59 s
+   PASS  size         2 of 2 items passed (synth_cells=49064)
+   PASS  bench        18 of 18 items passed, 54 s
    figures: bench_rx_gbps=200.09 bench_fec_latency_cycles=73
             bench_tx_rate_4_ports_pct=49.8 bench_tx_rate_16_ports_pct=14.6
    PASS  coverage     3 of 3 items passed, 94 s
@@ -35,8 +38,8 @@ The misses from seed 3 follow the testbench, not the start state. The
 simulator seed sets both the random start and the bench's own choices
 (the phase of ``clk_pcs``, data, traffic). With the seed fixed, every run
 gives the same output line for line from zero, all-one and random starts,
-on the RTL before and after the fixes for all twelve runs and seeds 1 to 3
-(run start-compare-1, 72 comparisons each) and on this netlist for
+on the RTL before the fixes and at commits ba138cc and 5b29323 for all
+twelve runs and seeds 1 to 3 (run start-compare-1, 72 comparisons each) and on this netlist for
 ``latency``, ``replay`` and ``resets`` from seed 3.
 
 Latency (P5). A codeword's count moves by one cycle with the crossing's
@@ -124,11 +127,15 @@ now counts its waiting aborts.
    * - gatesim-findings-1
      - gate-level, 12 runs from 4 starts
      - 46 of 48 (run top-signoff-4)
-     - 46 of 48, the same two
-   * - size-findings-1
+     - 46 of 48, the same two, on both netlists
+   * - late-start-1
+     - one start after a gap on port 5
+     - 101 of 102 verdicts
+     - 102 of 102
+   * - gatesim-findings-2
      - sign-off cell count
      - 47,523
-     - 48,941 (limit 51,000)
+     - 49,064 (limit 51,000; 48,941 on commit ba138cc)
 
 At most three aborts waited on one port in the 30 us overload, against the
 count's 15. The queue keeps five verdicts of one channel in consecutive
@@ -140,7 +147,7 @@ Not checked
 -----------
 
 The final netlist, equivalence, timing and layout of the changed RTL were
-not run; the fixes add 1,418 cells to the top. The testbench holds neither the P8 case nor an
+not run; the fixes add 1,541 cells to the top. The testbench holds neither the P8 case nor an
 overload that counts verdicts exactly, and its ``latency``, ``replay`` and
 ``resets`` checks still miss from seed 3 or have the bound of P13. Codewords
 cut short on every port of a channel in quick succession can still give

@@ -428,7 +428,7 @@ global and detailed routing on.
      - SIGNOFF FAIL (4 stale pending rows); open gatesim, slack, ir 2.72%
      - :doc:`2026-12-21-top-signoff-4`
    * - gatesim-findings-1
-     - ba138cc
+     - ba138cc, 5b29323
      - top netlist
      - synthesis, bench and gate-level runs from four starts
      - n/a
@@ -436,5 +436,5 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
-     - 48,941 cells; 46 of 48 gate-level runs pass (seed 3 misses of reviews P5 and P14)
+     - 49,064 cells; 46 of 48 gate-level runs pass (seed 3 misses of reviews P5 and P14)
      - :doc:`2026-12-21-gatesim-findings-1`
