@@ -1,17 +1,17 @@
 Gate-level runs and the review's open functional findings
 =========================================================
 
-The top was synthesized from the RTL of commit ba138cc (the verdict queue
-of review P8 and the writer's abort count of review P9), and the sign-off
-command's gate-level check ran on that netlist from all ones and from
-three random starts, as the whole sign-off runs it. It ran again on the
-netlist of commit 5b29323, which adds the abort of a late start (run
-gatesim-findings-2), with the same result; the excerpts below are from
-that run, except mutants and coverage, which ran on commit ba138cc. No final netlist was
-built, so the check's final half could not run and reads open. The other
-runs named in the design review were made on the RTL with the testbench
-of the repository, or with a copy of it outside the repository that
-prints more or drives one case.
+The top was synthesized from the RTL of commit ba138cc (the verdict queue of
+review P8 and the writer's abort count of review P9), and the sign-off
+command's gate-level check ran on that netlist from all ones and from three
+random starts, as the whole sign-off runs it. It ran again on the netlist of
+commit 5b29323, which adds the abort of a late start (run
+gatesim-findings-2), with the same result; the excerpts below are from that
+run, except mutants and coverage, which ran on commit ba138cc. No final
+netlist was built, so the check's final half could not run and reads open.
+The other runs named in the design review were made on the RTL with the
+testbench of the repository, or with a copy of it outside the repository
+that prints more or drives one case.
 
 .. code-block:: text
 
@@ -35,22 +35,22 @@ Causes
 ------
 
 The misses from seed 3 follow the testbench, not the start state. The
-simulator seed sets both the random start and the bench's own choices
-(the phase of ``clk_pcs``, data, traffic). With the seed fixed, every run
-gives the same output line for line from zero, all-one and random starts,
-on the RTL before the fixes and at commits ba138cc and 5b29323 for all
-twelve runs and seeds 1 to 3 (run start-compare-1, 72 comparisons each) and on this netlist for
-``latency``, ``replay`` and ``resets`` from seed 3.
+simulator seed sets both the random start and the bench's own choices (the
+phase of ``clk_pcs``, data, traffic). With the seed fixed, every run gives
+the same output line for line from zero, all-one and random starts, on the
+RTL before the fixes and at commits ba138cc and 5b29323 for all twelve runs
+and seeds 1 to 3 (run start-compare-1, 72 comparisons each) and on this
+netlist for ``latency``, ``replay`` and ``resets`` from seed 3.
 
 Latency (P5). A codeword's count moves by one cycle with the crossing's
 phase, and in these runs by two more when its last row arrived while the
-syndrome reader was feeding another port's row. The bus's idle cycle, one in 4,096
-``clk_pcs`` cycles, falls on other codewords in the two modes, and with
-seed 3 it moves one mode B codeword's last row behind another port's row:
-52 cycles from the descriptor to the first corrected group against 49 or
-50 for the others. The design's counts are the same in both modes for the
-same traffic. The specification now states how the latency is measured
-and compared.
+syndrome reader was feeding another port's row. The bus's idle cycle, one in
+4,096 ``clk_pcs`` cycles, falls on other codewords in the two modes, and
+with seed 3 it moves one mode B codeword's last row behind another port's
+row: 52 cycles from the descriptor to the first corrected group against 49
+or 50 for the others. The design's counts are the same in both modes for the
+same traffic. The specification now states how the latency is measured and
+compared.
 
 .. list-table:: Worst first-flit latency in clk_fec cycles, seed 3
    :header-rows: 1
@@ -72,17 +72,17 @@ and compared.
      - 73 to 75
      - 73 to 75
 
-Port 6 without a verdict (P13). On the RTL of commit 37dcb5f, from which
-run top-route-1's netlist was made, ``resets`` from seed 3 fails as it did
-on that netlist (run p13-trace-1). A reply reached port 6 while a data
-group without a verdict was open. The owed verdict rode the next group,
-whose first flit left 676 cycles after the reply, and the peer saw it when
-that group closed at ``GROUP_WAIT``, about 1,570 cycles after the reply
-ended, against the 1,512 that the bench allows. The interface allows this.
+Port 6 without a verdict (P13). On the RTL of commit 37dcb5f, from which run
+top-route-1's netlist was made, ``resets`` from seed 3 fails as it did on
+that netlist (run p13-trace-1). A reply reached port 6 while a data group
+without a verdict was open. The owed verdict rode the next group, whose
+first flit left 676 cycles after the reply, and the peer saw it when that
+group closed at ``GROUP_WAIT``, about 1,570 cycles after the reply ended,
+against the 1,512 that the bench allows. The interface allows this.
 
 No replay while a group is open (P14). Port 1's retry timer expired six
-cycles after its tenth flit had completed a group, so the replay began a
-new group as it should, and the run had no other replay (run p14-trace-1).
+cycles after its tenth flit had completed a group, so the replay began a new
+group as it should, and the run had no other replay (run p14-trace-1).
 
 Fixes
 -----
@@ -95,7 +95,9 @@ so the second verdict overwrote the first. The queue now holds four.
 Merged aborts (P9). The same overwrite lost verdicts in the overload, and a
 port's waiting abort was one bit, so codewords of a port dropped while the
 descriptor FIFO stayed almost full shared one abort and one nak. Each port
-now counts its waiting aborts.
+now counts its waiting aborts. A late start, one that follows the end of the
+port's codeword in the same beat after a gap, was dropped without any abort,
+and now adds to that count too.
 
 .. list-table:: Drops and verdicts, before and after the fixes
    :header-rows: 1
@@ -140,17 +142,18 @@ now counts its waiting aborts.
 At most three aborts waited on one port in the 30 us overload, against the
 count's 15. The queue keeps five verdicts of one channel in consecutive
 cycles, which a unit test outside the repository confirmed (six at one a
-cycle overflowed it at the turn phase tried). The receive unit benches pass (20 of 20) and the
-four-state reset check passes.
+cycle overflowed it at the turn phase tried). The receive unit benches pass
+(20 of 20) and the four-state reset check passes.
 
 Not checked
 -----------
 
 The final netlist, equivalence, timing and layout of the changed RTL were
-not run; the fixes add 1,541 cells to the top. The testbench holds neither the P8 case nor an
-overload that counts verdicts exactly, and its ``latency``, ``replay`` and
-``resets`` checks still miss from seed 3 or have the bound of P13. Codewords
-cut short on every port of a channel in quick succession can still give
-more verdicts in a row than the queue holds. The testbench sends no late
-start (one after a gap in the beat where the port's codeword ends); the
-writer's fix for it was checked by a test outside the repository only.
+not run; the fixes add 1,541 cells to the top. The testbench holds neither
+the P8 case nor an overload that counts verdicts exactly, and its
+``latency``, ``replay`` and ``resets`` checks still miss from seed 3 or have
+the bound of P13. Codewords cut short on every port of a channel in quick
+succession can still give more verdicts in a row than the queue holds. The
+testbench sends no late start (one after a gap in the beat where the port's
+codeword ends); the writer's fix for it was checked by a test outside the
+repository only.
