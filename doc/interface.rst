@@ -167,8 +167,9 @@ The global port number of a beat is 4 s + port. Every slot is idle (slot valid
 low, or ``pcs_valid`` low) for at least one cycle in 4096. The bus has no
 flow control: the block accepts every beat or drops the codeword it belongs to.
 A codeword is dropped when the channel's fragment pool has no free row, while
-the pool is in reset, and when a start arrives for a port whose open codeword
-has not reached 544 symbols. Beats of a port before its first start after a
+the pool is in reset, when a start arrives for a port whose open codeword
+has not reached 544 symbols, and when a start follows the end of the port's
+codeword in the same beat after a gap of unused symbols. Beats of a port before its first start after a
 reset or a drop are discarded.
 
 .. list-table:: Receive flits to the core (``clk_core``)
@@ -231,7 +232,11 @@ order between ports is free.
 
 Every received codeword that holds data flits, or was dropped, gives one
 verdict. A null codeword gives none. The same verdict is carried back to the
-peer in this port's next link word.
+peer in this port's next link word. Every verdict is kept when a channel
+ends a codeword and then one dropped codeword of each of its ports in
+consecutive cycles. Codewords that the PCS cuts short on every port of a
+channel in quick succession can end more of them in a row, and verdicts
+may then be lost.
 
 .. list-table:: Transmit flits from the core (``clk_core``)
    :header-rows: 1

@@ -482,3 +482,14 @@ global and detailed routing on.
      - n/a
      - SIGNOFF PARTIAL; bench, coverage, mutants open (P8, P9)
      - :doc:`2026-12-21-bench-7`
+   * - gatesim-findings-1
+     - ba138cc, 5b29323
+     - top netlist
+     - synthesis, bench and gate-level runs from four starts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49,064 cells; 46 of 48 gate-level runs pass (seed 3 misses of reviews P5 and P14)
+     - :doc:`2026-12-21-gatesim-findings-1`
