@@ -132,7 +132,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 
 # Top floorplan
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/synth.v $(FEC)/views/fec_channel.lef FORCE
-	$(call stamp,$(TOP)/synth/synth.v $(FEC)/views/fec_channel.lef flow/keila_fec/setup.tcl flow/keila_fec/floorplan.tcl constraints/keila_fec/flow.sdc $(FLOOR_LIB),$(THREADS))
+	$(call stamp,$(TOP)/synth/synth.v $(FEC)/views/fec_channel.lef flow/keila_fec/setup.tcl flow/keila_fec/floorplan.tcl flow/keila_fec/grid.tcl constraints/keila_fec/flow.sdc $(FLOOR_LIB),$(THREADS))
 
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 	@echo "flow: floorplan of keila_fec"

@@ -130,36 +130,8 @@ foreach name $fragments index [lsearch -all $fragments *] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Build the grid: rails, straps on M5 and M6 between the macros, and a mesh on M7 to M9 over all
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Space the M6 to M7 cuts out, because the default array breaks the V6 spacing rule.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-# Space the M8 to M9 cuts out, because the default array breaks the deck's via rule there.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# Reach the partitions' M6 supply pins from the M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_channel -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-
-# Reach the SRAMs' M4 supply pins from the M5 straps
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid srams -layers {M4 M5}
-pdngen
+# Build the power grid
+source flow/keila_fec/grid.tcl
 
 # Put the pins on the edges that the data flow names: PCS south-west, txo beside the upper replay SRAM next to the transmit control, core side east
 set pcs_top [expr {$core_margin + $partition_y}]
