@@ -161,3 +161,19 @@ $(TOP)/final/layout.png: $(TOP)/final/final.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/final.def IMAGE_PNG=$@ IMAGE_WIDTH=400 \
 	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_MACRO_LEFS)" \
 	$(TIMED) timeout 900 openroad -no_init -exit flow/lib/image.tcl 2>&1 | tee $(@D)/picture_log.txt
+
+# Static IR drop of the top, by pin, on a sign-off layout and its power report.
+# IR_GRID rebuilds the grid from a grid script first, IR_IDEAL gives layers no resistance, so that the drop below them shows alone.
+IR_RUN ?= $(SIGNOFF_OUT)/keila_fec
+IR_NETS ?= VDD VSS
+IR_MAP_OUT ?= $(TOP)/ir_map
+IR_MACRO_MW = $(shell python3 -c "import tomllib; power = tomllib.load(open('signoff/keila_fec.limits.toml', 'rb'))['power']; print(*[f'{name} {value}' for name, value in power['macro_mw'].items()])")
+IR_PROBES ?= g_channel\[2\].g_fragment\[0\].u_fragment.u_macro g_replay\[0\].u_replay.u_macro u_chan2
+.PHONY: ir-map-keila_fec
+ir-map-keila_fec:
+	@echo "flow: IR drop map of keila_fec from $(IR_RUN)"
+	@mkdir -p $(IR_MAP_OUT)
+	IR_DB=$(IR_RUN)/layout/final.odb IR_POWER=$(IR_RUN)/power/instances.tsv IR_OUT=$(IR_MAP_OUT) \
+	IR_MACRO_MW="$(IR_MACRO_MW) fec_channel $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/fec_channel/report.json'))['figures']['power_mw'])")" \
+	IR_NETS="$(IR_NETS)" IR_PROBES='$(IR_PROBES)' IR_IDEAL="$(IR_IDEAL)" $(if $(IR_GRID),IR_GRID=$(IR_GRID) IR_CORE_MARGIN=2.16 IR_MACRO_HALO=2.0) \
+	$(TIMED) timeout 3600 openroad -no_splash -no_init -threads 1 -exit flow/lib/ir_map.tcl 2>&1 | tee $(IR_MAP_OUT)/log.txt
