@@ -29,13 +29,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_channel -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: dense M5 straps across their M4 pins and two M7 pairs over each fragment SRAM, fed from M8.
-# The grid keeps no halo, so that the core straps beside the SRAMs stay and feed the rows next to them.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 0.8
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid srams -layers {M7 M8}
+# Fragment SRAMs: M5 straps at 1.08 um across their M4 pins and two M7 pairs over each, fed from M8.
+# The straps keep 1.25 um or more off both long edges, because the router reaches the signal pins on M5 there,
+# whichever way the SRAM is turned. The grid keeps no halo, so that the core straps beside the SRAMs stay and feed the rows next to them.
+define_pdn_grid -name fragments -voltage_domains CORE -macro -cells fakeregfile_128x64
+add_pdn_stripe -grid fragments -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.5 -number_of_straps 5
+add_pdn_stripe -grid fragments -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 1.55 -number_of_straps 2
+add_pdn_connect -grid fragments -layers {M4 M5}
+add_pdn_connect -grid fragments -layers {M5 M6}
+add_pdn_connect -grid fragments -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fragments -layers {M7 M8}
+
+# Replay SRAMs, the same way
+define_pdn_grid -name replays -voltage_domains CORE -macro -cells fakeram_256x128
+add_pdn_stripe -grid replays -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.5 -number_of_straps 12
+add_pdn_stripe -grid replays -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 2.0 -number_of_straps 3
+add_pdn_connect -grid replays -layers {M4 M5}
+add_pdn_connect -grid replays -layers {M5 M6}
+add_pdn_connect -grid replays -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid replays -layers {M7 M8}
 pdngen
