@@ -450,12 +450,99 @@ generator in the middle, and the scan ports.
    * - north
      - ``cfg_*``, clocks, resets, ``scan_*``, ``test_mode``
 
+Power grid
+~~~~~~~~~~
+
 Partitions route on M1 to M6 and have their supply pins on M6. The top
-routes signals up to M7, and M8 and M9 carry the top grid, which reaches the
-partitions' M6 pins through via stacks. The static IR drop limit of 3% a
-rail is shared as 2% for the top and 1% inside the partition, because the
+routes signals up to M7 and keeps M8 and M9 for its grid. The top's supply
+pins are its M9 straps, and the sign-off analysis feeds each rail over the
+whole length of these pins. The static IR drop limit of 3% a rail is shared
+as 2% for the top (14 mV of 0.7 V) and 1% inside the partition, because the
 drops add. SRAM power for IR analysis is 3 mW for each 128x64 and 7 mW for
-each 256x128.
+each 256x128, added to the Liberty power of the workload.
+
+.. list-table:: Grid of the top
+   :header-rows: 1
+
+   * - layer
+     - strap width (um)
+     - pitch of a VDD and VSS pair (um)
+     - extent
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4, and 1.08 over the SRAMs
+     - core, and each SRAM
+   * - M6
+     - 0.288
+     - 5.4
+     - core
+   * - M7
+     - 0.544
+     - 10.8, and 4.32 over the SRAMs
+     - core, and each SRAM
+   * - M8
+     - 1.6
+     - 10.8
+     - whole core
+   * - M9 (supply pins)
+     - 1.6
+     - 10.8
+     - whole core
+
+The fragment SRAMs set the grid. Each draws 8.65 mW in the analysis (5.65 mW
+of Liberty power and 3 mW added), that is 12.4 mA on 8.36 x 33.6 um, or 31
+W/mm2 against 1.8 W/mm2 for the die as a whole (319 mW on 0.173 mm2, run
+top-signoff-4). The core straps alone give such an SRAM one M5 strap and no
+M7 strap, so all its current passed seven two-cut V5 vias and ran sideways
+on M6, which gave 2.72% (run top-signoff-4). Over each SRAM the grid
+therefore adds M5 straps at 1.08 um, which cross all 44 VDD pins of a
+fragment SRAM five times, and two M7 pairs, which M8 feeds every 10.8 um.
+These straps keep 1.25 um or more off both long edges of the SRAM, where the
+router leaves the signal pins. The SRAM grid has no halo, so the core straps
+beside the SRAMs stay and feed the rows next to them. The table gives the
+drop along the VDD path of one fragment SRAM, counting each cut at the kit's
+resistance (11.8 ohm on V4 and V5, 8.2 ohm on V6) and the metal at 0.401 ohm
+a square on M7.
+
+.. list-table:: VDD path of a fragment SRAM (12.4 mA)
+   :header-rows: 1
+
+   * - part
+     - count
+     - resistance (ohm)
+     - drop (mV)
+   * - V4, M5 straps onto the M4 pins
+     - 220 arrays of 2 cuts
+     - 0.027
+     - 0.33
+   * - V5, core M6 onto the M5 straps
+     - 35 arrays of 2 cuts
+     - 0.17
+     - 2.09
+   * - V6, M7 straps onto M6
+     - 14 arrays of 28 cuts
+     - 0.021
+     - 0.26
+   * - M7, two straps fed at both ends of each 10.8 um span, load spread
+       along it
+     - 2.0 mA a strap and span
+     - 8.0 a span
+     - 2.0
+   * - sum
+     -
+     -
+     - 4.7
+
+The sum leaves 9.3 mV of the top's 14 mV. M8, M9 and the vias between them
+add little, because every M8 strap meets an M9 strap every 10.8 um. The
+sign-off analysis of the routed top reads 5.61 mV (0.80%) on VDD and 5.27 mV
+(0.75%) on VSS, worst at cells beside a fragment SRAM, and at most 5.1 mV at
+the fragment SRAMs themselves (run top-ir-2). With the partition's 0.33%
+(run fec-signoff-4) the rails sum to 1.13% and 1.06% of the 3% limit.
 
 Clock trees
 ~~~~~~~~~~~
