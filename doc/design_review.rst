@@ -341,9 +341,15 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        ``g_channel[2].g_fragment[0]``, 19 um above the south edge, with
        the supplies fed over the 24 and 25 M9 pin shapes and each SRAM
        drawing the 3 or 7 mW of the specification. With the partition's
-       0.33% the VDD sum is 3.05% against 3%.
+       0.33% the VDD sum is 3.05% against 3% (run top-signoff-4).
      - medium
-     - Open: the cause is not analysed yet. Candidates are the SRAM band's
-       distance from the M9 pins and the grid's straps over the band.
+     - Fixed in the grid. The drop map by layer (run top-ir-1) put 1% of
+       the drop above M8 and the rest in the path down to the SRAM's pins:
+       the core straps gave each narrow fragment SRAM one M5 strap and no
+       M7 strap, so its 12.4 mA passed seven two-cut V5 vias. Each SRAM now
+       has its own M5 straps at 1.08 um and two M7 pairs fed from M8, kept
+       1.25 um off its pin edges, and M8 and M9 run at 10.8 um. The top
+       reads 0.80% on VDD and 0.75% on VSS, and the sums with the
+       partition are 1.13% and 1.06% (run top-ir-2).
      - sign-off IR check of the top and ``make check-ir-share`` (runs
-       top-signoff-4 and fec-signoff-4)
+       top-ir-2 and fec-signoff-4)

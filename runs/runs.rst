@@ -427,3 +427,25 @@ global and detailed routing on.
      - 0
      - SIGNOFF FAIL (4 stale pending rows); open gatesim, slack, ir 2.72%
      - :doc:`2026-12-21-top-signoff-4`
+   * - top-ir-1
+     - 9a51c11
+     - top
+     - drop map of run top-signoff-4's layout, grids A to D solved on it; grid D to GDS at four threads
+     - 0.0 (final, flow SDC; GR -20.1)
+     - 0 (flow SDC)
+     - +10.6
+     - 0
+     - 6 (at a fragment SRAM's pin edge)
+     - IR 2.72% traced to the fragment SRAMs' M5 and V5; grid D solves to 0.68% VDD
+     - :doc:`2026-12-21-top-ir-1`
+   * - top-ir-2
+     - d33de7b
+     - top
+     - GDS at four threads (route on trial floors -400 / -200 ps), sign-off grid, macros, power and IR
+     - 0.0 (final, flow SDC; GR mode B -295.4)
+     - 0 (flow SDC)
+     - +11.1 (GR mode B -120.6)
+     - 0
+     - 0; sign-off DRC not finished
+     - IR 0.80% VDD, 0.75% VSS; shared 1.13%, 1.06% (check-ir-share PASS)
+     - :doc:`2026-12-21-top-ir-2`
