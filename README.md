@@ -24,9 +24,11 @@ constraint coverage, clocks, macros) passed every item of their own and
 failed only on pending rows written before any run had reached them, which
 are now removed, and three are open: setup (-20.9 ps in mode A, -48.9 ps
 in mode B), the top's static IR drop (2.72% against 2%) and the gate-level
-runs from one random start. Every miss stands in `signoff/pending` with its
+runs from one random start. The IR drop has since been fixed in the power
+grid, and the sign-off IR check reads 0.80% on a layout routed with the new
+grid (run top-ir-2). Every miss stands in `signoff/pending` with its
 figure, and so do the project's own checks that miss (clock insertion and
-skew, flat timing, the shared IR drop).
+skew, flat timing).
 
 ## RTL freeze
 
@@ -65,7 +67,7 @@ outlines:
 | top crossings | every crossing listed | 12 entries, every crossing of modes A and B takes one (16 of 16 items) | top-signoff-4 (70547ce) |
 | top sign-off, every mode and corner | SIGNOFF PASS | FAIL: 22 passed; DRC, constrained, clocks and macros failed only on stale pending rows; gatesim, slack and IR open | top-signoff-4 (70547ce) |
 | top setup and hold, routed, sign-off timing | 0 ps | setup -20.9 ps mode A, -48.9 ps mode B (SS); hold +9.5 ps (open) | top-signoff-4 (70547ce) |
-| top static IR drop, shared | 2% top, 3% in all | top 2.72% VDD, 2.64% VSS; with the partition 3.05% VDD, 2.95% VSS (open, review P16) | top-signoff-4, fec-signoff-4 (70547ce) |
+| top static IR drop, shared | 2% top, 3% in all | top 0.80% VDD, 0.75% VSS; with the partition 1.13% VDD, 1.06% VSS (review P16; 2.72% and 2.64% before, run top-signoff-4) | top-ir-2 (d33de7b), fec-signoff-4 (70547ce) |
 | standby power, top | at most 15% of full load | 12.4% of 141.9 mW full load | standby-4 (70547ce) |
 | SLVT share, routed top | at most 28% | 0% (LVT 3.2%) | standby-4 (70547ce) |
 | scan shift through every chain, top | passes | passes: 31,646 bits compared, the divider heads the first chain (review P15) | scan-top-2 (70547ce) |
