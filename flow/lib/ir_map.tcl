@@ -7,17 +7,9 @@ set ideal_layers [expr {[info exists ::env(IR_IDEAL)] ? $::env(IR_IDEAL) : {}}]
 set probes [expr {[info exists ::env(IR_PROBES)] ? [regexp -all -inline {\S+} $::env(IR_PROBES)] : {}}]
 
 # Read the layout
-if {[info exists ::env(IR_DB)]} {
-  read_db $::env(IR_DB)
-} else {
-  foreach lef $::env(IR_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(IR_DEF)
-}
+read_db $::env(IR_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 
 # Rebuild the grid from a grid script on a layout without signal wires
 if {[info exists ::env(IR_GRID)]} {
@@ -115,12 +107,13 @@ proc census {net inst} {
   return $counts
 }
 
+set supply 0.7
 foreach net_name $nets {
   set net [$block findNet $net_name]
   set ground [expr {[$net getSigType] eq "GROUND"}]
   foreach other [$block getNets] {
     if {[$other getSigType] eq "POWER"} {
-      set_pdnsim_net_voltage -net [$other getName] -voltage 0.7
+      set_pdnsim_net_voltage -net [$other getName] -voltage $supply
     } elseif {[$other getSigType] eq "GROUND"} {
       set_pdnsim_net_voltage -net [$other getName] -voltage 0
     }
@@ -144,7 +137,7 @@ foreach net_name $nets {
   gets $handle
   while {[gets $handle line] >= 0} {
     lassign [split $line ,] name - layer x y volts
-    set drop [expr {$ground ? $volts * 1000 : (0.7 - $volts) * 1000}]
+    set drop [expr {$ground ? $volts * 1000 : ($supply - $volts) * 1000}]
     if {![dict exists $worst $name] || $drop > [lindex [dict get $worst $name] 0]} {
       dict set worst $name [list $drop $layer $x $y]
     }
@@ -152,7 +145,7 @@ foreach net_name $nets {
   close $handle
   set ranked [lsort -real -decreasing -index 1 [lmap {name value} $worst {list $name [lindex $value 0]}]]
   lassign [lindex $ranked 0] name drop
-  puts [format "ir: %s worst %.2f mV (%.3f%%) at %s %s" $net_name $drop [expr {$drop / 7.0}] $name [lrange [dict get $worst $name] 1 end]]
+  puts [format "ir: %s worst %.2f mV (%.3f%%) at %s %s" $net_name $drop [expr {$drop / $supply / 10.0}] $name [lrange [dict get $worst $name] 1 end]]
   foreach entry [lrange $ranked 1 9] {
     lassign $entry name drop
     puts [format "ir: %s next %.2f mV at %s %s" $net_name $drop $name [lrange [dict get $worst $name] 1 end]]
