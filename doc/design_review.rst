@@ -5,8 +5,11 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added the
-cases S1 to S6, and the rows P1 to P10 are faults that later work found in
-the design itself. Each row below is a fault shown with its failing case, the
+cases S1 to S6, and the rows P1 to P16 are faults that later work found in
+the design itself. The clock plan was changed after run top-route-4 and
+reviewed again in the same way, by working cases through the requirements
+and the new plan in every mode, the mode changes, scan shift, the resets and
+power-up; its findings are the rows C1 to C4. Each row below is a fault shown with its failing case, the
 fix that the specification now carries or the reason for none, and the test
 or run that covers it. Testbench runs are named by their ``+test`` value (see
 :doc:`verification`).
@@ -370,16 +373,13 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        power-up one, and stop the channel clocks high, until ``clk_half``
        first falls.
      - high
-     - Fixed in the layout, not the RTL: the top's first chain now starts
-       with the clock generator's switch flag, the divider and the
-       divider's copy, so the divider takes a known value on the first
-       shift, before any flip-flop on a channel clock shifts. The silicon
-       case stays as it was described: a latch that powers up open with
-       ``clk_half`` high holds the channel clocks high until the first
-       shift edge moves the divider, which now comes from the switch flag,
-       a register on the running ``clk_core`` tree, and no longer from a
-       stopped channel clock. Blocking ``clk_half`` in test mode in the
-       RTL would remove that first-edge dependence too, and is not done.
+     - Fixed in the RTL: a stop gate (a NOR of the divider's inverted
+       output and ``test_mode``) holds ``clk_half`` low in test mode, so
+       the half leg gates see a static clock and their latches a closed
+       enable, whatever they power up with. The layout fix stays as well:
+       the top's first chain starts with the clock generator's switch flag,
+       the divider and the divider's copy, so the divider takes a known
+       value on the first shift.
      - ``make check-scan-keila_fec`` failed on the old chains (run
        scan-top-1) and passes on the new ones, 31,646 bits compared, while
        its fault run fails with 97 bits wrong (run scan-top-2)
@@ -401,3 +401,54 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        partition are 1.13% and 1.06% (run top-ir-2).
      - sign-off IR check of the top and ``make check-ir-share`` (runs
        top-ir-2 and fec-signoff-4)
+   * - C1
+     - The new plan's matched delay no longer matches the ``clk_half``
+       leg. The stop gate and the strong buffer that drives ``clk_half``
+       came into the half leg only, so mode B reached the partitions 39 ps
+       after mode A (509.7 against 549.0 ps at SS, run top-route-5), which
+       with 5% OCV on both trees takes 85 ps of the 100 ps that
+       ``clk_fec`` may lie from ``clk_core``.
+     - medium
+     - Each ``clk_core`` leg now has a strong buffer of the same kind ahead
+       of its gate, and the ``clk_core`` tree is aimed at the channel
+       clocks' mean in mode A.
+     - ``make check-clock-keila_fec`` in both modes at SS and FF (run
+       top-route-7)
+   * - C2
+     - The stop gate holds ``clk_half`` low in scan shift, but the clocks
+       table still gave ``scan_clk`` there, and the scan swap followed the
+       half legs' clock only to the stop gate, so it took the twelve
+       ``clk_half`` registers for scan flip-flops on the chains. In test
+       mode they never shift, and every bit behind them is lost.
+     - high
+     - The scan swap follows a divided clock through its stop gate to the
+       divider and leaves those twelve registers plain, as before. The
+       clocks table gives ``clk_half`` as held low in scan shift.
+     - ``make check-scan-keila_fec`` on the new chains (run scan-top-3)
+   * - C3
+     - The divider is a scan flip-flop clocked from the bare root, about
+       440 ps ahead of the trees in scan shift, and the plan did not say how
+       its chain neighbours are timed or whether it counts in the
+       ``scan_clk`` skew. The plan also did not say where the channel
+       sleep registers, which run ahead of the root gate, are clocked.
+     - medium
+     - The specification names the divider's clock pin as the source of
+       ``clk_half`` and leaves it out of the ``clk_core`` and ``scan_clk``
+       leaves. Its neighbours on the first chain are timed against it like
+       any other flip-flop and get hold buffers. The sleep registers hang
+       on the join's own tree, which the tree builder balances with the
+       channel's other registers.
+     - flat timing in scan shift at SS and FF, and the clock check's
+       ``clk_fec`` skew in each mode (run top-route-7)
+   * - C4
+     - Changing ``test_mode`` while the clocks run can cut a ``clk_fec``
+       pulse short: with a ``clk_half`` pulse high at the half leg gate,
+       ``test_mode`` rising 200 ps later drops it at the stop gate, and
+       leaving test mode with a one in the divider raises ``clk_half`` on
+       no ``clk_core`` edge while both leg enables hold scan data.
+     - low
+     - The specification and the integration notes make ``test_mode``
+       static: it changes only while ``clk_core`` and ``scan_clk`` are held
+       low at their ports and ``rst_core_n`` is asserted, and the core
+       reset lasts until every channel runs on its ``clk_core`` leg.
+     - none: a rule for the chip, not checked by a test here

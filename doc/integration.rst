@@ -401,7 +401,15 @@ Hold ``test_mode`` high for scan test. Every root clock mux and every
 channel switch then takes ``scan_clk``, and every clock gate opens through
 its test pin, so the shift tree is the functional tree. Hold the three
 resets high while you shift, and set ``scan_en`` high to shift and low to
-capture. Shift at 100 MHz (``scan_clk``, 10 ns).
+capture. Shift at 100 MHz (``scan_clk``, 10 ns). ``clk_half`` is held low in
+test mode, and the twelve registers of the channel switches' ``clk_half``
+legs are not on the chains.
+
+Treat ``test_mode`` as static. Change it only while ``clk_core`` and
+``scan_clk`` are held low at their ports and ``rst_core_n`` is asserted, and
+keep the core reset asserted until every channel runs on its ``clk_core``
+leg (``STATUS``); a change while the clocks run can cut a channel clock pulse
+short.
 
 .. list-table:: Scan chains
    :header-rows: 1

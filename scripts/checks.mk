@@ -98,7 +98,10 @@ check-vt-fec_channel-fault: $(VT_FEC_DESIGN)
 CLOCK_FEC_DB ?= $(FEC)/clock/clock.odb
 CLOCK_TOP_DB ?= $(TOP)/clock/clock.odb
 PARTITION_LATENCY ?= $(FEC)/clock/latency.txt
-CLOCK_LIMITS := CLOCK_SKEW=80 CLOCK_GROUP_SKEW=100 CLOCK_GROUP="clk_core clk_fec* clk_half scan_clk" CLOCK_PREFERENCE="clk_fec* clk_half"
+# The hierarchy's group leaves out clk_half: its twelve registers, all in the top's clock generator, form a
+# domain of their own that is clocked at the divider ahead of the trees on purpose and meets clk_core only
+# through synchronizers. Its own skew and insertion are still judged.
+CLOCK_LIMITS := CLOCK_SKEW=80 CLOCK_GROUP_SKEW=100 CLOCK_GROUP="clk_core clk_fec* scan_clk" CLOCK_PREFERENCE="clk_fec* clk_half"
 CLOCK_INSERTION_mode_a := clk_core 600 clk_fec* 600
 CLOCK_INSERTION_mode_b := clk_core 600 clk_fec* 700 clk_half 700
 CLOCK_INSERTION_scan_shift :=

@@ -12,9 +12,10 @@ set_propagated_clock [all_clocks]
 set_platform_rules
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
-# The extracted top read up to 7 ps worse in hold at FF, and setup near zero, against these estimates (run top-route-6)
+# The extracted top read up to 7 ps worse in hold at FF, and setup near zero, against these estimates
+# (run top-route-6), and still 2.4 ps short of hold at FF with a 20 ps margin (run top-route-7)
 set setup_margin 20
-set hold_margin 20
+set hold_margin 30
 
 # Route on the grid, with a quarter of each layer kept back for the detailed router.
 # The router stops on overflow. Its report also lists the gcell edges that only exceed the quarter kept back.
