@@ -537,12 +537,16 @@ a square on M7.
      -
      - 4.7
 
-The sum leaves 9.3 mV of the top's 14 mV. M8, M9 and the vias between them
-add little, because every M8 strap meets an M9 strap every 10.8 um. The
-sign-off analysis of the routed top reads 5.61 mV (0.80%) on VDD and 5.27 mV
-(0.75%) on VSS, worst at cells beside a fragment SRAM, and at most 5.1 mV at
-the fragment SRAMs themselves (run top-ir-2). With the partition's 0.33%
-(run fec-signoff-4) the rails sum to 1.13% and 1.06% of the 3% limit.
+The sum leaves 9.3 mV of the top's 14 mV. The solver reads 4.26 mV at such
+an SRAM and 1.01 mV in M6 and V5 (run top-ir-2), so the estimate is
+pessimistic, mostly in V5, where it counts two cuts for each bar of 0.024 x
+0.288 um that the technology LEF's cut class counts as eight. M8, M9 and the
+vias between them add little, because every M8 strap meets an M9 strap every
+10.8 um. The sign-off analysis of the routed top reads 5.61 mV (0.80%) on
+VDD and 5.27 mV (0.75%) on VSS, worst at cells beside a fragment SRAM, and
+at most 5.1 mV at the fragment SRAMs themselves (run top-ir-2). With the
+partition's 0.33% (run fec-signoff-4) the rails sum to 1.13% and 1.06% of
+the 3% limit.
 
 Clock trees
 ~~~~~~~~~~~

@@ -54,7 +54,9 @@ here. To judge the grid, the route was run again as a trial with floors of
 
 The global route left 25 congested gcell edges, 13 of them in the SRAM
 band, against 44 and 17 in the reference build. The router's first pass
-left 6 violations and the second none.
+left 6 violations and the second none. The floorplan check
+(``scripts/check_floorplan.py`` on the placed DEF) passes, the supply grid
+reaching M9.
 
 Sign-off IR
 -----------
@@ -129,6 +131,41 @@ Before and after
      - 44 (run top-route-4)
      - 25
 
+Drop map after the fix
+----------------------
+
+The layer sweep of run top-ir-1, repeated with this grid built on run
+top-signoff-4's layout (``make ir-map-keila_fec IR_GRID=... IR_IDEAL=...``,
+VDD), gives at ``g_channel[2].g_fragment[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers without resistance
+     - old grid (mV)
+     - this grid (mV)
+   * - none
+     - 19.04
+     - 4.26
+   * - M9, V8
+     - 18.77
+     - 4.14
+   * - and M8, V7
+     - 15.77
+     - 3.60
+   * - and M7, V6
+     - 12.55
+     - 2.38
+   * - and M6, V5
+     - 5.42
+     - 1.37
+   * - and M5, V4
+     - 1.18
+     - 0.00
+
+M6 and V5 now take 1.01 mV where they took 7.13, M5 and V4 1.37 mV where
+they took 4.24, and M7 and V6, at 1.22 mV, are the largest share left.
+
 What failed or went unchecked
 -----------------------------
 
@@ -141,8 +178,9 @@ What failed or went unchecked
   windows hold markers only in the rules that the reference build's run
   also shows, none in a rule that it lacks. The result is open, and the grid
   is not DRC clean until that run, or another on the final layout, ends.
-- The layer sweep of run top-ir-1 was not repeated on this grid, and the
-  solve of the grid on run top-signoff-4's layout was read for VDD only.
+- The solve of this grid on run top-signoff-4's layout and its layer
+  sweep were read for VDD only, and the sweep on that layout, not on this
+  run's own.
 - The specification's path table is a hand estimate. It counts each V5
   bar of 0.024 x 0.288 um as one cut at 11.8 ohm, although the technology
   LEF's cut class counts such a bar as eight cuts, so its V5 figure is an
