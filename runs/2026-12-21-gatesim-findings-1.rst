@@ -6,12 +6,11 @@ review P8 and the writer's abort count of review P9), and the sign-off
 command's gate-level check ran on that netlist from all ones and from three
 random starts, as the whole sign-off runs it. It ran again on the netlist of
 commit 5b29323, which adds the abort of a late start (run
-gatesim-findings-2), with the same result; the excerpts below are from that
-run, except mutants and coverage, which ran on commit ba138cc. No final
-netlist was built, so the check's final half could not run and reads open.
-The other runs named in the design review were made on the RTL with the
-testbench of the repository, or with a copy of it outside the repository
-that prints more or drives one case.
+gatesim-findings-2), with the same result, and the excerpts below are from
+that run. No final netlist was built, so the check's final half could not
+run and reads open. The other runs named in the design review were made on
+the RTL with the testbench of the repository, or with a copy of it outside
+the repository that prints more or drives one case.
 
 .. code-block:: text
 
@@ -25,9 +24,10 @@ that prints more or drives one case.
    PASS  bench        18 of 18 items passed, 54 s
    figures: bench_rx_gbps=200.09 bench_fec_latency_cycles=73
             bench_tx_rate_4_ports_pct=49.8 bench_tx_rate_16_ports_pct=14.6
-   PASS  coverage     3 of 3 items passed, 94 s
-   PASS  mutants      2 of 2 items passed, 1262 s (8 survivors, the same
-                      as in run top-signoff-4, none in the changed RTL)
+   PASS  coverage     3 of 3 items passed, 98 s
+   PASS  mutants      2 of 2 items passed, 1139 s (8 survivors, the same
+                      as in run top-signoff-4, none in the changed RTL,
+                      and the same on commit ba138cc)
    PASS  sdc, constrained, exceptions (early run on the synthesized
          netlist: 68,537 timed endpoints, 36 exceptions)
 
