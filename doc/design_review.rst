@@ -412,8 +412,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - Each ``clk_core`` leg now has a strong buffer of the same kind ahead
        of its gate, and the ``clk_core`` tree is aimed at the channel
        clocks' mean in mode A.
-     - ``make check-clock-keila_fec`` in both modes at SS and FF (run
-       top-route-7)
+     - ``make check-clock-keila_fec`` in both modes at SS and FF: mode B
+       reaches the partitions 13 ps after mode A, and every register lies
+       within 72 ps of the others across the hierarchy (run top-route-8)
    * - C2
      - The stop gate holds ``clk_half`` low in scan shift, but the clocks
        table still gave ``scan_clk`` there, and the scan swap followed the
@@ -424,7 +425,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - The scan swap follows a divided clock through its stop gate to the
        divider and leaves those twelve registers plain, as before. The
        clocks table gives ``clk_half`` as held low in scan shift.
-     - ``make check-scan-keila_fec`` on the new chains (run scan-top-3)
+     - ``make check-scan-keila_fec`` on the new chains: 32,382 bits
+       compared, 16,058 scan flip-flops on the chains (run scan-top-3)
    * - C3
      - The divider is a scan flip-flop clocked from the bare root, about
        440 ps ahead of the trees in scan shift, and the plan did not say how
@@ -438,8 +440,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        any other flip-flop and get hold buffers. The sleep registers hang
        on the join's own tree, which the tree builder balances with the
        channel's other registers.
-     - flat timing in scan shift at SS and FF, and the clock check's
-       ``clk_fec`` skew in each mode (run top-route-7)
+     - flat timing in scan shift at SS and FF (hold +43.5 and +7.4 ps),
+       and the clock check's ``scan_clk`` and ``clk_fec`` skew in each mode
+       (run top-route-8)
    * - C4
      - Changing ``test_mode`` while the clocks run can cut a ``clk_fec``
        pulse short: with a ``clk_half`` pulse high at the half leg gate,
