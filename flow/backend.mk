@@ -157,11 +157,16 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(FEC)/final/final.gds flow/keila
 	  -rd allow_empty="fakeregfile_128x64|fakeram_256x128" \
 	  -rd layer_map=$(ASAP7)/KLayout/asap7.lyt 2>&1 | tee $(@D)/gds_log.txt
 
-$(TOP)/final/layout.png: $(TOP)/final/final.odb flow/lib/image.tcl
+# Picture of the top from its GDS, with the supply nets faint and the blocks, the clock generator and the pins drawn over it from the DEF.
+# The labels need Qt's fonts, which only KLayout's GUI application loads, so it runs with -z on the offscreen platform rather than with -zz.
+# The clock generator's sleep handshake registers sit at the channels' south edges, so the box takes only its cells within 50 um of one another.
+$(TOP)/final/layout.png: $(TOP)/final/final.gds flow/lib/picture.py
 	@echo "flow: picture of keila_fec"
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/final.def IMAGE_PNG=$@ IMAGE_WIDTH=400 \
-	IMAGE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS)" \
-	$(TIMED) timeout 900 openroad -no_init -exit flow/lib/image.tcl 2>&1 | tee $(@D)/picture_log.txt
+	QT_QPA_PLATFORM=offscreen $(TIMED) timeout 900 klayout -z -nc -rx -r flow/lib/picture.py \
+	  -rd gds=$(TOP)/final/final.gds -rd def=$(TOP)/final/final.def -rd out=$@ -rd width=800 \
+	  -rd lefs="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS)" \
+	  -rd roles="fec_channel=partition;fakeregfile_128x64=fragment SRAM;fakeram_256x128=replay SRAM" \
+	  -rd marked=u_clock_gen -rd marked_title="clock generator" -rd marked_link=50 2>&1 | tee $(@D)/picture_log.txt
 
 # Static IR drop of the top, by pin, on a sign-off layout and its power report.
 # IR_GRID rebuilds the grid from a grid script first, IR_IDEAL gives layers no resistance, so that the drop below them shows alone.
