@@ -14,6 +14,9 @@ beside 20 SRAMs.
 ![Routed channel partition](doc/images/fec_channel.png)
 
 The pictures are made by `make gds-keila_fec` and `make gds-fec_channel`.
+In the top's picture the power grid is faint, and the partitions, the SRAMs
+(numbered by their generate indices), the clock generator and the pin groups
+are marked.
 
 The channel partition is **signed off**: its whole sign-off run says
 SIGNOFF PASS in every mode at every corner (run fec-signoff-4). The top is
