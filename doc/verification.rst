@@ -595,16 +595,15 @@ like a null flit on the link, so the bench never sends one. A beat's tag can
 mark only one start, so the bench stops a codeword early only after at least
 five of its symbols.
 
-The ``rate_switch`` run fails on the frozen RTL and is listed in
-``signoff/pending``. While six port 9 codewords are cut short, port 10 of
-the same channel gives four or five verdicts for its six codewords with
-data (review P8). With the pools overloaded, ports give one to three
-verdicts fewer than their codewords with data, and up to 14 of about 95
-dropped codewords give no nak (review P9). Both break the interface's rule
-that every codeword that holds data or was dropped gives one verdict. Both
-misses appear with Verilator seeds 1 to 3 (seed 1 in run bench-7) and in
-the four-state simulator, where port 9 also gives 13 verdicts for 14
-codewords.
+The ``rate_switch`` run failed on the frozen RTL (run bench-7). While six
+port 9 codewords were cut short, port 10 of the same channel gave four or
+five verdicts for its six codewords with data (review P8). With the pools
+overloaded, ports gave one to three verdicts fewer than their codewords with
+data, and up to 14 of about 95 dropped codewords gave no nak (review P9).
+Both broke the interface's rule that every codeword that holds data or was
+dropped gives one verdict. With the verdict queue's four entries a channel
+and the writer's count of waiting aborts a port, the run passes (run
+bench-8).
 
 In the four-state simulator with its default seed, the ``latency`` run
 fails as it did before these checks were added: mode A measures 73
@@ -709,13 +708,11 @@ repository, that carries the mutant's edit:
   edges. The ``latency`` run fails on channel 3, because after the sleeps
   the 900-cycle hold takes 73 ``clk_fec`` cycles against 72 before them.
 
-While the ``rate_switch`` run fails (reviews P8 and P9), the sign-off
-command judges neither coverage nor mutants, because both need every run
-to pass with no mutant on. Run bench-6 stopped there, and both checks
-stand in ``signoff/pending`` until the RTL gives every verdict (run
-bench-7). To measure the new tests anyway, probe bench-probe-2 ran the
-coverage and mutant checks on a scratch copy of the bench with the two
-misses taken out:
+While the ``rate_switch`` run failed (reviews P8 and P9), the sign-off
+command judged neither coverage nor mutants, because both need every run to
+pass with no mutant on (run bench-6). Probe bench-probe-2 ran the coverage
+and mutant checks on a scratch copy of the bench with the two misses taken
+out, and run bench-8 ran them on the fixed RTL:
 
 .. list-table::
    :header-rows: 1
