@@ -647,8 +647,8 @@ The clock generator sits in the middle of the north band, beside the
 ``clk_core`` port. The port buffer drives the root mux, and the mux's bare
 output drives only the divider, the four matched delays and the delay chain
 ahead of the ``clk_core`` tree's root buffer. Each channel then has two legs
-within a few um of
-each other. The ``clk_core`` leg is the matched delay and the leg gate. The
+within a few um of each other. The ``clk_core`` leg is the matched delay, a
+strong buffer and the leg gate. The
 ``clk_half`` leg starts at the divider's inverted output, which drives the
 stop gate (a NOR with ``test_mode``) and one strong buffer, and ends at the
 half leg gate. The legs meet in the join, and the root gate follows. The nets
@@ -693,7 +693,7 @@ apply to each register.
 
 The table gives the insertion to the partitions' registers piece by piece, at
 SS without derates, for the channel whose pin is reached last (channel 1 in
-run top-route-4, channel 0 in run TOPRUN). Both columns were measured on the
+run top-route-4, channel 0 in run top-route-8). Both columns were measured on the
 routed and extracted database of their run.
 
 .. list-table:: Insertion budget, SS
@@ -701,54 +701,53 @@ routed and extracted database of their run.
 
    * - piece
      - top-route-4 (ps)
-     - TOPRUN (ps)
+     - top-route-8 (ps)
    * - port to the port buffer
      - 5.7
-     - 6.1
+     - 5.8
    * - port buffer
      - 27.2
-     - 17.4
+     - 17.5
    * - root mux (test mux)
      - 51.5
-     - 45.8
+     - 39.3
    * - buffers ahead of the matched delay
      - 95.9
-     - 0.9
+     - 0.8
    * - matched delay
      - 108.9
-     - 81.0
+     - 69.4
    * - buffer ahead of the leg gate
      - 38.2
-     - 0.2
+     - 20.0
    * - leg gate
      - 20.5
-     - 15.1
+     - 12.4
    * - join
      - 34.8
-     - 21.9
+     - 21.3
    * - buffer ahead of the root gate
      - 0.2
-     - 17.3
+     - 16.1
    * - root gate
      - 35.4
-     - 28.2
+     - 20.8
    * - distribution to the partition's clock pin
      - 126.6
-     - 114.5
+     - 118.7
    * - partition's own tree (routed, mean)
      - 253.7
      - 161.3
    * - partition's registers, mode A
      - 798.6
-     - 509.7
+     - 503.4
    * - partition's registers, mode B
      - 773.2
-     - 549.0
+     - 517.1
 
 In mode B the matched delay is replaced by the divider's clock-to-output and
-the stop gate with its buffer, and the leg gate by the half leg gate. The
-rest of the path is the same, so mode B differs from mode A only by the
-difference of these pieces.
+the stop gate with its buffer, and the leg gate by the half leg gate, which
+comes to 13.7 ps more. The rest of the path is the same.
 
 Scan
 ~~~~
