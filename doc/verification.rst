@@ -721,20 +721,27 @@ out, and run bench-8 ran them on the fixed RTL:
      - bar
      - run top-signoff-4
      - probe bench-probe-2
+     - run bench-8
    * - mutants, all modules
      - 26 of 30
      - 26 of 30
      - 27 of 30 (survivors 9, 22, 24)
+     - 27 of 30 (survivors 9, 21, 25)
    * - mutants, control logic
      - 14 of 20
      - 16 of 20
+     - 18 of 20 (survivors 105, 108)
      - 18 of 20 (survivors 105, 108)
    * - lines, branches
      - 90%
      - 99.4%, 98.4%
      - 99.4%, 98.4%
+     - 99.4%, 98.3%
 
-The remaining five survivors are those described above. The first probe,
+The remaining five survivors are those described above; in the draw of run
+bench-8, survivor 21 is the lost reset of the pool acknowledge's second stage
+and survivor 25 the stuck ``select_n`` of the core reset synchronizer's
+bypass. The first probe,
 bench-probe-1, timed the quiet verdict on port 6 only, and survivor 90,
 which changes port 1's timer alone, survived it.
 

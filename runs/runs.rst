@@ -515,3 +515,80 @@ global and detailed routing on.
      - 0; sign-off DRC not finished
      - IR 0.80% VDD, 0.75% VSS; shared 1.13%, 1.06% (check-ir-share PASS)
      - :doc:`2026-12-21-top-ir-2`
+   * - top-route-5
+     - 6369c5e
+     - both levels
+     - GDS with the new clock trees, sign-off floors, eight threads
+     - +17.3 (flat, mode A); -9.6 (flat, mode B)
+     - n/a
+     - -1.8 (flat, mode B, FF)
+     - 0
+     - 0
+     - insertion to the partitions 477 to 515 ps (routed, flow report)
+     - :doc:`2026-12-21-top-route-5`
+   * - top-route-6
+     - 40aed17
+     - both levels
+     - GDS with the scan swap past the stop gate and the clk_core leg buffers
+     - 0.0 (flat, modes A and B)
+     - n/a
+     - -7.3 (flat, mode B, FF)
+     - 0
+     - 3 (at a fragment SRAM's pin edge)
+     - unconstrained endpoints 39, 19 and 16, all listed
+     - :doc:`2026-12-21-top-route-6`
+   * - top-route-7
+     - 6d67014
+     - top
+     - GDS on the merged RTL fixes and power grid
+     - 0.0 (flat, every mode)
+     - n/a
+     - -2.4 (flat, FF, every mode)
+     - 0
+     - 0
+     - clock check passes in mode A and scan shift; mode B misses only on the clk_half registers in the hierarchy group
+     - :doc:`2026-12-21-top-route-8`
+   * - top-route-8
+     - 2df2564
+     - top
+     - GDS with 30 ps hold margin at global route
+     - 0.0 (flat, every mode)
+     - n/a
+     - +7.4 (flat, FF)
+     - 0
+     - 0
+     - flat timing PASS; clock check PASS, insertion at most 545.8 ps (A) and 559.4 ps (B), skew 71.7 ps across the hierarchy
+     - :doc:`2026-12-21-top-route-8`
+   * - scan-top-3
+     - 2df2564
+     - top
+     - scan shift through every chain of the placed netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,382 bits compared; fault run fails
+     - :doc:`2026-12-21-top-route-8`
+   * - bench-8
+     - 6d67014
+     - top RTL
+     - testbench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 runs; mutants 27 of 30 and 18 of 20; lines 99.4%, branches 98.3%
+     - :doc:`2026-12-21-bench-8`
+   * - rate-switch-2
+     - 2df2564
+     - top
+     - pulse width and the switch with the routed delays on run top-route-8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no switch shortens a phase; steady low phase 450.0 ps (SDF, SS), 419.0 ps (pulse width check, SS) against 470.5 ps (open)
+     - :doc:`2026-12-21-top-route-8`
