@@ -114,8 +114,8 @@ Grids tried
 
 Each grid was built by ``pdngen`` on the same database, with the signal
 wires taken off, and solved as above (``IR_GRID``). M8 and M9 carry no
-signals, so every try puts them at 10.8 um, and each rail gets 48 M9 pin
-shapes.
+signals, so every try puts them at 10.8 um, and the rails get 48 and 49 M9
+pin shapes.
 
 .. list-table::
    :header-rows: 1

@@ -12,14 +12,14 @@ Grid
 ----
 
 The fragment and replay SRAMs get grids of their own. Over a fragment SRAM
-there are five M5 pairs at 1.08 um, 1.44 um or more from its long edges,
-and two M7 pairs at 4.32 um, 1.28 um or more from them. Over a replay SRAM
-there are twelve M5 pairs and three M7 pairs. Both grids connect M4 to M5,
-M5 to the core M6, M6 to M7 and M7 to the core M8, and keep no halo, so the
-core straps beside the SRAMs stay. M8 and M9 run at 10.8 um over the whole
-core, and each rail has 48 M9 pin shapes. Over ``g_channel[2].g_fragment[0]``
-VDD now has 220 V4 arrays, 35 V5 arrays, 14 V6 arrays of 28 cuts, 6 V7
-arrays of 147 cuts and 3 V8 arrays of 196 cuts.
+there are five M5 pairs at 1.08 um, 1.44 um or more from its long edges, and
+two M7 pairs at 4.32 um, 1.28 um or more from them. Over a replay SRAM there
+are twelve M5 pairs and three M7 pairs. Both grids connect M4 to M5, M5 to
+the core M6, M6 to M7 and M7 to the core M8, and keep no halo, so the core
+straps beside the SRAMs stay. M8 and M9 run at 10.8 um over the whole core,
+and VDD and VSS have 48 and 49 M9 pin shapes. Over
+``g_channel[2].g_fragment[0]`` VDD now has 220 V4 arrays, 35 V5 arrays, 14
+V6 arrays of 28 cuts, 6 V7 arrays of 147 cuts and 3 V8 arrays of 196 cuts.
 
 Flow
 ----
@@ -172,12 +172,17 @@ What failed or went unchecked
 - The global route missed the floors in mode B (above), so this layout was
   routed with trial floors and is not a sign-off candidate for timing. Only
   the flow SDC (mode A) was timed at the final stage.
-- The sign-off DRC of this layout (``--only drc -j 2``, its own folder)
-  was started once and had not finished when this record was written: at
-  two cores it took about 25 minutes for its first 46 of 350 windows. Those
-  windows hold markers only in the rules that the reference build's run
-  also shows, none in a rule that it lacks. The result is open, and the grid
-  is not DRC clean until that run, or another on the final layout, ends.
+- The sign-off DRC of this layout (``--only drc -j 2``, its own folder) was
+  started once and stopped unfinished: at two cores it had finished 156 of
+  its 350 windows in about 55 minutes, and would have needed about an hour
+  more. Those windows hold markers only in the rules that the reference
+  build's run also shows, none in a rule that it lacks, but the check's own
+  verdict, its ``gds/wires`` item included, was never given. The grid is not
+  DRC clean until a whole DRC run on the final layout says so.
+- The SRAM grids bring V7 arrays that the old grid did not have: where
+  an SRAM's M7 strap ends under an M8 strap, pdngen puts a short array
+  (3 x 7 to 20 x 7 cuts, at the same 46 nm spacing). None of these has
+  been through a finished DRC run.
 - The solve of this grid on run top-signoff-4's layout and its layer
   sweep were read for VDD only, and the sweep on that layout, not on this
   run's own.
