@@ -506,6 +506,14 @@ closed gate and the divider's clock pin miss. The requirement of half a
 at SS and 32 ps at FF at the partition pins. The miss is listed in
 ``signoff/pending`` under ``pulse_width``.
 
+On the clock trees of run top-route-8 (run rate-switch-2) the same check
+reads a low phase of 419.0 to 431.2 ps at the partition pins at SS in mode
+A, against 387.2 ps before, and still misses. Even the divider's clock pin
+on the bare root reads 458.4 ps, because in mode A the channel clock is
+``clk_core`` itself, whose two phases are exactly 470.5 ps at the port, and
+any real clock path shortens one of them. Mode B's channel clocks read 899.7
+ps and more, and scan shift is met.
+
 Switch with the routed delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -586,6 +594,12 @@ held open, so a switch while a channel sleeps or wakes is not covered with
 delays. The rate switch under traffic with the routed delays of the
 partitions as well has not been run. Those runs would need the partition's
 own SDF in its four instances and a start state for its registers.
+
+On the trees of run top-route-8 (run rate-switch-2) the twelve switches again
+give no phase shorter than steady running. The steady low phase at the
+partition pins is 450.0 to 459.4 ps at SS and 462.1 to 464.6 ps at FF,
+against 436.2 and 458.3 ps before, and the miss stays open for the reason
+given under the pulse width check.
 
 Known limits
 ------------
