@@ -592,3 +592,14 @@ global and detailed routing on.
      - n/a
      - no switch shortens a phase; steady low phase 450.0 ps (SDF, SS), 419.0 ps (pulse width check, SS) against 470.5 ps (open)
      - :doc:`2026-12-21-top-route-8`
+   * - release-0
+     - 1b0c147
+     - both levels
+     - make signoff from a clean checkout, stopped in the top's timing audits
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition SIGNOFF PASS (28 checks); top not finished
+     - :doc:`2026-12-21-release-0`
