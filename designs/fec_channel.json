@@ -31,6 +31,7 @@
       "rtl/common/clock_gate.sv",
       "rtl/common/clock_mux.sv",
       "rtl/common/clock_or.sv",
+      "rtl/common/clock_stop.sv",
       "rtl/common/delay_cell.sv",
       "rtl/common/fragment_sram.sv",
       "rtl/common/replay_sram.sv",
