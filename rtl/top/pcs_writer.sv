@@ -200,9 +200,15 @@ module pcs_writer #(
     end
   end
 
-  // Flag a lost abort
+  // Flag a lost abort, from the writer's first reset on.
+  // Before it the counts hold whatever the registers started with, and a gate-level run from a random
+  // start would flag a count that no abort ever made. The flag only feeds the check, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_pcs) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(owe_abort && abort_owed[port] == 4'hF));
     end
   end

@@ -137,9 +137,13 @@ module verdict_queue (
     assign verdict_pending[c] = verdict_used != 3'd0;
     assign {verdict_nak_head[c], verdict_port_head[c], verdict_seq_head[c]} = verdict_entry[verdict_read];
 
-    // Flag a lost verdict
+    // Flag a lost verdict, from the first reset on, as the writer does
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end else if (reset_seen) begin
         assert (!(in_verdict_valid[c] && verdict_used == 3'(VERDICT_DEPTH) && !verdict_pop));
       end
     end
