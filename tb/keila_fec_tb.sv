@@ -283,6 +283,13 @@ module keila_fec_tb;
   // Clocks
   //--------------------------------------------------------------------------
 
+  // Check the design's assertions only once the resets have reached every register.
+  // Before that a gate-level run from a random start holds whatever its registers started
+  // with, and a partition's assertion fired at time 0 on the final netlist of the top.
+  initial begin : assertions_held
+    $assertoff;
+  end
+
   initial begin : core_clock
     wait (clocks_ready);
     forever begin
@@ -2091,6 +2098,7 @@ module keila_fec_tb;
     clocks_ready = 1'b1;
     note($sformatf("%s: clk_core %.1f ps, clk_pcs %.4f ps (%.0f ppm)", test_name, core_period, pcs_period, pcs_ppm));
     wait_ns(150.0);
+    $asserton;
     rst_cfg_n = 1'b1;
     wait_ns(37.0);
     rst_pcs_n = 1'b1;
