@@ -236,7 +236,7 @@ Clock insertion and skew
 ------------------------
 
 ``scripts/clock_report.tcl`` runs in the router, once for each mode's SDC
-(``mode_a``, ``mode_b`` and ``scan_shift``) at the slow corner. It reads the
+(``mode_a``, ``mode_b`` and ``scan_shift``) at SS and once at FF. It reads the
 database after the clock tree, reads the SDC, takes the derates off and
 propagates the clocks over wires estimated from placement. It then takes
 the rising arrival at the clock pin of every register, and in the top at
@@ -247,7 +247,17 @@ divider.
 
 For the top, each partition adds its registers at the arrival on its
 ``clk_fec`` pin plus the mean, earliest and latest latency that the
-partition's own clock stage wrote into ``latency.txt``.
+partition's own clock stage wrote into ``latency.txt``. A pin that several
+clocks reach counts under the most derived one (``clk_fec*`` over
+``clk_half`` over ``clk_core``).
+
+One register leaves the count: the clock divider's clock pin
+(``u_clock_gen.divider$_DFF_P_/CLK``) is reported as the source of
+``clk_half``, not as a ``clk_core`` or ``scan_clk`` leaf. It is clocked from
+the bare root of the clock generator on purpose, ahead of every tree,
+because its output is the ``clk_half`` root and a leaf's insertion there
+would make every channel clock that much later in mode B. The check fails
+if the pin matches no register or more than one.
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +276,14 @@ partition's own clock stage wrote into ``latency.txt``.
      - the level's own registers of each clock, in every mode
    * - skew across the hierarchy
      - 100
-     - ``clk_core``, ``clk_half``, ``clk_fec*`` and ``scan_clk`` together,
-       partitions included, in every mode
+     - ``clk_core``, ``clk_fec*`` and ``scan_clk`` together, partitions
+       included, in every mode
+
+The hierarchy's group leaves out ``clk_half``. Its twelve registers, the
+half legs of the channel switches, form a domain of their own in the clock
+generator, clocked right after the divider, and meet ``clk_core`` only
+through synchronizers. Their own insertion (700 ps) and skew (80 ps) are
+still judged.
 
 In scan shift every register of the top is on ``scan_clk``, so the whole top
 is one domain there. A partition's own skew is judged by the partition's
@@ -305,14 +321,13 @@ three modes.
      - 92.8
      - skew miss, as it must
 
-The top has no clock tree from the flow yet, so ``check-clock-keila_fec``
-stops with an error of make until ``build/keila_fec/clock/clock.odb`` exists.
-On a tree built from the placed
-top by ``flow/keila_fec/clock.tcl`` as it stands, every mode misses by far.
-In mode A the ``clk_core`` registers arrive at 2055 to 2604 ps, because the
-tree builder chained about 80 buffers ahead of some branches, and the
-partitions' registers at 3191 to 3325 ps. ``clk_pcs`` (442 to 484 ps) and
-``clk_cfg`` (122 to 130 ps) pass.
+On the clock trees of run top-route-8 ``check-clock-keila_fec`` passes in
+every mode at SS and FF. At SS in mode A the ``clk_core`` registers arrive
+at 504.0 to 542.4 ps, the top's ``clk_fec`` registers at 475.4 to 538.5 ps
+and the partitions' registers at 483.2 to 545.8 ps, 70.4 ps apart in all.
+In mode B the latest register is 559.4 ps and the group spans 71.7 ps, and
+in scan shift 70.4 ps. On run top-route-4 the same check missed in every
+mode (clk_core 711.6 ps mean, 758.4 ps across the hierarchy).
 
 The arrivals include the delay of the driving cell that each SDC sets on
 every input, the clock ports too. In the partition that is about 12 ps, and
@@ -523,7 +538,7 @@ leaves out the paths inside the partition. ``scripts/flat_timing.py`` times
 the whole design flat instead. It runs ``scripts/flat_timing.tcl`` in the
 router, once for each mode (``mode_a``, ``mode_b`` and ``scan_shift``) at SS
 and once at FF, with one corner loaded in each session. The session reads
-the RVT and LVT cells of its corner from ``$FLOW_HOME/platforms/asap7/lib/NLDM``,
+the RVT, LVT and SLVT cells of its corner from ``$FLOW_HOME/platforms/asap7/lib/NLDM``,
 the SRAMs' typical views, which the SDC derates by 10%, the top's final
 netlist and the partition's final netlist as a module of its own. It then
 reads the top's SPEF and the partition's SPEF once for each of ``u_chan0``
@@ -533,8 +548,16 @@ to ``u_chan3`` with ``read_spef -path``, and the mode's SDC from
 A session prints the worst setup and hold slack with the three worst paths
 of each clock group, and lists the endpoints that ``check_setup`` finds
 unconstrained. Every warning printed while the SDC is read counts as a
-constraint that matched nothing. The check fails with exit 1 on a negative
-slack, an unconstrained endpoint or an unmatched constraint in any session.
+constraint that matched nothing. Endpoints left unconstrained on purpose
+are listed in ``constraints/keila_fec/unconstrained_endpoints.txt``, each
+with its mode and reason: the 18 unread inputs of the register port in modes
+A and B, the ``clk_half`` legs' registers and the inputs of their gates and
+synchronizers where ``clk_half`` is held still (mode A and scan shift), and
+the clock generator's reset synchronizer, whose only bound is the maximum
+delay from the reset ports. The check fails with exit 1 on a negative
+slack, an unlisted unconstrained endpoint, a listed pattern that no longer
+names an endpoint, or an unmatched constraint in any session. Without the
+list, run top-route-6 failed on all 39, 19 and 16 endpoints.
 It fails with exit 2 while the top's final netlist or SPEF is missing, and
 when a session crashes, runs past 30 minutes or prints no result.
 
@@ -547,7 +570,9 @@ at SS and -17.6 ps at FF in scan shift (output ``rxf_data[449]``, whose
 budget the flat run counts from the mean of all ``scan_clk`` registers,
 the partitions' included), and 39, 19 and 16 unconstrained endpoints. On
 run top-route-3 the same sessions read -36.4 ps, -35.7 ps, -55.0 ps and
--29.1 ps. Each
+-29.1 ps. On the new clock trees of run top-route-8 the check passes: the
+worst setup is 0.0 ps in modes A and B at SS (the transmit arrival
+registers into the replay SRAMs), and the worst hold +7.4 ps at FF. Each
 session takes about a minute. ``check-flat-timing-trial`` runs the
 same sessions on the placed netlist ``build/keila_fec/place/place.v`` with
 ideal clocks and without top parasitics, to try the script. It labels its
