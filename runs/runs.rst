@@ -603,3 +603,14 @@ global and detailed routing on.
      - n/a
      - partition SIGNOFF PASS (28 checks); top not finished
      - :doc:`2026-12-21-release-0`
+   * - handoff-2
+     - fe4efc4
+     - both levels
+     - hand-off views of the release layout and their check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views agree with the database in 196 of 200 figures, the reset ports differ; GDS merge PASS
+     - :doc:`2026-12-21-handoff-2`
