@@ -522,6 +522,29 @@ band carries the transmit flits from the ``txi_*`` pins on the east edge to
 the replay buffer, the register block under the ``cfg_*`` pins, the clock
 generator in the middle, and the scan ports.
 
+.. list-table:: Outline as built (routed top of run top-route-8)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die (1.6:1), core inside a 2.16 um margin
+     - 526.01 x 328.86 um, core 521.69 x 324.54 um
+   * - partition, placed four times 10 um apart
+     - 94.55 x 210.06 um, 55% of its core used when routed
+   * - south band: fragment SRAMs (8.36 x 33.6 um), 14 um to the partitions
+     - partitions from y = 49.7 um
+   * - north band: clock generator, registers, transmit bus, scan ports
+     - 69.2 um above the partitions
+   * - west end: 2 x 2 replay SRAMs (16.8 x 84 um)
+     - 57.8 um to the first partition
+   * - east band: flit assemblers, ``rxf_*``, ``rxa_*`` and ``txi_*`` registers
+     - 52.2 um
+   * - top's own cells, routed
+     - 62% of the free core area
+
+The outlines are held as goals of the sign-off limits: at most 19,900 um2
+for the partition and 173,000 um2 for the top (19,862 and 172,985 um2).
+
 .. list-table:: Pins
    :header-rows: 1
 
