@@ -536,7 +536,7 @@ generator in the middle, and the scan ports.
    * - north band: clock generator, registers, transmit bus, scan ports
      - 69.2 um above the partitions
    * - west end: 2 x 2 replay SRAMs (16.8 x 84 um)
-     - 57.8 um to the first partition
+     - 65.6 um wide, up to the first partition
    * - east band: flit assemblers, ``rxf_*``, ``rxa_*`` and ``txi_*`` registers
      - 52.2 um
    * - top's own cells, routed
