@@ -9,9 +9,13 @@ it. Port functions, registers and the link protocol are in
 :doc:`interface`, and the clock and reset structure inside the block is in
 :doc:`specification`.
 
-The block is not signed off. The layout that these files come from misses
-setup in modes A and B, and its static IR drop is over its share. Every
-miss that you must plan around is listed under `Known misses`_.
+The block is not signed off yet. These files come from the release layout,
+which is the layout of run top-route-8. It meets flat timing across the
+hierarchy and the limits of the clock trees (run top-route-8). The top's
+whole sign-off run on this layout has not finished, so its sign-off setup,
+hold and static IR drop are given here from earlier runs, each named with
+its figure. Every miss that you must plan around is listed under `Known
+misses`_.
 
 Hand-off files
 --------------
@@ -102,7 +106,7 @@ clock.
 The timing views carry each clock pin's own tree to the top's registers as
 clock tree path arcs. The table gives the earliest and latest register
 that each pin reaches, as both the views and the routed database give them
-(run handoff-1). The ``clk_core`` figures cover the top's ``clk_core``,
+(run handoff-2). The ``clk_core`` figures cover the top's ``clk_core``,
 ``clk_half`` and ``clk_fec`` registers. Note that the earliest
 ``clk_core`` register is the clock divider, which is clocked at the bare
 root on purpose.
@@ -116,27 +120,58 @@ root on purpose.
      - mode B, SS
      - mode B, FF
    * - ``clk_core``
-     - 68.1 to 794.7
-     - 37.4 to 425.2
-     - 68.1 to 794.7
-     - 37.4 to 412.8
+     - 49.0 to 519.8
+     - 31.7 to 328.2
+     - 49.0 to 533.5
+     - 31.7 to 334.3
    * - ``clk_pcs``
-     - 589.0 to 634.1
-     - 322.6 to 351.1
-     - 589.0 to 634.1
-     - 322.6 to 351.1
+     - 465.5 to 498.8
+     - 282.6 to 304.8
+     - 465.5 to 498.8
+     - 282.6 to 304.8
    * - ``clk_cfg``
-     - 618.1 to 650.0
-     - 340.4 to 358.2
-     - 618.1 to 650.0
-     - 340.4 to 358.2
+     - 444.1 to 479.3
+     - 261.8 to 281.7
+     - 444.1 to 479.3
+     - 261.8 to 281.7
 
-In scan shift ``scan_clk`` reaches every register, 68.2 to 795.1 ps at SS
-and 37.5 to 425.5 ps at FF. These figures leave out the partitions'
-registers, which the top reaches through each partition's ``clk_fec`` pin
-and which come later. Their mean arrival in mode A is 809.4 to 845.5 ps,
-against the 600 ps insertion limit of :doc:`specification` (run
-top-route-4).
+In scan shift ``scan_clk`` reaches every register of the top, 56.8 to
+527.2 ps at SS and 34.2 to 330.4 ps at FF (run handoff-2). These figures
+leave out the partitions' registers, which the top reaches through each
+partition's ``clk_fec`` pin.
+
+The clock check of run top-route-8 gives the insertion with the partitions
+counted. It times the clock stage's database before routing, with the
+driving cell of the constraints on each clock port, so its arrivals lie
+somewhat later than those of the views. The limits are those of
+:doc:`specification`, section Clock trees.
+
+.. list-table:: Clock insertion and skew at SS (run top-route-8)
+   :header-rows: 1
+
+   * - figure
+     - mode A
+     - mode B
+     - scan shift
+     - limit
+   * - partitions' registers, mean of each partition
+     - 486.5 to 542.2 ps
+     - 498.8 to 555.8 ps
+     - 507.2 to 562.9 ps
+     - 600 ps in mode A, 700 ps in mode B
+   * - latest register, partitions included
+     - 545.8 ps
+     - 559.4 ps
+     - 566.5 ps
+     - 600 ps in mode A, 700 ps in mode B
+   * - skew across the hierarchy
+     - 70.4 ps
+     - 71.7 ps
+     - 70.4 ps
+     - 100 ps
+
+At FF the skew across the hierarchy is 62.0 ps in mode A, 62.7 ps in mode
+B and 68.6 ps in scan shift.
 
 When you time the block with its views, propagate your clock to the block's
 pins, because the views add their own tree. With an ideal clock the timer
@@ -157,11 +192,15 @@ only then raise ``clk_pcs`` to 1.0625 GHz.
 In this order the testbench switched three times each way under full
 traffic, on each channel alone and on all four, and lost no codeword (run
 rate-switch-1). Note that on the routed top the low phase of every channel
-clock in mode A is shorter than half a ``clk_core`` period, down to 436.2 ps
-in simulation and 387.2 ps in the pulse width report at SS, because the
-clock path delays falling edges more than rising ones. The switch itself
-adds no shorter phase. The miss is open, and :doc:`verification`, section
-Rate switch, gives the figures.
+clock in mode A is shorter than half a ``clk_core`` period, which is
+470.5 ps. On the release layout it is 419.0 to 431.2 ps at the partitions'
+clock pins in the pulse width check at SS, and 450.0 to 459.4 ps at SS and
+462.1 to 464.6 ps at FF in simulation with the routed delays (run
+rate-switch-2). In mode A the channel clock is ``clk_core`` itself, and
+every real clock path shortens one of its phases. Even the divider's clock
+pin on the bare root reads 458.4 ps. The switch itself adds no shorter
+phase. The miss is open, and :doc:`verification`, section Rate switch,
+gives the figures.
 
 Port budgets
 ------------
@@ -170,12 +209,13 @@ Every port is registered inside the block. The constraints give your side
 of each path as an input or output delay, counted from the mean clock
 arrival at the top's registers rather than from the clock pin. The
 reference register of each clock is named in the hand-off SDC. At SS the
-reference reaches ``clk_core`` registers 625 to 654 ps after the pin's
-edge, ``clk_pcs`` registers 593 to 624 ps after and ``clk_cfg`` registers
-631 to 650 ps after. At FF the same figures are 342 to 360, 327 to 338 and
-348 to 358 ps (run handoff-1). An input with a 380 ps budget must
+clock reaches the reference register of ``clk_core`` 444 to 471 ps after
+the edge at its pin, that of ``clk_pcs`` 472 to 493 ps after and that of
+``clk_cfg`` 465 to 478 ps after. The earlier figure counts for hold and the
+later one for setup. At FF the same figures are 289 to 299, 284 to 295 and
+273 to 280 ps (run handoff-2). An input with a 380 ps budget must
 therefore arrive at the pin at most 380 ps after the clock edge reaches the
-top's registers, which is about 1,020 ps after the edge at the ``clk_core``
+top's registers, which is about 850 ps after the edge at the ``clk_core``
 pin at SS.
 
 .. list-table:: Maximum input and output delays (ps)
@@ -246,9 +286,10 @@ limit, so constrain the reset paths from your own SDC (see `Known
 misses`_).
 
 The table below gives the worst slack of each group within the block at
-these budgets, from the routed database without derates or driving cells
-(run handoff-1). Each figure is the block's margin beyond the budget, and
-none of it is yours to take.
+these budgets, from the routed database of the release layout with the
+hand-off constraints, without derates or driving cells (run handoff-2).
+Each figure is the block's margin beyond the budget, and none of it is
+yours to take.
 
 .. list-table:: Worst setup / hold slack at the budgets (ps)
    :header-rows: 1
@@ -259,71 +300,73 @@ none of it is yours to take.
      - mode B, SS
      - mode B, FF
    * - ``pcs_*`` in
-     - 208.1 / 125.2
-     - 366.0 / 51.3
-     - 701.1 / 125.2
-     - 859.0 / 51.3
+     - 218.8 / 135.9
+     - 370.4 / 50.3
+     - 711.8 / 135.9
+     - 863.4 / 50.3
    * - ``txi_*`` in
-     - 132.2 / 192.3
-     - 327.1 / 95.6
-     - 104.2 / 192.3
-     - 299.1 / 95.6
+     - 173.8 / 102.5
+     - 342.0 / 58.8
+     - 145.8 / 102.5
+     - 314.0 / 58.8
    * - ``txi_ready`` out
-     - 200.3 / 174.3
-     - 331.0 / 85.7
-     - 172.3 / 174.3
-     - 303.0 / 85.7
+     - 188.6 / 195.6
+     - 316.7 / 101.5
+     - 160.6 / 195.6
+     - 288.7 / 101.5
    * - ``rxf_ready`` in
-     - 68.7 / 201.9
-     - 289.3 / 102.8
-     - 40.7 / 201.9
-     - 261.3 / 102.8
+     - 146.3 / 145.9
+     - 326.5 / 71.4
+     - 118.3 / 145.9
+     - 298.5 / 71.4
    * - ``rxf_*`` out
-     - 114.7 / 119.7
-     - 277.1 / 55.4
-     - 86.7 / 119.7
-     - 249.1 / 55.4
+     - 143.2 / 151.8
+     - 294.4 / 75.0
+     - 115.2 / 151.8
+     - 266.4 / 75.0
    * - ``rxa_*`` out
-     - 144.5 / 155.2
-     - 296.8 / 78.6
-     - 116.5 / 155.2
-     - 268.8 / 78.6
+     - 157.6 / 190.3
+     - 303.0 / 95.0
+     - 129.6 / 190.3
+     - 275.0 / 95.0
    * - ``txo_ready`` in
-     - 149.0 / 140.4
-     - 314.1 / 85.9
-     - 121.0 / 140.4
-     - 286.1 / 85.9
+     - 140.6 / 169.4
+     - 333.5 / 81.3
+     - 112.6 / 169.4
+     - 305.5 / 81.3
    * - ``txo_*`` out
-     - 85.3 / 190.8
-     - 262.5 / 81.9
-     - 57.3 / 190.8
-     - 234.5 / 81.9
+     - 165.7 / 129.1
+     - 282.7 / 61.7
+     - 137.7 / 129.1
+     - 254.7 / 61.7
    * - ``cfg_*`` in
-     - 3833.6 / 201.7
-     - 4326.0 / 95.3
-     - 3805.6 / 201.7
-     - 4298.0 / 95.3
+     - 4135.2 / 125.4
+     - 4466.7 / 55.2
+     - 4107.2 / 125.4
+     - 4438.7 / 55.2
    * - ``cfg_*`` out
-     - 4516.5 / 153.7
-     - 4652.7 / 69.2
-     - 4488.5 / 153.7
-     - 4624.7 / 69.2
+     - 4452.6 / 253.2
+     - 4623.1 / 117.3
+     - 4424.6 / 253.2
+     - 4595.1 / 117.3
    * - ``scan_in`` in
-     - 143.0 / 118.7
-     - 334.1 / 62.7
-     - 115.0 / 145.0
-     - 306.1 / 71.1
+     - 239.0 / 91.1
+     - 387.7 / 40.4
+     - 211.0 / 77.4
+     - 363.6 / 34.3
    * - ``scan_out`` out
-     - 102.0 / 243.8
-     - 359.5 / 125.9
-     - 93.7 / 243.8
-     - 342.9 / 125.9
+     - 174.9 / 203.2
+     - 400.0 / 93.1
+     - 133.7 / 203.2
+     - 366.0 / 93.1
 
-In scan shift every group keeps at least 4,268 ps of setup and 53.0 ps of
-hold at these budgets (run handoff-1). With the 5% derate and the driving
-cells of the sign-off constraints, the path from ``rxf_ready`` into the
-receive arbiter misses setup by 20.9 ps in mode A and 48.9 ps in mode B
-(run top-signoff-4).
+In scan shift every group keeps at least 4,365 ps of setup and 42.5 ps of
+hold at these budgets (run handoff-2). The sign-off timing of the release
+layout, with the 5% derate and the driving cells of the sign-off
+constraints, comes from the top's sign-off run, which has not finished. On
+the layout of run top-route-4 that timing missed setup by 20.9 ps in mode A
+and 48.9 ps in mode B, worst on the path from ``rxf_ready`` into the
+receive arbiter (run top-signoff-4).
 
 Resets
 ------
@@ -377,22 +420,24 @@ Supplies
 --------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins
-on M9: ``VDD`` has 24 straps and ``VSS`` has 25, each 1.6 um wide and
+on M9. ``VDD`` has 48 straps and ``VSS`` has 49, each 1.6 um wide and
 running the whole height of the die. The IR analysis feeds every strap,
 so connect each of them.
 
 The sign-off workload takes 319.1 mW at TT (0.7 V), partitions and SRAMs
 included, which is about 456 mA through ``VDD`` and back through ``VSS``
-(run top-signoff-4). The SRAM share of that figure comes from their
-typical Liberty power and is an estimate.
+(run top-signoff-4, on the layout of run top-route-4). The SRAM share of
+that figure comes from their typical Liberty power and is an estimate.
 
 The static IR drop limit of 3% a rail is shared as 2% for the top and 1%
-for the partition. With ideal supplies on every M9 strap, the top drops
-2.72% on ``VDD`` and 2.64% on ``VSS`` (run top-signoff-4), and the
-partition 0.33% and 0.31% (run fec-signoff-4), so the block uses 3.05% of
-``VDD`` and 2.95% of ``VSS``. No share of the 3% is left for your grid. Any
-drop between your supply and the block's M9 straps comes on top of these
-figures.
+for the partition. The top's grid is the one of review P16, which the
+release layout carries. With ideal supplies on every M9 strap, the top
+drops 0.80% on ``VDD`` and 0.75% on ``VSS`` with this grid (run top-ir-2),
+and the partition 0.33% and 0.31% (run fec-signoff-4), so the block uses
+1.13% of ``VDD`` and 1.06% of ``VSS``. The release layout's own figure
+comes from the top's sign-off run, which has not finished. No share of the
+3% is set aside for your grid, so any drop between your supply and the
+block's M9 straps comes on top of these figures.
 
 Test mode
 ---------
@@ -422,17 +467,18 @@ short.
      - 2242, 2242, 2242 and 2239
    * - 19 to 16
      - the top's own chains
-     - 3969, 3969, 3969 and 3967, with 7 lock-up latches
+     - 4015, 4015, 4015 and 4013, with 7 lock-up latches
 
 The scan flip-flops have an inverting output only, so a chain returns its
 input bit inverted when it holds an odd count of inversions. The top's
 first chain starts with the clock generator's switch flag, the clock
 divider and the divider's copy. Until the divider holds a known value, the
 half-rate clock gates, and with them every channel clock, are unknown, so
-shift one whole pass of the longest chain (3,969 bits) before you
-compare. The shift through all 20 chains passes in simulation,
-31,646 bits compared (run scan-top-2). No capture patterns have been made
-or run, and flat timing misses hold in scan shift (see `Known misses`_).
+shift one whole pass of the longest chain (4,015 bits) before you
+compare. The top's chains hold 16,058 scan flip-flops in all, and the
+twelve ``clk_half`` leg registers are not among them. The shift through all
+20 chains passes in simulation, 32,382 bits compared (run scan-top-3). No
+capture patterns have been made or run.
 
 SRAMs
 -----
@@ -476,37 +522,65 @@ Known misses
    * - miss
      - figure
      - run
-   * - setup at SS, sign-off timing
-     - mode A -20.9 ps (68 endpoints), mode B -48.9 ps (329 endpoints),
-       worst from ``rxf_ready`` into the receive arbiter; hold met, +9.5 ps
-     - top-signoff-4
-   * - setup and hold, flat timing across the hierarchy
-     - mode A -38.1 ps at SS, mode B -65.1 ps at SS; scan shift hold
-       -35.9 ps at SS and -17.6 ps at FF
-     - top-route-4
-   * - clock insertion and skew
-     - mode A partitions' registers at 809.4 to 845.5 ps mean against
-       600 ps; skew across the hierarchy 758.4 ps in mode A against 100 ps,
-       the divider counted
-     - top-route-4
-   * - static IR drop
-     - top 2.72% ``VDD``, 2.64% ``VSS`` against 2%; with the partition
-       3.05% ``VDD`` against 3%
-     - top-signoff-4, fec-signoff-4
    * - gate-level runs from a random start
-     - seed 3: latency 73 ``clk_fec`` cycles in mode A against 75 in mode
-       B, and no replay that begins while a group is open
-     - top-signoff-4
+     - from seed 3 only, latency 73 ``clk_fec`` cycles in mode A against
+       75 in mode B, and no replay that begins while a group is open, on
+       the netlists of run top-route-4 and the synthesized netlists of the
+       verdict queue and writer fixes; both follow the bench's seed, not the
+       start state
+     - top-signoff-4, gatesim-findings-1, gatesim-findings-2,
+       start-compare-1
    * - reset ports in the views
      - the 941 ps limit from the reset ports is missing from the views,
-       which read setup at 954.4 ps where the database reads 319.4 ps at SS
-       (973.3 against 629.6 ps at FF)
-     - handoff-1
+       which read setup at 748.6 ps where the database reads 235.9 ps at SS
+       (888.7 against 573.9 ps at FF)
+     - handoff-2
+   * - low phase of the channel clocks, pulse width check
+     - mode A at SS, 419.0 to 431.2 ps at the partitions' clock pins and
+       458.4 ps at the divider, against 470.5 ps; mode B's channel clocks
+       899.7 ps and more, and scan shift met
+     - rate-switch-2, on the layout of top-route-8
+   * - low phase of the channel clocks, simulation with the routed delays
+     - mode A, 450.0 to 459.4 ps at SS and 462.1 to 464.6 ps at FF against
+       470.5 ps; no switch makes a phase shorter than steady running
+     - rate-switch-2, on the layout of top-route-8
    * - transmit rate with 16 ports
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
      - bench-5
+   * - setup at SS, sign-off timing
+     - no figure yet on the release layout; on the layout of run
+       top-route-4, mode A -20.9 ps (68 endpoints) and mode B -48.9 ps (329
+       endpoints), worst from ``rxf_ready`` into the receive arbiter, with
+       hold met at +9.5 ps
+     - top-signoff-4
 
-Each of the first six stands in ``signoff/pending``. Apart from the reset
-ports, the views agree with the routed database within 2 ps in every
-port group's worst setup and hold and every clock pin's latency, in each
-mode at SS and FF, and the largest gap is 0.8 ps (run handoff-1).
+The first four stand open in the sign-off's list of pending items. The
+last waits for the top's sign-off run on the release layout.
+
+The table below lists the misses of the layout of run top-route-4 that the
+release layout, or its power grid, has closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - former miss
+     - figure now
+     - run
+   * - setup and hold, flat timing across the hierarchy
+     - met in every mode, worst setup 0.0 ps at SS in modes A and B, worst
+       hold +7.4 ps at FF
+     - top-route-8
+   * - clock insertion and skew
+     - latest register 545.8 ps in mode A against 600 ps and 559.4 ps in
+       mode B against 700 ps; skew across the hierarchy at most 71.7 ps
+       against 100 ps
+     - top-route-8
+   * - static IR drop
+     - top 0.80% ``VDD`` and 0.75% ``VSS`` against 2%; with the partition
+       1.13% ``VDD`` and 1.06% ``VSS`` against 3%
+     - top-ir-2, fec-signoff-4
+
+Apart from the reset ports, the views agree with the routed database within
+2 ps in every port group's worst setup and hold and every clock pin's
+latency, in each mode at SS and FF, and the largest gap is 1.7 ps (run
+handoff-2).
