@@ -614,3 +614,14 @@ global and detailed routing on.
      - n/a
      - views agree with the database in 196 of 200 figures, the reset ports differ; GDS merge PASS
      - :doc:`2026-12-21-handoff-2`
+   * - gatesim-fix-1
+     - 0185c2f
+     - both levels
+     - gate-level runs after the assertion fixes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 2 of 2; top fails only from seed 3 (P5, P14)
+     - :doc:`2026-12-21-gatesim-fix-1`
