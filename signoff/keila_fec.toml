@@ -79,9 +79,9 @@ load_ff = 4
 # Clock-domain crossings and asynchronous inputs, in the order that the command takes them
 [[crossing]]
 scheme = "other"
-from = ["g_channel[*].u_desc_fifo.storage"]
+from = ["g_channel[3].u_desc_fifo.g_sync[3].u_rd_to_wr.q"]
 to = ["scan_out"]
-reason = "the last flip-flop of a scan chain drives scan_out, which carries no function while scan_en is held low"
+reason = "the last flip-flop of the top's last scan chain, a synchroniser's second stage on clk_pcs, drives scan_out, which carries no function while scan_en is held low"
 
 [[crossing]]
 scheme = "synchroniser"
