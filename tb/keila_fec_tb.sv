@@ -109,6 +109,9 @@ module keila_fec_tb;
   // A reply that ends this close to the quiet time's end can already count
   localparam int REPLY_MARGIN = 1500;
 
+  // Latency rounds start this many clk_pcs cycles after the bus's idle cycle
+  localparam int LATENCY_IDLE_LEAD = 172;
+
   localparam int C_CORRECTED = 0;
   localparam int C_UNCORRECTABLE = 1;
   localparam int C_DROPPED = 2;
@@ -440,8 +443,8 @@ module keila_fec_tb;
   int      pause_at [PORTS];
   int      pause_length [PORTS];
   longint  resume_cycle [PORTS];
-  realtime start_gate [PORTS];
-  real     gate_period = 0.0;
+  longint  start_cycle [PORTS];
+  longint  gate_cycles = 0;
   bit      tdm = 1'b0;
   int      slot_last [4];
   int      end_ports [$];
@@ -869,12 +872,12 @@ module keila_fec_tb;
   endfunction
 
   function automatic bit try_start(int p);
-    if ($realtime < start_gate[p])
+    if (pcs_cycle < start_cycle[p])
       return 1'b0;
     if (!peer_compose(p))
       return 1'b0;
-    if (gate_period > 0.0)
-      start_gate[p] = start_gate[p] + gate_period;
+    if (gate_cycles > 0)
+      start_cycle[p] = start_cycle[p] + gate_cycles;
     return 1'b1;
   endfunction
 
@@ -1591,6 +1594,17 @@ module keila_fec_tb;
                      p, accepted_count[p] - acked_count[p], limit));
   endfunction
 
+  // Cycles from the end of a reply at the peer to the group that shows the owed verdict.
+  // The reply is decoded and applied at the end of its codeword, within 96 clk_fec cycles
+  // to the first flit and 104 more for the rest. A group already open then closes without
+  // the verdict, and the next group carries it in its link word but is complete on txo_*
+  // only when it closes too. Each group takes GROUP_WAIT plus the 200 cycles allowed
+  // above, and a port with no flit to number waits up to 24 quiet cycles for its null
+  // codeword. Stalls on txo_* come on top.
+  function automatic int reply_verdict_limit();
+    return (mode_b ? 2 : 1) * (96 + 104) + 2 * (group_wait + 200) + 24;
+  endfunction
+
   function automatic void watch_groups();
     for (int p = 0; p < nports; p++)
       if (grp_open[p] && !grp_late_reported[p] &&
@@ -1603,7 +1617,7 @@ module keila_fec_tb;
     // A running port that takes a reply owes a verdict, ack E - 1 or the one it owed
     for (int p = 0; p < nports; p++)
       if (reply_verdict_due[p] &&
-          core_cycle - reply_due_cycle[p] > longint'(group_wait) + 1000 + (txo_stalls - reply_due_stalls[p])) begin
+          core_cycle - reply_due_cycle[p] > longint'(reply_verdict_limit()) + (txo_stalls - reply_due_stalls[p])) begin
         reply_verdict_due[p] = 1'b0;
         fail($sformatf("port %0d: no verdict in the link words for %0d cycles after a reply reached the running port",
                        p, core_cycle - reply_due_cycle[p]));
@@ -2169,23 +2183,40 @@ module keila_fec_tb;
     final_checks();
   endtask
 
+  // Both modes see the same traffic in clk_pcs cycles, from the same clk_pcs phase. The
+  // rounds start LATENCY_IDLE_LEAD cycles after the bus's idle cycle, so that the next one
+  // falls between port 3's fourth and fifth codewords and moves no row. An idle cycle
+  // inside a codeword can put another port's row ahead of its last row in one mode only.
   task automatic latency_rounds(int rounds, string label);
-    realtime now;
+    longint first_cycle;
     lat_worst = -1;
     lat_samples = 0;
-    now = $realtime;
-    gate_period = 872.0 * pcs_period;
+
+    // Fixed phase, then the idle cycle's place
+    lock_pcs();
+    @(posedge clk_pcs);
+    #(pcs_period / 4.0);
+    while (pcs_cycle % 4096 != LATENCY_IDLE_LEAD - 1) begin
+      @(posedge clk_pcs);
+      #(pcs_period / 4.0);
+    end
+
+    // Sweep the crossing phase through one full turn
+    pcs_ppm = 300.0;
+    set_pcs_rate(mode_b);
+    first_cycle = pcs_cycle + 1;
+    gate_cycles = 872;
     for (int p = 0; p < 4; p++) begin
-      start_gate[p] = now + real'(218 * p) * pcs_period;
+      start_cycle[p] = first_cycle + longint'(218 * p);
       gen_credit[p] = 10 * rounds;
     end
     latency_on = 1'b1;
     wait_ns((real'(rounds) + 1.5) * 872.0 * pcs_period / 1000.0);
     drain(10.0);
     latency_on = 1'b0;
-    gate_period = 0.0;
+    gate_cycles = 0;
     for (int p = 0; p < 4; p++)
-      start_gate[p] = 0;
+      start_cycle[p] = 0;
     if (lat_samples < 4 * rounds)
       fail($sformatf("%s: only %0d latency samples for %0d codewords", label, lat_samples, 4 * rounds));
     note($sformatf("%s: worst %0d clk_fec cycles over %0d codewords", label, lat_worst, lat_samples));
@@ -2235,7 +2266,7 @@ module keila_fec_tb;
     realtime core_edge;
     real offset;
     pcs_ppm = 0.0;
-    set_pcs_rate(1'b0);
+    set_pcs_rate(mode_b);
     @(posedge clk_core);
     core_edge = $realtime;
     @(posedge clk_pcs);
@@ -2325,8 +2356,6 @@ module keila_fec_tb;
     int worst_b;
     start_up();
     tdm = 1'b1;
-    pcs_ppm = 300.0;
-    set_pcs_rate(1'b0);
     latency_rounds(5, "mode A latency");
     worst_a = lat_worst;
     switch_rate(1'b1);
@@ -2588,6 +2617,52 @@ module keila_fec_tb;
     final_checks();
   endtask
 
+  // One flit whose acks are lost, and a second that opens a group half a GROUP_WAIT before
+  // the first flit's RETRY_TIMEOUT runs out, so the time-out must close that group early
+  task automatic open_group_timeout(int p);
+    longint first_taken;
+    longint accepted;
+    int replays;
+    int after_open;
+    realtime deadline;
+    note($sformatf("port %0d: retry time-out while a group is open", p));
+    settle_port(p, "before the open-group time-out");
+    replays = port_replays[p];
+    after_open = replays_after_open_group;
+    gen_credit[p] = 0;
+    lossy_until[p] = $realtime + real'(retry_timeout + 2 * group_wait + 1000) * core_period;
+
+    // First flit, never acked in time
+    txi_ports = 16'(1) << p;
+    txi_permille = 1000;
+    txi_budget = 1;
+    accepted = txi_accepted_total;
+    txi_on = 1'b1;
+    while (txi_accepted_total == accepted)
+      @(posedge clk_core);
+    first_taken = txi_last_accept[p];
+
+    // Second flit, its group still open when the timer runs out
+    while (core_cycle < first_taken + longint'(retry_timeout - group_wait / 2))
+      @(posedge clk_core);
+    txi_budget = 1;
+    accepted = txi_accepted_total;
+    while (txi_accepted_total == accepted)
+      @(posedge clk_core);
+    txi_on = 1'b0;
+    txi_budget = -1;
+    note($sformatf("port %0d: second flit taken %0d cycles after the first", p, txi_last_accept[p] - first_taken));
+
+    deadline = $realtime + real'(retry_timeout + 2 * group_wait) * core_period;
+    while (port_replays[p] == replays && $realtime < deadline)
+      @(posedge clk_core);
+    if (port_replays[p] == replays)
+      fail($sformatf("port %0d: no replay within RETRY_TIMEOUT plus 2 GROUP_WAIT of the first flit", p));
+    else if (replays_after_open_group == after_open)
+      fail("no replay began while a group was open");
+    settle_port(p, "after the open-group time-out");
+  endtask
+
   task automatic run_replay();
     logic [31:0] value;
     start_up();
@@ -2617,6 +2692,8 @@ module keila_fec_tb;
       fail("no nak reached port 0 during a replay");
 
     // A replay while a group is open
+    open_group_timeout(1);
+
     note("slow traffic on port 1 with lost acks");
     txi_ports = 16'h0002;
     txi_permille = 25;
@@ -2624,8 +2701,6 @@ module keila_fec_tb;
     gen_credit[1] = 0;
     lossy_until[1] = $realtime + 2.5e6;
     run_for(5.0, "replay");
-    if (replays_after_open_group == 0)
-      fail("no replay began while a group was open");
     if (replays_visible < 2)
       fail($sformatf("only %0d replays seen", replays_visible));
     drain(20.0);
@@ -3511,7 +3586,7 @@ module keila_fec_tb;
       cw_first_number[p] = -1;
       cw_data_count[p] = 0;
       cw_kind[p] = END_PLAIN;
-      start_gate[p] = 0;
+      start_cycle[p] = 0;
       accepted_count[p] = 0;
       acked_count[p] = 0;
       cont_number[p] = 0;
