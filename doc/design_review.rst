@@ -229,11 +229,13 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        75 (run latency-idle-1). The specification now says how the latency
        is measured and how the crossing and contention are held fixed
        between the modes.
-     - ``latency``, which compares the worst of 20 codewords under traffic
-       that differs between the modes, so seed 3 still fails it (runs
-       gatesim-findings-1 and gatesim-findings-2); it stays in
-       ``signoff/pending`` until the run compares the modes as the
-       specification states
+     - ``latency``, which now gives both modes the same traffic in
+       ``clk_pcs`` cycles from the same ``clk_pcs`` phase, with the bus's
+       idle cycle placed where it moves no row, and compares the worst of
+       20 codewords over a full phase turn exactly: 73 cycles in both modes
+       from seeds 1 to 8 on the RTL and from every start on the synthesized
+       and final netlists; a copy of the RTL that shows mode B's corrected
+       beats one ``clk_fec`` cycle late fails it (run bench-9)
    * - P6
      - The top synthesizes to about 74,000 cells against the 51,000 that the
        planned 34,000 allows.
@@ -343,10 +345,11 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        interface lets a verdict wait for the open group and ride the next,
        so the bound is about two ``GROUP_WAIT`` plus the decode time. On
        the frozen RTL the timing has moved and seed 3 passes.
-     - ``resets``, which passes from all four starts on the netlists of
-       run top-route-4 (run top-signoff-4) and of commits ba138cc and
-       5b29323 (runs gatesim-findings-1 and gatesim-findings-2); the
-       check's bound is for the testbench to widen
+     - ``resets`` and every run that sends a reply to a running port, with
+       the bound taken from the interface's rules, 2 ``GROUP_WAIT`` plus
+       624 cycles in mode A (1,648 at the default); on the RTL of commit
+       37dcb5f the case reads 1,569 cycles and passes, and a copy of the
+       RTL that owes no ack E - 1 after a reply fails it (run bench-9)
    * - P14
      - Gate-level simulation of the top from one random start (seed 3, run
        ``replay``): the run's traffic gave two replays, neither of which
@@ -360,8 +363,11 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        completed a group, so no group was open, and the replay began a new
        group as the interface asks (run p14-trace-1). Seeds 1, 2 and 4 to
        8 each give a replay that closes an open group early.
-     - ``replay``, which fails from seed 3 until the run holds a group open
-       on purpose when the timer expires (listed in ``signoff/pending``)
+     - ``replay``, in which port 1 now sends a second flit half a
+       ``GROUP_WAIT`` before the first flit's time-out, so that a group is
+       open when the timer runs out; passes from seeds 1 to 8 on the RTL
+       and from every start on the netlists, and a copy of the RTL whose
+       time-out waits for the open group to close fails it (run bench-9)
    * - P15
      - Scan shift of the top leaves every channel clock unknown in
        simulation, so no chain returns its pattern. In test mode the half

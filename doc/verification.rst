@@ -45,9 +45,9 @@ The clocks are set as follows.
      - ``+period_ns`` (941 ps)
    * - ``clk_pcs``
      - 941 ps in mode A, 1882 ps in mode B, offset by a random -100 to
-       +100 ppm and started at a random phase; in the sleep part of the
-       ``latency`` run, locked to ``clk_core`` and rising half a period
-       after it
+       +100 ppm and started at a random phase; in the ``latency`` run,
+       locked to ``clk_core`` and rising half a ``clk_core`` period after
+       it, then 300 ppm fast from that phase while the latency is measured
    * - ``clk_cfg``
      - 8 ns, random phase
    * - ``scan_clk``
@@ -114,8 +114,8 @@ Checks
        word fields, every data flit against the flit the core gave and the
        number in its CRC field, replayed flits against their first copy, every
        carried verdict against one given on ``rxa_*`` or against the ack
-       E - 1 owed on a resume or a reply, a verdict within ``GROUP_WAIT``
-       plus 1000 cycles after a reply reaches a running port, no group open
+       E - 1 owed on a resume or a reply, a verdict within the bound below
+       after a reply reaches a running port, no group open
        longer than ``GROUP_WAIT`` plus 200 cycles, and only a replay or a
        restart after a group that null flits closed more than 40 cycles
        before ``GROUP_WAIT`` (unless the peer has lately sent a nak or lost
@@ -154,6 +154,36 @@ Checks
        counts that the peer is sure of and the counts that it could have
        caused
 
+The verdict that a running port owes after a reply must show in a link word
+within 2 ``GROUP_WAIT`` plus 624 ``clk_core`` cycles in mode A (824 in mode
+B) of the reply's last symbol at the peer, plus any cycles with
+``txo_ready`` low. The bound follows the rules of *Keila-FEC interface*,
+section Transmit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_core`` cycles
+   * - the reply is decoded and its link word applied at the end of the
+       codeword: 96 ``clk_fec`` cycles to the first flit and 104 for the
+       rest (twice that in mode B)
+     - 200 (400)
+   * - a group that opened before the reply took effect closes without the
+       verdict, at ``GROUP_WAIT`` plus the 200 cycles that the open group
+       check allows
+     - ``GROUP_WAIT`` + 200
+   * - the next group starts, at the latest with a null codeword after 24
+       quiet cycles
+     - 24
+   * - that group carries the verdict and is complete on ``txo_*`` when it
+       closes
+     - ``GROUP_WAIT`` + 200
+
+With the default ``GROUP_WAIT`` of 512 the bound is 1,648 cycles in mode A.
+The longest wait seen on the RTL is 1,440 cycles (``resets``, seed 4), and
+the case of review P13 read 1,569.
+
 A counter range is wide where the interface leaves the count open. Codewords
 sent around a reset may or may not be counted, and ``CRC_FAIL`` counts every
 data flit whose check fails, so an uncorrectable codeword can add up to ten.
@@ -175,9 +205,13 @@ Runs
      - every check; prints ``FIGURE rx_gbps``, the flit bits delivered over
        a whole number of codeword periods after a 3 us warm-up
    * - ``latency``
-     - four interleaved ports of channel 0, codeword ends 218 cycles apart,
-       first in mode A and then in mode B, with ``clk_pcs`` 300 ppm fast so
-       that the phase sweeps; then back in mode A with ``clk_pcs`` locked,
+     - four interleaved ports of channel 0, five codewords each, codeword
+       ends 218 ``clk_pcs`` cycles apart, first in mode A and then in mode
+       B; each mode starts from the same ``clk_pcs`` phase and 172 cycles
+       after the bus's idle cycle, so that the next idle cycle falls
+       between port 3's fourth and fifth codewords, and ``clk_pcs`` then
+       runs 300 ppm fast so that the crossing phase turns once; then back
+       in mode A with ``clk_pcs`` locked,
        one codeword on port 1 of every channel at a time: two after 300
        idle cycles, two after 1,400, and six whose last beat is held back
        for 900, 1,100 and again 900 cycles, each at both parities
@@ -214,10 +248,13 @@ Runs
        above E, and the dropped request is never answered
    * - ``replay``
      - two ports enabled, ``RETRY_TIMEOUT`` 1500 and ``GROUP_WAIT`` 300;
-       the peer loses groups and its acks, loses a group during the replay,
-       and acks a slow port late
-     - a nak reaches a running replay, a replay starts while a group is
-       open, every flit arrives once
+       the peer loses groups and its acks and loses a group during the
+       replay; then port 1 sends one flit whose acks are lost and a second
+       flit ``RETRY_TIMEOUT`` less half a ``GROUP_WAIT`` after it, so that
+       the time-out comes while the second flit's group is open; then slow
+       traffic on port 1 with lost acks
+     - a nak reaches a running replay, the time-out closes port 1's open
+       group early and the replay follows it, every flit arrives once
    * - ``oneway``
      - receive traffic only, then transmit traffic only; in between, a
        codeword to port 6 timed so that its verdict comes while a group of
@@ -619,10 +656,6 @@ dropped gives one verdict. With the verdict queue's four entries a channel
 and the writer's count of waiting aborts a port, the run passes (run
 bench-8).
 
-In the four-state simulator with its default seed, the ``latency`` run
-fails as it did before these checks were added: mode A measures 73
-``clk_fec`` cycles and mode B 74 (review P5). Its sleep checks pass there.
-
 The bench sees a channel's sleep only through the timing that it leaves at
 the ports, because the interface promises no other trace. The one trace is
 the codeword whose last beat comes after the clock stopped. Its last row is
@@ -647,28 +680,29 @@ port can have decoded it. Outputs are
 checked from the second ``clk_core`` edge of a core reset onwards, because
 registers take the synchronous reset at the first edge.
 
-The ``latency`` run compares the worst count of the two modes exactly, but
-the bus's idle cycle falls on other codewords in the two modes. A codeword
-whose last row waits behind another port's row can therefore raise one
-mode's worst count alone. With seed 3, mode B reads 75 ``clk_fec`` cycles
-against 73 in mode A for that reason, on the RTL and the netlists alike.
-Seeds 1 and 2 read 73 in both modes. The specification (Latency and
-throughput, Measuring the latency) states how the modes are to be
-compared, and the difference is listed in :doc:`design_review` as P5.
+The ``latency`` run compares the worst count of the two modes exactly, as
+*Keila-FEC specification*, section Measuring the latency, defines it. Both
+modes see the same traffic counted in ``clk_pcs`` cycles from the same
+``clk_pcs`` phase, and each sweeps one full turn of the crossing phase. The
+bus's idle cycle is placed in both modes where port 3 sends nothing, so
+that it moves no row. Where an idle cycle fell inside a codeword, it could
+put another port's row ahead of that codeword's last row in one mode only,
+and with seed 3 mode B read 75 cycles against 73 in mode A (review P5). The
+run therefore measures no codeword that waits behind another port's row.
+The comparison fails when one mode is a cycle slower: a scratch copy of the
+RTL whose beat FIFO shows a corrected beat one ``clk_fec`` cycle late in
+mode B reads 73 cycles in mode A and 74 in mode B.
 
 The sign-off command also runs the bench on the top's synthesized and final
 netlists from all ones and from three random starts. Its simulator seed
 sets both the start state and the bench's own random choices, such as the
-phase of ``clk_pcs`` and the data. The misses from seed 3 follow the
-bench's choices, not the start state: the RTL gives the same output line
-for line from zero, one and random starts (run start-compare-1). From seed
-3 the ``replay`` run gives no replay that begins while a group is open,
-because port 1's retry timer expires just after a full group has closed
-(review P14), and ``latency`` reads 73 cycles in mode A against 75 in mode
-B (review P5). On the RTL of run top-route-1, ``resets`` from seed 3 found
-port 6 without a verdict for 1,513 cycles after a reply, because its check
-allows less time than the interface does (review P13). The bench's runs are
-unchanged, so these stay listed until its stimulus and bound are changed.
+phase of ``clk_pcs`` and the data. Misses that follow the bench's choices
+show on the RTL with the same seed as well, because the RTL gives the same
+output line for line from zero, one and random starts (run
+start-compare-1). Before run bench-9, seed 3 failed ``latency`` (review P5)
+and ``replay`` (review P14) in this way, and an older RTL failed ``resets``
+on the reply verdict bound (review P13). With the stimulus and bound
+described above, all 96 runs pass on the release netlists (run bench-9).
 
 Five mutants of the sign-off command's draw survive the bench (run
 fec-gatesim-2), within its bars of 26 of 30 and 14 of 20. Three of them
