@@ -625,3 +625,58 @@ global and detailed routing on.
      - n/a
      - partition 2 of 2; top fails only from seed 3 (P5, P14)
      - :doc:`2026-12-21-gatesim-fix-1`
+   * - release-1
+     - 9ef2983
+     - both levels
+     - make -k signoff from a clean checkout: flows, partition sign-off, own checks
+     - 0.0 (flat)
+     - n/a
+     - +7.4 (flat, FF)
+     - 0
+     - 0
+     - layout of run top-route-8; partition run could not build the bench (file list); own checks pass but for the IR budget (no top run yet) and the pulse width
+     - :doc:`2026-12-21-release-1`
+   * - release-fec-1
+     - fe4efc4
+     - partition
+     - sign-off --release
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gate-level runs fail from seed 2 on an assertion before reset; stopped
+     - :doc:`2026-12-21-release-1`
+   * - release-fec-3
+     - 0185c2f
+     - partition
+     - sign-off --release
+     - +36.7
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - every check passes but the record (power 21.9 mW against 22.4 recorded)
+     - :doc:`2026-12-21-release-1`
+   * - fec-record-1
+     - 0185c2f
+     - partition
+     - sign-off --record
+     - +36.7
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - SIGNOFF PASS, 27 checks; figures written into runs/signoff.csv
+     - :doc:`2026-12-21-release-1`
+   * - fixcheck-crossings-1
+     - e3b8a6a
+     - top
+     - sign-off --only crossings on the release layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 items pass with the scan chain end listed
+     - :doc:`2026-12-21-release-1`
