@@ -625,3 +625,14 @@ global and detailed routing on.
      - n/a
      - partition 2 of 2; top fails only from seed 3 (P5, P14)
      - :doc:`2026-12-21-gatesim-fix-1`
+   * - bench-9
+     - 4eeefdc
+     - top RTL and netlists
+     - testbench, coverage, mutants, gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 runs; mutants 27 of 30 and 18 of 20; lines 99.4%, branches 98.0%; gate-level 96 of 96, pending row removed
+     - :doc:`2026-12-21-bench-9`
