@@ -680,3 +680,14 @@ global and detailed routing on.
      - n/a
      - 16 of 16 items pass with the scan chain end listed
      - :doc:`2026-12-21-release-1`
+   * - bench-9
+     - 4eeefdc
+     - top RTL and netlists
+     - testbench, coverage, mutants, gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 runs; mutants 27 of 30 and 18 of 20; lines 99.4%, branches 98.0%; gate-level 96 of 96, pending row removed
+     - :doc:`2026-12-21-bench-9`
