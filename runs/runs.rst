@@ -691,3 +691,58 @@ global and detailed routing on.
      - n/a
      - 18 of 18 runs; mutants 27 of 30 and 18 of 20; lines 99.4%, branches 98.0%; gate-level 96 of 96, pending row removed
      - :doc:`2026-12-21-bench-9`
+   * - release-top-1
+     - fe4efc4
+     - top
+     - sign-off --release of the release layout, stopped by a full disk after 2 h
+     - 0.0
+     - n/a
+     - +8.6 (FF)
+     - n/a
+     - 0 (sign-off DRC)
+     - setup, hold, DRC, LVS, mutants, coverage pass; gate-level runs and crossings fail (mended)
+     - :doc:`2026-12-21-release-1`
+   * - release-fec-5
+     - fa355be
+     - partition
+     - sign-off --release
+     - +36.7
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - :doc:`2026-12-21-release-1`
+   * - release-top-2
+     - fa355be
+     - top
+     - sign-off --only the mended and unreached checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gate-level 24 of 24, power pass; IR not finished when recorded
+     - :doc:`2026-12-21-release-1`
+   * - ci-6
+     - a134024
+     - CI
+     - clean-checkout CI run beside two sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants could not read the RTL (Yosys stopped without a message); repeated as ci-7
+     - :doc:`2026-12-21-release-1`
+   * - ci-7
+     - a3f2c7f
+     - CI
+     - clean-checkout CI run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 950 s
+     - :doc:`2026-12-21-release-1`
