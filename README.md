@@ -32,7 +32,9 @@ were mended, and those two and the checks it had not reached ran on commit
 fa355be (run release-top-2). There the gate-level runs pass from every start (24 of 24), and power and the crossings pass; its IR solve had not ended when these notes were written, so the IR figures below come from run top-ir-2, which has the same grid. The top's record of
 figures still holds those of run top-signoff-4, because no whole run of the
 top with `--record` fitted in. The project's own checks
-pass but for the pulse width of the channel clocks in mode A, whose low phase
+pass but for the shared IR budget, which found no sign-off run of the top to
+read in run release-1 (it passed on runs top-ir-2 and fec-signoff-4 with the
+same grid), and the pulse width of the channel clocks in mode A, whose low phase
 at the partition pins is 419.0 ps against the requirement's 470.5 ps: the
 channel clock is `clk_core` itself there, whose phases are exactly half a
 period at the port, so any real clock path misses the requirement read
