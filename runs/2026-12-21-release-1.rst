@@ -152,3 +152,8 @@ Continuous integration
 sign-off runs, its mutant check stopped while Yosys read the RTL, with no
 error in its log (run ci-6); on commit a3f2c7f, with nothing else heavy
 running, it passed 11 of 11 in 950 s (run ci-7).
+Run ci-7's bench printed the README's performance figures:
+
+.. code-block:: text
+
+   figures: bench_rx_gbps=200.09 bench_fec_latency_cycles=73 bench_tx_rate_4_ports_pct=49.8 bench_tx_rate_16_ports_pct=14.6

@@ -746,3 +746,102 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 950 s
      - :doc:`2026-12-21-release-1`
+   * - gatesim-findings-2
+     - 5b29323
+     - top
+     - gate-level runs of the synthesized netlist with the writer's late-start fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46 of 48 pass; seed 3 misses of reviews P5 and P14
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - start-compare-1
+     - 5b29323
+     - top
+     - seed 3 from zero, all-ones and random starts, RTL and netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same result from every start: the misses follow the bench's seed
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - latency-phase-1
+     - 5b29323
+     - top RTL
+     - latency with the clk_pcs start phase swept over 20 values
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mode A 73 always, mode B 73 to 75
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - latency-idle-1
+     - 5b29323
+     - top RTL
+     - latency with the bus's idle cycle removed or placed alike
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 73 in both modes without it; either mode reaches 75 with it
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - p8-cut-1
+     - afbb709
+     - top RTL
+     - five port 9 codewords cut while port 10 is busy (scratch test)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 83 to 85 of 87 verdicts before the fix, 87 after
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - p9-overload-1
+     - ba138cc
+     - top RTL
+     - overloads of 2, 10 and 30 us (scratch test)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - one drop verdict for each dropped codeword after the fix
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - late-start-1
+     - 5b29323
+     - top RTL
+     - a late start on port 5 (scratch test)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 101 of 102 verdicts before the fix, 102 after
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - p13-trace-1
+     - 37dcb5f
+     - top RTL
+     - trace of the resets run that lost port 6's verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - verdict came 1,570 cycles after the reply, past the bench's 1,512 bound
+     - :doc:`2026-12-21-gatesim-findings-1`
+   * - p14-trace-1
+     - 5b29323
+     - top RTL
+     - trace of the replay run from seed 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the retry time-out came after the group closed; the design replayed correctly
+     - :doc:`2026-12-21-gatesim-findings-1`

@@ -76,10 +76,10 @@ release-top-1). The release has these outlines:
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-top-1 (fe4efc4) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-top-1 (fe4efc4) |
-| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-top-1 (fe4efc4) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-top-1 (fe4efc4) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | ci-7 (a3f2c7f) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | ci-7 (a3f2c7f) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | ci-7 (a3f2c7f) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | ci-7 (a3f2c7f) |
 | partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 28 checks | release-fec-5 (fa355be) |
 | partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-fec-3 (0185c2f) |
 | partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-fec-3 (0185c2f) |
@@ -90,7 +90,7 @@ release-top-1). The release has these outlines:
 | SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-1 (9ef2983) |
 | standby power, partition | at most 15% of full load | 0.1% of 22.0 mW | release-1 (9ef2983) |
 | top cells | 51,000 (1.5 x 34,000) | 50,045 | release-top-1 (fe4efc4) |
-| top die area goal | at most 173,000 um2 | 172,985 um2 | release-top-1 (fe4efc4) |
+| top die area goal | at most 173,000 um2 | 172,985 um2 (the outline is unchanged since) | top-signoff-4 (70547ce) |
 | top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.6 ps (FF) | release-top-1 (fe4efc4) |
 | top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +7.4 ps (FF), every mode | release-1 (9ef2983) |
 | clock insertion, every register | 600 ps (700 through the divider) | mode A 545.8 ps, mode B 559.4 ps at the latest register (SS) | release-1 (9ef2983) |
