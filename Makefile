@@ -13,6 +13,10 @@ include flow/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
+# RECORD names the levels whose whole run writes its main figures to runs/signoff.csv in place of
+# comparing them, after a change that moves them: make signoff RECORD=keila_fec, then commit the file
+RECORD :=
+record_flag = $(if $(filter $(1),$(RECORD)),--record)
 
 .PHONY: help ci bench design-fec_channel model-tests unit-tests early-fec_channel early-keila_fec
 
@@ -67,7 +71,7 @@ signoff signoff-keila_fec: ROUTE_HOLD_FLOOR = -60
 signoff signoff-keila_fec: ROUTE_VIOLATIONS_ALLOWED = 20
 
 signoff-fec_channel: gds-fec_channel views-fec_channel
-	$(SIGNOFF) run signoff/fec_channel.toml -j 8 --out $(SIGNOFF_OUT)/fec_channel
+	$(SIGNOFF) run signoff/fec_channel.toml -j 8 $(call record_flag,fec_channel) --out $(SIGNOFF_OUT)/fec_channel
 
 signoff-keila_fec: gds-keila_fec route-keila_fec signoff-fec_channel
-	$(SIGNOFF) run signoff/keila_fec.toml -j 8 --out $(SIGNOFF_OUT)/keila_fec
+	$(SIGNOFF) run signoff/keila_fec.toml -j 8 $(call record_flag,keila_fec) --out $(SIGNOFF_OUT)/keila_fec
