@@ -135,9 +135,11 @@ build (run release-top-2):
    PASS  power        5 of 5 items passed
 
    The run was still solving the static IR drop of VDD when this record
-   was written, so its IR, clocks, sdc, constrained, exceptions, routing,
-   macros and goals results are not part of it. Run top-ir-2 gave 0.80%
-   on VDD and 0.75% on VSS on the same grid.
+   was written, and the end of the working session stopped it there, about
+   an hour into the solve: it gave no IR, clocks, sdc, constrained,
+   exceptions, routing, macros or goals result and wrote no report. Run
+   top-ir-2 gave 0.80% on VDD and 0.75% on VSS on the same grid; the
+   release layout's own IR figure comes from the next whole run.
 
 The top's sign-off figures in ``runs/signoff.csv`` are still those of run
 top-signoff-4, because no whole run of the top with ``--record`` fitted in

@@ -722,7 +722,7 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
-     - gate-level 24 of 24, power pass; IR not finished when recorded
+     - gate-level 24 of 24, power pass; IR solve stopped unfinished by the session's end, no report
      - :doc:`2026-12-21-release-1`
    * - ci-6
      - a134024
