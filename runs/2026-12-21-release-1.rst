@@ -107,7 +107,7 @@ filled the disk, and were deleted. By then it had judged these checks:
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed        (50,045 cells against 51,000)
+   PASS  size         2 of 2 items passed        (50,045 cells in the synthesis log; the check counts 49,905, run release-3)
    PASS  bench        18 of 18 items passed
    PASS  coverage     3 of 3 items passed
    PASS  equiv        6 of 6 items passed

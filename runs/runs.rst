@@ -845,3 +845,47 @@ global and detailed routing on.
      - n/a
      - the retry time-out came after the group closed; the design replayed correctly
      - :doc:`2026-12-21-gatesim-findings-1`
+   * - ci-8
+     - 8b12316
+     - CI
+     - clean-checkout CI run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 971 s
+     - :doc:`2026-12-22-release-2`
+   * - release-2
+     - 8b12316
+     - both levels
+     - make -k signoff RECORD=keila_fec from a clean checkout and an empty build
+     - +36.7 (partition)
+     - 0
+     - +11.3 (partition, FF)
+     - 0
+     - 0
+     - both levels to GDS, partition SIGNOFF PASS (record compared); top run stopped after 28 minutes for the stale record row
+     - :doc:`2026-12-22-release-2`
+   * - record-probe-1
+     - 8b12316
+     - partition
+     - sign-off --only size --record with a record row in the pending list, in a scratch clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the record check fails on the row; the list is read when the run starts
+     - :doc:`2026-12-22-release-2`
+   * - release-3
+     - 8dca8f3
+     - both levels
+     - make -k signoff RECORD=keila_fec from a clean checkout on the build of release-2
+     - 0.0 (top), +36.7 (partition)
+     - 0
+     - +8.6 (top, FF), +11.3 (partition, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; IR 0.84% / 0.66% at the top; own checks pass but the pulse width (pending)
+     - :doc:`2026-12-22-release-2`

@@ -16,16 +16,16 @@ keila_fec,bench_fec_latency_cycles,73
 keila_fec,bench_rx_gbps,200.09
 keila_fec,bench_tx_rate_16_ports_pct,14.6
 keila_fec,bench_tx_rate_4_ports_pct,49.8
-keila_fec,cell_area_um2,14004.3
+keila_fec,cell_area_um2,14850.4
 keila_fec,core_area_um2,169311
 keila_fec,die_area_um2,172985
 keila_fec,excepted_endpoints,2372
-keila_fec,exceptions,36
-keila_fec,hold_slack_ns,0.009474
+keila_fec,exceptions,35
+keila_fec,hold_slack_ns,0.008602
 keila_fec,max_delays_ns,5.646
 keila_fec,period_ns,0.941
-keila_fec,power_mw,319.054
-keila_fec,setup_slack_ns,-0.048897
-keila_fec,synth_cells,47523
-keila_fec,timed_endpoints,115556
-keila_fec,wire_length_um,1.16726e+06
+keila_fec,power_mw,318.11
+keila_fec,setup_slack_ns,0
+keila_fec,synth_cells,50021
+keila_fec,timed_endpoints,116744
+keila_fec,wire_length_um,1.17521e+06
