@@ -244,7 +244,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        multiplexers, and synthesis gives 47,547 cells (the sign-off count
        is 47,523), within 51,000.
      - sign-off size check of the top, which passes on the frozen RTL
-       (47,523 cells against 51,000, run top-signoff-4)
+       (47,523 cells against 51,000, run top-signoff-4) and on the release
+       RTL (49,905 cells, run release-3)
    * - P7
      - With 16 ports the transmit rate is 40% of line rate a port, below
        the plan's 50 to 65%, because each port's window share (16 flits)
@@ -406,7 +407,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        reads 0.80% on VDD and 0.75% on VSS, and the sums with the
        partition are 1.13% and 1.06% (run top-ir-2).
      - sign-off IR check of the top and ``make check-ir-share`` (runs
-       top-ir-2 and fec-signoff-4)
+       top-ir-2 and fec-signoff-4; on the release layout 0.84% and 0.66%,
+       1.14% and 0.92% with the partition, run release-3)
    * - C1
      - The new plan's matched delay no longer matches the ``clk_half``
        leg. The stop gate and the strong buffer that drives ``clk_half``

@@ -9,13 +9,12 @@ it. Port functions, registers and the link protocol are in
 :doc:`interface`, and the clock and reset structure inside the block is in
 :doc:`specification`.
 
-The block is not signed off yet. These files come from the release layout,
-which is the layout of run top-route-8. It meets flat timing across the
-hierarchy and the limits of the clock trees (run top-route-8). The top's
-whole sign-off run on this layout has not finished, so its sign-off setup,
-hold and static IR drop are given here from earlier runs, each named with
-its figure. Every miss that you must plan around is listed under `Known
-misses`_.
+These files come from the release layout, which is the layout of run
+top-route-8. Both levels are signed off on it: ``make signoff`` from a clean
+checkout gives SIGNOFF PASS for the partition and for the top in every mode
+and corner (run release-3), and the layout meets flat timing across the
+hierarchy and the limits of the clock trees in the same run. Every miss
+that you must plan around is listed under `Known misses`_.
 
 Hand-off files
 --------------
@@ -363,10 +362,8 @@ yours to take.
 In scan shift every group keeps at least 4,365 ps of setup and 42.5 ps of
 hold at these budgets (run handoff-2). The sign-off timing of the release
 layout, with the 5% derate and the driving cells of the sign-off
-constraints, comes from the top's sign-off run, which has not finished. On
-the layout of run top-route-4 that timing missed setup by 20.9 ps in mode A
-and 48.9 ps in mode B, worst on the path from ``rxf_ready`` into the
-receive arbiter (run top-signoff-4).
+constraints, meets setup and hold in every mode and corner: setup 0.0 ps at
+SS in modes A and B, hold +8.6 ps at FF (run release-3).
 
 Resets
 ------
@@ -413,8 +410,8 @@ A core reset also restarts every port's sequence numbers through the
 restart handshake of :doc:`interface`. The testbench run ``resets``
 applies each of the three resets alone under traffic, with an access in
 the first cycle after it ends, and a core reset released while ``clk_pcs``
-is stopped. It passes on the RTL, and from seed 3 on the synthesized and
-final netlists of run top-route-4 (run top-signoff-4).
+is stopped. It passes on the RTL, and from every start on the synthesized and final
+netlists of the release layout (run release-3).
 
 Supplies
 --------
@@ -424,18 +421,17 @@ on M9. ``VDD`` has 48 straps and ``VSS`` has 49, each 1.6 um wide and
 running the whole height of the die. The IR analysis feeds every strap,
 so connect each of them.
 
-The sign-off workload takes 319.1 mW at TT (0.7 V), partitions and SRAMs
-included, which is about 456 mA through ``VDD`` and back through ``VSS``
-(run top-signoff-4, on the layout of run top-route-4). The SRAM share of
+The sign-off workload takes 318.1 mW at TT (0.7 V), partitions and SRAMs
+included, which is about 454 mA through ``VDD`` and back through ``VSS``
+(run release-3). The SRAM share of
 that figure comes from their typical Liberty power and is an estimate.
 
 The static IR drop limit of 3% a rail is shared as 2% for the top and 1%
 for the partition. The top's grid is the one of review P16, which the
 release layout carries. With ideal supplies on every M9 strap, the top
-drops 0.80% on ``VDD`` and 0.75% on ``VSS`` with this grid (run top-ir-2),
-and the partition 0.33% and 0.31% (run fec-signoff-4), so the block uses
-1.13% of ``VDD`` and 1.06% of ``VSS``. The release layout's own figure
-comes from the top's sign-off run, which has not finished. No share of the
+drops 0.84% on ``VDD`` and 0.66% on ``VSS`` on the release layout, and
+the partition 0.30% and 0.26%, so the block uses 1.14% of ``VDD`` and 0.92%
+of ``VSS`` (run release-3). No share of the
 3% is set aside for your grid, so any drop between your supply and the
 block's M9 straps comes on top of these figures.
 
@@ -522,14 +518,6 @@ Known misses
    * - miss
      - figure
      - run
-   * - gate-level runs from a random start
-     - from seed 3 only, latency 73 ``clk_fec`` cycles in mode A against
-       75 in mode B, and no replay that begins while a group is open, on
-       the netlists of run top-route-4 and the synthesized netlists of the
-       verdict queue and writer fixes; both follow the bench's seed, not the
-       start state
-     - top-signoff-4, gatesim-findings-1, gatesim-findings-2,
-       start-compare-1
    * - reset ports in the views
      - the 941 ps limit from the reset ports is missing from the views,
        which read setup at 748.6 ps where the database reads 235.9 ps at SS
@@ -547,15 +535,10 @@ Known misses
    * - transmit rate with 16 ports
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
      - bench-5
-   * - setup at SS, sign-off timing
-     - no figure yet on the release layout; on the layout of run
-       top-route-4, mode A -20.9 ps (68 endpoints) and mode B -48.9 ps (329
-       endpoints), worst from ``rxf_ready`` into the receive arbiter, with
-       hold met at +9.5 ps
-     - top-signoff-4
 
-The first four stand open in the sign-off's list of pending items. The
-last waits for the top's sign-off run on the release layout.
+The first three stand open in the sign-off's list of pending items; the
+last is a performance shortfall of the RTL, given in :doc:`specification`
+and as finding P7 of :doc:`design_review`.
 
 The table below lists the misses of the layout of run top-route-4 that the
 release layout, or its power grid, has closed.
@@ -566,6 +549,14 @@ release layout, or its power grid, has closed.
    * - former miss
      - figure now
      - run
+   * - setup and hold, sign-off timing
+     - met in every mode and corner, setup 0.0 ps at SS in modes A and B
+       (the replay SRAMs' input and a lockup latch of the transmit path, no
+       margin), hold +8.6 ps at FF
+     - release-3
+   * - gate-level runs from a random start
+     - pass from every start on both netlists, 24 of 24
+     - release-3
    * - setup and hold, flat timing across the hierarchy
      - met in every mode, worst setup 0.0 ps at SS in modes A and B, worst
        hold +7.4 ps at FF
@@ -576,9 +567,9 @@ release layout, or its power grid, has closed.
        against 100 ps
      - top-route-8
    * - static IR drop
-     - top 0.80% ``VDD`` and 0.75% ``VSS`` against 2%; with the partition
-       1.13% ``VDD`` and 1.06% ``VSS`` against 3%
-     - top-ir-2, fec-signoff-4
+     - top 0.84% ``VDD`` and 0.66% ``VSS`` against 2%; with the partition
+       1.14% ``VDD`` and 0.92% ``VSS`` against 3%
+     - release-3
 
 Apart from the reset ports, the views agree with the routed database within
 2 ps in every port group's worst setup and hold and every clock pin's
