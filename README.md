@@ -18,30 +18,37 @@ generate indices), the clock generator and the pin groups are marked.
 
 ## Status
 
-Release 1.0 is the layout of run top-route-8. Both levels were built from
-a clean checkout and judged by the sign-off command (runs release-1, release-fec-5,
-release-top-1 and release-top-2), and the project's own checks ran on the
-same build (run release-1).
+Both levels are **signed off**. `make signoff` from a clean checkout gives
+SIGNOFF PASS for the channel partition (28 checks) and for the top (29
+checks), in modes A and B and scan shift at every corner, on the layout of
+run top-route-8 (runs release-2 and release-3, commit 8dca8f3; the first
+invocation built both levels into an empty build and signed off the
+partition, and the second, from a clean checkout of the next commit, found
+the flows' inputs unchanged and ran both sign-off runs and the own checks
+whole). The top's run renewed its record of figures in `runs/signoff.csv`.
 
-The channel partition is **signed off**: its release run says SIGNOFF PASS
-with 28 checks (run release-fec-5, commit fa355be). The top is **not signed off**. Its release
-run (run release-top-1, commit fe4efc4) passed setup and hold in every mode at every corner, DRC,
-LVS, the grid, equivalence, the bench, coverage and mutants before the disk
-filled and stopped it; the gate-level runs and the crossings, which it failed,
-were mended, and those two and the checks it had not reached ran on commit
-fa355be (run release-top-2). There the gate-level runs pass from every start (24 of 24), and power and the crossings pass; its IR solve had not ended when these notes were written, so the IR figures below come from run top-ir-2, which has the same grid. The top's record of
-figures still holds those of run top-signoff-4, because no whole run of the
-top with `--record` fitted in. The project's own checks
-pass but for the shared IR budget, which found no sign-off run of the top to
-read in run release-1 (it passed on runs top-ir-2 and fec-signoff-4 with the
-same grid), and the pulse width of the channel clocks in mode A, whose low phase
-at the partition pins is 419.0 ps against the requirement's 470.5 ps: the
-channel clock is `clk_core` itself there, whose phases are exactly half a
-period at the port, so any real clock path misses the requirement read
-literally, while no rate switch shortens a phase (run rate-switch-2). Every
-open item stands in `signoff/pending` with its figure and cause.
+The project's own checks pass in the same run (scan shift, reset X,
+threshold share, clock insertion and skew, standby power, shared IR drop,
+flat timing), but for the pulse width of the channel clocks. In mode A the
+low phase at the partition pins is 419.0 ps against 470.5 ps: the channel
+clock is `clk_core` itself there, whose phases are exactly half a period at
+the port, so any real clock path misses the figure read literally, while
+the requirement is about the rate switch, and no rate switch shortens a
+phase (run rate-switch-2). The limit misstates the requirement, and the
+item stands in `signoff/pending` with its figure and cause, beside the
+reset ports' maximum delay in the top's Liberty views and the routed-delay
+simulation of the switch. `make signoff` therefore ends with an error from
+the pulse width check alone. The transmit rate with 16 ports stays below
+the plan (14.6% of cycles).
 
 ## Release notes
+
+**1.1** (tag `v1.1`). The same RTL, bench, constraints and layout as 1.0;
+the top is now signed off by a whole run (run release-3), with its record of
+figures, its static IR drop (0.84% VDD, 0.66% VSS) and its gate-level runs
+from the release layout. `make signoff RECORD=keila_fec` names the levels
+whose run writes its figures. The integration notes give the sign-off
+figures of the release layout.
 
 **1.0** (tag `v1.0`). The tag points to the commit that carries this note,
 whose RTL, bench, constraints and flow are those of commit fa355be, the
@@ -53,10 +60,10 @@ assertion guards, and the bench (assertions held off until reset, and the
 checks of reviews P5, P13 and P14); the top's netlist is the same, byte for
 byte. `make handoff` builds the views for
 chip integration from it (run handoff-2), and the integration notes tell you
-what the block needs. Signed off: the channel partition `fec_channel`. Open:
-the top's record of sign-off figures, the channel clocks' pulse width in mode
-A, the reset ports' maximum delay in the top's Liberty views, and the
-transmit rate with 16 ports.
+what the block needs. Signed off: the channel partition `fec_channel`. Open
+at 1.0: the top's record of sign-off figures, the channel clocks' pulse
+width in mode A, the reset ports' maximum delay in the top's Liberty views,
+and the transmit rate with 16 ports.
 
 ## RTL freeze
 
@@ -76,33 +83,34 @@ release-top-1). The release has these outlines:
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | ci-7 (a3f2c7f) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | ci-7 (a3f2c7f) |
-| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | ci-7 (a3f2c7f) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | ci-7 (a3f2c7f) |
-| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 28 checks | release-fec-5 (fa355be) |
-| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-fec-3 (0185c2f) |
-| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-fec-3 (0185c2f) |
-| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-fec-3 (0185c2f) |
-| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-fec-3 (0185c2f) |
-| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-fec-3 (0185c2f) |
-| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-fec-3 (0185c2f) |
-| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-1 (9ef2983) |
-| standby power, partition | at most 15% of full load | 0.1% of 22.0 mW | release-1 (9ef2983) |
-| top cells | 51,000 (1.5 x 34,000) | 50,045 | release-top-1 (fe4efc4) |
-| top die area goal | at most 173,000 um2 | 172,985 um2 (the outline is unchanged since) | top-signoff-4 (70547ce) |
-| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.6 ps (FF) | release-top-1 (fe4efc4) |
-| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +7.4 ps (FF), every mode | release-1 (9ef2983) |
-| clock insertion, every register | 600 ps (700 through the divider) | mode A 545.8 ps, mode B 559.4 ps at the latest register (SS) | release-1 (9ef2983) |
-| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`), 70.4 ps mode A, 71.7 ps mode B, 70.4 ps scan shift | release-1 (9ef2983) |
-| top routing and DRC | clean | router clean; sign-off DRC clean | release-top-1 (fe4efc4) |
-| top static IR drop, shared | 2% top, 3% in all | top 0.80% VDD, 0.75% VSS; with the partition 1.13% and 1.06% | top-ir-2 (d33de7b), same grid as the release |
-| standby power, top | at most 15% of full load | 12.8% of 141.0 mW | release-1 (9ef2983) |
-| SLVT share, routed top | at most 28% | 0.3% (clock trees and generator) | release-1 (9ef2983) |
-| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | release-1 (9ef2983) |
-| rate switch under traffic | no `clk_fec` phase below 470.5 ps, no codeword lost | no codeword lost and no phase shortened by a switch (RTL, routed netlist, routed delays); steady mode A low phase 419.0 ps at the partition pins (open) | rate-switch-1 (addcb64), rate-switch-2 (2df2564) |
-| mutants caught | 85% (all), 70% (control) | 27 of 30, 18 of 20 | release-top-1 (fe4efc4) |
-| top sign-off, every mode and corner | SIGNOFF PASS | not signed off: setup, hold, DRC, LVS, power and the rest pass, the record of figures is not yet rewritten (see Status) | release-top-1 (fe4efc4) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-3 (8dca8f3) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-3 (8dca8f3) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-3 (8dca8f3) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-3 (8dca8f3) |
+| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 28 checks, record compared | release-3 (8dca8f3) |
+| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-3 (8dca8f3) |
+| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-3 (8dca8f3) |
+| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-3 (8dca8f3) |
+| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-3 (8dca8f3) |
+| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-3 (8dca8f3) |
+| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-3 (8dca8f3) |
+| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-3 (8dca8f3) |
+| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | release-3 (8dca8f3) |
+| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks | release-3 (8dca8f3) |
+| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-3 (8dca8f3) |
+| top die area goal | at most 173,000 um2 | 172,985 um2 | release-3 (8dca8f3) |
+| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.6 ps (FF) | release-3 (8dca8f3) |
+| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +7.4 ps (FF), every mode | release-3 (8dca8f3) |
+| clock insertion, every register | 600 ps (700 through the divider) | mode A 545.8 ps, mode B 559.4 ps at the latest register (SS) | release-3 (8dca8f3) |
+| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`), 70.4 ps mode A, 71.7 ps mode B, 70.4 ps scan shift | release-3 (8dca8f3) |
+| top routing and DRC | clean | router clean; sign-off DRC clean | release-3 (8dca8f3) |
+| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS; with the partition 1.14% and 0.92% | release-3 (8dca8f3) |
+| top power, sign-off workload at TT | none set | 318.1 mW, SRAMs from their Liberty (estimate) | release-3 (8dca8f3) |
+| standby power, top | at most 15% of full load | 12.8% of 141.0 mW | release-3 (8dca8f3) |
+| SLVT share, routed top | at most 28% | 0.3% (clock trees and generator) | release-3 (8dca8f3) |
+| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | release-3 (8dca8f3) |
+| rate switch under traffic | no `clk_fec` phase below 470.5 ps, no codeword lost | no codeword lost and no phase shortened by a switch (RTL, routed netlist, routed delays); steady mode A low phase 419.0 ps at the partition pins (open, release-3 (8dca8f3)) | rate-switch-1 (addcb64), rate-switch-2 (2df2564) |
+| mutants caught | 85% (all), 70% (control) | top 27 of 30, 18 of 20; partition 90%, 85% | release-3 (8dca8f3) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
