@@ -13,6 +13,11 @@ include flow/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
+# The sign-off command's Yosys read of the RTL crashed in two CI runs, each in the OPT_CLEAN pass with a
+# double free (runs ci-6 and ci-9), while Yosys ran on 15 threads; 112 standalone reads did not repeat it.
+# Yosys runs on one thread here, which rules out a race between its threads; that the crash came from one
+# is not proven.
+export YOSYS_MAX_THREADS := 1
 # RECORD names the levels whose whole run writes its main figures to runs/signoff.csv in place of
 # comparing them, after a change that moves them: make signoff RECORD=keila_fec, then commit the file
 RECORD :=
