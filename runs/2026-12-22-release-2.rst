@@ -1,5 +1,5 @@
-Whole sign-off of both levels from a clean checkout (runs release-2, release-3, record-probe-1, ci-8)
-====================================================================================================
+Whole sign-off of both levels from a clean checkout (runs release-2, release-3, record-probe-1, ci-8 to ci-10, yosys-read-probe-1)
+===================================================================================================================================
 
 ``make -k signoff`` built both levels from a clean checkout into an empty
 build folder linked under /var/cache, signed off the partition and started
@@ -159,7 +159,32 @@ Continuous integration
 ----------------------
 
 Run ci-8 ran ``.ci/run`` on commit 8b12316, the Makefile's new ``RECORD``
-variable included: 11 passed, 0 failed, in 971 s. The later commits change
-``signoff/pending``, ``runs/signoff.csv`` and documents, none of which the
-CI runs read in a way that changes their result: their sign-off runs are
-partial and do not run the record check.
+variable included: 11 passed, 0 failed, in 971 s.
+
+Run ci-9 ran it on commit 829c565, with nothing else running, and failed in
+52 s: the sign-off command's mutant check could not read the RTL, because
+Yosys stopped in its OPT_CLEAN pass after flattening the top:
+
+.. code-block:: text
+
+   7. Executing OPT_CLEAN pass (remove unused cells and wires).
+   double free or corruption (!prev)
+   FAIL  mutants   error run: Yosys cannot read the RTL: double free or corruption (!prev)
+
+Run ci-6 had stopped at the same pass. The probe yosys-read-probe-1 ran the
+same Yosys script of that check 112 times outside the command, six to
+fourteen reads at a time: with the shell's environment and with the CI
+run's, beside 8 and 30 busy processes, and with and without Yosys's log. Every read passed. Yosys 0.69
+runs on 15 threads on this machine unless ``YOSYS_MAX_THREADS`` says
+otherwise (1 thread with the variable set to 1, seen in /proc), and a
+double free in a pass that runs on threads fits a race between them. The
+Makefile therefore exports ``YOSYS_MAX_THREADS = 1`` from commit 141d424.
+The guard is not proven, because the crash was not reproduced; the sign-off
+command and its checks are unchanged. Run ci-10 on commit 141d424 passed
+11 of 11 in 891 s, the mutant check in 619 s against 662 s in run ci-8,
+and the command's Yosys ran there on one thread.
+
+The commits between 8b12316 and 141d424 change ``signoff/pending``,
+``runs/signoff.csv`` and documents, which the CI runs do not use in a way
+that changes their result: their sign-off runs are partial and leave out
+the record check.

@@ -889,3 +889,36 @@ global and detailed routing on.
      - 0
      - SIGNOFF PASS at both levels; IR 0.84% / 0.66% at the top; own checks pass but the pulse width (pending)
      - :doc:`2026-12-22-release-2`
+   * - ci-9
+     - 829c565
+     - CI
+     - clean-checkout CI run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed in 52 s: the sign-off command's Yosys crashed reading the RTL (double free in OPT_CLEAN)
+     - :doc:`2026-12-22-release-2`
+   * - yosys-read-probe-1
+     - 829c565
+     - top RTL
+     - the mutant check's Yosys read, 112 times outside the command, under load and without
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no crash; Yosys runs on 15 threads unless YOSYS_MAX_THREADS is set
+     - :doc:`2026-12-22-release-2`
+   * - ci-10
+     - 141d424
+     - CI
+     - clean-checkout CI run, Yosys on one thread
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 891 s
+     - :doc:`2026-12-22-release-2`
