@@ -39,7 +39,11 @@ item stands in `signoff/pending` with its figure and cause, beside the
 reset ports' maximum delay in the top's Liberty views and the routed-delay
 simulation of the switch. `make signoff` therefore ends with an error from
 the pulse width check alone. The transmit rate with 16 ports stays below
-the plan (14.6% of cycles).
+the plan (14.6% of cycles). In two CI runs the sign-off command's Yosys
+crashed while reading the RTL for the mutant check (runs ci-6 and ci-9);
+`make` now runs Yosys on one thread, a guard against a race between its
+threads that is not proven, since 112 reads outside the command did not
+repeat the crash (run yosys-read-probe-1; CI passed with it in run ci-10).
 
 ## Release notes
 
@@ -47,8 +51,9 @@ the plan (14.6% of cycles).
 the top is now signed off by a whole run (run release-3), with its record of
 figures, its static IR drop (0.84% VDD, 0.66% VSS) and its gate-level runs
 from the release layout. `make signoff RECORD=keila_fec` names the levels
-whose run writes its figures. The integration notes give the sign-off
-figures of the release layout.
+whose run writes its figures, and Yosys runs on one thread in the sign-off
+runs. The integration notes give the sign-off figures of the release
+layout.
 
 **1.0** (tag `v1.0`). The tag points to the commit that carries this note,
 whose RTL, bench, constraints and flow are those of commit fa355be, the
