@@ -922,3 +922,14 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 891 s
      - :doc:`2026-12-22-release-2`
+   * - ci-11
+     - 42eb2e8
+     - CI
+     - clean-checkout CI run, Yosys on one thread
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 894 s
+     - :doc:`2026-12-22-release-2`
