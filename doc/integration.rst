@@ -536,9 +536,9 @@ Known misses
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
      - bench-5
 
-The first three stand open in the sign-off's list of pending items; the
-last is a performance shortfall of the RTL, given in :doc:`specification`
-and as finding P7 of :doc:`design_review`.
+Each stands open in the sign-off's list of pending items. The last is a
+performance shortfall of the RTL, given in :doc:`specification` and as
+finding P7 of :doc:`design_review`.
 
 The table below lists the misses of the layout of run top-route-4 that the
 release layout, or its power grid, has closed.

@@ -77,7 +77,7 @@ from a report, a review or a failing test: the clock generator's stop gate
 (review P15), the `clk_core` leg's enable registers on the `clk_core`
 tree (the clock check of run top-route-5), the verdict queue and the PCS
 writer (reviews P8, P9), and the assertions held until the first reset (run
-release-top-1). The release has these outlines:
+release-top-1). The release has these outlines (run release-3, commit 8dca8f3):
 
 | level | die | core | cells (synthesis) | utilization |
 |---|---|---|---|---|
