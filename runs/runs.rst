@@ -460,6 +460,17 @@ global and detailed routing on.
      - n/a
      - 11 of 12 runs; coverage and mutants not judged (P8, P9)
      - :doc:`2026-12-21-bench-7`
+   * - bench-probe-1
+     - n/a (scratch copy)
+     - top RTL
+     - probe of the quiet-verdict check timed on port 6 only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutant 90 (port 1's timer) survived; the check then covered one port of each channel
+     - :doc:`2026-12-21-bench-7`
    * - bench-probe-2
      - a52cc25
      - top RTL
