@@ -43,7 +43,7 @@ run_case() {
 
 # directed tests, each also with a bad input that its check must reject
 for test in numbering window ack_nak timeout group_wait verdict quiet restart answered reply shares \
-    duplicate_reply repeated_request stale_reply stale_request mutual; do
+    duplicate_reply repeated_request stale_reply stale_request mutual acked_replay; do
   run_case pass "$test" +test=$test
   run_case fail "$test-bad" +test=$test +fault
 done

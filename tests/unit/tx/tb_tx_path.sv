@@ -145,6 +145,27 @@ module tb_tx_path;
   int           flushes = 0;
   int           corrupt_flit = -1;
   bit           accepted_last = 1'b0;
+  bit           hold_output = 1'b0;
+  int           release_every = 0;
+  bit           allow_stale = 1'b0;
+  int           stale_flits = 0;
+
+  // one replay record followed through the output queue
+  bit           watch = 1'b0;
+  int           watch_port;
+  int           watch_seq;
+  int           watch_slot;
+  bit           watch_queued = 1'b0;
+  longint       queued_cycle;
+  longint       leave_cycle;
+  longint       ack_cycle;
+  bit           ack_while_queued;
+  longint       slot_cycle;
+  int           slot_seq;
+  bit           first_seen;
+  longint       first_cycle;
+  int           first_seq;
+  logic [511:0] first_data;
 
   // peer model
   bit           auto_ack = 1'b1;
@@ -160,6 +181,7 @@ module tb_tx_path;
   longint       accepted [16];
   longint       delivered [16];
   longint       last_ack_cycle [16];
+  int           peer_acked [16];
   int           resets_seen [16];
   longint       reset_cycle;
 
@@ -180,6 +202,26 @@ module tb_tx_path;
       $display("ERROR cycle %0d: %s", cycle, what);
     end
   endtask
+
+  // a number at or below the peer's last ack
+  function automatic bit acked(int port, int seq);
+    return ((peer_acked[port] - seq) & 255) < 128;
+  endfunction
+
+  // a data record of this port and number waits in the output queue
+  function automatic bit queued(int port, int seq);
+    int index;
+    int stop;
+    index = int'(dut.u_west.head);
+    stop = int'(dut.u_west.tail);
+    for (int i = 0; i < 5 && index != stop; i++) begin
+      if (!dut.u_west.entry_null[index & 7] && int'(dut.u_west.entry_port[index & 7]) == port
+          && int'(dut.u_west.entry_seq[index & 7]) == seq)
+        return 1'b1;
+      index = (index & 7) == 4 ? (index ^ 8) & 8 : index + 1;
+    end
+    return 1'b0;
+  endfunction
 
   function automatic logic [511:0] random_flit(int port);
     logic [511:0] value;
@@ -245,7 +287,9 @@ module tb_tx_path;
 
   // output backpressure
   always @(posedge clk) begin
-    if (stall)
+    if (hold_output)
+      txo_ready <= release_every > 0 && cycle % longint'(release_every) == 0;
+    else if (stall)
       txo_ready <= ($urandom % 4) != 0;
     else
       txo_ready <= 1'b1;
@@ -271,8 +315,10 @@ module tb_tx_path;
       peer_kind <= 2'(peer_q[0].kind);
       peer_seq <= 8'(peer_q[0].seq);
       peer_reply <= peer_q[0].reply;
-      if (peer_q[0].kind == 1)
+      if (peer_q[0].kind == 1) begin
         last_ack_cycle[peer_q[0].port] = cycle;
+        peer_acked[peer_q[0].port] = peer_q[0].seq;
+      end
       void'(peer_q.pop_front());
     end else begin
       peer_valid <= 1'b0;
@@ -299,6 +345,27 @@ module tb_tx_path;
       repositions++;
     if (dut.u_west.flush || dut.u_west.drop)
       flushes++;
+  end
+
+  // follow the watched record: queue, ack and slot write
+  always @(posedge clk) begin
+    bit now_queued;
+    if (watch) begin
+      now_queued = queued(watch_port, watch_seq);
+      if (now_queued && !watch_queued)
+        queued_cycle = cycle;
+      if (!now_queued && watch_queued)
+        leave_cycle = cycle;
+      watch_queued = now_queued;
+      if (ack_cycle < 0 && dut.u_window.ack_ok && int'(dut.event_port) == watch_port) begin
+        ack_cycle = cycle;
+        ack_while_queued = now_queued;
+      end
+      if (slot_cycle < 0 && ram_ce && ram_we && int'(ram_addr) == watch_slot && ack_cycle >= 0) begin
+        slot_cycle = cycle;
+        slot_seq = int'(dut.transport_seq);
+      end
+    end
   end
 
   // the peer closes a group: verdicts and restart answers
@@ -366,7 +433,21 @@ module tb_tx_path;
         check(!group_filled[port], $sformatf("port %0d data flit after a null flit", port));
         seq = (group_first[port] + group_pos[port]) & 255;
         data[503:496] = data[503:496] ^ 8'(seq);
-        check(data == sent[port][seq], $sformatf("port %0d flit %0d does not match the flit sent under that number", port, seq));
+        if (watch && port == watch_port && !first_seen) begin
+          first_seen = 1'b1;
+          first_cycle = cycle;
+          first_seq = seq;
+          first_data = data;
+        end
+
+        // Count another flit's data under a number the peer has acked, which
+        // the peer drops as a duplicate, where the test allows it.
+        if (allow_stale && data != sent[port][seq] && acked(port, seq)) begin
+          stale_flits++;
+          $display("[%0d] port %0d flit %0d carries other data under a number the peer has acked", cycle, port, seq);
+        end else begin
+          check(data == sent[port][seq], $sformatf("port %0d flit %0d does not match the flit sent under that number", port, seq));
+        end
         group_data[port]++;
         if (seq == expected[port] && !group_drop[port] && !group_gap[port]) begin
           expected[port] = (expected[port] + 1) & 255;
@@ -414,6 +495,7 @@ module tb_tx_path;
       accepted[p] = 0;
       delivered[p] = 0;
       resets_seen[p] = 0;
+      peer_acked[p] = 255;
       log_q[p].delete();
     end
     repeat (4) @(posedge clk);
@@ -1057,6 +1139,89 @@ module tb_tx_path;
     check(resets_seen[7] == 1, "no reset after the resume");
   endtask
 
+  // a replay record held in the output queue while the peer acks it and new flits follow
+  task automatic test_acked_replay();
+    int ack_seq;
+    int guard;
+    int mark;
+    bit reached;
+    string source;
+    auto_ack = 1'b0;
+    start(16'hFFFF, 3000, 60000, 50);
+
+    // fill the window of port 0
+    send(0, 16);
+    wait_cycles(60);
+    check(new_count[0] == 16, "window full at 16");
+
+    // hold the output and nak 0, so that the replay of 0 queues
+    watch_port = 0;
+    watch_seq = 0;
+    watch_slot = int'(dut.base[0]) | (watch_seq & int'(dut.mask));
+    queued_cycle = -1;
+    leave_cycle = -1;
+    ack_cycle = -1;
+    slot_cycle = -1;
+    slot_seq = -1;
+    ack_while_queued = 1'b0;
+    first_seen = 1'b0;
+    allow_stale = 1'b1;
+    mark = log_q[0].size();
+    hold_output = 1'b1;
+    release_every = 0;
+    wait_cycles(2);
+    watch = 1'b1;
+    peer_push(0, 2, 0, 1'b0, 0);
+    guard = 0;
+    while (!watch_queued && guard < 200) begin
+      @(posedge clk);
+      guard++;
+    end
+    check(watch_queued, "replay record 0 reaches the output queue");
+    $display("[%0d] replay record 0 waits in the output queue since cycle %0d", cycle, queued_cycle);
+
+    // The fault acks 255, one below the record, which the path ignores.
+    ack_seq = fault ? 255 : 15;
+    peer_push(0, 1, ack_seq, 1'b0, 0);
+    send(0, 4);
+    wait_cycles(20);
+    $display("[%0d] ack %0d sent, ack landed at cycle %0d, record still queued %0d", cycle, ack_seq, ack_cycle, watch_queued);
+
+    // let one flit out every 8 cycles, then release the output
+    release_every = 8;
+    wait_cycles(400);
+    hold_output = 1'b0;
+    wait_cycles(200);
+    watch = 1'b0;
+
+    // report what the record carried
+    reached = first_seen && first_data != sent[0][first_seq];
+    if (!first_seen)
+      source = "none";
+    else if (first_data == sent[0][first_seq])
+      source = $sformatf("its own flit %0d", first_seq);
+    else if (first_data == sent[0][(first_seq + 16) & 255])
+      source = $sformatf("new flit %0d", (first_seq + 16) & 255);
+    else
+      source = "unknown";
+    $display("[%0d] port 0 flits: %s", cycle, flit_list(0, mark));
+    $display("[%0d] record 0: queued at %0d, left the queue at %0d, ack %0d landed at %0d, sent at %0d as number %0d with the data of %s",
+             cycle, queued_cycle, leave_cycle, ack_seq, ack_cycle, first_cycle, first_seq, source);
+    if (slot_cycle >= 0)
+      $display("[%0d] slot %0d rewritten by flit %0d at cycle %0d, %0s the record left the queue", cycle, watch_slot, slot_seq,
+               slot_cycle, slot_cycle < leave_cycle ? "before" : "after");
+    else
+      $display("[%0d] slot %0d not rewritten after the ack", cycle, watch_slot);
+    $display("[%0d] hazard reached: %0s, %0d flits with other data under acked numbers", cycle, reached ? "yes" : "no", stale_flits);
+
+    // the record leaves under its old number, which the peer has acked
+    check(first_seen && first_seq == watch_seq, "the first flit after the nak carries number 0");
+    check(first_seen && acked(0, first_seq), "the replayed number is at or below the peer's ack");
+    check(ack_cycle >= 0 && ack_while_queued, "the ack landed while the record waited in the output queue");
+    check(slot_seq == watch_seq + 16 && new_count[0] == 20, "new flit 16 took the slot of flit 0");
+    check(stale_flits == int'(reached), "other data only under the watched acked number");
+  endtask
+
   // replay buffer shares for 1, 4 and 16 enabled ports
   task automatic share_case(logic [15:0] enable, int port, int base, int share, int limit);
     auto_ack = 1'b0;
@@ -1211,6 +1376,7 @@ module tb_tx_path;
       "stale_request": test_stale_request();
       "mutual": test_mutual();
       "shares": test_shares();
+      "acked_replay": test_acked_replay();
       "rate": test_rate();
       "random": test_random();
       default: check(1'b0, {"unknown test ", test_name});
