@@ -318,7 +318,12 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - low
      - None: the peer already holds that sequence number and drops the
        flit as a duplicate before its CRC matters.
-     - none yet; found by reading the RTL
+     - transmit unit bench case ``acked_replay`` with its bad-input
+       variant (run tx-unit-p11-1): the ack lands while the record waits
+       and the record goes out under its acked number with its own data;
+       the new flit could not take the slot first, because at least nine
+       group-closing records follow the record, so eleven would have to be
+       in flight while the output queue holds five
    * - P12
      - Standby power of the partition was 72.0% of full load against the
        15% target, because ``clk_fec`` never stopped and the partition has

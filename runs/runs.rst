@@ -944,3 +944,14 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 894 s
      - :doc:`2026-12-22-release-2`
+   * - tx-unit-p11-1
+     - 7cb88c9
+     - transmit unit
+     - unit bench case acked_replay for review P11, whole unit bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55 of 55 cases; the ack lands while the record waits, hazard not reached (the queue holds five records, eleven needed)
+     - :doc:`2026-12-22-tx-unit-p11-1`
