@@ -1,4 +1,4 @@
-Whole sign-off of both levels from a clean checkout (runs release-2, release-3, record-probe-1, ci-8 to ci-11, yosys-read-probe-1)
+Whole sign-off of both levels from a clean checkout (runs release-2, release-3, record-probe-1, ci-8 to ci-12, yosys-read-probe-1)
 ===================================================================================================================================
 
 ``make -k signoff`` built both levels from a clean checkout into an empty
@@ -183,7 +183,9 @@ The guard is not proven, because the crash was not reproduced; the sign-off
 command and its checks are unchanged. Run ci-10 on commit 141d424 passed
 11 of 11 in 891 s, the mutant check in 619 s against 662 s in run ci-8,
 and the command's Yosys ran there on one thread. Run ci-11 on commit
-42eb2e8, which adds only records and the README, passed 11 of 11 in 894 s.
+42eb2e8, which adds only records and the README, passed 11 of 11 in 894 s,
+and run ci-12 on commit 248fa82, with the new pending rows and the unit
+bench case of review P11, passed 11 of 11 in 936 s.
 
 The commits between 8b12316 and 141d424 change ``signoff/pending``,
 ``runs/signoff.csv`` and documents, which the CI runs do not use in a way

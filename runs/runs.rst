@@ -955,3 +955,14 @@ global and detailed routing on.
      - n/a
      - 55 of 55 cases; the ack lands while the record waits, hazard not reached (the queue holds five records, eleven needed)
      - :doc:`2026-12-22-tx-unit-p11-1`
+   * - ci-12
+     - 248fa82
+     - CI
+     - clean-checkout CI run, Yosys on one thread
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 936 s
+     - :doc:`2026-12-22-release-2`
