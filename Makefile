@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 include scripts/checks.mk
 include tests/rate_switch/rate_switch.mk
 include model/model.mk
@@ -66,17 +67,22 @@ ci: bench design-fec_channel model-tests place-fec_channel check-fec_channel equ
     early-fec_channel early-keila_fec check-scan-fec_channel check-vt-fec_channel check-reset-x
 
 # Every level from the checkout to GDS, then the sign-off command and the own checks
-.PHONY: signoff signoff-fec_channel signoff-keila_fec
-signoff: signoff-fec_channel signoff-keila_fec checks
+.PHONY: signoff signoff-fec_channel signoff-keila_fec signoff-keila_fec_eco
+signoff: signoff-fec_channel signoff-keila_fec_eco checks
 
 # The whole run routes the top as it stands, so that sign-off lists every class of violation:
 # the floors that keep a plain 'make route-keila_fec' from a detailed route far from timing are lowered here
-signoff signoff-keila_fec: ROUTE_SETUP_FLOOR = -200
-signoff signoff-keila_fec: ROUTE_HOLD_FLOOR = -60
-signoff signoff-keila_fec: ROUTE_VIOLATIONS_ALLOWED = 20
+signoff signoff-keila_fec signoff-keila_fec_eco: ROUTE_SETUP_FLOOR = -200
+signoff signoff-keila_fec signoff-keila_fec_eco: ROUTE_HOLD_FLOOR = -60
+signoff signoff-keila_fec signoff-keila_fec_eco: ROUTE_VIOLATIONS_ALLOWED = 20
 
 signoff-fec_channel: gds-fec_channel views-fec_channel
 	$(SIGNOFF) run signoff/fec_channel.toml -j 8 $(call record_flag,fec_channel) --out $(SIGNOFF_OUT)/fec_channel
 
 signoff-keila_fec: gds-keila_fec route-keila_fec signoff-fec_channel
 	$(SIGNOFF) run signoff/keila_fec.toml -j 8 $(call record_flag,keila_fec) --out $(SIGNOFF_OUT)/keila_fec
+
+# The ECO'd top of release 1.2. The whole run of release 1.1's top (signoff-keila_fec) is left out of
+# 'make signoff', since this configuration makes the same checks on the ECO'd layout.
+signoff-keila_fec_eco: eco-keila_fec signoff-fec_channel
+	$(SIGNOFF) run signoff/keila_fec_eco.toml -j 8 $(call record_flag,keila_fec_eco) --out $(SIGNOFF_OUT)/keila_fec_eco
