@@ -79,7 +79,7 @@ check-reset-x-fault: $(CELL_MODELS)/models.sha
 
 # SLVT share of the cells
 VT_FEC_DESIGN ?= $(FEC)/final/final.def
-VT_TOP_DESIGN ?= $(TOP)/place/place.def
+VT_TOP_DESIGN ?= $(TOP_FINAL)/final.def
 SLVT_LIMIT := 28
 
 check-vt-fec_channel: $(VT_FEC_DESIGN)
@@ -96,7 +96,7 @@ check-vt-fec_channel-fault: $(VT_FEC_DESIGN)
 
 # Clock insertion and skew after the clock tree, one session a mode
 CLOCK_FEC_DB ?= $(FEC)/clock/clock.odb
-CLOCK_TOP_DB ?= $(TOP)/clock/clock.odb
+CLOCK_TOP_DB ?= $(TOP_FINAL)/final.odb
 PARTITION_LATENCY ?= $(FEC)/clock/latency.txt
 # The hierarchy's group leaves out clk_half: its twelve registers, all in the top's clock generator, form a
 # domain of their own that is clocked at the divider ahead of the trees on purpose and meets clk_core only
@@ -137,8 +137,8 @@ check-clock-fec_channel-fault: $(CLOCK_FEC_DB)
 # Standby against mode A full-load power, from gate-level activity at the typical corner
 POWER_FEC_NETLIST ?= $(FEC)/final/final.v
 POWER_FEC_SPEF ?= $(FEC)/final/final.spef
-POWER_TOP_NETLIST ?= $(TOP)/final/final.v
-POWER_TOP_SPEF ?= $(TOP)/final/final.spef
+POWER_TOP_NETLIST ?= $(TOP_FINAL)/final.v
+POWER_TOP_SPEF ?= $(TOP_FINAL)/final.spef
 STANDBY_LIMIT := 15
 STANDBY_FEC := --level fec_channel --netlist $(POWER_FEC_NETLIST) --spef $(POWER_FEC_SPEF) --instance u_chan0 \
   --rtl $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -165,7 +165,7 @@ check-standby-power-fault: $(CELL_MODELS)/models.sha
 	python3 scripts/standby_power.py $(STANDBY_FEC) $(STANDBY_COMMON) --fault --out $(CHECKS)/fec_channel/power_fault; test $$? -eq 1
 
 # Static IR drop of each level against its share of the 3% rail budget
-IR_SHARE = --level keila_fec=$(SIGNOFF_OUT)/keila_fec:2.0 --level fec_channel=$(SIGNOFF_OUT)/fec_channel:1.0 --total 3.0 \
+IR_SHARE = --level keila_fec=$(SIGNOFF_OUT)/$(TOP_SIGNOFF):2.0 --level fec_channel=$(SIGNOFF_OUT)/fec_channel:1.0 --total 3.0 \
   --macro fakeregfile_128x64=3.0*16 --macro fakeram_256x128=7.0*4
 
 check-ir-share:
@@ -176,8 +176,8 @@ check-ir-share-fault:
 	python3 scripts/ir_share.py $(IR_SHARE) --fault $(CHECKS)/fec_channel/ir_fault; test $$? -eq 1
 
 # Flat timing of the top with the partition's netlist and parasitics in each instance, every mode at SS and FF
-FLAT_TOP_NETLIST ?= $(TOP)/final/final.v
-FLAT_TOP_SPEF ?= $(TOP)/final/final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)/final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL)/final.spef
 FLAT_FEC_NETLIST ?= $(FEC)/final/final.v
 FLAT_FEC_SPEF ?= $(FEC)/final/final.spef
 FLAT_PARTITIONS := --partition $(FLAT_FEC_NETLIST) --partition-spef $(FLAT_FEC_SPEF) \
