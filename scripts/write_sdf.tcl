@@ -1,10 +1,10 @@
-# Routed top delays as SDF
+# Routed delays as SDF
 
-source flow/keila_fec/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 set corner $::env(SDF_CORNER)
-puts "sdf: keila_fec at $corner"
+puts "sdf: $design at $corner"
 
-# Read the routed top with its parasitics at the corner
+# Read the routed level with its parasitics at the corner
 foreach path [list $::env(SDF_DB) $::env(SDF_SPEF)] {
   if {![file exists $path]} {
     puts "sdf: FAIL, no file $path"
