@@ -6,8 +6,12 @@ module clock_switch_sdf_tb;
 
   localparam real CORE_PERIOD = 941.0;
   localparam real CFG_PERIOD = 8000.0;
-  localparam real LIMIT = 470.5;
+  localparam real BAND_LOW = 461.1;
+  localparam real BAND_HIGH = 479.9;
+  localparam real ROUNDING = 1.0;
   localparam int  SWITCHES = 12;
+  localparam int  AFTER = 20;
+  localparam int  SHOWN = 20;
 
   logic         clk_core = 1'b0;
   logic         clk_pcs = 1'b0;
@@ -79,58 +83,24 @@ module clock_switch_sdf_tb;
     .cfg_rdata  (cfg_rdata)
   );
 
-  always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+  `include "clock_probe_stats.svh"
+  `include "probes.svh"
+
+  // Take each clk_core edge's time before the edge itself
+  always begin
+    #(CORE_PERIOD / 2.0);
+    source_rise = $realtime;
+    clk_core = 1'b1;
+    #(CORE_PERIOD / 2.0);
+    source_fall = $realtime;
+    clk_core = 1'b0;
+  end
+
   always #(CORE_PERIOD / 2.0 + 3.0) clk_pcs = !clk_pcs;
   always #(CFG_PERIOD / 2.0) clk_cfg = !clk_cfg;
 
-  // Phases at the partition pins, apart for steady running and for switches
-  bit      watching = 1'b0;
-  bit      in_switch = 1'b0;
-  int      failures = 0;
-  int      misses = 0;
-  string   fault = "none";
-  realtime last_edge [4];
-  bit      edge_seen [4];
-  realtime steady_high [4];
-  realtime steady_low [4];
-  realtime switch_high [4];
-  realtime switch_low [4];
-  int      rises [4];
-
-  function automatic void phase(int channel, logic level);
-    realtime width;
-    if (!watching || $isunknown(level)) begin
-      if (watching) begin
-        $display("FAIL %0t: clk_fec of channel %0d unknown", $realtime, channel);
-        failures++;
-      end
-      edge_seen[channel] = 1'b0;
-      return;
-    end
-    width = $realtime - last_edge[channel];
-    if (edge_seen[channel]) begin
-      if (in_switch) begin
-        if (level == 1'b0 && width < switch_high[channel])
-          switch_high[channel] = width;
-        if (level == 1'b1 && width < switch_low[channel])
-          switch_low[channel] = width;
-      end else begin
-        if (level == 1'b0 && width < steady_high[channel])
-          steady_high[channel] = width;
-        if (level == 1'b1 && width < steady_low[channel])
-          steady_low[channel] = width;
-      end
-    end
-    if (level == 1'b1)
-      rises[channel]++;
-    edge_seen[channel] = 1'b1;
-    last_edge[channel] = $realtime;
-  endfunction
-
-  always @(dut.u_chan0.clk_fec) phase(0, dut.u_chan0.clk_fec);
-  always @(dut.u_chan1.clk_fec) phase(1, dut.u_chan1.clk_fec);
-  always @(dut.u_chan2.clk_fec) phase(2, dut.u_chan2.clk_fec);
-  always @(dut.u_chan3.clk_fec) phase(3, dut.u_chan3.clk_fec);
+  int    failures = 0;
+  string fault = "none";
 
   // One register access
   task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] data, output logic [31:0] value);
@@ -169,11 +139,20 @@ module clock_switch_sdf_tb;
     join_none
   endtask
 
-  // Set the rate and wait until STATUS shows every channel on it
+  // Hold channel 0's pin high 20 ps past one falling edge in steady mode A, to see the band check fail
+  task automatic force_stretch();
+    @(negedge dut.u_chan0.clk_fec);
+    $display("%0t: fault, high phase on channel 0 stretched by 20 ps", $realtime);
+    force dut.u_chan0.clk_fec = 1'b1;
+    #20.0;
+    release dut.u_chan0.clk_fec;
+  endtask
+
+  // Set the rate and wait until STATUS shows every channel on it, then 20 cycles more
   task automatic switch_rate(bit half);
     logic [31:0] status;
     int reads = 0;
-    in_switch = 1'b1;
+    window = half ? SWITCH_B : SWITCH_A;
     if (fault == "glitch" && !half)
       force_glitch();
     access(1'b1, 8'h04, {31'd0, half}, status);
@@ -185,17 +164,109 @@ module clock_switch_sdf_tb;
       $display("FAIL %0t: STATUS 0x%08h, switch to mode %s did not finish", $realtime, status, half ? "B" : "A");
       failures++;
     end
-    repeat (20) @(posedge clk_core);
-    in_switch = 1'b0;
-    $display("%0t: channels in mode %s, STATUS 0x%08h", $realtime, half ? "B" : "A", status);
+    repeat (AFTER) @(posedge clk_core);
+    window = half ? STEADY_B : STEADY_A;
+    $display("sdf: %.1f ns: channels in mode %s, STATUS 0x%08h", $realtime / 1000.0, half ? "B" : "A", status);
   endtask
 
   `include "start_state.svh"
 
+  // Judge one channel clock pin: no phase in or after a switch shorter than its shortest steady mode A phase,
+  // and every steady mode A phase within the band
+  int glitches = 0;
+  int misses = 0;
+  int judged = 0;
+  int closed = 0;
+  int unswitched = 0;
+  int lost = 0;
+  real band_high_min = NONE;
+  real band_high_max = 0.0;
+  real band_low_min = NONE;
+  real band_low_max = 0.0;
+
+  function automatic bit behind_closed_gate(int index);
+    return probe_gate[index] != "-" && probe_number.exists(probe_gate[index])
+           && probe_role[probe_number[probe_gate[index]]] inside {"fec_clock_gate", "core_clock_gate"};
+  endfunction
+
+  // Name every gate pin and partition pin that fails, and the first leaves only
+  function automatic bit leaf(int index);
+    return probe_role[index] inside {"fec_register", "fec_clock_gate"};
+  endfunction
+
+  function automatic void judge(int index);
+    int slot = index * WINDOWS + STEADY_A;
+    real steady;
+    real switched;
+    bit outside;
+    steady = shortest(index, STEADY_A, STEADY_A);
+    switched = shortest(index, SWITCH_B, SWITCH_A);
+    if (steady >= NONE && behind_closed_gate(index)) begin
+      probe_verdict[index] = "closed";
+      closed++;
+      return;
+    end
+    if (steady >= NONE) begin
+      probe_verdict[index] = "lost";
+      lost++;
+      if (lost <= SHOWN)
+        $display("SDF ABORT: %s has no steady mode A phase", probe_pin[index]);
+      return;
+    end
+    judged++;
+    probe_verdict[index] = "pass";
+    if (gap_count[slot] != 0 && !behind_closed_gate(index)) begin
+      $display("FAIL: GAP %s, %0d pulses missing in steady mode A", probe_pin[index], gap_count[slot]);
+      failures++;
+    end
+    if (switched >= NONE) begin
+      if (!behind_closed_gate(index)) begin
+        probe_verdict[index] = "lost";
+        lost++;
+        $display("SDF ABORT: %s has no phase in the switches", probe_pin[index]);
+        return;
+      end
+      unswitched++;
+    end else if (switched < steady - ROUNDING) begin
+      probe_verdict[index] = "GLITCH";
+      glitches++;
+      if (glitches <= SHOWN || !leaf(index))
+        $display("FAIL: GLITCH %s, a phase of %.1f ps in a switch against %.1f ps in steady mode A",
+                 probe_pin[index], switched, steady);
+    end
+    if (!probe_band[index])
+      return;
+    if (high_min[slot] < band_high_min) band_high_min = high_min[slot];
+    if (high_max[slot] > band_high_max) band_high_max = high_max[slot];
+    if (low_min[slot] < band_low_min) band_low_min = low_min[slot];
+    if (low_max[slot] > band_low_max) band_low_max = low_max[slot];
+    outside = high_min[slot] < BAND_LOW || high_max[slot] > BAND_HIGH || low_min[slot] < BAND_LOW
+              || low_max[slot] > BAND_HIGH;
+    if (outside) begin
+      probe_verdict[index] = (probe_verdict[index] == "GLITCH") ? "GLITCH+BAND" : "BAND";
+      misses++;
+      if (misses <= SHOWN || !leaf(index))
+        $display("MISS: BAND %s steady mode A high %.1f to %.1f ps, low %.1f to %.1f ps", probe_pin[index],
+                 high_min[slot], high_max[slot], low_min[slot], low_max[slot]);
+    end
+  endfunction
+
   initial begin
     logic [31:0] value;
-    realtime steady;
+    string probes;
+    string table_path;
+    int unknown;
     void'($value$plusargs("fault=%s", fault));
+    if (!$value$plusargs("probes=%s", probes) || !$value$plusargs("table=%s", table_path)) begin
+      $display("SDF ABORT: +probes= and +table= are needed");
+      $fatal(1, "clock_switch_sdf_tb: no probe list or table named");
+    end
+    source_period = CORE_PERIOD;
+    if (read_probes(probes) != PROBE_COUNT) begin
+      $display("SDF ABORT: %0d probes in %s, %0d monitors", probe_total, probes, PROBE_COUNT);
+      $fatal(1, "clock_switch_sdf_tb: probe list and monitors differ");
+    end
+    $display("sdf: %0d probes on the clock paths and leaves of clk_core and the channel clocks", probe_total);
 
     // Hold every register at zero while the clocks start, free the divider, then the rest.
     // With delays, a net that has had no event since time 0 reads unknown, clock nets included,
@@ -208,53 +279,80 @@ module clock_switch_sdf_tb;
     #(40 * CORE_PERIOD);
     free_other_registers();
 
-    for (int channel = 0; channel < 4; channel++) begin
-      edge_seen[channel] = 1'b0;
-      steady_high[channel] = 1.0e9;
-      steady_low[channel] = 1.0e9;
-      switch_high[channel] = 1.0e9;
-      switch_low[channel] = 1.0e9;
-      rises[channel] = 0;
-    end
-
     // Release the core and register resets; the pools stay in reset, which keeps the root gates open
     #(20 * CORE_PERIOD);
     rst_cfg_n = 1'b1;
     rst_core_n = 1'b1;
     repeat (200) @(posedge clk_core);
-    watching = 1'b1;
-    repeat (200) @(posedge clk_core);
+    window = STEADY_A;
+    recording = 1'b1;
+    $display("sdf: %.1f ns: recording, steady mode A", $realtime / 1000.0);
+    if (fault == "stretch") begin
+      repeat (100) @(posedge clk_core);
+      force_stretch();
+      repeat (100) @(posedge clk_core);
+    end else begin
+      repeat (200) @(posedge clk_core);
+    end
 
     // Switch at random points of the cycle, with steady running between
     for (int index = 0; index < SWITCHES; index++) begin
       #($urandom_range(1000, 0) * 1.0);
+      $display("sdf: %.1f ns: switch %0d of %0d, to mode %s", $realtime / 1000.0, index + 1, SWITCHES,
+               (index % 2 == 0) ? "B" : "A");
       switch_rate(index % 2 == 0);
       repeat ($urandom_range(400, 200)) @(posedge clk_core);
     end
-    watching = 1'b0;
+    recording = 1'b0;
 
-    for (int channel = 0; channel < 4; channel++) begin
-      $display("SDF channel %0d rises %0d steady_high_ps %.1f steady_low_ps %.1f switch_high_ps %.1f switch_low_ps %.1f",
-               channel, rises[channel], steady_high[channel], steady_low[channel], switch_high[channel], switch_low[channel]);
-      if (rises[channel] < 1000) begin
-        $display("FAIL: clk_fec of channel %0d rose only %0d times", channel, rises[channel]);
-        failures++;
-      end
-      // A switch must make no phase shorter than steady running does
-      steady = (steady_high[channel] < steady_low[channel]) ? steady_high[channel] : steady_low[channel];
-      if (switch_high[channel] < steady - 1.0 || switch_low[channel] < steady - 1.0) begin
-        $display("FAIL: GLITCH on channel %0d, a switch made a phase shorter than the steady %.1f ps", channel, steady);
-        failures++;
-      end
-      if (switch_high[channel] < LIMIT || switch_low[channel] < LIMIT || steady_high[channel] < LIMIT || steady_low[channel] < LIMIT)
-      begin
-        $display("MISS: channel %0d has a phase below %.1f ps", channel, LIMIT);
-        misses++;
+    // Stop where a probe went unknown
+    unknown = 0;
+    for (int index = 0; index < probe_total; index++) begin
+      if (unknowns[index] != 0) begin
+        unknown++;
+        probe_verdict[index] = "unknown";
+        if (unknown <= SHOWN)
+          $display("SDF ABORT: %s unknown %0d times", probe_pin[index], unknowns[index]);
       end
     end
+
+    // Per channel at the partition pin
+    for (int index = 0; index < probe_total; index++) begin
+      if (probe_role[index] == "partition_pin") begin
+        automatic int a = index * WINDOWS;
+        $display("SDF channel %s rises %0d steady_a_high_ps %s steady_a_low_ps %s steady_b_high_ps %s steady_b_low_ps %s switch_high_ps %s switch_low_ps %s",
+                 probe_channel[index], high_count[a + STEADY_A] + high_count[a + STEADY_B] + high_count[a + SWITCH_B] + high_count[a + SWITCH_A],
+                 figure(high_min[a + STEADY_A]), figure(low_min[a + STEADY_A]), figure(high_min[a + STEADY_B]),
+                 figure(low_min[a + STEADY_B]), figure(high_min[a + SWITCH_B] < high_min[a + SWITCH_A] ? high_min[a + SWITCH_B] : high_min[a + SWITCH_A]),
+                 figure(low_min[a + SWITCH_B] < low_min[a + SWITCH_A] ? low_min[a + SWITCH_B] : low_min[a + SWITCH_A]));
+        if (high_count[a + STEADY_A] + high_count[a + STEADY_B] < 1000) begin
+          $display("FAIL: clk_fec of channel %s rose only %0d times in steady running", probe_channel[index],
+                   high_count[a + STEADY_A] + high_count[a + STEADY_B]);
+          failures++;
+        end
+      end
+    end
+
+    for (int index = 0; index < probe_total; index++)
+      if (probe_glitch[index] && unknowns[index] == 0)
+        judge(index);
+    if (write_table(table_path, "tests/rate_switch/clock_switch_sdf_tb.sv") == 0)
+      $fatal(1, "clock_switch_sdf_tb: no table written");
+    $display("sdf: table of %0d probes in %s", probe_total, table_path);
+    if (unknown != 0 || lost != 0 || judged == 0) begin
+      $display("SDF ABORT: %0d probes unknown, %0d channel clock pins not measured, %0d judged", unknown, lost, judged);
+      $fatal(1, "clock_switch_sdf_tb: the channel clocks could not be measured");
+    end
+
+    $display("SDF GLITCH %s: %0d of %0d channel clock pins with a phase in or after a switch shorter than their shortest steady mode A phase",
+             glitches ? "FAIL" : "PASS", glitches, judged);
+    $display("SDF BAND %s: %0d channel clock pins with a steady mode A phase outside %.1f to %.1f ps, high %.1f to %.1f ps, low %.1f to %.1f ps",
+             misses ? "MISS" : "MET", misses, BAND_LOW, BAND_HIGH, band_high_min, band_high_max, band_low_min, band_low_max);
+    $display("SDF pins: %0d judged, %0d not clocked in the switches, %0d behind clock gates that stayed closed", judged,
+             unswitched, closed);
     $display("SDF DONE");
-    if (failures != 0 || misses != 0)
-      $fatal(1, "clock_switch_sdf_tb: %0d failures, %0d channels with a phase below %.1f ps", failures, misses, LIMIT);
+    if (failures != 0 || glitches != 0 || misses != 0)
+      $fatal(1, "clock_switch_sdf_tb: %0d failures, %0d glitches, %0d pins outside the band", failures, glitches, misses);
     $finish;
   end
 

@@ -5,7 +5,8 @@ RATE_COMMON := --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) --job
 RATE_TOP_NETLIST ?= $(TOP)/final/final.v
 RATE_FEC_NETLIST ?= $(FEC)/final/final.v
 
-.PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf rate-switch-sdf-fault check-pulse-width check-pulse-width-fault
+.PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf rate-switch-sdf-fault rate-switch-sdf-band-fault
+.PHONY: check-pulse-width check-pulse-width-fault
 
 # Every case on the RTL, then on the routed netlists
 rate-switch: $(CELL_MODELS)/models.sha
@@ -51,7 +52,8 @@ check-pulse-width:
 check-pulse-width-fault:
 	$(call pulse_runs,scan_shift,5000.5,$(PULSE_OUT)_fault,fault)
 
-# Channel clock switch of the routed top with its SDF at SS and FF, the partitions as port shells
+# Channel clock switch of the routed top with its SDF at SS and FF, the partitions as port shells.
+# SDF_OUT takes the whole run elsewhere, so that runs on other layouts keep their own results.
 SDF_OUT := $(RATE_OUT)/sdf
 SDF_SIM = $(subst {include},$$(realpath $(SDF_OUT)),$(subst {scope},clock_switch_sdf_tb.dut,$(subst {sdf},$$(realpath $(SDF_OUT))/keila_fec_$$corner.sdf,$(RUN_SIM_SDF))))
 
@@ -62,29 +64,49 @@ $(SDF_OUT)/keila_fec_%.sdf: $(PULSE_TOP_DB) $(PULSE_TOP_SPEF) scripts/write_sdf.
 	  || { echo "sdf: FAIL, no SDF at $*, see $(@D)/sdf_$*.log"; exit 2; }
 	grep '^sdf:' $(@D)/sdf_$*.log
 
-$(SDF_OUT)/files.f: $(RATE_TOP_NETLIST) $(RATE_FEC_NETLIST) $(CELL_MODELS)/models.sha
+# Shells, start state and probe points from the routed netlists
+$(SDF_OUT)/files.f: $(RATE_TOP_NETLIST) $(RATE_FEC_NETLIST) $(CELL_MODELS)/models.sha tests/rate_switch/clock_probes.py
 	@mkdir -p $(@D)
 	python3 tests/rate_switch/partition_stub.py $(RATE_FEC_NETLIST) fec_channel $(@D)/fec_channel_stub.v
 	python3 tests/rate_switch/start_state.py $(RATE_TOP_NETLIST) dut 'u_clock_gen\.divider' $(@D)/start_state.svh
-	{ realpath $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; realpath $(SRAM_MODELS) $(@D)/fec_channel_stub.v $(RATE_TOP_NETLIST) \
-	  tests/rate_switch/clock_switch_sdf_tb.sv; } > $@
+	python3 tests/rate_switch/clock_probes.py top --netlist $(RATE_TOP_NETLIST) --module keila_fec --models $(KIT_CELL_MODELS) \
+	  --clock clk_core --out $(@D)/probes.txt --include $(@D)/probes.svh
+	{ echo "+incdir+$$(realpath tests/rate_switch)"; realpath $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; \
+	  realpath $(SRAM_MODELS) $(@D)/fec_channel_stub.v $(RATE_TOP_NETLIST) tests/rate_switch/clock_switch_sdf_tb.sv; } > $@
 
-# Simulate corners $(1) with plusargs $(2) into logs named $(3); the status is the worst exit,
-# and with $(4) set to fault, 0 only when the runs end with 1 and a glitch was found
+# Simulate corners $(1) side by side with plusargs $(2) into files named $(3)_CORNER, each with its phase table and stage
+# table; the status is the worst exit, 2 where a run ends without SDF DONE. With $(4) set, 0 only when every run
+# ends with 1 and its log holds a line that matches $(4).
 define sdf_runs
-	status=0; for corner in $(1); do \
-	  echo "sdf: simulating the switch at $$corner"; \
-	  timeout 3600 $(SDF_SIM) -f $(SDF_OUT)/files.f --top clock_switch_sdf_tb --seed 1 $(2) > $(SDF_OUT)/$(3)_$$corner.log 2>&1; code=$$?; \
-	  grep -E '^(SDF|MISS|FAIL:)|^\[sdf\]|fault' $(SDF_OUT)/$(3)_$$corner.log | cut -c1-300; \
-	  grep -q '^SDF DONE' $(SDF_OUT)/$(3)_$$corner.log || code=2; \
+	@for corner in $(1); do \
+	  echo "sdf: simulating the switch at $$corner into $(SDF_OUT)/$(3)_$$corner.log"; \
+	  { timeout 3600 $(SDF_SIM) -f $(SDF_OUT)/files.f --top clock_switch_sdf_tb --seed 1 $(2) \
+	      +probes=$(SDF_OUT)/probes.txt +table=$(SDF_OUT)/$(3)_$$corner.csv 2>&1; echo "sdf: simulator exit $$?"; } \
+	    | tee $(SDF_OUT)/$(3)_$$corner.log | grep --line-buffered '^sdf: ' | sed -u "s/^sdf: /sdf: $$corner /" & \
+	done; wait
+	@status=0; for corner in $(1); do \
+	  log=$(SDF_OUT)/$(3)_$$corner.log; \
+	  grep -E '^(SDF|MISS|FAIL)|^\[sdf\]|fault' $$log | cut -c1-300; \
+	  code=$$(sed -n 's/^sdf: simulator exit //p' $$log); \
+	  grep -q '^SDF DONE' $$log || code=2; \
+	  if [ -f $(SDF_OUT)/$(3)_$$corner.csv ]; then \
+	    python3 tests/rate_switch/clock_stages.py --table $(SDF_OUT)/$(3)_$$corner.csv --probes $(SDF_OUT)/probes.txt \
+	      --out $(SDF_OUT)/$(3)_$${corner}_stages.txt; \
+	  fi; \
 	  echo "sdf: $$corner exit $$code"; if [ $$code -gt $$status ]; then status=$$code; fi; \
 	done; \
-	if [ "$(4)" = fault ]; then test $$status -eq 1 && grep -q 'FAIL: GLITCH' $(SDF_OUT)/$(3)_SS.log; else exit $$status; fi
+	if [ -n "$(4)" ]; then test $$status -eq 1 && for corner in $(1); do grep -q -E '$(4)' $(SDF_OUT)/$(3)_$$corner.log || exit 1; done; \
+	else exit $$status; fi
 endef
 
 rate-switch-sdf: $(SDF_OUT)/keila_fec_SS.sdf $(SDF_OUT)/keila_fec_FF.sdf $(SDF_OUT)/files.f
-	$(call sdf_runs,SS FF,,sim,)
+	$(call sdf_runs,SS FF,,switch,)
 
 # A 100 ps pulse forced on channel 0's pin in each switch back to mode A, which must fail on the glitch check
 rate-switch-sdf-fault: $(SDF_OUT)/keila_fec_SS.sdf $(SDF_OUT)/files.f
-	$(call sdf_runs,SS,+fault=glitch,fault,fault)
+	$(call sdf_runs,SS,+fault=glitch,glitch_fault,^FAIL: GLITCH u_chan0/clk_fec)
+
+# One high phase at channel 0's pin held 20 ps longer in steady mode A, which must fail on the band.
+# It runs at FF, where that pin keeps to the band without the fault in release 1.1.
+rate-switch-sdf-band-fault: $(SDF_OUT)/keila_fec_FF.sdf $(SDF_OUT)/files.f
+	$(call sdf_runs,FF,+fault=stretch,band_fault,^MISS: BAND u_chan0/clk_fec)
