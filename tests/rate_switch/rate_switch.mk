@@ -6,7 +6,7 @@ RATE_TOP_NETLIST ?= $(TOP)/final/final.v
 RATE_FEC_NETLIST ?= $(FEC)/final/final.v
 
 .PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf rate-switch-sdf-fault rate-switch-sdf-band-fault
-.PHONY: check-pulse-width check-pulse-width-fault
+.PHONY: clock-stages-partition-sdf check-pulse-width check-pulse-width-fault
 
 # Every case on the RTL, then on the routed netlists
 rate-switch: $(CELL_MODELS)/models.sha
@@ -56,6 +56,10 @@ check-pulse-width-fault:
 # SDF_OUT takes the whole run elsewhere, so that runs on other layouts keep their own results.
 SDF_OUT := $(RATE_OUT)/sdf
 SDF_SIM = $(subst {include},$$(realpath $(SDF_OUT)),$(subst {scope},clock_switch_sdf_tb.dut,$(subst {sdf},$$(realpath $(SDF_OUT))/keila_fec_$$corner.sdf,$(RUN_SIM_SDF))))
+PARTITION_SDF_DB ?= $(FEC)/final/final.odb
+PARTITION_SDF_SPEF ?= $(FEC)/final/final.spef
+PARTITION_SDF_OUT = $(SDF_OUT)/partition
+PARTITION_SIM = $(subst {include},$$(realpath $(PARTITION_SDF_OUT)),$(subst {scope},partition_clock_tb.dut,$(subst {sdf},$$(realpath $(PARTITION_SDF_OUT))/fec_channel_$$corner.sdf,$(RUN_SIM_SDF))))
 
 $(SDF_OUT)/keila_fec_%.sdf: $(PULSE_TOP_DB) $(PULSE_TOP_SPEF) scripts/write_sdf.tcl
 	@mkdir -p $(@D)
@@ -91,6 +95,7 @@ define sdf_runs
 	  grep -q '^SDF DONE' $$log || code=2; \
 	  if [ -f $(SDF_OUT)/$(3)_$$corner.csv ]; then \
 	    python3 tests/rate_switch/clock_stages.py --table $(SDF_OUT)/$(3)_$$corner.csv --probes $(SDF_OUT)/probes.txt \
+	      $$(test -f $(PARTITION_SDF_OUT)/clock_$$corner.csv && echo --partition-table $(PARTITION_SDF_OUT)/clock_$$corner.csv) \
 	      --out $(SDF_OUT)/$(3)_$${corner}_stages.txt; \
 	  fi; \
 	  echo "sdf: $$corner exit $$code"; if [ $$code -gt $$status ]; then status=$$code; fi; \
@@ -110,3 +115,39 @@ rate-switch-sdf-fault: $(SDF_OUT)/keila_fec_SS.sdf $(SDF_OUT)/files.f
 # It runs at FF, where that pin keeps to the band without the fault in release 1.1.
 rate-switch-sdf-band-fault: $(SDF_OUT)/keila_fec_FF.sdf $(SDF_OUT)/files.f
 	$(call sdf_runs,FF,+fault=stretch,band_fault,^MISS: BAND u_chan0/clk_fec)
+
+# Partition clock tree with its own SDF at SS and FF, clk_fec alone toggling at 470.5 / 470.5 ps
+$(PARTITION_SDF_OUT)/fec_channel_%.sdf: $(PARTITION_SDF_DB) $(PARTITION_SDF_SPEF) scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	LEVEL=fec_channel STAGE_DIR=$(@D) SDF_DB=$(PARTITION_SDF_DB) SDF_SPEF=$(PARTITION_SDF_SPEF) \
+	  SDF_CORNER=$* SDF_OUT=$@ THREADS=4 timeout 900 $(RUN_LAYOUT) scripts/write_sdf.tcl > $(@D)/sdf_$*.log 2>&1 \
+	  || { echo "sdf: FAIL, no SDF at $*, see $(@D)/sdf_$*.log"; exit 2; }
+	grep '^sdf:' $(@D)/sdf_$*.log
+
+$(PARTITION_SDF_OUT)/files.f: $(RATE_FEC_NETLIST) $(CELL_MODELS)/models.sha tests/rate_switch/clock_probes.py
+	@mkdir -p $(@D)
+	python3 tests/rate_switch/clock_probes.py partition --netlist $(RATE_FEC_NETLIST) --module fec_channel \
+	  --models $(KIT_CELL_MODELS) --clock clk_fec --out $(@D)/probes.txt --include $(@D)/partition_probes.svh
+	{ echo "+incdir+$$(realpath tests/rate_switch)"; realpath $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; \
+	  realpath $(RATE_FEC_NETLIST) tests/rate_switch/partition_clock_tb.sv; } > $@
+
+clock-stages-partition-sdf: $(PARTITION_SDF_OUT)/fec_channel_SS.sdf $(PARTITION_SDF_OUT)/fec_channel_FF.sdf $(PARTITION_SDF_OUT)/files.f
+	@for corner in SS FF; do \
+	  echo "sdf: simulating the partition's clock tree at $$corner into $(PARTITION_SDF_OUT)/clock_$$corner.log"; \
+	  { timeout 1800 $(PARTITION_SIM) -f $(PARTITION_SDF_OUT)/files.f --top partition_clock_tb --seed 1 \
+	      +probes=$(PARTITION_SDF_OUT)/probes.txt +table=$(PARTITION_SDF_OUT)/clock_$$corner.csv 2>&1; \
+	    echo "sdf: simulator exit $$?"; } \
+	    | tee $(PARTITION_SDF_OUT)/clock_$$corner.log | grep --line-buffered '^sdf: ' | sed -u "s/^sdf: /sdf: $$corner /" & \
+	done; wait
+	@status=0; for corner in SS FF; do \
+	  log=$(PARTITION_SDF_OUT)/clock_$$corner.log; \
+	  grep -E '^(SDF|FAIL)|^\[sdf\]' $$log | cut -c1-300; \
+	  code=$$(sed -n 's/^sdf: simulator exit //p' $$log); \
+	  grep -q '^SDF DONE' $$log || code=2; \
+	  if [ $$code -eq 0 ]; then \
+	    python3 tests/rate_switch/clock_stages.py --table $(PARTITION_SDF_OUT)/clock_$$corner.csv \
+	      --probes $(PARTITION_SDF_OUT)/probes.txt --partition-table $(PARTITION_SDF_OUT)/clock_$$corner.csv \
+	      --out $(PARTITION_SDF_OUT)/clock_$${corner}_stages.txt || code=2; \
+	  fi; \
+	  echo "sdf: partition $$corner exit $$code"; if [ $$code -gt $$status ]; then status=$$code; fi; \
+	done; exit $$status
