@@ -33,6 +33,8 @@ help:
 	@echo "make checks             the project's own checks: scan shift, reset X, threshold share, clock tree"
 	@echo "make rate-switch        rate switches under traffic on the RTL; rate-switch-netlist on the routed netlists"
 	@echo "make check-pulse-width  channel clock pulse widths of the routed top in every mode at SS and FF"
+	@echo "make rate-switch-sdf    channel clock phases through rate switches with routed delays at SS and FF"
+	@echo "make clock-stages-partition-sdf  phases along the partition's clock tree with its routed delays"
 	@echo "make model              Murphi models and the reference model's tests (outside CI)"
 	@echo "make handoff            hand-off views of both levels and their manifest in build/handoff"
 
