@@ -139,13 +139,14 @@ module clock_switch_sdf_tb;
     join_none
   endtask
 
-  // Hold channel 0's pin high 20 ps past one falling edge in steady mode A, to see the band check fail
+  // Hold channel 0's pin high 20 ps past its longest high phase so far in steady mode A, to see the band check fail
   task automatic force_stretch();
-    @(negedge dut.u_chan0.clk_fec);
-    $display("%0t: fault, high phase on channel 0 stretched by 20 ps", $realtime);
+    real width = high_max[probe_number["u_chan0/clk_fec"] * WINDOWS + STEADY_A];
+    @(posedge dut.u_chan0.clk_fec);
     force dut.u_chan0.clk_fec = 1'b1;
-    #20.0;
+    #(width + 20.0);
     release dut.u_chan0.clk_fec;
+    $display("%0t: fault, high phase on channel 0 stretched from %.1f ps by 20 ps", $realtime, width);
   endtask
 
   // Set the rate and wait until STATUS shows every channel on it, then 20 cycles more
