@@ -373,10 +373,16 @@ channel's acks differ from its codewords sent.
        when the check misses
    * - ``make rate-switch-sdf``
      - the switch on the routed top netlist with the delays that the router
-       writes as SDF at SS and FF, the partitions as port shells
+       writes as SDF at SS and FF, the partitions as port shells, measured
+       at every channel clock pin and every clock leaf of the top
    * - ``make rate-switch-sdf-fault``
      - the same at SS with a 100 ps pulse forced on channel 0's pin in each
        switch back to mode A; passes only when the glitch check fails
+   * - ``make rate-switch-sdf-band-fault``
+     - the same at FF with one steady mode A high phase at channel 0's pin
+       held 20 ps longer; passes only when the band check fails there
+   * - ``make clock-stages-partition-sdf``
+     - the partition's own clock tree with its routed delays at SS and FF
 
 The runs of rate-switch-1 (commits 612fbfc to addcb64, RTL frozen at
 4f8c600, layout of run top-route-4) gave the following. Each row of a
@@ -557,16 +563,125 @@ Switch with the routed delays
 ``make rate-switch-sdf`` writes SDF from the routed top with its SPEF at SS
 and FF (``scripts/write_sdf.tcl``) and runs
 ``tests/rate_switch/clock_switch_sdf_tb.sv`` on the top netlist with the
-largest delay of each arc. The bench releases the core and register resets
-with the pools held in reset, so that the root gates stay open, switches the
-rate twelve times through the register port at random points of the cycle,
-and waits each time until ``STATUS`` shows every channel on the new clock.
-It measures every phase at the partition pins, apart for steady running and
-for the switches (from the ``CONTROL`` write to 20 cycles after ``STATUS``
-shows the end). A switch must make no phase shorter than the channel's
-shortest steady phase, less 1 ps, and every phase is compared with 470.5 ps.
-The partitions are port shells with their outputs held low
-(``partition_stub.py``), because the switch does not depend on them.
+largest delay of each arc, one run a corner, side by side on one thread
+each. The bench releases the core and register resets with the pools held
+in reset, so that the root gates stay open, switches the rate twelve times
+through the register port at random points of the cycle, and waits each
+time until ``STATUS`` shows every channel on the new clock. The partitions
+are port shells with their outputs held low (``partition_stub.py``),
+because the switch does not depend on them.
+
+The bench measures at the probe points that
+``tests/rate_switch/clock_probes.py`` finds in the routed top netlist. The
+script follows the driver of each net from each partition's ``clk_fec`` pin
+back to the ``clk_core`` port, and the cells that it passes are the
+channel's mode A path. The first of them whose other input is driven by a
+register is the join, that register is the divider, and the half leg is
+traced from the join back to it. The clock gate ahead of the join is the
+``clk_core`` leg gate and the one behind it is the root gate. No cell is
+found by its name, so the trace still holds after an ECO swaps cells or adds
+buffers. The script then collects every register and clock gate behind each
+join and behind the trunk that the channels share with the ``clk_core``
+tree. A probe is the input or output pin of a stage, or the clock pin of one
+of these registers and gates. The SRAMs' clock pins are left out, because
+the SRAMs are not timed.
+
+The run falls into four windows: steady mode A, steady mode B, the switches
+to mode B and the switches to mode A. A switch window lasts from the
+``CONTROL`` write until 20 ``clk_core`` cycles after ``STATUS`` shows the
+end. For every probe and window the bench keeps the shortest and longest
+high and low phase. In the steady windows it also keeps the mean and spread
+of each edge's delay after the ``clk_core`` port edge that caused it. In mode
+B the channel clocks, like ``clk_half``, change only on rising port edges,
+so both of their edges are timed from the rising edge there. A phase longer
+than 1.5 times its nominal length is a pulse that a clock gate held back.
+It is counted as a gap and left out of the figures.
+
+Two verdicts are taken at every channel clock pin: the divider's clock pin,
+the ``clk_core`` leg gates, the half leg gates, the root gates, the
+partition pins, and the clock pins of the top's registers and clock gates on
+``clk_fec0`` to ``clk_fec3``.
+
+.. list-table:: Verdicts of ``make rate-switch-sdf``
+   :header-rows: 1
+
+   * - verdict
+     - rule
+     - log lines
+   * - glitch
+     - no phase in or after a switch is shorter than the pin's shortest
+       steady mode A phase, less 1 ps for the simulator's rounding
+     - ``FAIL: GLITCH``, then ``SDF GLITCH PASS`` or ``SDF GLITCH FAIL``
+   * - band
+     - every steady mode A high and low phase lies within 461.1 to 479.9 ps,
+       which is 470.5 ps within 1% of the period; the half leg gates carry
+       ``clk_half`` in mode A and are left out
+     - ``MISS: BAND``, then ``SDF BAND MET`` or ``SDF BAND MISS``
+
+Either verdict ends the run with exit 1. The run ends with exit 2 when it
+cannot measure: when no SDF is written, when the script finds no probe, when
+a probe goes unknown, when a channel clock pin has no steady mode A phase or
+no phase in the switches, and when the log has no ``SDF DONE`` line. A
+register behind a clock gate that stays closed all run has no phase. It is
+counted as closed, and its gate's clock pin is judged in its place. A gap at
+any other channel clock pin in steady mode A fails the run.
+
+.. list-table:: Results in ``SDF_OUT`` (``build/rate_switch/sdf`` unless set)
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``probes.txt``
+     - one line a probe (pin, cell, role, channel, clock, depth, verdicts
+       that apply, the clock gate ahead of it), then one line a stage of each
+       channel's paths
+   * - ``switch_SS.csv``, ``switch_FF.csv``
+     - one row a probe: mean and spread of the rising and falling edge in
+       steady modes A and B, the shortest and longest steady mode A phases,
+       the shortest phases in steady mode B and in the switches each way,
+       and the pin's verdict
+   * - ``switch_SS_stages.txt``, ``switch_FF_stages.txt``
+     - each channel's mode A path and half leg stage by stage, with the skew
+       (rising minus falling edge delay) that each cell and the wire ahead of
+       it add and the phases behind it, then the leaves of each clock
+   * - ``switch_SS.log``, ``switch_FF.log``
+     - the simulator's log
+
+To measure another layout, give its database, parasitics and netlist, and an
+output folder of its own (``RATE_FEC_NETLIST`` names the partition's
+netlist, from which the shells are made):
+
+.. code-block:: sh
+
+   make rate-switch-sdf SDF_OUT=build/rate_switch/eco \
+     PULSE_TOP_DB=eco/final.odb PULSE_TOP_SPEF=eco/final.spef RATE_TOP_NETLIST=eco/final.v
+
+By default the targets read the flow's own results, which make brings up to
+date first. On a build that ``make signoff`` routed, give make the router
+floors that it routes with (``ROUTE_SETUP_FLOOR=-200 ROUTE_HOLD_FLOOR=-60
+ROUTE_VIOLATIONS_ALLOWED=20``), because they are part of the routing
+stage's inputs and make would otherwise route the top again. Both corners of
+the top take about five minutes together, and the partition's tree takes
+under one.
+
+``make rate-switch-sdf-fault`` forces a 100 ps pulse on channel 0's pin in
+each switch back to mode A at SS, and passes only when the run fails with
+``FAIL: GLITCH u_chan0/clk_fec``. ``make rate-switch-sdf-band-fault`` holds
+channel 0's pin high 20 ps past its longest steady mode A high phase once at
+FF, where that pin keeps to the band in release 1.1, and passes only when
+the run fails with ``MISS: BAND u_chan0/clk_fec``.
+
+``make clock-stages-partition-sdf`` writes the partition's own SDF at SS and
+FF from its routed database (``PARTITION_SDF_DB``, ``PARTITION_SDF_SPEF``)
+and runs ``tests/rate_switch/partition_clock_tb.sv`` on the partition
+netlist (``RATE_FEC_NETLIST``). Only ``clk_fec`` toggles, at 470.5 ps high
+and 470.5 ps low, and every other input is held still with ``rst_n``
+asserted. The partition has no clock gate, so its tree needs no start state.
+The run writes ``partition/clock_SS.csv`` and ``clock_FF.csv`` in
+``SDF_OUT``, with a row for every trunk buffer pin and register clock pin,
+and a summary by depth in the tree. It ends with exit 2 when a probe stays
+still or goes unknown. Run it before ``make rate-switch-sdf``, whose stage
+tables then add the partition tree's distortion to each partition pin.
 
 Two things are needed to simulate with the routed delays:
 
@@ -587,56 +702,148 @@ Two things are needed to simulate with the routed delays:
   have. The partition's view has negative setup limits at ``clk_fec``, which
   the shell most likely honours by delaying the clock.
 
-The simulator took the SDF. At SS it matched every standard cell of the top
-and applied 867,237 of 869,437 IOPATH and 211,964 of 217,108 interconnect
-entries. The rest belong to the partitions and the SRAMs, which are not
-timed here.
+The simulator took the SDF of release 1.1. At SS it matched every standard
+cell of the top (110,549 of 110,573 cells, the rest being the partitions and
+the SRAMs) and applied 933,986 of 936,186 IOPATH and 225,845 of 230,989
+interconnect entries. The wire into each partition pin is among those left
+out, 0.3 to 0.4 ps at SS, so a partition pin reads the edge at the output of
+the buffer that drives it.
 
-.. list-table:: Channel clock phases with the routed delays (run rate-switch-1)
+On the release 1.1 layout (run rate-switch-3) no switch makes a phase
+shorter than steady mode A running, at any of the 1,093 channel clock pins
+measured, at either corner. The band is missed at SS by 1,088 of the 1,089
+pins that it applies to, all but the divider's. At FF the gates and the
+partition pins keep to it, and 1,011 of the 1,076 leaves of the top on the
+channel clocks miss it.
+
+.. list-table:: Partition pins, high / low phase (ps), run rate-switch-3
    :header-rows: 1
 
-   * - corner
-     - shortest high, steady (ps)
-     - shortest low, steady (ps)
-     - shortest high, in switches (ps)
-     - shortest low, in switches (ps)
-     - result
-   * - SS
-     - 495.6 (channel 1)
-     - 436.2 (channel 2)
-     - 495.6 (channel 1)
-     - 436.2 (channel 2)
-     - no glitch; low phase below 470.5 ps on every channel
-   * - FF
-     - 480.8 (channel 1)
-     - 458.3 (channel 2)
-     - 480.8 (channel 1)
-     - 458.3 (channel 2)
-     - no glitch; low phase below 470.5 ps on every channel
+   * - channel
+     - SS, steady mode A
+     - SS, steady mode B
+     - SS, in switches
+     - FF, steady mode A
+     - FF, steady mode B
+     - FF, in switches
+   * - 0
+     - 491.0 / 450.0
+     - 959.3 / 922.7
+     - 491.0 / 450.0
+     - 478.9 / 462.1
+     - 951.7 / 930.3
+     - 478.9 / 462.1
+   * - 1
+     - 481.6 / 459.4
+     - 950.6 / 931.4
+     - 481.6 / 459.4
+     - 476.4 / 464.6
+     - 949.4 / 932.6
+     - 476.4 / 464.6
+   * - 2
+     - 486.1 / 454.9
+     - 954.7 / 927.3
+     - 486.1 / 454.9
+     - 478.3 / 462.7
+     - 951.2 / 930.8
+     - 478.3 / 462.7
+   * - 3
+     - 489.9 / 451.1
+     - 959.2 / 922.8
+     - 489.9 / 451.1
+     - 478.9 / 462.1
+     - 952.0 / 930.0
+     - 478.9 / 462.1
 
-The switch adds no phase shorter than steady running, on any channel and at
-either corner. In every case the shortest phase through a switch is a phase
-of the ``clk_core`` leg, the same as in steady mode A. The low phase is short
-for the reason that the pulse width report gives. The simulated figures lie
-between the report's figures and the ideal 470.5 ps. The simulation takes
-one delay for each edge of an arc, the largest, and an ideal edge at the
-``clk_core`` port, while the report takes the latest opening edge against
-the earliest closing edge and the port's driving cell, so the report is the
-bound. The fault run (``make rate-switch-sdf-fault``) forces a 100 ps pulse
-on channel 0's pin in each switch back to mode A and fails on the glitch
-check, as it must.
+The low phase in steady mode A is 470.5 ps plus the skew of the rising edge
+against the falling edge, and the table gives the skew that each piece of
+the path adds, over the four channels. The matched delay and the
+distribution behind the root gate take the most. The root gate gives some
+back, by an amount that differs between the channels.
 
-The switch with routed delays runs without traffic and with the root gates
-held open, so a switch while a channel sleeps or wakes is not covered with
-delays. The rate switch under traffic with the routed delays of the
-partitions as well has not been run. Those runs would need the partition's
-own SDF in its four instances and a start state for its registers.
+.. list-table:: Rise minus fall skew added along the mode A path (ps), run rate-switch-3
+   :header-rows: 1
 
-On the trees of run top-route-8 (run rate-switch-2) the twelve switches again
-give no phase shorter than steady running. The steady low phase at the
-partition pins is 450.0 to 459.4 ps at SS and 462.1 to 464.6 ps at FF,
-against 436.2 and 458.3 ps before, and the miss stays open for the reason
-given under the pulse width check.
+   * - piece
+     - SS
+     - FF
+   * - port buffer, with its wires
+     - -0.9
+     - +0.2
+   * - root mux (AO22x2)
+     - +1.6
+     - +0.7
+   * - matched delay (HB4xp67)
+     - -8.3 to -8.2
+     - -3.5 to -3.4
+   * - leg drive buffer, to the leg gate's pin
+     - -3.0 to -2.9
+     - -1.4 to -1.3
+   * - ``clk_core`` leg gate
+     - -0.3 to -0.1
+     - -0.1 to 0.0
+   * - join (OR2x2)
+     - -2.5 to -2.2
+     - -0.7 to -0.5
+   * - join tree buffer, to the root gate's pin
+     - -1.6 to -1.4
+     - -0.4 to -0.3
+   * - root gate
+     - +1.8 to +7.0
+     - +0.5 to +1.7
+   * - distribution to the partition pin
+     - -7.5 to -4.0
+     - -4.2 to -2.7
+   * - at the partition pin
+     - -20.5 to -11.1
+     - -8.4 to -5.9
+   * - partition's own tree, pin to registers
+     - -7.2 to -4.6
+     - -7.9 to -6.4
+
+.. list-table:: Shortest steady mode A low phase at the leaves (ps), min / mean / max, run rate-switch-3
+   :header-rows: 1
+
+   * - leaves
+     - SS
+     - FF
+   * - the top's registers on ``clk_fec0`` to ``clk_fec3`` (888 clocked)
+     - 415.3 / 441.8 / 454.0
+     - 456.6 / 458.8 / 464.6
+   * - the top's clock gates on ``clk_fec0`` to ``clk_fec3`` (188)
+     - 419.3 / 446.4 / 451.6
+     - 456.8 / 459.0 / 465.2
+   * - the top's registers on ``clk_core`` (4,218 clocked)
+     - 443.1 / 448.6 / 454.4
+     - 457.5 / 462.0 / 464.1
+   * - the partitions' registers, pin and own tree added
+     - 442.8 to 454.8
+     - 454.2 to 458.2
+
+The figures lie between the pulse width report's and the ideal 470.5 ps,
+because the simulation takes one delay for each edge of an arc, the largest,
+and an ideal edge at the ``clk_core`` port, while the report takes the
+latest opening edge against the earliest closing edge and the port's driving
+cell. The report is therefore the bound. The fault runs fail as they must,
+the first with ``FAIL: GLITCH u_chan0/clk_fec`` and the second with
+``MISS: BAND u_chan0/clk_fec`` at 498.9 ps high.
+
+These runs leave the following uncovered:
+
+- Without traffic, 1,200 of the 2,088 registers on the channel clocks (the
+  beat FIFOs' storage and the free map queues) and 6,781 of the 11,063
+  registers on ``clk_core`` stay behind clock gates that never open, and 64
+  more on ``clk_core`` open too seldom to give both phases. Only their
+  gates' clock pins are measured, while a gate and its subtree add skew of
+  their own.
+- The switch runs without traffic and with the root gates held open, so a
+  switch while a channel sleeps or wakes is not covered with delays. The
+  rate switch under traffic with the routed delays of the partitions in
+  their four instances has not been run. The partition's tree is measured
+  alone, and its distortion is added to the pin's.
+- The SDF holds one delay a transition, so the simulation sees neither
+  on-chip variation nor slew that depends on the preceding edge, and it
+  takes an ideal edge at the ``clk_core`` port.
 
 Known limits
 ------------
