@@ -966,3 +966,14 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 936 s
      - :doc:`2026-12-22-release-2`
+   * - rate-switch-3
+     - 42c9be1
+     - top
+     - channel clock phases stage by stage with the routed delays at 15,249 probe points, the partition's tree with its own
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no switch shortens a phase at 1,093 channel clock pins; the 461.1 to 479.9 ps band missed at SS (partition pins 450.0 ps low) and at FF by the top's leaves on the channel clocks (456.6 ps low)
+     - :doc:`2026-12-22-rate-switch-3`
