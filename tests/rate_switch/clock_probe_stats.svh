@@ -140,7 +140,7 @@ function automatic int read_probes(string path);
 endfunction
 
 // Count a phase longer than one and a half of its nominal length as a gap, a pulse that a gate held back,
-// and keep it out of the phase figures
+// and keep it out of the phase figures.
 function automatic void add_phase(int index, bit high, real width);
   int slot = index * WINDOWS + window;
   bit half_rate = probe_domain[index] == HALF || (probe_domain[index] == SWITCHED && window == STEADY_B);
@@ -159,8 +159,8 @@ function automatic void add_phase(int index, bit high, real width);
   end
 endfunction
 
-// Take an edge's delay from the source edge that caused it: clk_half and the channel clocks in mode B
-// change only on rising source edges, and an inverted pin follows the opposite edge
+// Time an edge from the source edge that caused it. clk_half, and the channel clocks in mode B, change only
+// on rising source edges, and an inverted pin follows the opposite edge.
 function automatic void add_arrival(int index, bit rising, realtime now);
   bit from_rise;
   real delay;

@@ -294,7 +294,7 @@ def top(args, outputs):
         paths.append(stages)
         say(f"channel {channel}: {len(stages)} stages from {args.clock} to {partition}/{args.partition_pin}")
 
-    # Find the join: the first stage whose other input is fed by a register, the divider
+    # Find each join as the first stage with a second input fed by a register, which is the divider
     channels = []
     for channel, stages in enumerate(paths):
         join = None

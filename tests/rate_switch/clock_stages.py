@@ -54,26 +54,25 @@ def spread(values):
 
 
 def path_table(rows, stages, route, mode, out):
-    """One line a stage: its edges in and out, the skew its cell and the wire ahead of it add, and its phases."""
+    """One line a stage with its edges in and out, the skew that its cell and the wire ahead of it add, and its phases."""
     header = (f"{'channel':>7} {'order':>5}  {'stage':<58} {'cell':<22} {'rise_in':>8} {'fall_in':>8} "
               f"{'rise_out':>8} {'fall_out':>8} {'wire_skew':>9} {'cell_skew':>9} {'high_min':>8} {'low_min':>8}")
     out.append(header)
     for channel in sorted({stage[0] for stage in stages}):
         previous = None
-        for _, kind, order, instance, cell, first, second in sorted(
+        for _, _, order, instance, cell, first, second in sorted(
                 (stage for stage in stages if stage[0] == channel and stage[1] == route), key=lambda stage: stage[2]):
-            entry, exit = rows[first], rows[second]
+            entry, result = rows[first], rows[second]
             wire = None if previous is None or skew(entry, mode) is None or skew(previous, mode) is None \
                 else skew(entry, mode) - skew(previous, mode)
-            own = None if first == second or skew(exit, mode) is None or skew(entry, mode) is None \
-                else skew(exit, mode) - skew(entry, mode)
+            own = None if first == second or skew(result, mode) is None or skew(entry, mode) is None \
+                else skew(result, mode) - skew(entry, mode)
             pin = entry["pin"].rsplit("/", 1)[-1]
-            window = "a" if mode == "a" else "b"
             out.append(f"{channel:>7} {order:>5}  {instance + '/' + pin:<58} {cell:<22} "
                        f"{text(number(entry[f'rise_{mode}_mean'])):>8} {text(number(entry[f'fall_{mode}_mean'])):>8} "
-                       f"{text(number(exit[f'rise_{mode}_mean'])):>8} {text(number(exit[f'fall_{mode}_mean'])):>8} "
-                       f"{text(wire):>9} {text(own):>9} {exit[f'high_{window}_min']:>8} {exit[f'low_{window}_min']:>8}")
-            previous = exit
+                       f"{text(number(result[f'rise_{mode}_mean'])):>8} {text(number(result[f'fall_{mode}_mean'])):>8} "
+                       f"{text(wire):>9} {text(own):>9} {result[f'high_{mode}_min']:>8} {result[f'low_{mode}_min']:>8}")
+            previous = result
     return out
 
 

@@ -172,8 +172,7 @@ module clock_switch_sdf_tb;
 
   `include "start_state.svh"
 
-  // Judge one channel clock pin: no phase in or after a switch shorter than its shortest steady mode A phase,
-  // and every steady mode A phase within the band
+  // Judge channel clock pins against their own steady mode A phases and against the band
   int glitches = 0;
   int misses = 0;
   int judged = 0;
@@ -317,7 +316,7 @@ module clock_switch_sdf_tb;
       end
     end
 
-    // Per channel at the partition pin
+    // Sum up each channel at its partition pin
     for (int index = 0; index < probe_total; index++) begin
       if (probe_role[index] == "partition_pin") begin
         automatic int a = index * WINDOWS;

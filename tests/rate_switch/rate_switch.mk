@@ -78,9 +78,9 @@ $(SDF_OUT)/files.f: $(RATE_TOP_NETLIST) $(RATE_FEC_NETLIST) $(CELL_MODELS)/model
 	{ echo "+incdir+$$(realpath tests/rate_switch)"; realpath $(CELL_MODELS)/*.v | grep -v '/dff.v$$'; \
 	  realpath $(SRAM_MODELS) $(@D)/fec_channel_stub.v $(RATE_TOP_NETLIST) tests/rate_switch/clock_switch_sdf_tb.sv; } > $@
 
-# Simulate corners $(1) side by side with plusargs $(2) into files named $(3)_CORNER, each with its phase table and stage
-# table; the status is the worst exit, 2 where a run ends without SDF DONE. With $(4) set, 0 only when every run
-# ends with 1 and its log holds a line that matches $(4).
+# Simulate corners $(1) side by side with plusargs $(2) into a log, a phase table and a stage table named $(3)_CORNER.
+# The status is the worst exit, and 2 where a run ends without SDF DONE. With $(4) set, the status is 0 only when
+# every run ends with 1 and its log holds a line that matches $(4).
 define sdf_runs
 	@for corner in $(1); do \
 	  echo "sdf: simulating the switch at $$corner into $(SDF_OUT)/$(3)_$$corner.log"; \
