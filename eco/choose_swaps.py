@@ -30,10 +30,14 @@ def main():
     parser.add_argument("--fast", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--step", type=float, default=0.5)
+    parser.add_argument("--slow-target", type=float, default=0.0)
+    parser.add_argument("--fast-target", type=float, default=0.0)
     args = parser.parse_args()
 
     slow_steps, slow_sinks = read_tree(args.slow)
     fast_steps, fast_sinks = read_tree(args.fast)
+    slow_sinks = {name: (channel, error - args.slow_target, cells) for name, (channel, error, cells) in slow_sinks.items()}
+    fast_sinks = {name: (channel, error - args.fast_target, cells) for name, (channel, error, cells) in fast_sinks.items()}
     if set(slow_sinks) != set(fast_sinks) or set(slow_steps) != set(fast_steps):
         print("swaps: FAIL, the two corners' trees differ")
         return 2

@@ -21,7 +21,7 @@ except = [
   "clkbuf_0__019752_",
   "clkbuf_0__019754_",
   "clkbuf_0__019756_",
-  "clkbuf_10_0_0__017964_",
+  "clkbuf_10_0_0__017971_",
   "clkbuf_10_0_0__017973_",
   "clkbuf_10_0__f__017967_",
   "clkbuf_10_1_0__017973_",
@@ -29,10 +29,8 @@ except = [
   "clkbuf_10_2_0__017964_",
   "clkbuf_10_2__f__017967_",
   "clkbuf_10_3__f__017967_",
-  "clkbuf_10_4__f__017967_",
-  "clkbuf_10_5__f__017967_",
+  "clkbuf_10_7_0__017967_",
   "clkbuf_11_0_0__017964_",
-  "clkbuf_11_0__f__017967_",
   "clkbuf_11_10__f__017964_",
   "clkbuf_11_11__f__017964_",
   "clkbuf_11_12__f__017964_",
@@ -41,6 +39,7 @@ except = [
   "clkbuf_11_15__f__017964_",
   "clkbuf_11_16__f__017964_",
   "clkbuf_11_1__f__017964_",
+  "clkbuf_11_1__f__017967_",
   "clkbuf_11_2__f__017964_",
   "clkbuf_11_3__f__017964_",
   "clkbuf_11_4__f__017964_",
@@ -49,44 +48,54 @@ except = [
   "clkbuf_11_7__f__017964_",
   "clkbuf_11_8__f__017964_",
   "clkbuf_11_9__f__017964_",
-  "clkbuf_12_0_0__017970_",
   "clkbuf_13_0_0__017970_",
   "clkbuf_13_0__f__017964_",
-  "clkbuf_1_0_0__017972_",
+  "clkbuf_14_0__f__017970_",
+  "clkbuf_1_0_0__017970_",
   "clkbuf_1_0_0__017973_",
   "clkbuf_2_0_0__017972_",
-  "clkbuf_2_0__f__017973_",
+  "clkbuf_2_0_0__019756_",
   "clkbuf_2_1_0__017965_",
+  "clkbuf_3_0_0__017964_",
   "clkbuf_3_0_0__017966_",
-  "clkbuf_3_0_0__017970_",
-  "clkbuf_3_1_0__017965_",
+  "clkbuf_3_0_0__017971_",
+  "clkbuf_3_0_0__019752_",
+  "clkbuf_3_0_0__019754_",
+  "clkbuf_3_0_0__019756_",
+  "clkbuf_3_1_0__017966_",
+  "clkbuf_4_0_0__017964_",
   "clkbuf_4_0_0__017966_",
   "clkbuf_4_0_0__017970_",
-  "clkbuf_4_0_0__017971_",
+  "clkbuf_4_0_0__019754_",
   "clkbuf_4_1_0__017965_",
-  "clkbuf_4_1_0__017967_",
+  "clkbuf_4_1_0__019754_",
+  "clkbuf_4_1__f__017964_",
   "clkbuf_4_2_0__017964_",
   "clkbuf_4_2_0__017965_",
   "clkbuf_4_3_0__017965_",
+  "clkbuf_5_0_0__017965_",
+  "clkbuf_5_0_0__017966_",
   "clkbuf_5_0_0__017967_",
-  "clkbuf_5_0_0__017972_",
-  "clkbuf_5_0_0__017973_",
-  "clkbuf_5_1_0__017964_",
+  "clkbuf_5_0__f__019752_",
+  "clkbuf_5_0__f__019754_",
+  "clkbuf_5_0__f__019756_",
+  "clkbuf_5_1_0__017966_",
+  "clkbuf_5_1_0__017967_",
   "clkbuf_5_1__f__017965_",
+  "clkbuf_5_1__f__019752_",
+  "clkbuf_5_1__f__019754_",
+  "clkbuf_5_1__f__019756_",
   "clkbuf_5_2_0__017964_",
   "clkbuf_5_2__f__017965_",
   "clkbuf_5_3_0__017964_",
   "clkbuf_5_3__f__017965_",
-  "clkbuf_6_0_0__017965_",
   "clkbuf_6_0_0__017966_",
-  "clkbuf_6_0_0__017970_",
-  "clkbuf_6_0__f__017971_",
-  "clkbuf_6_1_0__017967_",
+  "clkbuf_6_0_0__017973_",
+  "clkbuf_6_1_0__017964_",
   "clkbuf_6_1__f__017966_",
-  "clkbuf_6_2_0__017964_",
-  "clkbuf_7_0_0__017964_",
-  "clkbuf_7_0_0__017966_",
-  "clkbuf_7_0_0__017967_",
+  "clkbuf_6_2_0__017967_",
+  "clkbuf_6_3_0__017964_",
+  "clkbuf_7_0_0__017972_",
   "clkbuf_7_10__f__017965_",
   "clkbuf_7_11__f__017965_",
   "clkbuf_7_12__f__017965_",
@@ -97,25 +106,25 @@ except = [
   "clkbuf_7_17__f__017965_",
   "clkbuf_7_18__f__017965_",
   "clkbuf_7_19__f__017965_",
+  "clkbuf_7_1_0__017964_",
   "clkbuf_7_1_0__017966_",
-  "clkbuf_7_1_0__017967_",
   "clkbuf_7_1__f__017965_",
   "clkbuf_7_2_0__017964_",
   "clkbuf_7_2__f__017965_",
-  "clkbuf_7_2__f__017967_",
   "clkbuf_7_3_0__017964_",
+  "clkbuf_7_3_0__017967_",
   "clkbuf_7_3__f__017965_",
-  "clkbuf_7_4_0__017964_",
   "clkbuf_7_4__f__017965_",
   "clkbuf_7_5__f__017965_",
   "clkbuf_7_6__f__017965_",
   "clkbuf_7_7__f__017965_",
   "clkbuf_7_8__f__017965_",
   "clkbuf_7_9__f__017965_",
+  "clkbuf_8_0_0__017964_",
   "clkbuf_8_0_0__017966_",
-  "clkbuf_8_0_0__017971_",
+  "clkbuf_8_0_0__017970_",
+  "clkbuf_8_0__f__017967_",
   "clkbuf_8_1_0__017964_",
-  "clkbuf_8_1_0__017966_",
   "clkbuf_8_2_0__017967_",
   "clkbuf_8_2__f__017966_",
   "clkbuf_8_3__f__017966_",
@@ -124,25 +133,26 @@ except = [
   "clkbuf_8_5__f__017966_",
   "clkbuf_8_6__f__017966_",
   "clkbuf_8_7__f__017966_",
-  "clkbuf_9_0_0__017964_",
-  "clkbuf_9_0_0__017967_",
+  "clkbuf_9_0__f__017965_",
   "clkbuf_9_0__f__017966_",
   "clkbuf_9_1__f__017966_",
   "clkbuf_9_2_0__017967_",
-  "clkbuf_9_2__f__017966_",
+  "clkbuf_9_3_0__017967_",
   "clkbuf_9_3__f__017966_",
-  "clkbuf_9_4__f__017964_",
   "clkbuf_9_4__f__017966_",
   "clkbuf_9_4__f__017967_",
   "clkbuf_9_5__f__017967_",
   "clkbuf_9_6__f__017967_",
+  "clkbuf_9_7_0__017967_",
   "clkbuf_leaf_0__017964_",
   "clkbuf_leaf_0__017965_",
   "clkbuf_leaf_0__017966_",
   "clkbuf_leaf_0__017967_",
   "clkbuf_leaf_0__017970_",
-  "clkbuf_leaf_0__019754_",
-  "clkbuf_leaf_0__019756_",
+  "clkbuf_leaf_0__017971_",
+  "clkbuf_leaf_0__017972_",
+  "clkbuf_leaf_0__017973_",
+  "clkbuf_leaf_0__019752_",
   "clkbuf_leaf_10__017964_",
   "clkbuf_leaf_10__017965_",
   "clkbuf_leaf_10__017966_",
@@ -182,15 +192,13 @@ except = [
   "clkbuf_leaf_19__017964_",
   "clkbuf_leaf_19__017965_",
   "clkbuf_leaf_19__017966_",
-  "clkbuf_leaf_19__017967_",
   "clkbuf_leaf_1__017964_",
-  "clkbuf_leaf_1__017965_",
+  "clkbuf_leaf_1__017966_",
   "clkbuf_leaf_1__017970_",
   "clkbuf_leaf_1__017971_",
   "clkbuf_leaf_1__017972_",
   "clkbuf_leaf_1__017973_",
   "clkbuf_leaf_1__019752_",
-  "clkbuf_leaf_1__019754_",
   "clkbuf_leaf_20__017964_",
   "clkbuf_leaf_20__017965_",
   "clkbuf_leaf_20__017966_",
@@ -215,40 +223,38 @@ except = [
   "clkbuf_leaf_25__017967_",
   "clkbuf_leaf_26__017964_",
   "clkbuf_leaf_26__017965_",
-  "clkbuf_leaf_26__017966_",
   "clkbuf_leaf_26__017967_",
   "clkbuf_leaf_27__017964_",
   "clkbuf_leaf_27__017965_",
   "clkbuf_leaf_27__017966_",
+  "clkbuf_leaf_27__017967_",
   "clkbuf_leaf_28__017964_",
   "clkbuf_leaf_28__017965_",
-  "clkbuf_leaf_28__017966_",
-  "clkbuf_leaf_28__017967_",
   "clkbuf_leaf_29__017964_",
   "clkbuf_leaf_29__017965_",
+  "clkbuf_leaf_29__017966_",
   "clkbuf_leaf_2__017964_",
-  "clkbuf_leaf_2__017965_",
+  "clkbuf_leaf_2__017966_",
   "clkbuf_leaf_2__017970_",
   "clkbuf_leaf_2__017971_",
   "clkbuf_leaf_2__017973_",
   "clkbuf_leaf_2__019752_",
-  "clkbuf_leaf_2__019754_",
   "clkbuf_leaf_30__017965_",
   "clkbuf_leaf_31__017965_",
+  "clkbuf_leaf_32__017965_",
   "clkbuf_leaf_3__017964_",
-  "clkbuf_leaf_3__017965_",
+  "clkbuf_leaf_3__017966_",
   "clkbuf_leaf_3__017970_",
   "clkbuf_leaf_3__017971_",
   "clkbuf_leaf_3__017973_",
-  "clkbuf_leaf_4__017965_",
+  "clkbuf_leaf_4__017966_",
   "clkbuf_leaf_4__017971_",
   "clkbuf_leaf_4__017973_",
-  "clkbuf_leaf_5__017965_",
-  "clkbuf_leaf_6__017965_",
-  "clkbuf_leaf_7__017965_",
+  "clkbuf_leaf_5__017966_",
+  "clkbuf_leaf_6__017966_",
+  "clkbuf_leaf_7__017966_",
   "clkbuf_leaf_7__017967_",
   "clkbuf_leaf_8__017964_",
-  "clkbuf_leaf_8__017965_",
   "clkbuf_leaf_8__017966_",
   "clkbuf_leaf_8__017967_",
   "clkbuf_leaf_9__017964_",
@@ -257,10 +263,6 @@ except = [
   "clkbuf_leaf_9__017967_",
   "eco_hold_081972",
   "eco_hold_181973",
-  "eco_hold_281974",
-  "eco_hold_381975",
-  "eco_hold_481976",
-  "eco_hold_581977",
   "u_clock_gen.g_channel[0].u_leg_delay.g_stage[0].u_buf",
   "u_clock_gen.g_channel[1].u_leg_delay.g_stage[0].u_buf",
   "u_clock_gen.g_channel[2].u_leg_delay.g_stage[0].u_buf",
