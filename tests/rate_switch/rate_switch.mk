@@ -2,11 +2,11 @@
 
 RATE_OUT := $(BUILD)/rate_switch
 RATE_COMMON := --cells $(CELL_MODELS) $(addprefix --model ,$(SRAM_MODELS)) --jobs 4 --timeout 5400
-RATE_TOP_NETLIST ?= $(TOP)/final/final.v
+RATE_TOP_NETLIST ?= $(TOP_FINAL)/final.v
 RATE_FEC_NETLIST ?= $(FEC)/final/final.v
 
 .PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf rate-switch-sdf-fault rate-switch-sdf-band-fault
-.PHONY: clock-stages-partition-sdf check-pulse-width check-pulse-width-fault
+.PHONY: clock-stages-partition-sdf check-pulse-width check-pulse-width-fault check-pulse-width-band-fault
 
 # Every case on the RTL, then on the routed netlists
 rate-switch: $(CELL_MODELS)/models.sha
@@ -21,36 +21,43 @@ rate-switch-fault: $(CELL_MODELS)/models.sha
 	python3 tests/rate_switch/run.py $(RATE_COMMON) --case rate_switch_c0 --fault glitch --sim "$(RUN_SIM_RATE)" \
 	  --out $(RATE_OUT)/rtl_fault; test $$? -eq 1
 
-# Pulse width on the routed top in each mode at SS and FF
-PULSE_TOP_DB ?= $(TOP)/final/final.odb
-PULSE_TOP_SPEF ?= $(TOP)/final/final.spef
+# Pulse width on the routed top: the cells' own limits in each mode at SS and FF, and in mode A the steady
+# duty-cycle distortion at the channel clock pins and the clk_core leaves against its budget, and at the
+# channel clock pins against the ECO's band of 1% of the period. The specification derives both figures.
+PULSE_TOP_DB ?= $(TOP_FINAL)/final.odb
+PULSE_TOP_SPEF ?= $(TOP_FINAL)/final.spef
 PULSE_PARTITION_DIR ?= $(FEC)/views
-PULSE_LIMIT := 470.5
+PULSE_BUDGET := 150
+PULSE_BAND := 9.4
 PULSE_OUT := $(CHECKS)/keila_fec/pulse
 
-# Run modes and corners in $(1) with limit $(2) into folder $(3); 0 only when every run meets,
-# and with $(4) set to fault, 0 only when a run misses
+# Run modes $(1) at SS and FF into folder $(2) with extra settings $(3); 0 only when every run meets,
+# and with $(4) set, 0 only when a run misses and its log holds a line that matches $(4)
 define pulse_runs
-	@mkdir -p $(3)
+	@mkdir -p $(2)
 	status=0; for mode in $(1); do for corner in SS FF; do \
-	  LEVEL=keila_fec STAGE_DIR=$(3) PARTITION_DIR=$(PULSE_PARTITION_DIR) PULSE_DB=$(PULSE_TOP_DB) PULSE_SPEF=$(PULSE_TOP_SPEF) \
-	  PULSE_MODE=$$mode PULSE_CORNER=$$corner PULSE_SDC=constraints/keila_fec/$$mode.sdc PULSE_LIMIT=$(2) \
-	  PULSE_REPORT=$(3)/$${mode}_$$corner.txt THREADS=4 \
-	  timeout 900 $(RUN_LAYOUT) scripts/pulse_width.tcl > $(3)/$${mode}_$$corner.log 2>&1; code=$$?; \
-	  grep '^pulse:' $(3)/$${mode}_$$corner.log; \
-	  if [ $$code -ne 0 ]; then status=$$code; fi; \
+	  LEVEL=keila_fec STAGE_DIR=$(2) PARTITION_DIR=$(PULSE_PARTITION_DIR) PULSE_DB=$(PULSE_TOP_DB) PULSE_SPEF=$(PULSE_TOP_SPEF) \
+	  PULSE_MODE=$$mode PULSE_CORNER=$$corner PULSE_SDC=constraints/keila_fec/$$mode.sdc PULSE_BUDGET=$(PULSE_BUDGET) \
+	  PULSE_BAND=$(PULSE_BAND) PULSE_REPORT=$(2)/$${mode}_$$corner.txt THREADS=4 $(3) \
+	  timeout 900 $(RUN_LAYOUT) scripts/pulse_width.tcl > $(2)/$${mode}_$$corner.log 2>&1; code=$$?; \
+	  grep '^pulse:' $(2)/$${mode}_$$corner.log; \
+	  if [ $$code -gt $$status ]; then status=$$code; fi; \
 	done; done; \
-	if [ "$(4)" = fault ]; then test $$status -eq 1; else exit $$status; fi
+	if [ -n "$(4)" ]; then test $$status -eq 1 && grep -q -E '$(4)' $(2)/*.txt; else exit $$status; fi
 endef
 
-checks: check-pulse-width
+checks: check-pulse-width clock-stages-partition-sdf rate-switch-sdf
 
 check-pulse-width:
-	$(call pulse_runs,mode_a mode_b scan_shift,$(PULSE_LIMIT),$(PULSE_OUT))
+	$(call pulse_runs,mode_a mode_b scan_shift,$(PULSE_OUT))
 
-# Scan shift held to just over half the scan_clk period, which no pair of phases can meet, so it must fail with exit 1
+# clk_core's falling edge 300 ps late at its port, which must fail on the distortion budget
 check-pulse-width-fault:
-	$(call pulse_runs,scan_shift,5000.5,$(PULSE_OUT)_fault,fault)
+	$(call pulse_runs,mode_a,$(PULSE_OUT)_fault,PULSE_FAULT_SDC=scripts/pulse_width_fault.sdc,OVER_BUDGET)
+
+# Release 1.1's routed top, whose channel clocks miss the band, which must fail on the band
+check-pulse-width-band-fault:
+	$(call pulse_runs,mode_a,$(PULSE_OUT)_band_fault,PULSE_DB=$(TOP)/final/final.odb PULSE_SPEF=$(TOP)/final/final.spef,OUT_OF_BAND)
 
 # Channel clock switch of the routed top with its SDF at SS and FF, the partitions as port shells.
 # SDF_OUT takes the whole run elsewhere, so that runs on other layouts keep their own results.
