@@ -212,7 +212,8 @@ enable is synchronized in ``clk_half``, and the ``clk_core`` leg's enable in
 delay. A leg is enabled only after the other leg's enable is seen low through a
 two-stage ``clk_core`` synchronizer. The old clock therefore stops low before the new
 one starts, and every ``clk_fec`` pulse is a whole pulse of one leg, so no
-phase is shorter than half a ``clk_core`` period. The PCS keeps writing during
+phase during or after a switch is shorter than the phase that ``clk_core``
+itself gives at the same pin (see `Channel clock duty cycle`_). The PCS keeps writing during
 the switch, and the fragment pool holds the beats.
 
 The pool fills if ``clk_pcs`` runs at the full rate while the channel runs on
@@ -771,6 +772,110 @@ routed and extracted database of their run.
 In mode B the matched delay is replaced by the divider's clock-to-output and
 the stop gate with its buffer, and the leg gate by the half leg gate, which
 comes to 13.7 ps more. The rest of the path is the same.
+
+Channel clock duty cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement "no ``clk_fec`` phase shorter than half a ``clk_core``
+period" belongs to the rate switch under traffic, and it is measured as
+follows. At every channel clock pin, with routed delays at SS and at FF, no
+phase during or after a switch may be shorter than the phase that
+``clk_core`` itself gives at that pin in steady mode A. The channel clock
+pins are the generator's gate pins (the clock pins of the divider, the
+``clk_core`` and ``clk_half`` leg gates and the root gates), the partitions'
+``clk_fec`` pins and the clock pins of the top's registers, latches and clock
+gates on ``clk_fec0`` to ``clk_fec3``. ``make rate-switch-sdf`` judges it
+with the routed delays of the top (see :doc:`verification`).
+
+The steady phase is not the measure. In mode A the channel clock is
+``clk_core`` passed through the generator, and every clock cell delays a
+rising edge a little differently from a falling one, so a steady phase at a
+pin differs from 470.5 ps however the switch is built. Read as a steady
+pulse width, the requirement would hold every clock cell to zero duty-cycle
+distortion. The switch can only be asked not to make a phase shorter than
+the clock that it passes. The steady distortion is therefore given, and held
+to a budget, as a figure of its own.
+
+The steady distortion of a pin is the difference between its high phase in
+steady mode A and 470.5 ps, from the latest arrivals of the two edges without
+derates. ``make check-pulse-width`` reports it for each class of pin at SS
+and FF, and judges it against the budget below.
+
+.. list-table:: Largest steady duty-cycle distortion in mode A, without derates (runs pulse-fault-2 and eco-10)
+   :header-rows: 1
+
+   * - pins
+     - release 1.1, SS (ps)
+     - release 1.1, FF (ps)
+     - release 1.2, SS (ps)
+     - release 1.2, FF (ps)
+   * - generator's gate pins
+     - 19.9
+     - 7.9
+     - 7.9
+     - 3.9
+   * - partition pins
+     - 25.9
+     - 11.3
+     - 3.6
+     - 3.6
+   * - top's ``clk_fec`` registers and clock gates
+     - 60.4
+     - 16.7
+     - 9.3
+     - 6.8
+   * - ``clk_core`` tree's leaves
+     - 32.5
+     - 16.1
+     - 34.2
+     - 16.2
+
+The budget for the steady distortion at any clock pin is 150 ps. It follows
+from two limits, and the smaller one binds.
+
+- The cells' own pulse width limits. The largest width that the timer
+  requires at any clock pin of the top is 120.3 ps at SS (59.8 ps at FF).
+  The timer's check also counts the mode's 5% derates on both edges, up to
+  60 ps at the 600 ps insertion limit. A phase may therefore lose
+  470.5 - 120.3 - 60 = 290 ps before a cell's limit fails.
+- The half-cycle paths. The clock gates' latches are open while their
+  clock is low and close on its rising edge, where the timer checks the
+  enable. Every enable path in the top runs from a rising edge to the next
+  rising edge (worst setup slack at SS 102.8 ps in mode A and 74.8 ps in
+  mode B, release 1.2), so no gate depends on the length of a phase. The
+  lock-up latches of the scan chains are transparent while their clock is
+  low and take data launched on the rising edge, so they are the design's
+  half-cycle paths. ``scan_lockup_6`` (on ``clk_core``, fed by
+  ``u_tx_path.arrive_data[321]``) borrows 307.1 ps of its 460.9 ps window
+  at SS in mode A in release 1.1 and 301.2 ps of 454.9 ps in release 1.2,
+  so its low phase may lose 153.7 ps. The other lock-up latches borrow
+  nothing.
+
+A shorter low phase than 470.5 - 150 ps at any clock pin would thus first
+break the lock-up latch's borrowing, and the budget is 150 ps. It is far
+above the steady distortion of every pin, so the duty cycle is a margin
+rather than a limit of this design.
+
+The timer's pulse width report takes the late opening edge against the
+early closing edge and removes clock reconvergence pessimism for only one
+edge's spread of the common path. At a ``clk_fec0`` register in release 1.1
+it credited 48.3 ps of the 73.4 ps that the derates and the early and late
+delays put between the two edges, so about 25 ps of its shortfall is
+pessimism of the report and not distortion. The steady figures above are
+therefore taken without derates, and the routed-delay simulation measures
+the same pins.
+
+Release 1.2 keeps the steady phases at every channel clock pin within 1% of
+the period of 470.5 ps (461.1 to 479.9 ps) at SS and FF, without derates,
+by the timer and in the routed-delay simulation. Release 1.1 missed that
+band by up to 60 ps at the top's ``clk_fec`` registers, because the clock
+buffers of the channel trees delay a falling edge 1 to 3 ps more than a
+rising one at SS and up to 14 of them lie in series. Release 1.2 changes the
+routed top by a cell ECO (``eco/``). Each matched delay is a hold buffer
+whose two edges are delayed alike, and inverter pairs in the channel clock
+trees put about half of each path's buffers on the inverted clock, where
+their distortion cancels that of the rest. The inverters are sized so that
+every register's clock arrives within a few ps of where it did.
 
 Scan
 ~~~~

@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $swapped] cells swapped or added"
 set file [open $stage_dir/changed.txt w]
 foreach inst $swapped {
-  puts $file [$inst getName]
+  if {[dict exists $masters [$inst getName]]} {
+    puts $file [$inst getName]
+  }
 }
 close $file
 

@@ -11,8 +11,8 @@ gds = "build/keila_fec/eco/final.gds"
 [frozen]
 start = "build/keila_fec/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "the ECO of release 1.2 only swaps clock buffers of the routed top for inverters and the matched delays for balanced hold buffers"
-# Cells that the ECO swaps or adds, written by eco/frozen_except.py
+reason = "the clock ECO of release 1.2 swaps clock buffers of the routed top for inverters and the matched delays for balanced hold buffers, and adds two hold cells on scan inputs; the cells listed are those it swaps"
+# Cells that the ECO swaps, written by eco/frozen_except.py
 except = [
   "clkbuf_0__017964_",
   "clkbuf_0__017965_",
@@ -261,8 +261,6 @@ except = [
   "clkbuf_leaf_9__017965_",
   "clkbuf_leaf_9__017966_",
   "clkbuf_leaf_9__017967_",
-  "eco_hold_081972",
-  "eco_hold_181973",
   "u_clock_gen.g_channel[0].u_leg_delay.g_stage[0].u_buf",
   "u_clock_gen.g_channel[1].u_leg_delay.g_stage[0].u_buf",
   "u_clock_gen.g_channel[2].u_leg_delay.g_stage[0].u_buf",
