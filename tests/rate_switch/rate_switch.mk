@@ -6,7 +6,7 @@ RATE_TOP_NETLIST ?= $(TOP_FINAL)/final.v
 RATE_FEC_NETLIST ?= $(FEC)/final/final.v
 
 .PHONY: rate-switch rate-switch-fault rate-switch-netlist rate-switch-sdf rate-switch-sdf-fault rate-switch-sdf-band-fault
-.PHONY: clock-stages-partition-sdf check-pulse-width check-pulse-width-fault check-pulse-width-band-fault
+.PHONY: clock-stages-keila_fec clock-stages-partition-sdf check-pulse-width check-pulse-width-fault check-pulse-width-band-fault
 
 # Every case on the RTL, then on the routed netlists
 rate-switch: $(CELL_MODELS)/models.sha
@@ -58,6 +58,17 @@ check-pulse-width-fault:
 # Release 1.1's routed top, whose channel clocks miss the band, which must fail on the band
 check-pulse-width-band-fault:
 	$(call pulse_runs,mode_a,$(PULSE_OUT)_band_fault,PULSE_DB=$(TOP)/final/final.odb PULSE_SPEF=$(TOP)/final/final.spef,OUT_OF_BAND)
+
+# Rise and fall arrivals and phases at every stage of each channel clock path, mode A at SS and FF without derates
+STAGES_OUT := $(CHECKS)/keila_fec/stages
+clock-stages-keila_fec:
+	@mkdir -p $(STAGES_OUT)
+	for corner in SS FF; do \
+	  LEVEL=keila_fec STAGE_DIR=$(STAGES_OUT) PARTITION_DIR=$(PULSE_PARTITION_DIR) STAGES_DB=$(PULSE_TOP_DB) STAGES_SPEF=$(PULSE_TOP_SPEF) \
+	  STAGES_SDC=constraints/keila_fec/mode_a.sdc STAGES_MODE=mode_a STAGES_CORNER=$$corner STAGES_OUT=$(STAGES_OUT)/mode_a_$$corner.txt \
+	  THREADS=2 timeout 900 $(RUN_LAYOUT) scripts/clock_stages.tcl > $(STAGES_OUT)/mode_a_$$corner.log 2>&1 & \
+	done; wait; grep -h '^stages:' $(STAGES_OUT)/mode_a_SS.log $(STAGES_OUT)/mode_a_FF.log; \
+	test -s $(STAGES_OUT)/mode_a_SS.txt -a -s $(STAGES_OUT)/mode_a_FF.txt && ! grep -q FAIL $(STAGES_OUT)/*.log
 
 # Channel clock switch of the routed top with its SDF at SS and FF, the partitions as port shells.
 # SDF_OUT takes the whole run elsewhere, so that runs on other layouts keep their own results.
