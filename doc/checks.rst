@@ -68,15 +68,26 @@ on that copy with a miss, so you can see that the check still bites.
      - the views time every port group and clock pin as the database does,
        within 2 ps, in each mode at SS and FF
    * - ``check-pulse-width``
-     - ``build/keila_fec/final/final.odb`` and ``final.spef``, the
-       partition's views
-     - every clock pin of the channel clock paths has high and low phases of
-       at least half a ``clk_core`` period (470.5 ps), and no cell's own
-       pulse width limit fails, in every mode at SS and FF (see
-       :doc:`verification`, section Rate switch)
+     - the top's final database and SPEF (``TOP_FINAL``), the partition's
+       views
+     - no cell's own pulse width limit fails in any mode at SS and FF; in
+       mode A the steady distortion at every channel clock pin and
+       ``clk_core`` leaf is within 150 ps, every channel clock pin's high
+       and low phases lie within 461.1 to 479.9 ps, and no clock pin takes
+       its clock inverted (see :doc:`verification`, section Pulse width on
+       the routed top)
+   * - ``rate-switch-sdf``
+     - the top's final netlist, database and SPEF, the partition's netlist
+     - with routed delays at SS and FF, no phase in or after a rate switch is
+       shorter than the steady mode A phase at the same channel clock pin,
+       and steady mode A phases lie within 461.1 to 479.9 ps (see
+       :doc:`verification`, section Switch with the routed delays)
 
 The target ``checks`` runs them all. Each target builds its inputs through the
-flow if they are out of date. To judge another file, set the input variable
+flow if they are out of date. The checks of the routed top read the ECO'd top
+of release 1.2 in ``build/keila_fec/eco`` and the top's sign-off run of
+``signoff/keila_fec_eco.toml``. ``TOP_FINAL=build/keila_fec/final
+TOP_SIGNOFF=keila_fec`` gives them release 1.1's layout. To judge another file, set the input variable
 on the command line, for example
 ``make check-scan-fec_channel SCAN_FEC_NETLIST=build/fec_channel/final/final.v``.
 The other variables are ``SCAN_TOP_NETLIST``, ``VT_FEC_DESIGN``,

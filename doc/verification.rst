@@ -364,13 +364,21 @@ channel's acks differ from its codewords sent.
      - ``rate_switch_c0`` with a 100 ps pulse forced on channel 0's pin in
        the last switch back to mode A; passes only when the run fails
    * - ``make check-pulse-width``
-     - the router's own pulse width check on the routed top with its
-       parasitics and the partition's timing views, in each mode at SS and
-       FF (``PULSE_TOP_DB``, ``PULSE_TOP_SPEF``, ``PULSE_PARTITION_DIR``)
+     - the cells' own pulse width limits in each mode at SS and FF, the
+       steady distortion in mode A against its budget and the channel clock
+       pins against the 1% band, and the clock polarity of every register,
+       latch and clock gate, on the routed top with its parasitics and the
+       partition's timing views (``PULSE_TOP_DB``, ``PULSE_TOP_SPEF``,
+       ``PULSE_PARTITION_DIR``)
    * - ``make check-pulse-width-fault``
-     - the same in scan shift with a limit of 5000.5 ps, just over half the
-       ``scan_clk`` period, which no pair of phases can meet; passes only
-       when the check misses
+     - the same in mode A with ``clk_core``'s falling edge 300 ps late at
+       the port; passes only when the budget check fails
+   * - ``make check-pulse-width-band-fault``
+     - the same in mode A on release 1.1's layout; passes only when the band
+       check fails
+   * - ``make clock-stages-keila_fec``
+     - rise and fall arrivals and phases at every stage of each channel
+       clock path, mode A at SS and FF without derates
    * - ``make rate-switch-sdf``
      - the switch on the routed top netlist with the delays that the router
        writes as SDF at SS and FF, the partitions as port shells, measured
@@ -479,83 +487,55 @@ Pulse width on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/pulse_width.tcl`` reads the routed top with its SPEF and the
-partition's Liberty view at the corner, sets a minimum pulse width of
-470.5 ps on the clock pins of the channel clock paths, and runs the router's
-``report_check_types -min_pulse_width`` with the mode's derates and again
-without them. The router checks pulse width only at clock pins of registers,
-clock gates and macros, so the root mux and the leg join (an AO22 and an
-OR2) are judged at the gate pins that they drive: the ``clk_core`` leg gate
-behind the mux and the matched delay, the root gate behind the join, and the
-partition pin behind the root gate. The cells' own limits are checked in
-the same report, everywhere in the top.
+partition's Liberty view at one corner, and makes four checks.
 
-.. list-table:: Shortest phases of the channel clock paths, with the mode's derates and (without) (run rate-switch-1)
+- The cells' own pulse width limits, with the mode's derates, at every clock
+  pin of the top, in every mode at SS and FF.
+- In mode A, the steady high and low phases without derates at every channel
+  clock pin (the divider, the leg gates and root gates, the partition pins,
+  and the top's registers, latches and clock gates on the channel clocks)
+  and at every ``clk_core`` leaf, against the distortion budget of 150 ps.
+- In mode A, the same phases at the channel clock pins against the band of
+  461.1 to 479.9 ps, 1% of the period either side of 470.5 ps.
+- The polarity of every clock pin of a register, latch or clock gate, which
+  must take its clock uninverted.
+
+The specification derives the budget and gives how the rate switch target is
+measured (section Channel clock duty cycle). The report lists each pin with
+its phases and verdict, and the log sums up each class of pin.
+
+.. list-table:: ``make check-pulse-width`` in mode A (run eco-10)
    :header-rows: 1
 
-   * - mode
-     - corner
-     - ``clk_core`` leg gate, high / low (ps)
-     - root gate, high / low (ps)
-     - partition pin, high / low (ps)
-     - result
-   * - mode A
-     - SS
-     - 467.2 / 410.9 (414.6)
-     - 468.8 / 398.5 (402.8)
-     - 458.5 / 387.2 (392.1)
-     - misses on 21 of 26 checks
-   * - mode A
-     - FF
-     - 468.9 / 449.2 (450.2)
-     - 468.4 / 445.0 (446.3)
-     - 464.3 / 438.6 (440.2)
-     - misses on 26 of 26 checks
-   * - mode B
-     - SS
-     - 467.2 / 410.9 (414.6)
-     - 912.1 / 913.4
-     - 897.7 / 892.1
-     - misses on 8 of 34, all at the stopped ``clk_core`` leg and the divider
-   * - mode B
-     - FF
-     - 468.9 / 449.2 (450.2)
-     - 930.8 / 926.7
-     - 925.2 / 916.9
-     - misses on 10 of 34, all at the stopped ``clk_core`` leg and the divider
-   * - scan shift
-     - SS
-     - 4938.7 low
-     - 4926.4 low
-     - 4915.7 low
-     - met
-   * - scan shift
-     - FF
-     - 4976.9 low
-     - 4972.8 low
-     - 4966.6 low
-     - met
+   * - pins
+     - high phase, SS (ps)
+     - high phase, FF (ps)
+     - verdict
+   * - divider, leg gates and root gates (9)
+     - 474.1 to 478.4
+     - 472.6 to 474.4
+     - in the band
+   * - partition pins (4)
+     - 470.4 to 474.1
+     - 469.1 to 474.1
+     - in the band
+   * - top's registers, latches and clock gates on the channel clocks (2,292)
+     - 470.0 to 479.8
+     - 468.4 to 477.3
+     - in the band
+   * - ``clk_core`` leaves (11,067)
+     - 491.3 to 504.7
+     - 479.4 to 486.7
+     - within the budget
 
-No cell's own pulse width limit fails in any mode or corner, and the fault
-run misses on 23 of 26 checks as it must. The misses in mode A are a steady
-duty-cycle distortion of the ``clk_core`` path, not a product of the switch.
-Falling edges reach the pins later than rising edges, and the low phase
-shrinks step by step along the path at SS: 456 ps at the divider near the
-root, 415 ps behind the matched delay, 403 ps behind the leg gate and the
-join, and 392 ps at the partition pin, without derates. The mode's 5%
-derates take about 5 ps more. In mode B the channel clocks are whole
-``clk_half`` phases of about 900 ps, and only the ``clk_core`` leg up to its
-closed gate and the divider's clock pin miss. The requirement of half a
-``clk_core`` period is therefore unmet in mode A at both corners, by 83 ps
-at SS and 32 ps at FF at the partition pins. The miss is listed in
-``signoff/pending`` under ``pulse_width``.
-
-On the clock trees of run top-route-8 (run rate-switch-2) the same check
-reads a low phase of 419.0 to 431.2 ps at the partition pins at SS in mode
-A, against 387.2 ps before, and still misses. Even the divider's clock pin
-on the bare root reads 458.4 ps, because in mode A the channel clock is
-``clk_core`` itself, whose two phases are exactly 470.5 ps at the port, and
-any real clock path shortens one of them. Mode B's channel clocks read 899.7
-ps and more, and scan shift is met.
+No cell's own limit fails in any mode at either corner, and no clock pin
+takes its clock inverted. The two fault runs fail as they must (run
+pulse-fault-2). ``make check-pulse-width-fault`` delays ``clk_core``'s
+falling edge by 300 ps at the port and fails on the budget at 13,372 pins.
+``make check-pulse-width-band-fault`` runs the check on release 1.1's
+layout and fails on the band at 2,304 pins at SS and 2,271 at FF. The
+polarity check failed on the layout of run eco-5, whose search had left
+three lock-up latches on inverted clocks.
 
 Switch with the routed delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,19 +627,16 @@ any other channel clock pin in steady mode A fails the run.
    * - ``switch_SS.log``, ``switch_FF.log``
      - the simulator's log
 
-To measure another layout, give its database, parasitics and netlist, and an
-output folder of its own (``RATE_FEC_NETLIST`` names the partition's
-netlist, from which the shells are made):
+The targets read the top that ``TOP_FINAL`` names, the ECO'd top of
+release 1.2 unless set. To measure release 1.1's layout, give
+``TOP_FINAL=build/keila_fec/final`` and an output folder of its own:
 
 .. code-block:: sh
 
-   make rate-switch-sdf SDF_OUT=build/rate_switch/eco \
-     PULSE_TOP_DB=eco/final.odb PULSE_TOP_SPEF=eco/final.spef RATE_TOP_NETLIST=eco/final.v
+   make rate-switch-sdf TOP_FINAL=build/keila_fec/final SDF_OUT=build/rate_switch/release_1.1
 
-By default the targets read the flow's own results, which make brings up to
-date first. On a build that ``make signoff`` routed, give make the router
-floors that it routes with (``ROUTE_SETUP_FLOOR=-200 ROUTE_HOLD_FLOOR=-60
-ROUTE_VIOLATIONS_ALLOWED=20``), because they are part of the routing
+The targets that read the routed top give make the router floors that
+``make signoff`` routes with, because those floors are part of the routing
 stage's inputs and make would otherwise route the top again. Both corners of
 the top take about five minutes together, and the partition's tree takes
 under one.
@@ -715,6 +692,13 @@ measured, at either corner. The band is missed at SS by 1,088 of the 1,089
 pins that it applies to, all but the divider's. At FF the gates and the
 partition pins keep to it, and 1,011 of the 1,076 leaves of the top on the
 channel clocks miss it.
+
+On the ECO'd top of release 1.2 (run eco-10, the layout that run release-4
+signs off) no switch makes a phase shorter than steady running at any of the
+1,093 pins either, and every channel clock pin keeps to the band at both
+corners: steady mode A high phases 464.4 to 474.9 ps at SS and 465.5 to
+474.6 ps at FF. The partitions' registers, the pin and the partition's own
+tree added, read 469.8 to 476.1 ps high at SS and 472.9 to 479.4 ps at FF.
 
 .. list-table:: Partition pins, high / low phase (ps), run rate-switch-3
    :header-rows: 1

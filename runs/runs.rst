@@ -977,3 +977,102 @@ global and detailed routing on.
      - n/a
      - no switch shortens a phase at 1,093 channel clock pins; the 461.1 to 479.9 ps band missed at SS (partition pins 450.0 ps low) and at FF by the top's leaves on the channel clocks (456.6 ps low)
      - :doc:`2026-12-22-rate-switch-3`
+   * - build-2
+     - e1b27ad
+     - both
+     - both levels rebuilt from a clean checkout into an empty build on the replaced machine, to GDS
+     - 0.0
+     - 0
+     - +7.4 (timer, routed)
+     - n/a
+     - 0
+     - layout of release 1.1
+     - :doc:`2026-12-22-clock-stages-1`
+   * - clock-stages-1
+     - 9b1066e
+     - top
+     - rise and fall arrivals and phases along each channel clock path of release 1.1, SS and FF, without derates
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition pins 444.6 to 453.9 ps low at SS; matched delay the largest stage (8.4 to 8.6 ps); the top's clk_fec registers down to 410.3 ps low behind chains of up to 14 buffers
+     - :doc:`2026-12-22-clock-stages-1`
+   * - eco-attempt-1
+     - 9b1066e
+     - top
+     - matched delays alone, cells swapped on the routed wires (timer)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gates in the band; two partition pins and 2,102 of 2,104 top clk_fec registers out at SS
+     - :doc:`2026-12-22-eco-attempt-1`
+   * - eco-1
+     - 1efbba3
+     - top
+     - ECO with inverter pairs in runs of single-load buffers, routed and extracted
+     - 0.0
+     - 0
+     - +17.5 (router's report)
+     - n/a
+     - 0
+     - gates and partition pins in the band; 1,816 (SS) and 1,495 (FF) of 2,104 top clk_fec registers out
+     - :doc:`2026-12-22-eco-attempt-2`
+   * - eco-2 to eco-9
+     - 6c2765c
+     - top
+     - ECO with inverter pairs chosen over the whole trees, refined run by run
+     - 0.0
+     - 0
+     - -60.2 (eco-2) to +11.6
+     - n/a
+     - 0
+     - see the record: lock-up latches left on inverted clocks (eco-5), band missed in simulation by up to 0.7 ps (eco-7 to eco-9)
+     - :doc:`2026-12-22-eco-attempt-3`
+   * - eco-10
+     - e4dbe1c
+     - top
+     - the release ECO: 247 buffers and 4 matched delays swapped, 2 hold cells
+     - 0.0
+     - 0
+     - +11.6 (FF)
+     - n/a
+     - 0
+     - every channel clock pin in the 1% band by the timer and in simulation at SS and FF; no switch shortens a phase
+     - :doc:`2026-12-22-eco-attempt-3`
+   * - pre-1
+     - e4dbe1c
+     - top
+     - sign-off command on the ECO'd top, frozen, structure, slack, clocks, electrical, corners, parasitics
+     - 0.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - all passed but frozen, whose list named two added hold cells as changes
+     - :doc:`2026-12-22-release-4`
+   * - pulse-fault-2
+     - e7ddca7
+     - top
+     - make check-pulse-width-fault and check-pulse-width-band-fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both fail as they must: 13,372 pins over the budget with clk_core's fall 300 ps late; release 1.1 out of the band at 2,304 (SS) and 2,271 (FF) pins
+     - :doc:`2026-12-22-release-4`
+   * - yosys-retry-1
+     - e4dbe1c
+     - top
+     - the mutant check of the sign-off command without the one-thread guard
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; one run does not show the crash gone
+     - :doc:`2026-12-22-release-4`
