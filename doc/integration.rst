@@ -526,9 +526,9 @@ Known misses
      - run
    * - reset ports in the views
      - the 941 ps limit from the reset ports is missing from the views,
-       which read setup at 748.6 ps where the database reads 235.9 ps at SS
-       (888.7 against 573.9 ps at FF)
-     - handoff-2
+       which read setup at 751.7 ps where the database reads 238.6 ps at SS
+       (890.1 against 575.4 ps at FF); 196 of 200 figures agree within 2 ps
+     - handoff-3
    * - transmit rate with 16 ports
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
      - bench-5
