@@ -9,12 +9,15 @@ it. Port functions, registers and the link protocol are in
 :doc:`interface`, and the clock and reset structure inside the block is in
 :doc:`specification`.
 
-These files come from the release layout, which is the layout of run
-top-route-8. Both levels are signed off on it: ``make signoff`` from a clean
-checkout gives SIGNOFF PASS for the partition and for the top in every mode
-and corner (run release-3), and the layout meets flat timing across the
-hierarchy and the limits of the clock trees in the same run. Every miss
-that you must plan around is listed under `Known misses`_.
+These files come from the layout of release 1.2: the routed top of run
+top-route-8 with the clock ECO of run eco-10, which rebuilds the channel
+clocks' matched delays and puts inverter pairs into their trees. Both levels
+are signed off on it: ``make signoff`` from a clean checkout gives SIGNOFF
+PASS for the partition and for the ECO'd top in every mode and corner (run
+release-4), and the layout meets flat timing across the hierarchy (run
+checks-4). The clock and port figures below that name run handoff-2 are
+those of release 1.1, whose trees outside the channel clocks the ECO left
+alone. Every miss that you must plan around is listed under `Known misses`_.
 
 Hand-off files
 --------------
@@ -529,6 +532,10 @@ Known misses
        which read setup at 751.7 ps where the database reads 238.6 ps at SS
        (890.1 against 575.4 ps at FF); 196 of 200 figures agree within 2 ps
      - handoff-3
+   * - ``scan_clk`` skew in scan shift
+     - 89.2 ps at SS (83.0 ps at FF) across the top's registers, against
+       80 ps within a domain; 100 ps across the hierarchy is met
+     - checks-4
    * - transmit rate with 16 ports
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
      - bench-5

@@ -1076,3 +1076,58 @@ global and detailed routing on.
      - n/a
      - passed; one run does not show the crash gone
      - :doc:`2026-12-22-release-4`
+   * - fec-signoff-5
+     - e1b27ad
+     - partition
+     - whole sign-off run on the replaced machine
+     - +36.7
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - SIGNOFF PASS, 28 checks, 15 of 15 figures compared
+     - :doc:`2026-12-22-release-4`
+   * - handoff-3
+     - d0e9b01
+     - top
+     - make handoff and the view check on the ECO'd top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 196 of 200 figures agree; reset ports 751.7 against 238.6 ps at SS (known miss)
+     - :doc:`2026-12-22-release-4`
+   * - release-4
+     - 0f5472b
+     - both
+     - make signoff RECORD=keila_fec_eco from a clean checkout: both levels, the ECO, both sign-off runs, own checks
+     - 0.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - SIGNOFF PASS for fec_channel and keila_fec_eco; stopped with an error from the clock check (scan_clk 89.2 ps against 80 ps)
+     - :doc:`2026-12-22-release-4`
+   * - checks-4
+     - 0f5472b
+     - both
+     - make -k checks on the build of release-4
+     - 0.0
+     - 0
+     - +2.7 (flat)
+     - n/a
+     - n/a
+     - every own check passes but the clock check's scan shift skew; pulse width, duty cycle and the rate switch with routed delays pass
+     - :doc:`2026-12-22-release-4`
+   * - ci-13
+     - f5b7373
+     - CI
+     - clean-clone CI run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 1,005 s
+     - :doc:`2026-12-22-release-4`

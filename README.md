@@ -12,40 +12,61 @@ beside 20 SRAMs.
 
 ![Routed top](doc/images/keila_fec.png)
 
-The picture is the routed top of the release, made by `make gds-keila_fec`.
+The picture is the routed top of release 1.2, made by `make eco-keila_fec`.
 The power grid is faint, and the partitions, the SRAMs (numbered by their
 generate indices), the clock generator and the pin groups are marked.
 
 ## Status
 
-Both levels are **signed off**. `make signoff` from a clean checkout gives
-SIGNOFF PASS for the channel partition (28 checks) and for the top (29
-checks), in modes A and B and scan shift at every corner, on the layout of
-run top-route-8 (runs release-2 and release-3, commit 8dca8f3; the first
-invocation built both levels into an empty build and signed off the
-partition, and the second, from a clean checkout of the next commit, found
-the flows' inputs unchanged and ran both sign-off runs and the own checks
-whole). The top's run renewed its record of figures in `runs/signoff.csv`.
+Release 1.2 changes the routed top of release 1.1 by a clock ECO (`eco/`) and
+is **signed off at both levels**, with one own check open. `make signoff`
+from a clean checkout of commit 0f5472b (run release-4) built both levels and
+the ECO and gave SIGNOFF PASS for the channel partition (28 checks, record
+compared) and for the ECO'd top with its own configuration
+`signoff/keila_fec_eco.toml` (29 checks in every mode and corner, the frozen
+check against release 1.1's routed top included; its record of figures was
+written to `runs/signoff.csv`). The whole run of release 1.1's top
+(`make signoff-keila_fec`, `signoff/keila_fec.toml`) is left out of
+`make signoff`, because the ECO's configuration makes the same checks on the
+ECO'd layout; it still builds and signs off as before.
 
-The project's own checks pass in the same run (scan shift, reset X,
-threshold share, clock insertion and skew, standby power, shared IR drop,
-flat timing), but for the pulse width of the channel clocks. In mode A the
-low phase at the partition pins is 419.0 ps against 470.5 ps: the channel
-clock is `clk_core` itself there, whose phases are exactly half a period at
-the port, so any real clock path misses the figure read literally, while
-the requirement is about the rate switch, and no rate switch shortens a
-phase (run rate-switch-2). The limit misstates the requirement, and the
-item stands in `signoff/pending` with its figure and cause, beside the
-reset ports' maximum delay in the top's Liberty views and the routed-delay
-simulation of the switch. `make signoff` therefore ends with an error from
-the pulse width check alone. The transmit rate with 16 ports stays below
-the plan (14.6% of cycles). In two CI runs the sign-off command's Yosys
-crashed while reading the RTL for the mutant check (runs ci-6 and ci-9);
-`make` now runs Yosys on one thread, a guard against a race between its
-threads that is not proven, since 112 reads outside the command did not
-repeat the crash (run yosys-read-probe-1; CI passed with it in run ci-10).
+`make signoff` then ended with an error from the clock check: in scan shift
+the top's `scan_clk` registers spread over 89.2 ps at SS against the 80 ps
+limit within a domain (70.4 ps in release 1.1), because the ECO's inverter
+pairs moved a few channel clock registers by up to 19 ps. Every other own
+check passes on the ECO'd top (run checks-4, the same commit and build):
+scan shift, reset X, threshold share, standby power, shared IR drop, flat
+timing, the reworked pulse width check and the rate switch with routed
+delays. The miss stands in `signoff/pending` (`clock_skew_scan_shift`).
+
+The channel clocks' duty cycle is closed. The specification now states how
+the rate-switch requirement is measured: at every channel clock pin, with
+routed delays at SS and FF, no phase during or after a switch may be shorter
+than the phase that `clk_core` gives at that pin in steady mode A. No switch
+does so at any of 1,093 pins, and every channel clock pin's steady phases
+lie within 1% of 470.5 ps at SS and FF, by the timer and in the routed-delay
+simulation (runs eco-10, checks-4). The transmit rate with 16 ports stays
+below the plan (14.6% of cycles). Sign-off's Yosys runs on one thread, a
+guard against a crash seen in two CI runs (runs ci-6, ci-9) that is not
+proven; the mutant check passed once without it (run yosys-retry-1).
 
 ## Release notes
+
+**1.2** (tag `v1.2` on the commit that carries this note; tags `v1.0` and
+`v1.1` did not reach a fresh clone of main, so if `v1.2` does not either,
+this note and commit 0f5472b, the commit of run release-4, stand for it).
+The RTL and the flow of 1.1 are unchanged, and `make route-keila_fec` still
+builds 1.1's routed top. A scripted cell ECO (`make eco-keila_fec`) swaps
+the four matched delays for balanced hold buffers and 247 clock buffers of
+the channel trees for inverters, in pairs chosen over each tree so that
+every register's clock keeps its polarity, adds two hold cells, and routes
+the 471 changed nets again. The ECO'd top is what `make signoff`, the own
+checks and `make handoff` now take (`TOP_FINAL`). `check-pulse-width`
+judges the cells' own limits, the steady duty-cycle distortion against a
+150 ps budget, the 1% band and clock polarity, and `rate-switch-sdf` judges
+the switch at every channel clock pin; both are part of `make checks`.
+Steady high phase at the partition pins: 487.1 to 496.4 ps in 1.1, 470.4 to
+474.1 ps in 1.2 at SS (timer). Open: the scan shift skew above.
 
 **1.1** (tag `v1.1`). The same RTL, bench, constraints and layout as 1.0;
 the top is now signed off by a whole run (run release-3), with its record of
@@ -77,7 +98,7 @@ from a report, a review or a failing test: the clock generator's stop gate
 (review P15), the `clk_core` leg's enable registers on the `clk_core`
 tree (the clock check of run top-route-5), the verdict queue and the PCS
 writer (reviews P8, P9), and the assertions held until the first reset (run
-release-top-1). The release has these outlines (run release-3, commit 8dca8f3):
+release-top-1). The release has these outlines (run release-4, commit 0f5472b):
 
 | level | die | core | cells (synthesis) | utilization |
 |---|---|---|---|---|
@@ -88,34 +109,35 @@ release-top-1). The release has these outlines (run release-3, commit 8dca8f3):
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-3 (8dca8f3) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-3 (8dca8f3) |
-| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-3 (8dca8f3) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-3 (8dca8f3) |
-| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 28 checks, record compared | release-3 (8dca8f3) |
-| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-3 (8dca8f3) |
-| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-3 (8dca8f3) |
-| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-3 (8dca8f3) |
-| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-3 (8dca8f3) |
-| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-3 (8dca8f3) |
-| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-3 (8dca8f3) |
-| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-3 (8dca8f3) |
-| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | release-3 (8dca8f3) |
-| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks | release-3 (8dca8f3) |
-| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-3 (8dca8f3) |
-| top die area goal | at most 173,000 um2 | 172,985 um2 | release-3 (8dca8f3) |
-| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.6 ps (FF) | release-3 (8dca8f3) |
-| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +7.4 ps (FF), every mode | release-3 (8dca8f3) |
-| clock insertion, every register | 600 ps (700 through the divider) | mode A 545.8 ps, mode B 559.4 ps at the latest register (SS) | release-3 (8dca8f3) |
-| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`), 70.4 ps mode A, 71.7 ps mode B, 70.4 ps scan shift | release-3 (8dca8f3) |
-| top routing and DRC | clean | router clean; sign-off DRC clean | release-3 (8dca8f3) |
-| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS; with the partition 1.14% and 0.92% | release-3 (8dca8f3) |
-| top power, sign-off workload at TT | none set | 318.1 mW, SRAMs from their Liberty (estimate) | release-3 (8dca8f3) |
-| standby power, top | at most 15% of full load | 12.8% of 141.0 mW | release-3 (8dca8f3) |
-| SLVT share, routed top | at most 28% | 0.3% (clock trees and generator) | release-3 (8dca8f3) |
-| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | release-3 (8dca8f3) |
-| rate switch under traffic | no `clk_fec` phase below 470.5 ps, no codeword lost | no codeword lost and no phase shortened by a switch (RTL, routed netlist, routed delays); steady mode A low phase 419.0 ps at the partition pins (open, release-3 (8dca8f3)) | rate-switch-1 (addcb64), rate-switch-2 (2df2564) |
-| mutants caught | 85% (all), 70% (control) | top 27 of 30, 18 of 20; partition 90%, 85% | release-3 (8dca8f3) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-4 (0f5472b) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-4 (0f5472b) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-4 (0f5472b) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-4 (0f5472b) |
+| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 28 checks, record compared | release-4 (0f5472b) |
+| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-4 (0f5472b) |
+| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-4 (0f5472b) |
+| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-4 (0f5472b) |
+| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-4 (0f5472b) |
+| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-4 (0f5472b) |
+| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-4 (0f5472b) |
+| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-4 (0f5472b) |
+| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | checks-4 (0f5472b) |
+| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks, ECO'd top, frozen against 1.1 | release-4 (0f5472b) |
+| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-4 (0f5472b) |
+| top die area goal | at most 173,000 um2 | 172,985 um2 | release-4 (0f5472b) |
+| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +5.8 ps (FF) | release-4 (0f5472b) |
+| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +2.7 ps (FF), every mode | checks-4 (0f5472b) |
+| clock insertion, every register | 600 ps (700 through the divider) | mode A 549.8 ps, mode B 573.7 ps at the latest register (SS) | checks-4 (0f5472b) |
+| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`), 89.2 ps mode A, 89.3 ps mode B across the hierarchy; `scan_clk` 89.2 ps in scan shift (open) | checks-4 (0f5472b) |
+| top routing and DRC | clean | router clean; sign-off DRC clean | release-4 (0f5472b) |
+| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS; with the partition 1.14% and 0.92% | release-4 (0f5472b) |
+| top power, sign-off workload at TT | none set | 317.8 mW, SRAMs from their Liberty (estimate) | release-4 (0f5472b) |
+| standby power, top | at most 15% of full load | 12.8% of 140.7 mW | checks-4 (0f5472b) |
+| SLVT share, routed top | at most 28% | 0.9% of the whole design, the partitions included | checks-4 (0f5472b) |
+| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | checks-4 (0f5472b) |
+| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 150 ps distortion budget | timer: 468.4 to 479.8 ps high at SS and FF; simulation: 464.4 to 474.9 ps; `clk_core` leaves up to 34.2 ps of distortion | checks-4 (0f5472b) |
+| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | checks-4 (0f5472b) |
+| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-4 (0f5472b) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
@@ -125,7 +147,8 @@ decided. The design review's findings and the tests that cover them are in
 
 The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the
 protocol models in `model/`, constraints by level and mode in
-`constraints/`, the layout flow in `flow/`, the project's own checks in
+`constraints/`, the layout flow in `flow/`, the clock ECO of release 1.2 in
+`eco/`, the project's own checks in
 `scripts/`, sign-off configurations in `signoff/`, and the documents
 (specification, interface, units, link protocol, verification plan, checks,
 design review, integration notes) in `doc/`.
@@ -140,9 +163,11 @@ partition's flow through placement with its floorplan check, the
 equivalence proof of the placed partition against its RTL, the early
 sign-off of both levels, the scan shift simulation, the threshold share and
 the four-state reset check. `make signoff` takes both levels from the
-checkout to GDS and runs the sign-off command and the project's own checks
-(scan shift, reset X, threshold share, clock insertion and skew, standby
-power, shared IR drop, flat timing). A plain `make route-keila_fec` stops
+checkout to GDS, applies the clock ECO to the routed top, and runs the
+sign-off command on the partition and the ECO'd top and the project's own
+checks (scan shift, reset X, threshold share, clock insertion and skew,
+standby power, shared IR drop, flat timing, pulse width and duty cycle, and
+the rate switch with routed delays). A plain `make route-keila_fec` stops
 while the global route misses setup by more than 10 ps or hold at all;
 `make signoff` lowers those floors to -200 ps and -60 ps and allows 20
 router violations, so that the sign-off run lists every miss of a layout
