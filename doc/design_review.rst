@@ -9,7 +9,8 @@ cases S1 to S6, and the rows P1 to P16 are faults that later work found in
 the design itself. The clock plan was changed after run top-route-4 and
 reviewed again in the same way, by working cases through the requirements
 and the new plan in every mode, the mode changes, scan shift, the resets and
-power-up; its findings are the rows C1 to C4. Each row below is a fault shown with its failing case, the
+power-up; its findings are the rows C1 to C4. The rows E1 and E2 are faults
+that the clock ECO of release 1.2 showed. Each row below is a fault shown with its failing case, the
 fix that the specification now carries or the reason for none, and the test
 or run that covers it. Testbench runs are named by their ``+test`` value (see
 :doc:`verification`).
@@ -468,3 +469,27 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        low at their ports and ``rst_core_n`` is asserted, and the core
        reset lasts until every channel runs on its ``clk_core`` leg.
      - none: a rule for the chip, not checked by a test here
+   * - E1
+     - The clock ECO of release 1.2 flips runs of clock nets between
+       inverter pairs. Its first search counted only edge-triggered
+       registers as sinks, and left the lock-up latches ``scan_lockup_1``
+       to ``_3`` on inverted clocks, so they were transparent in the wrong
+       phase and three scan inputs lost up to 60 ps of hold (runs eco-2 and
+       eco-5).
+     - high
+     - Fixed in the ECO search: every register, latch and clock gate is a
+       sink that must keep its clock's polarity (run eco-6 on).
+     - the polarity check of ``make check-pulse-width``, which failed on
+       the layout of run eco-5 (3 pins) and passes on release 1.2 (run
+       checks-4)
+   * - E2
+     - The same ECO sizes its inverters to keep each register's clock
+       edge in place only after the duty cycle, and moved channel 1's
+       earliest registers 12 ps earlier and channel 0's latest 19 ps
+       later: ``scan_clk`` spreads over 89.2 ps at SS in scan shift
+       against 80 ps within a domain (70.4 ps in release 1.1).
+     - medium
+     - Open, in ``signoff/pending`` as ``clock_skew_scan_shift``. A search
+       that bounds each register's move, and a whole sign-off run, would
+       close it.
+     - ``make check-clock-keila_fec`` (run checks-4, which fails on it)
