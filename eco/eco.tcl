@@ -35,11 +35,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $swapped] cells swapped or added"
-set file [open $stage_dir/changed.txt w]
+# The frozen table's list of exceptions: the cells that the ECO swaps, the cells that it adds to a clock tree,
+# and the clock tree cells that such a cell now drives. A cell added on a data pin changes no clock tree.
+set listed {}
 foreach inst $swapped {
-  if {[dict exists $masters [$inst getName]]} {
-    puts $file [$inst getName]
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    dict set listed $name 1
+  } else {
+    set output [$inst findITerm Y]
+    if {[llength [get_property [get_pins $name/Y] clocks]] > 0} {
+      dict set listed $name 1
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict set listed [[$iterm getInst] getName] 1
+        }
+      }
+    }
   }
+}
+set file [open $stage_dir/changed.txt w]
+foreach name [dict keys $listed] {
+  puts $file $name
 }
 close $file
 

@@ -3,7 +3,7 @@
 
 import sys
 
-START = "# Cells that the ECO swaps, written by eco/frozen_except.py"
+START = "# Cells that the ECO swaps or adds, written by eco/frozen_except.py"
 END = "# End of the list"
 
 

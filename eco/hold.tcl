@@ -13,3 +13,13 @@ foreach pin {
   incr index
 }
 set_dont_use [get_lib_cells */HB2xp67_ASAP7_75t_R]
+
+# The reset of channel 0's writer synchronizer in the reset controller: in scan shift its removal check at FF
+# kept 5.8 ps after the first search (run release-4), the least of the design, where release 1.1 had 8.6 ps.
+# A delay cell ahead of both reset pins gives it a margin like the other pools' (34 to 50 ps, run eco-attempt-4).
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_R]
+insert_buffer -load_pins [get_pins {
+  {u_reset_ctrl.g_pool[0].u_writer_sync.first$_DFF_PN0_/RESETN}
+  {u_reset_ctrl.g_pool[0].u_writer_sync.synced_n$_DFF_PN0_/RESETN}
+}] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_hold_2 -net_name eco_hold_2
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_R]

@@ -11,19 +11,21 @@ gds = "build/keila_fec/eco/final.gds"
 [frozen]
 start = "build/keila_fec/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "the clock ECO of release 1.2 swaps clock buffers of the routed top for inverters and the matched delays for balanced hold buffers, and adds two hold cells on scan inputs; the cells listed are those it swaps"
-# Cells that the ECO swaps, written by eco/frozen_except.py
+reason = "the clock ECO of release 1.2 swaps clock buffers of the routed top for inverters and the matched delays for balanced hold buffers, adds a hold buffer to channel 1's clock after its join to keep its latency, and adds three hold cells, on two scan inputs and on a reset synchronizer's reset; the cells listed are those it swaps or adds"
+# Cells that the ECO swaps or adds, written by eco/frozen_except.py
 except = [
   "clkbuf_0__017964_",
   "clkbuf_0__017965_",
   "clkbuf_0__017966_",
   "clkbuf_0__017967_",
+  "clkbuf_0__017972_",
   "clkbuf_0__019752_",
   "clkbuf_0__019754_",
   "clkbuf_0__019756_",
   "clkbuf_10_0_0__017971_",
   "clkbuf_10_0_0__017973_",
   "clkbuf_10_0__f__017967_",
+  "clkbuf_10_0__f__017972_",
   "clkbuf_10_1_0__017973_",
   "clkbuf_10_1__f__017967_",
   "clkbuf_10_2_0__017964_",
@@ -90,12 +92,12 @@ except = [
   "clkbuf_5_3_0__017964_",
   "clkbuf_5_3__f__017965_",
   "clkbuf_6_0_0__017966_",
+  "clkbuf_6_0_0__017972_",
   "clkbuf_6_0_0__017973_",
   "clkbuf_6_1_0__017964_",
   "clkbuf_6_1__f__017966_",
   "clkbuf_6_2_0__017967_",
   "clkbuf_6_3_0__017964_",
-  "clkbuf_7_0_0__017972_",
   "clkbuf_7_10__f__017965_",
   "clkbuf_7_11__f__017965_",
   "clkbuf_7_12__f__017965_",
@@ -121,6 +123,7 @@ except = [
   "clkbuf_7_8__f__017965_",
   "clkbuf_7_9__f__017965_",
   "clkbuf_8_0_0__017964_",
+  "clkbuf_8_0_0__017965_",
   "clkbuf_8_0_0__017966_",
   "clkbuf_8_0_0__017970_",
   "clkbuf_8_0__f__017967_",
@@ -133,6 +136,7 @@ except = [
   "clkbuf_8_5__f__017966_",
   "clkbuf_8_6__f__017966_",
   "clkbuf_8_7__f__017966_",
+  "clkbuf_9_0_0__017972_",
   "clkbuf_9_0__f__017965_",
   "clkbuf_9_0__f__017966_",
   "clkbuf_9_1__f__017966_",
@@ -241,7 +245,6 @@ except = [
   "clkbuf_leaf_2__019752_",
   "clkbuf_leaf_30__017965_",
   "clkbuf_leaf_31__017965_",
-  "clkbuf_leaf_32__017965_",
   "clkbuf_leaf_3__017964_",
   "clkbuf_leaf_3__017966_",
   "clkbuf_leaf_3__017970_",
@@ -261,6 +264,7 @@ except = [
   "clkbuf_leaf_9__017965_",
   "clkbuf_leaf_9__017966_",
   "clkbuf_leaf_9__017967_",
+  "eco_clock_delay_181972",
   "u_clock_gen.g_channel[0].u_leg_delay.g_stage[0].u_buf",
   "u_clock_gen.g_channel[1].u_leg_delay.g_stage[0].u_buf",
   "u_clock_gen.g_channel[2].u_leg_delay.g_stage[0].u_buf",
