@@ -72,7 +72,7 @@ on that copy with a miss, so you can see that the check still bites.
        views
      - no cell's own pulse width limit fails in any mode at SS and FF; in
        mode A the steady distortion at every channel clock pin and
-       ``clk_core`` leaf is within 150 ps, every channel clock pin's high
+       ``clk_core`` leaf is within 120 ps, every channel clock pin's high
        and low phases lie within 461.1 to 479.9 ps, and no clock pin takes
        its clock inverted (see :doc:`verification`, section Pulse width on
        the routed top)

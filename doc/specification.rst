@@ -830,30 +830,38 @@ and FF, and judges it against the budget below.
      - 34.2
      - 16.2
 
-The budget for the steady distortion at any clock pin is 150 ps. It follows
+The budget for the steady distortion at any clock pin is 120 ps. It follows
 from two limits, and the smaller one binds.
 
-- The cells' own pulse width limits. The largest width that the timer
-  requires at any clock pin of the top is 120.3 ps at SS (59.8 ps at FF).
-  The timer's check also counts the mode's 5% derates on both edges, up to
-  60 ps at the 600 ps insertion limit. A phase may therefore lose
-  470.5 - 120.3 - 60 = 290 ps before a cell's limit fails.
+- The cells' own pulse width limits. The largest width that
+  ``make check-pulse-width`` finds required at any clock pin of the top is
+  81.5 ps at SS (46.2 ps at FF) in release 1.2 (run release-5). The timer's
+  check also counts the mode's 5% derates on both edges, up to 60 ps at the
+  600 ps insertion limit. A phase may therefore lose
+  470.5 - 81.5 - 60 = 329 ps before a cell's limit fails.
 - The half-cycle paths. The clock gates' latches are open while their
   clock is low and close on its rising edge, where the timer checks the
   enable. Every enable path in the top runs from a rising edge to the next
   rising edge (worst setup slack at SS 102.8 ps in mode A and 74.8 ps in
-  mode B, release 1.2), so no gate depends on the length of a phase. The
-  lock-up latches of the scan chains are transparent while their clock is
-  low and take data launched on the rising edge, so they are the design's
-  half-cycle paths. ``scan_lockup_6`` (on ``clk_core``, fed by
+  mode B in release 1.2, run gates-1), so no gate depends on the length of
+  a phase. The lock-up latches of the scan chains are transparent while
+  their clock is low and take data launched on the rising edge, so they are
+  the design's half-cycle paths. ``scan_lockup_6`` (on ``clk_core``, fed by
   ``u_tx_path.arrive_data[321]``) borrows 307.1 ps of its 460.9 ps window
-  at SS in mode A in release 1.1 and 301.2 ps of 454.9 ps in release 1.2,
-  so its low phase may lose 153.7 ps. The other lock-up latches borrow
-  nothing.
+  at SS in mode A in release 1.1. In release 1.2 the flat timing across the
+  hierarchy reads 301.4 ps of 455.1 ps in mode A and 329.4 ps of 455.1 ps
+  in mode B, whose opening edge counts 56.0 ps of clock uncertainty against
+  28.0 ps in mode A (run gates-1); the sign-off timing reads 270.0 ps and
+  298.0 ps of 436.1 ps (run release-5). Its low phase may thus lose
+  125.7 ps, the least of these margins, before the latch closes on its
+  data. At FF it borrows nothing. The other six lock-up latches borrow
+  nothing in any mode (run gates-1).
 
-A shorter low phase than 470.5 - 150 ps at any clock pin would thus first
-break the lock-up latch's borrowing, and the budget is 150 ps. It is far
-above the steady distortion of every pin, so the duty cycle is a margin
+A shorter low phase than 470.5 - 125.7 ps at any clock pin would thus first
+break the lock-up latch's borrowing, and the budget of 120 ps lies below
+that margin. The check's first version (commit 0f5472b) took 150 ps from
+the margin in mode A alone, which is above the margin in mode B. The budget is
+far above the steady distortion of every pin, so the duty cycle is a margin
 rather than a limit of this design.
 
 The timer's pulse width report takes the late opening edge against the

@@ -494,7 +494,7 @@ partition's Liberty view at one corner, and makes four checks.
 - In mode A, the steady high and low phases without derates at every channel
   clock pin (the divider, the leg gates and root gates, the partition pins,
   and the top's registers, latches and clock gates on the channel clocks)
-  and at every ``clk_core`` leaf, against the distortion budget of 150 ps.
+  and at every ``clk_core`` leaf, against the distortion budget of 120 ps.
 - In mode A, the same phases at the channel clock pins against the band of
   461.1 to 479.9 ps, 1% of the period either side of 470.5 ps.
 - The polarity of every clock pin of a register, latch or clock gate, which

@@ -27,7 +27,7 @@ rate-switch-fault: $(CELL_MODELS)/models.sha
 PULSE_TOP_DB ?= $(TOP_FINAL)/final.odb
 PULSE_TOP_SPEF ?= $(TOP_FINAL)/final.spef
 PULSE_PARTITION_DIR ?= $(FEC)/views
-PULSE_BUDGET := 150
+PULSE_BUDGET := 120
 PULSE_BAND := 9.4
 PULSE_OUT := $(CHECKS)/keila_fec/pulse
 
