@@ -487,9 +487,14 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        edge in place only after the duty cycle, and moved channel 1's
        earliest registers 12 ps earlier and channel 0's latest 19 ps
        later: ``scan_clk`` spreads over 89.2 ps at SS in scan shift
-       against 80 ps within a domain (70.4 ps in release 1.1).
+       against 80 ps within a domain (70.4 ps in release 1.1). Its
+       balanced matched delays also make every channel's clock 12 to
+       18 ps earlier, channel 1's, the earliest, among them.
      - medium
-     - Open, in ``signoff/pending`` as ``clock_skew_scan_shift``. A search
-       that bounds each register's move, and a whole sign-off run, would
-       close it.
-     - ``make check-clock-keila_fec`` (run checks-4, which fails on it)
+     - Fixed in the ECO (runs eco-11 to eco-21): the sizing bounds each
+       sink's rising edge move to 3 ps, and channel 1's clock takes a
+       hold buffer after its join that puts its delay back. ``scan_clk``
+       spreads over 64.0 ps at SS and 74.9 ps at FF in scan shift.
+     - ``make check-clock-keila_fec``, which fails on the layout of commit
+       0f5472b (run checks-4) and passes on the release layout (runs eco-21
+       and release-5)

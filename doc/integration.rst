@@ -10,12 +10,12 @@ it. Port functions, registers and the link protocol are in
 :doc:`specification`.
 
 These files come from the layout of release 1.2: the routed top of run
-top-route-8 with the clock ECO of run eco-10, which rebuilds the channel
-clocks' matched delays and puts inverter pairs into their trees. Both levels
-are signed off on it: ``make signoff`` from a clean checkout gives SIGNOFF
-PASS for the partition and for the ECO'd top in every mode and corner (run
-release-4), and the layout meets flat timing across the hierarchy (run
-checks-4). The clock and port figures below that name run handoff-2 are
+top-route-8 with the clock ECO of run eco-21, which rebuilds the channel
+clocks' matched delays, puts inverter pairs into their trees and a delay
+cell into channel 1's. Both levels are signed off on it: ``make signoff``
+from a clean checkout gives SIGNOFF PASS for the partition and for the
+ECO'd top in every mode and corner, and every own check passes, flat timing
+across the hierarchy and the clock skew included (run release-5). The clock and port figures below that name run handoff-2 are
 those of release 1.1, whose trees outside the channel clocks the ECO left
 alone. Every miss that you must plan around is listed under `Known misses`_.
 
@@ -142,13 +142,14 @@ In scan shift ``scan_clk`` reaches every register of the top, 56.8 to
 leave out the partitions' registers, which the top reaches through each
 partition's ``clk_fec`` pin.
 
-The clock check of run top-route-8 gives the insertion with the partitions
-counted. It times the clock stage's database before routing, with the
-driving cell of the constraints on each clock port, so its arrivals lie
-somewhat later than those of the views. The limits are those of
-:doc:`specification`, section Clock trees.
+The clock check of the release layout (``make check-clock-keila_fec``)
+gives the insertion with the partitions counted. It times the final
+database with wires estimated from placement and with the driving cell of
+the constraints on each clock port, so its arrivals lie somewhat later than
+those of the views. The limits are those of :doc:`specification`, section
+Clock trees.
 
-.. list-table:: Clock insertion and skew at SS (run top-route-8)
+.. list-table:: Clock insertion and skew at SS (runs eco-21, release-5)
    :header-rows: 1
 
    * - figure
@@ -157,23 +158,24 @@ somewhat later than those of the views. The limits are those of
      - scan shift
      - limit
    * - partitions' registers, mean of each partition
-     - 486.5 to 542.2 ps
-     - 498.8 to 555.8 ps
-     - 507.2 to 562.9 ps
+     - 503.8 to 530.2 ps
+     - 529.0 to 554.1 ps
+     - 524.5 to 551.0 ps
      - 600 ps in mode A, 700 ps in mode B
    * - latest register, partitions included
-     - 545.8 ps
-     - 559.4 ps
-     - 566.5 ps
+     - 541.8 ps
+     - 565.5 ps
+     - 562.5 ps
      - 600 ps in mode A, 700 ps in mode B
    * - skew across the hierarchy
-     - 70.4 ps
-     - 71.7 ps
-     - 70.4 ps
-     - 100 ps
+     - 64.0 ps
+     - 68.9 ps
+     - 64.0 ps
+     - 100 ps (80 ps within the ``scan_clk`` domain in scan shift)
 
-At FF the skew across the hierarchy is 62.0 ps in mode A, 62.7 ps in mode
-B and 68.6 ps in scan shift.
+At FF the skew across the hierarchy is 74.9 ps in mode A, 74.8 ps in mode
+B and 74.9 ps in scan shift. Release 1.1 read 70.4, 71.7 and 70.4 ps at SS
+(run top-route-8).
 
 When you time the block with its views, propagate your clock to the block's
 pins, because the views add their own tree. With an ideal clock the timer
@@ -199,14 +201,16 @@ The phases of the channel clocks are measured as the specification states
 (section Channel clock duty cycle). At every channel clock pin, with routed
 delays at SS and FF, no phase during or after a switch may be shorter than
 the phase that ``clk_core`` gives at that pin in steady mode A, and none is
-(run eco-10, 1,093 pins). The steady phases themselves are not half a period
-exactly, because every clock cell delays its two edges a little differently.
-In release 1.2 the steady high phase in mode A lies at 464.4 to 474.9 ps at
-SS and 465.5 to 474.6 ps at FF at every channel clock pin of the top, in
-simulation with the routed delays, and 468.4 to 479.8 ps by the timer
-without derates. Inside the partitions, whose trees add their own
-distortion, the registers read 469.8 to 479.4 ps. The ``clk_core``
-registers read up to 504.7 ps high at SS. Time your own half-cycle paths at
+(runs eco-21 and release-5, 1,093 pins). The steady phases themselves are
+not half a period exactly, because every clock cell delays its two edges a
+little differently. In release 1.2 the steady high phase in mode A lies at
+462.5 to 473.2 ps at SS and 463.8 to 476.9 ps at FF at every channel clock
+pin of the top, in simulation with the routed delays, and 466.7 to
+479.8 ps by the timer without derates; a group of channel 1's registers at
+FF lies 0.1 ps inside the band's upper end there, and the simulation reads
+them about 3 ps lower. Inside the partitions, whose trees
+add their own distortion, the registers read 475.1 to 478.4 ps. The
+``clk_core`` registers read up to 504.5 ps high at SS. Time your own half-cycle paths at
 the block's ports, if any, with those figures. In release 1.1 the channel
 clocks' low phase was 444.6 to 453.9 ps at the partitions' pins at SS.
 
@@ -372,7 +376,8 @@ In scan shift every group keeps at least 4,365 ps of setup and 42.5 ps of
 hold at these budgets (run handoff-2). The sign-off timing of the release
 layout, with the 5% derate and the driving cells of the sign-off
 constraints, meets setup and hold in every mode and corner: setup 0.0 ps at
-SS in modes A and B, hold +8.6 ps at FF (run release-3).
+SS in modes A and B, hold +8.3 ps at FF (run release-5; release 1.1 read
++8.6 ps, run release-3).
 
 Resets
 ------
@@ -420,7 +425,7 @@ restart handshake of :doc:`interface`. The testbench run ``resets``
 applies each of the three resets alone under traffic, with an access in
 the first cycle after it ends, and a core reset released while ``clk_pcs``
 is stopped. It passes on the RTL, and from every start on the synthesized and final
-netlists of the release layout (run release-3).
+netlists of the release layout (run release-5).
 
 Supplies
 --------
@@ -430,9 +435,9 @@ on M9. ``VDD`` has 48 straps and ``VSS`` has 49, each 1.6 um wide and
 running the whole height of the die. The IR analysis feeds every strap,
 so connect each of them.
 
-The sign-off workload takes 318.1 mW at TT (0.7 V), partitions and SRAMs
+The sign-off workload takes 317.9 mW at TT (0.7 V), partitions and SRAMs
 included, which is about 454 mA through ``VDD`` and back through ``VSS``
-(run release-3). The SRAM share of
+(run release-5). The SRAM share of
 that figure comes from their typical Liberty power and is an estimate.
 
 The static IR drop limit of 3% a rail is shared as 2% for the top and 1%
@@ -440,7 +445,7 @@ for the partition. The top's grid is the one of review P16, which the
 release layout carries. With ideal supplies on every M9 strap, the top
 drops 0.84% on ``VDD`` and 0.66% on ``VSS`` on the release layout, and
 the partition 0.30% and 0.26%, so the block uses 1.14% of ``VDD`` and 0.92%
-of ``VSS`` (run release-3). No share of the
+of ``VSS`` (run release-5). No share of the
 3% is set aside for your grid, so any drop between your supply and the
 block's M9 straps comes on top of these figures.
 
@@ -529,13 +534,9 @@ Known misses
      - run
    * - reset ports in the views
      - the 941 ps limit from the reset ports is missing from the views,
-       which read setup at 751.7 ps where the database reads 238.6 ps at SS
-       (890.1 against 575.4 ps at FF); 196 of 200 figures agree within 2 ps
-     - handoff-3
-   * - ``scan_clk`` skew in scan shift
-     - 89.2 ps at SS (83.0 ps at FF) across the top's registers, against
-       80 ps within a domain; 100 ps across the hierarchy is met
-     - checks-4
+       which read setup at 752.1 ps where the database reads 238.5 ps at SS
+       (890.4 against 575.4 ps at FF); 196 of 200 figures agree within 2 ps
+     - handoff-4
    * - transmit rate with 16 ports
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
      - bench-5
@@ -558,30 +559,31 @@ release layout, or its power grid, has closed.
        479.9 ps by the timer and in simulation, at SS and FF, after the
        clock ECO of release 1.2; the requirement is measured against the
        steady phase at each pin, and no switch shortens a phase
-     - eco-10, release-4
+     - eco-21, release-5
    * - setup and hold, sign-off timing
      - met in every mode and corner, setup 0.0 ps at SS in modes A and B
        (the replay SRAMs' input and a lockup latch of the transmit path, no
-       margin), hold +8.6 ps at FF
-     - release-3
+       margin), hold +8.3 ps at FF in scan shift
+     - release-5
    * - gate-level runs from a random start
      - pass from every start on both netlists, 24 of 24
-     - release-3
+     - release-5
    * - setup and hold, flat timing across the hierarchy
      - met in every mode, worst setup 0.0 ps at SS in modes A and B, worst
-       hold +7.4 ps at FF
-     - top-route-8
+       hold +4.7 ps at FF in mode B
+     - release-5
    * - clock insertion and skew
-     - latest register 545.8 ps in mode A against 600 ps and 559.4 ps in
-       mode B against 700 ps; skew across the hierarchy at most 71.7 ps
-       against 100 ps
-     - top-route-8
+     - latest register 541.8 ps in mode A against 600 ps and 565.5 ps in
+       mode B against 700 ps; skew across the hierarchy at most 74.9 ps
+       against 100 ps, and the ``scan_clk`` domain in scan shift within
+       74.9 ps against 80 ps
+     - eco-21, release-5
    * - static IR drop
      - top 0.84% ``VDD`` and 0.66% ``VSS`` against 2%; with the partition
        1.14% ``VDD`` and 0.92% ``VSS`` against 3%
-     - release-3
+     - release-5
 
 Apart from the reset ports, the views agree with the routed database within
 2 ps in every port group's worst setup and hold and every clock pin's
 latency, in each mode at SS and FF, and the largest gap is 1.7 ps (run
-handoff-2).
+handoff-4).

@@ -801,7 +801,7 @@ steady mode A and 470.5 ps, from the latest arrivals of the two edges without
 derates. ``make check-pulse-width`` reports it for each class of pin at SS
 and FF, and judges it against the budget below.
 
-.. list-table:: Largest steady duty-cycle distortion in mode A, without derates (runs pulse-fault-2 and eco-10)
+.. list-table:: Largest steady duty-cycle distortion in mode A, without derates (runs pulse-fault-2, eco-21 and release-5)
    :header-rows: 1
 
    * - pins
@@ -812,22 +812,22 @@ and FF, and judges it against the budget below.
    * - generator's gate pins
      - 19.9
      - 7.9
-     - 7.9
-     - 3.9
+     - 7.8
+     - 4.0
    * - partition pins
      - 25.9
      - 11.3
-     - 3.6
-     - 3.6
+     - 2.2
+     - 2.7
    * - top's ``clk_fec`` registers and clock gates
      - 60.4
      - 16.7
+     - 7.1
      - 9.3
-     - 6.8
    * - ``clk_core`` tree's leaves
      - 32.5
      - 16.1
-     - 34.2
+     - 34.0
      - 16.2
 
 The budget for the steady distortion at any clock pin is 120 ps. It follows
@@ -882,8 +882,16 @@ rising one at SS and up to 14 of them lie in series. Release 1.2 changes the
 routed top by a cell ECO (``eco/``). Each matched delay is a hold buffer
 whose two edges are delayed alike, and inverter pairs in the channel clock
 trees put about half of each path's buffers on the inverted clock, where
-their distortion cancels that of the rest. The inverters are sized so that
-every register's clock arrives within a few ps of where it did.
+their distortion cancels that of the rest. The inverters are sized on the
+routed wires at SS so that each sink's high phase stays within 3 ps of its
+aim and its rising edge within 3 ps of where the rebuilt matched delays
+leave it, or as near to both as the search comes.
+The balanced hold buffers make every channel's clock 12 to 18 ps earlier,
+and channel 1's top-level registers were already the earliest of the scan
+clock domain, so channel 1's clock takes a hold buffer after its join that
+puts that delay back. The skew of the scan clock domain in scan shift is
+then 64.0 ps at SS and 74.9 ps at FF against 80 ps, and across the hierarchy
+74.9 ps at most against 100 ps (runs eco-21 and release-5).
 
 Scan
 ~~~~

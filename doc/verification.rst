@@ -504,7 +504,7 @@ The specification derives the budget and gives how the rate switch target is
 measured (section Channel clock duty cycle). The report lists each pin with
 its phases and verdict, and the log sums up each class of pin.
 
-.. list-table:: ``make check-pulse-width`` in mode A (run eco-10)
+.. list-table:: ``make check-pulse-width`` in mode A (runs eco-21, release-5 and checks-6)
    :header-rows: 1
 
    * - pins
@@ -512,25 +512,26 @@ its phases and verdict, and the log sums up each class of pin.
      - high phase, FF (ps)
      - verdict
    * - divider, leg gates and root gates (9)
-     - 474.1 to 478.4
-     - 472.6 to 474.4
+     - 474.0 to 478.3
+     - 472.5 to 474.5
      - in the band
    * - partition pins (4)
-     - 470.4 to 474.1
-     - 469.1 to 474.1
+     - 468.3 to 472.1
+     - 469.8 to 473.2
      - in the band
    * - top's registers, latches and clock gates on the channel clocks (2,292)
-     - 470.0 to 479.8
-     - 468.4 to 477.3
+     - 468.1 to 477.6
+     - 466.7 to 479.8
      - in the band
    * - ``clk_core`` leaves (11,067)
-     - 491.3 to 504.7
+     - 491.1 to 504.5
      - 479.4 to 486.7
      - within the budget
 
 No cell's own limit fails in any mode at either corner, and no clock pin
-takes its clock inverted. The two fault runs fail as they must (run
-pulse-fault-2). ``make check-pulse-width-fault`` delays ``clk_core``'s
+takes its clock inverted. The two fault runs fail as they must (runs
+pulse-fault-2 and faults-3 with the budget of 150 ps of the check's first
+version, and the distortion fault run again with 120 ps, run faults-4). ``make check-pulse-width-fault`` delays ``clk_core``'s
 falling edge by 300 ps at the port and fails on the budget at 13,372 pins.
 ``make check-pulse-width-band-fault`` runs the check on release 1.1's
 layout and fails on the band at 2,304 pins at SS and 2,271 at FF. The
@@ -693,12 +694,15 @@ pins that it applies to, all but the divider's. At FF the gates and the
 partition pins keep to it, and 1,011 of the 1,076 leaves of the top on the
 channel clocks miss it.
 
-On the ECO'd top of release 1.2 (run eco-10, the layout that run release-4
+On the ECO'd top of release 1.2 (run eco-21, the layout that run release-5
 signs off) no switch makes a phase shorter than steady running at any of the
 1,093 pins either, and every channel clock pin keeps to the band at both
-corners: steady mode A high phases 464.4 to 474.9 ps at SS and 465.5 to
-474.6 ps at FF. The partitions' registers, the pin and the partition's own
-tree added, read 469.8 to 476.1 ps high at SS and 472.9 to 479.4 ps at FF.
+corners: steady mode A high phases 462.5 to 473.2 ps at SS and 463.8 to
+476.9 ps at FF. The partitions' registers, the pin and the partition's own
+tree added, read 475.1 to 477.7 ps high at SS and 476.9 to 478.4 ps at FF
+(``make clock-stages-partition-sdf``, run release-5). The first ECO of
+release 1.2 (run eco-10, commit 0f5472b) read 464.4 to 474.9 ps at SS and
+465.5 to 474.6 ps at FF at the same pins.
 
 .. list-table:: Partition pins, high / low phase (ps), run rate-switch-3
    :header-rows: 1

@@ -1131,3 +1131,135 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 1,005 s
      - :doc:`2026-12-22-release-4`
+   * - eco-11 to eco-20
+     - 74f526f
+     - top
+     - ECO trials against the scan shift skew: bounded sizing, channel 1's matched delay, window and two-corner sizing, delay cells after root gates or joins
+     - 0.0
+     - 0
+     - -11.8 (eco-13) to +12.0
+     - n/a
+     - 0
+     - scan shift spread 57.3 to 105.5 ps at SS and 64.3 to 83.2 ps at FF; see the record for each trial's band and hold
+     - :doc:`2026-12-23-eco-attempt-4`
+   * - eco-21
+     - b94ec11
+     - top
+     - the release ECO: 249 buffers and 4 matched delays swapped, a delay cell after channel 1's join, 3 hold cells
+     - 0.0
+     - 0
+     - +4.7 (flat, FF)
+     - n/a
+     - 0
+     - scan shift skew 64.0 ps (SS) and 74.9 ps (FF); band met by the timer and in simulation; no switch shortens a phase; frozen 8 of 8
+     - :doc:`2026-12-23-eco-attempt-4`
+   * - ci-14
+     - b94ec11
+     - CI
+     - clean-clone CI run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 1,042 s
+     - :doc:`2026-12-23-release-5`
+   * - faults-3
+     - b94ec11
+     - top
+     - the fault runs of check-pulse-width (distortion and band) and of rate-switch-sdf (switch and band) on the layout of eco-21
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all four fail as they must: 13,372 pins over the distortion budget; release 1.1 out of the band at 2,304 (SS) and 2,271 (FF) pins; a 100 ps phase at u_chan0/clk_fec; one pin out of the band
+     - :doc:`2026-12-23-release-5`
+   * - handoff-4
+     - b94ec11
+     - top
+     - make handoff and the view check on the layout of eco-21
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 196 of 200 figures agree within 2 ps (largest gap 1.7 ps); reset ports 752.1 against 238.5 ps at SS (known miss)
+     - :doc:`2026-12-23-release-5`
+   * - yosys-retry-2, yosys-retry-3
+     - b94ec11
+     - top
+     - the test command's sign-off run of lock, design, bench, coverage and mutants without the one-thread guard, twice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both passed; three passes do not show the crash gone
+     - :doc:`2026-12-23-release-5`
+   * - release-5
+     - b94ec11
+     - both
+     - make signoff RECORD=keila_fec_eco from a clean checkout into an empty build: both levels, the ECO, both sign-off runs, own checks
+     - 0.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - SIGNOFF PASS for fec_channel (27 checks) and keila_fec_eco (29 checks, record written); every own check passed; exit 0 after 220 minutes on a replaced machine
+     - :doc:`2026-12-23-release-5`
+   * - lock-1
+     - b94ec11
+     - both
+     - the sign-off command's lock comparison in the repository's own folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LOCK PASS: 0 of 2 locked files missing or changed
+     - :doc:`2026-12-23-release-5`
+   * - gates-1
+     - b94ec11
+     - top
+     - the flat timing check's script with reports of the clock gates' enables and the lock-up latches added, in a scratch folder, on the build of release-5
+     - 0.0
+     - n/a
+     - +4.7
+     - n/a
+     - n/a
+     - gate enables 102.8 ps (mode A) and 74.8 ps (mode B) at SS; scan_lockup_6 borrows 329.4 of 455.1 ps in mode B at SS, 125.7 ps spare; the other latches borrow nothing
+     - :doc:`2026-12-23-release-5`
+   * - checks-6
+     - 12b6407
+     - top
+     - make check-pulse-width with the budget of 120 ps on the build of release-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in every mode and corner; no cell, distortion, band or polarity miss
+     - :doc:`2026-12-23-release-5`
+   * - faults-4
+     - 12b6407
+     - top
+     - make check-pulse-width-fault with the budget of 120 ps on the build of release-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fails as it must: 13,372 pins over the budget at SS and at FF
+     - :doc:`2026-12-23-release-5`
+   * - handoff-5
+     - 12b6407
+     - top
+     - make handoff and the view check on the build of release-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views written; 196 of 200 figures agree within 2 ps (largest gap 1.7 ps); reset ports 752.1 against 238.5 ps at SS (known miss)
+     - :doc:`2026-12-23-release-5`

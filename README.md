@@ -19,54 +19,61 @@ generate indices), the clock generator and the pin groups are marked.
 ## Status
 
 Release 1.2 changes the routed top of release 1.1 by a clock ECO (`eco/`) and
-is **signed off at both levels**, with one own check open. `make signoff`
-from a clean checkout of commit 0f5472b (run release-4) built both levels and
-the ECO and gave SIGNOFF PASS for the channel partition (28 checks, record
+is **signed off at both levels**. `make signoff` from a clean checkout of
+commit b94ec11 into an empty build (run release-5) built both levels and the
+ECO, gave SIGNOFF PASS for the channel partition (27 checks, record
 compared) and for the ECO'd top with its own configuration
 `signoff/keila_fec_eco.toml` (29 checks in every mode and corner, the frozen
 check against release 1.1's routed top included; its record of figures was
-written to `runs/signoff.csv`). The whole run of release 1.1's top
+written to `runs/signoff.csv`), and then ran every own check without an
+error, in 220 minutes. The whole run of release 1.1's top
 (`make signoff-keila_fec`, `signoff/keila_fec.toml`) is left out of
 `make signoff`, because the ECO's configuration makes the same checks on the
-ECO'd layout; it still builds and signs off as before.
+ECO'd layout; it still builds and signs off as before. The clone of that run
+had no locked limits beside it, so the sign-off command's lock check had
+nothing to compare there; the same command's lock comparison in this
+repository's own folder passes (run lock-1).
 
-`make signoff` then ended with an error from the clock check: in scan shift
-the top's `scan_clk` registers spread over 89.2 ps at SS against the 80 ps
-limit within a domain (70.4 ps in release 1.1), because the ECO's inverter
-pairs moved a few channel clock registers by up to 19 ps. Every other own
-check passes on the ECO'd top (run checks-4, the same commit and build):
-scan shift, reset X, threshold share, standby power, shared IR drop, flat
-timing, the reworked pulse width check and the rate switch with routed
-delays. The miss stands in `signoff/pending` (`clock_skew_scan_shift`).
+The channel clocks' duty cycle is closed. The specification states how the
+rate-switch requirement is measured: at every channel clock pin, with routed
+delays at SS and FF, no phase during or after a switch may be shorter than
+the phase that `clk_core` gives at that pin in steady mode A. No switch does
+so at any of 1,093 pins, and every channel clock pin's steady phases lie
+within 1% of 470.5 ps at SS and FF, by the timer and in the routed-delay
+simulation (runs eco-21, release-5). The margin is small in one place: at FF
+a group of channel 1's registers reads 479.8 ps high by the timer, 0.1 ps
+inside the band's upper end (the simulation reads them about 3 ps lower). The
+scan shift skew that the ECO's first version opened is closed: the
+`scan_clk` domain spreads over 64.0 ps at SS and 74.9 ps at FF against 80 ps.
 
-The channel clocks' duty cycle is closed. The specification now states how
-the rate-switch requirement is measured: at every channel clock pin, with
-routed delays at SS and FF, no phase during or after a switch may be shorter
-than the phase that `clk_core` gives at that pin in steady mode A. No switch
-does so at any of 1,093 pins, and every channel clock pin's steady phases
-lie within 1% of 470.5 ps at SS and FF, by the timer and in the routed-delay
-simulation (runs eco-10, checks-4). The transmit rate with 16 ports stays
-below the plan (14.6% of cycles). Sign-off's Yosys runs on one thread, a
-guard against a crash seen in two CI runs (runs ci-6, ci-9) that is not
-proven; the mutant check passed once without it (run yosys-retry-1).
+Still open, each in `signoff/pending`: the transmit rate with 16 ports
+(14.6% of cycles against the 50 to 65% planned), the reset ports' maximum
+delay, which the top's Liberty views cannot carry (runs handoff-4, handoff-5), and a
+tool item: sign-off's Yosys runs on one thread, a guard against a crash
+seen in two CI runs (runs ci-6, ci-9) that is not proven; the mutant check
+passed three times without it (runs yosys-retry-1 to yosys-retry-3).
 
 ## Release notes
 
 **1.2** (tag `v1.2` on the commit that carries this note; tags `v1.0` and
 `v1.1` did not reach a fresh clone of main, so if `v1.2` does not either,
-this note and commit 0f5472b, the commit of run release-4, stand for it).
+this note and commit b94ec11, the commit of run release-5, stand for it).
 The RTL and the flow of 1.1 are unchanged, and `make route-keila_fec` still
 builds 1.1's routed top. A scripted cell ECO (`make eco-keila_fec`) swaps
-the four matched delays for balanced hold buffers and 247 clock buffers of
+the four matched delays for balanced hold buffers and 249 clock buffers of
 the channel trees for inverters, in pairs chosen over each tree so that
-every register's clock keeps its polarity, adds two hold cells, and routes
-the 471 changed nets again. The ECO'd top is what `make signoff`, the own
-checks and `make handoff` now take (`TOP_FINAL`). `check-pulse-width`
-judges the cells' own limits, the steady duty-cycle distortion against a
-150 ps budget, the 1% band and clock polarity, and `rate-switch-sdf` judges
-the switch at every channel clock pin; both are part of `make checks`.
-Steady high phase at the partition pins: 487.1 to 496.4 ps in 1.1, 470.4 to
-474.1 ps in 1.2 at SS (timer). Open: the scan shift skew above.
+every register's clock keeps its polarity and, where the search finds such
+a choice, its rising edge within 3 ps of its place; it adds a hold buffer
+after channel 1's join that puts back the delay the rebuilt matched delay
+took and three hold cells, and routes the 322 changed nets again. The ECO'd top is what `make signoff`, the own checks and
+`make handoff` now take (`TOP_FINAL`). `check-pulse-width` judges the cells'
+own limits, the steady duty-cycle distortion against a 120 ps budget (150 ps
+in the check's first version, above the lock-up latch's margin in mode B),
+the 1% band and clock polarity, and `rate-switch-sdf` judges the switch at every
+channel clock pin; both are part of `make checks`, and their fault runs fail
+(run faults-3). Steady high phase at the partition pins: 487.1 to 496.4 ps
+in 1.1, 468.3 to 472.1 ps in 1.2 at SS (timer). Open: as in the status
+above.
 
 **1.1** (tag `v1.1`). The same RTL, bench, constraints and layout as 1.0;
 the top is now signed off by a whole run (run release-3), with its record of
@@ -98,7 +105,7 @@ from a report, a review or a failing test: the clock generator's stop gate
 (review P15), the `clk_core` leg's enable registers on the `clk_core`
 tree (the clock check of run top-route-5), the verdict queue and the PCS
 writer (reviews P8, P9), and the assertions held until the first reset (run
-release-top-1). The release has these outlines (run release-4, commit 0f5472b):
+release-top-1). The release has these outlines (run release-5, commit b94ec11):
 
 | level | die | core | cells (synthesis) | utilization |
 |---|---|---|---|---|
@@ -109,35 +116,35 @@ release-top-1). The release has these outlines (run release-4, commit 0f5472b):
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-4 (0f5472b) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-4 (0f5472b) |
-| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-4 (0f5472b) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-4 (0f5472b) |
-| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 28 checks, record compared | release-4 (0f5472b) |
-| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-4 (0f5472b) |
-| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-4 (0f5472b) |
-| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-4 (0f5472b) |
-| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-4 (0f5472b) |
-| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-4 (0f5472b) |
-| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-4 (0f5472b) |
-| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-4 (0f5472b) |
-| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | checks-4 (0f5472b) |
-| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks, ECO'd top, frozen against 1.1 | release-4 (0f5472b) |
-| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-4 (0f5472b) |
-| top die area goal | at most 173,000 um2 | 172,985 um2 | release-4 (0f5472b) |
-| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +5.8 ps (FF) | release-4 (0f5472b) |
-| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +2.7 ps (FF), every mode | checks-4 (0f5472b) |
-| clock insertion, every register | 600 ps (700 through the divider) | mode A 549.8 ps, mode B 573.7 ps at the latest register (SS) | checks-4 (0f5472b) |
-| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`), 89.2 ps mode A, 89.3 ps mode B across the hierarchy; `scan_clk` 89.2 ps in scan shift (open) | checks-4 (0f5472b) |
-| top routing and DRC | clean | router clean; sign-off DRC clean | release-4 (0f5472b) |
-| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS; with the partition 1.14% and 0.92% | release-4 (0f5472b) |
-| top power, sign-off workload at TT | none set | 317.8 mW, SRAMs from their Liberty (estimate) | release-4 (0f5472b) |
-| standby power, top | at most 15% of full load | 12.8% of 140.7 mW | checks-4 (0f5472b) |
-| SLVT share, routed top | at most 28% | 0.9% of the whole design, the partitions included | checks-4 (0f5472b) |
-| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | checks-4 (0f5472b) |
-| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 150 ps distortion budget | timer: 468.4 to 479.8 ps high at SS and FF; simulation: 464.4 to 474.9 ps; `clk_core` leaves up to 34.2 ps of distortion | checks-4 (0f5472b) |
-| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | checks-4 (0f5472b) |
-| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-4 (0f5472b) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-5 (b94ec11) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-5 (b94ec11) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-5 (b94ec11) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-5 (b94ec11) |
+| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 27 checks, record compared (lock compared by run lock-1) | release-5 (b94ec11) |
+| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-5 (b94ec11) |
+| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-5 (b94ec11) |
+| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-5 (b94ec11) |
+| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-5 (b94ec11) |
+| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-5 (b94ec11) |
+| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-5 (b94ec11) |
+| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-5 (b94ec11) |
+| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | release-5 (b94ec11) |
+| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks, ECO'd top, frozen against 1.1 | release-5 (b94ec11) |
+| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-5 (b94ec11) |
+| top die area goal | at most 173,000 um2 | 172,985 um2 | release-5 (b94ec11) |
+| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.3 ps (FF, scan shift) | release-5 (b94ec11) |
+| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +4.7 ps (FF, mode B), every mode | release-5 (b94ec11) |
+| clock insertion, every register | 600 ps (700 through the divider) | mode A 541.8 ps, mode B 565.5 ps at the latest register (SS) | release-5 (b94ec11) |
+| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`); across the hierarchy 64.0 ps in mode A and 68.9 ps in mode B at SS, 74.9 ps at FF; `scan_clk` in scan shift 64.0 ps (SS), 74.9 ps (FF) | release-5 (b94ec11) |
+| top routing and DRC | clean | router clean; sign-off DRC clean | release-5 (b94ec11) |
+| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS; with the partition 1.14% and 0.92% | release-5 (b94ec11) |
+| top power, sign-off workload at TT | none set | 317.9 mW, SRAMs from their Liberty (estimate) | release-5 (b94ec11) |
+| standby power, top | at most 15% of full load | 12.8% of 140.8 mW | release-5 (b94ec11) |
+| SLVT share, routed top | at most 28% | 0.9% of the whole design, the partitions included | release-5 (b94ec11) |
+| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | release-5 (b94ec11) |
+| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 120 ps distortion budget | timer: 466.7 to 479.8 ps high at SS and FF (0.1 ps inside the band at FF); simulation: 462.5 to 476.9 ps; `clk_core` leaves up to 34.0 ps of distortion | release-5, checks-6 (b94ec11, 12b6407) |
+| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | release-5 (b94ec11) |
+| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-5 (b94ec11) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
