@@ -1263,3 +1263,14 @@ global and detailed routing on.
      - n/a
      - views written; 196 of 200 figures agree within 2 ps (largest gap 1.7 ps); reset ports 752.1 against 238.5 ps at SS (known miss)
      - :doc:`2026-12-23-release-5`
+   * - ci-15
+     - f0f5e90
+     - CI
+     - clean-clone CI run with an empty home folder, on the replaced machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 975 s
+     - :doc:`2026-12-23-release-5`
