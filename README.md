@@ -51,7 +51,10 @@ Still open, each in `signoff/pending`: the transmit rate with 16 ports
 delay, which the top's Liberty views cannot carry (runs handoff-4, handoff-5), and a
 tool item: sign-off's Yosys runs on one thread, a guard against a crash
 seen in two CI runs (runs ci-6, ci-9) that is not proven; the mutant check
-passed three times without it (runs yosys-retry-1 to yosys-retry-3).
+passed three times without it (runs yosys-retry-1 to yosys-retry-3). Two
+of the five mutants that survive the top's sign-off draw (run release-5) are
+reached by no run yet and need directed tests; the other three are argued
+in the verification plan to be unable to change an output.
 
 ## Release notes
 
