@@ -1,5 +1,5 @@
-Release 1.2: the ECO'd top of commit b94ec11 signed off from a clean checkout (runs release-5, lock-1, gates-1, checks-6, faults-3, faults-4, handoff-4, handoff-5, yosys-retry-2, yosys-retry-3, ci-14, ci-15)
-===============================================================================================================================================================================================================
+Release 1.2: the ECO'd top of commit b94ec11 signed off from a clean checkout (runs release-5, lock-1, gates-1, checks-6, faults-3, faults-4, handoff-4, handoff-5, yosys-retry-2, yosys-retry-3, ci-14, ci-15, ci-16)
+======================================================================================================================================================================================================================
 
 ``make signoff RECORD=keila_fec_eco`` ran from a clean clone of commit
 b94ec11 with ``build`` linked to an empty folder, on a replaced machine (run
@@ -162,5 +162,7 @@ Other runs of this release
 - ci-14: ``.ci/run`` from a clean clone of b94ec11 with an empty home folder,
   previous machine: 11 passed, 0 failed, 1,042 s.
 - ci-15: ``.ci/run`` from a clean clone of f0f5e90 with an empty home folder,
-  on the replaced machine: 11 passed, 0 failed, 975 s. The later commit adds
-  this line and its row only.
+  on the replaced machine: 11 passed, 0 failed, 975 s.
+- ci-16: the same from a clean clone of a9d94f7, which adds the pending row
+  for the surviving mutants and its line in the README: 11 passed, 0 failed,
+  986 s. The later commit adds this line and its row only.

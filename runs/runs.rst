@@ -1274,3 +1274,14 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 975 s
      - :doc:`2026-12-23-release-5`
+   * - ci-16
+     - a9d94f7
+     - CI
+     - clean-clone CI run with an empty home folder, after the pending row for the surviving mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 986 s
+     - :doc:`2026-12-23-release-5`
