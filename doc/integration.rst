@@ -411,10 +411,11 @@ The registers behind the synchronizers take a synchronous reset, so keep
 running while either ``rst_core_n`` or ``rst_pcs_n`` is asserted. A stopped
 ``clk_pcs`` holds every fragment pool in reset. After a release the ports
 leave reset within eight cycles of their clock, and the PCS beats are
-taken again once each pool has rebuilt its free list (128 ``clk_fec``
-cycles). ``STATUS`` bit 8 shows the core side and bit 9 the PCS side out
-of reset. A codeword that is in a pool when its reset is asserted is lost,
-counted in ``DROPPED`` and recovered by replay.
+taken again once each pool has rebuilt its free list, within the limit that
+*Keila-FEC interface*, section Resets, gives. ``STATUS`` bit 8 shows the
+core side out of reset and bit 9 that every pool takes PCS beats. A
+codeword that a pool reset catches is lost and is not counted in
+``DROPPED``, and the peer's retry time-out recovers it.
 
 Inside a channel, the end of a pool reset (``rst_core_n`` or ``rst_pcs_n``)
 runs in a fixed order: the PCS writer is clocked in reset first, then the
@@ -462,9 +463,9 @@ legs are not on the chains.
 
 Treat ``test_mode`` as static. Change it only while ``clk_core`` and
 ``scan_clk`` are held low at their ports and ``rst_core_n`` is asserted, and
-keep the core reset asserted until every channel runs on its ``clk_core``
-leg (``STATUS``); a change while the clocks run can cut a channel clock pulse
-short.
+keep the core reset asserted until every channel runs on its ``clk_core`` leg
+(``STATUS`` bits 3:0 read zero); a change while the clocks run can cut a
+channel clock pulse short.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -164,13 +164,13 @@ only while the bus's valid is asserted.
        start of codeword, bits 6:4 symbol offset of the start
 
 The global port number of a beat is 4 s + port. Every slot is idle (slot valid
-low, or ``pcs_valid`` low) for at least one cycle in 4096. The bus has no
-flow control: the block accepts every beat or drops the codeword it belongs to.
-A codeword is dropped when the channel's fragment pool has no free row, while
-the pool is in reset, when a start arrives for a port whose open codeword
-has not reached 544 symbols, and when a start follows the end of the port's
-codeword in the same beat after a gap of unused symbols. Beats of a port before its first start after a
-reset or a drop are discarded.
+low, or ``pcs_valid`` low) for at least one cycle in 4096. The bus has no flow
+control: the block accepts every beat or drops the codeword it belongs to. A
+codeword is dropped when the channel's fragment pool has no free row, when a
+start arrives for a port whose open codeword has not reached 544 symbols, and
+when a start follows the end of the port's codeword in the same beat after a
+gap of unused symbols. Beats of a port before its first start after a reset or
+a drop are discarded.
 
 .. list-table:: Receive flits to the core (``clk_core``)
    :header-rows: 1
@@ -231,8 +231,9 @@ order between ports is free.
        delivered and n is asked for again
 
 Every received codeword that holds data flits, or was dropped, gives one
-verdict. A null codeword gives none. The same verdict is carried back to the
-peer in this port's next link word. Every verdict is kept when a channel
+verdict, except one that a pool reset loses (see Resets). A null codeword
+gives none, unless it is uncorrectable. The same verdict is carried back to
+the peer in this port's next link word. Every verdict is kept when a channel
 ends a codeword and then one dropped codeword of each of its ports in
 consecutive cycles. Codewords that the PCS cuts short on every port of a
 channel in quick succession can end more of them in a row, and verdicts
@@ -305,8 +306,9 @@ testbench run ``tx_rate`` and stated in :doc:`specification`.
      - 20
      - link word of the group, valid with ``txo_first``
 
-Ten consecutive flits of one port on ``txo_*`` form one codeword, in order,
-and the link word travels with the first. Groups of different ports may
+Once offered, a flit on ``txo_*`` and its fields stay unchanged until the PCS
+takes it. Ten consecutive flits of one port on ``txo_*`` form one codeword, in
+order, and the link word travels with the first. Groups of different ports may
 interleave flit by flit. A new flit goes out on ``txo_*`` four cycles after it
 was accepted on ``txi_*`` when nothing waits ahead of it, because it is
 registered at the east edge and again in mid-die before it reaches the output
@@ -350,9 +352,10 @@ further flits.
 The host holds ``cfg_req`` and the request fields until it sees ``cfg_ack``.
 A request completes in the cycle with ``cfg_ack`` high. If ``cfg_req`` is
 still high in the next cycle, that is a new request. ``cfg_ack`` comes at
-least one cycle after the request starts, and a counter read takes up to 16
-cycles. A write to a read-only or unused address and a read of an unused
-address are acknowledged, and such a read returns zero.
+least one cycle after the request starts. Reserved bits read as zero, and
+every request completes within 16 cycles. A write to a read-only or unused
+address and a read of an unused address are acknowledged, and such a read
+returns zero.
 
 Registers
 ---------
@@ -379,7 +382,8 @@ Registers
      - ``PORT_ENABLE``
      - RW
      - 0x0000_FFFF
-     - bit p enables global port p
+     - bit p enables global port p. Flits and beats for a disabled port are
+       not allowed.
    * - 0x0C
      - ``RETRY_TIMEOUT``
      - RW
@@ -395,15 +399,16 @@ Registers
    * - 0x14
      - ``STATUS``
      - RO
-     - 0
+     - bits 19:16 read 4, the others follow the state
      - bits 3:0 channel c runs on ``clk_half``; bit 4 rate switch in
-       progress; bit 8 core side out of reset; bit 9 PCS side out of reset;
-       bits 19:16 contexts per channel (the build's value)
+       progress, which can read 1 in test mode; bit 8 core side out of reset;
+       bit 9 every pool takes PCS beats; bits 19:16 contexts per channel (the
+       build's value)
    * - 0x20
      - ``CORRECTED``
      - RO
      - 0
-     - symbols corrected, all channels
+     - symbol errors corrected, parity symbols included, all channels
    * - 0x24
      - ``UNCORRECTABLE``
      - RO
@@ -418,7 +423,9 @@ Registers
      - ``CRC_FAIL``
      - RO
      - 0
-     - received data flits that failed their check
+     - received data flits numbered E or above that failed their check,
+       including those after a failed flit of the same codeword. Flits below
+       E and the flits of a codeword above E are not checked.
    * - 0x30
      - ``NAK_SENT``
      - RO
@@ -428,10 +435,13 @@ Registers
      - ``REPLAYS``
      - RO
      - 0
-     - replays started, by nak or time-out
+     - replays started, by nak or time-out; a nak that moves a running
+       replay starts none
 
 Counters are 32 bits, wrap, and are cleared by ``rst_core_n``. A read returns
-a value taken during the request.
+a value taken during the request. ``STATUS`` bits 8 and 9 follow their resets
+two ``clk_cfg`` cycles late, so a read in the first cycles of a reset can
+still show 1.
 
 ``CONTROL.rate_b`` acts at once, under traffic. Each channel's clock mux stops
 its clock low, waits, and then starts the other clock, so no ``clk_fec``
@@ -547,11 +557,14 @@ Resets
 
 A reset is asserted asynchronously and released through a synchronizer in each
 domain, so the ports come out of reset within eight cycles of their clock
-after the release (plus the pool's rebuild, 128 ``clk_fec`` cycles, for the
-PCS beats). A codeword that is in the pool when its reset is asserted is lost
-and counted in ``DROPPED``. The channel's ``clk_fec`` side leaves reset only
-after the PCS writer has been clocked in reset, so a stopped ``clk_pcs`` holds
-the whole pool in reset.
+after the release. The PCS beats are taken again at most 170 ``clk_pcs``
+cycles after the release, and by the time ``STATUS`` bit 9 reads 1. A codeword
+that is in a pool when its reset is asserted, or that starts before the pool
+takes beats again, is lost. It gives a nak at its first flit not delivered or
+no verdict, it is not counted in ``DROPPED``, and the peer's retry time-out
+recovers it. The channel's ``clk_fec`` side leaves reset only after the PCS
+writer has been clocked in reset, so a stopped ``clk_pcs`` holds the whole
+pool in reset.
 
 Where requests meet
 -------------------
@@ -568,8 +581,8 @@ Where requests meet
        flit
      - the write goes first, and the read is repeated in the next cycle
    * - a nak for a port during that port's replay
-     - the running replay ends at the flit before the nak's number if that is
-       later, else the port restarts its replay from the nak's number
+     - the replay goes on from the nak's number at once, before or after the
+       flit that it would launch next
    * - an ack during a replay
      - entries are freed at once; the replay skips entries that the ack freed
    * - a retry time-out during any replay

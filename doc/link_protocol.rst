@@ -36,8 +36,9 @@ Transmit side
   changes nothing. Nak n acts only when n lies between the oldest entry and
   the next number. The models show that no other value reaches the transmit
   side, so the hardware can ignore it.
-- The retry timer starts again when the oldest entry changes and when a
-  replay starts. The protocol models treat the time-out as a free event, so
+- The retry timer starts again when the oldest entry changes. It stands
+  still while the port's replay waits or runs, and starts again when the
+  replay ends. The protocol models treat the time-out as a free event, so
   this choice comes from the reference model only.
 
 Receive side
@@ -65,9 +66,8 @@ Restart:
   enters the answered state. In that state it repeats its reply every
   ``GROUP_WAIT`` cycles and sends no data flit. The state ends when the port
   receives a data codeword, even an uncorrectable one, or a corrected
-  codeword that is not a restart. A repeated request resets the numbers
-  again, which changes nothing, because the port has neither sent nor
-  received data since the first one.
+  codeword that is not a restart. A repeated request is answered again and
+  changes no number.
 - A restarting port that receives a request answers it and also enters the
   answered state, but it keeps restarting.
 - A restarting port resumes only on a reply, and it ignores every request and

@@ -347,10 +347,10 @@ release runs in this order:
 3. The writer is released last and discards beats until each port's next
    start of codeword.
 
-Codewords lost in this way are counted in ``DROPPED`` and are recovered by
-replay. A core reset also restarts every port's sequence numbers through the
-restart handshake of :doc:`interface`, because a peer that kept its numbers
-would otherwise take new flits as already delivered.
+Codewords lost in this way are not counted in ``DROPPED`` and are recovered by
+the peer's retry time-out. A core reset also restarts every port's sequence
+numbers through the restart handshake of :doc:`interface`, because a peer that
+kept its numbers would otherwise take new flits as already delivered.
 
 Registers without a reset are of two kinds. Data and field registers (the
 writer's row and codeword fields, FIFO and queue words, the lanes' codeword
@@ -469,9 +469,12 @@ decode latencies. That round trip is about 25 to 35 flit times of the port.
 
 The rates for 4 and 16 ports are measured by the testbench run ``tx_rate``
 as the share of ``clk_core`` cycles that accept a flit, with every port
-offering flits and the peer answering after the round trip that its model
-gives. 200 Gb/s of flits needs 36.8% of the cycles. With 4 ports the rate
-is bound by the input, which takes at most one flit every two cycles. A
+offering flits and the testbench's peer carrying each verdict in its next
+codeword to the block. 200 Gb/s of flits needs 36.8% of the cycles. With 4
+ports the rate is bound by the input, which takes at most one flit every two
+cycles, so each port takes one flit in eight cycles. A port's share of 64
+flits then lasts 512 ``clk_core`` cycles, and the rate stays input-bound
+while every ack acts within 512 cycles of its flit's acceptance. A
 port sends an owed verdict with its next data group, and a null codeword
 only after it has numbered no flit for 17 to 24 cycles, so verdicts take
 few output slots. With 16 ports the rate stays below the plan's 50 to 65%,

@@ -49,8 +49,8 @@ other row. ``corr_valid`` has no ready: the top takes every beat.
 
 A group ``g`` holds symbols c(5g) to c(5g+4), c(5g) in bits 9:0. Groups 0 to
 102 of a codeword leave in order, possibly with idle cycles between them, and
-codewords of one channel never interleave. Group 102 holds c(510) to c(514);
-its last symbol is parity and is not used by the top.
+codewords of one channel never interleave. Group 102 holds c(510) to c(513),
+and its last symbol has no meaning and is not used by the top.
 
 Descriptor
 ~~~~~~~~~~

@@ -144,8 +144,7 @@ class TxPort:
         return self.outstanding >= self.window
 
     def ready(self):
-        return (not self.restarting and not self.answered and self.held is None
-                and self.replay_ptr is None)
+        return not self.restarting and self.held is None and self.replay_ptr is None
 
     def offer(self, flit):
         """txi_* transfer; the flit waits in the input register when the window is full"""
@@ -192,7 +191,9 @@ class TxPort:
         if not reply:
             self.owe_reply = True
             result = None
-            if not self.restarting:
+
+            # Reset on the first request only, because an answered port takes core flits
+            if not self.restarting and not self.answered:
                 self.reset_numbers()
                 self.owed = None
                 result = "reset"
@@ -242,8 +243,13 @@ class TxPort:
         before = len(self.out)
         self.now += 1
         self._step()
-        if self.entries:
+
+        # Hold the retry timer at zero until the replay has sent its last flit
+        if self.replay_ptr is not None:
+            self.timer = 0
+        elif self.entries:
             self.timer += 1
+
         self.restart_timer += 1
         self.since_reset += 1
         return self.out[-1] if len(self.out) > before else None

@@ -42,6 +42,10 @@ MUTANTS = [
      "            return result", "answered state"),
     ("replay.py", "if self.restarting and self.since_reset < self.retry_timeout:",
      "if False:", "restart guard"),
+    ("replay.py", "if not self.restarting and not self.answered:", "if not self.restarting:",
+     "repeated request"),
+    ("replay.py", "        if self.replay_ptr is not None:\n            self.timer = 0\n        elif",
+     "        if False:\n            self.timer = 0\n        elif", "retry timer hold"),
 ]
 
 

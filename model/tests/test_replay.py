@@ -197,6 +197,24 @@ class TransmitTest(unittest.TestCase):
         self.assertEqual(len(sent), 2)
         self.assertEqual(sent[1], (LinkWord(first_seq=0), [0, 1] + [None] * 8))
 
+    def test_retry_timer_stands_still_during_replay(self):
+        self.tx.retry_timeout = 50
+        feed(self.tx, 6)
+        starts = []
+        ends = []
+        for cycle in range(300):
+            flit = self.tx.step()
+            if flit is not None and flit.seq == 0:
+                starts.append(cycle)
+            if flit is not None and flit.seq == 5:
+                ends.append(cycle)
+
+        # Time each replay from the last flit of the one before it
+        gaps = [start - end for start, end in zip(starts[1:], ends[1:])]
+        self.assertGreaterEqual(len(gaps), 3)
+        self.assertEqual(set(gaps), {51})
+        self.assertEqual(starts[2] - starts[1], 56)
+
     def test_owed_verdict_in_null_codeword(self):
         self.tx.owe((NAK, 9))
         sent = run(self.tx, 10)
@@ -277,16 +295,44 @@ class RestartRuleTest(unittest.TestCase):
     def test_request_holds_data_until_peer_resumes(self):
         self.end.receive(*restart_word(False))
         self.assertTrue(self.end.tx.answered)
-        self.assertFalse(self.end.tx.ready())
+        self.assertTrue(self.end.tx.offer(DATA[0]))
+        sent = run(self.end.tx, 30)
+        self.assertEqual(len(sent), 3)
+        self.assertTrue(all(link.null for link, _ in sent))
 
         # A data codeword from the peer ends the wait
         self.end.receive(*group(0, 2))
         self.assertEqual(self.end.rx.expected, 2)
         self.assertFalse(self.end.tx.answered)
+        sent = run(self.end.tx, 30)
+        self.assertEqual(sent[3], (LinkWord(first_seq=0, ack_kind=ACK, ack_seq=1),
+                                   [0] + [None] * 9))
 
         # A request now starts a new restart
         self.end.receive(*restart_word(False))
         self.assertEqual(self.end.rx.expected, 0)
+
+    def test_repeated_request_answered_again(self):
+        self.end.receive(*restart_word(False))
+        self.assertTrue(self.end.tx.offer(DATA[0]))
+        run(self.end.tx, 5)
+        self.end.receive(None, None, "dropped")
+        self.assertEqual(self.end.tx.owed, (NAK, 0))
+
+        # Answer again and keep the owed nak and the waiting flit
+        self.end.receive(*restart_word(False))
+        self.assertTrue(self.end.tx.answered)
+        self.assertTrue(self.end.tx.owe_reply)
+        self.assertEqual(self.end.tx.owed, (NAK, 0))
+        self.assertEqual(self.end.tx.held, DATA[0])
+        self.assertEqual((self.end.rx.expected, self.end.tx.next_seq), (0, 0))
+
+        # Send the second reply, then the waiting flit as number 0
+        self.end.receive(*group(0, 1))
+        sent = run(self.end.tx, 40)
+        self.assertEqual(sent[1][0], LinkWord(ack_kind=RESTART, null=True, reply=True))
+        self.assertEqual(sent[2], (LinkWord(first_seq=0, ack_kind=ACK, ack_seq=0),
+                                   [0] + [None] * 9))
 
     def test_reply_to_running_port_gives_ack(self):
         self.end.rx.expected = 6

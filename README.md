@@ -121,7 +121,7 @@ release-top-1). The release has these outlines (run release-5, commit b94ec11):
 |---|---|---|---|
 | receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-5 (b94ec11) |
 | first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-5 (b94ec11) |
-| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound) | release-5 (b94ec11) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound while each ack acts within 512 cycles of its flit) | release-5 (b94ec11) |
 | transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-5 (b94ec11) |
 | partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 27 checks, record compared (lock compared by run lock-1) | release-5 (b94ec11) |
 | partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-5 (b94ec11) |
