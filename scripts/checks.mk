@@ -29,6 +29,7 @@ CHECK_TIMEOUT := 1800
 .PHONY: check-standby-power check-standby-power-fec_channel check-standby-power-keila_fec check-standby-power-fault
 .PHONY: check-ir-share check-ir-share-fault
 .PHONY: check-flat-timing check-flat-timing-trial check-flat-timing-fec_channel check-flat-timing-fault
+.PHONY: check-flat-timing-bound-fault check-flat-timing-input-fault
 
 checks: check-scan-fec_channel check-scan-keila_fec check-reset-x check-vt-fec_channel check-vt-keila_fec \
   check-clock-fec_channel check-clock-keila_fec check-standby-power check-ir-share check-flat-timing
@@ -98,10 +99,9 @@ check-vt-fec_channel-fault: $(VT_FEC_DESIGN)
 CLOCK_FEC_DB ?= $(FEC)/clock/clock.odb
 CLOCK_TOP_DB ?= $(TOP_FINAL)/final.odb
 PARTITION_LATENCY ?= $(FEC)/clock/latency.txt
-# The hierarchy's group leaves out clk_half: its twelve registers, all in the top's clock generator, form a
-# domain of their own that is clocked at the divider ahead of the trees on purpose and meets clk_core only
-# through synchronizers. Its own skew and insertion are still judged.
-CLOCK_LIMITS := CLOCK_SKEW=80 CLOCK_GROUP_SKEW=100 CLOCK_GROUP="clk_core clk_fec* scan_clk" CLOCK_PREFERENCE="clk_fec* clk_half"
+# The hierarchy's group holds clk_half, because its twelve registers in the channel switches launch the half leg's
+# enable into each switch's phase register and each receive lane's lane_phase, which clk_core clocks.
+CLOCK_LIMITS := CLOCK_SKEW=80 CLOCK_GROUP_SKEW=100 CLOCK_GROUP="clk_core clk_half clk_fec* scan_clk" CLOCK_PREFERENCE="clk_fec* clk_half"
 CLOCK_INSERTION_mode_a := clk_core 600 clk_fec* 600
 CLOCK_INSERTION_mode_b := clk_core 600 clk_fec* 700 clk_half 700
 CLOCK_INSERTION_scan_shift :=
@@ -184,9 +184,24 @@ FLAT_PARTITIONS := --partition $(FLAT_FEC_NETLIST) --partition-spef $(FLAT_FEC_S
   $(addprefix --instance u_chan,0 1 2 3) $(addprefix --macro-lib ,$(TOP_MACRO_LIBS))
 FLAT_COMMON := --layout "$(RUN_LAYOUT)" --timeout 1800
 
+# Every synchronizer's first stage is bounded at one core period, so that the bits of a Gray count and the flag
+# that masks them arrive within one cycle of each other. STATUS bit 9 alone has three, since it has no neighbour.
+FLAT_FIRST_STAGES := --first-stage-bound 941 --first-stage-exempt 'u_cfg_regs.u_pcs_ready.first*'
 check-flat-timing:
 	python3 scripts/flat_timing.py --top keila_fec --netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) $(FLAT_PARTITIONS) \
-	  --sdc-dir constraints/keila_fec --listed constraints/keila_fec/unconstrained_endpoints.txt $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat
+	  --sdc-dir constraints/keila_fec --listed constraints/keila_fec/unconstrained_endpoints.txt $(FLAT_FIRST_STAGES) $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat
+
+# Two copies of the check that must fail with exit 1: one with release 1.2's constraints, which bound the writer-ready
+# flags' first stages at 2823 ps, and one with the input delay taken off a decoded address bit
+check-flat-timing-bound-fault:
+	python3 scripts/flat_timing.py --top keila_fec --netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) $(FLAT_PARTITIONS) \
+	  --sdc-dir eco/base --mode mode_a --mode mode_b --corner SS --listed constraints/keila_fec/unconstrained_endpoints.txt \
+	  $(FLAT_FIRST_STAGES) $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat_bound_fault; test $$? -eq 1
+
+check-flat-timing-input-fault:
+	python3 scripts/flat_timing.py --top keila_fec --netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) $(FLAT_PARTITIONS) \
+	  --sdc-dir constraints/keila_fec --mode mode_a --mode mode_b --corner SS --drop-input-delay 'cfg_addr[2]' \
+	  --listed constraints/keila_fec/unconstrained_endpoints.txt $(FLAT_FIRST_STAGES) $(FLAT_COMMON) --out $(CHECKS)/keila_fec/flat_input_fault; test $$? -eq 1
 
 # The placed top with ideal clocks and no top parasitics, to try the script before the top is routed; never a verdict
 check-flat-timing-trial: $(TOP)/place/place.v

@@ -11,6 +11,8 @@ import time
 
 RESULT = re.compile(r"^flat: RESULT (\S+) (\S+) setup_ps (\S+) hold_ps (\S+)$")
 UNCONSTRAINED = re.compile(r"(\d+) unconstrained endpoints?", re.I)
+NO_INPUT_DELAY = re.compile(r"(\d+) input ports? missing set_input_delay", re.I)
+FIRST = re.compile(r"^flat: FIRST (\S+) (max_delay|clock) (\S+)$")
 
 
 class FlatError(Exception):
@@ -71,10 +73,48 @@ def run_session(args, mode, corner, sdc, log_path):
     endpoints = [line.strip() for line in unconstrained_lines if line.strip() and not UNCONSTRAINED.search(line)]
     if len(endpoints) != unconstrained:
         raise FlatError(f"{mode} {corner}: the report counts {unconstrained} unconstrained endpoints but names {len(endpoints)}")
+    # Take the inputs without an input delay as unconstrained too
+    delay_lines = section(lines, "NO INPUT DELAY")
+    counts = [int(match.group(1)) for match in map(NO_INPUT_DELAY.search, delay_lines) if match]
+    if not counts and any(line.strip() for line in delay_lines):
+        raise FlatError(f"{mode} {corner}: cannot read the report of inputs without an input delay")
+    inputs = [line.strip() for line in delay_lines if line.strip() and not NO_INPUT_DELAY.search(line)]
+    if len(inputs) != sum(counts):
+        raise FlatError(f"{mode} {corner}: the report counts {sum(counts)} inputs without an input delay but names {len(inputs)}")
+    endpoints += inputs
+
+    first_stages = []
+    for line in section(lines, "FIRST STAGES"):
+        match = FIRST.match(line)
+        if not match:
+            raise FlatError(f"{mode} {corner}: cannot read the first stage line '{line}'")
+        first_stages.append((match.group(1), match.group(2), float(match.group(3))))
     setup, hold = float(results[0].group(3)), float(results[0].group(4))
     if abs(setup) > 1e20 or abs(hold) > 1e20:
         raise FlatError(f"{mode} {corner}: no constrained path")
-    return setup, hold, unmatched, endpoints
+    return setup, hold, unmatched, endpoints, first_stages
+
+
+def drop_input_delay(text, port, netlist):
+    """Write the bus of a port out bit by bit in the input delays of an SDC, leaving that port out."""
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+    if not match:
+        raise FlatError(f"{port} is no bit of a bus")
+    bus, bit = match.group(1), int(match.group(2))
+    declaration = re.search(rf"^\s*input\s+\[(\d+):(\d+)\]\s+{bus}\s*;", open(netlist).read(), re.M)
+    if not declaration:
+        raise FlatError(f"the netlist declares no input bus {bus}")
+    high, low = sorted((int(declaration.group(1)), int(declaration.group(2))), reverse=True)
+    rest = " ".join(f"{bus}[{index}]" for index in range(low, high + 1) if index != bit)
+    lines = text.splitlines(keepends=True)
+    changed = 0
+    for number, line in enumerate(lines):
+        if line.startswith("set_input_delay") and f"{bus}[*]" in line:
+            lines[number] = line.replace(f"{bus}[*]", rest)
+            changed += 1
+    if changed == 0:
+        raise FlatError(f"no input delay of the SDC names {bus}[*]")
+    return "".join(lines)
 
 
 def matches(pattern, name):
@@ -112,7 +152,10 @@ def main():
     parser.add_argument("--layout", required=True, help="command that runs one Tcl script of the timer")
     parser.add_argument("--trial", action="store_true", help="accept a top without parasitics; the result is no verdict")
     parser.add_argument("--fault", action="store_true", help="add a constraint on a pin that does not exist to a copy of each SDC")
+    parser.add_argument("--drop-input-delay", metavar="PORT", help="take the input delay off one port in a copy of each SDC")
     parser.add_argument("--listed", help="unconstrained endpoints that are expected, each with its mode and reason")
+    parser.add_argument("--first-stage-bound", type=float, help="largest required time in ps on a synchronizer's first stage")
+    parser.add_argument("--first-stage-exempt", action="append", default=[], help="first stage pin pattern that may have a looser bound")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -152,8 +195,24 @@ def main():
                 handle.write("set_false_path -to [get_pins u_no_such_cell/D]\n")
             say(f"fault: {faulty} adds a false path to a pin that does not exist")
             sdc = faulty
+        if args.drop_input_delay:
+            faulty = os.path.join(args.out, f"{mode}_no_input_delay.sdc")
+            with open(faulty, "w") as handle:
+                handle.write(drop_input_delay(open(sdc).read(), args.drop_input_delay, args.netlist))
+            say(f"fault: {faulty} takes the input delay off {args.drop_input_delay}")
+            sdc = faulty
         for corner in corners:
-            setup, hold, unmatched, endpoints = run_session(args, mode, corner, sdc, os.path.join(args.out, f"{mode}_{corner}.log"))
+            setup, hold, unmatched, endpoints, first_stages = run_session(args, mode, corner, sdc, os.path.join(args.out, f"{mode}_{corner}.log"))
+            loose = []
+            if args.first_stage_bound is not None and mode != "scan_shift":
+                if not first_stages:
+                    raise FlatError(f"{mode} {corner}: no synchronizer first stage found")
+                for pin, kind, required in first_stages:
+                    exempt = any(matches(pattern, pin) for pattern in args.first_stage_exempt)
+                    if not exempt and (kind != "max_delay" or required > args.first_stage_bound):
+                        loose.append(pin)
+                        say(f"{mode} {corner}: first stage {pin} is bounded by {kind} at {required:.1f} ps, above {args.first_stage_bound:.0f} ps")
+                say(f"{mode} {corner}: {len(first_stages)} first stages, {len(loose)} above {args.first_stage_bound:.0f} ps")
             for line in unmatched:
                 say(f"{mode} {corner}: unmatched constraint: {line.strip()}")
             unlisted = []
@@ -165,7 +224,7 @@ def main():
                     unlisted.append(endpoint)
             for endpoint in unlisted:
                 say(f"{mode} {corner}: unconstrained and not listed: {endpoint}")
-            rows.append((mode, corner, setup, hold, len(unmatched), len(endpoints), len(unlisted)))
+            rows.append((mode, corner, setup, hold, len(unmatched), len(endpoints), len(unlisted), len(loose)))
 
     # Every listed pattern must still name an endpoint, so that the list stays true
     stale = [entry for entry in listed if entry["used"] == 0 and (entry["mode"] == "*" or entry["mode"] in modes)]
@@ -173,11 +232,11 @@ def main():
         say(f"listed pattern on line {entry['line']} names no unconstrained endpoint: {entry['mode']} {entry['pattern']}")
 
     # Summarize
-    print(f"flat: {'mode':<12}{'corner':<8}{'setup ps':>10}{'hold ps':>10}{'unmatched':>11}{'unconstrained':>15}{'unlisted':>10}")
+    print(f"flat: {'mode':<12}{'corner':<8}{'setup ps':>10}{'hold ps':>10}{'unmatched':>11}{'unconstrained':>15}{'unlisted':>10}{'loose first':>13}")
     misses = len(stale)
-    for mode, corner, setup, hold, unmatched, unconstrained, unlisted in rows:
-        print(f"flat: {mode:<12}{corner:<8}{setup:>10.1f}{hold:>10.1f}{unmatched:>11}{unconstrained:>15}{unlisted:>10}")
-        misses += (setup < 0) + (hold < 0) + (unmatched > 0) + (unlisted > 0)
+    for mode, corner, setup, hold, unmatched, unconstrained, unlisted, loose in rows:
+        print(f"flat: {mode:<12}{corner:<8}{setup:>10.1f}{hold:>10.1f}{unmatched:>11}{unconstrained:>15}{unlisted:>10}{loose:>13}")
+        misses += (setup < 0) + (hold < 0) + (unmatched > 0) + (unlisted > 0) + (loose > 0)
     if misses:
         say(f"FAIL: {misses} misses over {len(rows)} sessions" + (" (trial)" if args.trial else ""))
         return 1

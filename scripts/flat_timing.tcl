@@ -48,6 +48,19 @@ puts "flat: UNCONSTRAINED START"
 check_setup -verbose -unconstrained_endpoints
 puts "flat: UNCONSTRAINED END"
 
+# List the inputs without an input delay
+puts "flat: NO INPUT DELAY START"
+check_setup -verbose -no_input_delay
+puts "flat: NO INPUT DELAY END"
+
+# List the bound on every synchronizer's first stage
+puts "flat: FIRST STAGES START"
+foreach path_end [find_timing_paths -to [get_pins -quiet {*.first$*/D}] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set kind [expr {[$path_end is_path_delay] ? "max_delay" : "clock"}]
+  puts [format "flat: FIRST %s %s %.1f" [get_full_name [[$path_end vertex] pin]] $kind [expr {[$path_end required] * 1e12}]]
+}
+puts "flat: FIRST STAGES END"
+
 # Report the worst slack each way and the worst paths
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
