@@ -77,7 +77,7 @@ $(FEC)/views/fec_channel.lef: $(FEC)/views/fec_channel_slow.lib
 # Top: clock trees, global route with its timing in each mode, detailed route, final database, GDS and picture
 TOP_VIEWS := $(addprefix $(FEC)/views/fec_channel_,slow.lib fast.lib)
 TOP_CLOCK_LIB := $(CLOCK_LIB) flow/keila_fec/setup.tcl flow/keila_fec/clocks.tcl $(TOP_VIEWS) \
-  $(addprefix constraints/keila_fec/,flow.sdc mode_b.sdc scan_shift.sdc)
+  eco/base/flow.sdc eco/base/mode_b.sdc constraints/keila_fec/scan_shift.sdc
 TOP_MACRO_LEFS := $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram_256x128.lef $(FEC)/views/fec_channel.lef
 
 .PHONY: clock-cts-keila_fec global-route-keila_fec route-keila_fec gds-keila_fec

@@ -120,19 +120,19 @@ $(FEC)/views/fec_channel.lef: $(FEC)/views/fec_channel_slow.lib
 # Top synthesis, with register enables turned into clock gates
 TOP_CLOCK_GATE := ICGx1_ASAP7_75t_R
 $(TOP)/synth/inputs.sha: $(FEC)/views/fec_channel_slow.lib FORCE
-	$(call stamp,$(TOP_SOURCES) $(FEC)/views/fec_channel_slow.lib constraints/keila_fec/mode_a.sdc tools/synth.tcl,keila_fec RVT $(TOP_CLOCK_GATE) $(THREADS))
+	$(call stamp,$(TOP_SOURCES) $(FEC)/views/fec_channel_slow.lib eco/base/mode_a.sdc tools/synth.tcl,keila_fec RVT $(TOP_CLOCK_GATE) $(THREADS))
 
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha
 	@echo "flow: synthesis of keila_fec"
 	$(TOOL_VERSIONS) > $(@D)/versions.txt
-	SYNTH_TOP=keila_fec SYNTH_OUT=$(@D) SYNTH_SDC=constraints/keila_fec/mode_a.sdc \
+	SYNTH_TOP=keila_fec SYNTH_OUT=$(@D) SYNTH_SDC=eco/base/mode_a.sdc \
 	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(FEC)/views/fec_channel_slow.lib" \
 	SYNTH_RESETS="rst_core_n rst_pcs_n rst_cfg_n" SYNTH_BLACKBOXES=fec_channel SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) \
 	$(TIMED) timeout 3600 $(RUN_SYNTH) 2>&1 | tee $(@D)/log.txt
 
 # Top floorplan
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/synth.v $(FEC)/views/fec_channel.lef FORCE
-	$(call stamp,$(TOP)/synth/synth.v $(FEC)/views/fec_channel.lef flow/keila_fec/setup.tcl flow/keila_fec/floorplan.tcl flow/keila_fec/grid.tcl constraints/keila_fec/flow.sdc $(FLOOR_LIB),$(THREADS))
+	$(call stamp,$(TOP)/synth/synth.v $(FEC)/views/fec_channel.lef flow/keila_fec/setup.tcl flow/keila_fec/floorplan.tcl flow/keila_fec/grid.tcl eco/base/flow.sdc $(FLOOR_LIB),$(THREADS))
 
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 	@echo "flow: floorplan of keila_fec"
@@ -141,7 +141,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 
 # Top placement, then its timing in modes A and B
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(TOP)/floorplan/floorplan.def flow/keila_fec/setup.tcl constraints/keila_fec/flow.sdc $(PLACE_LIB),$(THREADS))
+	$(call stamp,$(TOP)/floorplan/floorplan.def flow/keila_fec/setup.tcl eco/base/flow.sdc $(PLACE_LIB),$(THREADS))
 
 $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	@echo "flow: placement of keila_fec"

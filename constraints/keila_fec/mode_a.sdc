@@ -89,8 +89,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 # Resets
 # Bound each asynchronous reset to one core period, since every domain releases it through its own synchronizer.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
-# Bound the pool state into the register block's writer status synchronizers three core periods, since it passes the clears of the pool chain on the way, and these single bits have no neighbours to keep in step with.
-set_max_delay 2823 -ignore_clock_latency -from [get_clocks {clk_fec* clk_pcs}] -to [get_pins {u_cfg_regs.u_pcs_ready.first*/D u_cfg_regs.g_drop?*?.u_writer_ready.first*/D}]
+# Bound the pool state into STATUS bit 9's synchronizer three core periods, since it passes the clears of the pool chain on the way, and this single bit has no neighbours to keep in step with.
+# The writer-ready flags keep the one-period bound of every first stage below, because a writer reset clears the drop count one clk_pcs edge after the flag falls, and the count's extra register hides the clear only while the flag arrives no later than the count.
+set_max_delay 2823 -ignore_clock_latency -from [get_clocks {clk_fec* clk_pcs}] -to [get_pins {u_cfg_regs.u_pcs_ready.first*/D}]
 # Leave out hold on the asynchronous resets, because their synchronizers take them at any time.
 set_false_path -hold -from [get_ports {rst_core_n rst_pcs_n rst_cfg_n}]
 

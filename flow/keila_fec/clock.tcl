@@ -116,7 +116,7 @@ report_clock_trees $stage_dir/tree {fakeregfile_128x64 fakeram_256x128}
 
 # Time mode B and scan shift too, which the layout SDC does not time.
 # Their scenes get wire estimates only from an estimate made after they exist.
-add_timing_mode mode_b constraints/keila_fec/mode_b.sdc
+add_timing_mode mode_b $mode_b_sdc
 add_timing_mode scan_shift constraints/keila_fec/scan_shift.sdc
 estimate_parasitics -placement
 report_scene_slacks clock

@@ -4,7 +4,7 @@ source flow/keila_fec/setup.tcl
 source flow/lib/eco.tcl
 read_views $vt_list $macro_lefs $macro_libs 0
 read_db $::env(ECO_DB)
-read_sdc $flow_sdc
+read_sdc constraints/keila_fec/flow.sdc
 set_platform_rules
 
 # Apply one round of edits and report what it changed

@@ -23,7 +23,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_report_file $stage_dir/congestion.rpt
 
 # Time mode B and scan shift as well; their scenes get wire estimates only from an estimate made after they exist
-add_timing_mode mode_b constraints/keila_fec/mode_b.sdc
+add_timing_mode mode_b $mode_b_sdc
 add_timing_mode scan_shift constraints/keila_fec/scan_shift.sdc
 estimate_parasitics -global_routing
 report_stage global_route_before_repair

@@ -22,7 +22,9 @@ set macro_libs [list \
   $lib_dir/fakeregfile_128x64.lib \
   $lib_dir/fakeram_256x128.lib \
   $partition_dir/fec_channel_slow.lib]
-set flow_sdc constraints/keila_fec/flow.sdc
+# The layout up to its final database is the routed top of release 1.1, where the ECO starts, so it keeps the constraints that it was built with
+set flow_sdc eco/base/flow.sdc
+set mode_b_sdc eco/base/mode_b.sdc
 
 # Floorplan, in um
 set utilization 0.55
