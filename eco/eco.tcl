@@ -7,7 +7,7 @@ source scripts/clock_paths.tcl
 read_corner_views $vt_list $macro_libs
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc constraints/keila_fec/flow.sdc
 set_propagated_clock [all_clocks]
 set_platform_rules
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
@@ -52,6 +52,12 @@ foreach inst $swapped {
         }
       }
     }
+  }
+}
+# A cell that the edits remove counts as changed too
+foreach name [dict keys $masters] {
+  if {[$block findInst $name] eq "NULL"} {
+    dict set listed $name 1
   }
 }
 set file [open $stage_dir/changed.txt w]

@@ -11,7 +11,7 @@ gds = "build/keila_fec/eco/final.gds"
 [frozen]
 start = "build/keila_fec/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "the clock ECO of release 1.2 swaps clock buffers of the routed top for inverters and the matched delays for balanced hold buffers, adds a hold buffer to channel 1's clock after its join to keep its latency, and adds three hold cells, on two scan inputs and on a reset synchronizer's reset; the cells listed are those it swaps or adds"
+reason = "the clock ECO swaps clock buffers of the routed top for inverters and the matched delays for balanced hold buffers, adds a hold buffer to channel 1's clock after its join to keep its latency, and adds three hold cells, on two scan inputs and on a reset synchronizer's reset; it puts the twelve clk_half leg registers behind a delay chain, removes the hold buffers after their half_enable outputs and adds a hold cell to each half leg request synchronizer; the cells listed are those it swaps, adds or removes, and the registers whose clock it moves"
 # Cells that the ECO swaps or adds, written by eco/frozen_except.py
 except = [
   "clkbuf_0__017964_",
@@ -265,9 +265,65 @@ except = [
   "clkbuf_leaf_9__017966_",
   "clkbuf_leaf_9__017967_",
   "eco_clock_delay_181972",
+  "eco_half_delay_081982",
+  "eco_half_delay_181981",
+  "eco_half_delay_281980",
+  "eco_half_delay_381979",
+  "eco_half_delay_481978",
+  "eco_half_delay_581977",
+  "eco_half_delay_681976",
+  "hold51119",
+  "hold51120",
+  "hold51121",
+  "hold51122",
+  "hold51123",
+  "hold51124",
+  "hold51125",
+  "hold51126",
+  "hold51189",
+  "hold51190",
+  "hold51191",
+  "hold51192",
+  "hold51193",
+  "hold51194",
+  "hold51195",
+  "hold51196",
+  "hold51197",
+  "hold51198",
+  "hold51199",
+  "hold51200",
+  "hold51201",
+  "hold51202",
+  "hold51203",
+  "hold51204",
+  "hold51966",
+  "hold51967",
+  "hold51968",
+  "hold51969",
+  "hold51970",
+  "hold51971",
+  "hold51972",
+  "hold51973",
+  "hold55667",
+  "hold55668",
+  "hold55669",
+  "hold55670",
+  "hold55671",
   "u_clock_gen.g_channel[0].u_leg_delay.g_stage[0].u_buf",
+  "u_clock_gen.g_channel[0].u_switch.half_enable$_DFF_P_",
+  "u_clock_gen.g_channel[0].u_switch.u_half_request.first$_DFF_P_",
+  "u_clock_gen.g_channel[0].u_switch.u_half_request.q$_DFF_P_",
   "u_clock_gen.g_channel[1].u_leg_delay.g_stage[0].u_buf",
+  "u_clock_gen.g_channel[1].u_switch.half_enable$_DFF_P_",
+  "u_clock_gen.g_channel[1].u_switch.u_half_request.first$_DFF_P_",
+  "u_clock_gen.g_channel[1].u_switch.u_half_request.q$_DFF_P_",
   "u_clock_gen.g_channel[2].u_leg_delay.g_stage[0].u_buf",
+  "u_clock_gen.g_channel[2].u_switch.half_enable$_DFF_P_",
+  "u_clock_gen.g_channel[2].u_switch.u_half_request.first$_DFF_P_",
+  "u_clock_gen.g_channel[2].u_switch.u_half_request.q$_DFF_P_",
   "u_clock_gen.g_channel[3].u_leg_delay.g_stage[0].u_buf",
+  "u_clock_gen.g_channel[3].u_switch.half_enable$_DFF_P_",
+  "u_clock_gen.g_channel[3].u_switch.u_half_request.first$_DFF_P_",
+  "u_clock_gen.g_channel[3].u_switch.u_half_request.q$_DFF_P_",
 ]
 # End of the list
