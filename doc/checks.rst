@@ -287,14 +287,16 @@ if the pin matches no register or more than one.
      - the level's own registers of each clock, in every mode
    * - skew across the hierarchy
      - 100
-     - ``clk_core``, ``clk_fec*`` and ``scan_clk`` together, partitions
-       included, in every mode
+     - ``clk_core``, ``clk_half``, ``clk_fec*`` and ``scan_clk`` together,
+       partitions included, in every mode
 
-The hierarchy's group leaves out ``clk_half``. Its twelve registers, the
-half legs of the channel switches, form a domain of their own in the clock
-generator, clocked right after the divider, and meet ``clk_core`` only
-through synchronizers. Their own insertion (700 ps) and skew (80 ps) are
-still judged.
+The hierarchy's group holds ``clk_half``. Its twelve registers, the half
+legs of the channel switches, launch ``half_enable``, which reaches each
+switch's ``phase`` register and each receive lane's ``lane_phase`` through
+``phase_next``, and those registers run on ``clk_core``. On the routed top of
+release 1.2, where these registers sit right behind the divider at 162.0 ps,
+the check fails in mode B at SS with 403.8 ps across the group (run
+faults-5).
 
 In scan shift every register of the top is on ``scan_clk``, so the whole top
 is one domain there. A partition's own skew is judged by the partition's
@@ -558,16 +560,39 @@ to ``u_chan3`` with ``read_spef -path``, and the mode's SDC from
 
 A session prints the worst setup and hold slack with the three worst paths
 of each clock group, and lists the endpoints that ``check_setup`` finds
-unconstrained. Every warning printed while the SDC is read counts as a
-constraint that matched nothing. Endpoints left unconstrained on purpose
-are listed in ``constraints/keila_fec/unconstrained_endpoints.txt``, each
-with its mode and reason: the 18 unread inputs of the register port in modes
-A and B, the ``clk_half`` legs' registers and the inputs of their gates and
+unconstrained and the inputs that it finds without an input delay. An
+input that has a fanout but lost its input delay is no unconstrained
+endpoint, so the second list is what catches it. Every warning printed
+while the SDC is read counts as a constraint that matched nothing.
+Endpoints and inputs left unconstrained on purpose are listed in
+``constraints/keila_fec/unconstrained_endpoints.txt``, each with its mode
+and reason: the 18 unread inputs of the register port in modes A and B
+(``cfg_addr[1:0]`` and ``cfg_wdata[31:16]``, bit by bit, since the address
+bits above and the data bits below are decoded and written), the
+asynchronous resets and the clock ports that a mode does not use, the
+``clk_half`` legs' registers and the inputs of their gates and
 synchronizers where ``clk_half`` is held still (mode A and scan shift), and
 the clock generator's reset synchronizer, whose only bound is the maximum
-delay from the reset ports. The check fails with exit 1 on a negative
-slack, an unlisted unconstrained endpoint, a listed pattern that no longer
-names an endpoint, or an unmatched constraint in any session. Without the
+delay from the reset ports.
+
+The session also lists the required time of every synchronizer's first
+stage (``*.first$*/D``) in the top. In modes A and B each must be a maximum
+delay of at most 941 ps, one core period, so that the bits of a Gray count
+and the flag that masks them arrive within one cycle of each other. This
+matters for the register block's drop counts: a writer reset clears a
+channel's count one ``clk_pcs`` edge after its writer-ready flag falls, and
+the count passes one more ``clk_core`` register than the flag, which hides
+the clear only while the flag reaches its first stage no later than the
+count. ``STATUS`` bit 9's synchronizer (``u_cfg_regs.u_pcs_ready``) alone
+has 2823 ps, because it is a single bit with no neighbour.
+
+The check fails with exit 1 on a negative slack, an unlisted unconstrained
+endpoint or input, a listed pattern that no longer names one, a first stage
+bounded above 941 ps, or an unmatched constraint in any session.
+``check-flat-timing-bound-fault`` runs modes A and B at SS with the
+constraints of release 1.2 in ``eco/base``, whose writer-ready flags have
+2823 ps, and ``check-flat-timing-input-fault`` with the input delay taken
+off ``cfg_addr[2]``. Both must fail with exit 1 (run faults-5). Without the
 list, run top-route-6 failed on all 39, 19 and 16 endpoints.
 It fails with exit 2 while the top's final netlist or SPEF is missing, and
 when a session crashes, runs past 30 minutes or prints no result.

@@ -678,7 +678,12 @@ within a few um of each other. The ``clk_core`` leg is the matched delay, a
 strong buffer and the leg gate. The
 ``clk_half`` leg starts at the divider's inverted output, which drives the
 stop gate (a NOR with ``test_mode``) and one strong buffer, and ends at the
-half leg gate. The legs meet in the join, and the root gate follows. The nets
+half leg gate. The twelve registers of the half legs take ``clk_half`` from
+that buffer through a delay chain of six HB4xp67 and a BUFx4, which puts them
+at the ``clk_core`` tree's insertion, because their ``half_enable`` reaches
+each switch's ``phase`` register and each receive lane's ``lane_phase``
+through ``phase_next``, and both run on ``clk_core``. The legs meet in the
+join, and the root gate follows. The nets
 between these cells carry no tree, so both modes see the same cells in the
 same places. The root gate drives the channel's ``clk_fec`` tree, which
 reaches the partition's clock pin on its north edge and the top's
