@@ -498,3 +498,41 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - ``make check-clock-keila_fec``, which fails on the layout of commit
        0f5472b (run checks-4) and passes on the release layout (runs eco-21
        and release-5)
+   * - E3
+     - The register block masks each channel's Gray drop count while the
+       writer-ready flag is low, which hides a count cleared by a writer
+       reset only while the flag reaches its first synchronizer stage no
+       later than the count. The constraints of release 1.2 bounded the
+       count's first stages at 941 ps but the flag's at 2823 ps, so a
+       layout that used the slack could add up to 7 codewords to
+       ``DROPPED`` that were never dropped.
+     - medium
+     - Fixed in the constraints of every mode: only ``STATUS`` bit 9's
+       synchronizer keeps 2823 ps. Release 1.2's layout already met
+       941 ps there.
+     - ``make check-flat-timing``, whose first-stage bound fails with
+       release 1.2's constraints (run faults-5)
+   * - E4
+     - Each switch's ``half_enable`` on ``clk_half`` reaches the
+       ``clk_core`` registers ``phase`` and ``lane_phase`` through
+       ``phase_next`` with no synchronizer, but the clock check left
+       ``clk_half`` out of the hierarchy's skew group on the claim that it
+       meets ``clk_core`` only through synchronizers. The twelve leg
+       registers were clocked about 350 ps ahead of those registers, and
+       hold buffers made up the difference.
+     - medium
+     - Fixed in the clock ECO: a delay chain on the leg registers' clock
+       pins puts them at the ``clk_core`` tree's insertion, and the hold
+       buffers after ``half_enable`` are removed.
+     - ``make check-clock-keila_fec`` with ``clk_half`` in the group, which
+       fails on release 1.2's layout with 403.8 ps in mode B (run faults-5)
+   * - E5
+     - The flat timing check took an input with a fanout that had lost its
+       input delay for constrained, and its list matched decoded address
+       bits and written data bits with ``cfg_addr[?]`` and
+       ``cfg_wdata[1?]``.
+     - medium
+     - Fixed in the check: it also judges the inputs without an input
+       delay, and the list names the unread bits one by one.
+     - ``make check-flat-timing-input-fault``, with the input delay taken
+       off ``cfg_addr[2]``, which release 1.2's check passed (run faults-5)
