@@ -1285,3 +1285,47 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 986 s
      - :doc:`2026-12-23-release-5`
+   * - faults-5
+     - 8bd030d
+     - top
+     - the own checks on release 1.2's layout and constraints, and the two new fault targets of the flat timing check on the new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fail as they must: first stages of the four writer-ready flags at 2784.7 to 2788.2 ps with release 1.2's constraints; clk_half in the group, 403.8 ps (SS) and 270.4 ps (FF) in mode B on release 1.2's layout; cfg_addr[2] without an input delay unlisted (release 1.2's check passed it)
+     - :doc:`2026-12-23-release-1-3-checks`
+   * - checks-7
+     - 8bd030d
+     - top
+     - clock, flat timing, pulse width and rate switch with routed delays on the top with the half leg ECO, working build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all pass: hierarchy group with clk_half 66.2 ps (SS), 74.8 ps (FF) in mode B; flat setup 0.0 ps, hold +4.8 ps; no switch shortens a phase at 1,093 pins
+     - :doc:`2026-12-23-release-1-3-checks`
+   * - yosys-retry-4
+     - 8bd030d
+     - top
+     - the test command's sign-off run of lock, design, bench, coverage and mutants without the one-thread guard, replaced machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; four passes do not show the crash gone
+     - :doc:`2026-12-23-release-1-3-checks`
+   * - ci-17
+     - cc1e758
+     - CI
+     - clean-clone CI run with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 1,827 s (beside the release run)
+     - :doc:`2026-12-23-release-1-3-checks`

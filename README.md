@@ -18,6 +18,17 @@ generate indices), the clock generator and the pin groups are marked.
 
 ## Status
 
+Commit 8bd030d and later carry release 1.3's layout: the same RTL, a clock
+ECO that also puts the twelve `clk_half` leg registers at the `clk_core`
+tree's insertion, the writer-ready flags' first stages bounded at one core
+period, and a flat timing check that judges inputs without an input delay
+(record `runs/2026-12-23-release-1-3-checks.rst`: clock check, flat timing,
+pulse width and the routed-delay rate switch pass on it, run checks-7, and
+each new check fails on release 1.2's layout or constraints, run faults-5).
+A whole `make signoff` of it from a clean checkout (run release-6) had not
+finished when this commit was made, so the status and figures below are
+those of release 1.2.
+
 Release 1.2 changes the routed top of release 1.1 by a clock ECO (`eco/`) and
 is **signed off at both levels**. `make signoff` from a clean checkout of
 commit b94ec11 into an empty build (run release-5) built both levels and the
