@@ -1329,3 +1329,25 @@ global and detailed routing on.
      - n/a
      - 11 passed, 0 failed, 1,827 s (beside the release run)
      - :doc:`2026-12-23-release-1-3-checks`
+   * - release-6
+     - 8bd030d
+     - top
+     - make signoff RECORD=keila_fec_eco from a clean clone into an empty build
+     - 0.0
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - SIGNOFF PASS fec_channel (27 checks) and keila_fec_eco (29 checks); 172,985 um2 die
+     - :doc:`2026-12-24-release-6`
+   * - checks-8
+     - 8bd030d
+     - top
+     - scan shift, reset X, threshold share and standby power on the 1.3 layout, working build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all pass: 32,382 scan bits, SLVT 0.9%, standby 12.8% (top)
+     - :doc:`2026-12-24-release-6`

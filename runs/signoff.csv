@@ -33,16 +33,16 @@ keila_fec_eco,bench_fec_latency_cycles,73
 keila_fec_eco,bench_rx_gbps,200.09
 keila_fec_eco,bench_tx_rate_16_ports_pct,14.6
 keila_fec_eco,bench_tx_rate_4_ports_pct,49.8
-keila_fec_eco,cell_area_um2,14842.4
+keila_fec_eco,cell_area_um2,14840.2
 keila_fec_eco,core_area_um2,169311
 keila_fec_eco,die_area_um2,172985
-keila_fec_eco,excepted_endpoints,2372
+keila_fec_eco,excepted_endpoints,2364
 keila_fec_eco,exceptions,35
-keila_fec_eco,hold_slack_ns,0.008274
+keila_fec_eco,hold_slack_ns,0.008343
 keila_fec_eco,max_delays_ns,5.646
 keila_fec_eco,period_ns,0.941
-keila_fec_eco,power_mw,317.861
+keila_fec_eco,power_mw,317.867
 keila_fec_eco,setup_slack_ns,0
 keila_fec_eco,synth_cells,50021
 keila_fec_eco,timed_endpoints,116744
-keila_fec_eco,wire_length_um,1.17535e+06
+keila_fec_eco,wire_length_um,1.1753e+06

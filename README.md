@@ -12,38 +12,37 @@ beside 20 SRAMs.
 
 ![Routed top](doc/images/keila_fec.png)
 
-The picture is the routed top of release 1.2, made by `make eco-keila_fec`.
+The picture is the routed top of release 1.3, made by `make eco-keila_fec`.
 The power grid is faint, and the partitions, the SRAMs (numbered by their
 generate indices), the clock generator and the pin groups are marked.
 
 ## Status
 
-Commit 8bd030d and later carry release 1.3's layout: the same RTL, a clock
-ECO that also puts the twelve `clk_half` leg registers at the `clk_core`
-tree's insertion, the writer-ready flags' first stages bounded at one core
-period, and a flat timing check that judges inputs without an input delay
-(record `runs/2026-12-23-release-1-3-checks.rst`: clock check, flat timing,
-pulse width and the routed-delay rate switch pass on it, run checks-7, and
-each new check fails on release 1.2's layout or constraints, run faults-5).
-A whole `make signoff` of it from a clean checkout (run release-6) had not
-finished when this commit was made, so the status and figures below are
-those of release 1.2.
-
-Release 1.2 changes the routed top of release 1.1 by a clock ECO (`eco/`) and
+Release 1.3 changes the routed top of release 1.1 by a clock ECO (`eco/`) and
 is **signed off at both levels**. `make signoff` from a clean checkout of
-commit b94ec11 into an empty build (run release-5) built both levels and the
-ECO, gave SIGNOFF PASS for the channel partition (27 checks, record
+commit 8bd030d into an empty build (run release-6) built both levels and the
+ECO, and gave SIGNOFF PASS for the channel partition (27 checks, record
 compared) and for the ECO'd top with its own configuration
 `signoff/keila_fec_eco.toml` (29 checks in every mode and corner, the frozen
 check against release 1.1's routed top included; its record of figures was
-written to `runs/signoff.csv`), and then ran every own check without an
-error, in 220 minutes. The whole run of release 1.1's top
-(`make signoff-keila_fec`, `signoff/keila_fec.toml`) is left out of
-`make signoff`, because the ECO's configuration makes the same checks on the
-ECO'd layout; it still builds and signs off as before. The clone of that run
-had no locked limits beside it, so the sign-off command's lock check had
-nothing to compare there; the same command's lock comparison in this
-repository's own folder passes (run lock-1).
+written to `runs/signoff.csv`). That run's own checks (`make checks`) had not
+finished when this commit was made, so the own checks of the same layout
+stand from the working build at commit 8bd030d, whose ECO changed the same
+cells (runs checks-7 and checks-8): all pass. The clone of run release-6 had
+no locked limits beside it, so the sign-off command's lock check had
+nothing to compare there; `signoff lock` in this repository's own folder
+compares them.
+
+Release 1.3 closes three settings of 1.2 that were looser than the RTL
+relies on. The writer-ready flags' first synchronizer stages have the
+941 ps bound of the drop counts that they mask. The twelve `clk_half` leg
+registers, which launch `half_enable` into the `clk_core` registers
+`phase` and `lane_phase`, sit among the `clk_core` registers behind a
+delay chain, and the clock check's hierarchy group holds `clk_half`
+(66.2 ps at SS and 74.8 ps at FF in mode B against 100 ps). The flat timing
+check judges inputs without an input delay and names the register port's
+unread bits one by one. Each check fails on release 1.2's layout or
+constraints (run faults-5).
 
 The channel clocks' duty cycle is closed. The specification states how the
 rate-switch requirement is measured: at every channel clock pin, with routed
@@ -68,6 +67,23 @@ reached by no run yet and need directed tests; the other three are argued
 in the verification plan to be unable to change an output.
 
 ## Release notes
+
+**1.3** (tag `v1.3` on the commit that carries this note; if it does not
+reach a clone, this note and commit 8bd030d, the commit of run release-6,
+stand for it). The RTL is that of 1.2. Three settings that were looser than
+the RTL relies on are closed. The writer-ready flags' first synchronizer
+stages now have the one-period bound (941 ps) of the drop counts that they
+mask, in modes A and B and in the flow constraints; the routed top of 1.1,
+where the ECO starts, keeps the constraints it was built with (`eco/base`).
+The clock ECO also puts the twelve `clk_half` leg registers behind a chain
+of six HB4xp67 and a BUFx4, so that they sit among the `clk_core` registers
+that take `half_enable` through `phase_next`, removes the hold buffers that
+made up for their early clock and adds a hold cell to each half leg request
+synchronizer; the clock check's hierarchy group now holds `clk_half`. The
+flat timing check judges inputs without an input delay and every
+synchronizer's first-stage bound, and its list names the register port's
+unread bits one by one. Each of these checks fails on release 1.2's layout
+or constraints (run faults-5). Open: as in the status above.
 
 **1.2** (tag `v1.2` on the commit that carries this note; tags `v1.0` and
 `v1.1` did not reach a fresh clone of main, so if `v1.2` does not either,
@@ -130,35 +146,35 @@ release-top-1). The release has these outlines (run release-5, commit b94ec11):
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-5 (b94ec11) |
-| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-5 (b94ec11) |
-| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound while each ack acts within 512 cycles of its flit) | release-5 (b94ec11) |
-| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-5 (b94ec11) |
-| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 27 checks, record compared (lock compared by run lock-1) | release-5 (b94ec11) |
-| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-5 (b94ec11) |
-| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-5 (b94ec11) |
-| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-5 (b94ec11) |
-| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-5 (b94ec11) |
-| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-5 (b94ec11) |
-| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-5 (b94ec11) |
-| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-5 (b94ec11) |
-| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | release-5 (b94ec11) |
-| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks, ECO'd top, frozen against 1.1 | release-5 (b94ec11) |
-| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-5 (b94ec11) |
-| top die area goal | at most 173,000 um2 | 172,985 um2 | release-5 (b94ec11) |
-| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.3 ps (FF, scan shift) | release-5 (b94ec11) |
-| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +4.7 ps (FF, mode B), every mode | release-5 (b94ec11) |
-| clock insertion, every register | 600 ps (700 through the divider) | mode A 541.8 ps, mode B 565.5 ps at the latest register (SS) | release-5 (b94ec11) |
-| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`); across the hierarchy 64.0 ps in mode A and 68.9 ps in mode B at SS, 74.9 ps at FF; `scan_clk` in scan shift 64.0 ps (SS), 74.9 ps (FF) | release-5 (b94ec11) |
-| top routing and DRC | clean | router clean; sign-off DRC clean | release-5 (b94ec11) |
-| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS; with the partition 1.14% and 0.92% | release-5 (b94ec11) |
-| top power, sign-off workload at TT | none set | 317.9 mW, SRAMs from their Liberty (estimate) | release-5 (b94ec11) |
-| standby power, top | at most 15% of full load | 12.8% of 140.8 mW | release-5 (b94ec11) |
-| SLVT share, routed top | at most 28% | 0.9% of the whole design, the partitions included | release-5 (b94ec11) |
-| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | release-5 (b94ec11) |
-| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 120 ps distortion budget | timer: 466.7 to 479.8 ps high at SS and FF (0.1 ps inside the band at FF); simulation: 462.5 to 476.9 ps; `clk_core` leaves up to 34.0 ps of distortion | release-5, checks-6 (b94ec11, 12b6407) |
-| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | release-5 (b94ec11) |
-| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-5 (b94ec11) |
+| receive throughput, sustained workload | at least 199.5 Gb/s | 200.09 Gb/s | release-6 (8bd030d) |
+| first flit after last symbol, no contention | at most 96 `clk_fec` cycles | 73 in mode A and in mode B | release-6 (8bd030d) |
+| transmit rate, 4 ports | full rate planned | 49.8% of cycles, full 200 Gb/s (input-bound while each ack acts within 512 cycles of its flit) | release-6 (8bd030d) |
+| transmit rate, 16 ports | 50 to 65% planned | 14.6% of cycles, 40% of line rate (open) | release-6 (8bd030d) |
+| partition sign-off, every mode and corner | SIGNOFF PASS | PASS, 27 checks, record compared | release-6 (8bd030d) |
+| partition setup and hold, routed, 5% OCV | 0 ps | +36.7 ps (SS), +11.3 ps (FF) | release-6 (8bd030d) |
+| partition clock latency and skew | 600 ps, 80 ps | 172.0 ps, 8.7 ps | release-6 (8bd030d) |
+| partition static IR drop | 1% | 0.30% VDD, 0.26% VSS | release-6 (8bd030d) |
+| partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-6 (8bd030d) |
+| partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-6 (8bd030d) |
+| partition die area goal | at most 19,900 um2 | 19,862 um2 | release-6 (8bd030d) |
+| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-6 (8bd030d) |
+| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | release-6 (8bd030d) |
+| top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks, ECO'd top, frozen against 1.1 | release-6 (8bd030d) |
+| top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-6 (8bd030d) |
+| top die area goal | at most 173,000 um2 | 172,985 um2 | release-6 (8bd030d) |
+| top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.3 ps (FF, scan shift) | release-6 (8bd030d) |
+| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +4.8 ps (FF, mode B), every mode; every synchronizer first stage within 941 ps but `STATUS` bit 9's | checks-7 (8bd030d) |
+| clock insertion, every register | 600 ps (700 through the divider) | mode A 541.6 ps, mode B 562.8 ps at the latest register (SS) | checks-7 (8bd030d) |
+| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`); across the hierarchy, `clk_half` included, 63.8 ps in mode A and 66.2 ps in mode B at SS, 74.8 ps at FF; `scan_clk` in scan shift 63.8 ps (SS), 74.9 ps (FF) | checks-7 (8bd030d) |
+| top routing and DRC | clean | router clean; sign-off DRC clean | release-6 (8bd030d) |
+| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD (release-6); with the partition 1.14% VDD and 0.92% VSS on release 1.2 (release-5, not rerun) | release-6 (8bd030d), release-5 (b94ec11) |
+| top power, sign-off workload at TT | none set | 317.9 mW, SRAMs from their Liberty (estimate) | release-6 (8bd030d) |
+| standby power, top | at most 15% of full load | 12.8% of full load | checks-8 (8bd030d) |
+| SLVT share, routed top | at most 28% | 0.9% of 397,231 cells, the partitions included | checks-8 (8bd030d) |
+| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | checks-8 (8bd030d) |
+| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 120 ps distortion budget | timer: 466.8 to 479.8 ps high at FF (0.1 ps inside the band); simulation: 462.7 to 477.0 ps; every mode passes | checks-7 (8bd030d) |
+| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | checks-7 (8bd030d) |
+| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-6 (8bd030d) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
