@@ -1,5 +1,5 @@
-Release 1.3: the ECO'd top of commit 8bd030d signed off from a clean checkout (runs release-6, checks-8)
-========================================================================================================
+Release 1.3: the ECO'd top of commit 8bd030d signed off from a clean checkout (runs release-6, checks-8, lock-2)
+================================================================================================================
 
 ``make signoff RECORD=keila_fec_eco`` ran from a clean clone of commit
 8bd030d with ``build`` linked to an empty folder (run release-6, from 21:59
@@ -45,3 +45,6 @@ Own checks of the same layout, in the working build at commit 8bd030d
 Not run on 1.3's layout: the shared IR drop check (``check-ir-share``,
 which reads a whole sign-off run's IR results, 1.14% VDD on release 1.2),
 ``make handoff`` and its view check.
+
+``signoff lock`` in the repository's own folder at commit 94b61c6 (run
+lock-2): 0 of 2 locked files missing or changed, LOCK PASS.

@@ -1351,3 +1351,14 @@ global and detailed routing on.
      - n/a
      - all pass: 32,382 scan bits, SLVT 0.9%, standby 12.8% (top)
      - :doc:`2026-12-24-release-6`
+   * - lock-2
+     - 94b61c6
+     - project
+     - signoff lock in the repository's own folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LOCK PASS, 0 of 2 locked files missing or changed
+     - :doc:`2026-12-24-release-6`

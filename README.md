@@ -31,7 +31,7 @@ stand from the working build at commit 8bd030d, whose ECO changed the same
 cells (runs checks-7 and checks-8): all pass. The clone of run release-6 had
 no locked limits beside it, so the sign-off command's lock check had
 nothing to compare there; `signoff lock` in this repository's own folder
-compares them.
+passes (run lock-2).
 
 Release 1.3 closes three settings of 1.2 that were looser than the RTL
 relies on. The writer-ready flags' first synchronizer stages have the
@@ -135,7 +135,7 @@ from a report, a review or a failing test: the clock generator's stop gate
 (review P15), the `clk_core` leg's enable registers on the `clk_core`
 tree (the clock check of run top-route-5), the verdict queue and the PCS
 writer (reviews P8, P9), and the assertions held until the first reset (run
-release-top-1). The release has these outlines (run release-5, commit b94ec11):
+release-top-1). The release has these outlines (run release-6, commit 8bd030d):
 
 | level | die | core | cells (synthesis) | utilization |
 |---|---|---|---|---|
