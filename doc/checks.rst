@@ -734,14 +734,14 @@ corners loaded would write.
 
    * - target
      - result
-   * - ``check-gds-keila_fec``
-     - pass: four places, 661,030 shapes on 11 layers and 1,092,884
-       instances, as in the partition's GDS, 30 s
+   * - ``check-gds-keila_fec`` (run handoff-6)
+     - pass: four places, 656,907 shapes on 11 layers and 1,090,265
+       instances, as in the partition's GDS
    * - ``check-gds-keila_fec-fault``
      - fails as it must: no shapes, and the box differs
-   * - ``check-views-keila_fec`` (run handoff-1)
-     - fails: 196 of 200 figures agree, within 0.8 ps; the reset ports'
-       setup reads 954.4 ps in the view against 319.4 ps at SS and 973.3
-       against 629.6 ps at FF, in modes A and B
-   * - ``check-views-keila_fec-fault``
+   * - ``check-views-keila_fec`` (run handoff-6)
+     - fails: 196 of 200 figures agree, within 1.7 ps; the reset ports'
+       setup reads 751.7 ps in the view against 238.3 ps at SS and 890.2
+       against 575.3 ps at FF, in modes A and B
+   * - ``check-views-keila_fec-fault`` (run handoff-6)
      - fails as it must: 31 of 34 figures differ

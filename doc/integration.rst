@@ -9,15 +9,18 @@ it. Port functions, registers and the link protocol are in
 :doc:`interface`, and the clock and reset structure inside the block is in
 :doc:`specification`.
 
-These files come from the layout of release 1.2: the routed top of run
-top-route-8 with the clock ECO of run eco-21, which rebuilds the channel
+These files come from the layout of release 1.3: the routed top of run
+top-route-8 with the clock ECO (``eco/``), which rebuilds the channel
 clocks' matched delays, puts inverter pairs into their trees and a delay
-cell into channel 1's. Both levels are signed off on it: ``make signoff``
-from a clean checkout gives SIGNOFF PASS for the partition and for the
-ECO'd top in every mode and corner, and every own check passes, flat timing
-across the hierarchy and the clock skew included (run release-5). The clock and port figures below that name run handoff-2 are
-those of release 1.1, whose trees outside the channel clocks the ECO left
-alone. Every miss that you must plan around is listed under `Known misses`_.
+cell into channel 1's, and puts the twelve ``clk_half`` leg registers
+behind a delay chain at the ``clk_core`` tree's insertion. Both levels are
+signed off on it: ``make signoff`` from a clean checkout gave SIGNOFF PASS
+for the partition and for the ECO'd top in every mode and corner (run
+release-6), and every own check of that run passes, flat timing across the
+hierarchy and the clock skew included (run checks-9). The views, and the
+clock and port figures below that name run handoff-6, were built from that
+run's layout. Every miss that you must plan around is listed under `Known
+misses`_.
 
 Hand-off files
 --------------
@@ -107,8 +110,8 @@ clock.
 
 The timing views carry each clock pin's own tree to the top's registers as
 clock tree path arcs. The table gives the earliest and latest register
-that each pin reaches, as both the views and the routed database give them
-(run handoff-2). The ``clk_core`` figures cover the top's ``clk_core``,
+that each pin reaches, as the routed database gives them; the views give
+the same figures within 0.1 ps (run handoff-6). The ``clk_core`` figures cover the top's ``clk_core``,
 ``clk_half`` and ``clk_fec`` registers. Note that the earliest
 ``clk_core`` register is the clock divider, which is clocked at the bare
 root on purpose.
@@ -122,23 +125,23 @@ root on purpose.
      - mode B, SS
      - mode B, FF
    * - ``clk_core``
-     - 49.0 to 519.8
-     - 31.7 to 328.2
-     - 49.0 to 533.5
-     - 31.7 to 334.3
+     - 47.3 to 504.3
+     - 30.6 to 320.7
+     - 47.3 to 527.0
+     - 30.6 to 338.0
    * - ``clk_pcs``
-     - 465.5 to 498.8
-     - 282.6 to 304.8
-     - 465.5 to 498.8
-     - 282.6 to 304.8
+     - 465.7 to 499.1
+     - 282.8 to 305.1
+     - 465.7 to 499.1
+     - 282.8 to 305.1
    * - ``clk_cfg``
      - 444.1 to 479.3
      - 261.8 to 281.7
      - 444.1 to 479.3
      - 261.8 to 281.7
 
-In scan shift ``scan_clk`` reaches every register of the top, 56.8 to
-527.2 ps at SS and 34.2 to 330.4 ps at FF (run handoff-2). These figures
+In scan shift ``scan_clk`` reaches every register of the top, 55.2 to
+513.3 ps at SS and 33.2 to 322.8 ps at FF (run handoff-6). These figures
 leave out the partitions' registers, which the top reaches through each
 partition's ``clk_fec`` pin.
 
@@ -149,7 +152,7 @@ the constraints on each clock port, so its arrivals lie somewhat later than
 those of the views. The limits are those of :doc:`specification`, section
 Clock trees.
 
-.. list-table:: Clock insertion and skew at SS (runs eco-21, release-5)
+.. list-table:: Clock insertion and skew at SS (run checks-9)
    :header-rows: 1
 
    * - figure
@@ -159,23 +162,22 @@ Clock trees.
      - limit
    * - partitions' registers, mean of each partition
      - 503.8 to 530.2 ps
-     - 529.0 to 554.1 ps
+     - 526.5 to 551.4 ps
      - 524.5 to 551.0 ps
      - 600 ps in mode A, 700 ps in mode B
    * - latest register, partitions included
-     - 541.8 ps
-     - 565.5 ps
-     - 562.5 ps
+     - 541.6 ps
+     - 562.8 ps
+     - 562.4 ps
      - 600 ps in mode A, 700 ps in mode B
-   * - skew across the hierarchy
-     - 64.0 ps
-     - 68.9 ps
-     - 64.0 ps
+   * - skew across the hierarchy (in mode B with ``clk_half``)
+     - 63.8 ps
+     - 66.2 ps
+     - 63.8 ps
      - 100 ps (80 ps within the ``scan_clk`` domain in scan shift)
 
 At FF the skew across the hierarchy is 74.9 ps in mode A, 74.8 ps in mode
-B and 74.9 ps in scan shift. Release 1.1 read 70.4, 71.7 and 70.4 ps at SS
-(run top-route-8).
+B and 74.9 ps in scan shift (run checks-9).
 
 When you time the block with its views, propagate your clock to the block's
 pins, because the views add their own tree. With an ideal clock the timer
@@ -201,18 +203,18 @@ The phases of the channel clocks are measured as the specification states
 (section Channel clock duty cycle). At every channel clock pin, with routed
 delays at SS and FF, no phase during or after a switch may be shorter than
 the phase that ``clk_core`` gives at that pin in steady mode A, and none is
-(runs eco-21 and release-5, 1,093 pins). The steady phases themselves are
+(run checks-9, 1,093 pins). The steady phases themselves are
 not half a period exactly, because every clock cell delays its two edges a
-little differently. In release 1.2 the steady high phase in mode A lies at
-462.5 to 473.2 ps at SS and 463.8 to 476.9 ps at FF at every channel clock
-pin of the top, in simulation with the routed delays, and 466.7 to
+little differently. The steady high phase in mode A lies at
+462.7 to 473.3 ps at SS and 463.9 to 477.0 ps at FF at every channel clock
+pin of the top, in simulation with the routed delays, and 466.8 to
 479.8 ps by the timer without derates; a group of channel 1's registers at
 FF lies 0.1 ps inside the band's upper end there, and the simulation reads
 them about 3 ps lower. Inside the partitions, whose trees
 add their own distortion, the registers read 475.1 to 478.4 ps. The
-``clk_core`` registers read up to 504.5 ps high at SS. Time your own half-cycle paths at
-the block's ports, if any, with those figures. In release 1.1 the channel
-clocks' low phase was 444.6 to 453.9 ps at the partitions' pins at SS.
+``clk_core`` registers read up to 504.5 ps high at SS (run checks-9). Time
+your own half-cycle paths at the block's ports, if any, with those
+figures.
 
 Port budgets
 ------------
@@ -220,15 +222,16 @@ Port budgets
 Every port is registered inside the block. The constraints give your side
 of each path as an input or output delay, counted from the mean clock
 arrival at the top's registers rather than from the clock pin. The
-reference register of each clock is named in the hand-off SDC. At SS the
-clock reaches the reference register of ``clk_core`` 444 to 471 ps after
-the edge at its pin, that of ``clk_pcs`` 472 to 493 ps after and that of
-``clk_cfg`` 465 to 478 ps after. The earlier figure counts for hold and the
-later one for setup. At FF the same figures are 289 to 299, 284 to 295 and
-273 to 280 ps (run handoff-2). An input with a 380 ps budget must
-therefore arrive at the pin at most 380 ps after the clock edge reaches the
-top's registers, which is about 850 ps after the edge at the ``clk_core``
-pin at SS.
+reference register of each clock is named in the hand-off SDC, which was
+written at SS, where it is the register nearest the clock's mean arrival.
+At SS the clock reaches the reference register of ``clk_core`` 441 to
+465 ps after the edge at its pin, that of ``clk_pcs`` 473 to 493 ps after
+and that of ``clk_cfg`` 465 to 478 ps after. The earlier figure counts for
+hold and the later one for setup. At FF the registers nearest the mean
+arrival there see 287 to 296, 284 to 295 and 273 to 280 ps (run
+handoff-6). An input with a 380 ps budget must therefore arrive at the pin
+at most 380 ps after the clock edge reaches the top's registers, which is
+about 845 ps after the edge at the ``clk_core`` pin at SS.
 
 .. list-table:: Maximum input and output delays (ps)
    :header-rows: 1
@@ -299,7 +302,7 @@ misses`_).
 
 The table below gives the worst slack of each group within the block at
 these budgets, from the routed database of the release layout with the
-hand-off constraints, without derates or driving cells (run handoff-2).
+hand-off constraints, without derates or driving cells (run handoff-6).
 Each figure is the block's margin beyond the budget, and none of it is
 yours to take.
 
@@ -313,44 +316,44 @@ yours to take.
      - mode B, FF
    * - ``pcs_*`` in
      - 218.8 / 135.9
-     - 370.4 / 50.3
+     - 370.5 / 50.2
      - 711.8 / 135.9
-     - 863.4 / 50.3
+     - 863.5 / 50.2
    * - ``txi_*`` in
-     - 173.8 / 102.5
-     - 342.0 / 58.8
-     - 145.8 / 102.5
-     - 314.0 / 58.8
+     - 177.1 / 105.8
+     - 343.7 / 60.3
+     - 149.1 / 105.8
+     - 315.7 / 60.3
    * - ``txi_ready`` out
-     - 188.6 / 195.6
-     - 316.7 / 101.5
-     - 160.6 / 195.6
-     - 288.7 / 101.5
+     - 188.6 / 195.7
+     - 316.6 / 101.7
+     - 160.6 / 195.7
+     - 288.6 / 101.7
    * - ``rxf_ready`` in
-     - 146.3 / 145.9
-     - 326.5 / 71.4
-     - 118.3 / 145.9
-     - 298.5 / 71.4
+     - 149.6 / 149.1
+     - 328.3 / 72.9
+     - 121.6 / 149.1
+     - 300.3 / 72.9
    * - ``rxf_*`` out
      - 143.2 / 151.8
-     - 294.4 / 75.0
+     - 294.3 / 75.1
      - 115.2 / 151.8
-     - 266.4 / 75.0
+     - 266.3 / 75.1
    * - ``rxa_*`` out
-     - 157.6 / 190.3
-     - 303.0 / 95.0
-     - 129.6 / 190.3
-     - 275.0 / 95.0
+     - 157.5 / 190.3
+     - 302.9 / 95.1
+     - 129.5 / 190.3
+     - 274.9 / 95.1
    * - ``txo_ready`` in
-     - 140.6 / 169.4
-     - 333.5 / 81.3
-     - 112.6 / 169.4
-     - 305.5 / 81.3
+     - 143.9 / 172.7
+     - 335.3 / 82.8
+     - 115.9 / 172.7
+     - 307.3 / 82.8
    * - ``txo_*`` out
      - 165.7 / 129.1
-     - 282.7 / 61.7
+     - 282.6 / 61.8
      - 137.7 / 129.1
-     - 254.7 / 61.7
+     - 254.6 / 61.8
    * - ``cfg_*`` in
      - 4135.2 / 125.4
      - 4466.7 / 55.2
@@ -362,22 +365,21 @@ yours to take.
      - 4424.6 / 253.2
      - 4595.1 / 117.3
    * - ``scan_in`` in
-     - 239.0 / 91.1
-     - 387.7 / 40.4
-     - 211.0 / 77.4
-     - 363.6 / 34.3
+     - 242.7 / 66.7
+     - 390.8 / 47.6
+     - 214.7 / 44.0
+     - 367.5 / 29.5
    * - ``scan_out`` out
-     - 174.9 / 203.2
-     - 400.0 / 93.1
-     - 133.7 / 203.2
-     - 366.0 / 93.1
+     - 147.2 / 203.0
+     - 404.6 / 93.1
+     - 96.5 / 203.0
+     - 359.4 / 93.1
 
-In scan shift every group keeps at least 4,365 ps of setup and 42.5 ps of
-hold at these budgets (run handoff-2). The sign-off timing of the release
+In scan shift every group keeps at least 4,358 ps of setup and 53.1 ps of
+hold at these budgets (run handoff-6). The sign-off timing of the release
 layout, with the 5% derate and the driving cells of the sign-off
 constraints, meets setup and hold in every mode and corner: setup 0.0 ps at
-SS in modes A and B, hold +8.3 ps at FF (run release-5; release 1.1 read
-+8.6 ps, run release-3).
+SS in modes A and B, hold +8.3 ps at FF in scan shift (run release-6).
 
 Resets
 ------
@@ -426,7 +428,7 @@ restart handshake of :doc:`interface`. The testbench run ``resets``
 applies each of the three resets alone under traffic, with an access in
 the first cycle after it ends, and a core reset released while ``clk_pcs``
 is stopped. It passes on the RTL, and from every start on the synthesized and final
-netlists of the release layout (run release-5).
+netlists of the release layout (run release-6).
 
 Supplies
 --------
@@ -438,15 +440,15 @@ so connect each of them.
 
 The sign-off workload takes 317.9 mW at TT (0.7 V), partitions and SRAMs
 included, which is about 454 mA through ``VDD`` and back through ``VSS``
-(run release-5). The SRAM share of
+(run release-6). The SRAM share of
 that figure comes from their typical Liberty power and is an estimate.
 
 The static IR drop limit of 3% a rail is shared as 2% for the top and 1%
 for the partition. The top's grid is the one of review P16, which the
 release layout carries. With ideal supplies on every M9 strap, the top
-drops 0.84% on ``VDD`` and 0.66% on ``VSS`` on the release layout, and
-the partition 0.30% and 0.26%, so the block uses 1.14% of ``VDD`` and 0.92%
-of ``VSS`` (run release-5). No share of the
+drops 0.84% on ``VDD`` and 0.66% on ``VSS`` on the release layout (run
+release-6), and the partition 0.30% and 0.26%, so the block uses 1.14% of
+``VDD`` and 0.92% of ``VSS`` (run checks-9). No share of the
 3% is set aside for your grid, so any drop between your supply and the
 block's M9 straps comes on top of these figures.
 
@@ -488,7 +490,7 @@ half-rate clock gates, and with them every channel clock, are unknown, so
 shift one whole pass of the longest chain (4,015 bits) before you
 compare. The top's chains hold 16,058 scan flip-flops in all, and the
 twelve ``clk_half`` leg registers are not among them. The shift through all
-20 chains passes in simulation, 32,382 bits compared (run scan-top-3). No
+20 chains passes in simulation, 32,382 bits compared (run checks-9). No
 capture patterns have been made or run.
 
 SRAMs
@@ -535,12 +537,12 @@ Known misses
      - run
    * - reset ports in the views
      - the 941 ps limit from the reset ports is missing from the views,
-       which read setup at 752.1 ps where the database reads 238.5 ps at SS
-       (890.4 against 575.4 ps at FF); 196 of 200 figures agree within 2 ps
-     - handoff-4
+       which read setup at 751.7 ps where the database reads 238.3 ps at SS
+       (890.2 against 575.3 ps at FF); 196 of 200 figures agree within 2 ps
+     - handoff-6
    * - transmit rate with 16 ports
      - 14.6% of cycles, 40% of line rate, against 50 to 65% planned
-     - bench-5
+     - release-6
 
 Each stands open in the sign-off's list of pending items. The last is a
 performance shortfall of the RTL, given in :doc:`specification` and as
@@ -558,33 +560,33 @@ release layout, or its power grid, has closed.
    * - low phase of the channel clocks, pulse width check and simulation
      - steady mode A phases of every channel clock pin within 461.1 to
        479.9 ps by the timer and in simulation, at SS and FF, after the
-       clock ECO of release 1.2; the requirement is measured against the
-       steady phase at each pin, and no switch shortens a phase
-     - eco-21, release-5
+       clock ECO; the requirement is measured against the steady phase at
+       each pin, and no switch shortens a phase
+     - checks-9
    * - setup and hold, sign-off timing
      - met in every mode and corner, setup 0.0 ps at SS in modes A and B
-       (the replay SRAMs' input and a lockup latch of the transmit path, no
-       margin), hold +8.3 ps at FF in scan shift
-     - release-5
+       (no margin), hold +8.3 ps at FF in scan shift
+     - release-6
    * - gate-level runs from a random start
      - pass from every start on both netlists, 24 of 24
-     - release-5
+     - release-6
    * - setup and hold, flat timing across the hierarchy
      - met in every mode, worst setup 0.0 ps at SS in modes A and B, worst
-       hold +4.7 ps at FF in mode B
-     - release-5
+       hold +4.8 ps at FF in mode B; every synchronizer's first stage
+       within its bound
+     - checks-9
    * - clock insertion and skew
-     - latest register 541.8 ps in mode A against 600 ps and 565.5 ps in
+     - latest register 541.6 ps in mode A against 600 ps and 562.8 ps in
        mode B against 700 ps; skew across the hierarchy at most 74.9 ps
-       against 100 ps, and the ``scan_clk`` domain in scan shift within
-       74.9 ps against 80 ps
-     - eco-21, release-5
+       against 100 ps, ``clk_half`` included, and the ``scan_clk`` domain
+       in scan shift within 74.9 ps against 80 ps
+     - checks-9
    * - static IR drop
      - top 0.84% ``VDD`` and 0.66% ``VSS`` against 2%; with the partition
        1.14% ``VDD`` and 0.92% ``VSS`` against 3%
-     - release-5
+     - release-6, checks-9
 
 Apart from the reset ports, the views agree with the routed database within
 2 ps in every port group's worst setup and hold and every clock pin's
 latency, in each mode at SS and FF, and the largest gap is 1.7 ps (run
-handoff-4).
+handoff-6).

@@ -10,8 +10,11 @@ and on the ECO'd top, the top's with its record written to
 ``runs/signoff.csv``. The ECO changed the same cells as in the working
 build (the two ``changed.txt`` files are equal). The top's sign-off run
 took about 4.8 hours, longer than release-5's because CI and the working
-build's checks shared the machine for its first part. The run's own checks
-(``make checks``) had not finished when its results were committed.
+build's checks shared the machine for its first part. Its make was stopped
+during the own checks' standby power check, after the scan shift, reset X,
+threshold share and clock checks had passed; ``make checks`` then ran whole
+in the same clone and build, and every own check passed (run checks-9,
+:doc:`2026-12-24-release-6-checks`).
 
 .. code-block:: text
 
@@ -32,8 +35,8 @@ hold +8.3 ps in both (8.343 against 8.274 ps), power 317.87 against
 317.86 mW, top IR drop 0.837% VDD in both, 49,905 logic cells in both.
 The partition's figures equal release-5's.
 
-Own checks of the same layout, in the working build at commit 8bd030d
-(checks-7 in the closure record, and checks-8 here):
+Before checks-9, the own checks of the same layout ran in the working build
+at commit 8bd030d (checks-7 in the closure record, and checks-8 here):
 
 .. code-block:: text
 
@@ -42,9 +45,9 @@ Own checks of the same layout, in the working build at commit 8bd030d
    vt: PASS: SLVT is 0.4% of 71632 cells, within 28%; 0.9% of 397231 cells, within 28%
    power: standby is 0.1% of full load (partition); 12.8% of full load (top), limit 15%
 
-Not run on 1.3's layout: the shared IR drop check (``check-ir-share``,
-which reads a whole sign-off run's IR results, 1.14% VDD on release 1.2),
-``make handoff`` and its view check.
+The shared IR drop check (``check-ir-share``) ran in checks-9 on this run's
+build, and ``make handoff`` with its view check in handoff-6 on a copy of
+it.
 
 ``signoff lock`` in the repository's own folder at commit 94b61c6 (run
 lock-2): 0 of 2 locked files missing or changed, LOCK PASS.

@@ -1362,3 +1362,36 @@ global and detailed routing on.
      - n/a
      - LOCK PASS, 0 of 2 locked files missing or changed
      - :doc:`2026-12-24-release-6`
+   * - checks-9
+     - 8bd030d
+     - top
+     - make checks whole in the clone and build of release-6, after that run's make was stopped during the standby power check
+     - 0.0 (flat, SS)
+     - n/a
+     - +4.8 (flat, FF, mode B)
+     - n/a
+     - n/a
+     - every own check passes: shared IR 1.14% VDD, 0.92% VSS; skew 66.2 ps (mode B, SS); standby 12.8%; 0 of 1,093 pins shortened
+     - :doc:`2026-12-24-release-6-checks`
+   * - handoff-6
+     - 077327f
+     - top
+     - make handoff and the view check on a copy of release-6's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views written; 196 of 200 figures agree within 2 ps (largest gap 1.7 ps); reset ports 751.7 against 238.3 ps at SS (known miss); fault run fails
+     - :doc:`2026-12-24-release-6-checks`
+   * - yosys-retry-5
+     - 077327f
+     - top
+     - the test command's sign-off run of lock, design, bench, coverage and mutants without the one-thread guard on Yosys
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; the same five surviving mutants
+     - :doc:`2026-12-24-release-6-checks`

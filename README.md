@@ -19,19 +19,22 @@ generate indices), the clock generator and the pin groups are marked.
 ## Status
 
 Release 1.3 changes the routed top of release 1.1 by a clock ECO (`eco/`) and
-is **signed off at both levels**. `make signoff` from a clean checkout of
-commit 8bd030d into an empty build (run release-6) built both levels and the
-ECO, and gave SIGNOFF PASS for the channel partition (27 checks, record
-compared) and for the ECO'd top with its own configuration
-`signoff/keila_fec_eco.toml` (29 checks in every mode and corner, the frozen
-check against release 1.1's routed top included; its record of figures was
-written to `runs/signoff.csv`). That run's own checks (`make checks`) had not
-finished when this commit was made, so the own checks of the same layout
-stand from the working build at commit 8bd030d, whose ECO changed the same
-cells (runs checks-7 and checks-8): all pass. The clone of run release-6 had
-no locked limits beside it, so the sign-off command's lock check had
-nothing to compare there; `signoff lock` in this repository's own folder
-passes (run lock-2).
+is **signed off at both levels**. `make signoff RECORD=keila_fec_eco` from a
+clean checkout of commit 8bd030d into an empty build (run release-6) built
+both levels and the ECO, and gave SIGNOFF PASS for the channel partition
+(27 checks, record compared) and for the ECO'd top with its own
+configuration `signoff/keila_fec_eco.toml` (29 checks in every mode and
+corner, the frozen check against release 1.1's routed top included; its
+record of figures was written to `runs/signoff.csv`). That run's make was
+stopped during the standby power check, so `make checks` ran again whole
+in the same clone and build, where make found every layout stage up to
+date (run checks-9): every own check passes, the shared IR drop and flat
+timing across the hierarchy included. `make handoff` built the hand-off
+views from that layout, and their check agrees with the routed database in
+196 of 200 figures; the other four are the reset ports' known miss (run
+handoff-6). The clone of run release-6 had no locked limits beside it, so
+the sign-off command's lock check had nothing to compare there; `signoff
+lock` in this repository's own folder passes (run lock-2).
 
 Release 1.3 closes three settings of 1.2 that were looser than the RTL
 relies on. The writer-ready flags' first synchronizer stages have the
@@ -50,19 +53,20 @@ delays at SS and FF, no phase during or after a switch may be shorter than
 the phase that `clk_core` gives at that pin in steady mode A. No switch does
 so at any of 1,093 pins, and every channel clock pin's steady phases lie
 within 1% of 470.5 ps at SS and FF, by the timer and in the routed-delay
-simulation (runs eco-21, release-5). The margin is small in one place: at FF
+simulation (run checks-9). The margin is small in one place: at FF
 a group of channel 1's registers reads 479.8 ps high by the timer, 0.1 ps
 inside the band's upper end (the simulation reads them about 3 ps lower). The
 scan shift skew that the ECO's first version opened is closed: the
-`scan_clk` domain spreads over 64.0 ps at SS and 74.9 ps at FF against 80 ps.
+`scan_clk` domain spreads over 63.8 ps at SS and 74.9 ps at FF against 80 ps
+(run checks-9).
 
 Still open, each in `signoff/pending`: the transmit rate with 16 ports
 (14.6% of cycles against the 50 to 65% planned), the reset ports' maximum
-delay, which the top's Liberty views cannot carry (runs handoff-4, handoff-5), and a
+delay, which the top's Liberty views cannot carry (run handoff-6), and a
 tool item: sign-off's Yosys runs on one thread, a guard against a crash
 seen in two CI runs (runs ci-6, ci-9) that is not proven; the mutant check
-passed three times without it (runs yosys-retry-1 to yosys-retry-3). Two
-of the five mutants that survive the top's sign-off draw (run release-5) are
+passed five times without it (runs yosys-retry-1 to yosys-retry-5). Two
+of the five mutants that survive the top's sign-off draw (run release-6) are
 reached by no run yet and need directed tests; the other three are argued
 in the verification plan to be unable to change an output.
 
@@ -83,7 +87,9 @@ synchronizer; the clock check's hierarchy group now holds `clk_half`. The
 flat timing check judges inputs without an input delay and every
 synchronizer's first-stage bound, and its list names the register port's
 unread bits one by one. Each of these checks fails on release 1.2's layout
-or constraints (run faults-5). Open: as in the status above.
+or constraints (run faults-5). The own checks of run release-6's build
+passed whole in run checks-9, and the hand-off views come from that build
+(run handoff-6). Open: as in the status above.
 
 **1.2** (tag `v1.2` on the commit that carries this note; tags `v1.0` and
 `v1.1` did not reach a fresh clone of main, so if `v1.2` does not either,
@@ -157,24 +163,25 @@ release-top-1). The release has these outlines (run release-6, commit 8bd030d):
 | partition coverage, lines and branches | 90% | 98.0%, 96.4% | release-6 (8bd030d) |
 | partition cells | 81,000 (1.5 x 54,000) | 66,929 | release-6 (8bd030d) |
 | partition die area goal | at most 19,900 um2 | 19,862 um2 | release-6 (8bd030d) |
-| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | release-6 (8bd030d) |
-| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | release-6 (8bd030d) |
+| SLVT share, routed partition | at most 28% | 0.4% (the clock tree) | checks-9 (8bd030d) |
+| standby power, partition | at most 15% of full load | 0.1% of 22.1 mW | checks-9 (8bd030d) |
 | top sign-off, every mode and corner | SIGNOFF PASS | PASS, 29 checks, ECO'd top, frozen against 1.1 | release-6 (8bd030d) |
 | top cells | 51,000 (1.5 x 34,000) | 49,905 without buffers and ties (50,045 in the synthesis log) | release-6 (8bd030d) |
 | top die area goal | at most 173,000 um2 | 172,985 um2 | release-6 (8bd030d) |
 | top setup and hold, sign-off timing, every mode | 0 ps | setup 0.0 ps (SS), hold +8.3 ps (FF, scan shift) | release-6 (8bd030d) |
-| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +4.8 ps (FF, mode B), every mode; every synchronizer first stage within 941 ps but `STATUS` bit 9's | checks-7 (8bd030d) |
-| clock insertion, every register | 600 ps (700 through the divider) | mode A 541.6 ps, mode B 562.8 ps at the latest register (SS) | checks-7 (8bd030d) |
-| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`); across the hierarchy, `clk_half` included, 63.8 ps in mode A and 66.2 ps in mode B at SS, 74.8 ps at FF; `scan_clk` in scan shift 63.8 ps (SS), 74.9 ps (FF) | checks-7 (8bd030d) |
+| top setup and hold, flat across the hierarchy | 0 ps | setup 0.0 ps (SS), hold +4.8 ps (FF, mode B), every mode; every synchronizer first stage within 941 ps but `STATUS` bit 9's | checks-9 (8bd030d) |
+| clock insertion, every register | 600 ps (700 through the divider) | mode A 541.6 ps, mode B 562.8 ps at the latest register (SS) | checks-9 (8bd030d) |
+| clock skew | 80 ps in a domain, 100 ps across the hierarchy | 38.4 ps (`clk_core`); across the hierarchy, `clk_half` included, 63.8 ps in mode A and 66.2 ps in mode B at SS, 74.8 ps at FF; `scan_clk` in scan shift 63.8 ps (SS), 74.9 ps (FF) | checks-9 (8bd030d) |
 | top routing and DRC | clean | router clean; sign-off DRC clean | release-6 (8bd030d) |
-| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD (release-6); with the partition 1.14% VDD and 0.92% VSS on release 1.2 (release-5, not rerun) | release-6 (8bd030d), release-5 (b94ec11) |
+| top static IR drop, shared | 2% top, 3% in all | top 0.84% VDD, 0.66% VSS (release-6); with the partition 1.14% VDD and 0.92% VSS | release-6, checks-9 (8bd030d) |
 | top power, sign-off workload at TT | none set | 317.9 mW, SRAMs from their Liberty (estimate) | release-6 (8bd030d) |
-| standby power, top | at most 15% of full load | 12.8% of full load | checks-8 (8bd030d) |
-| SLVT share, routed top | at most 28% | 0.9% of 397,231 cells, the partitions included | checks-8 (8bd030d) |
-| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | checks-8 (8bd030d) |
-| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 120 ps distortion budget | timer: 466.8 to 479.8 ps high at FF (0.1 ps inside the band); simulation: 462.7 to 477.0 ps; every mode passes | checks-7 (8bd030d) |
-| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | checks-7 (8bd030d) |
+| standby power, top | at most 15% of full load | 12.8% of full load | checks-9 (8bd030d) |
+| SLVT share, routed top | at most 28% | 0.9% of 397,231 cells, the partitions included | checks-9 (8bd030d) |
+| scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | checks-9 (8bd030d) |
+| channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 120 ps distortion budget | timer: 466.8 to 479.8 ps high at FF (0.1 ps inside the band); simulation: 462.7 to 477.0 ps; every mode passes | checks-9 (8bd030d) |
+| rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | checks-9 (8bd030d) |
 | mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-6 (8bd030d) |
+| hand-off views against the routed top | every port group and clock pin within 2 ps, each mode at SS and FF | 196 of 200 figures, largest gap 1.7 ps; the reset ports read 751.7 ps in the views against 238.3 ps at SS (open) | handoff-6 (077327f, release-6's layout) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
 decided. The design review's findings and the tests that cover them are in
