@@ -1,5 +1,5 @@
-Release 1.3: the own checks of run release-6, its hand-off views and the Yosys item again (runs checks-9, handoff-6, yosys-retry-5)
-======================================================================================================================================
+Release 1.3: the own checks of run release-6, its hand-off views and the Yosys item again (runs checks-9, handoff-6, yosys-retry-5, ci-18, lock-3)
+==================================================================================================================================================
 
 The own checks of run release-6 (checks-9)
 ------------------------------------------
@@ -106,3 +106,11 @@ in 1,209 s and the same five survivors (9, 21, 25, 105, 108). With the
 crash rate seen before the guard (2 of 7 runs), five passes in a row come
 about a fifth of the time, so the guard stays and the pending item
 ``signoff_yosys_read`` stays open.
+
+CI and lock (ci-18, lock-3)
+---------------------------
+
+- ci-18: ``.ci/run`` from a clean clone of commit 9ad5ddc with an empty
+  home folder: 11 passed, 0 failed, 1,829 s.
+- lock-3: ``signoff lock`` in the repository's own folder at commit
+  9ad5ddc: 0 of 2 locked files missing or changed, LOCK PASS.

@@ -1395,3 +1395,25 @@ global and detailed routing on.
      - n/a
      - passed; the same five surviving mutants
      - :doc:`2026-12-24-release-6-checks`
+   * - ci-18
+     - 9ad5ddc
+     - project
+     - .ci/run from a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 1,829 s
+     - :doc:`2026-12-24-release-6-checks`
+   * - lock-3
+     - 9ad5ddc
+     - project
+     - signoff lock in the repository's own folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LOCK PASS, 0 of 2 locked files missing or changed
+     - :doc:`2026-12-24-release-6-checks`
