@@ -10,7 +10,8 @@ the design itself. The clock plan was changed after run top-route-4 and
 reviewed again in the same way, by working cases through the requirements
 and the new plan in every mode, the mode changes, scan shift, the resets and
 power-up; its findings are the rows C1 to C4. The rows E1 and E2 are faults
-that the clock ECO of release 1.2 showed. Each row below is a fault shown with its failing case, the
+that the clock ECO of release 1.2 showed, and the rows E3 to E5 settings of
+release 1.2 that were looser than the RTL relies on, closed in release 1.3. Each row below is a fault shown with its failing case, the
 fix that the specification now carries or the reason for none, and the test
 or run that covers it. Testbench runs are named by their ``+test`` value (see
 :doc:`verification`).
@@ -99,7 +100,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        clock stage of commit fab6ade places as one cluster; on run
        top-route-4 (``make check-clock-keila_fec``) the partitions'
        registers are reached at 809 to 846 ps in mode A and 772 to 821 ps
-       in mode B against 600 and 700 ps: open
+       in mode B against 600 and 700 ps; closed by the clock plan of rows
+       C1 to C4: on the release layout the latest register lies at 541.6 ps
+       in mode A and 562.8 ps in mode B at SS (run checks-9)
    * - R10
      - 27,000 cells at 0.13 um2 left 0.078 um2 for each non-flop cell; the
        330 um outline left 16 um for the east end.
@@ -117,10 +120,12 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - scan shift simulation of every chain (``make check-scan-keila_fec``
        passes, run scan-top-2); skew in scan shift by the clock report:
        888 ps across the hierarchy on run top-route-1 and 758.4 ps on run
-       top-route-4 against 100 ps, open (on run top-route-1 the partitions'
+       top-route-4 against 100 ps (on run top-route-1 the partitions'
        pins reached about 84 ps after ``clk_core`` even with the root test mux;
        most of the figure is the early divider and the unbalanced
-       ``clk_core`` tree)
+       ``clk_core`` tree); closed by the clock plan of rows C1 to C4: on the
+       release layout ``scan_clk`` spreads over 63.8 ps at SS and 74.9 ps at
+       FF across the hierarchy in scan shift (run checks-9)
    * - R12
      - A degree-15 locator has 16 terms, so "more than 15 terms" rejected
        every 15-error codeword.
@@ -494,10 +499,11 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - Fixed in the ECO (runs eco-11 to eco-21): the sizing bounds each
        sink's rising edge move to 3 ps, and channel 1's clock takes a
        hold buffer after its join that puts its delay back. ``scan_clk``
-       spreads over 64.0 ps at SS and 74.9 ps at FF in scan shift.
+       spreads over 63.8 ps at SS and 74.9 ps at FF in scan shift on the
+       release layout.
      - ``make check-clock-keila_fec``, which fails on the layout of commit
-       0f5472b (run checks-4) and passes on the release layout (runs eco-21
-       and release-5)
+       0f5472b (run checks-4) and passes on the release layout (run
+       checks-9)
    * - E3
      - The register block masks each channel's Gray drop count while the
        writer-ready flag is low, which hides a count cleared by a writer
@@ -511,7 +517,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        synchronizer keeps 2823 ps. Release 1.2's layout already met
        941 ps there.
      - ``make check-flat-timing``, whose first-stage bound fails with
-       release 1.2's constraints (run faults-5)
+       release 1.2's constraints (run faults-5) and passes on the release
+       layout, the flags' bound read at 902.7 to 906.2 ps at SS, within
+       941 ps (run checks-9)
    * - E4
      - Each switch's ``half_enable`` on ``clk_half`` reaches the
        ``clk_core`` registers ``phase`` and ``lane_phase`` through
@@ -526,6 +534,8 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
        buffers after ``half_enable`` are removed.
      - ``make check-clock-keila_fec`` with ``clk_half`` in the group, which
        fails on release 1.2's layout with 403.8 ps in mode B (run faults-5)
+       and passes on the release layout with 66.2 ps at SS and 74.8 ps at
+       FF (run checks-9)
    * - E5
      - The flat timing check took an input with a fanout that had lost its
        input delay for constrained, and its list matched decoded address
@@ -535,4 +545,6 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - Fixed in the check: it also judges the inputs without an input
        delay, and the list names the unread bits one by one.
      - ``make check-flat-timing-input-fault``, with the input delay taken
-       off ``cfg_addr[2]``, which release 1.2's check passed (run faults-5)
+       off ``cfg_addr[2]``, which release 1.2's check passed and the new
+       one fails (run faults-5); the new check passes on the release
+       layout (run checks-9)
