@@ -218,6 +218,8 @@ module keila_fec_tb;
   bit      pcs_hold = 1'b0;
   bit      scan_running = 1'b0;
   bit      mode_b = 1'b0;
+  // Release the three resets in one instant at the start of a run, as at power-on
+  bit      resets_together = 1'b0;
 
   longint  core_cycle = 0;
   longint  pcs_cycle = 0;
@@ -2113,11 +2115,23 @@ module keila_fec_tb;
     note($sformatf("%s: clk_core %.1f ps, clk_pcs %.4f ps (%.0f ppm)", test_name, core_period, pcs_period, pcs_ppm));
     wait_ns(150.0);
     $asserton;
-    rst_cfg_n = 1'b1;
-    wait_ns(37.0);
-    rst_pcs_n = 1'b1;
-    wait_ns(41.0);
-    rst_core_n = 1'b1;
+    if (resets_together) begin
+      // The register block's first transfer of its settings reaches the
+      // clk_core copies about 27 clk_core cycles after this release, when the
+      // core side has left reset, so the transmit side takes its enabled
+      // ports from the copies' reset values: link_up below then fails on a
+      // port whose bit resets low, because that port never restarts
+      rst_cfg_n = 1'b1;
+      rst_pcs_n = 1'b1;
+      rst_core_n = 1'b1;
+      note("rst_cfg_n, rst_pcs_n and rst_core_n released together");
+    end else begin
+      rst_cfg_n = 1'b1;
+      wait_ns(37.0);
+      rst_pcs_n = 1'b1;
+      wait_ns(41.0);
+      rst_core_n = 1'b1;
+    end
     reset_event_time = $realtime;
     dut_release_time = $realtime;
     repeat (4) @(posedge clk_core);
@@ -3394,6 +3408,7 @@ module keila_fec_tb;
     logic [31:0] value;
     logic [31:0] last;
     logic [7:0] unused [8];
+    resets_together = 1'b1;
     start_up();
     scan_running = 1'b1;
 
