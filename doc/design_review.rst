@@ -193,7 +193,9 @@ or run that covers it. Testbench runs are named by their ``+test`` value (see
      - high
      - The copies take their reset values while the register reset is
        asserted; ``txo_first`` is reset.
-     - four-state reset check (``make check-reset-x``)
+     - four-state reset check (``make check-reset-x``); ``registers`` run,
+       which releases the three resets together and fails on a wrong reset
+       value of the ``PORT_ENABLE`` copy (run reset-order-1)
    * - P2
      - A transmit flit went from the ``txi_*`` pins on the east edge through
        the transmit decision into the ``txo_*`` registers on the west edge

@@ -361,8 +361,9 @@ of their own clock, and the pool and channel resets above last until those
 edges have come. No power-up value therefore changes the behaviour after
 reset. The testbench's twelve runs give the same output, line for line,
 from all-zero, all-one and random starts of every RTL register, for each
-of three testbench seeds (run start-compare-1), and the four-state reset
-check finds no control output unknown after reset.
+of three testbench seeds (run start-compare-1; the ``registers`` run in
+its present form, from seeds 1 to 8, in run reset-order-1), and the
+four-state reset check finds no control output unknown after reset.
 
 Latency and throughput
 ----------------------

@@ -310,9 +310,14 @@ Runs
        holds its data after its resume; then every check, with traffic on
        all ports to end
    * - ``registers``
-     - every register, read-only and unused addresses, a rate switch, and
-       counters read while they count
-     - reset values, read-back, counters within their ranges
+     - the three resets released in one instant, where the other runs
+       release ``rst_cfg_n``, then ``rst_pcs_n`` 37 ns and ``rst_core_n``
+       78 ns after it; every register, read-only and unused addresses, a
+       rate switch, and counters read while they count
+     - every port restarts, on the enabled ports that the transmit side
+       takes from the reset values of the ``clk_core`` copies of the
+       settings before the register block's first transfer reaches them;
+       reset values, read-back, counters within their ranges
 
 Each run drains its traffic at the end: it stops new flits and waits until
 every flit has been delivered and acknowledged in both directions. It then
@@ -950,6 +955,21 @@ repository, that carries the mutant's edit:
   control, so the channel clock can wake after an odd number of gated
   edges. The ``latency`` run fails on channel 3, because after the sleeps
   the 900-cycle hold takes 73 ``clk_fec`` cycles against 72 before them.
+
+A fault outside the sign-off command's draw, a reset value of 0xFFFE for
+the ``clk_core`` copy of ``PORT_ENABLE`` in ``cfg_regs``, passed every run
+while every run released ``rst_core_n`` 78 ns after ``rst_cfg_n``. The
+register block's first transfer of its settings then reaches the copy
+before the core side leaves reset, and the transmit side never sees the
+copy's reset value. The ``registers`` run now releases the three resets in
+one instant. The transfer then arrives about 27 ``clk_core`` cycles after
+the release, and the transmit side takes its enabled ports from the reset
+value. A copy of the RTL with that edit, outside the repository, passed all
+twelve runs of the earlier bench and fails the ``registers`` run from seeds
+1 to 8 and from zero, all-ones and random starts, 24 of 24, because port 0
+never completes its restart handshake. The RTL passes the same 24 runs,
+with the same output line for line from the three starts of each seed (run
+reset-order-1).
 
 While the ``rate_switch`` run failed (reviews P8 and P9), the sign-off
 command judged neither coverage nor mutants, because both need every run to

@@ -1417,3 +1417,47 @@ global and detailed routing on.
      - n/a
      - LOCK PASS, 0 of 2 locked files missing or changed
      - :doc:`2026-12-24-release-6-checks`
+   * - reset-order-1
+     - f9a4435
+     - top RTL
+     - registers run on the RTL and on a scratch copy with the clk_core PORT_ENABLE copy reset to 0xFFFE, seeds 1 to 8 from three starts; the faulty copy against the bench of 10fe2a1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - faulty copy passes 18 of 18 on the old bench and fails 24 of 24 on the new; RTL passes 24 of 24, same output from each start
+     - :doc:`2026-12-25-reset-order-1`
+   * - bench-10
+     - f9a4435
+     - top RTL
+     - sign-off of lock, design, bench, coverage and mutants (make bench)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 runs; mutants 27 of 30 and 18 of 20 (survivors 9, 21, 25, 105, 108); lines 99.37%, branches 98.05%
+     - :doc:`2026-12-25-reset-order-1`
+   * - gatesim-eco-1
+     - f9a4435
+     - top netlists
+     - sign-off gate-level check on the synthesized and ECO'd netlists of release 1.3's layout, rebuilt from 10fe2a1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 of 24 items, every run from seeds 1 to 3 and all ones
+     - :doc:`2026-12-25-reset-order-1`
+   * - rate-switch-4
+     - f9a4435
+     - top RTL
+     - make rate-switch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 of 5 cases pass
+     - :doc:`2026-12-25-reset-order-1`

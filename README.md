@@ -70,6 +70,14 @@ of the five mutants that survive the top's sign-off draw (run release-6) are
 reached by no run yet and need directed tests; the other three are argued
 in the verification plan to be unable to change an output.
 
+Since release 1.3 the testbench's `registers` run releases the three resets
+in one instant, so that the reset values of the `clk_core` copies of the
+settings reach the transmit side and a wrong one fails the run (commit
+f9a4435; the RTL and the layout are those of 1.3). On that bench the
+sign-off command's lock, design, bench, coverage and mutant checks pass
+(run bench-10), and its gate-level check passes on release 1.3's netlists
+(run gatesim-eco-1). No whole `make signoff` has run on it.
+
 ## Release notes
 
 **1.3** (tag `v1.3` on the commit that carries this note; if it does not
@@ -180,7 +188,7 @@ release-top-1). The release has these outlines (run release-6, commit 8bd030d):
 | scan shift through every chain | passes | passes at both levels, 32,382 bits compared at the top | checks-9 (8bd030d) |
 | channel clock duty cycle, mode A, without derates | 1% band, 461.1 to 479.9 ps, at every channel clock pin (ECO target); 120 ps distortion budget | timer: 466.8 to 479.8 ps high at FF (0.1 ps inside the band); simulation: 462.7 to 477.0 ps; every mode passes | checks-9 (8bd030d) |
 | rate switch under traffic | no `clk_fec` phase shorter than half a `clk_core` period, no codeword lost; measured as no phase in or after a switch shorter than the steady mode A phase at the same pin | no codeword lost (rate-switch-1, addcb64); no phase shortened by a switch at 1,093 channel clock pins with routed delays, SS and FF | checks-9 (8bd030d) |
-| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-6 (8bd030d) |
+| mutants caught | 85% (all), 70% (control) | top 90%, 90% of its draw; partition 90%, 85% | release-6 (8bd030d); top the same on the present bench, bench-10 (f9a4435) |
 | hand-off views against the routed top | every port group and clock pin within 2 ps, each mode at SS and FF | 196 of 200 figures, largest gap 1.7 ps; the reset ports read 751.7 ps in the views against 238.3 ps at SS (open) | handoff-6 (077327f, release-6's layout) |
 
 The runs are listed in `runs/runs.rst`, each with a record of what it
