@@ -1,5 +1,5 @@
 Testbench: the ``registers`` run releases the three resets in one instant (runs reset-order-1, bench-10, gatesim-eco-1, rate-switch-4)
-=====================================================================================================================================
+======================================================================================================================================
 
 A one-line fault in ``cfg_regs``, the reset value of the ``clk_core`` copy
 of ``PORT_ENABLE`` changed from 0xFFFF to 0xFFFE, passed every run of the
