@@ -1,5 +1,5 @@
-Testbench: the ``registers`` run releases the three resets in one instant (runs reset-order-1, bench-10, gatesim-eco-1, rate-switch-4)
-======================================================================================================================================
+Testbench: the ``registers`` run releases the three resets in one instant (runs reset-order-1, bench-10, gatesim-eco-1, rate-switch-4, ci-19)
+=============================================================================================================================================
 
 A one-line fault in ``cfg_regs``, the reset value of the ``clk_core`` copy
 of ``PORT_ENABLE`` changed from 0xFFFF to 0xFFFE, passed every run of the
@@ -117,6 +117,12 @@ release in one instant.
 
 ``make rate-switch`` (run rate-switch-4), whose runs copy the bench with
 their own runs added: ``rate: PASS: 5 cases``.
+
+``.ci/run`` from a clean clone of a87a543 with an empty home folder (run
+ci-19): ``11 passed, 0 failed`` in 1,146 s, with the mutant check's same
+five survivors. The clone had no locked limits beside it, so its lock
+check read N/A; in the repository's own folder the lock check passed in
+run bench-10.
 
 Not run on the new bench: a whole ``make signoff`` and the four-state
 simulator. Release 1.3 stays the sign-off of 8bd030d (run release-6); the

@@ -1461,3 +1461,14 @@ global and detailed routing on.
      - n/a
      - 5 of 5 cases pass
      - :doc:`2026-12-25-reset-order-1`
+   * - ci-19
+     - a87a543
+     - project
+     - .ci/run from a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 passed, 0 failed, 1,146 s
+     - :doc:`2026-12-25-reset-order-1`
